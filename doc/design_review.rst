@@ -1,0 +1,235 @@
+============================================
+SPLIT_PART tokenizer array: design review
+============================================
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each case below was worked through the
+plan step by step, and the plan was fixed before the RTL was written. The
+specification (*SPLIT_PART tokenizer array: specification*) and the interface
+specification (*SPLIT_PART tokenizer array: interfaces*) carry the fixes.
+
+Bench runs are named as ``bench +test=NAME``. ``tb_array`` is the top-level
+testbench and ``tb_lane`` the lane testbench.
+
+First review of the plan
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With ``val_tready`` and ``off_tready`` registered in front of a
+       one-beat output stage, a sink that drops ready for one cycle loses the
+       beat held there. Holding the merge back a cycle per beat instead
+       halves each stream, to 0.5 beats per lane per cycle.
+     - serious
+     - A two-entry register slice on each output stream (refined by R2-1).
+     - ``tb_array +test=stalls`` with every beat checked, and
+       ``lane_beats_per_cycle`` in ``tb_array +test=workload``
+   * - DR-2
+     - A lane flushed a partial chunk whenever its value FIFO was empty,
+       which is most cycles at full load because the merge drains four times
+       faster than a lane fills. Partial beats of about 40 bytes took both
+       streams to about 1.6 times their capacity, and the inputs stalled.
+     - serious
+     - Partial chunks and partial offset beats are the merge's decision
+       (rule refined by R2-5).
+     - ``tb_array +test=workload`` (beat rate 1.0 and the FIFO high-water
+       marks) and ``tb_array +test=latency``
+   * - DR-3
+     - Delimiter ``||``: a beat ends record A at byte 5 and has ``|`` at
+       byte 31, then the source pauses 200 cycles. Waiting for lookahead
+       held A's result for about 220 cycles. Carrying the three undecided
+       bytes into the next step put up to 35 bytes into a 32-byte packer
+       step.
+     - serious
+     - Lookahead from the beat one stage behind. After an input gap the
+       matcher decides up to the last terminator at once and the rest in a
+       second pass in the gap's slot. A step never exceeds 32 bytes.
+     - ``tb_lane +test=delimiters`` (2- and 4-byte delimiters across beat
+       ends, ``aaaa`` and ``||``, followed by input gaps, with results and
+       latency checked)
+   * - DR-4
+     - A configuration took four 16-bit ring writes 20 ns apart, each with
+       its own handshake adopted at batch ends. Writes overran a pending
+       handshake, and batches ran with the new delimiter and the old ``n``.
+     - serious
+     - Shadow registers on the ring side, one ``COMMIT`` write, one
+       four-phase handshake for the whole set, adoption at a batch boundary,
+       status busy while a commit is pending.
+     - ``tb_lane +test=config`` (back-to-back writes, a commit in mid-batch,
+       every batch checked against one whole configuration)
+   * - DR-5
+     - A ring reset alone cleared the request toggle, and the core took the
+       reset value as a new write. A core reset alone lost the
+       configuration or left it unknown. A header dropped in the last reset
+       cycle turned the next data word into a header and misframed every
+       later packet.
+     - serious
+     - The ``clk``-side configuration belongs to the ring reset, brought
+       into ``clk`` through a synchronizer. A head bit on every ring word,
+       and data words without a header are dropped.
+     - ``tb_lane +test=resets`` (each reset alone in mid-traffic and
+       mid-packet, both together, at the minimum length, from a random start
+       state, in each cycle of the handshake, and an access right after each
+       reset)
+   * - DR-6
+     - Four NULL records and one 156-byte record, repeated (32 bytes on
+       average), put five record ends in one beat in 28 of 32 alignments.
+       At four ends per cycle the lane ran at 0.85 beats per cycle.
+     - serious
+     - The part selector writes a beat's whole end mask into an end queue of
+       eight beat entries, serialized at two offsets per cycle.
+     - ``tb_array +test=workload`` (records of 1 to 63 bytes with runs of
+       NULL and empty records)
+   * - DR-7
+     - A beat of sixteen 2-byte records: the offsets FIFO takes two offsets
+       per cycle, so the sixteenth offset left after 26 cycles (34 for 32
+       empty records).
+     - serious as worded
+     - No hardware change. The two-offset entry is fixed by the
+       requirements, so record ends in one beat share it. The latency limit
+       applies with at most two ends per beat, and the burst latency is
+       reported beside it.
+     - ``tb_array +test=latency`` (``uncontended_latency_cycles`` and
+       ``burst_latency_cycles``)
+   * - DR-8
+     - The results ``b``, NULL, ``d`` gave offset entries {1, 1} and
+       {2, unused}. The 64-bit entry had no room for the NULL, batch-end or
+       valid flags, and value words had no byte count, so ``off_tuser`` and
+       ``val_tkeep`` could not be formed.
+     - serious
+     - A 128 x 7 side-band beside the value RAMs (byte count, chunk end) and
+       a 64 x 6 side-band beside the offsets RAM (NULL, batch end and valid
+       for each half).
+     - ``tb_lane +test=records`` (NULL records, batch ends and partial
+       chunks)
+   * - DR-9
+     - The IR split assumed a die average of 2.5 W/mm\ :sup:`2`, but the
+       lanes draw 3.2 to 4.5 W/mm\ :sup:`2`, which on M8 and M9 with bumps
+       50 um apart gives 2.6 to 3.6% at the top. The lane's own run fed its
+       whole M6 pin and hid 1.3% of drop between M7 straps 40 um apart.
+     - serious
+     - Grid sized for 4.5 W/mm\ :sup:`2`, bumps at most 35 um apart per rail
+       with pad-wide feeds, M7 straps over the lanes at most 20 um apart,
+       and the lane's sign-off fed only at those M7 landing points.
+     - Sign-off IR drop at both levels with those sources, and the two
+       figures added against 3% in the README
+   * - DR-10
+     - Reading the end-of-record mask as marking the last string byte, the
+       stream ``ab,cx,y`` with marks at bytes 3 and 6 gives ``c`` and ``y``
+       for part 2, which the terminator reading drops. At 32-byte records a
+       beat carries 31 string bytes.
+     - serious (reading of the requirement)
+     - No change. An encoding with one end mask needs a byte position for an
+       empty or NULL record, and terminators keep the input side-band to
+       33 bits per entry (a second per-byte mask costs 4,096 flip-flops).
+       The beat rate is unchanged, and the interface specification states
+       the encoding with worked examples.
+     - ``tb_lane +test=records`` (the worked examples, empty, NULL and
+       one-byte records, records ending at byte 31)
+   * - DR-11
+     - A lane of 290 x 54 um at 53% left no room for about five hold buffers
+       on each RAM input (about 3,600) and 8 to 24% cell growth to routing.
+     - minor
+     - First estimate 306 x 57 um, derived again from the first synthesis
+       with those allowances.
+     - Lane utilization from the first placement, in the floorplan check
+   * - DR-12
+     - The top's merge staging is 4,224 flip-flops, not 3,600, and the
+       output slices add about 900 cells.
+     - minor
+     - Top budget corrected to about 15,000 cells.
+     - Cell count of ``tok_array`` from the first synthesis
+   * - DR-13
+     - The keep-out needs a 48 um band across the top, wider than the
+       12 um channel limit.
+     - noted
+     - The band is the top's logic region (keep-out and merges), forced by
+       a 40 um keep-out among identical lanes. Every channel between
+       partitions stays at 12 um.
+     - The floorplan check measures the channels and reports the band
+       separately
+
+Second review of the plan
+=========================
+
+The plan, as fixed after the first review, was reviewed again against the
+interface specification. Every case below was confirmed, and each fix is now
+part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - With ``val_tready`` and ``off_tready`` registered before use, the
+       output register acts on the previous cycle's ready. A sink that
+       toggles ready then receives a beat twice, or the slice overwrites one
+       it has not yet delivered.
+     - serious
+     - The pin's ready acts on the output register directly. Only the ready
+       from the slice back to the merge is a register.
+     - ``tb_array +test=stalls`` (random ready on both streams)
+   * - R2-2
+     - A batch whose length is not a multiple of 32 bytes has no legal
+       last beat, because the plan required the batch to end on a
+       terminator in the last byte.
+     - serious
+     - Bytes of a ``tlast`` beat after its last terminator are padding.
+       They are discarded, and the next batch starts clean.
+     - ``tb_lane +test=records`` (padded last beats)
+   * - R2-3
+     - After a ring reset in mid-batch, the lane never adopted a new
+       configuration, so it ran on with the old one or stayed disabled.
+     - serious
+     - The clear is held as a pending zero set and adopted at the next
+       batch boundary, or at once when idle. A disabled lane processes no
+       beat and adopts a committed set at once.
+     - ``tb_lane +test=resets``
+   * - R2-4
+     - ``val_tlast`` cannot mark a batch end, because one value beat
+       holds bytes of several batches on a continuous value stream.
+     - serious
+     - ``val_tlast`` and ``off_tlast`` are removed. Batch ends are the
+       batch-end flags in ``off_tuser``.
+     - Every batch end is checked in every run of both benches
+   * - R2-5
+     - The rule "flush only while no full chunk waits" still let each lane
+       flush whenever the merge had just drained, so partial beats formed
+       under load and overloaded the value stream.
+     - serious
+     - ``val_flush_ok`` is high only while fewer than two lanes have a chunk
+       waiting.
+     - ``tb_array +test=workload`` (beat rate and high-water marks)
+   * - R2-6
+     - Busy lanes could hold back another lane's last value bytes or offsets
+       without limit, because partial chunks and partial offset beats waited
+       for idle slots.
+     - serious
+     - A partial chunk goes unconditionally once its oldest byte has waited
+       256 cycles, and a partial offset beat whose oldest offset has waited
+       256 cycles takes a normal round-robin turn.
+     - ``tb_array +test=stalls`` (starvation case)
+
+Faults found later
+==================
+
+Faults that the project finds after the reviews are added here with the same
+columns.
+
+=====  ============  ========  ===  ==========
+id     failing case  severity  fix  covered by
+=====  ============  ========  ===  ==========
+=====  ============  ========  ===  ==========

@@ -1,0 +1,821 @@
+===========================================
+SPLIT_PART tokenizer array: specification
+===========================================
+
+The array ``tok_array`` evaluates SPLIT_PART(string, delimiter, n) on eight
+independent byte streams at one 256-bit beat per lane per cycle. Each stream
+is handled by a ``tok_lane``, which is hardened once as a partition and
+placed eight times in the top. The top registers the input streams at its
+west edge, carries them to the lanes, and merges the lanes' results onto one
+value stream and one offset stream at its east edge. A register ring on its
+own slow clock configures the lanes. The target is ASAP7 without the SLVT
+implant, so every cell is RVT or LVT, and the core clock is 850 MHz
+(1.176 ns).
+
+What is seen at the ports and registers of both levels, including the stream
+encoding, the matching rules, the result format, the ring packets and the
+reset behaviour, is stated in *SPLIT_PART tokenizer array: interfaces* (the
+interface specification below, cited by section title). This document
+describes how the design meets it. Where the two differ, the interface
+specification is right.
+
+Design point
+============
+
+A lane takes 32 bytes per cycle, which is 27.2 GB/s at 850 MHz and
+217.6 GB/s for eight lanes. We size the design for records of 32 bytes on
+average with the selected part a quarter of each record. At that point a
+lane keeps 8 value bytes and ends one record per cycle, so eight lanes
+together make 64 value bytes and eight end offsets per cycle. That is one
+512-bit value beat and one 256-bit offset beat per cycle, the full capacity
+of both output streams. The merges therefore interleave lanes and read
+several lanes in the same cycle. Draining one lane at a time would give only
+half of that, because a lane's value FIFO delivers 32 bytes per read.
+
+The parameter ``LANES`` (6 to 8, default 8) sets the number of lanes. It is
+fixed after the first synthesis, taking the value whose total cell count
+comes nearest 238,000. With fewer than eight lanes the two-column floorplan
+stays, and the top row loses its east lane first.
+
+Lane pipeline
+=============
+
+The lane is a single pipeline from the west edge to the east edge. The stage
+numbers below are used throughout the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - 1
+     - input skid (``tok_in_skid``)
+     - registers the beat and ``in_tuser`` at the west edge, with
+       ``in_tready`` from a register
+   * - 2 to 4
+     - input FIFO (``tok_in_fifo``)
+     - four 128x64 RAMs for the data and a 128 x 33 flip-flop side-band for
+       the terminator mask and ``tlast``
+   * - 5 to 6
+     - delimiter matcher (``tok_match``)
+     - compares the delimiter at all 32 positions with three bytes of
+       lookahead, then resolves overlaps leftmost first
+   * - 7
+     - field counter (``tok_field``)
+     - segmented prefix count of accepted matches, restarting after each
+       terminator
+   * - 8
+     - part selector (``tok_select``)
+     - keeps the bytes of field ``n`` and writes the beat's record ends into
+       the end queue
+   * - 9 to 11
+     - packer (``tok_pack``)
+     - prefix sum of the kept bytes, 32-by-32 byte crossbar, insertion into
+       the 64-byte accumulator
+   * - 12 to 14
+     - value FIFO (``tok_val_fifo``)
+     - four 128x64 RAMs hold 32-byte words, two per chunk, with a 128 x 7
+       side-band
+   * - 15
+     - output registers
+     - one word on ``val_*`` and one offsets entry on ``off_*`` per cycle
+
+The record ends leave stage 8 on a side path: the end queue
+(``tok_end_queue``, eight beat entries), the serializer
+(``tok_serializer``, two offsets per cycle) and the offsets FIFO
+(``tok_off_fifo``, one 64x64 RAM with a 64 x 6 side-band). This path must
+be no longer than the value path with its flush age, so that the value bytes
+set the lane's latency.
+
+Input skid and input FIFO
+-------------------------
+
+The skid registers the beat right at the west edge. ``in_tready`` is a
+register and is raised only while the input FIFO has room for every beat
+that may still arrive. The top registers ``in_tready`` once more before its
+pin and registers the beat once on the way in, so the count of beats in
+flight covers that round trip and the top needs no skid of its own.
+
+The FIFO RAMs hold the 256 data bits of each beat. The terminator mask and
+``tlast`` (33 bits) live in a flip-flop side-band beside them, and the NULL
+flag of a record is written into bit 0 of its terminator byte, whose data is
+otherwise ignored. This keeps the side-band to one bit per byte. A second
+per-byte mask for the NULL flags would cost 4,096 more flip-flops, about a
+seventh of the lane. The side-band rows are written through clock gates, one
+per row. Every RAM read goes straight into a register with no logic in
+between, and the FIFO prefetches so that a ready consumer gets one beat per
+cycle.
+
+Delimiter matcher
+-----------------
+
+Stage 5 compares the delimiter (1 to 4 bytes) at all 32 byte positions. A
+match at position ``i`` needs bytes ``i`` to ``i+L-1`` to be string bytes of
+one record, so a match never covers a terminator and never crosses a batch.
+For positions 29 to 31 the window reaches into the next beat, and the
+matcher takes those three lookahead bytes from the beat one stage behind it.
+Under load that beat is always there.
+
+If that stage is empty, which only happens after a gap in the input, the
+matcher does not wait. Bytes up to and including the beat's last terminator
+cannot depend on the next beat, so it decides them at once. The bytes after
+the last terminator are decided in a second pass, together with the next
+beat's lookahead, in the slot that the gap left free. A step therefore never
+carries more than 32 bytes into the packer, and a record's last beat never
+waits for lookahead. For example, with delimiter ``||``, a beat that ends
+record A at byte 5 and has ``|`` at byte 31 is followed by a pause of 200
+cycles. Bytes 0 to 5 go on at once and A's result leaves within the latency
+limit. Bytes 6 to 31 wait for the next beat.
+
+A ``tlast`` beat takes no lookahead. Its bytes after the last terminator are
+padding and are dropped, and the next batch starts with cleared overlap,
+field and offset state.
+
+Overlap resolution is the first of the three one-cycle loops. The state
+carried between beats is ``c``, the number of bytes (0 to 3) at the start of
+the next beat that are still covered by an accepted match. Each byte
+position ``i`` with delimiter length ``L`` and raw match flag ``m`` is a
+function on {0, 1, 2, 3}:
+
+* if ``c > 0``, the byte is covered and the next state is ``c - 1``,
+* if ``c = 0`` and ``m`` is set, a match is accepted here, the byte is
+  covered and the next state is ``L - 1``,
+* otherwise the byte is text or a terminator and the next state is 0.
+
+A function on four values is a table of four 2-bit entries, and composing two
+of them is a table lookup. Stage 5 composes the functions of each 4-byte
+block, and stage 6 composes the eight block functions as a parallel prefix.
+The loop itself applies only the beat's composed function to the incoming
+``c``, which is one 4:1 mux of two bits. The state at each block entry, and
+from it the accepted matches and covered bytes, are formed from the
+registered incoming ``c`` outside the loop. With delimiter ``aa`` and the string
+``aaa`` this gives a match at byte 0, byte 1 covered, and byte 2 as text,
+as the interface specification's "Delimiter matching" section requires.
+
+Field counter and part selector
+-------------------------------
+
+The field index of a string byte is one plus the number of matches accepted
+since the record started. Stage 7 computes it as a segmented prefix count
+that restarts after each terminator, first within each 4-byte block and then
+over the eight blocks. The carry into the next beat is the second one-cycle
+loop. We carry it as the number of matches still to pass before field ``n``
+starts. It is either ``n - 1`` less the matches after the beat's last
+terminator, or the old carry less the beat's accepted matches, chosen by
+whether the beat holds a terminator. Both totals are formed a stage earlier,
+so the loop is a subtract and a mux. The carry stops at -1 (past field
+``n``) instead of wrapping, so the comparison stays right for every ``n``
+from 1 to 65,535.
+
+Stage 8 keeps a byte when it is a string byte, is not covered by a match,
+belongs to a record that is not NULL and has field index ``n``. Empty
+fields, parts past the last field and NULL records then come out as the
+interface specification's "Delimiter matching" section lists them, with no
+special hardware.
+
+A record can end at any byte, so one beat can end up to 32 records. Stage 8
+therefore writes the beat's whole terminator mask into the end queue in one
+step, together with the NULL flags, the batch-end flag, the kept mask and
+the value offset at the start of the beat. The serializer forms each
+record's end offset as that start offset plus the kept bytes up to its
+terminator, and writes two offsets per cycle into the offsets FIFO. The
+value offset counter behind stage 8 is a 32-bit add with a clear at the
+start of each batch.
+
+The pipeline stalls only when the end queue is full, or when the packer or
+the offsets FIFO is not ready. Filling eight entries needs a long run of
+beats with more than two record ends each, so runs of NULL and empty records
+inside a 32-byte average do not stall. For example, four NULL records and one
+156-byte record, repeated, put five ends in one beat and none in the next
+four, and the queue absorbs the burst.
+
+Configuration in the lane
+-------------------------
+
+The configuration (delimiter, length, ``n``, enable) arrives from the ring
+side as one committed set (see "Resets" below for the crossing). The matcher
+adopts a pending set when no batch is in progress at its entry, that is
+between the beat with ``tlast`` and the next beat, or at once when the lane
+is disabled. The active set travels with the beats, so a batch uses one set
+from its first beat to its last through every stage. The set is valid only
+when the enable is set, the length is 1 to 4 and ``n`` is not 0. A lane with
+an invalid set is disabled and takes no beat from its input FIFO.
+
+Packer
+------
+
+Stage 9 forms the prefix sum of the kept mask, which gives each kept byte
+its place in the packed word. Stage 10 moves the kept bytes to those places
+through a 32-by-32 byte crossbar. Stage 11 rotates the packed bytes by the
+fill pointer and inserts them into the 64-byte accumulator. The fill pointer
+is the third one-cycle loop. It advances by the beat's kept-byte count
+modulo 64, an add of six bits, and the crossbar and the rotate sit outside
+it.
+
+The value bytes are written to the value FIFO as 32-byte words. A chunk is
+one or two words, the first word of a two-word chunk holds 32 bytes, and the
+last word of every chunk is marked (``val_tend`` at the lane port). A chunk
+is written as soon as the accumulator holds 64 bytes. A partial chunk is
+written in two cases:
+
+* the oldest held byte has waited 4 cycles and the lane's registered copy of
+  ``val_flush_ok`` is high, or
+* the oldest held byte has waited 256 cycles, whatever ``val_flush_ok`` is.
+
+The first rule bounds latency when the outputs are quiet. The second bounds
+how long a lane can be held back by busy neighbours. The 4-cycle age alone
+would let partial beats form under load, so the top decides when partial
+chunks are allowed (see "Value merge").
+
+Output FIFOs
+------------
+
+The value FIFO holds 128 words in four 128x64 RAMs side by side. A 128 x 7
+flip-flop side-band beside them holds each word's byte count (1 to 32) and
+the chunk-end bit. The offsets FIFO holds 64 entries of two 32-bit offsets
+in one 64x64 RAM, with a 64 x 6 side-band for the NULL, batch-end and valid
+flags of each half. Without those side-bands the top could not form
+``val_tkeep`` and ``off_tuser``. Both side-bands are written row by row
+through clock gates. RAM reads are registered at the RAM, and both FIFOs
+prefetch so that a ready sink gets one word or entry per cycle.
+
+Stage 15 is the output register of each stream. The lane's ``val_tready``
+and ``off_tready`` act on it in the same cycle, so the word on the port
+changes on the edge that completes its transfer and stays while ready is
+low. This is the only combinational use of a lane input (see "Lane port
+budgets").
+
+Status counters
+---------------
+
+The lane counts accepted beats and written end offsets, and keeps the
+high-water marks of its three FIFOs. All of them run on ``clk`` and are
+cleared by the core reset. The ring side reads them through a second
+four-phase handshake that runs continuously. The registers are listed in the
+interface specification's "Lane registers" section.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work
+   * - input stage (``tok_in_stage``)
+     - one register stage per stream in the west strip, with
+       ``in<k>_tready`` the lane's ``in_tready`` registered
+   * - value merge (``tok_val_merge``)
+     - stages one chunk per lane, issues 512-bit beats round-robin and
+       drives each lane's ``val_flush_ok``
+   * - offset merge (``tok_off_merge``)
+     - gathers up to eight offsets per lane into 256-bit beats, issued
+       round-robin
+   * - output slices (``tok_out_slice``)
+     - a two-entry register slice on each output stream, next to the east
+       pins
+   * - top registers (``tok_top_regs``)
+     - ring node at hop 0 with ``ID``, ``LANES`` and ``SCRATCH``
+   * - reset stage (``tok_reset_stage``)
+     - registers both resets near their pins and sends one registered copy
+       to each destination
+
+Input stage
+-----------
+
+The input stage is one plain register per stream, placed in the west strip
+beside the pins. From there each stream runs directly to its lane's west
+edge. ``in<k>_tready`` is the lane's ``in_tready`` registered once. The lane
+counts that register in its in-flight allowance, so no beat can arrive
+without room for it.
+
+Value merge
+-----------
+
+Each lane has a first-word and a second-word register in the merge, right
+behind the lane's port. The merge's ready to each lane is a register, so a
+word goes from the lane port into a register with no logic on the way. A
+lane with a whole chunk staged asks for the beat register, and the merge
+serves the asking lanes round-robin. The merge can take words from any
+number of lanes in the same cycle, which it must, because at the design
+point it receives two words per cycle from the lanes together.
+
+``val_flush_ok`` is a register per lane. It is high only while fewer than
+two lanes have a chunk waiting, counting a chunk staged in the merge or
+offered at a lane's port. Under load several lanes always have chunks
+waiting, so only full chunks leave and the value stream is not wasted on
+partial beats. With one lane active, that lane's own waiting chunk does not
+block its next partial chunk, so the 4-cycle rule holds and the result
+leaves within the latency limit.
+
+Offset merge
+------------
+
+The offset merge gathers up to eight offsets per lane from the lanes'
+two-offset entries, four entries to a full beat. A full beat goes whenever
+its turn comes in the round-robin. A partial beat (one to seven offsets) goes
+only in a slot that no full beat wants, so partial beats never take capacity
+from full ones. A lane whose oldest gathered offset has waited 256 cycles
+takes a normal round-robin turn with its partial beat. Each lane's offsets
+leave in order.
+
+Output slices
+-------------
+
+Each output stream has a two-entry register slice beside the east pins. The
+pin's ``val_tready`` (``off_tready``) enables the clock gate of the output
+register directly, so the pin reaches one clock-gate enable rather than the
+select of a 580-bit mux. The second entry catches the beat that was already
+on its way when the output stalled, which lets the ready back to the merge be
+a register. The slice loses and repeats no beat under any pattern of ready,
+and a continuously ready sink receives one beat per cycle.
+
+Ring node and top registers
+---------------------------
+
+The top's ring node is hop 0. It holds ``ID`` (0x5450), ``LANES`` and
+``SCRATCH``. The ring then passes lane 0 to lane ``LANES-1`` and leaves at
+``ring_out_*``. Each node registers its output word, so the ring takes
+``LANES+1`` ``ring_clk`` cycles end to end. The framing is in the interface
+specification's "Configuration ring" section.
+
+Reset stage
+-----------
+
+The reset stage registers ``rst_n`` once at the pin and then once more for
+each destination (each lane, each input stage, the merges and the output
+slices). Every copy is two registers behind the pin, so all of them leave
+reset at the same edge. The registers that drive ``in<k>_tready``,
+``val_tvalid`` and ``off_tvalid`` also take the pin's ``rst_n`` directly,
+so those ports fall at the first edge that samples the reset low.
+``ring_rst_n`` is handled the same way on ``ring_clk``. The top's ring node
+combines the pin with its copy so that it drops words from the first edge,
+and ``ring_out_valid`` is held low until the lanes' own copies have taken
+effect.
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+Inside the lane the data flows west to east. The four input RAMs stand in a
+row at the west end, and the four value RAMs and the offsets RAM in a row at
+the east end. All RAMs are R0 with their M4 pins facing west. Each RAM has a
+pin channel on its west side for its read register and the hold buffers of
+its inputs. The RAMs need about 50 ps of hold at every corner, which is about
+five buffers for each live input. The 128x64 RAM has 80 live inputs (two
+enables, two 7-bit addresses and 64 data bits, with the mask tied) and the
+64x64 RAM has 78, so a lane holds about 3,600 hold buffers. Logic fills the
+middle, and the wide buses cross the RAMs on M5 and M6. The RAM rows sit
+flush with the core's north or south edge, because rows under 14 um beside a
+macro get no tap cells.
+
+The lane's size follows from its cell area and the shape of the top. The
+core area at 53% utilization (cells, taps and RAMs over the core) is
+
+.. math::
+
+   A_\mathrm{core} = \frac{1.15\,A_\mathrm{cells} + A_\mathrm{hold} + A_\mathrm{RAM}}{0.53}
+
+where :math:`A_\mathrm{cells}` is the synthesized cell area, 1.15 allows
+for cell growth from the scan netlist to routing, and
+:math:`A_\mathrm{hold}` is 3,600 buffers of 0.073 um\ :sup:`2`. The RAMs
+take 2,481 um\ :sup:`2` (eight of 8.36 x 33.6 um and one of 8.36 x 28 um).
+
+The shape comes from the top, which must be about twice as wide as tall.
+With the arrangement below, the top is :math:`2w + 36` um wide and
+:math:`4h + 96` um tall for a lane of :math:`w \times h`, so a 2:1 top
+needs :math:`w = 4h + 78`. Solving that with :math:`w h = A_\mathrm{core}`
+gives the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first estimate
+   * - cell area, 28,000 cells at about 0.2 um\ :sup:`2`
+     - 5,653 um\ :sup:`2`
+   * - with 15% growth
+     - 6,501 um\ :sup:`2`
+   * - hold buffers
+     - 262 um\ :sup:`2`
+   * - RAMs
+     - 2,481 um\ :sup:`2`
+   * - core at 53%
+     - 17,442 um\ :sup:`2`
+   * - lane
+     - 306 x 57 um
+   * - top
+     - 648 x 324 um
+
+The first synthesis replaces the cell area in the first line, and the lane
+and top are derived again from it, rounded to the row height (0.27 um) and
+the placement grid.
+
+.. list-table:: Lane pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``in_*`` (323 bits)
+   * - east
+     - ``val_*`` including ``val_flush_ok``, ``off_*``, ``ring_in_*``,
+       ``ring_out_*`` (374 bits)
+   * - south
+     - ``clk`` (middle of the edge), ``rst_n``, ``ring_clk``,
+       ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Pins on the west and east edges are on M4 and M6, and pins on the south
+edge on M5. The lane routes signals on M1 to M6 and has
+nothing above M6, so the top can route M7 over it.
+
+Top outline
+-----------
+
+The top is four rows by two columns of lanes. Lanes 0 to 3 form the west
+column and lanes 4 to 7 the east column, with row 0 at the bottom. Every lane
+is R0. The channels between lanes and along the edges are 12 um wide. Between
+rows 1 and 2 lies a band of 48 um that holds the keep-out in its west half
+and the merges in its east half.
+
+::
+
+   y 324 +---------------------------------------------------+
+         |  channel 12                                       |
+         | W |   lane 3          | M |   lane 7          | E |
+         |  channel 12                                       |
+         | W |   lane 2          | M |   lane 6          | E |
+         |====== band 48: keep-out (west), merges (east) ====|
+         | W |   lane 1          | M |   lane 5          | E |
+         |  channel 12                                       |
+         | W |   lane 0          | M |   lane 4          | E |
+         |  channel 12                                       |
+   y 0   +---------------------------------------------------+
+         x 0    W west strip 12, M middle channel 12,     x 648
+                E east strip 12
+
+The keep-out holds the die's process monitor and thermal sensor. It is
+40 x 40 um, centred at (0.35 W, 0.5 H), which is (226.8, 162) um, so it spans
+x 206.8 to 246.8 and y 142 to 182. It is a hard placement blockage and a
+routing blockage on M1 to M5. That x range lies over the west column, so the
+keep-out can only sit in a horizontal gap between lanes, and at mid-height
+that gap is between rows 1 and 2. The band is 48 um because the keep-out
+needs 40 um plus 4 um halos above and below. This is the only place where
+the top is wider than 12 um between partitions, and the floorplan check
+reports it separately from the channels.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - stream ``k`` beside row ``k`` for the west lanes (k = 0 to 3) and
+       beside row ``k-4`` for the east lanes (k = 4 to 7), 323 bits each
+   * - east, around mid-height
+     - ``val_*``, ``off_*``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+       ``ring_out_*``
+   * - south
+     - ``clk`` (middle of the edge), ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+The stream of an east lane ``4+r`` enters beside row ``r``, runs east along
+the channels above and below row ``r`` and turns into the middle channel to
+the lane's west edge. The west lanes' outputs leave into the middle channel
+and run east along the same channels to the merges and the east pins.
+
+Routing supply
+--------------
+
+The two-column arrangement is chosen for routing supply. Over a lane the top
+can route only on M7, which is vertical, so every west-to-east signal must
+run in a horizontal channel. With two columns, a vertical cut through the
+west column crosses only the east lanes' inputs (4 x 323 bits), and a cut
+through the east column only the west lanes' outputs (about 4 x 360 bits).
+M2, M4 and M6 give about 62 horizontal tracks per um. After the rails,
+straps and a 25% global-routing margin we count about 37 usable tracks per
+um. Each lane's 323 inputs split between the channels above and below its
+row, so an inner 12 um channel carries about 323 bits on 444 tracks, 73% of
+its supply. The band is fuller of cells but carries the same share, and over
+the keep-out it still has M6 across its whole height. With two rows by four
+columns the first cut would carry about 2,600 bits, with the keep-out in it.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns
+
+Both clocks are rising-edge. The clock uncertainty is 35 ps for setup and
+8 ps for hold in both modes. Every path between ``clk`` and ``ring_clk``
+goes through a two-flop synchronizer (``tok_sync``) or is data held stable
+by a four-phase handshake. Those paths are bounded with a maximum delay of
+one ``clk`` period and have no hold check. There are no clock groups and no
+blanket false paths.
+
+Each lane builds its own ``clk`` tree from its clock pin at the middle of its
+south edge. The RAMs' clock pins hang on the register tree instead of a
+separate macro tree, so each RAM is clocked together with its read register
+and the hold buffers stay few. The top's ``clk`` enters at the middle of the
+south edge. Its trunk runs up the middle channel and branches along the
+horizontal channels to each lane's clock pin, to the west and east strips
+and to the band. The top balances its tree against each lane's insertion
+delay, taken from the lane's timing view, so that the top's registers at a
+lane boundary and the lane's port registers see the same clock arrival.
+
+``ring_clk`` clocks only the ring nodes, the shadow registers and the ring
+side of the handshakes, a few hundred registers per lane. It enters on the
+east edge and follows the ring from node to node. Its tree is not balanced
+to ``clk``.
+
+Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) behind the
+``tok_clock_gate`` wrapper, with their test enable tied to ``scan_en``. They
+gate the side-band rows of the three lane FIFOs, the merges' staging
+registers and the registers of the output slices.
+
+Resets
+======
+
+Both resets are synchronous and active low, and no register in the design
+has an asynchronous reset (ASAP7's scan flip-flops have none). Datapath
+registers that need no reset get none. What a reset does at the ports, and
+the minimum lengths of 4 cycles of each reset's own clock, are given in the
+interface specification's "Resets" section. Here we derive those lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pipeline to the logic
+     - crossing into the other domain
+     - minimum
+   * - ``rst_n``
+     - pin register, then one copy per destination (2 ``clk`` cycles), with
+       the port ready and valid registers also on the pin
+     - none needed
+     - 4 ``clk`` cycles
+   * - ``ring_rst_n``
+     - pin register, then one copy per destination (2 ``ring_clk`` cycles),
+       with the top's node also on the pin
+     - two-flop synchronizer into ``clk`` in each lane (2 ``clk`` cycles)
+     - 4 ``ring_clk`` cycles
+
+A synchronous reset keeps its length as it passes the reset registers, so
+the pipeline only delays it. Every copy has the same depth, so all the logic
+of one domain is in reset together for as many edges as the pin was low, and
+it leaves reset at one edge. Nothing held from before the reset can then pass
+from a register that is still running into one that has already left reset.
+
+The port registers (and the top's ring node) take both the pin and a copy.
+They are in reset from the first edge that samples the pin low until the copy
+rises again, provided the two windows join. The copy's window starts two
+edges after the pin's, so the pin must be low for at least two edges, or a
+port could show one cycle of stale state in the middle of a reset. The
+minimum of four cycles leaves two edges of margin over that, which also
+covers a lane that registers its reset once more inside.
+
+The ring reset must also reach the ``clk`` side of each lane. It passes the
+two-flop synchronizer there, which needs the level to be low for at least two
+``clk`` edges. The shortest allowed ring reset is 40 ns, more than 30 ``clk``
+cycles, so the ``clk`` side always sees it. The ``clk`` side then latches
+the clear until the lane adopts it, so the lane need not reach a batch
+boundary while the ring reset is still low.
+
+The core reset needs nothing from the ring side. The ``clk`` side of the
+status handshake restarts by waiting for the ring side's acknowledge to
+fall before it raises a new request, so a core reset shorter than one
+``ring_clk`` cycle cannot leave that handshake stuck. The status copy that
+the ring side captures has no reset and is reloaded only while the request is
+low, so a core reset never changes it while the ring side is sampling it.
+
+A core reset alone empties the input stages, the lane pipelines, FIFOs, end
+queues and accumulators, the merges and the output slices, and clears the
+counters and high-water marks. It leaves the active configuration, the
+shadow registers and any pending commit alone, because those belong to the
+ring reset, and the ring keeps running. After the reset the matcher has no
+batch in progress, so a pending commit is adopted at once.
+
+A ring reset alone clears the shadow registers, the top's ``SCRATCH`` and
+both handshakes, and abandons a pending commit. The ``clk`` side presents an
+all-zero set as pending, and the matcher adopts it like any other set: at
+the next batch boundary, or at once if no batch is in progress. The active
+configuration register has no reset of its own and is cleared only this way.
+A batch in progress completes with the configuration it started with, and
+the lane is then disabled until a new set is committed. At power-up both
+resets are applied. The core reset clears the batch state, so the zero set
+is adopted during the reset and the configuration is defined before either
+reset ends.
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop.
+Synthesis maps to ``DFFHQN`` cells, and the flow swaps each for an ``SDFH``
+of the same drive after the floorplan. ``SDFH`` has only a QN output, so the
+chains invert, and a shift simulation must expect the polarity that follows
+from each chain's length.
+
+Each lane has nine chains: eight on ``clk`` and one on ``ring_clk``
+(``scan_in[8]`` to ``scan_out[8]``). No chain mixes clocks, and no chain ends
+on the first stage of a synchronizer. The flow stitches the chains by
+location after a first global placement and balances their lengths. At the
+top, chain ``j`` runs from ``scan_in[j]`` through lane 0 to lane
+``LANES-1`` and out at ``scan_out[j]``, and the flow inserts the top's own
+flip-flops of the matching clock into it. In the RTL the lane's
+``scan_out`` is tied to 0 and its ``scan_in`` is unread.
+
+``scan_en`` drives the scan enable of every scan flip-flop and the test
+enable of every clock gate, so the gated registers shift. It gets its own
+buffer tree. In ``func`` it is held at 0 by case analysis, because the
+functional paths are timed with the scan multiplexers in their functional
+position. In ``shift`` it is held at 1, which times the shift paths on the
+10 ns clocks. There is no capture mode, so capture timing with ``scan_en``
+switching is not analysed.
+
+Power
+=====
+
+The lane's grid has M1 and M2 rails, M5 and M6 straps tied to the RAMs'
+supply pins, and its supply pins on M6. The top has M7 straps at most 20 um
+apart, landing on the lanes' M6 pins, and an M8 and M9 mesh above them. The
+mesh is fed from bumps on M9, at most 35 um apart for each rail, each fed
+across a pad-sized area.
+
+The static drop allowed per rail is 3%, shared as 0.75% in the lane and
+2.25% at the top because the two drops add. The lane's own sign-off feeds its
+grid only at the points where the top's M7 straps land. Its figure therefore
+includes the drop along its M6 straps between those points, which feeding
+the whole pin would hide.
+
+We expect 50 to 70 mW per lane, of which the RAMs take 21.5 mW (2.5 mW for
+each 128x64 and 1.5 mW for the 64x64). Over a lane of 306 x 57 um that is
+2.9 to 4.0 W/mm\ :sup:`2`. The grid is sized for 4.5 W/mm\ :sup:`2` over
+the lanes, which leaves room for the lane to shrink after the first
+synthesis.
+
+Timing budgets
+==============
+
+Cycle budget
+------------
+
+Of the 1.176 ns cycle, 35 ps go to uncertainty, about 60 ps to clock to
+output and setup, and 5% to on-chip variation. That leaves about 1.0 ns of
+logic at the SS corner on RVT and LVT cells, roughly 12 to 15 levels of
+NAND, NOR and AOI gates, or one 32-bit add and a mux.
+
+A RAM read takes 218 ps after the clock, and because the RAM models have a
+typical view only, it is derated by 10% to 240 ps. Every RAM output goes
+straight into a register. Timing figures that rest on the RAM models are
+estimates.
+
+The three one-cycle loops are the overlap state, the field-index carry and
+the fill pointer. Each is reduced to an add or a table lookup and a mux, with
+all wide work done in the stage before or after it.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - top input stage
+     - 1
+   * - lane, stages 1 to 15
+     - 15
+   * - value merge and output slice
+     - 3
+   * - flush age of a partial chunk
+     - 4
+   * - total, against a limit of 24
+     - 23
+
+The limit and its measurement are defined in the interface specification's
+"Latency" section. More than two record ends in one beat share the offsets
+FIFO's two offsets per cycle, so the later records of such a beat are
+delayed. The bench reports that burst latency beside the limit.
+
+Lane port budgets
+-----------------
+
+The lane's port budgets come from the top's wire lengths. The top drives
+every lane input from a register and takes every lane output into a
+register. The longest of those routes is about 450 um, either from the west
+strip to an east-column lane or from a west-column lane to the merges in the
+band's east half. Buffered on M4 to M6 at SS that costs about 260 ps. Adding
+about 50 ps of clock to output, 30 ps of skew between the top's and the
+lane's port registers and 5% variation gives about 360 ps, which we round up
+to 0.40 ns. That leaves 1.176 - 0.40 - 0.035 = 0.74 ns inside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max / min)
+     - output delay (max / min)
+   * - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``,
+       ``val_tready``, ``off_tready``, ``val_flush_ok``, ``rst_n``
+     - ``clk``
+     - 0.40 / 0 ns
+     -
+   * - ``in_tready``, ``val_*`` and ``off_*`` outputs
+     - ``clk``
+     -
+     - 0.40 / 0 ns
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
+     - ``ring_clk``
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - both, 10 ns
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+
+Every lane port is registered at the lane's edge, except that
+``val_tready`` and ``off_tready`` act on the output registers in the same
+cycle. That path must fit the 0.74 ns inside the lane.
+
+Top port budgets
+----------------
+
+The top's budgets are set by its neighbours. The table-scan units that feed
+the streams adjoin the west edge, the result writer is across the die, and
+the reset source adjoins the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max / min)
+     - output delay (max / min)
+     - left inside the top
+   * - ``in<k>_t*``
+     - ``clk``
+     - 0.47 / 0 ns
+     - 0.47 / 0 ns
+     - 0.67 ns
+   * - ``val_t*``, ``off_t*``
+     - ``clk``
+     - 0.59 / 0 ns
+     - 0.59 / 0 ns
+     - 0.55 ns
+   * - ``rst_n``
+     - ``clk``
+     - 0.30 / 0 ns
+     -
+     - 0.84 ns
+   * - ``ring_in_*``, ``ring_rst_n``, ``ring_out_*``
+     - ``ring_clk``
+     - 4.5 / 0 ns
+     - 4.5 / 0 ns
+     - 5.47 ns
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - both, 10 ns
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+     - 7.97 ns
+
+``scan_en`` is held by case analysis in both modes. In the SDC every input
+except the two clocks is driven by ``BUFx4_ASAP7_75t_R`` (RVT), and every
+output drives 5 fF at the lane's ports and 10 fF at the top's. The input
+delays count from the mean clock arrival at the port registers. The
+``rst_n`` path is the longest of the top's port paths, about 600 um from the
+south pin to the far input stages, and its 0.84 ns covers that.
+
+Risks
+=====
+
+* Without SLVT, the byte crossbar, the prefix counts and the overlap
+  resolution must close on RVT and LVT alone. They are split over stages 5
+  to 11 so that no loop holds more than an add and a mux.
+* The RAM read leaves under 900 ps in its cycle, and the RAM's timing is a
+  typical view with a 10% derate. Each read goes straight into a register.
+* About 2,600 input bits leave the west edge for eight lanes, around a
+  keep-out that sits across their direct path. The channel loading above is
+  an estimate until the first global route of the top.
+* Both output streams run at full capacity at the design point. Any beat
+  lost to a partial chunk or a merge bubble shows up as an input stall, so
+  the sustained workload records each FIFO's high-water mark beside the beat
+  rate.
+* The RAMs need about 3,600 hold buffers per lane in their pin channels. If
+  the first placement shows more, the lane grows and the top with it.
