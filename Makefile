@@ -1,0 +1,81 @@
+# SPLIT_PART tokenizer array: tok_lane partition and tok_array top
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+.DEFAULT_GOAL := all
+
+BUILD := build
+KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+PLATFORM_DIR := $(abspath $(BUILD))/platform/asap7
+STAMP := python3 scripts/stamp.py
+
+RTL := $(sort $(wildcard rtl/*.sv))
+LANE_DIR := $(BUILD)/tok_lane
+TOP_DIR := $(BUILD)/tok_array
+
+# Liberty views of the hardened lane, once the flow has written them. With these the top's synthesis
+# times the paths into the lanes instead of guessing them.
+LANE_VIEWS ?=
+
+include tools/tools.mk
+include $(wildcard flow/flow.mk)
+
+ifeq ($(wildcard flow/flow.mk),)
+floorplan-lane place-lane floorplan-top place-top:
+	@echo "$@: flow/flow.mk is not in this checkout" >&2; exit 1
+endif
+
+.PHONY: all platform synth-lane synth-top equiv-lane vt-lane vt-top FORCE
+.PHONY: floorplan-lane place-lane floorplan-top place-top
+
+all: synth-lane synth-top
+
+# A stamp is rewritten only when its inputs' content changes, so stages behind it rerun on edits and not on
+# touched files. Stamps always run, and make compares the targets with their stamps afterwards.
+FORCE:
+
+# platform
+$(BUILD)/platform/asap7.stamp: FORCE
+	@$(STAMP) $@ flow/tech/make_platform.py --setting "$(KIT)" --setting "$(PLATFORM_DIR)"
+
+$(PLATFORM_DIR)/platform.mk: $(BUILD)/platform/asap7.stamp
+	python3 flow/tech/make_platform.py --kit $(KIT) --out $(PLATFORM_DIR)
+
+platform: $(PLATFORM_DIR)/platform.mk
+
+# lane synthesis
+$(LANE_DIR)/synth.stamp: FORCE | $(PLATFORM_DIR)/platform.mk
+	@$(STAMP) $@ $(RTL) constraints/tok_lane.func.sdc constraints/tok_lane.common.sdc tools/synth.tcl \
+	  $(BUILD)/platform/asap7.stamp
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
+	$(call synthesize,tok_lane,$(RTL),constraints/tok_lane.func.sdc,$(LANE_DIR),,,)
+
+synth-lane: $(LANE_DIR)/synth.v
+
+# top synthesis, with the lane as a black box
+$(TOP_DIR)/synth.stamp: FORCE | $(PLATFORM_DIR)/platform.mk
+	@$(STAMP) $@ $(RTL) $(LANE_VIEWS) constraints/tok_array.func.sdc constraints/tok_array.common.sdc \
+	  tools/synth.tcl $(BUILD)/platform/asap7.stamp
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	$(call synthesize,tok_array,$(RTL),constraints/tok_array.func.sdc,$(TOP_DIR),tok_lane,,$(LANE_VIEWS))
+
+synth-top: $(TOP_DIR)/synth.v
+
+# equivalence of the lane netlist with the RTL
+$(LANE_DIR)/equiv.ok: $(LANE_DIR)/synth.v
+	rm -f $@
+	$(call check_equivalence,tok_lane,$<,$(LANE_DIR)/synth_stages,$(LANE_DIR)/equiv,$(RTL),clk ring_clk)
+	touch $@
+
+equiv-lane: $(LANE_DIR)/equiv.ok
+
+# threshold-voltage mix
+vt-lane: $(LANE_DIR)/synth.v
+	python3 scripts/vt_mix.py $<
+
+vt-top: $(TOP_DIR)/synth.v
+	python3 scripts/vt_mix.py $<

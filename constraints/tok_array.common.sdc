@@ -1,0 +1,48 @@
+# tok_array constraints shared by both modes (ps, fF)
+
+# electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# The clock ports get the same driver, except where timing views are written (CLOCK_PORT_DRIVERS=0),
+# because a view counts the clock port's driver into every one of its arcs.
+if {![info exists ::env(CLOCK_PORT_DRIVERS)] || $::env(CLOCK_PORT_DRIVERS)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# clock crossings
+# Nothing at this level crosses between clk and ring_clk. Each of the top's own registers sits in one
+# domain, and the lanes bound their crossings in their own constraints.
+
+# port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# reset, whose source adjoins the south edge
+set_input_delay {*}$core -max 300 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# input streams
+set_input_delay {*}$core -max 470 [get_ports {in*_tdata* in*_tuser* in*_tlast in*_tvalid}]
+set_input_delay {*}$core -min 0 [get_ports {in*_tdata* in*_tuser* in*_tlast in*_tvalid}]
+set_output_delay {*}$core -max 470 [get_ports in*_tready]
+set_output_delay {*}$core -min 0 [get_ports in*_tready]
+
+# value and offset streams
+set_input_delay {*}$core -max 590 [get_ports {val_tready off_tready}]
+set_input_delay {*}$core -min 0 [get_ports {val_tready off_tready}]
+set_output_delay {*}$core -max 590 [get_ports {val_tdata* val_tkeep* val_tid* val_tvalid off_tdata* off_tkeep* off_tuser* off_tid* off_tvalid}]
+set_output_delay {*}$core -min 0 [get_ports {val_tdata* val_tkeep* val_tid* val_tvalid off_tdata* off_tkeep* off_tuser* off_tid* off_tvalid}]
+
+# configuration ring
+set_input_delay {*}$ring -max 4500 [get_ports {ring_rst_n ring_in_valid ring_in_head ring_in_data*}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n ring_in_valid ring_in_head ring_in_data*}]
+set_output_delay {*}$ring -max 4500 [get_ports {ring_out_valid ring_out_head ring_out_data*}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_head ring_out_data*}]
