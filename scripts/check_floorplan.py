@@ -1,0 +1,451 @@
+#!/usr/bin/env python3
+"""Hold the placed lane and array to their floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# The floorplan sizes the lane from the netlist. Snapping the width to a
+# whole site and estimating the taps ahead of tapcell move the result by
+# well under 0.1 point, so anything beyond half a point means the floorplan
+# no longer matches the netlist it was sized from.
+UTILIZATION_TOLERANCE = 0.5
+
+# Lane origins in the array snap up to a 0.192 um grid, so each gap may come
+# out up to one step wider than asked for, never narrower.
+GAP_STEP = 0.192
+
+METALS = [f"M{index}" for index in range(1, 10)]
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, ok, what, detail=""):
+        print(f"{'ok  ' if ok else 'MISS'}  {what}" + (f": {detail}" if detail else ""))
+        if not ok:
+            self.misses += 1
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def read_lef(paths):
+    """Size and pin directions of every macro in the files."""
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": (0.0, 0.0), "pins": {}, "layers": set()}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS":
+                macros[name]["block"] = words[1] == "BLOCK"
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                macros[name]["pins"][pin] = words[1]
+            elif words[0] == "LAYER":
+                macros[name]["layers"].add(words[1])
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return macros
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    scale = design["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+        return found.group(1) if found else ""
+
+    design["rows"] = [
+        (float(x) / scale, float(y) / scale, int(count) * float(step) / scale, name)
+        for name, x, y, count, step in re.findall(
+            r"^ROW (\S+) \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)
+    ]
+
+    components = {}
+    for entry in section("COMPONENTS").split(";"):
+        found = re.search(r"- (\S+) (\S+)", entry)
+        if not found:
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        components[found.group(1)] = {
+            "master": found.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "location": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "location_dbu": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for entry in section("PINS").split(";"):
+        found = re.search(r"- (\S+) \+ NET (\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        pins[found.group(1)] = {
+            "net": found.group(2),
+            "direction": direction.group(1) if direction else "",
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "location": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
+        }
+    design["pins"] = pins
+
+    blockages = []
+    for entry in section("BLOCKAGES").split(";"):
+        found = re.search(r"- (LAYER (\S+)|PLACEMENT)(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if found:
+            kind = found.group(2) or "PLACEMENT"
+            partial = "PARTIAL" in found.group(3)
+            box = tuple(int(found.group(index)) / scale for index in range(4, 8))
+            blockages.append((kind, partial, box))
+    design["blockages"] = blockages
+
+    vias = {}
+    for entry in section("VIAS").split(";"):
+        found = re.search(r"- (\S+)", entry)
+        if not found:
+            continue
+        layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", entry)
+        if layers:
+            vias[found.group(1)] = [layers.group(1), layers.group(2)]
+        else:
+            vias[found.group(1)] = sorted(set(re.findall(r"RECT (M\d)", entry)))
+    design["vias"] = vias
+
+    shapes = []
+    for entry in section("SPECIALNETS").split(";"):
+        for layer, width, points, via in re.findall(
+                r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? ((?:\( [-\d*]+ [-\d*]+(?: [-\d]+)? \) ?)+)(\S+)?", entry):
+            coords = re.findall(r"\( ([-\d*]+) ([-\d*]+)", points)
+            resolved = []
+            for x, y in coords:
+                last = resolved[-1] if resolved else (0, 0)
+                resolved.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            half = int(width) / 2
+            xs = [point[0] for point in resolved]
+            ys = [point[1] for point in resolved]
+            if len(resolved) > 1:
+                shapes.append((layer, ((min(xs) - half) / scale, (min(ys) - half) / scale,
+                                       (max(xs) + half) / scale, (max(ys) + half) / scale)))
+            if via and not via.startswith("("):
+                x, y = resolved[-1]
+                for via_layer in vias.get(via, [layer]):
+                    shapes.append((via_layer, ((x - 500) / scale, (y - 500) / scale,
+                                               (x + 500) / scale, (y + 500) / scale)))
+    design["special_shapes"] = shapes
+
+    nets = {}
+    for entry in section("NETS").split(";\n"):
+        found = re.search(r"- (\S+)", entry)
+        if not found:
+            continue
+        nets[found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+    design["nets"] = nets
+    design["routed_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d)", section("NETS")))
+    return design
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def component_box(component, macros):
+    width, height = macros.get(component["master"], {"size": (0.0, 0.0)})["size"]
+    x, y = component["location"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def edge_of(pin, die):
+    x, y = pin["location"]
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_layers(report, level, design, settings, limit, lef_macro=None):
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    report.check(top == limit, f"{level}: top routing layer in the settings", f"{top}, must be {limit}")
+    highest = METALS.index(limit)
+    used = {pin["layer"] for pin in design["pins"].values() if pin["use"] == "SIGNAL" and pin["layer"]}
+    used |= design["routed_layers"]
+    above = sorted(layer for layer in used if layer in METALS and METALS.index(layer) > highest)
+    report.check(not above, f"{level}: signal pins and wires on {limit} or below", " ".join(above) or "")
+    if lef_macro is not None:
+        above = sorted(layer for layer in lef_macro["layers"] if layer in METALS and METALS.index(layer) > highest)
+        report.check(not above, f"{level}: abstract LEF on {limit} or below", " ".join(above) or "")
+
+
+def check_orientation(report, level, design, macros):
+    blocks = {name: part for name, part in design["components"].items()
+              if macros.get(part["master"], {}).get("block")}
+    turned = sorted(f"{name} {part['orient']}" for name, part in blocks.items() if part["orient"] != "N")
+    report.check(blocks and not turned, f"{level}: {len(blocks)} macros R0", ", ".join(turned))
+    off_grid = sorted(name for name, part in blocks.items()
+                      if part["location_dbu"] is None or any(value % (design["units"] // 1000) for value in part["location_dbu"]))
+    report.check(not off_grid, f"{level}: macros on the 1 nm manufacturing grid", ", ".join(off_grid))
+    return blocks
+
+
+def trace_clock(design, macros, net, drivers):
+    """Name of the port that clocks a net, through buffers, inverters and clock gates."""
+    for _ in range(64):
+        source = drivers.get(net)
+        if source is None:
+            return None
+        instance, pin = source
+        if instance == "PIN":
+            return pin
+        master = macros.get(design["components"][instance]["master"], {})
+        inputs = [name for name, direction in master.get("pins", {}).items() if direction == "INPUT"]
+        chosen = "CLK" if "CLK" in inputs else (inputs[0] if len(inputs) == 1 else None)
+        if chosen is None:
+            return None
+        net = design["pin_nets"].get((instance, chosen))
+    return None
+
+
+def check_chains(report, design, macros, settings):
+    pin_nets = {}
+    loads = defaultdict(list)
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port = design["pins"].get(pin, {})
+                if port.get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads[net].append(("PIN", pin))
+                continue
+            pin_nets[(instance, pin)] = net
+            master = macros.get(design["components"].get(instance, {}).get("master"), {})
+            if master.get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+    design["pin_nets"] = pin_nets
+
+    flops = {name for name, part in design["components"].items() if part["master"].startswith("SDFH")}
+    chains = int(settings.get("SCAN_CORE_CHAINS", "8")) + 1
+    core_clock = settings.get("SCAN_CORE_CLOCK", "clk")
+    ring_clock = settings.get("SCAN_RING_CLOCK", "ring_clk")
+    on_chain = set()
+    lengths = []
+    for chain in range(chains):
+        net = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
+        members = []
+        clocks = set()
+        end = None
+        while net is not None and len(members) <= len(flops):
+            if ("PIN", f"scan_out[{chain}]") in loads[net]:
+                end = net
+                break
+            step = [instance for instance, pin in loads[net] if pin == "SI" and instance in flops]
+            if len(step) != 1:
+                break
+            members.append(step[0])
+            clocks.add(trace_clock(design, macros, pin_nets.get((step[0], "CLK")), drivers))
+            net = pin_nets.get((step[0], "QN"))
+        want = ring_clock if chain == chains - 1 else core_clock
+        report.check(end is not None and members, f"lane: chain {chain} runs scan_in[{chain}] to scan_out[{chain}]",
+                     f"{len(members)} flops")
+        report.check(clocks == {want}, f"lane: chain {chain} on {want} only", " ".join(sorted(map(str, clocks))))
+        if members:
+            last = members[-1]
+            source = drivers.get(pin_nets.get((last, "D")))
+            while source and source[0] != "PIN" and source[0] not in flops:
+                master = macros.get(design["components"][source[0]]["master"], {})
+                inputs = [name for name, direction in master.get("pins", {}).items() if direction == "INPUT"]
+                source = drivers.get(pin_nets.get((source[0], inputs[0]))) if len(inputs) == 1 else None
+            crossing = bool(source and source[0] in flops and
+                            trace_clock(design, macros, pin_nets.get((source[0], "CLK")), drivers) != want)
+            report.check(not crossing, f"lane: chain {chain} does not end on a synchronizer's first stage", last)
+        on_chain.update(members)
+        lengths.append(len(members))
+    core = lengths[:-1]
+    report.check(core and max(core) - min(core) <= 1, "lane: core chains balanced within one flop",
+                 " ".join(map(str, core)))
+    report.check(on_chain == flops, "lane: every scan flop on a chain", f"{len(on_chain)} of {len(flops)}")
+
+
+def check_lane(report, folder, settings, macros):
+    floorplan = read_def(folder / "2_1_floorplan.def")
+    placed = read_def(folder / "3_3_place.def")
+    die = placed["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"lane {width:.3f} x {height:.3f} um")
+
+    area = 0.0
+    for part in floorplan["components"].values():
+        master = macros.get(part["master"])
+        if master is None:
+            report.check(False, f"lane: LEF for {part['master']}")
+            return
+        area += master["size"][0] * master["size"][1]
+    utilization = 100.0 * area / (width * height)
+    target = float(settings["CORE_UTILIZATION"])
+    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"lane: floorplan utilization {target:.0f}% within {UTILIZATION_TOLERANCE} point",
+                 f"{utilization:.2f}% (cells, taps and RAMs over the core)")
+
+    blocks = check_orientation(report, "lane", placed, macros)
+    flush = [name for name, part in blocks.items()
+             if die[3] - component_box(part, macros)[3] >= 0.27]
+    report.check(not flush, "lane: RAMs flush with the north edge", ", ".join(flush))
+
+    sides = {"in_": "west", "val_": "east", "off_": "east", "ring_in_": "east", "ring_out_": "east",
+             "clk": "south", "rst_n": "south", "ring_clk": "south", "ring_rst_n": "south", "scan_": "south"}
+    wrong = []
+    for name, pin in placed["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        prefix = max((key for key in sides if name == key or (key.endswith("_") and name.startswith(key))),
+                     key=len, default=None)
+        if prefix is None or pin["location"] is None or edge_of(pin, die) != sides[prefix]:
+            wrong.append(name)
+    report.check(not wrong, "lane: pins on their sides", " ".join(wrong[:8]))
+    clock = placed["pins"]["clk"]["location"]
+    report.check(abs(clock[0] - width / 2) <= 1.0, "lane: clk at the middle of the south edge", f"x {clock[0]:.3f}")
+
+    check_layers(report, "lane", placed, settings, "M6", macros.get("tok_lane"))
+    supply_above = sorted({layer for layer, _ in placed["special_shapes"] if layer in METALS[6:]})
+    report.check(not supply_above, "lane: power grid on M6 or below", " ".join(supply_above))
+    check_chains(report, placed, macros, settings)
+
+
+def check_top(report, folder, settings, macros):
+    placed = read_def(folder / "3_3_place.def")
+    die = placed["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"array {width:.3f} x {height:.3f} um")
+
+    blocks = check_orientation(report, "array", placed, macros)
+    lanes = {name: component_box(part, macros) for name, part in blocks.items()
+             if part["master"] == settings["LANE_CELL"]}
+    columns = sorted({box[0] for box in lanes.values()})
+    rows = sorted({box[1] for box in lanes.values()})
+    report.check(len(lanes) == 8 and len(columns) == 2 and len(rows) == 4, "array: lanes in two columns and four rows",
+                 f"{len(lanes)} lanes, {len(columns)} columns, {len(rows)} rows")
+    if len(columns) != 2 or len(rows) != 4:
+        return
+    lane_width, lane_height = macros[settings["LANE_CELL"]]["size"]
+
+    channel = float(settings["LANE_CHANNEL"])
+    band = float(settings["LANE_BAND"])
+    gaps = {
+        "west strip": columns[0] - die[0],
+        "middle channel": columns[1] - columns[0] - lane_width,
+        "east strip": die[2] - columns[1] - lane_width,
+        "south strip": rows[0] - die[1],
+        "channel rows 0-1": rows[1] - rows[0] - lane_height,
+        "channel rows 2-3": rows[3] - rows[2] - lane_height,
+        "north strip": die[3] - rows[3] - lane_height,
+    }
+    for name, gap in gaps.items():
+        report.check(channel - 1e-6 <= gap < channel + GAP_STEP, f"array: {name} {channel:g} um", f"{gap:.3f}")
+    gap = rows[2] - rows[1] - lane_height
+    report.check(band - 1e-6 <= gap < band + GAP_STEP, f"array: band rows 1-2 {band:g} um", f"{gap:.3f}")
+
+    size = float(settings["KEEPOUT_SIZE"])
+    centre = (float(settings["KEEPOUT_X"]) * width, float(settings["KEEPOUT_Y"]) * height)
+    hard = [box for kind, partial, box in placed["blockages"] if kind == "PLACEMENT" and not partial
+            and abs(box[2] - box[0] - size) < 0.01 and abs(box[3] - box[1] - size) < 0.01]
+    report.check(len(hard) == 1, "array: one hard placement blockage of the keep-out's size", f"{len(hard)}")
+    if not hard:
+        return
+    keepout = hard[0]
+    middle = ((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2)
+    report.check(abs(middle[0] - centre[0]) <= 0.3 and abs(middle[1] - centre[1]) <= 0.3,
+                 "array: keep-out centred at (0.35 W, 0.5 H)",
+                 f"({middle[0]:.3f}, {middle[1]:.3f}) for ({centre[0]:.3f}, {centre[1]:.3f})")
+    covered = {kind for kind, partial, box in placed["blockages"]
+               if kind in METALS and box[0] <= keepout[0] and box[1] <= keepout[1]
+               and box[2] >= keepout[2] and box[3] >= keepout[3]}
+    missing = [layer for layer in METALS[:5] if layer not in covered]
+    report.check(not missing, "array: keep-out has routing blockages on M1 to M5", " ".join(missing))
+    inside = [name for name, part in placed["components"].items()
+              if part["location"] is not None and overlaps(component_box(part, macros), keepout)]
+    report.check(not inside, "array: no cell in the keep-out", " ".join(inside[:8]))
+    metal = sorted({layer for layer, box in placed["special_shapes"] if layer in METALS[:5] and overlaps(box, keepout)})
+    report.check(not metal, "array: no M1 to M5 shape in the keep-out", " ".join(metal))
+
+    lane_rows = [(row, row + lane_height) for row in rows]
+    half_span = float(settings["RESULT_PIN_SPAN"]) / 2
+    wrong = []
+    for name, pin in placed["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        if pin["location"] is None:
+            wrong.append(name)
+            continue
+        side = edge_of(pin, die)
+        stream = re.match(r"in(\d+)_", name)
+        if stream:
+            bottom, top = lane_rows[int(stream.group(1)) % 4]
+            good = side == "west" and bottom <= pin["location"][1] <= top
+        elif re.match(r"(val_|off_|ring_)", name):
+            good = side == "east" and abs(pin["location"][1] - height / 2) <= half_span
+        else:
+            good = side == "south"
+        if not good:
+            wrong.append(name)
+    report.check(not wrong, "array: pins on their sides, streams beside their rows", " ".join(wrong[:8]))
+    clock = placed["pins"]["clk"]["location"]
+    report.check(abs(clock[0] - width / 2) <= 1.0, "array: clk at the middle of the south edge", f"x {clock[0]:.3f}")
+    check_layers(report, "array", placed, settings, "M7")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lane", type=Path, required=True, help="lane results folder")
+    parser.add_argument("--top", type=Path, required=True, help="array results folder")
+    parser.add_argument("--lane-config", type=Path, required=True)
+    parser.add_argument("--top-config", type=Path, required=True)
+    parser.add_argument("--lef", type=Path, action="append", required=True,
+                        help="cell and block LEFs, the lane's abstract among them")
+    args = parser.parse_args()
+
+    macros = read_lef(args.lef)
+
+    report = Report()
+    try:
+        check_lane(report, args.lane, read_config(args.lane_config), macros)
+        check_top(report, args.top, read_config(args.top_config), macros)
+    except (OSError, KeyError) as fault:
+        report.check(False, "inputs readable", str(fault))
+    print(f"{report.misses} missed")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
