@@ -1,0 +1,665 @@
+// Self-checking testbench of the tok_array top
+`timescale 1ns / 1ps
+
+module tb_array;
+  import tok_tb_pkg::*;
+
+  localparam int LANES = 8;
+  localparam logic [15:0] ARRAY_ID = 16'h5450;
+  localparam int TOP_SCRATCH = 2;
+
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  real period_ns;
+  string test;
+  int seed;
+  longint cycle;
+
+  logic [255:0] in_tdata [LANES];
+  logic [63:0] in_tuser [LANES];
+  logic in_tlast [LANES];
+  logic in_tvalid [LANES];
+  logic in_tready [LANES];
+  logic [511:0] val_tdata;
+  logic [63:0] val_tkeep;
+  logic [2:0] val_tid;
+  logic val_tvalid;
+  logic val_tready;
+  logic [255:0] off_tdata;
+  logic [31:0] off_tkeep;
+  logic [15:0] off_tuser;
+  logic [2:0] off_tid;
+  logic off_tvalid;
+  logic off_tready;
+  logic ring_in_valid;
+  logic ring_in_head;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_head;
+  logic [15:0] ring_out_data;
+  logic [8:0] scan_out;
+
+  tok_array dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in0_tdata     (in_tdata[0]),
+    .in0_tuser     (in_tuser[0]),
+    .in0_tlast     (in_tlast[0]),
+    .in0_tvalid    (in_tvalid[0]),
+    .in0_tready    (in_tready[0]),
+    .in1_tdata     (in_tdata[1]),
+    .in1_tuser     (in_tuser[1]),
+    .in1_tlast     (in_tlast[1]),
+    .in1_tvalid    (in_tvalid[1]),
+    .in1_tready    (in_tready[1]),
+    .in2_tdata     (in_tdata[2]),
+    .in2_tuser     (in_tuser[2]),
+    .in2_tlast     (in_tlast[2]),
+    .in2_tvalid    (in_tvalid[2]),
+    .in2_tready    (in_tready[2]),
+    .in3_tdata     (in_tdata[3]),
+    .in3_tuser     (in_tuser[3]),
+    .in3_tlast     (in_tlast[3]),
+    .in3_tvalid    (in_tvalid[3]),
+    .in3_tready    (in_tready[3]),
+    .in4_tdata     (in_tdata[4]),
+    .in4_tuser     (in_tuser[4]),
+    .in4_tlast     (in_tlast[4]),
+    .in4_tvalid    (in_tvalid[4]),
+    .in4_tready    (in_tready[4]),
+    .in5_tdata     (in_tdata[5]),
+    .in5_tuser     (in_tuser[5]),
+    .in5_tlast     (in_tlast[5]),
+    .in5_tvalid    (in_tvalid[5]),
+    .in5_tready    (in_tready[5]),
+    .in6_tdata     (in_tdata[6]),
+    .in6_tuser     (in_tuser[6]),
+    .in6_tlast     (in_tlast[6]),
+    .in6_tvalid    (in_tvalid[6]),
+    .in6_tready    (in_tready[6]),
+    .in7_tdata     (in_tdata[7]),
+    .in7_tuser     (in_tuser[7]),
+    .in7_tlast     (in_tlast[7]),
+    .in7_tvalid    (in_tvalid[7]),
+    .in7_tready    (in_tready[7]),
+    .val_tdata     (val_tdata),
+    .val_tkeep     (val_tkeep),
+    .val_tid       (val_tid),
+    .val_tvalid    (val_tvalid),
+    .val_tready    (val_tready),
+    .off_tdata     (off_tdata),
+    .off_tkeep     (off_tkeep),
+    .off_tuser     (off_tuser),
+    .off_tid       (off_tid),
+    .off_tvalid    (off_tvalid),
+    .off_tready    (off_tready),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_head  (ring_in_head),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_head (ring_out_head),
+    .ring_out_data (ring_out_data),
+    .scan_en       (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Sources
+  int release_count [LANES];
+  int pause_beat [LANES];
+  int gap_percent [LANES];
+  int gap_max [LANES];
+  int plan_position [LANES];
+  bit running [LANES];
+  int beat [LANES];
+  longint accepted [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    tok_tb_source #(.LANE(lane)) source (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .cycle        (cycle),
+      .release_count(release_count[lane]),
+      .pause_beat   (pause_beat[lane]),
+      .gap_percent  (gap_percent[lane]),
+      .gap_max      (gap_max[lane]),
+      .plan_position(plan_position[lane]),
+      .running      (running[lane]),
+      .beat         (beat[lane]),
+      .accepted     (accepted[lane]),
+      .tdata        (in_tdata[lane]),
+      .tuser        (in_tuser[lane]),
+      .tlast        (in_tlast[lane]),
+      .tvalid       (in_tvalid[lane]),
+      .tready       (in_tready[lane])
+    );
+  end
+
+  tok_tb_ring #(.NODES(LANES + 1)) ring (
+    .ring_clk  (ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .in_valid  (ring_in_valid),
+    .in_head   (ring_in_head),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_head  (ring_out_head),
+    .out_data  (ring_out_data)
+  );
+
+  // Clocks
+  // ring_clk starts 3.3 ns late so that its edges never line up with clk's.
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // Output sinks
+  int val_ready_percent;
+  int off_ready_percent;
+
+  initial begin
+    val_tready = 1'b0;
+    off_tready = 1'b0;
+    val_ready_percent = 100;
+    off_ready_percent = 100;
+    cycle = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      release_count[lane] = 0;
+      pause_beat[lane] = -1;
+      gap_percent[lane] = 0;
+      gap_max[lane] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    val_tready <= random_below(100) < val_ready_percent;
+    off_tready <= random_below(100) < off_ready_percent;
+  end
+
+  // Output monitor
+  bit core_in_reset;
+  bit flush_request;
+  bit val_held;
+  bit off_held;
+  logic [511:0] val_data_held;
+  logic [63:0] val_keep_held;
+  logic [2:0] val_id_held;
+  logic [255:0] off_data_held;
+  logic [31:0] off_keep_held;
+  logic [15:0] off_user_held;
+  logic [2:0] off_id_held;
+  longint value_beats;
+  longint partial_value_beats;
+  longint offset_beats;
+  longint partial_offset_beats;
+
+  initial begin
+    core_in_reset = 0;
+    flush_request = 0;
+    val_held = 0;
+    off_held = 0;
+    value_beats = 0;
+    partial_value_beats = 0;
+    offset_beats = 0;
+    partial_offset_beats = 0;
+  end
+
+  function automatic int contiguous_ones(logic [63:0] mask);
+    int count = 0;
+    while (count < 64 && mask[count])
+      count++;
+    return (mask >> count) == 0 ? count : -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int count;
+
+    if (core_in_reset) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (in_tready[lane])
+          fail($sformatf("in%0d_tready high in reset", lane));
+      if (val_tvalid || off_tvalid)
+        fail($sformatf("in reset: val_tvalid %0b off_tvalid %0b", val_tvalid, off_tvalid));
+    end
+
+    if (val_held && !core_in_reset
+        && (!val_tvalid || val_tdata != val_data_held || val_tkeep != val_keep_held || val_tid != val_id_held))
+      fail("value beat changed while val_tready was low");
+    if (off_held && !core_in_reset
+        && (!off_tvalid || off_tdata != off_data_held || off_tkeep != off_keep_held || off_tuser != off_user_held
+            || off_tid != off_id_held))
+      fail("offset beat changed while off_tready was low");
+
+    if (val_tvalid && val_tready) begin
+      count = contiguous_ones(val_tkeep);
+      if (count <= 0)
+        fail($sformatf("val_tkeep %016x", val_tkeep));
+      if (val_tid >= LANES)
+        fail($sformatf("val_tid %0d", val_tid));
+      value_beats++;
+      if (count < 64)
+        partial_value_beats++;
+      for (int i = 0; i < count; i++)
+        checks[val_tid].add_value(val_tdata[8 * i +: 8], cycle);
+      checks[val_tid].resolve();
+    end
+
+    if (off_tvalid && off_tready) begin
+      count = contiguous_ones({32'd0, off_tkeep});
+      if (count <= 0 || count % 4 != 0)
+        fail($sformatf("off_tkeep %08x", off_tkeep));
+      if (off_tid >= LANES)
+        fail($sformatf("off_tid %0d", off_tid));
+      offset_beats++;
+      if (count < 32)
+        partial_offset_beats++;
+      for (int i = 0; i < count / 4; i++)
+        checks[off_tid].add_offset(off_tdata[32 * i +: 32], off_tuser[i], off_tuser[8 + i], cycle);
+    end
+
+    val_held <= val_tvalid && !val_tready;
+    val_data_held <= val_tdata;
+    val_keep_held <= val_tkeep;
+    val_id_held <= val_tid;
+    off_held <= off_tvalid && !off_tready;
+    off_data_held <= off_tdata;
+    off_keep_held <= off_tkeep;
+    off_user_held <= off_tuser;
+    off_id_held <= off_tid;
+
+    if (!rst_n && !core_in_reset)
+      flush_request <= 1;
+    core_in_reset <= !rst_n;
+  end
+
+  // Everything in flight at a core reset is lost; flush once this edge's transfers are recorded.
+  always @(negedge clk) begin
+    if (flush_request) begin
+      flush_request = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        checks[lane].reset_flush();
+    end
+  end
+
+  // Resets
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    $display("core reset at cycle %0d for %0d cycles", cycle, cycles);
+    rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(negedge ring_clk);
+    $display("ring reset at cycle %0d for %0d ring cycles", cycle, cycles);
+    ring_rst_n = 1'b0;
+    repeat (cycles)
+      @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Traffic control
+
+  task automatic release_all();
+    for (int lane = 0; lane < LANES; lane++)
+      release_count[lane] = plan_length(lane);
+  endtask
+
+  task automatic stop_sources();
+    for (int lane = 0; lane < LANES; lane++)
+      release_count[lane] = plan_position[lane] + (running[lane] ? 1 : 0);
+  endtask
+
+  function automatic bit drained();
+    for (int lane = 0; lane < LANES; lane++)
+      if (running[lane] || plan_position[lane] < release_count[lane] && plan_position[lane] < plan_length(lane)
+          || !checks[lane].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_drained(int limit = 60000);
+    for (int waited = 0; !drained(); waited++) begin
+      if (waited > limit) begin
+        for (int lane = 0; lane < LANES; lane++)
+          checks[lane].final_check();
+        fail("the array did not drain");
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic expect_no_output(int cycles);
+    longint earlier = value_beats + offset_beats;
+    repeat (cycles)
+      @(posedge clk);
+    if (value_beats + offset_beats != earlier)
+      fail("disabled lanes produced results");
+  endtask
+
+  int all_lanes[$];
+
+  initial
+    for (int lane = 0; lane < LANES; lane++)
+      all_lanes.push_back(lane);
+
+  function automatic void fill(ref logic [15:0] values[$], input logic [15:0] value);
+    values.delete();
+    for (int lane = 0; lane < LANES; lane++)
+      values.push_back(value);
+  endfunction
+
+  // Lane k takes set (first + k) modulo count.
+  task automatic commit_all(int first, int count);
+    int configurations[$];
+    for (int lane = 0; lane < LANES; lane++)
+      configurations.push_back((first + lane) % count);
+    ring.commit_many(all_lanes, configurations);
+  endtask
+
+  task automatic random_sinks(int cycles);
+    int modes[5] = '{100, 90, 50, 10, 0};
+    for (int elapsed = 0; elapsed < cycles;) begin
+      int length;
+      val_ready_percent = modes[random_below(5)];
+      off_ready_percent = modes[random_below(5)];
+      if (val_ready_percent == 0 && off_ready_percent == 0)
+        off_ready_percent = 30;
+      length = val_ready_percent == 0 || off_ready_percent == 0 ? 40 : 300;
+      repeat (length)
+        @(posedge clk);
+      elapsed += length;
+    end
+    val_ready_percent = 100;
+    off_ready_percent = 100;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint start [LANES];
+    real rate;
+    real lowest = 2.0;
+    logic [15:0] input_levels[$];
+    logic [15:0] value_levels[$];
+    logic [15:0] offset_levels[$];
+    localparam int WINDOW = 3500;
+
+    commit_all(0, 2);
+    release_all();
+    repeat (200)
+      @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      start[lane] = accepted[lane];
+    repeat (WINDOW)
+      @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (plan_position[lane] >= plan_length(lane))
+        fail($sformatf("lane %0d ran out of input inside the measured window", lane));
+      rate = real'(accepted[lane] - start[lane]) / WINDOW;
+      $display("lane %0d accepted %0.3f beats per cycle", lane, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE lane_beats_per_cycle %0.3f", lowest);
+
+    wait_drained();
+    $display("value beats %0d (%0d partial), offset beats %0d (%0d partial)", value_beats, partial_value_beats,
+             offset_beats, partial_offset_beats);
+    ring.wait_cycles(20);
+    ring.read_many(all_lanes, REG_IN_LEVEL_MAX, input_levels);
+    ring.read_many(all_lanes, REG_VAL_LEVEL_MAX, value_levels);
+    ring.read_many(all_lanes, REG_OFF_LEVEL_MAX, offset_levels);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d IN_LEVEL_MAX %0d VAL_LEVEL_MAX %0d OFF_LEVEL_MAX %0d", lane, input_levels[lane][7:0],
+               value_levels[lane][7:0], offset_levels[lane][6:0]);
+    ring.check_counters_many(all_lanes);
+  endtask
+
+  task automatic test_latency();
+    localparam int LIMIT = 24;
+    ring.commit(0, 0);
+    release_count[0] = plan_length(0);
+    wait_drained();
+    $display("%0d records measured", checks[0].latency_records);
+    $display("FIGURE uncontended_latency_cycles %0d", checks[0].latency_max);
+    $display("burst_latency_cycles %0d", checks[0].burst_latency_max);
+    if (checks[0].latency_max > LIMIT)
+      fail($sformatf("uncontended latency %0d cycles, above the limit of %0d", checks[0].latency_max, LIMIT));
+  endtask
+
+  task automatic test_stalls();
+    commit_all(0, 4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      gap_percent[lane] = 5 * lane;
+      gap_max[lane] = 4;
+    end
+    release_all();
+    random_sinks(6000);
+    wait_drained();
+    $display("value beats %0d (%0d partial), offset beats %0d (%0d partial)", value_beats, partial_value_beats,
+             offset_beats, partial_offset_beats);
+  endtask
+
+  task automatic test_ring();
+    int ids[$];
+    int configurations[$];
+    int cleared[$];
+    logic [15:0] lane_values[$];
+    logic [1:0] status;
+    logic [15:0] value;
+
+    // top registers
+    ring.expect_read(-1, 0, 16'hFFFF, ARRAY_ID);
+    ring.expect_read(-1, 1, 16'h000F, 16'(LANES));
+    ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'h0000);
+    ring.write(-1, TOP_SCRATCH, 16'hA5C3);
+    ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'hA5C3);
+    ids.push_back(ring.send(0, 1, 0, 16'h1111));
+    ids.push_back(ring.send(0, 1, 1, 16'h2222));
+    for (int register = 3; register < 16; register++) begin
+      ids.push_back(ring.send(0, 0, register, 16'h0));
+      ids.push_back(ring.send(0, 1, register, 16'h3333));
+    end
+    foreach (ids[i])
+      ring.expect_status(ids[i], STATUS_ERROR, $sformatf("top error access %0d", i));
+    ring.expect_read(-1, 0, 16'hFFFF, ARRAY_ID);
+    ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'hA5C3);
+
+    // every lane by its own hop count
+    ids.delete();
+    lane_values.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ids.push_back(ring.send(ring.lane_hop(lane), 1, REG_DELIM_LO, 16'h1000 + 16'(lane)));
+      lane_values.push_back(16'h1000 + 16'(lane));
+    end
+    foreach (ids[i])
+      ring.expect_status(ids[i], STATUS_DONE, "DELIM_LO write");
+    ring.expect_read_many(all_lanes, REG_DELIM_LO, 16'hFFFF, lane_values);
+
+    // reserved bits travel with the request
+    ids.delete();
+    ids.push_back(ring.send(3, 0, REG_DELIM_LO, 16'h0, 5'h15));
+    ids.push_back(ring.send(0, 0, TOP_SCRATCH, 16'h0, 5'h0A));
+    foreach (ids[i])
+      ring.expect_status(ids[i], STATUS_DONE, "request with reserved bits");
+
+    // beyond the last lane: comes back unanswered and writes nothing
+    ids.delete();
+    for (int hop = LANES + 1; hop < 16; hop++) begin
+      ids.push_back(ring.send(hop, 1, REG_DELIM_LO, 16'hBEEF));
+      ids.push_back(ring.send(hop, 0, REG_DELIM_LO, 16'h0));
+    end
+    foreach (ids[i]) begin
+      ring.result(ids[i], status, value);
+      if (status != 2'b00)
+        fail($sformatf("request %0d beyond the last lane was answered", i));
+    end
+
+    // response headers pass untouched, stray data words vanish, a lone header writes nothing
+    ring.send_word(1'b1, {4'd3, 1'b1, STATUS_DONE, 5'd0, 4'(REG_DELIM_LO)});
+    ring.send_word(1'b0, 16'hDEAD);
+    ring.send_word(1'b0, 16'hBAD0);
+    ring.send_idle(1);
+    ring.send_word(1'b0, 16'hBAD1);
+    ring.send_word(1'b1, {4'd4, 1'b1, 2'b00, 5'd0, 4'(REG_DELIM_LO)});
+    ring.send_idle(2);
+    ring.send_word(1'b1, {4'd5, 1'b1, 2'b00, 5'd0, 4'(REG_DELIM_LO)});
+    ring.send_word(1'b1, {4'd0, 1'b0, 2'b00, 5'd0, 4'(TOP_SCRATCH)});
+    ring.send_word(1'b0, 16'h0000);
+    ring.wait_cycles(40);
+    ring.expect_read_many(all_lanes, REG_DELIM_LO, 16'hFFFF, lane_values);
+    ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'hA5C3);
+
+    // lane register errors at both ends of the chain
+    ring.register_errors(0);
+    ring.register_errors(LANES - 1);
+
+    // traffic, then the counters of every lane
+    commit_all(0, LANES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      configurations.push_back(lane);
+      cleared.push_back(-1);
+    end
+    ring.check_shadow_many(all_lanes, configurations);
+    release_all();
+    wait_drained();
+    ring.check_counters_many(all_lanes);
+
+    // a ring reset clears SCRATCH and every lane's registers; the first read follows at once
+    ring_reset(4);
+    ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'h0000);
+    ring.expect_read(-1, 0, 16'hFFFF, ARRAY_ID);
+    ring.check_shadow_many(all_lanes, cleared);
+    ring.expect_disabled_many(all_lanes);
+  endtask
+
+  task automatic check_empty_disabled();
+    logic [15:0] zeros[$];
+    fill(zeros, 16'h0000);
+    ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'h0000);
+    ring.expect_read_many(all_lanes, REG_DELIM_LO, 16'hFFFF, zeros);
+    ring.expect_read_many(all_lanes, REG_PART, 16'hFFFF, zeros);
+    ring.expect_read_many(all_lanes, REG_COMMIT, 16'h0001, zeros);
+    ring.expect_disabled_many(all_lanes);
+    ring.check_counters_many(all_lanes);
+    expect_no_output(200);
+  endtask
+
+  task automatic test_resets();
+    check_empty_disabled();
+    ring.write(-1, TOP_SCRATCH, 16'h5A5A);
+    commit_all(0, 6);
+    for (int lane = 0; lane < LANES; lane++) begin
+      gap_percent[lane] = 10;
+      gap_max[lane] = 3;
+    end
+    release_all();
+
+    // core reset alone, at the minimum length and longer, the ring running on
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      repeat (300 + random_below(300))
+        @(posedge clk);
+      fork
+        core_reset(iteration == 0 ? 4 : 4 + random_below(20));
+        ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'h5A5A);
+      join
+    end
+
+    // ring reset alone: lanes finish their batch, then wait for a new set
+    repeat (400)
+      @(posedge clk);
+    ring_reset(4);
+    ring.send_idle(8);
+    ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'h0000);
+    ring.expect_disabled_many(all_lanes);
+    commit_all(2, 6);
+    repeat (400)
+      @(posedge clk);
+
+    // both together at the minimum length, sources stopped
+    stop_sources();
+    fork
+      core_reset(4);
+      ring_reset(4);
+    join
+    check_empty_disabled();
+    for (int lane = 0; lane < LANES; lane++)
+      release_count[lane] = plan_position[lane] + 2;
+    commit_all(4, 6);
+    wait_drained();
+    ring.check_counters_many(all_lanes);
+  endtask
+
+  // Watchdog
+  initial begin
+    #2ms;
+    fail("watchdog: the test did not finish in 2 ms");
+  end
+
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    load_case({"tests/cases/array/", test});
+    for (int lane = 0; lane < LANES; lane++)
+      checks[lane] = new(lane);
+
+    // power-up, each reset at its minimum length
+    fork
+      begin
+        repeat (4)
+          @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    // The ring's behaviour in the first cycles after its reset is tested at the end of the ring and resets runs.
+    ring.send_idle(8);
+
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "stalls": test_stalls();
+      "ring": test_ring();
+      "resets": test_resets();
+      default: fail({"unknown test ", test});
+    endcase
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      checks[lane].final_check();
+      $display("lane %0d: %0d batches, %0d records, %0d value bytes checked", lane, checks[lane].batches_checked,
+               checks[lane].records_checked, checks[lane].bytes_checked);
+    end
+    if (checks[0].batches_checked == 0)
+      fail("no batch was checked");
+    $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule
