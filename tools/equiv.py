@@ -20,6 +20,18 @@ def platform_lists(platform):
     return values["LIB_SS"] + values["MACRO_LIBS"]
 
 
+def drop_output(netlist, top, port):
+    """Turn an output port of the top module into a plain wire."""
+    start = netlist.index(f"module {top}")
+    end = netlist.index("endmodule", start)
+    body = netlist[start:end]
+    header_end = body.index(";")
+    header = re.sub(rf"\s*\b{re.escape(port)}\b\s*,?", " ", body[:header_end], count=1)
+    header = re.sub(r",\s*\)$", ")", header.rstrip())
+    rest = re.sub(rf"\boutput(\s*\[[^]]*\])?\s+{re.escape(port)}\s*;", rf"wire\1 {port};", body[header_end:], count=1)
+    return netlist[:start] + header + rest + netlist[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -30,6 +42,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="eqcheck's budget_wall_s")
+    parser.add_argument("--const", action="append", default=[], help="NAME=0|1, an input held in both designs")
+    parser.add_argument("--remove-port", action="append", default=[], help="an output that scan added")
     parser.add_argument("files", nargs="+", type=Path)
     args = parser.parse_args()
 
@@ -40,13 +54,18 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     inputs = work / "in"
     inputs.mkdir(parents=True)
-    shutil.copyfile(args.netlist, inputs / "net.v")
+    netlist = args.netlist.read_text()
+    for port in args.remove_port:
+        netlist = drop_output(netlist, args.top, port)
+    (inputs / "net.v").write_text(netlist)
     shutil.copytree(args.stages, inputs / "stages")
 
     reference = [
         "gatesyn", "ref", "--top", args.top, "--unit-per-file", "--ignore-assertions",
         "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.found"),
     ]
+    for port in args.remove_port:
+        reference += ["--remove-port", port]
     for library in libraries:
         reference += ["--lib", library]
     reference += [str(path.resolve()) for path in args.files]
@@ -81,6 +100,9 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if args.const:
+        held = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.const))
+        job.append(f"constants: {{{held}}}")
     if len(args.clocks) < 2:
         job.remove("control_rule: off")
     (work / "job.yaml").write_text("\n".join(job) + "\n")

@@ -32,6 +32,11 @@ python3 tools/equiv.py --top $(1) --netlist $(2) --stages $(3) --work $(4) --pla
   --clocks $(6) --threads $(THREADS) --wall 3600 $(5)
 endef
 
+# the tools that the flow needs, present or stop
+tool-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
+
 # versions, as the tools print them
 tool-versions:
 	@$(SYNTH_TOOL) --version
@@ -39,4 +44,4 @@ tool-versions:
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
 
-.PHONY: tool-versions
+.PHONY: tool-versions tool-check
