@@ -21,6 +21,8 @@ LANE_VIEWS ?=
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk)
+include $(wildcard checks.mk)
+include ci.mk
 
 ifeq ($(wildcard flow/flow.mk),)
 floorplan-lane place-lane floorplan-top place-top:

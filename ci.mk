@@ -1,0 +1,54 @@
+# Checks of every landing: function on both levels, the lane's flow through placement with its checks,
+# equivalence of the placed lane, early sign-off of both levels and the floorplan targets
+
+CI_DIR := $(BUILD)/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
+
+ci: tool-check ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
+
+ci-model:
+	@for tool in signoff verilator klayout; do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# bench, design and mutants; sign-off exits 0 for PARTIAL and for OPEN items that signoff/pending lists
+ci-function:
+	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
+	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/function_top
+
+# the placed lane: strict constraints, no unconstrained endpoint, legal macros, every supply pin on its net
+$(LANE_DIR)/3_4_check.ok: $(LANE_DIR)/3_3_place.odb flow/common/check_placed.tcl
+	rm -f $@
+	$(call run,lane,3_4_check,flow/common/check_placed.tcl,$(LANE_DIR)/3_3_place.odb)
+	touch $@
+
+$(TOP_DIR)/3_4_check.ok: $(TOP_DIR)/3_3_place.odb flow/common/check_placed.tcl
+	rm -f $@
+	$(call run,top,3_4_check,flow/common/check_placed.tcl,$(TOP_DIR)/3_3_place.odb)
+	touch $@
+
+ci-place: $(LANE_DIR)/3_4_check.ok $(TOP_DIR)/3_4_check.ok
+
+# equivalence of the placed, scan-stitched lane with the RTL, scan held off
+$(LANE_DIR)/3_3_place.v: export NETLIST_OUT = $(abspath $(LANE_DIR)/3_3_place.v)
+$(LANE_DIR)/3_3_place.v: $(LANE_DIR)/3_3_place.odb flow/common/write_netlist.tcl
+	$(call run,lane,3_3_netlist,flow/common/write_netlist.tcl,$(LANE_DIR)/3_3_place.odb)
+
+$(LANE_DIR)/equiv_placed.ok: $(LANE_DIR)/3_3_place.v
+	rm -f $@
+	$(call check_equivalence,tok_lane,$<,$(LANE_DIR)/synth_stages,$(LANE_DIR)/equiv_placed,$(RTL),clk ring_clk) \
+	  --const scan_en=0 --remove-port scan_out
+	touch $@
+
+ci-equiv: $(LANE_DIR)/equiv_placed.ok
+
+# constraints and taps of the placed lane; the top on its synthesized netlist
+ci-early: $(LANE_DIR)/3_3_place.odb $(TOP_DIR)/synth.v
+	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_DIR)/3_3_place.def --out $(CI_DIR)/early_lane
+	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
+
+ci-floorplan: check-floorplan
+
+ci-vt: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/3_3_place.def $(TOP_DIR)/3_3_place.def
+	python3 scripts/vt_mix.py $^
