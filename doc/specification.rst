@@ -32,10 +32,15 @@ of both output streams. The merges therefore interleave lanes and read
 several lanes in the same cycle. Draining one lane at a time would give only
 half of that, because a lane's value FIFO delivers 32 bytes per read.
 
-The parameter ``LANES`` (6 to 8, default 8) sets the number of lanes. It is
-fixed after the first synthesis, taking the value whose total cell count
-comes nearest 238,000. With fewer than eight lanes the two-column floorplan
-stays, and the top row loses its east lane first.
+The parameter ``LANES`` (6 to 8) sets the number of lanes. It is fixed
+after the first synthesis, taking the value whose total cell count comes
+nearest 238,000. That synthesis gave 42,230 cells a lane and 20,433 for the
+top with six lanes, so ``LANES`` is 6 (273,807 cells in all, against 318,600
+for seven), and six lanes give 163.2 GB/s. With fewer than eight lanes the two-column floorplan
+stays, and the top row loses its east lane first. With six lanes, lanes 6
+and 7 of the drawings below are absent, and at the design point the lanes
+fill 75% of each output stream, which gives the merges room to absorb
+bursts.
 
 Lane pipeline
 =============
@@ -372,47 +377,61 @@ middle, and the wide buses cross the RAMs on M5 and M6. The RAM rows sit
 flush with the core's north or south edge, because rows under 14 um beside a
 macro get no tap cells.
 
-The lane's size follows from its cell area and the shape of the top. The
-core area at 53% utilization (cells, taps and RAMs over the core) is
+The lane's size follows from its cell area and the shape of the top. We set
+the core at the floorplan so that the synthesized netlist fills 53% of it,
+counting cells, taps and RAMs:
 
 .. math::
 
-   A_\mathrm{core} = \frac{1.15\,A_\mathrm{cells} + A_\mathrm{hold} + A_\mathrm{RAM}}{0.53}
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{taps} + A_\mathrm{RAM}}{0.53}
 
-where :math:`A_\mathrm{cells}` is the synthesized cell area, 1.15 allows
-for cell growth from the scan netlist to routing, and
-:math:`A_\mathrm{hold}` is 3,600 buffers of 0.073 um\ :sup:`2`. The RAMs
-take 2,481 um\ :sup:`2` (eight of 8.36 x 33.6 um and one of 8.36 x 28 um).
+The other 47% is the room for what the layout adds: scan flip-flops are
+larger than plain ones, repair buffers and resizing, the clock tree and the
+hold buffers at the RAM inputs (about 3,600 of 0.073 um\ :sup:`2`). Those
+grew the cell area by 8 to 24% on ASAP7 blocks of this kind, so a lane that
+starts at 53% is routed at about 62%. The RAMs take 2,481 um\ :sup:`2`
+(eight of 8.36 x 33.6 um and one of 8.36 x 28 um).
 
 The shape comes from the top, which must be about twice as wide as tall.
 With the arrangement below, the top is :math:`2w + 36` um wide and
-:math:`4h + 96` um tall for a lane of :math:`w \times h`, so a 2:1 top
-needs :math:`w = 4h + 78`. Solving that with :math:`w h = A_\mathrm{core}`
-gives the lane.
+:math:`4h + 96` um tall for a lane of :math:`w \times h`. The first estimate
+solved :math:`w = 4h + 78` with :math:`w h = A_\mathrm{core}`. The first
+synthesis gave a lane 1.5 times the planned cell count, and we kept the
+lane 57 um tall and let its width grow, because a taller lane would add
+four times its growth to the top's height while a wider one adds twice its
+growth to the width. The top stays within 10% of 2:1.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - first estimate
-   * - cell area, 28,000 cells at about 0.2 um\ :sup:`2`
+     - first synthesis
+   * - lane cells
+     - 28,000
+     - 42,230 (14,882 flip-flops)
+   * - cell area
      - 5,653 um\ :sup:`2`
-   * - with 15% growth
-     - 6,501 um\ :sup:`2`
-   * - hold buffers
-     - 262 um\ :sup:`2`
+     - 7,269 um\ :sup:`2` (placer's count)
+   * - taps
+     - included in the cell area
+     - 372 um\ :sup:`2` (3,552 taps)
    * - RAMs
+     - 2,481 um\ :sup:`2`
      - 2,481 um\ :sup:`2`
    * - core at 53%
      - 17,442 um\ :sup:`2`
+     - 18,585 um\ :sup:`2`
    * - lane
      - 306 x 57 um
+     - 326.2 x 57.0 um
    * - top
      - 648 x 324 um
+     - 688.7 x 324.5 um
 
-The first synthesis replaces the cell area in the first line, and the lane
-and top are derived again from it, rounded to the row height (0.27 um) and
-the placement grid.
+The lane's outline is rounded to the row height (0.27 um) and the site
+width. The placed lane of the first full flow run reached 60% utilization
+before the clock tree (runs record place-01).
 
 .. list-table:: Lane pins
    :header-rows: 1
