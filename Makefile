@@ -81,3 +81,27 @@ vt-lane: $(LANE_DIR)/synth.v
 
 vt-top: $(TOP_DIR)/synth.v
 	python3 scripts/vt_mix.py $<
+
+# layout pictures for the README, drawn by the open placer's viewer from a level's DEF
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+LANE_PICTURE_DEF ?= $(LANE_DIR)/3_3_place.def
+TOP_PICTURE_DEF ?= $(TOP_DIR)/3_3_place.def
+
+doc/images/%.png: FORCE
+	@mkdir -p doc/images $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(PICTURE_EXTRA_LEFS)" PICTURE_DEF=$(PICTURE_DEF) \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$(abspath $(BUILD))/pictures/$*.png \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/$*.log 2>&1
+	convert $(BUILD)/pictures/$*.png -resize 1000x -strip -colors 64 $@
+
+doc/images/tok_lane.png: PICTURE_DEF = $(LANE_PICTURE_DEF)
+doc/images/tok_lane.png: PICTURE_RESOLUTION = 0.12
+doc/images/tok_array.png: PICTURE_DEF = $(TOP_PICTURE_DEF)
+doc/images/tok_array.png: PICTURE_RESOLUTION = 0.25
+doc/images/tok_array.png: PICTURE_EXTRA_LEFS = $(LANE_DIR)/tok_lane.lef
+
+pictures: doc/images/tok_lane.png doc/images/tok_array.png
+
+.PHONY: pictures

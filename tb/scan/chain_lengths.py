@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Chain lengths of a stitched netlist, as an include for the scan shift bench."""
+"""Chain lengths of a stitched netlist, as a package for the scan shift bench."""
 
 import argparse
 import re
@@ -33,9 +33,11 @@ def main():
 
     chains = len(lengths)
     text = [
-        f"localparam int CHAINS = {chains};",
-        f"localparam int CORE_CHAINS = {len(core_lengths)};",
-        f"localparam int CHAIN_LENGTH [{chains}] = '{{{', '.join(str(length) for length in lengths)}}};",
+        "package scan_chains_pkg;",
+        f"  localparam int CHAINS = {chains};",
+        f"  localparam int CORE_CHAINS = {len(core_lengths)};",
+        f"  localparam int CHAIN_LENGTH [{chains}] = '{{{', '.join(str(length) for length in lengths)}}};",
+        "endpackage",
     ]
     Path(args.out).write_text("\n".join(text) + "\n")
     print(f"{len(core_lengths)} chains on {found.group(1)}: {' '.join(map(str, core_lengths))}, "

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 
 module tb_scan_lane;
-  `include "scan_chains.svh"
+  import scan_chains_pkg::*;
 
   localparam real PERIOD_NS = 10.0;
 
