@@ -229,7 +229,51 @@ Faults found later
 Faults that the project finds after the reviews are added here with the same
 columns.
 
-=====  ============  ========  ===  ==========
-id     failing case  severity  fix  covered by
-=====  ============  ========  ===  ==========
-=====  ============  ========  ===  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - The lane's input skid took every cycle of ``in_tvalid`` as a beat,
+       whatever ``in_tready`` was. A source that held its beat while ready
+       was low wrote it again each cycle: after a core reset the next batch
+       gained records, and a disabled lane, or one whose configuration a
+       ring reset had cleared, overran its input FIFO (``IN_LEVEL_MAX`` 255
+       after 198 beats) and lost records.
+     - serious
+     - The skid takes a beat only on a handshake. The top's input stage holds
+       its beat while the lane is not ready and has a spare entry for the
+       beat taken as the lane's ready falls.
+     - ``tb_lane +test=commit``, ``+test=reset_core``, ``+test=reset_ring``
+       and ``+test=stalls``
+   * - F-2
+     - The top's ring node stayed in reset for two ``ring_clk`` edges after
+       ``ring_rst_n`` rose, and the lanes for two more, so a ring word sent
+       in the first cycle after the reset was dropped.
+     - serious
+     - The top's node takes the reset pin directly and each lane one
+       registered copy, which has risen by the time the word reaches it.
+     - ``tb_array +test=ring`` and ``+test=resets``
+   * - F-3
+     - The input FIFO's ``head_select`` drove about 248 loads through one
+       inverter, at the start of the lane's longest path (the matcher's
+       lookahead).
+     - minor
+     - One copy per RAM and one for the three lookahead bytes, each driving
+       at most 65 loads. The lookahead also takes its own copy of the
+       matcher's ``skid_valid``.
+     - Loads per copy in the lane's synthesized netlist
+   * - F-4
+     - The parse half's stall enable ``go`` was a gate driving about 4,300
+       register enables.
+     - minor
+     - ``go`` is registered from the next state of the registers that decide
+       it, so the pipeline advances in the same cycles, with one copy per
+       stage (at most 714 registers each).
+     - Every lane bench run, the registers behind each copy in the
+       synthesized netlist, and the equivalence check of the lane netlist

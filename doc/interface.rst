@@ -544,7 +544,9 @@ Resets
 
 Both resets are synchronous and active low. ``rst_n`` must stay low for at
 least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
-cycles. The two may be asserted in any order and overlap in any way.
+cycles. At power-up both must be low together for at least those lengths,
+and they may be released in any order. After that either may be asserted
+alone, in any order and overlapping in any way.
 
 Both resets are sampled on the rising edge of their clock. The core is in
 reset from the first ``clk`` edge that samples ``rst_n`` low. From that edge

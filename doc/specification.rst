@@ -96,11 +96,11 @@ set the lane's latency.
 Input skid and input FIFO
 -------------------------
 
-The skid registers the beat right at the west edge. ``in_tready`` is a
-register and is raised only while the input FIFO has room for every beat
-that may still arrive. The top registers ``in_tready`` once more before its
-pin and registers the beat once on the way in, so the count of beats in
-flight covers that round trip and the top needs no skid of its own.
+The skid registers the beat right at the west edge. The lane's input is a
+plain AXI4-Stream port: a beat is taken only in a cycle with both
+``in_tvalid`` and ``in_tready`` high. ``in_tready`` is a register and is
+raised only while the input FIFO has room for every beat that may still
+arrive.
 
 The FIFO RAMs hold the 256 data bits of each beat. The terminator mask and
 ``tlast`` (33 bits) live in a flip-flop side-band beside them, and the NULL
@@ -289,11 +289,16 @@ Top
 Input stage
 -----------
 
-The input stage is one plain register per stream, placed in the west strip
-beside the pins. From there each stream runs directly to its lane's west
-edge. ``in<k>_tready`` is the lane's ``in_tready`` registered once. The lane
-counts that register in its in-flight allowance, so no beat can arrive
-without room for it.
+The input stage is one register per stream, placed in the west strip beside
+the pins. From there each stream runs directly to its lane's west edge.
+``in<k>_tready`` is the lane's ``in_tready`` registered once, so one beat
+can still be taken at the pin in the cycle after the lane stops accepting.
+The stage therefore holds its beat while the lane is not ready and keeps
+one spare entry for that late beat, both behind clock gates. The plan had
+the lane take every beat that the top sent, but that made the lane's port a
+credit interface rather than AXI4-Stream, and a lane bench that held a beat
+while ``in_tready`` was low wrote it twice (runs record rtl_faults, F-1).
+The spare entries cost about 5,800 cells at the top.
 
 Value merge
 -----------

@@ -1,7 +1,7 @@
 // Array top: input stages, LANES lanes, value and offset merges, ring
 
 module tok_array #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic          clk,
     input  logic          rst_n,
@@ -194,6 +194,7 @@ module tok_array #(
                 .clk         (clk),
                 .rst_n       (in_rst_n[k]),
                 .pin_rst_n   (rst_n),
+                .scan_en     (scan_en),
                 .in_tdata    (pin_tdata[k]),
                 .in_tuser    (pin_tuser[k]),
                 .in_tlast    (pin_tlast[k]),

@@ -10,7 +10,7 @@ module tok_end_queue (
   input  logic [31:0] push_offset,
   input  logic [5:0]  push_count,
   input  logic        push_last,
-  output logic        full,
+  output logic        full_next,
 
   output logic        head_valid,
   output logic [31:0] head_term,
@@ -28,6 +28,9 @@ module tok_end_queue (
   logic [2:0]       write_pointer;
   logic [2:0]       read_pointer;
   logic [3:0]       level;
+  logic [3:0]       level_next;
+
+  assign level_next = rst_n ? level + {3'd0, push} - {3'd0, pop} : 4'd0;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -39,7 +42,6 @@ module tok_end_queue (
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
-      level <= 4'd0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
@@ -47,11 +49,14 @@ module tok_end_queue (
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      level <= level + {3'd0, push} - {3'd0, pop};
     end
   end
 
-  assign full = level[3];
+  always_ff @(posedge clk) begin
+    level <= level_next;
+  end
+
+  assign full_next = level_next[3];
   assign head_valid = (level != 4'd0);
   assign {head_last, head_count, head_offset, head_kept, head_null, head_term} = entry[read_pointer];
 

@@ -29,9 +29,10 @@ module tok_in_fifo (
     localparam int ENTRIES = 3;
     localparam int SIDE    = 33;
 
-    // Leave four slots for beats still in flight towards the lane (the
-    // registered ready at the top and the skid) and keep one RAM row free, so
-    // a row is never read in the cycle it is written.
+    // in_tready follows room a cycle late and the skid adds another, so two
+    // beats can still be written after room falls. With the three prefetch
+    // entries the FIFO then holds at most 128 beats, and at least two RAM rows
+    // stay free, so a row is never read in the cycle it is written.
     localparam logic [7:0] ROOM_LIMIT = 8'd123;
 
     // ------------------------------------------------------------------
@@ -157,6 +158,8 @@ module tok_in_fifo (
 
     logic [ENTRIES-1:0] fill_select;
     logic [ENTRIES-1:0] head_select;
+    logic [ENTRIES-1:0] head_select_bank [4];
+    logic [ENTRIES-1:0] head_select_look;
     logic [ENTRIES-1:0] head_select_side;
     logic [255:0]       entry_data [ENTRIES];
     logic [SIDE-1:0]    entry_side [ENTRIES];
@@ -191,6 +194,8 @@ module tok_in_fifo (
             entry_valid      <= '0;
             fill_select      <= 3'b001;
             head_select      <= 3'b001;
+            head_select_bank <= '{default: 3'b001};
+            head_select_look <= 3'b001;
             head_select_side <= 3'b001;
         end else begin
             entry_valid <= (entry_valid & ~({ENTRIES{pop}} & head_select))
@@ -201,18 +206,31 @@ module tok_in_fifo (
             if (pop) begin
                 head_select      <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
                 head_select_side <= {head_select_side[ENTRIES-2:0], head_select_side[ENTRIES-1]};
+                head_select_look <= {head_select_look[ENTRIES-2:0], head_select_look[ENTRIES-1]};
+                for (int bank = 0; bank < 4; bank++) begin
+                    head_select_bank[bank] <= {head_select_bank[bank][ENTRIES-2:0], head_select_bank[bank][ENTRIES-1]};
+                end
             end
         end
     end
 
-    // Head select is duplicated to keep the fan-out of each copy under 256
-    logic [SIDE-1:0] beat_side;
+    // Head select copies, one per RAM's bytes and one for the side-band, so
+    // that no copy drives more than 64 data bits. Bytes 0 to 2 get a copy of
+    // their own because they feed the matcher's lookahead, the lane's longest
+    // path.
+    logic [ENTRIES-1:0] byte_select [32];
+    logic [SIDE-1:0]    beat_side;
 
     always_comb begin
+        for (int i = 0; i < 32; i++) begin
+            byte_select[i] = (i < 3) ? head_select_look : head_select_bank[i / 8];
+        end
         beat_data = '0;
         beat_side = '0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            beat_data = beat_data | (entry_data[entry] & {256{head_select[entry]}});
+            for (int i = 0; i < 32; i++) begin
+                beat_data[8*i +: 8] = beat_data[8*i +: 8] | (entry_data[entry][8*i +: 8] & {8{byte_select[i][entry]}});
+            end
             beat_side = beat_side | (entry_side[entry] & {SIDE{head_select_side[entry]}});
         end
     end

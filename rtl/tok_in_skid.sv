@@ -18,15 +18,13 @@ module tok_in_skid (
     output logic         skid_last
 );
 
-    // The top registers in_tvalid after its own pin handshake, so every beat
-    // seen here has already transferred and is taken regardless of in_tready.
-    // fifo_room leaves space for the beats still on their way.
+    // fifo_room leaves space for the beats taken while in_tready is falling
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             skid_valid <= 1'b0;
             in_tready  <= 1'b0;
         end else begin
-            skid_valid <= in_tvalid;
+            skid_valid <= in_tvalid && in_tready;
             in_tready  <= ready_allow && fifo_room;
         end
     end

@@ -125,6 +125,7 @@ module tok_lane (
     logic [255:0] kept_data;
     logic [31:0]  kept_mask;
     logic         kept_ready;
+    logic         kept_ready_next;
 
     logic         ends_valid;
     logic [63:0]  ends_data;
@@ -142,31 +143,32 @@ module tok_lane (
     logic         in_batch;
 
     tok_lane_parse u_parse (
-        .clk         (clk),
-        .rst_n       (rst_parse_n),
-        .scan_en     (scan_en),
-        .beat_valid  (beat_valid),
-        .beat_data   (beat_data),
-        .beat_term   (beat_term),
-        .beat_last   (beat_last),
-        .beat_ready  (beat_ready),
-        .kept_valid  (kept_valid),
-        .kept_data   (kept_data),
-        .kept_mask   (kept_mask),
-        .kept_ready  (kept_ready),
-        .ends_valid  (ends_valid),
-        .ends_data   (ends_data),
-        .ends_keep   (ends_keep),
-        .ends_user   (ends_user),
-        .ends_ready  (ends_ready),
-        .cfg_pending (cfg_pending),
-        .cfg_delim   (cfg_delim),
-        .cfg_len     (cfg_len),
-        .cfg_part    (cfg_part),
-        .cfg_enable  (cfg_enable),
-        .cfg_adopt   (cfg_adopt),
-        .cfg_active  (cfg_active),
-        .in_batch    (in_batch)
+        .clk             (clk),
+        .rst_n           (rst_parse_n),
+        .scan_en         (scan_en),
+        .beat_valid      (beat_valid),
+        .beat_data       (beat_data),
+        .beat_term       (beat_term),
+        .beat_last       (beat_last),
+        .beat_ready      (beat_ready),
+        .kept_valid      (kept_valid),
+        .kept_data       (kept_data),
+        .kept_mask       (kept_mask),
+        .kept_ready      (kept_ready),
+        .kept_ready_next (kept_ready_next),
+        .ends_valid      (ends_valid),
+        .ends_data       (ends_data),
+        .ends_keep       (ends_keep),
+        .ends_user       (ends_user),
+        .ends_ready      (ends_ready),
+        .cfg_pending     (cfg_pending),
+        .cfg_delim       (cfg_delim),
+        .cfg_len         (cfg_len),
+        .cfg_part        (cfg_part),
+        .cfg_enable      (cfg_enable),
+        .cfg_adopt       (cfg_adopt),
+        .cfg_active      (cfg_active),
+        .in_batch        (in_batch)
     );
 
     // ------------------------------------------------------------------
@@ -181,18 +183,19 @@ module tok_lane (
     logic         fifo_val_tvalid;
 
     tok_pack u_pack (
-        .clk          (clk),
-        .rst_n        (rst_pack_n),
-        .kept_valid   (kept_valid),
-        .kept_data    (kept_data),
-        .kept_mask    (kept_mask),
-        .kept_ready   (kept_ready),
-        .val_flush_ok (val_flush_ok),
-        .val_level    (val_level),
-        .word_valid   (word_valid),
-        .word_data    (word_data),
-        .word_bytes   (word_bytes),
-        .word_end     (word_end)
+        .clk             (clk),
+        .rst_n           (rst_pack_n),
+        .kept_valid      (kept_valid),
+        .kept_data       (kept_data),
+        .kept_mask       (kept_mask),
+        .kept_ready      (kept_ready),
+        .kept_ready_next (kept_ready_next),
+        .val_flush_ok    (val_flush_ok),
+        .val_level       (val_level),
+        .word_valid      (word_valid),
+        .word_data       (word_data),
+        .word_bytes      (word_bytes),
+        .word_end        (word_end)
     );
 
     tok_val_fifo u_val_fifo (

@@ -14,6 +14,7 @@ module tok_lane_parse (
   output logic [255:0] kept_data,
   output logic [31:0]  kept_mask,
   input  logic         kept_ready,
+  input  logic         kept_ready_next,
 
   output logic         ends_valid,
   output logic [63:0]  ends_data,
@@ -32,11 +33,22 @@ module tok_lane_parse (
 );
 
   // Pipeline advance for stages 5 to 8 and the offset stages
-  logic go;
-  logic end_request;
-  logic queue_full;
+  // The advance enables about 4,300 flip-flops, so it is registered from the
+  // next state of the kept register, the end request and the queue level, and
+  // each stage gets its own copy: entry, stages 6 and 7, field, kept path and
+  // end path.
+  logic       end_request;
+  logic       kept_valid_next;
+  logic       end_request_next;
+  logic       queue_full_next;
+  logic       go_next;
+  logic [5:0] go;
 
-  assign go = !(kept_valid && !kept_ready) && !(end_request && queue_full);
+  assign go_next = !(kept_valid_next && !kept_ready_next) && !(end_request_next && queue_full_next);
+
+  always_ff @(posedge clk) begin
+    go <= {6{go_next}};
+  end
 
   // Matcher
   logic         match_valid;
@@ -66,7 +78,7 @@ module tok_lane_parse (
     .cfg_adopt         (cfg_adopt),
     .cfg_active        (cfg_active),
     .in_batch          (in_batch),
-    .go                (go),
+    .go                (go[2:0]),
     .match_valid       (match_valid),
     .match_data        (match_data),
     .match_term        (match_term),
@@ -98,7 +110,7 @@ module tok_lane_parse (
   tok_field u_field (
     .clk               (clk),
     .rst_n             (rst_n),
-    .go                (go),
+    .go                (go[3]),
     .match_valid       (match_valid),
     .match_data        (match_data),
     .match_term        (match_term),
@@ -136,7 +148,7 @@ module tok_lane_parse (
   tok_select u_select (
     .clk               (clk),
     .rst_n             (rst_n),
-    .go                (go),
+    .go                (go[5:4]),
     .field_valid       (field_valid),
     .field_data        (field_data),
     .field_term        (field_term),
@@ -152,10 +164,12 @@ module tok_lane_parse (
     .field_end_count   (field_end_count),
     .field_has_term    (field_has_term),
     .kept_valid        (kept_valid),
+    .kept_valid_next   (kept_valid_next),
     .kept_data         (kept_data),
     .kept_mask         (kept_mask),
     .kept_ready        (kept_ready),
     .end_request       (end_request),
+    .end_request_next  (end_request_next),
     .end_term          (end_term),
     .end_null          (end_null),
     .end_kept          (end_kept),
@@ -177,14 +191,14 @@ module tok_lane_parse (
   tok_end_queue u_end_queue (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (go && end_request),
+    .push        (go[5] && end_request),
     .push_term   (end_term),
     .push_null   (end_null),
     .push_kept   (end_kept),
     .push_offset (end_offset),
     .push_count  (end_count),
     .push_last   (end_last),
-    .full        (queue_full),
+    .full_next   (queue_full_next),
     .head_valid  (head_valid),
     .head_term   (head_term),
     .head_null   (head_null),

@@ -22,7 +22,7 @@ module tok_match (
   output logic         cfg_active,
   output logic         in_batch,
 
-  input  logic         go,
+  input  logic [2:0]   go,
   output logic         match_valid,
   output logic [255:0] match_data,
   output logic [31:0]  match_term,
@@ -106,7 +106,7 @@ module tok_match (
     .cfg_adopt    (cfg_adopt),
     .cfg_active   (cfg_active),
     .in_batch     (in_batch),
-    .go           (go),
+    .go           (go[0]),
     .step         (step),
     .step_window  (step_window),
     .hold_data    (hold_data),
@@ -204,13 +204,13 @@ module tok_match (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s6_valid <= 1'b0;
-    end else if (go) begin
+    end else if (go[1]) begin
       s6_valid <= step;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go && step) begin
+    if (go[1] && step) begin
       s6_data <= hold_data;
       s6_term <= hold_term;
       s6_null_record <= null_record;
@@ -246,7 +246,7 @@ module tok_match (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overlap <= 2'd0;
-    end else if (go && s6_valid) begin
+    end else if (go[1] && s6_valid) begin
       overlap <= apply(prefix_func[7], overlap_in);
     end
   end
@@ -273,13 +273,13 @@ module tok_match (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       match_valid <= 1'b0;
-    end else if (go) begin
+    end else if (go[2]) begin
       match_valid <= s6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go && s6_valid) begin
+    if (go[2] && s6_valid) begin
       match_data <= s6_data;
       match_term <= s6_term;
       match_null_record <= s6_null_record;

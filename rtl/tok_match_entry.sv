@@ -39,6 +39,7 @@ module tok_match_entry (
   // Skid register behind the registered ready
   logic         ready_q;
   logic         skid_valid;
+  logic         skid_valid_look;
   logic [255:0] skid_data;
   logic [31:0]  skid_term;
   logic         skid_last;
@@ -54,7 +55,6 @@ module tok_match_entry (
   logic         active_enable;
 
   logic         batch_open;
-  logic         adopt_q;
 
   assign beat_ready = ready_q;
   assign cfg_active = active_enable;
@@ -65,7 +65,10 @@ module tok_match_entry (
   logic cfg_valid;
 
   assign cfg_valid = cfg_enable && (cfg_len >= 3'd1) && (cfg_len <= 3'd4) && (cfg_part != 16'd0);
-  assign adopt_now = cfg_pending && !adopt_q && !ready_q && (!batch_open || !active_enable);
+  // cfg_pending falls at the edge that takes cfg_adopt, so no second adoption
+  // can follow. A register to block one would only hold an unknown start
+  // state in four-state simulation until the lane's next core reset.
+  assign adopt_now = cfg_pending && !ready_q && (!batch_open || !active_enable);
   assign cfg_adopt = adopt_now;
 
   always_ff @(posedge clk) begin
@@ -97,13 +100,15 @@ module tok_match_entry (
   logic full_ok;
   logic first_pass_ok;
 
-  assign look_valid = skid_valid || beat_valid;
+  // skid_valid also steers the 256-bit load, so the lookahead takes its own
+  // copy to stay off that fan-out
+  assign look_valid = skid_valid_look || beat_valid;
   assign need_look = !hold_last && (hold_len_m1 != 2'd0) && !hold_term[31];
   assign full_ok = !need_look || look_valid;
   assign first_pass_ok = need_look && !look_valid && (|hold_term) && !hold_split;
 
-  assign look_data = skid_valid ? skid_data[23:0] : beat_data[23:0];
-  assign look_term = (!need_look || !look_valid) ? 3'b111 : (skid_valid ? skid_term[2:0] : beat_term[2:0]);
+  assign look_data = skid_valid_look ? skid_data[23:0] : beat_data[23:0];
+  assign look_term = (!need_look || !look_valid) ? 3'b111 : (skid_valid_look ? skid_term[2:0] : beat_term[2:0]);
 
   assign step = hold_valid && (full_ok || first_pass_ok);
 
@@ -175,15 +180,15 @@ module tok_match_entry (
     if (!rst_n) begin
       ready_q <= 1'b0;
       skid_valid <= 1'b0;
+      skid_valid_look <= 1'b0;
       hold_valid <= 1'b0;
       hold_split <= 1'b0;
       batch_open <= 1'b0;
-      adopt_q <= 1'b0;
     end else begin
       ready_q <= !skid_valid_next && enable_next && !(cfg_pending && (!batch_next || !enable_next));
       skid_valid <= skid_valid_next;
+      skid_valid_look <= skid_valid_next;
       batch_open <= batch_next;
-      adopt_q <= adopt_now;
 
       if (load) begin
         hold_valid <= 1'b1;

@@ -13,6 +13,7 @@ module tok_pack (
     input  logic [255:0] kept_data,
     input  logic [31:0]  kept_mask,
     output logic         kept_ready,
+    output logic         kept_ready_next,
 
     input  logic         val_flush_ok,
     input  logic [7:0]   val_level,
@@ -29,12 +30,10 @@ module tok_pack (
     localparam int unsigned FIFO_WORDS = 128;
     localparam int unsigned HEADROOM   = 16;
 
+    assign kept_ready_next = rst_n && (val_level <= 8'(FIFO_WORDS - HEADROOM));
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            kept_ready <= 1'b0;
-        end else begin
-            kept_ready <= val_level <= 8'(FIFO_WORDS - HEADROOM);
-        end
+        kept_ready <= kept_ready_next;
     end
 
     // Stage 9: prefix count of dropped bytes

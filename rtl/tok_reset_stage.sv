@@ -40,21 +40,19 @@ module tok_reset_stage #(
     assign out_rst_n = out_rst_q;
 
     // Ring reset
+    // A word sent at the first edge that samples the pin high must find every
+    // node out of reset, so the top node takes the pin itself and each lane one
+    // registered copy, which has risen by the time the word reaches lane 0.
     logic ring_pin_q;
     logic [LANES-1:0] lane_ring_rst_q;
-    logic node_ring_rst_q;
 
     always_ff @(posedge ring_clk) begin
         ring_pin_q <= ring_rst_n;
-        lane_ring_rst_q <= {LANES{ring_pin_q}};
-        node_ring_rst_q <= ring_pin_q;
+        lane_ring_rst_q <= {LANES{ring_rst_n}};
     end
 
     assign lane_ring_rst_n = lane_ring_rst_q;
-
-    // The top node must drop words from the first edge that samples the pin
-    // low, two edges before its registered copy falls, so the pin joins in.
-    assign node_ring_rst_n = ring_rst_n & node_ring_rst_q;
+    assign node_ring_rst_n = ring_rst_n;
 
     // Words still travelling through the lanes when the pin falls are blocked
     // at ring_out until the lanes' own copies have taken effect.

@@ -99,13 +99,14 @@ module tok_ring_node (
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             out_valid <= 1'b0;
+            out_head <= 1'b0;
         end else begin
             out_valid <= head_in || (data_in && prev_head);
+            out_head <= in_head;
         end
     end
 
     always_ff @(posedge ring_clk) begin
-        out_head <= in_head;
         out_data <= in_head ? head_out : data_out;
     end
 

@@ -6,7 +6,7 @@
 module tok_select (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         go,
+  input  logic [1:0]   go,
 
   input  logic         field_valid,
   input  logic [255:0] field_data,
@@ -24,11 +24,13 @@ module tok_select (
   input  logic         field_has_term,
 
   output logic         kept_valid,
+  output logic         kept_valid_next,
   output logic [255:0] kept_data,
   output logic [31:0]  kept_mask,
   input  logic         kept_ready,
 
   output logic         end_request,
+  output logic         end_request_next,
   output logic [31:0]  end_term,
   output logic [31:0]  end_null,
   output logic [31:0]  end_kept,
@@ -54,7 +56,7 @@ module tok_select (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= -17'sd1;
-    end else if (go && field_valid) begin
+    end else if (go[0] && field_valid) begin
       remaining <= remaining_next[16] ? -17'sd1 : remaining_next;
     end
   end
@@ -93,18 +95,24 @@ module tok_select (
   assign keep = in_part & ~field_drop;
 
   // Kept stream register
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n) begin
-      kept_valid <= 1'b0;
-    end else if (go) begin
-      kept_valid <= field_valid;
+      kept_valid_next = 1'b0;
+    end else if (go[0]) begin
+      kept_valid_next = field_valid;
     end else if (kept_ready) begin
-      kept_valid <= 1'b0;
+      kept_valid_next = 1'b0;
+    end else begin
+      kept_valid_next = kept_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go && field_valid) begin
+    kept_valid <= kept_valid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (go[0] && field_valid) begin
       kept_data <= field_data;
       kept_mask <= keep;
     end
@@ -120,13 +128,13 @@ module tok_select (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
-    end else if (go) begin
+    end else if (go[1]) begin
       count_valid <= field_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (go && field_valid) begin
+    if (go[1] && field_valid) begin
       count_term <= field_term & field_window;
       for (int pos = 0; pos < 32; pos++) begin
         count_null[pos] <= field_data[8 * pos];
@@ -155,16 +163,18 @@ module tok_select (
   logic [5:0]  offset_term_count;
   logic [31:0] value_offset;
 
+  logic offset_valid_next;
+  logic offset_load;
+
+  assign offset_valid_next = rst_n && (go[1] ? count_valid : offset_valid);
+  assign offset_load = go[1] && count_valid;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offset_valid <= 1'b0;
-    end else if (go) begin
-      offset_valid <= count_valid;
-    end
+    offset_valid <= offset_valid_next;
   end
 
   always_ff @(posedge clk) begin
-    if (go && count_valid) begin
+    if (offset_load) begin
       offset_term <= count_term;
       offset_null <= count_null & count_term;
       offset_kept <= count_kept;
@@ -177,12 +187,13 @@ module tok_select (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       value_offset <= 32'd0;
-    end else if (go && offset_valid) begin
+    end else if (go[1] && offset_valid) begin
       value_offset <= offset_last ? 32'd0 : value_offset + {26'd0, offset_kept_count};
     end
   end
 
   assign end_request = offset_valid && (offset_term != 32'd0);
+  assign end_request_next = offset_valid_next && ((offset_load ? count_term : offset_term) != 32'd0);
   assign end_term = offset_term;
   assign end_null = offset_null;
   assign end_kept = offset_kept;

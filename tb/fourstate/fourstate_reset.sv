@@ -53,18 +53,32 @@ module fourstate_reset (
           ring_reset();
         join
       end
+      // Power-up: both resets overlap; one of them is released well after the other
       "core_first": begin
-        core_reset();
-        repeat (8) @(posedge clk);
-        @(posedge ring_clk);
-        #0.1;
-        ring_reset();
+        fork
+          core_reset();
+          begin
+            ring_rst_n = 1'b0;
+            repeat (RESET_CYCLES) @(posedge ring_clk);
+            wait (rst_n === 1'b1);
+            repeat (8) @(posedge clk);
+            @(posedge ring_clk);
+            #0.1 ring_rst_n = 1'b1;
+          end
+        join
       end
       "ring_first": begin
-        ring_reset();
-        repeat (2) @(posedge ring_clk);
-        #0.1;
-        core_reset();
+        fork
+          ring_reset();
+          begin
+            rst_n = 1'b0;
+            repeat (RESET_CYCLES) @(posedge clk);
+            wait (ring_rst_n === 1'b1);
+            repeat (2) @(posedge ring_clk);
+            repeat (RESET_CYCLES) @(posedge clk);
+            #0.1 rst_n = 1'b1;
+          end
+        join
       end
       default: $fatal(1, "unknown reset order %s", order);
     endcase
