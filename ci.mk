@@ -6,14 +6,14 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 
-ci: tool-check ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
+ci: tool-check platform ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 
 ci-model:
 	@for tool in signoff verilator klayout; do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # bench, design and mutants; sign-off exits 0 for PARTIAL and for OPEN items that signoff/pending lists
-ci-function:
+ci-function: platform
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/function_top
 
@@ -44,7 +44,7 @@ $(LANE_DIR)/equiv_placed.ok: $(LANE_DIR)/3_3_place.v
 ci-equiv: $(LANE_DIR)/equiv_placed.ok
 
 # constraints and taps of the placed lane; the top on its synthesized netlist
-ci-early: $(LANE_DIR)/3_3_place.odb $(TOP_DIR)/synth.v
+ci-early: platform $(LANE_DIR)/3_3_place.odb $(TOP_DIR)/synth.v
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_DIR)/3_3_place.def --out $(CI_DIR)/early_lane
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
 
