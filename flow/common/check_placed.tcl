@@ -32,10 +32,10 @@ file mkdir $::env(REPORTS_DIR)
 set setup_report $::env(REPORTS_DIR)/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
 set report [open $setup_report]
-set setup_lines [lsearch -all -inline -not -regexp [split [read $report] "\n"] {^\s*$}]
+set setup_lines [lsearch -all -inline -regexp [split [read $report] "\n"] {^Warning: There (is|are) [0-9]+ }]
 close $report
-if {[llength $setup_lines] > 0} {
-  lappend faults "timing setup: [llength $setup_lines] lines in $setup_report"
+foreach line $setup_lines {
+  lappend faults "timing setup: $line (details in $setup_report)"
 }
 
 # Macros: placed, inside the die, on the grid, R0, apart
