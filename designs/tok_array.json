@@ -69,7 +69,8 @@
       "+test=latency",
       "+test=stalls +seed=7",
       "+test=ring",
-      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,9 @@
       "+test=reset_ring +seed=4",
       "+test=reset_both +seed=5",
       "+test=reset_handshake",
-      "+test=reset_random +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=reset_random +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=aging",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

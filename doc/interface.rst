@@ -3,7 +3,7 @@ SPLIT_PART tokenizer array: interfaces
 =========================================
 
 The array ``tok_array`` evaluates SPLIT_PART(string, delimiter, n) on ``LANES``
-independent string streams (default 8). Each stream feeds one ``tok_lane``
+independent string streams (6 in this design, from 6 to 8). Each stream feeds one ``tok_lane``
 partition. The results of all lanes leave on one value stream and one offset
 stream. A register ring on its own clock configures the lanes. This document
 states what is seen at the ports and registers of both levels, in enough

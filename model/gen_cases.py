@@ -41,13 +41,15 @@ class Case:
         self.configs.append(Config(*registers))
         return len(self.configs) - 1
 
-    def batch(self, records, gaps=None, flags=0):
+    def batch(self, records, gaps=None, flags=0, lead=0):
         beats = encode_batch(records, self.rng)
-        assert decode_stream(beats) == [[Record(b"", True) if r.null else r for r in records]]
+        if gaps is None:
+            gaps = [lead] + [0] * (len(beats) - 1)
+        assert decode_stream(beats) == [records]
         first = len(self.beats)
         self.beats += beats
-        self.gaps += gaps if gaps is not None else [0] * len(beats)
-        assert len(self.gaps) == len(self.beats)
+        self.gaps += gaps
+        assert len(self.gaps) == len(self.beats) and max(gaps) < 256
         self.batches.append((first, len(beats), flags))
         self.records.append(records)
         return len(self.batches) - 1
@@ -80,7 +82,7 @@ def field_record(rng, length, delimiter, alphabet, fields):
 def mixed_record(rng, delimiter, alphabet, short=False):
     roll = rng.random()
     if roll < 0.08:
-        return Record(text(rng, rng.randrange(4), alphabet), True)
+        return Record(b"", True)
     if roll < 0.14:
         return Record(b"")
     if roll < 0.18:
@@ -151,10 +153,18 @@ def lane_delims():
             batches.append(case.batch([Record(b"ab,cd"), Record(b"x,y")]))
             batches.append(case.batch([Record(b"a,,b"), Record(b"", True), Record(b"")]))
             batches.append(case.batch([Record(b",z")]))
+            batches.append(case.batch([Record(b"", True), Record(b"", True), Record(b"a,b"), Record(b"", True)]))
+            builder = StreamBuilder(rng, alphabet)
+            builder.add(Record(text(rng, 45, alphabet)))
+            builder.add(Record(text(rng, pad_to(builder.position, 30), alphabet)))
+            builder.add(Record(b"", True))
+            builder.add(Record(b"", True))
+            builder.add(Record(b"c,d"))
+            batches.append(case.batch(builder.records))
         if phase == 1:
             batches.append(case.batch([Record(b"a||b"), Record(b"a|||b"), Record(b"|||")]))
         if phase == 2:
-            batches.append(case.batch([Record(b"aaaaaab"), Record(b"a" * 40), Record(b"a" * 9, True)]))
+            batches.append(case.batch([Record(b"aaaaaab"), Record(b"a" * 40), Record(b"", True)]))
         if phase == 8:
             batches.append(case.batch([Record(b"aaa"), Record(b"aaaa"), Record(b"aaaaa")]))
 
@@ -163,7 +173,7 @@ def lane_delims():
                 builder = StreamBuilder(rng, alphabet)
                 builder.add(Record(b""))
                 builder.straddle(delimiter, split, text(rng, rng.randrange(3), alphabet))
-                builder.add(Record(text(rng, 2, alphabet), True))
+                builder.add(Record(b"", True))
                 builder.straddle(delimiter * 2, split)
                 builder.add(Record(text(rng, 1, alphabet)))
                 builder.end_at_31()
@@ -224,6 +234,34 @@ def lane_stalls():
         records = [mixed_record(rng, rng.choice((b"|", b"|,")), alphabet, short=rng.random() < 0.3)
                    for _ in range(rng.randrange(1, 30))]
         case.plan(0, case.batch(records))
+    return case
+
+
+def lane_aging():
+    case = Case("aging", 14)
+    rng = case.rng
+    alphabet = b"abcdefgh"
+    case.config(b"|", 1)
+    case.params = [4, 12]
+    for _ in range(4):
+        case.plan(0, case.batch([Record(text(rng, rng.randrange(1, 60), alphabet))]))
+    for _ in range(12):
+        case.plan(0, case.batch([Record(text(rng, 64, alphabet))]))
+    for _ in range(120):
+        records = [Record(b"", True) if rng.random() < 0.1 else Record(text(rng, rng.randrange(1, 100), alphabet))
+                   for _ in range(rng.randrange(1, 6))]
+        case.plan(0, case.batch(records, lead=rng.choice((0, 0, 8, 20))))
+    return case
+
+
+def lane_counters():
+    """Over 65,536 beats and records, so that both high halves of the counters are read as non-zero."""
+    case = Case("counters", 15)
+    rng = case.rng
+    case.config(b"|", 2)
+    long_batch = case.batch([Record(text(rng, BEAT_BYTES - 1, b"abc")) for _ in range(200)])
+    for _ in range(360):
+        case.plan(0, long_batch)
     return case
 
 
@@ -332,6 +370,27 @@ def array_ring():
     return case
 
 
+def array_starvation():
+    """Lane 0 sends a short batch while the other lanes flood first the value stream, then the offset stream."""
+    case = Case("starvation", 26)
+    rng = case.rng
+    alphabet = b"abcdefgh"
+    case.config(b"|", 1)
+    case.plan(0, case.batch([Record(text(rng, 70, alphabet)), Record(b"", True), Record(b"xyz")]))
+    case.plan(0, case.batch([Record(b"ab"), Record(b"", True), Record(b"c")]))
+
+    values = [case.batch([Record(text(rng, rng.randrange(300, 1500), alphabet)) for _ in range(3)])
+              for _ in range(12)]
+    offsets = [case.batch([Record(text(rng, rng.randrange(4), alphabet)) for _ in range(800)]) for _ in range(12)]
+    case.params = [8]
+    for lane in range(1, LANE_COUNT):
+        for index in range(8):
+            case.plan(lane, values[(index + 3 * lane) % len(values)])
+        for index in range(len(offsets)):
+            case.plan(lane, offsets[(index + lane) % len(offsets)])
+    return case
+
+
 def array_resets():
     case = Case("resets", 25)
     reset_pool(case, 30, LANE_COUNT, 10)
@@ -402,8 +461,8 @@ CASES = {
     "lane": [lane_delims, lane_commit, lane_stalls,
              lambda: lane_resets("reset_core", 31), lambda: lane_resets("reset_ring", 32),
              lambda: lane_resets("reset_both", 33), lambda: lane_resets("reset_handshake", 34, 24),
-             lambda: lane_resets("reset_random", 35)],
-    "array": [array_workload, array_latency, array_stalls, array_ring, array_resets],
+             lambda: lane_resets("reset_random", 35), lane_aging, lane_counters],
+    "array": [array_workload, array_latency, array_stalls, array_ring, array_resets, array_starvation],
 }
 
 

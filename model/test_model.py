@@ -70,11 +70,19 @@ class Encoding(unittest.TestCase):
         batches = []
         beats = []
         for _ in range(20):
-            records = [Record(bytes(rng.choice(b"ab,") for _ in range(rng.randrange(70))), rng.random() < 0.2)
+            records = [Record(b"", True) if rng.random() < 0.2 else
+                       Record(bytes(rng.choice(b"ab,") for _ in range(rng.randrange(70))))
                        for _ in range(rng.randrange(1, 9))]
-            batches.append([Record(b"", True) if record.null else record for record in records])
+            batches.append(records)
             beats += encode_batch(records, rng)
         self.assertEqual(decode_stream(beats), batches)
+
+    def test_null_record_without_text(self):
+        with self.assertRaises(ValueError):
+            encode_batch([Record(b"a"), Record(b"x", True)])
+        beats = encode_batch([Record(b"", True), Record(b"a,b"), Record(b"", True)])
+        self.assertEqual(beats[0].term & 0b111111, 0b110001)
+        self.assertEqual(beats[0].null & 0b110001, 0b100001)
 
     def test_terminator_beats(self):
         records = [Record(b"x" * 31), Record(b""), Record(b"y" * 40)]

@@ -108,11 +108,13 @@ def batch_results(records, config):
 # Stream encoding
 
 def encode_batch(records, rng=None, terminator=0x00):
-    """Beats of one batch. With rng, terminators, NULL record text, unread NULL bits and padding are random."""
+    """Beats of one batch. With rng, terminators, unread NULL bits and padding are random."""
     stream = bytearray()
     terms = []
     nulls = []
     for record in records:
+        if record.null and record.data:
+            raise ValueError("a NULL record carries no string bytes")
         stream += record.data
         terms += [0] * len(record.data)
         nulls += [rng.getrandbits(1) if rng else 0 for _ in record.data]

@@ -4,7 +4,8 @@
 module tb_array;
   import tok_tb_pkg::*;
 
-  localparam int LANES = 8;
+  localparam int PORTS = 8;
+  int lanes = 0;
   localparam logic [15:0] ARRAY_ID = 16'h5450;
   localparam int TOP_SCRATCH = 2;
 
@@ -17,11 +18,11 @@ module tb_array;
   int seed;
   longint cycle;
 
-  logic [255:0] in_tdata [LANES];
-  logic [63:0] in_tuser [LANES];
-  logic in_tlast [LANES];
-  logic in_tvalid [LANES];
-  logic in_tready [LANES];
+  logic [255:0] in_tdata [PORTS];
+  logic [63:0] in_tuser [PORTS];
+  logic in_tlast [PORTS];
+  logic in_tvalid [PORTS];
+  logic in_tready [PORTS];
   logic [511:0] val_tdata;
   logic [63:0] val_tkeep;
   logic [2:0] val_tid;
@@ -109,16 +110,16 @@ module tb_array;
   );
 
   // Sources
-  int release_count [LANES];
-  int pause_beat [LANES];
-  int gap_percent [LANES];
-  int gap_max [LANES];
-  int plan_position [LANES];
-  bit running [LANES];
-  int beat [LANES];
-  longint accepted [LANES];
+  int release_count [PORTS];
+  int pause_beat [PORTS];
+  int gap_percent [PORTS];
+  int gap_max [PORTS];
+  int plan_position [PORTS];
+  bit running [PORTS];
+  int beat [PORTS];
+  longint accepted [PORTS];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+  for (genvar lane = 0; lane < PORTS; lane++) begin : sources
     tok_tb_source #(.LANE(lane)) source (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -139,7 +140,7 @@ module tb_array;
     );
   end
 
-  tok_tb_ring #(.NODES(LANES + 1)) ring (
+  tok_tb_ring ring (
     .ring_clk  (ring_clk),
     .ring_rst_n(ring_rst_n),
     .in_valid  (ring_in_valid),
@@ -175,7 +176,7 @@ module tb_array;
     val_ready_percent = 100;
     off_ready_percent = 100;
     cycle = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < PORTS; lane++) begin
       release_count[lane] = 0;
       pause_beat[lane] = -1;
       gap_percent[lane] = 0;
@@ -228,11 +229,22 @@ module tb_array;
     int count;
 
     if (core_in_reset) begin
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < PORTS; lane++)
         if (in_tready[lane])
           fail($sformatf("in%0d_tready high in reset", lane));
       if (val_tvalid || off_tvalid)
         fail($sformatf("in reset: val_tvalid %0b off_tvalid %0b", val_tvalid, off_tvalid));
+    end
+
+    // ports beyond LANES
+    if (lanes > 0) begin
+      for (int lane = lanes; lane < PORTS; lane++)
+        if (in_tready[lane] !== 1'b0)
+          fail($sformatf("in%0d_tready is %b with LANES %0d", lane, in_tready[lane], lanes));
+      if (val_tvalid && val_tid >= lanes)
+        fail($sformatf("value beat with val_tid %0d, LANES %0d", val_tid, lanes));
+      if (off_tvalid && off_tid >= lanes)
+        fail($sformatf("offset beat with off_tid %0d, LANES %0d", off_tid, lanes));
     end
 
     if (val_held && !core_in_reset
@@ -247,7 +259,7 @@ module tb_array;
       count = contiguous_ones(val_tkeep);
       if (count <= 0)
         fail($sformatf("val_tkeep %016x", val_tkeep));
-      if (val_tid >= LANES)
+      if (val_tid >= lanes)
         fail($sformatf("val_tid %0d", val_tid));
       value_beats++;
       if (count < 64)
@@ -261,7 +273,7 @@ module tb_array;
       count = contiguous_ones({32'd0, off_tkeep});
       if (count <= 0 || count % 4 != 0)
         fail($sformatf("off_tkeep %08x", off_tkeep));
-      if (off_tid >= LANES)
+      if (off_tid >= lanes)
         fail($sformatf("off_tid %0d", off_tid));
       offset_beats++;
       if (count < 32)
@@ -289,7 +301,7 @@ module tb_array;
   always @(negedge clk) begin
     if (flush_request) begin
       flush_request = 0;
-      for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < PORTS; lane++)
         checks[lane].reset_flush();
     end
   end
@@ -317,17 +329,17 @@ module tb_array;
   // Traffic control
 
   task automatic release_all();
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       release_count[lane] = plan_length(lane);
   endtask
 
   task automatic stop_sources();
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       release_count[lane] = plan_position[lane] + (running[lane] ? 1 : 0);
   endtask
 
   function automatic bit drained();
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       if (running[lane] || plan_position[lane] < release_count[lane] && plan_position[lane] < plan_length(lane)
           || !checks[lane].idle())
         return 0;
@@ -337,7 +349,7 @@ module tb_array;
   task automatic wait_drained(int limit = 60000);
     for (int waited = 0; !drained(); waited++) begin
       if (waited > limit) begin
-        for (int lane = 0; lane < LANES; lane++)
+        for (int lane = 0; lane < lanes; lane++)
           checks[lane].final_check();
         fail("the array did not drain");
       end
@@ -355,20 +367,16 @@ module tb_array;
 
   int all_lanes[$];
 
-  initial
-    for (int lane = 0; lane < LANES; lane++)
-      all_lanes.push_back(lane);
-
   function automatic void fill(ref logic [15:0] values[$], input logic [15:0] value);
     values.delete();
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       values.push_back(value);
   endfunction
 
   // Lane k takes set (first + k) modulo count.
   task automatic commit_all(int first, int count);
     int configurations[$];
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       configurations.push_back((first + lane) % count);
     ring.commit_many(all_lanes, configurations);
   endtask
@@ -393,7 +401,7 @@ module tb_array;
   // Tests
 
   task automatic test_workload();
-    longint start [LANES];
+    longint start [PORTS];
     real rate;
     real lowest = 2.0;
     logic [15:0] input_levels[$];
@@ -405,11 +413,11 @@ module tb_array;
     release_all();
     repeat (200)
       @(posedge clk);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       start[lane] = accepted[lane];
     repeat (WINDOW)
       @(posedge clk);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       if (plan_position[lane] >= plan_length(lane))
         fail($sformatf("lane %0d ran out of input inside the measured window", lane));
       rate = real'(accepted[lane] - start[lane]) / WINDOW;
@@ -426,7 +434,7 @@ module tb_array;
     ring.read_many(all_lanes, REG_IN_LEVEL_MAX, input_levels);
     ring.read_many(all_lanes, REG_VAL_LEVEL_MAX, value_levels);
     ring.read_many(all_lanes, REG_OFF_LEVEL_MAX, offset_levels);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       $display("lane %0d IN_LEVEL_MAX %0d VAL_LEVEL_MAX %0d OFF_LEVEL_MAX %0d", lane, input_levels[lane][7:0],
                value_levels[lane][7:0], offset_levels[lane][6:0]);
     ring.check_counters_many(all_lanes);
@@ -440,13 +448,61 @@ module tb_array;
     $display("%0d records measured", checks[0].latency_records);
     $display("FIGURE uncontended_latency_cycles %0d", checks[0].latency_max);
     $display("burst_latency_cycles %0d", checks[0].burst_latency_max);
+    if (checks[0].latency_records == 0)
+      fail("no record latency was measured");
     if (checks[0].latency_max > LIMIT)
       fail($sformatf("uncontended latency %0d cycles, above the limit of %0d", checks[0].latency_max, LIMIT));
   endtask
 
+  // Lane 0 ends a short batch while every other lane floods, first with whole records of 300 bytes or more, so
+  // that lane 0 never gets val_flush_ok, then with records of 0 to 3 bytes, so that full offset beats take every
+  // slot. Either way lane 0's last results leave by the 256-cycle age rule.
+  task automatic starved_batch(int batch, int bound, int floods, string what);
+    longint value_start;
+    longint offset_start;
+    longint partial_start;
+    int guard;
+
+    for (int lane = 1; lane < lanes; lane++)
+      release_count[lane] = floods;
+    repeat (500)
+      @(posedge clk);
+
+    value_start = value_beats;
+    offset_start = offset_beats;
+    partial_start = partial_offset_beats;
+    checks[0].latency_max = 0;
+    release_count[0] = batch + 1;
+    for (guard = 0; checks[0].batches_checked == batch; guard++) begin
+      if (guard > 2 * bound + 200) begin
+        checks[0].final_check();
+        fail($sformatf("lane 0's batch did not complete under the %s flood", what));
+      end
+      @(posedge clk);
+    end
+    $display("%s flood: %0d value beats, %0d offset beats (%0d partial) in the %0d cycles to lane 0's last result",
+             what, value_beats - value_start, offset_beats - offset_start, partial_offset_beats - partial_start, guard);
+    for (int lane = 1; lane < lanes; lane++)
+      if (plan_position[lane] >= floods)
+        fail($sformatf("lane %0d ran out of input before lane 0 finished", lane));
+    $display("FIGURE starved_%s_latency_cycles %0d", what, checks[0].latency_max);
+    if (checks[0].latency_max > bound)
+      fail($sformatf("lane 0 latency %0d cycles under the %s flood, above %0d", checks[0].latency_max, what, bound));
+    wait_drained();
+  endtask
+
+  task automatic test_starvation();
+    // 256 cycles of age, the 20 cycles that the latency limit leaves beside its 4-cycle flush, and one
+    // round-robin turn behind each other lane
+    int bound = 256 + 20 + lanes - 1;
+    commit_all(0, 1);
+    starved_batch(0, bound, case_param(0), "value");
+    starved_batch(1, bound, plan_length(1), "offset");
+  endtask
+
   task automatic test_stalls();
     commit_all(0, 4);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       gap_percent[lane] = 5 * lane;
       gap_max[lane] = 4;
     end
@@ -465,9 +521,13 @@ module tb_array;
     logic [1:0] status;
     logic [15:0] value;
 
+    // ports beyond LANES hold a beat that must never be taken
+    for (int lane = lanes; lane < PORTS; lane++)
+      release_count[lane] = plan_length(lane);
+
     // top registers
     ring.expect_read(-1, 0, 16'hFFFF, ARRAY_ID);
-    ring.expect_read(-1, 1, 16'h000F, 16'(LANES));
+    ring.expect_read(-1, 1, 16'h000F, 16'(lanes));
     ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'h0000);
     ring.write(-1, TOP_SCRATCH, 16'hA5C3);
     ring.expect_read(-1, TOP_SCRATCH, 16'hFFFF, 16'hA5C3);
@@ -485,7 +545,7 @@ module tb_array;
     // every lane by its own hop count
     ids.delete();
     lane_values.delete();
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       ids.push_back(ring.send(ring.lane_hop(lane), 1, REG_DELIM_LO, 16'h1000 + 16'(lane)));
       lane_values.push_back(16'h1000 + 16'(lane));
     end
@@ -502,7 +562,7 @@ module tb_array;
 
     // beyond the last lane: comes back unanswered and writes nothing
     ids.delete();
-    for (int hop = LANES + 1; hop < 16; hop++) begin
+    for (int hop = lanes + 1; hop < 16; hop++) begin
       ids.push_back(ring.send(hop, 1, REG_DELIM_LO, 16'hBEEF));
       ids.push_back(ring.send(hop, 0, REG_DELIM_LO, 16'h0));
     end
@@ -529,11 +589,11 @@ module tb_array;
 
     // lane register errors at both ends of the chain
     ring.register_errors(0);
-    ring.register_errors(LANES - 1);
+    ring.register_errors(lanes - 1);
 
     // traffic, then the counters of every lane
-    commit_all(0, LANES);
-    for (int lane = 0; lane < LANES; lane++) begin
+    commit_all(0, lanes);
+    for (int lane = 0; lane < lanes; lane++) begin
       configurations.push_back(lane);
       cleared.push_back(-1);
     end
@@ -548,6 +608,9 @@ module tb_array;
     ring.expect_read(-1, 0, 16'hFFFF, ARRAY_ID);
     ring.check_shadow_many(all_lanes, cleared);
     ring.expect_disabled_many(all_lanes);
+    for (int lane = lanes; lane < PORTS; lane++)
+      if (accepted[lane] != 0 || !in_tvalid[lane])
+        fail($sformatf("port %0d beyond LANES: %0d beats taken, tvalid %0b", lane, accepted[lane], in_tvalid[lane]));
   endtask
 
   task automatic check_empty_disabled();
@@ -566,7 +629,7 @@ module tb_array;
     check_empty_disabled();
     ring.write(-1, TOP_SCRATCH, 16'h5A5A);
     commit_all(0, 6);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       gap_percent[lane] = 10;
       gap_max[lane] = 3;
     end
@@ -600,7 +663,7 @@ module tb_array;
       ring_reset(4);
     join
     check_empty_disabled();
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < lanes; lane++)
       release_count[lane] = plan_position[lane] + 2;
     commit_all(4, 6);
     wait_drained();
@@ -622,7 +685,7 @@ module tb_array;
       seed = 1;
     random_seed(seed);
     load_case({"tests/cases/array/", test});
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < PORTS; lane++)
       checks[lane] = new(lane);
 
     // power-up, each reset at its minimum length
@@ -639,8 +702,13 @@ module tb_array;
       end
     join
 
-    // The ring's behaviour in the first cycles after its reset is tested at the end of the ring and resets runs.
+    // Words at the first edge after a ring reset are checked at the end of the ring and resets runs.
     ring.send_idle(8);
+    ring.discover(lanes);
+    $display("LANES %0d", lanes);
+    all_lanes.delete();
+    for (int lane = 0; lane < lanes; lane++)
+      all_lanes.push_back(lane);
 
     case (test)
       "workload": test_workload();
@@ -648,10 +716,11 @@ module tb_array;
       "stalls": test_stalls();
       "ring": test_ring();
       "resets": test_resets();
+      "starvation": test_starvation();
       default: fail({"unknown test ", test});
     endcase
 
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       checks[lane].final_check();
       $display("lane %0d: %0d batches, %0d records, %0d value bytes checked", lane, checks[lane].batches_checked,
                checks[lane].records_checked, checks[lane].bytes_checked);

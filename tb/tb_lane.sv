@@ -539,8 +539,19 @@ module tb_lane;
         @(posedge clk);
       if (iteration == 2)
         ring_reset_in_packet(4);
+      else if (iteration == 1)
+        ring_reset(4);
       else
-        ring_reset(4 + (iteration == 3 ? random_below(6) : 0));
+        fork
+          ring_reset(6 + random_below(4));
+          begin
+            ring.wait_cycles(2);
+            ring.send_in_reset = 1;
+            void'(ring.send(0, 1, REG_PART, 16'h0777));
+            ring.wait_cycles(3);
+            ring.send_in_reset = 0;
+          end
+        join
       ring.check_shadow(0, -1);
       ring.expect_read(0, REG_COMMIT, 16'h0001, 16'h0000);
       ring.expect_disabled(0);
@@ -672,6 +683,96 @@ module tb_lane;
     wait_drained();
   endtask
 
+  // With val_flush_ok low, a partial chunk leaves by age alone: not before its oldest byte has waited 256
+  // cycles, and at most 20 cycles of pipeline later (the latency limit of 24 less its 4-cycle flush).
+  // Then the value FIFO is filled with val_tready low, first chunk by chunk and then to the top.
+  task automatic test_aging();
+    localparam int AGE = 256;
+    localparam int PIPELINE = 20;
+    int age_batches = case_param(0);
+    int chunk_batches = case_param(1);
+    logic [15:0] levels[$];
+    logic [15:0] level;
+    int held;
+
+    ring.commit(0, 0);
+    flush_percent = 0;
+    for (int index = 1; index <= age_batches; index++) begin
+      release_to(index);
+      wait_drained();
+    end
+    $display("partial chunks by age: latency %0d to %0d cycles", checks[0].latency_min, checks[0].latency_max);
+    if (checks[0].latency_min < AGE || checks[0].latency_max > AGE + PIPELINE)
+      fail($sformatf("partial chunk latency %0d to %0d cycles with val_flush_ok low, expected %0d to %0d",
+                     checks[0].latency_min, checks[0].latency_max, AGE, AGE + PIPELINE));
+
+    // whole chunks: once the registers behind the RAMs are full, each adds two words to VAL_LEVEL_MAX
+    val_ready_percent = 0;
+    for (int index = 1; index <= chunk_batches; index++) begin
+      release_to(age_batches + index);
+      wait_source_at(age_batches + index);
+      repeat (60)
+        @(posedge clk);
+      ring.wait_cycles(20);
+      ring.read(0, REG_VAL_LEVEL_MAX, level);
+      levels.push_back(level);
+    end
+    foreach (levels[i])
+      $write("%0d ", levels[i]);
+    $display("= VAL_LEVEL_MAX after each chunk");
+    for (int i = 1; i < levels.size(); i++)
+      if (levels[i] < levels[i - 1] || levels[i] > levels[i - 1] + 2
+          || i >= levels.size() - 8 && levels[i] != levels[i - 1] + 2)
+        fail($sformatf("VAL_LEVEL_MAX went from %0d to %0d with one more chunk held", levels[i - 1], levels[i]));
+
+    // those chunks leave whole, two words each, since val_flush_ok is still low
+    held = partial_chunks;
+    val_ready_percent = 100;
+    wait_drained();
+    if (partial_chunks != held)
+      fail($sformatf("%0d partial chunks from batches of whole chunks", partial_chunks - held));
+    val_ready_percent = 0;
+
+    // mixed chunk sizes until the input stalls, then drain
+    flush_percent = 100;
+    release_to(plan_length(0));
+    held = 0;
+    for (int waited = 0; held < 300; waited++) begin
+      held = in_tready ? 0 : held + 1;
+      if (waited > 20000 || !running && plan_position == plan_length(0))
+        fail("the lane's FIFOs never filled with val_tready low");
+      @(posedge clk);
+    end
+    ring.wait_cycles(20);
+    ring.read(0, REG_VAL_LEVEL_MAX, level);
+    $display("VAL_LEVEL_MAX %0d with the input stalled", level[7:0]);
+    val_ready_percent = 100;
+    wait_drained();
+    ring.check_counters(0);
+  endtask
+
+  // Over 65,536 beats at full rate, outputs always ready, so both counters carry into their high halves.
+  task automatic test_counters();
+    localparam int WINDOW = 20000;
+    longint start;
+    real rate;
+    ring.commit(0, 0);
+    release_to(plan_length(0));
+    repeat (1000)
+      @(posedge clk);
+    start = accepted;
+    repeat (WINDOW)
+      @(posedge clk);
+    rate = real'(accepted - start) / WINDOW;
+    $display("FIGURE lane_beats_per_cycle %0.3f", rate);
+    if (rate < 0.98)
+      fail($sformatf("the lane took %0.3f beats per cycle with its outputs ready", rate));
+    wait_drained(100000);
+    if (checks[0].beats_since_reset < 65536 || checks[0].records_since_reset < 65536)
+      fail("the counters run did not pass 65,536 beats and records");
+    ring.check_counters(0);
+  endtask
+
   // Watchdog
   initial begin
     #2ms;
@@ -712,6 +813,8 @@ module tb_lane;
       "reset_both": test_reset_both();
       "reset_handshake": test_reset_handshake();
       "reset_random": test_reset_random();
+      "aging": test_aging();
+      "counters": test_counters();
       default: fail({"unknown test ", test});
     endcase
 

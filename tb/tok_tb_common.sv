@@ -1,4 +1,5 @@
 // Shared testbench code: case tables, per-lane scoreboard, input source and ring agent
+`timescale 1ns / 1ps
 
 package tok_tb_pkg;
 
@@ -45,6 +46,7 @@ package tok_tb_pkg;
   logic [31:0] plan_table [0:MAX_PLAN-1];
 
   int error_count = 0;
+  bit latency_trace = $test$plusargs("latency_trace");
 
   function automatic void fail(string message);
     error_count++;
@@ -149,6 +151,7 @@ package tok_tb_pkg;
     longint records_checked;
     longint bytes_checked;
     longint latency_max;
+    longint latency_min;
     longint burst_latency_max;
     int latency_records;
 
@@ -157,6 +160,7 @@ package tok_tb_pkg;
       floor = 0;
       next_floor = -1;
       last_position = -1;
+      latency_min = -1;
     endfunction
 
     function int issued();
@@ -359,11 +363,17 @@ package tok_tb_pkg;
         previous = offset;
         latency = done - head.accept[beat];
         latency_records++;
+        if (latency_trace)
+          $display("lane %0d batch %0d record %0d: terminator beat at cycle %0d, latency %0d", lane, head.batch, i,
+                   head.accept[beat], latency);
         if (head.burst) begin
           if (latency > burst_latency_max)
             burst_latency_max = latency;
-        end else if (latency > latency_max) begin
-          latency_max = latency;
+        end else begin
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency_min < 0 || latency < latency_min)
+            latency_min = latency;
         end
       end
     endfunction
@@ -591,6 +601,13 @@ module tok_tb_ring #(
   expect_t expected[$];
   int next_id;
   bit send_in_reset;
+  int nodes = NODES;
+  bit learning;
+  longint learn_sent;
+  longint learn_arrived;
+  logic [15:0] learn_header;
+  logic [15:0] learn_data;
+  bit learned;
   logic [15:0] driven_id;
   longint ring_cycle;
   bit in_reset;
@@ -611,6 +628,8 @@ module tok_tb_ring #(
     driven_id = '0;
     next_id = 1;
     send_in_reset = 0;
+    learning = 0;
+    learned = 0;
     ring_cycle = 0;
     in_reset = 0;
     previous_header = 0;
@@ -624,10 +643,11 @@ module tok_tb_ring #(
   end
 
   // Driver
-  // Words are held while the ring is in reset, so the first word after a reset is sampled by the
-  // second edge that sees ring_rst_n high.
+  // Words are held while ring_rst_n is low. The benches move ring_rst_n on the falling edge, so the driver
+  // looks 1 ns later, and the next word then meets the first rising edge that samples ring_rst_n high.
   always @(negedge ring_clk) begin
-    if (queue.size() > 0 && (!in_reset || send_in_reset)) begin
+    #1;
+    if (queue.size() > 0 && (ring_rst_n || send_in_reset)) begin
       word_t word;
       word = queue.pop_front();
       in_valid = word.valid;
@@ -656,7 +676,9 @@ module tok_tb_ring #(
     if (in_reset && out_valid)
       fail($sformatf("ring_out_valid high in ring reset (word %04x)", out_data));
 
-    if (expected.size() > 0 && expected[0].edge_index == ring_cycle) begin
+    if (learning) begin
+      learn_word();
+    end else if (expected.size() > 0 && expected[0].edge_index == ring_cycle) begin
       expect_t entry;
       entry = expected.pop_front();
       check_word(entry);
@@ -671,15 +693,62 @@ module tok_tb_ring #(
         mark_dropped(driven_id);
       in_reset = 1;
       previous_header = 0;
-    end else if (in_reset) begin
-      in_reset = 0;
-      previous_header = 0;
-      if (in_valid)
-        fail("bench sent a ring word at the edge that ends the ring reset");
     end else begin
-      predict();
+      if (in_reset) begin
+        in_reset = 0;
+        previous_header = 0;
+      end
+      if (learning) begin
+        if (in_valid && in_head)
+          learn_sent = ring_cycle;
+      end else begin
+        predict();
+      end
     end
   end
+
+  // Ring length
+  // The top bench learns LANES from the top's LANES register. Until then the ring's length is unknown, so the
+  // monitor only times the one read and checks that its answer took LANES + 1 cycles.
+  function automatic void learn_word();
+    if (!out_valid)
+      return;
+    if (out_head && learn_arrived < 0) begin
+      learn_arrived = ring_cycle;
+      learn_header = out_data;
+    end else if (!out_head && learn_arrived == ring_cycle - 1) begin
+      learn_data = out_data;
+      learned = 1;
+    end else begin
+      fail($sformatf("unexpected ring word head %0b data %04x while reading LANES", out_head, out_data));
+    end
+  endfunction
+
+  task automatic discover(output int lanes);
+    int guard = 0;
+    learning = 1;
+    learned = 0;
+    learn_sent = -1;
+    learn_arrived = -1;
+    send_word(1'b1, {4'd0, 1'b0, 2'b00, 5'd0, 4'd1});
+    send_word(1'b0, 16'h0000);
+    while (!learned) begin
+      @(posedge ring_clk);
+      guard++;
+      if (guard > 100)
+        fail("no answer to the read of the top's LANES register");
+    end
+    @(posedge ring_clk);
+    learning = 0;
+    lanes = int'(learn_data[3:0]);
+    if (learn_header != {4'd0, 1'b0, STATUS_DONE, 5'd0, 4'd1})
+      fail($sformatf("LANES read answered with header %04x", learn_header));
+    if (lanes < 1 || lanes > MAX_LANES)
+      fail($sformatf("LANES register reads %04x", learn_data));
+    if (learn_arrived - learn_sent != lanes + 1)
+      fail($sformatf("LANES reads %0d but the ring took %0d cycles", lanes, learn_arrived - learn_sent));
+    nodes = lanes + 1;
+  endtask
 
   function automatic void mark_dropped(logic [15:0] id);
     dropped_of[id] = 1;
@@ -695,7 +764,7 @@ module tok_tb_ring #(
 
   function automatic void predict();
     expect_t entry;
-    entry.edge_index = ring_cycle + NODES;
+    entry.edge_index = ring_cycle + nodes;
     entry.id = driven_id;
     entry.head = in_head;
     entry.data = in_data;
@@ -713,7 +782,7 @@ module tok_tb_ring #(
       entry.write = in_data[11];
       if (in_data[10:9] != 2'b00)
         entry.kind = KIND_PASS;
-      else if (int'(in_data[15:12]) < NODES)
+      else if (int'(in_data[15:12]) < nodes)
         entry.kind = KIND_ANSWERED;
       else
         entry.kind = KIND_UNANSWERED;
@@ -744,7 +813,7 @@ module tok_tb_ring #(
           if (out_data[15:12] != 4'd0 || out_data[11] != entry.data[11] || out_data[8:0] != entry.data[8:0])
             fail($sformatf("%s: header without data came back as %04x", where, out_data));
         KIND_UNANSWERED:
-          if (out_data != {entry.data[15:12] - 4'(NODES), entry.data[11:0]})
+          if (out_data != {entry.data[15:12] - 4'(nodes), entry.data[11:0]})
             fail($sformatf("%s: unanswered header came back as %04x", where, out_data));
         default:
           if (out_data[15:12] != 4'd0 || out_data[11] != entry.data[11] || out_data[10:9] == 2'b00
@@ -769,7 +838,7 @@ module tok_tb_ring #(
   // Requests
 
   function automatic int lane_hop(int lane);
-    return NODES == 1 ? 0 : lane + 1;
+    return nodes == 1 ? 0 : lane + 1;
   endfunction
 
   function automatic int send(int hop, bit write, int register, logic [15:0] data, logic [4:0] reserved = '0);
@@ -913,21 +982,19 @@ module tok_tb_ring #(
                   configuration < 0 ? 16'h0 : config_register(configuration, register));
   endtask
 
-  task automatic read_pair(int lane, int low_register, output longint value);
-    logic [15:0] low;
-    logic [15:0] high;
-    read(lane, low_register, low);
-    read(lane, low_register + 1, high);
-    value = {high, low};
-  endtask
-
-  // Counters lag by a few ring cycles, so wait before comparing.
+  // Counters lag by a few ring cycles, so wait before comparing. The low halves are both read before the
+  // high halves, so each captured high half must survive an unrelated read.
   task automatic check_counters(int lane);
+    logic [15:0] words[4];
     longint beats;
     longint records;
     wait_cycles(20);
-    read_pair(lane, REG_BEATS_LO, beats);
-    read_pair(lane, REG_RECORDS_LO, records);
+    read(lane, REG_BEATS_LO, words[0]);
+    read(lane, REG_RECORDS_LO, words[2]);
+    read(lane, REG_BEATS_HI, words[1]);
+    read(lane, REG_RECORDS_HI, words[3]);
+    beats = {words[1], words[0]};
+    records = {words[3], words[2]};
     if (beats != checks[lane].beats_since_reset || records != checks[lane].records_since_reset)
       fail($sformatf("lane %0d counters: BEATS %0d RECORDS %0d, expected %0d and %0d", lane, beats, records,
                      checks[lane].beats_since_reset, checks[lane].records_since_reset));
