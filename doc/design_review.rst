@@ -52,7 +52,7 @@ First review of the plan
      - Lookahead from the beat one stage behind. After an input gap the
        matcher decides up to the last terminator at once and the rest in a
        second pass in the gap's slot. A step never exceeds 32 bytes.
-     - ``tb_lane +test=delimiters`` (2- and 4-byte delimiters across beat
+     - ``tb_lane +test=delims`` (2- and 4-byte delimiters across beat
        ends, ``aaaa`` and ``||``, followed by input gaps, with results and
        latency checked)
    * - DR-4
@@ -63,7 +63,7 @@ First review of the plan
      - Shadow registers on the ring side, one ``COMMIT`` write, one
        four-phase handshake for the whole set, adoption at a batch boundary,
        status busy while a commit is pending.
-     - ``tb_lane +test=config`` (back-to-back writes, a commit in mid-batch,
+     - ``tb_lane +test=commit`` (back-to-back writes, a commit in mid-batch,
        every batch checked against one whole configuration)
    * - DR-5
      - A ring reset alone cleared the request toggle, and the core took the
@@ -75,7 +75,8 @@ First review of the plan
      - The ``clk``-side configuration belongs to the ring reset, brought
        into ``clk`` through a synchronizer. A head bit on every ring word,
        and data words without a header are dropped.
-     - ``tb_lane +test=resets`` (each reset alone in mid-traffic and
+     - ``tb_lane`` runs ``reset_core``, ``reset_ring``, ``reset_both``,
+       ``reset_handshake`` and ``reset_random``, and ``tb_array +test=resets`` (each reset alone in mid-traffic and
        mid-packet, both together, at the minimum length, from a random start
        state, in each cycle of the handshake, and an access right after each
        reset)
@@ -108,7 +109,7 @@ First review of the plan
      - A 128 x 7 side-band beside the value RAMs (byte count, chunk end) and
        a 64 x 6 side-band beside the offsets RAM (NULL, batch end and valid
        for each half).
-     - ``tb_lane +test=records`` (NULL records, batch ends and partial
+     - ``tb_lane +test=delims`` (NULL records, batch ends and partial
        chunks)
    * - DR-9
      - The IR split assumed a die average of 2.5 W/mm\ :sup:`2`, but the
@@ -132,7 +133,7 @@ First review of the plan
        33 bits per entry (a second per-byte mask costs 4,096 flip-flops).
        The beat rate is unchanged, and the interface specification states
        the encoding with worked examples.
-     - ``tb_lane +test=records`` (the worked examples, empty, NULL and
+     - ``tb_lane +test=delims`` (the worked examples, empty, NULL and
        one-byte records, records ending at byte 31)
    * - DR-11
      - A lane of 290 x 54 um at 53% left no room for about five hold buffers
@@ -189,7 +190,7 @@ part of the specification.
      - serious
      - Bytes of a ``tlast`` beat after its last terminator are padding.
        They are discarded, and the next batch starts clean.
-     - ``tb_lane +test=records`` (padded last beats)
+     - ``tb_lane +test=delims`` (padded last beats)
    * - R2-3
      - After a ring reset in mid-batch, the lane never adopted a new
        configuration, so it ran on with the old one or stayed disabled.
@@ -197,7 +198,8 @@ part of the specification.
      - The clear is held as a pending zero set and adopted at the next
        batch boundary, or at once when idle. A disabled lane processes no
        beat and adopts a committed set at once.
-     - ``tb_lane +test=resets``
+     - ``tb_lane`` runs ``reset_core``, ``reset_ring``, ``reset_both``,
+       ``reset_handshake`` and ``reset_random``, and ``tb_array +test=resets``
    * - R2-4
      - ``val_tlast`` cannot mark a batch end, because one value beat
        holds bytes of several batches on a continuous value stream.
@@ -221,7 +223,7 @@ part of the specification.
      - A partial chunk goes unconditionally once its oldest byte has waited
        256 cycles, and a partial offset beat whose oldest offset has waited
        256 cycles takes a normal round-robin turn.
-     - ``tb_array +test=stalls`` (starvation case)
+     - ``tb_array +test=starvation``
 
 Faults found later
 ==================
@@ -277,3 +279,20 @@ columns.
        stage (at most 714 registers each).
      - Every lane bench run, the registers behind each copy in the
        synthesized netlist, and the equivalence check of the lane netlist
+   * - F-5
+     - In four-state simulation, a lane whose core reset ended before its
+       ring reset's zero set was presented kept its configuration unknown
+       for good: the register that blocked a second adoption fed back its
+       own unknown state, so no control output of the lane became known.
+     - moderate
+     - The register was redundant, because ``cfg_pending`` falls at the edge
+       that takes ``cfg_adopt``, and was removed. The interface document now
+       states that both resets are low together at power-up.
+     - ``check-fourstate-lane`` in three reset orders on the RTL
+   * - F-6
+     - The ring node's head bit had no reset, and a ring of seven nodes
+       holds its power-up state longer than the four-cycle minimum ring
+       reset, so ``ring_out_head`` was unknown after the reset.
+     - minor
+     - The head bit is reset with the valid bit.
+     - ``check-fourstate-top``
