@@ -10,6 +10,8 @@ EQUIV_TOOL := eqcheck
 
 # placer-router, for a Tcl script of OpenROAD commands
 PNR = timeout $(TOOL_TIMEOUT) $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+# the placer-router's own settings for the top's stages, which its database keeps
+TOP_PNR_HOOKS := tools/top_hooks.tcl
 
 # simulator: SIMULATE compiles and runs at once, VERILATE takes Verilator's options
 SIMULATE = timeout $(TOOL_TIMEOUT) $(SIM_TOOL) sim --threads $(THREADS)

@@ -1,0 +1,7 @@
+# Placer-router settings for the tok_array stages, sourced after the design is loaded
+
+# laypnr buffers nets that run over hardened blocks, and the lanes' inputs, against
+# crosstalk that no limit of this project asks for. At the top that took 18,000
+# buffers at global route and overflowed the channels, so those cures are off. The
+# setting is kept in the database for every later stage.
+set_signoff_parts -noise_cures 0
