@@ -1,11 +1,19 @@
-# Layout stages of tok_lane and tok_array, up to placement
+# Layout stages of tok_lane and tok_array
 
 lane_DIR := $(LANE_DIR)
 lane_ENV := DESIGN=tok_lane NETLIST=$(LANE_DIR)/synth.v SDC_FILE=constraints/tok_lane.func.sdc
 
+# The top takes the routed lane's views once they are handed off, and the placed lane's abstract until
+# then. Figures from the abstract are estimates: it has no clock tree, so its insertion delay is zero.
+LANE_HANDOFF := $(BUILD)/handoff/tok_lane
+TOP_LANE_VIEWS := $(if $(wildcard $(LANE_HANDOFF)/tok_lane.lef),$(LANE_HANDOFF),$(LANE_DIR))
+TOP_LANE_LEF := $(TOP_LANE_VIEWS)/tok_lane.lef
+top_lane_lib = $(or $(wildcard $(TOP_LANE_VIEWS)/tok_lane_$(1).lib),$(TOP_LANE_VIEWS)/tok_lane_ss.lib)
+
 top_DIR := $(TOP_DIR)
 top_ENV := DESIGN=tok_array NETLIST=$(TOP_DIR)/synth.v SDC_FILE=constraints/tok_array.func.sdc \
-  BLOCK_LEFS=$(LANE_DIR)/tok_lane.lef BLOCK_LIBS=$(LANE_DIR)/tok_lane_ss.lib
+  BLOCK_LEFS=$(TOP_LANE_LEF) BLOCK_LIBS=$(call top_lane_lib,ss) \
+  BLOCK_LIBS_SS=$(call top_lane_lib,ss) BLOCK_LIBS_FF=$(call top_lane_lib,ff) PNR_HOOKS=$(TOP_PNR_HOOKS)
 
 # One run of the placer-router: $(call run,level,log name,script,input database)
 define run
@@ -50,15 +58,48 @@ $(LANE_DIR)/tok_lane_ss.lib: $(LANE_DIR)/tok_lane.lef
 floorplan-lane: $(LANE_DIR)/2_4_pins.odb
 place-lane: $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/tok_lane.lef
 
-# top, with the placed lane as a fixed block
-$(eval $(call stage,top,2_1_floorplan,flow/top/floorplan.tcl,$(TOP_DIR)/synth.v,$(LANE_DIR)/tok_lane.lef $(LANE_DIR)/tok_lane_ss.lib))
-$(eval $(call stage,top,2_3_pdn,flow/top/pdn.tcl,$(TOP_DIR)/2_1_floorplan.odb,))
+# top, with the lanes as fixed blocks
+# The lane's views count by content alone, through a stamp, so that no top target ever starts the
+# lane's own rules.
+TOP_LANE_FILES := $(TOP_LANE_LEF) $(call top_lane_lib,ss) $(call top_lane_lib,ff)
+$(TOP_DIR)/lane_views.stamp: FORCE
+	@$(STAMP) $@ $(TOP_LANE_FILES)
+
+TOP_SDC := constraints/tok_array.func.sdc constraints/tok_array.common.sdc
+$(eval $(call stage,top,2_1_floorplan,flow/top/floorplan.tcl,$(TOP_DIR)/synth.v,$(TOP_DIR)/lane_views.stamp $(TOP_PNR_HOOKS)))
+$(eval $(call stage,top,2_2_scan_swap,flow/common/scan_swap.tcl,$(TOP_DIR)/2_1_floorplan.odb,))
+$(eval $(call stage,top,2_3_pdn,flow/top/pdn.tcl,$(TOP_DIR)/2_2_scan_swap.odb,))
 $(eval $(call stage,top,2_4_pins,flow/top/pins.tcl,$(TOP_DIR)/2_3_pdn.odb,flow/common/south_track.tcl))
-$(eval $(call stage,top,3_1_global_place,flow/common/global_place.tcl,$(TOP_DIR)/2_4_pins.odb,constraints/tok_array.func.sdc constraints/tok_array.common.sdc))
-$(eval $(call stage,top,3_3_place,flow/common/detail_place.tcl,$(TOP_DIR)/3_1_global_place.odb,constraints/tok_array.func.sdc constraints/tok_array.common.sdc))
+$(eval $(call stage,top,3_1_global_place,flow/common/global_place.tcl,$(TOP_DIR)/2_4_pins.odb,$(TOP_SDC)))
+$(eval $(call stage,top,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(TOP_DIR)/3_1_global_place.odb,flow/common/south_track.tcl))
+$(eval $(call stage,top,3_3_place,flow/common/detail_place.tcl,$(TOP_DIR)/3_2_scan_stitch.odb,$(TOP_SDC)))
 
 floorplan-top: $(TOP_DIR)/2_4_pins.odb
 place-top: $(TOP_DIR)/3_3_place.odb
+
+# top, from the clock trees to GDS
+TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_DIR)/lane_views.stamp
+$(eval $(call stage,top,4_1_cts,flow/top/cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_LATE)))
+$(eval $(call stage,top,5_1_grt,flow/top/global_route.tcl,$(TOP_DIR)/4_1_cts.odb,$(TOP_LATE)))
+$(eval $(call stage,top,5_2_route,flow/common/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_LATE)))
+$(eval $(call stage,top,final,flow/common/finish.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_LATE)))
+
+$(TOP_DIR)/5_2_route.odb: private THREADS := 8
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+# The lanes' GDS comes with their hand-off. Until then they stay empty, like the RAMs.
+TOP_LANE_GDS := $(wildcard $(LANE_HANDOFF)/tok_lane.gds)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/merge_gds.py $(TOP_LANE_GDS)
+	klayout -zz -r flow/top/merge_gds.py -rd design=tok_array -rd def_file=$(TOP_DIR)/final.def \
+	  -rd platform=$(PLATFORM_DIR) -rd block_lefs='$(TOP_LANE_LEF)' -rd block_gds='$(TOP_LANE_GDS)' \
+	  -rd allow_empty='fakeregfile_.*$(if $(TOP_LANE_GDS),,|tok_lane)' -rd out=$@ \
+	  > $(TOP_DIR)/logs/final_gds.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/final_gds.log; exit 1; }
+
+cts-top: $(TOP_DIR)/4_1_cts.odb
+route-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v
+
+.PHONY: cts-top route-top
 
 # floorplan and scan targets of both placed levels
 check-floorplan: $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/tok_lane.lef $(TOP_DIR)/3_3_place.odb
@@ -67,3 +108,55 @@ check-floorplan: $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/tok_lane.lef $(TOP_DIR)/3
 	  $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(LANE_DIR)/tok_lane.lef,--lef $(lef))
 
 .PHONY: check-floorplan
+
+# lane, from the clock tree to GDS
+LANE_SDC := constraints/tok_lane.func.sdc constraints/tok_lane.common.sdc
+LANE_LATE := flow/common/open_corners.tcl $(LANE_SDC)
+
+$(eval $(call stage,lane,4_1_cts,flow/common/cts.tcl,$(LANE_DIR)/3_3_place.odb,$(LANE_LATE)))
+$(eval $(call stage,lane,5_1_grt,flow/common/global_route.tcl,$(LANE_DIR)/4_1_cts.odb,$(LANE_LATE)))
+$(eval $(call stage,lane,5_2_route,flow/common/detail_route.tcl,$(LANE_DIR)/5_1_grt.odb,$(LANE_LATE)))
+$(eval $(call stage,lane,5_3_hold,flow/common/route_hold.tcl,$(LANE_DIR)/5_2_route.odb,$(LANE_LATE)))
+$(eval $(call stage,lane,final,flow/common/finish.tcl,$(LANE_DIR)/5_3_hold.odb,$(LANE_LATE)))
+
+# Detailed routing is the one step that gets eight threads.
+$(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_3_hold.odb: private THREADS := 8
+
+# The stage writes these with the database. The recipe has make look at them again afterwards, so the GDS
+# behind them is redone too.
+$(LANE_DIR)/final.def $(LANE_DIR)/final.v: $(LANE_DIR)/final.odb
+	@test -f $@
+
+# The RAMs have no layout of their own, so they stay empty cells in the GDS.
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(LANE_DIR)/final.def flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd design=tok_lane -rd def_file=$(LANE_DIR)/final.def \
+	  -rd platform=$(PLATFORM_DIR) -rd allow_empty='fakeregfile_.*' -rd out=$@ \
+	  > $(LANE_DIR)/logs/final_gds.log 2>&1 || { tail -n 30 $(LANE_DIR)/logs/final_gds.log; exit 1; }
+
+route-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.v
+
+# hand-off views of the routed lane, each corner's timing in a session of its own
+HANDOFF_DIR := $(BUILD)/handoff/tok_lane
+HANDOFF_CORNERS := ss tt ff
+
+$(HANDOFF_DIR)/tok_lane.lef: private export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_DIR)/tok_lane.lef: $(LANE_DIR)/final.odb flow/lane/handoff_abstract.tcl $(LANE_LATE)
+	$(call run,lane,handoff_abstract,flow/lane/handoff_abstract.tcl,$(LANE_DIR)/final.odb)
+
+$(HANDOFF_DIR)/tok_lane.v $(HANDOFF_DIR)/tok_lane.sdc: $(HANDOFF_DIR)/tok_lane.lef
+
+define handoff_corner
+$(HANDOFF_DIR)/tok_lane_$(1).lib: private export HANDOFF_DIR := $(HANDOFF_DIR)
+$(HANDOFF_DIR)/tok_lane_$(1).lib: private export CORNERS := $(1)
+$(HANDOFF_DIR)/tok_lane_$(1).lib: private export CLOCK_PORT_DRIVERS := 0
+$(HANDOFF_DIR)/tok_lane_$(1).lib: $(LANE_DIR)/final.odb flow/lane/handoff_timing.tcl $(LANE_LATE)
+	$$(call run,lane,handoff_$(1),flow/lane/handoff_timing.tcl,$(LANE_DIR)/final.odb)
+
+$(HANDOFF_DIR)/tok_lane_$(1).spef: $(HANDOFF_DIR)/tok_lane_$(1).lib
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+handoff-lane: $(HANDOFF_DIR)/tok_lane.lef $(HANDOFF_DIR)/tok_lane.v $(HANDOFF_DIR)/tok_lane.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tok_lane_$(corner).lib $(HANDOFF_DIR)/tok_lane_$(corner).spef)
+
+.PHONY: route-lane handoff-lane

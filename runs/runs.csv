@@ -4,3 +4,11 @@ synth-01,2026-12-22,tok_array,synthesis,0,0,,,,4756,dbbfb42,LANES=8 lane as blac
 synth-02,2026-12-22,tok_array,synthesis,,,,,,3800,dbbfb42,LANES=6 scratch run; 20433 cells incl. 6 lane boxes
 place-01,2026-12-22,tok_lane,3_3_place,141.4,0,-10.1,0,,11198,2a093a7,ideal clocks; 60% placed utilization; no overflow at global route (WNS 134.7 after it)
 place-01,2026-12-22,tok_array,3_3_place,-84.2,-665.3,-20.2,1844,,,2a093a7,LANES=8; ring reset into lanes misses; east strip overflow
+top-place-02,2026-12-22,tok_array,3_3_place,109.6,0,-7.5,0,,118598,46d0d04,LANES=6; middle channel beside row 1 blocked; routed lane views; ideal clocks
+top-grt-00,2026-12-22,tok_array,5_1_grt,,,,1282,,,ae54d8e,crosstalk cures on: repair added 18351 buffers and overflowed; stage stopped
+top-route-00,2026-12-22,tok_array,5_2_route,,,,0,640,,46d0d04,crosstalk cures off; hot spots at the row 0-1 crossing of the middle channel and the west edge
+top-route-01,2026-12-22,tok_array,5_2_route,,,,2,601,,46d0d04,middle channel blocked beside rows 0 and 1; hot spots at the lane corners where pins turn
+top-place-03,2026-12-22,tok_array,3_3_place,131.0,0,-7.8,0,,118349,46d0d04,pins 4 um clear of lane corners; 26281 top cells; ideal clocks; WNS 123.5 after global route
+top-cts-01,2026-12-22,tok_array,4_1_cts,92.2,0,-46.0,,,,46d0d04,SS setup; hold SS -46.0 FF -35.3 (ring_clk -62.0) after 9673 hold buffers
+top-grt-01,2026-12-22,tok_array,5_1_grt,107.9,0,10.6,2,,119953,46d0d04,FF setup 338.6; hold SS 33.3 FF 10.6 after 7806 more hold buffers
+top-route-02,2026-12-22,tok_array,5_2_route,,,,,299,,46d0d04,270 shorts at the lanes' south M5 pins inside the abstract's obstruction; stage fails; no GDS

@@ -30,3 +30,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_SEED = 1
 export PLACE_REPAIR_TIMING = 1
 export PLACE_GLOBAL_ROUTE = 1
+
+# clock tree and the repairs behind it, at both corners
+export CORNERS = ss ff
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export SCAN_EN_MAX_FANOUT = 32
+# Flat timing at the top reads hold inside a lane 4 to 6 ps worse than the lane's own run.
+export HOLD_MARGIN = 10
+
+# routing
+# M6 carries long straight buses to the RAMs' west edges and takes less
+# reserve than the lower layers, which reach into the pins.
+export GRT_LAYER_ADJUSTMENTS = M2-M5 0.25 M6 0.1
+# M5 kept clear over this much of each RAM's west edge (um), where its pins are
+export RAM_PIN_COLUMN = 0.1
+# Hold is repaired once more on the extracted wires, with the same margin.
+export ROUTED_HOLD_MARGIN = 10

@@ -2,6 +2,8 @@
 
 # floorplan
 export LANE_CELL = tok_lane
+export LANE_COLUMNS = 2
+export LANE_ROWS = 4
 export LANE_CHANNEL = 12
 export LANE_BAND = 48
 export KEEPOUT_SIZE = 40
@@ -12,6 +14,13 @@ export TAP_DISTANCE = 25
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export RESULT_PIN_SPAN = 120
+export PIN_CORNER_INSET = 4
+export MIDDLE_CHANNEL_BLOCKED_ROWS = 0 1
+
+# scan, a top segment in front of the lanes' chains
+export SCAN_CORE_CHAINS = 8
+export SCAN_CORE_CLOCK = clk
+export SCAN_RING_CLOCK = ring_clk
 
 # power grid
 export PDN_M7_PITCH = 19.2
@@ -29,3 +38,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_SEED = 1
 export PLACE_REPAIR_TIMING = 1
 export PLACE_GLOBAL_ROUTE = 1
+
+# clock trees and the repairs behind them, at both corners
+export CORNERS = ss ff
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export SCAN_EN_MAX_FANOUT = 32
+export HOLD_MARGIN = 10
+
+# routing
+# No layer adjustment: the channels were sized on the full track count.
+export GRT_LAYER_ADJUSTMENTS =

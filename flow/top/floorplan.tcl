@@ -2,6 +2,11 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
+# Settings of the placer-router that the database keeps for later stages
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # Lane footprint
 set lane_master ""
 foreach lib [[ord::get_db] getLibs] {
@@ -66,11 +71,30 @@ dict for {name index} $lanes {
   dict set lane_of $index $name
 }
 
+# Grid of lane slots
+# The outline is always the full two columns of four rows, whatever the lane
+# count, so the keep-out, the band and the pin edges stay where the eight-lane
+# floorplan has them. Lane k takes column k / rows and row k % rows, so with
+# fewer lanes the top row loses its east lane first, and the empty slots stay
+# free for the array's own cells.
+set columns $::env(LANE_COLUMNS)
+set rows $::env(LANE_ROWS)
+set lane_count [dict size $lane_of]
+if {$lane_count == 0 || $lane_count > $columns * $rows} {
+  error "$lane_count lanes do not fit $columns columns of $rows rows"
+}
+for {set index 0} {$index < $lane_count} {incr index} {
+  if {![dict exists $lane_of $index]} {
+    error "lanes are not numbered 0 to [expr {$lane_count - 1}]: no lane $index"
+  }
+}
+set band_row [expr {$rows / 2}]
+
 # Die size
-# Two columns and four rows of lanes, with channels between them and along
-# the edges, and the wider band between rows 1 and 2 for the merge and the
-# keep-out. Lane origins snap to 0.192 um, a multiple of the M4 to M7 pitches,
-# so the lanes' pins stay on the array's tracks; every gap rounds up.
+# Channels between lanes and along the edges, and the wider band below the
+# middle row for the merges and the keep-out. Lane origins snap to 0.192 um,
+# a multiple of the M4 to M7 pitches, so the lanes' pins stay on the array's
+# tracks, and every gap rounds up.
 set channel $::env(LANE_CHANNEL)
 set band $::env(LANE_BAND)
 set snap 0.192
@@ -78,14 +102,18 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 set column_x [list [snap_up $channel $snap]]
-lappend column_x [snap_up [expr {[lindex $column_x 0] + $lane_width + $channel}] $snap]
-set die_width [snap_up [expr {[lindex $column_x 1] + $lane_width + $channel}] $snap]
+for {set column 1} {$column < $columns} {incr column} {
+  lappend column_x [snap_up [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
+}
+set die_width [snap_up [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
 set row_y [list [snap_up $channel $snap]]
-foreach gap [list $channel $band $channel] {
+for {set row 1} {$row < $rows} {incr row} {
+  set gap [expr {$row == $band_row ? $band : $channel}]
   lappend row_y [snap_up [expr {[lindex $row_y end] + $lane_height + $gap}] $snap]
 }
 set die_height [snap_up [expr {[lindex $row_y end] + $lane_height + $channel}] $snap]
-puts [format "array %.3f x %.3f um, lane %.3f x %.3f um" $die_width $die_height $lane_width $lane_height]
+puts [format "array %.3f x %.3f um (%.2f : 1), lane %.3f x %.3f um, %d lanes" \
+  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height $lane_count]
 
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
@@ -93,11 +121,9 @@ initialize_floorplan -site $PLACE_SITE \
 source $TRACKS_TCL
 
 # Lanes
-# Lanes 0 to 3 form the west column and 4 to 7 the east one, row 0 at the
-# bottom. With fewer lanes the top row loses its east lane first.
 dict for {index name} $lane_of {
-  set x [lindex $column_x [expr {$index / 4}]]
-  set y [lindex $row_y [expr {$index % 4}]]
+  set x [lindex $column_x [expr {$index / $rows}]]
+  set y [lindex $row_y [expr {$index % $rows}]]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "  lane %d %-30s at (%.3f, %.3f)" $index $name $x $y]
@@ -120,33 +146,66 @@ foreach layer {M1 M2 M3 M4 M5} {
 }
 puts [format "keep-out (%.3f %.3f) to (%.3f %.3f)" {*}$keepout]
 
+# Middle channel
+# The lanes bring all their outputs out in the lowest 22 um of the east edge,
+# so the outputs of the lower west lanes climb the middle channel past the
+# east lanes' inputs. The channel holds no cells from the bottom of the first
+# listed row to the top of the last, crossings included, so that repeaters
+# and hold buffers stand clear of it and its tracks serve those nets alone.
+set row_cuts [list $keepout]
+set blocked [list]
+foreach row $::env(MIDDLE_CHANNEL_BLOCKED_ROWS) {
+  set east_index [expr {$row + $rows}]
+  if {[dict exists $lane_of $row] && [dict exists $lane_of $east_index]} {
+    lappend blocked [list [[$block findInst [dict get $lane_of $row]] getBBox] \
+      [[$block findInst [dict get $lane_of $east_index]] getBBox]]
+  }
+}
+if {[llength $blocked] > 0} {
+  set bottom [tcl::mathfunc::min {*}[lmap pair $blocked {[lindex $pair 0] yMin}]]
+  set top [tcl::mathfunc::max {*}[lmap pair $blocked {[lindex $pair 0] yMax}]]
+  lassign [lindex $blocked 0] west_box east_box
+  set box [lmap value [list [$west_box xMax] $bottom [$east_box xMin] $top] {expr {double($value) / $dbu}}]
+  create_blockage -region $box
+  lappend row_cuts $box
+  puts [format "middle channel blocked: (%.3f %.3f) to (%.3f %.3f)" {*}$box]
+}
+
 # Rows and taps
-# Rows under the keep-out are cut here and those under the lanes by tapcell,
-# so that no rail and no tap lands in either.
+# Rows under the hard blockages are cut here and those under the lanes by
+# tapcell, so that no rail and no tap lands in either.
 set halo $::env(MACRO_ROWS_HALO)
-lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x1 [expr {double([$box xMin]) / $dbu}]
   set y1 [expr {double([$box yMin]) / $dbu}]
   set x2 [expr {double([$box xMax]) / $dbu}]
   set y2 [expr {double([$box yMax]) / $dbu}]
-  if {$y2 <= $keepout_y1 - $halo || $y1 >= $keepout_y2 + $halo || $x2 <= $keepout_x1 - $halo || $x1 >= $keepout_x2 + $halo} {
+  set gaps [list]
+  foreach cut $row_cuts {
+    lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+    if {$y2 > $cut_y1 - $halo && $y1 < $cut_y2 + $halo && $x2 > $cut_x1 - $halo && $x1 < $cut_x2 + $halo} {
+      lappend gaps [list [expr {$cut_x1 - $halo}] [expr {$cut_x2 + $halo}]]
+    }
+  }
+  if {[llength $gaps] == 0} {
     continue
   }
   set name [$row getName]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
   odb::dbRow_destroy $row
-  set west_sites [expr {int(floor(($keepout_x1 - $halo - $x1) / $site_width + 1e-9))}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $spacing
-  }
-  set east_start [expr {ceil(($keepout_x2 + $halo - $x1) / $site_width - 1e-9)}]
-  set east_sites [expr {int(round(($x2 - $x1) / $site_width - $east_start))}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site [expr {[$box xMin] + int(round($east_start * $site_width * $dbu))}] \
-      [$box yMin] $orient HORIZONTAL $east_sites $spacing
+  set start_site 0
+  set piece 0
+  foreach gap [concat [lsort -real -index 0 $gaps] [list [list $x2 $x2]]] {
+    lassign $gap gap_x1 gap_x2
+    set end_site [expr {int(floor(($gap_x1 - $x1) / $site_width + 1e-9))}]
+    if {$end_site > $start_site} {
+      odb::dbRow_create $block ${name}_$piece $site [expr {[$box xMin] + int(round($start_site * $site_width * $dbu))}] \
+        [$box yMin] $orient HORIZONTAL [expr {$end_site - $start_site}] $spacing
+      incr piece
+    }
+    set start_site [expr {max($start_site, int(ceil(($gap_x2 - $x1) / $site_width - 1e-9)))}]
   }
 }
 tapcell -tapcell_master $TAP_CELL -endcap_master $TAP_CELL -distance $::env(TAP_DISTANCE) \
@@ -155,14 +214,17 @@ tapcell -tapcell_master $TAP_CELL -endcap_master $TAP_CELL -distance $::env(TAP_
 # Figures
 set gaps [list]
 lappend gaps [format "west %.3f" [lindex $column_x 0]]
-lappend gaps [format "middle %.3f" [expr {[lindex $column_x 1] - [lindex $column_x 0] - $lane_width}]]
-lappend gaps [format "east %.3f" [expr {$die_width - [lindex $column_x 1] - $lane_width}]]
+for {set column 1} {$column < $columns} {incr column} {
+  lappend gaps [format "column %d-%d %.3f" [expr {$column - 1}] $column \
+    [expr {[lindex $column_x $column] - [lindex $column_x [expr {$column - 1}]] - $lane_width}]]
+}
+lappend gaps [format "east %.3f" [expr {$die_width - [lindex $column_x end] - $lane_width}]]
 lappend gaps [format "south %.3f" [lindex $row_y 0]]
-for {set row 1} {$row < 4} {incr row} {
+for {set row 1} {$row < $rows} {incr row} {
   lappend gaps [format "row %d-%d %.3f" [expr {$row - 1}] $row \
     [expr {[lindex $row_y $row] - [lindex $row_y [expr {$row - 1}]] - $lane_height}]]
 }
-lappend gaps [format "north %.3f" [expr {$die_height - [lindex $row_y 3] - $lane_height}]]
+lappend gaps [format "north %.3f" [expr {$die_height - [lindex $row_y end] - $lane_height}]]
 puts "channels: [join $gaps {, }]"
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

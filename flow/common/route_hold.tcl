@@ -1,0 +1,82 @@
+# Hold repair on extracted wires, routed again as an ECO
+
+source $::env(FLOW_DIR)/common/open_corners.tcl
+
+source $SETRC_TCL
+set dont_use [lmap cell $DONT_USE_CELLS {expr {$cell eq "SDF*" ? "SDFL*" : $cell}}]
+set_dont_use $dont_use
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+file delete $reports/5_3_hold_drc.rpt
+
+# Extracted timing
+# Hold reads 10 to 17 ps worse on extracted wires than on the global-route
+# estimate, mostly in the clock leaves, so the last hold repair works from
+# the extraction itself.
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $results/5_3_hold.spef
+read_spef $results/5_3_hold.spef
+read_tree_constraints
+read_spef $results/5_3_hold.spef
+puts "routed, before repair:"
+report_corner_slacks
+
+# Cells as they stand
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# Wires to redo
+# Every net on a new, moved or resized cell loses its wires, so the router
+# draws it again to the pins where they now are.
+set redone [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $redone [$net getName]]} {
+      continue
+    }
+    dict set redone [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "[dict size $redone] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/5_3_hold_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+
+write_db $results/5_3_hold.odb
+write_def $results/5_3_hold.def
+
+# Violations left
+set report [open $reports/5_3_hold_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "router violations: $violations"
+if {$violations > 0} {
+  error "$violations router violations left, see $reports/5_3_hold_drc.rpt"
+}

@@ -1,0 +1,28 @@
+# tok_lane hand-off: parasitics and timing model at one corner
+
+source $::env(FLOW_DIR)/common/open_corners.tcl
+
+if {[llength $corners] != 1} {
+  error "a timing view is written with one corner loaded, not $corners"
+}
+set corner [lindex $corners 0]
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+
+# The SDC is read with CLOCK_PORT_DRIVERS=0 here, because the model would
+# count the clock port's driving cell into every arc.
+if {![info exists ::env(CLOCK_PORT_DRIVERS)] || $::env(CLOCK_PORT_DRIVERS)} {
+  error "timing views need CLOCK_PORT_DRIVERS=0"
+}
+source $SETRC_TCL
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $handoff/tok_lane_$corner.spef
+
+# The SPEF is read again after the SDC, whose port loads come later and
+# would otherwise be timed without it.
+read_spef $handoff/tok_lane_$corner.spef
+read_tree_constraints
+read_spef $handoff/tok_lane_$corner.spef
+
+write_timing_model -library_name tok_lane_$corner -cell_name tok_lane $handoff/tok_lane_$corner.lib
+report_corner_slacks

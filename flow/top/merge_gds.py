@@ -1,0 +1,54 @@
+# Routed top DEF merged with the cells' and the lanes' GDS, run by klayout -zz -r with
+# -rd design=, def_file=, platform=, block_lefs=, block_gds=, out= and allow_empty=
+
+import re
+import sys
+
+import pya
+
+settings = {}
+with open(f"{platform}/platform.mk") as listing:
+    for line in listing:
+        match = re.match(r"^(\w+)\s*:=\s*(.*)$", line.strip())
+        if match:
+            settings[match.group(1)] = match.group(2).split()
+
+# The LEFs are named in full, because the technology file would look for them
+# beside the DEF and drop every via without them.
+technology = pya.Technology()
+technology.load(settings["KLAYOUT_TECH_FILE"][0])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = (settings["TECH_LEF"] + settings["SC_LEFS"] + settings["MACRO_LEFS"]
+                                   + block_lefs.split())
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"{def_file} has no cell {design}")
+
+# Cells and lanes from GDS
+# The drawings that the DEF reader made from the LEFs are cleared, so that
+# each cell and lane takes its own GDS, and only the routed vias keep theirs.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for path in settings["GDS_FILES"] + block_gds.split():
+    layout.read(path)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged_top = merged.create_cell(design)
+merged_top.copy_tree(top)
+
+allowed = re.compile(allow_empty) if allow_empty else None
+empty = sorted(cell.name for cell in merged.each_cell()
+               if cell.cell_index() != merged_top.cell_index() and cell.is_empty())
+missing = [name for name in empty if not (allowed and allowed.fullmatch(name))]
+print(f"{len(empty)} cells have no layout: {' '.join(empty)}")
+if missing:
+    sys.exit(f"no layout for {' '.join(missing)}")
+
+merged.write(out)
+print(f"wrote {out}: {merged.cells()} cells")
