@@ -527,6 +527,15 @@ its supply. The band is fuller of cells but carries the same share, and over
 the keep-out it still has M6 across its whole height. With two rows by four
 columns the first cut would carry about 2,600 bits, with the keep-out in it.
 
+The first routed top (runs record top_01) showed that this count was too
+generous. Each lane brings its outputs out in the lowest 22 um of its east
+edge, so the outputs of lanes 0 and 1 climb the middle channel beside row 1
+together, 614 nets against about 750 vertical tracks. A 25% global-routing
+margin then overflowed 11,032 gcell edges. The top therefore routes with no
+margin, keeps the middle channel beside rows 0 and 1 free of cells, and sets
+the east pins above lane 5; placed overflow is then 0. Spreading the lane's
+east pins over its whole edge would give the channels their margin back.
+
 Clocking
 ========
 

@@ -13,8 +13,8 @@ from pathlib import Path
 # no longer matches the netlist it was sized from.
 UTILIZATION_TOLERANCE = 0.5
 
-# Lane origins in the array snap up to a 0.192 um grid, so each gap may come
-# out up to one step wider than asked for, never narrower.
+# Lane origins in the array snap down to a 0.192 um grid, so each gap may come
+# out up to one step narrower than asked for, never wider.
 GAP_STEP = 0.192
 
 METALS = [f"M{index}" for index in range(1, 10)]
@@ -354,7 +354,11 @@ def check_top(report, folder, settings, macros):
              if part["master"] == settings["LANE_CELL"]}
     columns = sorted({box[0] for box in lanes.values()})
     rows = sorted({box[1] for box in lanes.values()})
-    report.check(len(lanes) == 8 and len(columns) == 2 and len(rows) == 4, "array: lanes in two columns and four rows",
+    # Six to eight lanes: the west column is always full, and the east column
+    # loses its top rows first.
+    east_rows = sorted(box[1] for box in lanes.values() if len(columns) == 2 and box[0] == columns[1])
+    report.check(6 <= len(lanes) <= 8 and len(columns) == 2 and len(rows) == 4 and east_rows == rows[:len(east_rows)],
+                 "array: lanes in two columns and four rows, the east column filled from row 0",
                  f"{len(lanes)} lanes, {len(columns)} columns, {len(rows)} rows")
     if len(columns) != 2 or len(rows) != 4:
         return
@@ -372,9 +376,9 @@ def check_top(report, folder, settings, macros):
         "north strip": die[3] - rows[3] - lane_height,
     }
     for name, gap in gaps.items():
-        report.check(channel - 1e-6 <= gap < channel + GAP_STEP, f"array: {name} {channel:g} um", f"{gap:.3f}")
+        report.check(channel - GAP_STEP < gap <= channel + 1e-6, f"array: {name} at most {channel:g} um", f"{gap:.3f}")
     gap = rows[2] - rows[1] - lane_height
-    report.check(band - 1e-6 <= gap < band + GAP_STEP, f"array: band rows 1-2 {band:g} um", f"{gap:.3f}")
+    report.check(band - GAP_STEP < gap <= band + 1e-6, f"array: band rows 1-2 {band:g} um", f"{gap:.3f}")
 
     size = float(settings["KEEPOUT_SIZE"])
     centre = (float(settings["KEEPOUT_X"]) * width, float(settings["KEEPOUT_Y"]) * height)

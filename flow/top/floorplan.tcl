@@ -94,24 +94,25 @@ set band_row [expr {$rows / 2}]
 # Channels between lanes and along the edges, and the wider band below the
 # middle row for the merges and the keep-out. Lane origins snap to 0.192 um,
 # a multiple of the M4 to M7 pitches, so the lanes' pins stay on the array's
-# tracks, and every gap rounds up.
+# tracks, and every gap rounds down, since the channels may be at most
+# their width.
 set channel $::env(LANE_CHANNEL)
 set band $::env(LANE_BAND)
 set snap 0.192
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
 }
-set column_x [list [snap_up $channel $snap]]
+set column_x [list [snap_down $channel $snap]]
 for {set column 1} {$column < $columns} {incr column} {
-  lappend column_x [snap_up [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
+  lappend column_x [snap_down [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
 }
-set die_width [snap_up [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
-set row_y [list [snap_up $channel $snap]]
+set die_width [snap_down [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
+set row_y [list [snap_down $channel $snap]]
 for {set row 1} {$row < $rows} {incr row} {
   set gap [expr {$row == $band_row ? $band : $channel}]
-  lappend row_y [snap_up [expr {[lindex $row_y end] + $lane_height + $gap}] $snap]
+  lappend row_y [snap_down [expr {[lindex $row_y end] + $lane_height + $gap}] $snap]
 }
-set die_height [snap_up [expr {[lindex $row_y end] + $lane_height + $channel}] $snap]
+set die_height [snap_down [expr {[lindex $row_y end] + $lane_height + $channel}] $snap]
 puts [format "array %.3f x %.3f um (%.2f : 1), lane %.3f x %.3f um, %d lanes" \
   $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height $lane_count]
 
