@@ -2,9 +2,10 @@
 # equivalence of the placed lane, early sign-off of both levels and the floorplan targets
 
 CI_DIR := $(BUILD)/ci
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
+.PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top
 
 ci: tool-check platform ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 
@@ -13,9 +14,13 @@ ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # bench, design and mutants; sign-off exits 0 for PARTIAL and for OPEN items that signoff/pending lists
-ci-function: platform
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane: platform
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
-	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_DIR)/function_top
+
+ci-function-top: platform
+	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_top
 
 # the placed lane: strict constraints, no unconstrained endpoint, legal macros, every supply pin on its net
 $(LANE_DIR)/3_4_check.ok: $(LANE_DIR)/3_3_place.odb flow/common/check_placed.tcl
@@ -44,11 +49,21 @@ $(LANE_DIR)/equiv_placed.ok: $(LANE_DIR)/3_3_place.v
 ci-equiv: $(LANE_DIR)/equiv_placed.ok
 
 # constraints and taps of the placed lane; the top on its synthesized netlist
-ci-early: platform $(LANE_DIR)/3_3_place.odb $(TOP_DIR)/synth.v
+ci-early: ci-early-lane ci-early-top
+
+ci-early-lane: platform $(LANE_DIR)/3_3_place.odb
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_DIR)/3_3_place.def --out $(CI_DIR)/early_lane
+
+ci-early-top: platform $(TOP_DIR)/synth.v
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
 
 ci-floorplan: check-floorplan
 
 ci-vt: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/3_3_place.def $(TOP_DIR)/3_3_place.def
 	python3 scripts/vt_mix.py $^
+
+# Without the routed lane's hand-off views (a clean checkout), the top takes the placed lane's views,
+# which must then be built before the top's first stage reads them.
+ifeq ($(wildcard $(LANE_HANDOFF)/tok_lane.lef),)
+$(TOP_DIR)/lane_views.stamp: | $(LANE_DIR)/tok_lane.lef
+endif
