@@ -59,8 +59,8 @@ ci-early-top: platform $(TOP_DIR)/synth.v
 
 ci-floorplan: check-floorplan
 
-ci-vt: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/3_3_place.def $(TOP_DIR)/3_3_place.def
-	python3 scripts/vt_mix.py $^
+ci-vt: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/3_3_place.odb $(TOP_DIR)/3_3_place.odb
+	python3 scripts/vt_mix.py $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/3_3_place.def $(TOP_DIR)/3_3_place.def
 
 # Without the routed lane's hand-off views (a clean checkout), the top takes the placed lane's views,
 # which must then be built before the top's first stage reads them.
