@@ -270,7 +270,28 @@ def check_chains(report, design, macros, settings):
             if ("PIN", f"scan_out[{chain}]") in loads[net]:
                 end = net
                 break
-            step = [instance for instance, pin in loads[net] if pin == "SI" and instance in flops]
+            # Repair may put buffers or inverters on a scan hop, shared with the
+            # flop's functional loads, so the next SI is searched through them.
+            step, reached_out, frontier, seen = [], False, [net], {net}
+            while frontier and len(seen) < 64:
+                current = frontier.pop()
+                for instance, pin in loads[current]:
+                    if instance == "PIN":
+                        reached_out = reached_out or pin == f"scan_out[{chain}]"
+                    elif pin == "SI" and instance in flops:
+                        step.append(instance)
+                    else:
+                        master = macros.get(design["components"][instance]["master"], {})
+                        directions = list(master.get("pins", {}).values())
+                        if directions.count("INPUT") == 1 and directions.count("OUTPUT") == 1:
+                            output = [name for name, kind in master["pins"].items() if kind == "OUTPUT"][0]
+                            following = pin_nets.get((instance, output))
+                            if following and following not in seen:
+                                seen.add(following)
+                                frontier.append(following)
+            if reached_out and not step:
+                end = net
+                break
             if len(step) != 1:
                 break
             members.append(step[0])
