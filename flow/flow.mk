@@ -140,8 +140,11 @@ HANDOFF_DIR := $(BUILD)/handoff/tok_lane
 HANDOFF_CORNERS := ss tt ff
 
 $(HANDOFF_DIR)/tok_lane.lef: private export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_DIR)/tok_lane.lef: $(LANE_DIR)/final.odb flow/lane/handoff_abstract.tcl $(LANE_LATE)
+# The abstract closes every layer that the lane uses over the whole lane, its edge pins included, and the
+# array's router then meets each pin inside an obstruction. A window is opened around each signal pin.
+$(HANDOFF_DIR)/tok_lane.lef: $(LANE_DIR)/final.odb flow/lane/handoff_abstract.tcl flow/lane/open_pins.py $(LANE_LATE)
 	$(call run,lane,handoff_abstract,flow/lane/handoff_abstract.tcl,$(LANE_DIR)/final.odb)
+	python3 flow/lane/open_pins.py $@
 
 $(HANDOFF_DIR)/tok_lane.v $(HANDOFF_DIR)/tok_lane.sdc: $(HANDOFF_DIR)/tok_lane.lef
 

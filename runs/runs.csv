@@ -12,3 +12,10 @@ top-place-03,2026-12-22,tok_array,3_3_place,131.0,0,-7.8,0,,118349,46d0d04,pins 
 top-cts-01,2026-12-22,tok_array,4_1_cts,92.2,0,-46.0,,,,46d0d04,SS setup; hold SS -46.0 FF -35.3 (ring_clk -62.0) after 9673 hold buffers
 top-grt-01,2026-12-22,tok_array,5_1_grt,107.9,0,10.6,2,,119953,46d0d04,FF setup 338.6; hold SS 33.3 FF 10.6 after 7806 more hold buffers
 top-route-02,2026-12-22,tok_array,5_2_route,,,,,299,,46d0d04,270 shorts at the lanes' south M5 pins inside the abstract's obstruction; stage fails; no GDS
+route-01,2026-12-22,tok_lane,5_1_grt,,,,20,,,ae54d8e,M6 reserve 25%; 20 gcell edges over at the RAM pin channels; none with M6 at 10%
+route-01,2026-12-22,tok_lane,5_2_route,,,,0,691,,ae54d8e,router violations at the pin columns of two RAMs; none with M5 kept clear over each pin column
+route-01,2026-12-22,tok_lane,final,152.9,0,1.2,0,0,11824,ae54d8e,extracted; SS setup and FF hold; hold repaired on estimates only
+signoff-lane-01,2026-12-22,tok_lane,signoff layout+timing,165.3,0,2.1,,0,,ae54d8e,failed electrical (14 ports) corners (FF library twice) clocks (128 ps slew at TT) sdc (scan port names) ir (2.64%)
+route-05,2026-12-23,tok_lane,final,165.6,0,12.3,0,0,11775,46d0d04,new synthesis (42211 cells); port buffers; RAM leaf buffers; hold repaired again on extracted wires
+signoff-lane-02,2026-12-23,tok_lane,signoff whole,169.2,0,12.1,,0,,46d0d04,FAIL gatesim (bench) ir (2.62%) drc and lvs (stale GDS) record; 26 min
+signoff-lane-03,2026-12-23,tok_lane,signoff drc+lvs,,,,,0,,46d0d04,drc and lvs pass on the GDS streamed again from the route-05 database; 11 min

@@ -2,7 +2,6 @@
 # -rd design=, def_file=, platform=, out= and allow_empty=
 
 import re
-import sys
 
 import pya
 
@@ -25,8 +24,9 @@ options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
+# KLayout exits with 0 on sys.exit with a message, so faults are raised.
 if top is None:
-    sys.exit(f"{def_file} has no cell {design}")
+    raise RuntimeError(f"{def_file} has no cell {design}")
 
 # Cells from GDS
 # The DEF reader draws each cell from its LEF. Those drawings are dropped so
@@ -49,7 +49,7 @@ empty = sorted(cell.name for cell in merged.each_cell()
 missing = [name for name in empty if not (allowed and allowed.fullmatch(name))]
 print(f"{len(empty)} cells have no layout: {' '.join(empty)}")
 if missing:
-    sys.exit(f"no layout for {' '.join(missing)}")
+    raise RuntimeError(f"no layout for {' '.join(missing)}")
 
 merged.write(out)
 print(f"wrote {out}: {merged.cells()} cells")
