@@ -142,8 +142,12 @@ set keepout_y [expr {round($::env(KEEPOUT_Y) * $die_height / $row_height) * $row
 set keepout [list [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
   [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
 create_blockage -region $keepout
+# The routing blockages reach a micron past the keep-out, because the grid's
+# straps stop at a blockage while their via pads, a micron wide, do not.
+set guard [list [expr {[lindex $keepout 0] - 1.0}] [expr {[lindex $keepout 1] - 1.0}] \
+  [expr {[lindex $keepout 2] + 1.0}] [expr {[lindex $keepout 3] + 1.0}]]
 foreach layer {M1 M2 M3 M4 M5} {
-  create_obstruction -region $keepout -layer $layer
+  create_obstruction -region $guard -layer $layer
 }
 puts [format "keep-out (%.3f %.3f) to (%.3f %.3f)" {*}$keepout]
 
