@@ -77,7 +77,8 @@
   "model": "model/tok_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "tok_lane"
   ],
   "platform": "asap7",
   "flow": {
