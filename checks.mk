@@ -75,3 +75,60 @@ check-fourstate-top:
 checks: check-scan-lane check-fourstate-lane check-fourstate-top check-floorplan vt-lane vt-top
 
 .PHONY: check-scan-lane check-fourstate-lane check-fourstate-top checks
+
+# flat timing of the array, lanes by their routed netlists and parasitics
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
+FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
+flat_lane_spef = $(or $(wildcard $(BUILD)/handoff/tok_lane/tok_lane_$(1).spef),$(LANE_DIR)/final.spef)
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_lane_spef,$(corner)))
+
+# One session: $(call flat_session,mode,corner). A failed session leaves no figures, which the
+# comparison below counts as a miss.
+define flat_session
+out=$(FLAT_DIR)/$(1)_$(2); rm -rf $$out; mkdir -p $$out; echo "flat timing, $(1) $(2)"; \
+PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$out \
+  TOP_NETLIST=$(FLAT_DIR)/tok_array.v TOP_SPEF=$(FLAT_DIR)/tok_array.spef \
+  LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(call flat_lane_spef,$(2)) \
+  $(PNR) scripts/flat_timing.tcl > $$out.log 2>&1 || tail -n 20 $$out.log;
+endef
+
+# read_spef -path finds no hierarchical instance whose name holds brackets, so the lanes are renamed
+# g_lane_N_u_lane in copies of the top's netlist and SPEF. The comparison prints the netlist's names.
+check-flat-timing: TOOL_TIMEOUT = 15m
+check-flat-timing:
+	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "$@: $$file is missing" >&2; exit 1; }; done
+	@mkdir -p $(FLAT_DIR)
+	sed -E 's/\\g_lane\[([0-9]+)\]\.u_lane /g_lane_\1_u_lane /' $(FLAT_TOP_NETLIST) > $(FLAT_DIR)/tok_array.v
+	sed -E 's/^(\*[0-9]+ )g_lane\\\[([0-9]+)\\\]\\\.u_lane$$/\1g_lane_\2_u_lane/' $(FLAT_TOP_SPEF) > $(FLAT_DIR)/tok_array.spef
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
+	python3 scripts/flat_timing.py --flat $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
+.PHONY: check-flat-timing
+
+# static IR drop of both levels from their sign-off reports
+check-ir-sum:
+	python3 scripts/ir_sum.py
+
+.PHONY: check-ir-sum
+
+# summary of utilization, channels, keep-out, Vt mix and FIFO high-water marks
+SUMMARY_DIR := $(CHECKS_DIR)/summary
+
+# The floorplan check's exit status also counts the scan chains, which are no part of the summary, so
+# it is ignored here and the summary judges the lines that it shows.
+check-summary:
+	@mkdir -p $(SUMMARY_DIR)
+	@python3 scripts/check_floorplan.py --lane $(LANE_DIR) --top $(TOP_DIR) \
+	  --lane-config flow/lane/config.mk --top-config flow/top/config.mk \
+	  $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(LANE_DIR)/tok_lane.lef,--lef $(lef)) \
+	  > $(SUMMARY_DIR)/floorplan.txt 2>&1 || true
+	python3 scripts/summary.py --floorplan $(SUMMARY_DIR)/floorplan.txt
+
+.PHONY: check-summary
+
+checks: check-flat-timing check-ir-sum check-summary
