@@ -19,7 +19,8 @@ ci-function: ci-function-lane ci-function-top
 ci-function-lane: platform
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
 
-ci-function-top: platform
+# One sign-off run at a time: two at once shared scratch files, and one crashed on the other's.
+ci-function-top: platform | ci-function-lane
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_top
 
 # the placed lane: strict constraints, no unconstrained endpoint, legal macros, every supply pin on its net
@@ -51,10 +52,10 @@ ci-equiv: $(LANE_DIR)/equiv_placed.ok
 # constraints and taps of the placed lane; the top on its synthesized netlist
 ci-early: ci-early-lane ci-early-top
 
-ci-early-lane: platform $(LANE_DIR)/3_3_place.odb
+ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-top
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_DIR)/3_3_place.def --out $(CI_DIR)/early_lane
 
-ci-early-top: platform $(TOP_DIR)/synth.v
+ci-early-top: platform $(TOP_DIR)/synth.v | ci-early-lane
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
 
 ci-floorplan: check-floorplan
