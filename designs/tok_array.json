@@ -70,7 +70,9 @@
       "+test=stalls +seed=7",
       "+test=ring",
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=starvation"
+      "+test=starvation",
+      "+test=delims +seed=9",
+      "+test=pressure +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,15 +138,23 @@ class StreamBuilder:
 
 # Lane cases
 
+DELIM_PHASES = [
+    (b",", 2, b"abc,"), (b"||", 2, b"ab|"), (b"aaaa", 2, b"ab"), (b"abc", 3, b"abcx"), (b"|", 1, b"ab|"),
+    (b"xy", 7, b"xyz"), (b"<#>|", 2, b"<#>|ab"), (b"\x00\x01", 2, b"\x00\x01a"), (b"aa", 2, b"ab"),
+]
+
+
 def lane_delims():
     case = Case("delims", 11)
-    rng = case.rng
-    phases = [
-        (b",", 2, b"abc,"), (b"||", 2, b"ab|"), (b"aaaa", 2, b"ab"), (b"abc", 3, b"abcx"), (b"|", 1, b"ab|"),
-        (b"xy", 7, b"xyz"), (b"<#>|", 2, b"<#>|ab"), (b"\x00\x01", 2, b"\x00\x01a"), (b"aa", 2, b"ab"),
-    ]
-    for phase, (delimiter, part, alphabet) in enumerate(phases):
-        config = case.config(delimiter, part)
+    configs = [case.config(delimiter, part) for delimiter, part, _ in DELIM_PHASES]
+    delim_plan(case, case.rng, 0, configs, 6)
+    return case
+
+
+def delim_plan(case, rng, lane, configs, random_batches):
+    """Every delimiter length with straddled and self-overlapping matches, one set per phase."""
+    for phase, (delimiter, part, alphabet) in enumerate(DELIM_PHASES):
+        config = configs[phase]
         batches = []
 
         if phase == 0:
@@ -181,7 +189,7 @@ def lane_delims():
                 gaps = builder.gap_after_beats(gap)
                 batches.append(case.batch(builder.records, gaps))
 
-        for _ in range(6):
+        for _ in range(random_batches):
             builder = StreamBuilder(rng, alphabet)
             for _ in range(rng.randrange(1, 12)):
                 if rng.random() < 0.2:
@@ -194,8 +202,7 @@ def lane_delims():
             batches.append(case.batch(builder.records, [rng.choice((0, 0, 3, 25)) for _ in range(beats)]))
 
         for index, batch in enumerate(batches):
-            case.plan(0, batch, ACTION_DRAIN_COMMIT if index == 0 else ACTION_NONE, config)
-    return case
+            case.plan(lane, batch, ACTION_DRAIN_COMMIT if index == 0 else ACTION_NONE, config)
 
 
 def lane_commit():
@@ -391,6 +398,45 @@ def array_starvation():
     return case
 
 
+def array_delims():
+    """The lane's delimiter phases on every lane, each lane with batches of its own."""
+    case = Case("delims", 27)
+    configs = [case.config(delimiter, part) for delimiter, part, _ in DELIM_PHASES]
+    for lane in range(LANE_COUNT):
+        delim_plan(case, random.Random(270 + lane), lane, configs, 3)
+    return case
+
+
+def array_pressure():
+    """Long records that keep most of their bytes, then short records one beat apart for partial chunks."""
+    case = Case("pressure", 28)
+    rng = case.rng
+    alphabet = b"abcdefgh"
+    heavy_entries = 120
+    trickle_entries = 6
+    case.config(b"|", 1)
+    heavy = []
+    for _ in range(40):
+        records = [Record(b"", True) if rng.random() < 0.05
+                   else field_record(rng, rng.randrange(1, 160), b"|", alphabet, rng.randrange(1, 3))
+                   for _ in range(rng.randrange(6, 20))]
+        heavy.append(case.batch(records))
+    trickle = []
+    for _ in range(16):
+        builder = StreamBuilder(rng, alphabet)
+        while builder.position < 24 * BEAT_BYTES:
+            builder.add(Record(text(rng, rng.randrange(1, 30), alphabet)))
+        beats = (builder.position + BEAT_BYTES - 1) // BEAT_BYTES
+        trickle.append(case.batch(builder.records, [6] * beats))
+    case.params = [heavy_entries, trickle_entries]
+    for lane in range(LANE_COUNT):
+        for index in range(heavy_entries):
+            case.plan(lane, heavy[(index + 5 * lane) % len(heavy)])
+        for index in range(trickle_entries):
+            case.plan(lane, trickle[(index + 2 * lane) % len(trickle)])
+    return case
+
+
 def array_resets():
     case = Case("resets", 25)
     reset_pool(case, 30, LANE_COUNT, 10)
@@ -462,7 +508,8 @@ CASES = {
              lambda: lane_resets("reset_core", 31), lambda: lane_resets("reset_ring", 32),
              lambda: lane_resets("reset_both", 33), lambda: lane_resets("reset_handshake", 34, 24),
              lambda: lane_resets("reset_random", 35), lane_aging, lane_counters],
-    "array": [array_workload, array_latency, array_stalls, array_ring, array_resets, array_starvation],
+    "array": [array_workload, array_latency, array_stalls, array_ring, array_resets, array_starvation, array_delims,
+              array_pressure],
 }
 
 

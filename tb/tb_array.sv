@@ -192,6 +192,7 @@ module tb_array;
 
   // Output monitor
   bit core_in_reset;
+  bit core_reset_seen;
   bit flush_request;
   bit val_held;
   bit off_held;
@@ -209,6 +210,7 @@ module tb_array;
 
   initial begin
     core_in_reset = 0;
+    core_reset_seen = 0;
     flush_request = 0;
     val_held = 0;
     off_held = 0;
@@ -228,58 +230,62 @@ module tb_array;
   always @(posedge clk) begin
     int count;
 
-    if (core_in_reset) begin
-      for (int lane = 0; lane < PORTS; lane++)
-        if (in_tready[lane])
-          fail($sformatf("in%0d_tready high in reset", lane));
-      if (val_tvalid || off_tvalid)
-        fail($sformatf("in reset: val_tvalid %0b off_tvalid %0b", val_tvalid, off_tvalid));
-    end
+    // Outputs power up undefined, so they are judged only from the edge after the first one that
+    // samples rst_n low.
+    if (core_reset_seen) begin
+      if (core_in_reset) begin
+        for (int lane = 0; lane < PORTS; lane++)
+          if (in_tready[lane])
+            fail($sformatf("in%0d_tready high in reset", lane));
+        if (val_tvalid || off_tvalid)
+          fail($sformatf("in reset: val_tvalid %0b off_tvalid %0b", val_tvalid, off_tvalid));
+      end
 
-    // ports beyond LANES
-    if (lanes > 0) begin
-      for (int lane = lanes; lane < PORTS; lane++)
-        if (in_tready[lane] !== 1'b0)
-          fail($sformatf("in%0d_tready is %b with LANES %0d", lane, in_tready[lane], lanes));
-      if (val_tvalid && val_tid >= lanes)
-        fail($sformatf("value beat with val_tid %0d, LANES %0d", val_tid, lanes));
-      if (off_tvalid && off_tid >= lanes)
-        fail($sformatf("offset beat with off_tid %0d, LANES %0d", off_tid, lanes));
-    end
+      // ports beyond LANES
+      if (lanes > 0) begin
+        for (int lane = lanes; lane < PORTS; lane++)
+          if (in_tready[lane] !== 1'b0)
+            fail($sformatf("in%0d_tready is %b with LANES %0d", lane, in_tready[lane], lanes));
+        if (val_tvalid && val_tid >= lanes)
+          fail($sformatf("value beat with val_tid %0d, LANES %0d", val_tid, lanes));
+        if (off_tvalid && off_tid >= lanes)
+          fail($sformatf("offset beat with off_tid %0d, LANES %0d", off_tid, lanes));
+      end
 
-    if (val_held && !core_in_reset
-        && (!val_tvalid || val_tdata != val_data_held || val_tkeep != val_keep_held || val_tid != val_id_held))
-      fail("value beat changed while val_tready was low");
-    if (off_held && !core_in_reset
-        && (!off_tvalid || off_tdata != off_data_held || off_tkeep != off_keep_held || off_tuser != off_user_held
-            || off_tid != off_id_held))
-      fail("offset beat changed while off_tready was low");
+      if (val_held && !core_in_reset
+          && (!val_tvalid || val_tdata != val_data_held || val_tkeep != val_keep_held || val_tid != val_id_held))
+        fail("value beat changed while val_tready was low");
+      if (off_held && !core_in_reset
+          && (!off_tvalid || off_tdata != off_data_held || off_tkeep != off_keep_held || off_tuser != off_user_held
+              || off_tid != off_id_held))
+        fail("offset beat changed while off_tready was low");
 
-    if (val_tvalid && val_tready) begin
-      count = contiguous_ones(val_tkeep);
-      if (count <= 0)
-        fail($sformatf("val_tkeep %016x", val_tkeep));
-      if (val_tid >= lanes)
-        fail($sformatf("val_tid %0d", val_tid));
-      value_beats++;
-      if (count < 64)
-        partial_value_beats++;
-      for (int i = 0; i < count; i++)
-        checks[val_tid].add_value(val_tdata[8 * i +: 8], cycle);
-      checks[val_tid].resolve();
-    end
+      if (val_tvalid && val_tready) begin
+        count = contiguous_ones(val_tkeep);
+        if (count <= 0)
+          fail($sformatf("val_tkeep %016x", val_tkeep));
+        if (val_tid >= lanes)
+          fail($sformatf("val_tid %0d", val_tid));
+        value_beats++;
+        if (count < 64)
+          partial_value_beats++;
+        for (int i = 0; i < count; i++)
+          checks[val_tid].add_value(val_tdata[8 * i +: 8], cycle);
+        checks[val_tid].resolve();
+      end
 
-    if (off_tvalid && off_tready) begin
-      count = contiguous_ones({32'd0, off_tkeep});
-      if (count <= 0 || count % 4 != 0)
-        fail($sformatf("off_tkeep %08x", off_tkeep));
-      if (off_tid >= lanes)
-        fail($sformatf("off_tid %0d", off_tid));
-      offset_beats++;
-      if (count < 32)
-        partial_offset_beats++;
-      for (int i = 0; i < count / 4; i++)
-        checks[off_tid].add_offset(off_tdata[32 * i +: 32], off_tuser[i], off_tuser[8 + i], cycle);
+      if (off_tvalid && off_tready) begin
+        count = contiguous_ones({32'd0, off_tkeep});
+        if (count <= 0 || count % 4 != 0)
+          fail($sformatf("off_tkeep %08x", off_tkeep));
+        if (off_tid >= lanes)
+          fail($sformatf("off_tid %0d", off_tid));
+        offset_beats++;
+        if (count < 32)
+          partial_offset_beats++;
+        for (int i = 0; i < count / 4; i++)
+          checks[off_tid].add_offset(off_tdata[32 * i +: 32], off_tuser[i], off_tuser[8 + i], cycle);
+      end
     end
 
     val_held <= val_tvalid && !val_tready;
@@ -294,6 +300,8 @@ module tb_array;
 
     if (!rst_n && !core_in_reset)
       flush_request <= 1;
+    if (!rst_n)
+      core_reset_seen <= 1;
     core_in_reset <= !rst_n;
   end
 
@@ -338,10 +346,14 @@ module tb_array;
       release_count[lane] = plan_position[lane] + (running[lane] ? 1 : 0);
   endtask
 
+  function automatic bit lane_drained(int lane);
+    return !(running[lane] || plan_position[lane] < release_count[lane] && plan_position[lane] < plan_length(lane)
+             || !checks[lane].idle());
+  endfunction
+
   function automatic bit drained();
     for (int lane = 0; lane < lanes; lane++)
-      if (running[lane] || plan_position[lane] < release_count[lane] && plan_position[lane] < plan_length(lane)
-          || !checks[lane].idle())
+      if (!lane_drained(lane))
         return 0;
     return 1;
   endfunction
@@ -355,6 +367,41 @@ module tb_array;
       end
       @(posedge clk);
     end
+  endtask
+
+  task automatic wait_lane_drained(int lane, int limit = 60000);
+    for (int waited = 0; !lane_drained(lane); waited++) begin
+      if (waited > limit) begin
+        checks[lane].final_check();
+        fail($sformatf("lane %0d did not drain", lane));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Every lane must refuse input for 64 cycles in a row while its source holds a beat.
+  task automatic wait_inputs_full(string what, int limit = 3000);
+    int refused [PORTS];
+    for (int lane = 0; lane < PORTS; lane++)
+      refused[lane] = 0;
+    for (int waited = 0; ; waited++) begin
+      bit full = 1;
+      @(posedge clk);
+      for (int lane = 0; lane < lanes; lane++) begin
+        refused[lane] = in_tvalid[lane] && !in_tready[lane] ? refused[lane] + 1 : 0;
+        if (refused[lane] < 64)
+          full = 0;
+      end
+      if (full)
+        break;
+      if (waited > limit) begin
+        for (int lane = 0; lane < lanes; lane++)
+          $display("lane %0d: tvalid %0b tready %0b, source at plan entry %0d of %0d", lane, in_tvalid[lane],
+                   in_tready[lane], plan_position[lane], release_count[lane]);
+        fail($sformatf("not every lane's input backed up with %s", what));
+      end
+    end
+    $display("every input backed up with %s at cycle %0d", what, cycle);
   endtask
 
   task automatic expect_no_output(int cycles);
@@ -396,6 +443,39 @@ module tb_array;
     end
     val_ready_percent = 100;
     off_ready_percent = 100;
+  endtask
+
+  // Like random_sinks, but with stalls of up to 800 cycles, long enough to fill a lane's FIFOs.
+  bit sinks_running;
+
+  task automatic long_stall_sinks();
+    int modes[5] = '{100, 90, 50, 10, 0};
+    while (sinks_running) begin
+      int length;
+      val_ready_percent = modes[random_below(5)];
+      off_ready_percent = modes[random_below(5)];
+      if (val_ready_percent == 0 && off_ready_percent == 0)
+        off_ready_percent = 30;
+      length = val_ready_percent == 0 || off_ready_percent == 0 ? 100 + random_below(700) : 300;
+      for (int elapsed = 0; elapsed < length && sinks_running; elapsed++)
+        @(posedge clk);
+    end
+    val_ready_percent = 100;
+    off_ready_percent = 100;
+  endtask
+
+  // The lane bench's plan on one lane: where the plan asks for it, the lane drains and takes the next set.
+  task automatic run_lane_plan(int lane);
+    for (int index = 0; index < plan_length(lane); index++) begin
+      logic [31:0] entry = plan_entry(lane, index);
+      if (entry[23:16] == ACTION_DRAIN_COMMIT) begin
+        release_count[lane] = index;
+        wait_lane_drained(lane);
+        ring.commit(lane, entry[31:24]);
+      end
+    end
+    release_count[lane] = plan_length(lane);
+    wait_lane_drained(lane);
   endtask
 
   // Tests
@@ -670,6 +750,100 @@ module tb_array;
     ring.check_counters_many(all_lanes);
   endtask
 
+  int plans_finished;
+
+  task automatic start_lane_plan(int lane);
+    fork
+      begin
+        run_lane_plan(lane);
+        plans_finished++;
+      end
+    join_none
+  endtask
+
+  // Every delimiter phase of the lane bench on every lane at once, each lane with its own batches and input
+  // gaps, under random back-pressure with long stalls.
+  task automatic test_delims();
+    plans_finished = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      gap_percent[lane] = 10;
+      gap_max[lane] = 2 + lane;
+    end
+    sinks_running = 1;
+    fork
+      long_stall_sinks();
+    join_none
+    for (int lane = 0; lane < lanes; lane++)
+      start_lane_plan(lane);
+    wait (plans_finished == lanes);
+    sinks_running = 0;
+    wait_drained();
+    ring.check_counters_many(all_lanes);
+  endtask
+
+  // Each output stopped in turn until every lane's input has backed up, with a core reset inside two of the
+  // stalls. Then each lane alone sends short records one beat apart into a stopped value stream, so that its
+  // value FIFO fills with partial words of every size.
+  task automatic test_pressure();
+    int heavy = case_param(0);
+    int trickle = case_param(1);
+    logic [15:0] input_levels[$];
+    logic [15:0] value_levels[$];
+    logic [15:0] offset_levels[$];
+
+    commit_all(0, 1);
+    for (int lane = 0; lane < lanes; lane++)
+      release_count[lane] = heavy;
+    for (int round = 0; round < 2; round++) begin
+      repeat (200)
+        @(posedge clk);
+      val_ready_percent = 0;
+      wait_inputs_full("val_tready low");
+      if (round == 1) begin
+        ring.read_many(all_lanes, REG_VAL_LEVEL_MAX, value_levels);
+        core_reset(4 + random_below(8));
+      end
+      val_ready_percent = 100;
+      repeat (300)
+        @(posedge clk);
+      if (round == 0) begin
+        off_ready_percent = 0;
+        wait_inputs_full("off_tready low");
+        ring.read_many(all_lanes, REG_OFF_LEVEL_MAX, offset_levels);
+        core_reset(4 + random_below(8));
+        off_ready_percent = 100;
+      end
+    end
+    for (int lane = 0; lane < lanes; lane++)
+      if (plan_position[lane] >= heavy)
+        fail($sformatf("lane %0d ran out of input before the last stall ended", lane));
+    for (int lane = 0; lane < lanes; lane++)
+      $display("lane %0d before the resets: VAL_LEVEL_MAX %0d OFF_LEVEL_MAX %0d", lane, value_levels[lane][7:0],
+               offset_levels[lane][6:0]);
+    wait_drained();
+    ring.check_counters_many(all_lanes);
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      val_ready_percent = 0;
+      release_count[lane] = heavy + trickle;
+      for (int waited = 0; (running[lane] || plan_position[lane] < release_count[lane]) && waited < 2500; waited++)
+        @(posedge clk);
+      repeat (100)
+        @(posedge clk);
+      val_ready_percent = 100;
+      wait_drained();
+    end
+    ring.wait_cycles(20);
+    ring.read_many(all_lanes, REG_IN_LEVEL_MAX, input_levels);
+    ring.read_many(all_lanes, REG_VAL_LEVEL_MAX, value_levels);
+    for (int lane = 0; lane < lanes; lane++)
+      $display("lane %0d after the short records: IN_LEVEL_MAX %0d VAL_LEVEL_MAX %0d", lane, input_levels[lane][7:0],
+               value_levels[lane][7:0]);
+    ring.check_counters_many(all_lanes);
+    $display("value beats %0d (%0d partial), offset beats %0d (%0d partial)", value_beats, partial_value_beats,
+             offset_beats, partial_offset_beats);
+  endtask
+
   // Watchdog
   initial begin
     #2ms;
@@ -717,6 +891,8 @@ module tb_array;
       "ring": test_ring();
       "resets": test_resets();
       "starvation": test_starvation();
+      "delims": test_delims();
+      "pressure": test_pressure();
       default: fail({"unknown test ", test});
     endcase
 

@@ -151,6 +151,7 @@ module tb_lane;
 
   // Output monitor
   bit core_in_reset;
+  bit core_reset_seen;
   bit flush_request;
   bit val_held;
   bit off_held;
@@ -167,6 +168,7 @@ module tb_lane;
 
   initial begin
     core_in_reset = 0;
+    core_reset_seen = 0;
     flush_request = 0;
     val_held = 0;
     off_held = 0;
@@ -177,43 +179,47 @@ module tb_lane;
   end
 
   always @(posedge clk) begin
-    if (core_in_reset && (in_tready || val_tvalid || off_tvalid))
-      fail($sformatf("in reset: in_tready %0b val_tvalid %0b off_tvalid %0b", in_tready, val_tvalid, off_tvalid));
+    // Outputs power up undefined, so they are judged only from the edge after the first one that
+    // samples rst_n low.
+    if (core_reset_seen) begin
+      if (core_in_reset && (in_tready || val_tvalid || off_tvalid))
+        fail($sformatf("in reset: in_tready %0b val_tvalid %0b off_tvalid %0b", in_tready, val_tvalid, off_tvalid));
 
-    if (val_held && !core_in_reset
-        && (!val_tvalid || val_tdata != val_data_held || val_tbytes != val_bytes_held || val_tend != val_end_held))
-      fail("value word changed while val_tready was low");
-    if (off_held && !core_in_reset
-        && (!off_tvalid || off_tdata != off_data_held || off_tkeep != off_keep_held || off_tuser != off_user_held))
-      fail("offset entry changed while off_tready was low");
+      if (val_held && !core_in_reset
+          && (!val_tvalid || val_tdata != val_data_held || val_tbytes != val_bytes_held || val_tend != val_end_held))
+        fail("value word changed while val_tready was low");
+      if (off_held && !core_in_reset
+          && (!off_tvalid || off_tdata != off_data_held || off_tkeep != off_keep_held || off_tuser != off_user_held))
+        fail("offset entry changed while off_tready was low");
 
-    if (val_tvalid && val_tready) begin
-      if (val_tbytes == 0 || val_tbytes > 32)
-        fail($sformatf("val_tbytes %0d", val_tbytes));
-      if (chunk_words == 1 && chunk_bytes != 32)
-        fail("first word of a two-word chunk holds fewer than 32 bytes");
-      if (chunk_words == 2)
-        fail("chunk of more than two words");
-      chunk_words++;
-      chunk_bytes += val_tbytes;
-      for (int i = 0; i < val_tbytes; i++)
-        checks[0].add_value(val_tdata[8 * i +: 8], cycle);
-      checks[0].resolve();
-      if (val_tend) begin
-        chunks++;
-        if (chunk_bytes < 64)
-          partial_chunks++;
-        chunk_words = 0;
-        chunk_bytes = 0;
+      if (val_tvalid && val_tready) begin
+        if (val_tbytes == 0 || val_tbytes > 32)
+          fail($sformatf("val_tbytes %0d", val_tbytes));
+        if (chunk_words == 1 && chunk_bytes != 32)
+          fail("first word of a two-word chunk holds fewer than 32 bytes");
+        if (chunk_words == 2)
+          fail("chunk of more than two words");
+        chunk_words++;
+        chunk_bytes += val_tbytes;
+        for (int i = 0; i < val_tbytes; i++)
+          checks[0].add_value(val_tdata[8 * i +: 8], cycle);
+        checks[0].resolve();
+        if (val_tend) begin
+          chunks++;
+          if (chunk_bytes < 64)
+            partial_chunks++;
+          chunk_words = 0;
+          chunk_bytes = 0;
+        end
       end
-    end
 
-    if (off_tvalid && off_tready) begin
-      if (off_tkeep != 2'b01 && off_tkeep != 2'b11)
-        fail($sformatf("off_tkeep %02b", off_tkeep));
-      checks[0].add_offset(off_tdata[31:0], off_tuser[0], off_tuser[2], cycle);
-      if (off_tkeep[1])
-        checks[0].add_offset(off_tdata[63:32], off_tuser[1], off_tuser[3], cycle);
+      if (off_tvalid && off_tready) begin
+        if (off_tkeep != 2'b01 && off_tkeep != 2'b11)
+          fail($sformatf("off_tkeep %02b", off_tkeep));
+        checks[0].add_offset(off_tdata[31:0], off_tuser[0], off_tuser[2], cycle);
+        if (off_tkeep[1])
+          checks[0].add_offset(off_tdata[63:32], off_tuser[1], off_tuser[3], cycle);
+      end
     end
 
     val_held <= val_tvalid && !val_tready;
@@ -227,6 +233,8 @@ module tb_lane;
 
     if (!rst_n && !core_in_reset)
       flush_request <= 1;
+    if (!rst_n)
+      core_reset_seen <= 1;
     core_in_reset <= !rst_n;
   end
 
@@ -352,8 +360,12 @@ module tb_lane;
 
   // Tests
 
+  // val_flush_ok is always high here, so no result may wait for the 256-cycle age.
   task automatic test_delims();
     run_plan();
+    $display("latency %0d to %0d cycles", checks[0].latency_min, checks[0].latency_max);
+    if (checks[0].latency_max >= 256)
+      fail($sformatf("latency %0d cycles with val_flush_ok high", checks[0].latency_max));
   endtask
 
   task automatic test_commit();
@@ -758,6 +770,14 @@ module tb_lane;
     real rate;
     ring.commit(0, 0);
     release_to(plan_length(0));
+
+    // Stopping the offsets first fills the input FIFO, so the measured beats all pass through its RAMs.
+    off_ready_percent = 0;
+    repeat (400)
+      @(posedge clk);
+    if (in_tready)
+      fail("the input FIFO did not fill with off_tready low");
+    off_ready_percent = 100;
     repeat (1000)
       @(posedge clk);
     start = accepted;

@@ -5,9 +5,9 @@ package tok_tb_pkg;
 
   localparam int MAX_LANES = 8;
   localparam int MAX_BEATS = 16384;
-  localparam int MAX_BATCHES = 512;
+  localparam int MAX_BATCHES = 1024;
   localparam int MAX_CONFIGS = 16;
-  localparam int MAX_RECORDS = 32768;
+  localparam int MAX_RECORDS = 65536;
   localparam int MAX_VALUES = 131072;
   localparam int MAX_PLAN = 16384;
 
@@ -611,6 +611,7 @@ module tok_tb_ring #(
   logic [15:0] driven_id;
   longint ring_cycle;
   bit in_reset;
+  bit reset_seen;
   bit previous_header;
   logic [1:0] previous_kind;
   logic previous_write;
@@ -632,6 +633,7 @@ module tok_tb_ring #(
     learned = 0;
     ring_cycle = 0;
     in_reset = 0;
+    reset_seen = 0;
     previous_header = 0;
     previous_kind = '0;
     previous_write = 0;
@@ -673,20 +675,25 @@ module tok_tb_ring #(
       $display("ring %0d: rst_n %0b in %0b%0b %04x out %0b%0b %04x", ring_cycle, ring_rst_n, in_valid, in_head, in_data,
                out_valid, out_head, out_data);
 
-    if (in_reset && out_valid)
-      fail($sformatf("ring_out_valid high in ring reset (word %04x)", out_data));
+    // The ring's registers hold whatever they powered up with until the first edge that samples
+    // ring_rst_n low, so nothing at ring_out is judged before that edge has passed.
+    if (reset_seen) begin
+      if (in_reset && out_valid)
+        fail($sformatf("ring_out_valid high in ring reset (word %04x)", out_data));
 
-    if (learning) begin
-      learn_word();
-    end else if (expected.size() > 0 && expected[0].edge_index == ring_cycle) begin
-      expect_t entry;
-      entry = expected.pop_front();
-      check_word(entry);
-    end else if (out_valid) begin
-      fail($sformatf("unexpected ring word head %0b data %04x", out_head, out_data));
+      if (learning) begin
+        learn_word();
+      end else if (expected.size() > 0 && expected[0].edge_index == ring_cycle) begin
+        expect_t entry;
+        entry = expected.pop_front();
+        check_word(entry);
+      end else if (out_valid) begin
+        fail($sformatf("unexpected ring word head %0b data %04x", out_head, out_data));
+      end
     end
 
     if (!ring_rst_n) begin
+      reset_seen = 1;
       if (!in_reset)
         drop_in_flight();
       if (in_valid && driven_id != 0)
