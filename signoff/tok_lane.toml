@@ -25,23 +25,20 @@ lib = ["build/platform/asap7/lib/NLDM/*_RVT_SS_*", "build/platform/asap7/lib/NLD
 name = "TT"
 lib = ["build/platform/asap7/lib/NLDM/*_RVT_TT_*", "build/platform/asap7/lib/NLDM/*_LVT_TT_*"]
 
-# The kit ships the RVT FF SIMPLE cells twice (_211120 and _250407, equal files), and a glob would
-# define each of them twice, so the RVT files are named one by one.
 [[corner]]
 name = "FF"
-lib = ["build/platform/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
-       "build/platform/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
-       "build/platform/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
-       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
-       "build/platform/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
-       "build/platform/asap7/lib/NLDM/*_LVT_FF_*"]
+lib = ["build/platform/asap7/lib/NLDM/*_RVT_FF_*", "build/platform/asap7/lib/NLDM/*_LVT_FF_*"]
 
+# The RAMs' Liberty here has no power tables, so that each RAM counts only the
+# IR figure of power.macro_mw. Timing is the same as in the flow's copy.
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/platform/asap7/lib/no_power/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/platform/asap7/lib/no_power/fakeregfile_64x64.lib"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[mode]]

@@ -27,6 +27,8 @@ def main():
     parser.add_argument("--top", type=Path, required=True, help="the array's DEF with its power grid")
     parser.add_argument("--lane", type=Path, required=True, help="the lane's DEF")
     parser.add_argument("--cell", default="tok_lane")
+    parser.add_argument("--column", type=float, metavar="X",
+                        help="print the points of the column at x X (um) instead of the worst one")
     args = parser.parse_args()
 
     top = args.top.read_text()
@@ -45,6 +47,7 @@ def main():
     rails = special_stripes(lane, "M6", upright=False)
 
     worst = None
+    chosen = None
     for column in columns:
         landing = {net: sorted(x - column for x in straps.get(net, ()) if column < x < column + lane_width)
                    for net in ("VDD", "VSS")}
@@ -55,8 +58,12 @@ def main():
               f"longest unfed end {overhang / units:.2f} um", file=sys.stderr)
         if worst is None or overhang > worst[0]:
             worst = (overhang, column, landing)
+        if args.column is not None and abs(column / units - args.column) < 0.5:
+            chosen = (overhang, column, landing)
 
-    overhang, column, landing = worst
+    if args.column is not None and chosen is None:
+        sys.exit(f"no column of {args.cell} at x {args.column}")
+    overhang, column, landing = chosen or worst
     print(f"# M7 landings of the array's lane column at x = {column / units:.3f} um")
     for net in ("VDD", "VSS"):
         points = [f'["M6", {x / units:.3f}, {y / units:.3f}]' for x in landing[net] for y in sorted(rails[net])]

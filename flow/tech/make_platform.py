@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build the run-time ASAP7 platform without the SLVT flavour."""
+"""Build the run-time ASAP7 platform without the SLVT flavour, and the RAM views for IR analysis."""
 
 import argparse
 import gzip
@@ -20,22 +20,46 @@ SLVT_TEXT = re.compile(r"\S*(_SLVT_|_28_SL_|_SL\.v\b|_ASAP7_75t_SL\b)\S*")
 VTS = ("R", "L")
 CORNERS = ("SS", "TT", "FF")
 MACROS = ("fakeregfile_128x64", "fakeregfile_64x64")
+DATED_LIB = re.compile(r"^(?P<stem>.+_nldm)_(?P<date>\d{6})(?P<suffix>\.lib(\.gz)?)$")
+POWER_GROUP = re.compile(r"^\s*(internal_power|leakage_power|power_lut_template)\s*\(")
+
+
+def later_copies(kit):
+    """Liberty files that repeat an earlier dated file of the same name, byte for byte once unpacked."""
+    groups = {}
+    for source in sorted(kit.rglob("*.lib*")):
+        found = DATED_LIB.match(source.name)
+        if found and source.is_file():
+            key = (source.parent, found["stem"], found["suffix"])
+            groups.setdefault(key, []).append((found["date"], source))
+    later = set()
+    for files in groups.values():
+        files.sort()
+        first = files[0][1]
+        for _, source in files[1:]:
+            if read_bytes(source.resolve()) != read_bytes(first.resolve()):
+                raise SystemExit(f"{source.name} differs from {first.name}: the kit has changed, pick one by hand")
+            later.add(source)
+    return later
 
 
 def copy_kit(kit, out):
     kept = dropped = 0
+    # The kit ships SIMPLE_RVT_FF under two dates with equal content. Both copies define
+    # the same cells, so a corner that names its files by pattern would load them twice.
+    repeated = later_copies(kit)
     for source in sorted(kit.rglob("*")):
         if source.is_dir():
             continue
         relative = source.relative_to(kit)
-        if SLVT_FILE.search(source.name):
+        if SLVT_FILE.search(source.name) or source in repeated:
             dropped += 1
             continue
         target = out / relative
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source.resolve(), target)
         kept += 1
-    return kept, dropped
+    return kept, dropped, len(repeated)
 
 
 def drop_slvt_words(path):
@@ -57,6 +81,50 @@ def drop_slvt_macros(path):
     cleaned, count = block.subn("", text)
     if count:
         path.write_text(cleaned)
+
+
+def strip_power(text, name):
+    """A Liberty library without its power groups and leakage, its timing kept line for line."""
+    kept = []
+    depth = 0
+    skip_from = None
+    for line in text.splitlines(keepends=True):
+        if skip_from is None and (POWER_GROUP.match(line) or re.match(r"^\s*cell_leakage_power\s*:", line)):
+            if "{" not in line:
+                continue
+            skip_from = depth
+        opened, closed = line.count("{"), line.count("}")
+        if skip_from is None:
+            kept.append(line)
+        depth += opened - closed
+        if skip_from is not None and depth <= skip_from:
+            skip_from = None
+    if depth != 0 or skip_from is not None:
+        raise SystemExit(f"{name}: unbalanced braces, the Liberty was not read right")
+    return "".join(kept)
+
+
+def write_ir_views(staging):
+    """Copies of the RAMs' Liberty without power tables, timing unchanged.
+
+    Sign-off adds the specification's IR figure for each RAM (2.5 mW a 128x64, 1.5 mW a 64x64)
+    to whatever its Liberty gives. Read with these copies, a RAM counts that figure alone.
+    """
+    folder = staging / "lib" / "no_power"
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in MACROS:
+        source = staging / "lib" / "NLDM" / f"{name}.lib"
+        original = source.read_text()
+        stripped = strip_power(original, source.name)
+        if re.search(r"^\s*(internal_power|cell_leakage_power|leakage_power|rise_power|fall_power)\b", stripped, re.M):
+            raise SystemExit(f"{source.name}: power left in the copy")
+        for group in ("timing", "pin", "bus", "cell"):
+            pattern = rf"^\s*{group}\s*\("
+            if len(re.findall(pattern, stripped, re.M)) != len(re.findall(pattern, original, re.M)):
+                raise SystemExit(f"{source.name}: the copy lost {group} groups")
+        header = (f"/* {name} without its power tables, for IR analysis at the RAM power of the"
+                  f" specification; timing as in lib/NLDM/{name}.lib */\n")
+        (folder / f"{name}.lib").write_text(header + stripped)
 
 
 def library_files(vt, corner):
@@ -98,6 +166,7 @@ def write_manifest(staging, out):
         "SC_LEFS": [str(out / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in VTS],
         "MACRO_LEFS": [str(out / f"lef/{name}.lef") for name in MACROS],
         "MACRO_LIBS": [str(out / f"lib/NLDM/{name}.lib") for name in MACROS],
+        "MACRO_IR_LIBS": [str(out / f"lib/no_power/{name}.lib") for name in MACROS],
         "GDS_FILES": [str(out / f"gds/asap7sc7p5t_28_{vt}_220121a.gds") for vt in VTS],
         "SETRC_TCL": str(out / "setRC.tcl"),
         "RCX_RULES": str(out / "rcx_patterns.rules"),
@@ -178,7 +247,7 @@ def main():
     out = Path(os.path.abspath(args.out))
     staging = out.with_name(out.name + ".new")
     shutil.rmtree(staging, ignore_errors=True)
-    kept, dropped = copy_kit(args.kit, staging)
+    kept, dropped, repeated = copy_kit(args.kit, staging)
 
     for path in sorted(staging.rglob("*")):
         if path.suffix in (".mk", ".tcl", ".cfg", ".cells", ".json", ".lyt") and path.is_file():
@@ -186,6 +255,7 @@ def main():
         elif path.suffix == ".lef":
             drop_slvt_macros(path)
     patch_config(staging)
+    write_ir_views(staging)
     write_manifest(staging, out)
 
     count, faults = check(staging)
@@ -196,7 +266,8 @@ def main():
 
     shutil.rmtree(out, ignore_errors=True)
     staging.rename(out)
-    print(f"{out}: {kept} files from {args.kit}, {dropped} SLVT files left out, {count} checked")
+    print(f"{out}: {kept} files from {args.kit}, {dropped - repeated} SLVT files and {repeated} repeated"
+          f" Liberty files left out, {count} checked")
     return 0
 
 
