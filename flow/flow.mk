@@ -88,9 +88,13 @@ $(TOP_DIR)/5_2_route.odb: private THREADS := 8
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
-# The lanes' GDS comes with their hand-off. Until then they stay empty, like the RAMs.
-TOP_LANE_GDS := $(wildcard $(LANE_HANDOFF)/tok_lane.gds)
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/merge_gds.py $(TOP_LANE_GDS)
+# The lanes take the routed lane's own GDS. Until it exists they stay empty, like the RAMs.
+# It counts through a stamp as the lane's views do, so that the merge never starts the lane's rules.
+TOP_LANE_GDS := $(wildcard $(LANE_DIR)/final.gds)
+$(TOP_DIR)/lane_gds.stamp: FORCE
+	@$(STAMP) $@ $(TOP_LANE_GDS)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/merge_gds.py $(TOP_DIR)/lane_gds.stamp
 	klayout -zz -r flow/top/merge_gds.py -rd design=tok_array -rd def_file=$(TOP_DIR)/final.def \
 	  -rd platform=$(PLATFORM_DIR) -rd block_lefs='$(TOP_LANE_LEF)' -rd block_gds='$(TOP_LANE_GDS)' \
 	  -rd allow_empty='fakeregfile_.*$(if $(TOP_LANE_GDS),,|tok_lane)' -rd out=$@ \

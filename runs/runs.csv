@@ -19,3 +19,7 @@ signoff-lane-01,2026-12-22,tok_lane,signoff layout+timing,165.3,0,2.1,,0,,ae54d8
 route-05,2026-12-23,tok_lane,final,165.6,0,12.3,0,0,11775,46d0d04,new synthesis (42211 cells); port buffers; RAM leaf buffers; hold repaired again on extracted wires
 signoff-lane-02,2026-12-23,tok_lane,signoff whole,169.2,0,12.1,,0,,46d0d04,FAIL gatesim (bench) ir (2.62%) drc and lvs (stale GDS) record; 26 min
 signoff-lane-03,2026-12-23,tok_lane,signoff drc+lvs,,,,,0,,46d0d04,drc and lvs pass on the GDS streamed again from the route-05 database; 11 min
+top-route-03,2026-12-23,tok_array,5_2_route,,,,,19729,,b4a6aa1,hand-off abstract with 0.05 um pin windows; vias from M7 stacked on the edge pins and wires broke spacing to the window sides
+top-route-04,2026-12-23,tok_array,5_2_route,,,,,2160,,b4a6aa1,M7 kept 0.2 um off the lanes' west and east edges; 0.05 um windows; stopped
+top-route-05,2026-12-23,tok_array,final,93.4,0,3.6,0,0,120193,b4a6aa1,M7 kept off the edges; abstract copy with 0.08 um windows; extracted SS setup and FF hold
+signoff-top-01,2026-12-23,tok_array,signoff whole,97.7,0,4.8,,,,b4a6aa1,FAIL structure crossings electrical equiv rtl routing (windows 0.05 in the hand-off LEF) mutants; ERROR sdc exceptions constrained clocks (timing audit over 60 min); ir 1.08%

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the array's bump feed points for sign-off's [power] table: one per crossing of a rail's M9 and M8 straps."""
+"""Print the array's bump feed points for sign-off's [power] table, spread along each rail's M9 strap under a pad."""
 
 import argparse
 import re
@@ -28,6 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="the array's DEF with its power grid")
     parser.add_argument("--max-pitch", type=float, default=35.0, help="largest bump spacing along a rail, um")
+    parser.add_argument("--pad", type=float, default=12.0, help="bump pad width, um")
+    parser.add_argument("--step", type=float, default=1.0, help="feed point spacing under a pad, um")
     args = parser.parse_args()
 
     text = args.def_file.read_text()
@@ -52,8 +54,20 @@ def main():
             if widest > args.max_pitch:
                 sys.exit(f"{net}: bumps {widest:.2f} um apart in {name}, over {args.max_pitch} um")
 
-        points = [f'["M9", {x / units:.3f}, {y / units:.3f}]' for x in xs for y in ys]
-        print(f"# {net}: {len(xs)} x {len(ys)} bumps, {(xs[1] - xs[0]) / units:.2f} um apart", file=sys.stderr)
+        # One bump per crossing of the rail's M9 and M8 straps. Its pad feeds the
+        # M9 strap over the pad's whole width, not at a single point, which would
+        # put the whole current of a bump through one strap section.
+        steps = round(args.pad / args.step)
+        offsets = [(index - steps / 2) * args.step * units for index in range(steps + 1)]
+        spans = {centre: (low, high) for centre, low, high in upright[net]}
+        points = []
+        for x in xs:
+            low, high = spans[x]
+            for y in ys:
+                points += [f'["M9", {x / units:.3f}, {(y + offset) / units:.3f}]' for offset in offsets
+                           if low <= y + offset <= high]
+        print(f"# {net}: {len(xs)} x {len(ys)} bumps, {(xs[1] - xs[0]) / units:.2f} um apart, "
+              f"{len(points)} feed points", file=sys.stderr)
         lines.append(f"sources.{net} = [" + ",\n  ".join(points) + "]")
     print("\n".join(lines))
 

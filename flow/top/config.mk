@@ -16,6 +16,7 @@ export IO_PLACER_V = M5
 export RESULT_PIN_SPAN = 120
 export PIN_CORNER_INSET = 4
 export MIDDLE_CHANNEL_BLOCKED_ROWS = 0 1
+export LANE_EDGE_M7_KEEPOFF = 0.2
 
 # scan, a top segment in front of the lanes' chains
 export SCAN_CORE_CHAINS = 8

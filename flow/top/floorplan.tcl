@@ -130,6 +130,22 @@ dict for {index name} $lane_of {
   puts [format "  lane %d %-30s at (%.3f, %.3f)" $index $name $x $y]
 }
 
+# Lane edges
+# The west and east pins of a lane sit on nearly every M4 and M6 track, each in
+# a window of the abstract. M7 is kept off a narrow strip over those edges, so
+# that the router enters each pin along its own layer. Without it, vias from M7
+# onto the M6 pins all stack in the one M7 track over the windows.
+set reach $::env(LANE_EDGE_M7_KEEPOFF)
+dict for {index name} $lane_of {
+  set box [[$block findInst $name] getBBox]
+  set y1 [expr {double([$box yMin]) / $dbu}]
+  set y2 [expr {double([$box yMax]) / $dbu}]
+  foreach edge [list [$box xMin] [$box xMax]] {
+    set x [expr {double($edge) / $dbu}]
+    create_obstruction -region [list [expr {$x - $reach}] $y1 [expr {$x + $reach}] $y2] -layer M7
+  }
+}
+
 # Keep-out
 # A hard placement blockage and routing blockages on M1 to M5, so that only
 # M6 and above cross it.

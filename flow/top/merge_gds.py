@@ -29,13 +29,19 @@ if top is None:
     sys.exit(f"{def_file} has no cell {design}")
 
 # Cells and lanes from GDS
-# The drawings that the DEF reader made from the LEFs are cleared, so that
-# each cell and lane takes its own GDS, and only the routed vias keep theirs.
+# The drawings that the DEF reader made from the LEFs are cleared and marked as
+# ghosts, so that each cell and lane takes its own GDS, and only the routed vias
+# keep theirs. The lane's GDS holds its own copies of the cells and of vias with
+# the same names: those are skipped, because adding them to the cells that are
+# already filled would draw every shape twice.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+        cell.ghost_cell = True
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in settings["GDS_FILES"] + block_gds.split():
-    layout.read(path)
+    layout.read(path, gds_options)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
