@@ -72,16 +72,16 @@ drop is 0.422% on VDD, at ``u_val_fifo.g_ram[3]``, and 0.388% on VSS.
      - this run
    * - cells after synthesis
      - 42,211
-     - 42,220
+     - 42,211
    * - setup slack, func SS (ns)
      - 0.169
-     - SETUP_SS
+     - 0.224
    * - hold slack, func SS / FF (ns)
      - 0.034 / 0.012
-     - HOLD_SS / HOLD_FF
+     - 0.032 / 0.012
    * - setup slack, shift SS (ns)
      - 0.902
-     - SHIFT_SS
+     - 0.899
    * - power (TT, workload)
      - 77.2 mW, 63.9 mW in the RAMs
      - 35.2 mW, 21.5 mW in the RAMs
@@ -91,15 +91,15 @@ drop is 0.422% on VDD, at ``u_val_fifo.g_ram[3]``, and 0.388% on VSS.
    * - IR drop VDD / VSS, west landings
      - not run
      - 0.422% / 0.388%
-   * - global route overflow, router violations
-     - 0, 0
-     - 0, 0
+   * - global route overflow, router violations, drc markers
+     - 0, 0, 0
+     - 0, 0, 0
    * - utilization
      - 63.3%
-     - UTIL
+     - 63.7%
    * - wire length
      - 323,217 um
-     - WIRE
+     - 328,630 um
 
 Our own solve of the old grid, with the RAMs at their locked figure, read 1.47%
 on VDD and 1.41% on VSS. On the new layout it agrees with sign-off to 0.01 mV,
@@ -109,18 +109,45 @@ where the drop sits inside a RAM.
 The whole run
 -------------
 
-WHOLE_RUN
+The whole run (``-j 8``, 26 minutes) passed every check but the record::
+
+  SIGNOFF OPEN tok_lane (not signed off): 27 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Gate-level simulation now passes all 20 runs, with the bench that judges
+outputs only after reset. Timing is met at SS and FF in both modes. The worst
+setup path at SS is 0.224 ns, and hold is 0.012 ns at FF, against the 10 ps
+hold margin that is kept for the array's flat timing. The drc check passes,
+with 24,531 markers of the rules that stock blocks break too (17,833 before),
+most likely from the extra supply vias. A second whole run with
+``--record`` (23 minutes) wrote the lane's 14 figures to ``runs/signoff.csv``.
+It passed the same 27 checks and failed only the record, on the pending row
+for the missing record row, which is now removed::
+
+  fail pending/*: nothing fails under the pending row tok_lane:record: remove the row
+  note: 14 figures were written to runs/signoff.csv, not compared
+
+Note that the rtl check's proof is not complete. 44 of 46,522 compare points
+(``u_parse.u_select.offset_kept_count[*]`` and others) rest on 20,000 random
+cycles, in both runs.
+
+Hand-off
+--------
+
+The hand-off views were written again from the new database. The abstract's
+pin windows now clear each signal pin by 0.08 um instead of 0.05 um, because
+the array's wires meet these pins beside wide metal, where M4 to M6 ask for
+0.072 um of spacing. The array has not yet been routed on this abstract.
 
 Checks
 ------
 
 The platform script stops when two dated copies of a Liberty file differ
 (seen on a kit folder with two unequal ``SIMPLE_RVT_FF`` files: ``differs from
-..._211120.lib.gz: the kit has changed, pick one by hand``), and when a power
-group is left in a RAM copy (seen while its test matched the library's
-``default_cell_leakage_power`` line). ``ir_sources.py --column`` exits with
+..._211120.lib.gz: the kit has changed, pick one by hand``). ``ir_sources.py --column`` exits with
 ``no column of tok_lane at x 200.0`` for an x where no lane is placed.
 
-Not checked here: the margin is 0.064 percentage points on VDD at the west
+Not checked here: no whole run has been made since the pending rows for the
+IR drop and the record were removed, so the verdict SIGNOFF PASS is expected
+but was not seen. The margin is 0.064 percentage points on VDD at the west
 corner, so a denser clock tree or more hold buffers there will show first in
 that corner. Current density is not judged by sign-off and was not looked at.

@@ -32,7 +32,9 @@ def gaps(low, high, holes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", type=Path, help="abstract LEF, rewritten in place")
-    parser.add_argument("--clearance", type=float, default=0.05,
+    # The array's wires meet these pins next to the lane's wide metal, where M4 to M6 ask
+    # 0.072 um of spacing. Windows of 0.05 um left the top's router thousands of markers.
+    parser.add_argument("--clearance", type=float, default=0.08,
                         help="um of open metal left around each pin and beyond its inner end")
     args = parser.parse_args()
     text = args.lef.read_text()
