@@ -158,7 +158,7 @@ Ports
      - in
      - 256, 64, 1, 1
      - west
-     - input stream of lane ``k`` (k = 0 to 7)
+     - input stream of lane ``k`` (k = 0 to ``LANES`` - 1)
    * - ``in<k>_tready``
      - out
      - 1
@@ -242,8 +242,11 @@ Ports
      - south
      - scan chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
 
-The stream ports of all eight lanes exist whatever ``LANES`` is. For
-``k >= LANES``, ``in<k>_tready`` is held low and the other inputs are not read.
+A stream is a port only where its lane exists: ``in<k>`` for k = 0 to
+``LANES`` - 1. The build with six lanes has streams 0 to 5. A build with seven
+lanes defines the macro ``TOK_STREAM6``, and one with eight defines
+``TOK_STREAM7`` as well; ``LANES`` then defaults to the number of declared
+streams, and elaboration stops with an error where the two differ.
 
 Output streams
 --------------

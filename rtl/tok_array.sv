@@ -1,7 +1,17 @@
 // Array top: input stages, LANES lanes, value and offset merges, ring
 
+// A lane stream is a port only where its lane exists. The build with seven lanes defines TOK_STREAM6, the
+// one with eight defines TOK_STREAM7 as well, and LANES defaults to the number of streams so declared.
+`ifdef TOK_STREAM7
+`define TOK_ARRAY_STREAMS 8
+`elsif TOK_STREAM6
+`define TOK_ARRAY_STREAMS 7
+`else
+`define TOK_ARRAY_STREAMS 6
+`endif
+
 module tok_array #(
-    parameter int LANES = 6
+    parameter int LANES = `TOK_ARRAY_STREAMS
 ) (
     input  logic          clk,
     input  logic          rst_n,
@@ -42,17 +52,21 @@ module tok_array #(
     input  logic          in5_tvalid,
     output logic          in5_tready,
 
+`ifdef TOK_STREAM6
     input  logic [255:0]  in6_tdata,
     input  logic [63:0]   in6_tuser,
     input  logic          in6_tlast,
     input  logic          in6_tvalid,
     output logic          in6_tready,
+`endif
 
+`ifdef TOK_STREAM7
     input  logic [255:0]  in7_tdata,
     input  logic [63:0]   in7_tuser,
     input  logic          in7_tlast,
     input  logic          in7_tvalid,
     output logic          in7_tready,
+`endif
 
     output logic [511:0]  val_tdata,
     output logic [63:0]   val_tkeep,
@@ -81,6 +95,12 @@ module tok_array #(
     output logic [8:0]    scan_out
 );
 
+    // A LANES that differs from the declared streams would leave a stream without a lane or a lane
+    // without a stream.
+    if (LANES != `TOK_ARRAY_STREAMS) begin : g_lanes_check
+        $error("tok_array: LANES is %0d, but %0d lane streams are declared", LANES, `TOK_ARRAY_STREAMS);
+    end
+
     // Resets
     logic [LANES-1:0] lane_rst_n;
     logic [LANES-1:0] lane_ring_rst_n;
@@ -107,11 +127,11 @@ module tok_array #(
     );
 
     // Input pins
-    logic [7:0][255:0] pin_tdata;
-    logic [7:0][63:0]  pin_tuser;
-    logic [7:0]        pin_tlast;
-    logic [7:0]        pin_tvalid;
-    logic [7:0]        pin_tready;
+    logic [LANES-1:0][255:0] pin_tdata;
+    logic [LANES-1:0][63:0]  pin_tuser;
+    logic [LANES-1:0]        pin_tlast;
+    logic [LANES-1:0]        pin_tvalid;
+    logic [LANES-1:0]        pin_tready;
 
     assign pin_tdata[0] = in0_tdata;
     assign pin_tuser[0] = in0_tuser;
@@ -149,17 +169,21 @@ module tok_array #(
     assign pin_tvalid[5] = in5_tvalid;
     assign in5_tready = pin_tready[5];
 
+`ifdef TOK_STREAM6
     assign pin_tdata[6] = in6_tdata;
     assign pin_tuser[6] = in6_tuser;
     assign pin_tlast[6] = in6_tlast;
     assign pin_tvalid[6] = in6_tvalid;
     assign in6_tready = pin_tready[6];
+`endif
 
+`ifdef TOK_STREAM7
     assign pin_tdata[7] = in7_tdata;
     assign pin_tuser[7] = in7_tuser;
     assign pin_tlast[7] = in7_tlast;
     assign pin_tvalid[7] = in7_tvalid;
     assign in7_tready = pin_tready[7];
+`endif
 
     // Lane-side nets
     logic [LANES-1:0][255:0] lane_in_tdata;
@@ -187,28 +211,24 @@ module tok_array #(
 
     logic [LANES:0][8:0]     scan_chain;
 
-    // Input stages, unused streams held not ready
-    for (genvar k = 0; k < 8; k++) begin : g_stream
-        if (k < LANES) begin : g_used
-            tok_in_stage u_in_stage (
-                .clk         (clk),
-                .rst_n       (in_rst_n[k]),
-                .pin_rst_n   (rst_n),
-                .scan_en     (scan_en),
-                .in_tdata    (pin_tdata[k]),
-                .in_tuser    (pin_tuser[k]),
-                .in_tlast    (pin_tlast[k]),
-                .in_tvalid   (pin_tvalid[k]),
-                .in_tready   (pin_tready[k]),
-                .lane_tdata  (lane_in_tdata[k]),
-                .lane_tuser  (lane_in_tuser[k]),
-                .lane_tlast  (lane_in_tlast[k]),
-                .lane_tvalid (lane_in_tvalid[k]),
-                .lane_tready (lane_in_tready[k])
-            );
-        end else begin : g_unused
-            assign pin_tready[k] = 1'b0;
-        end
+    // Input stages
+    for (genvar k = 0; k < LANES; k++) begin : g_stream
+        tok_in_stage u_in_stage (
+            .clk         (clk),
+            .rst_n       (in_rst_n[k]),
+            .pin_rst_n   (rst_n),
+            .scan_en     (scan_en),
+            .in_tdata    (pin_tdata[k]),
+            .in_tuser    (pin_tuser[k]),
+            .in_tlast    (pin_tlast[k]),
+            .in_tvalid   (pin_tvalid[k]),
+            .in_tready   (pin_tready[k]),
+            .lane_tdata  (lane_in_tdata[k]),
+            .lane_tuser  (lane_in_tuser[k]),
+            .lane_tlast  (lane_in_tlast[k]),
+            .lane_tvalid (lane_in_tvalid[k]),
+            .lane_tready (lane_in_tready[k])
+        );
     end
 
     // Lanes
@@ -352,3 +372,5 @@ module tok_array #(
     assign ring_out_data = ring_data[LANES];
 
 endmodule
+
+`undef TOK_ARRAY_STREAMS

@@ -75,16 +75,20 @@ module tb_array;
     .in5_tlast     (in_tlast[5]),
     .in5_tvalid    (in_tvalid[5]),
     .in5_tready    (in_tready[5]),
+`ifdef TOK_STREAM6
     .in6_tdata     (in_tdata[6]),
     .in6_tuser     (in_tuser[6]),
     .in6_tlast     (in_tlast[6]),
     .in6_tvalid    (in_tvalid[6]),
     .in6_tready    (in_tready[6]),
+`endif
+`ifdef TOK_STREAM7
     .in7_tdata     (in_tdata[7]),
     .in7_tuser     (in_tuser[7]),
     .in7_tlast     (in_tlast[7]),
     .in7_tvalid    (in_tvalid[7]),
     .in7_tready    (in_tready[7]),
+`endif
     .val_tdata     (val_tdata),
     .val_tkeep     (val_tkeep),
     .val_tid       (val_tid),
@@ -108,6 +112,14 @@ module tb_array;
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
+
+  // A stream that the build does not declare has no port, and its ready stays low here.
+`ifndef TOK_STREAM6
+  assign in_tready[6] = 1'b0;
+`endif
+`ifndef TOK_STREAM7
+  assign in_tready[7] = 1'b0;
+`endif
 
   // Sources
   int release_count [PORTS];

@@ -22,6 +22,14 @@ module tb_fourstate_top;
   logic in_tlast [STREAMS];
   logic in_tvalid [STREAMS];
   wire in_tready [STREAMS];
+
+  // A stream that the build does not declare has no port, and its ready is low here.
+`ifndef TOK_STREAM6
+  assign in_tready[6] = 1'b0;
+`endif
+`ifndef TOK_STREAM7
+  assign in_tready[7] = 1'b0;
+`endif
   wire [511:0] val_tdata;
   wire [63:0] val_tkeep;
   wire [2:0] val_tid;
@@ -82,16 +90,20 @@ module tb_fourstate_top;
     .in5_tlast    (in_tlast[5]),
     .in5_tvalid   (in_tvalid[5]),
     .in5_tready   (in_tready[5]),
+`ifdef TOK_STREAM6
     .in6_tdata    (in_tdata[6]),
     .in6_tuser    (in_tuser[6]),
     .in6_tlast    (in_tlast[6]),
     .in6_tvalid   (in_tvalid[6]),
     .in6_tready   (in_tready[6]),
+`endif
+`ifdef TOK_STREAM7
     .in7_tdata    (in_tdata[7]),
     .in7_tuser    (in_tuser[7]),
     .in7_tlast    (in_tlast[7]),
     .in7_tvalid   (in_tvalid[7]),
     .in7_tready   (in_tready[7]),
+`endif
     .val_tdata     (val_tdata),
     .val_tkeep     (val_tkeep),
     .val_tid       (val_tid),
