@@ -669,8 +669,10 @@ Each lane has nine chains: eight on ``clk`` and one on ``ring_clk``
 on the first stage of a synchronizer. The flow stitches the chains by
 location after a first global placement and balances their lengths. At the
 top, chain ``j`` runs from ``scan_in[j]`` through lane 0 to lane
-``LANES-1`` and out at ``scan_out[j]``, and the flow inserts the top's own
-flip-flops of the matching clock into it. In the RTL the lane's
+``LANES-1``, then through a segment of the top's own flip-flops of the
+matching clock, and out at ``scan_out[j]``. The segment comes after the last
+lane, so that every lane pin keeps the connection that the RTL gives it and
+only the ``scan_out`` ports are rewired. In the RTL the lane's
 ``scan_out`` is tied to 0 and its ``scan_in`` is unread.
 
 ``scan_en`` drives the scan enable of every scan flip-flop and the test

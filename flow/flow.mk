@@ -79,12 +79,13 @@ place-top: $(TOP_DIR)/3_3_place.odb
 
 # top, from the clock trees to GDS
 TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_DIR)/lane_views.stamp
-$(eval $(call stage,top,4_1_cts,flow/top/cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_LATE)))
+$(eval $(call stage,top,4_1_cts,flow/top/cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_LATE) flow/common/port_buffers.tcl))
 $(eval $(call stage,top,5_1_grt,flow/top/global_route.tcl,$(TOP_DIR)/4_1_cts.odb,$(TOP_LATE)))
 $(eval $(call stage,top,5_2_route,flow/common/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_LATE)))
-$(eval $(call stage,top,final,flow/common/finish.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_LATE)))
+$(eval $(call stage,top,5_3_hold,flow/common/route_hold.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_LATE)))
+$(eval $(call stage,top,final,flow/common/finish.tcl,$(TOP_DIR)/5_3_hold.odb,$(TOP_LATE)))
 
-$(TOP_DIR)/5_2_route.odb: private THREADS := 8
+$(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_3_hold.odb: private THREADS := 8
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 

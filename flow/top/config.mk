@@ -18,7 +18,7 @@ export PIN_CORNER_INSET = 4
 export MIDDLE_CHANNEL_BLOCKED_ROWS = 0 1
 export LANE_EDGE_M7_KEEPOFF = 0.2
 
-# scan, a top segment in front of the lanes' chains
+# scan, a top segment behind the lanes' chains
 export SCAN_CORE_CHAINS = 8
 export SCAN_CORE_CLOCK = clk
 export SCAN_RING_CLOCK = ring_clk
@@ -48,7 +48,11 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export SCAN_EN_MAX_FANOUT = 32
 export HOLD_MARGIN = 10
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # routing
+# Hold is repaired once more on the extracted wires of the routed top, with room for the 4 to 6 ps that
+# timing across the hierarchy loses against the lanes' views.
+export ROUTED_HOLD_MARGIN = 14
 # No layer adjustment: the channels were sized on the full track count.
 export GRT_LAYER_ADJUSTMENTS =

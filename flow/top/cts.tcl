@@ -13,6 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
+# Port buffers, ahead of the trees so that the repairs see them
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+puts "[buffer_logic_ports $block $::env(PORT_BUFFER)] ports got a buffer"
+detailed_placement
+
 # Trees
 # The lanes are sinks of the clk and ring_clk trees like any register. The
 # tree builder takes each lane's insertion delay from its Liberty view and

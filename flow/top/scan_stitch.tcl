@@ -1,4 +1,4 @@
-# tok_array scan chains: a top segment in front of the lanes' own chains
+# tok_array scan chains: the lanes' own chains, then a top segment each
 
 source $::env(FLOW_DIR)/common/open.tcl
 
@@ -107,6 +107,7 @@ foreach inst [$block getInsts] {
   }
 }
 set lane_entry [dict create]
+set lane_visits [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -127,6 +128,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       dict set lane_entry $chain $next
     }
     lappend visited [[$next getInst] getName]
+    dict lappend lane_visits $chain [$next getInst]
     set net [[[$next getInst] findITerm "scan_out\[$chain\]"] getNet]
   }
   if {[llength [lsort -unique $visited]] != $lane_count || [llength $visited] != $lane_count} {
@@ -182,8 +184,8 @@ puts "[dict size $crossing] synchronizer first stages among the top flops"
 
 # Order within a slab
 # Up the west half and down the east half, in bands of two rows that
-# alternate in x, so that both ends sit near the south edge where the port
-# and the first lane's scan pins are.
+# alternate in x, so that both ends sit near the south edge, where the
+# segment's port is.
 proc slab_order {insts} {
   set points [lsort -integer -index 1 [lmap inst $insts {list $inst {*}[$inst getLocation]}]]
   set half [expr {[llength $points] / 2}]
@@ -212,6 +214,30 @@ proc slab_order {insts} {
   return $order
 }
 
+# Order by clock branch
+# Two neighbours on a chain under different clock gates see the skew between
+# the gates' branches, and every such shift path needs hold buffers. The
+# flops of one clock net (a gate's output, or the root net) therefore follow
+# each other, net by net in the order that the location order first meets
+# them, and by location within a net.
+proc branch_order {insts} {
+  set members [dict create]
+  foreach inst $insts {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order [list]
+  set done [dict create]
+  foreach inst $insts {
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $done $branch]} {
+      continue
+    }
+    dict set done $branch 1
+    lappend order {*}[dict get $members $branch]
+  }
+  return $order
+}
+
 # Segments
 set segments [list]
 set core_flops [lsort -integer -index 1 [lmap inst [dict get $flops $core_clock] {list $inst [lindex [$inst getLocation] 0]}]]
@@ -219,13 +245,14 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend segments [slab_order [lmap item [lrange $core_flops $first $last] {lindex $item 0}]]
+  lappend segments [branch_order [slab_order [lmap item [lrange $core_flops $first $last] {lindex $item 0}]]]
 }
-lappend segments [slab_order [dict get $flops $ring_clock]]
+lappend segments [branch_order [slab_order [dict get $flops $ring_clock]]]
 
 # Stitch
-# scan_in[j] -> segment j -> the first lane's scan_in[j]. The lanes' own
-# nets between them and to scan_out[j] stay as they are.
+# The last lane's scan_out[j] -> segment j -> scan_out[j]. The chain from
+# scan_in[j] through the lanes stays as the netlist has it, so every lane pin
+# keeps its netlist driver and only the scan_out ports are rewired.
 set lengths [list]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $segments $chain]
@@ -244,9 +271,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
   lset segments $chain $members
 
-  set entry [dict get $lane_entry $chain]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  $entry disconnect
+  # The net from the last lane to the port, perhaps through buffers, keeps
+  # its loads and gets the segment's last flop as its driver.
+  set exit [[lindex [dict get $lane_visits $chain] end] findITerm "scan_out\[$chain\]"]
+  set tail [$exit getNet]
+  $exit disconnect
+  set net [odb::dbNet_create $block "scan_top_head_$chain"]
+  $exit connect $net
   foreach inst $members {
     set shift_in [$inst findITerm SI]
     $shift_in disconnect
@@ -258,13 +289,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $output connect $net
     }
   }
-  $entry connect $net
+  foreach iterm [$tail getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$tail getBTerms] {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  odb::dbNet_destroy $tail
   lappend lengths [llength $members]
 }
 
 # Dead buffers
-# Buffers that placement put between scan_in[j] and the first lane now drive
-# nothing.
+# A buffer that drives nothing after the rewiring goes.
 set removed 1
 set dead 0
 while {$removed} {
@@ -297,27 +335,21 @@ while {$removed} {
 puts "$dead dead buffers removed"
 
 # Scan ports
-# scan_in[j] moves below the first flop of its segment, and scan_out[j] below
-# the last lane's scan_out[j] pin.
+# scan_in[j] moves below the first lane's scan_in[j] pin, and scan_out[j]
+# below the last flop of its segment (or the last lane's scan_out[j] pin).
 source $::env(FLOW_DIR)/common/south_track.tcl
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lindex $segments $chain]
-  if {[llength $members] > 0} {
-    set x [expr {double([lindex [[lindex $members 0] getLocation] 0]) / $dbu}]
-  } else {
-    set x [expr {double([[[dict get $lane_entry $chain] getBBox] xMin]) / $dbu}]
-  }
+  set x [expr {double([[[dict get $lane_entry $chain] getBBox] xMin]) / $dbu}]
   set port "scan_in\[$chain\]"
   place_pin -pin_name $port -layer M5 -location [list [south_track $block $x $port] 0] -force_to_die_boundary
 
-  set port "scan_out\[$chain\]"
-  set last_pin ""
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set last_pin $iterm
-    }
+  set members [lindex $segments $chain]
+  if {[llength $members] > 0} {
+    set x [expr {double([lindex [[lindex $members end] getLocation] 0]) / $dbu}]
+  } else {
+    set x [expr {double([[[lindex [dict get $lane_visits $chain] end] findITerm "scan_out\[$chain\]"] getBBox] xMin]) / $dbu}]
   }
-  set x [expr {double([[$last_pin getBBox] xMin]) / $dbu}]
+  set port "scan_out\[$chain\]"
   place_pin -pin_name $port -layer M5 -location [list [south_track $block $x $port] 0] -force_to_die_boundary
 }
 
