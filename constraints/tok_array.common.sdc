@@ -20,11 +20,12 @@ set_timing_derate -late -net_delay 1.05
 # The top's own registers each sit in one domain, and the lanes bound their inner crossings themselves.
 # The one crossing at this level is the ring reset into each lane: it leaves a ring_clk register here, and
 # the lane's view times its ring_rst_n pin against clk as well, because the lane synchronizes it into clk.
-# The lane allows 2000 ps outside it for that pin, so that is the bound here, without clock latency.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_pins {g_lane*/ring_rst_n}] \
-    -to [get_clocks clk]
+# The lane allows 2000 ps outside it for that pin, so that is the bound here, without clock latency. The
+# bound names the two clocks alone, as the lane's own constraints do: any other path from ring_clk to clk
+# would be a crossing that sign-off's crossing search reports.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold check on the same crossing: the lane's synchronizer takes any edge.
-set_false_path -hold -from [get_clocks ring_clk] -through [get_pins {g_lane*/ring_rst_n}] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
