@@ -82,6 +82,24 @@ vt-lane: $(LANE_DIR)/synth.v
 vt-top: $(TOP_DIR)/synth.v
 	python3 scripts/vt_mix.py $<
 
+# Release run: both levels from the RTL to GDS with the lane's hand-off views, the whole sign-off of the
+# lane and then of the top (whose levels check reads the lane's run), and the project's own checks on the
+# routed netlists. The top is made in a second pass, which reads the lane's hand-off views once they
+# exist. Every part runs even where an earlier one failed, and the target fails if any did.
+RELEASE_JOBS ?= 8
+
+signoff:
+	$(MAKE) --no-print-directory route-lane handoff-lane
+	$(MAKE) --no-print-directory route-top
+	@failed=""; \
+	signoff run signoff/tok_lane.toml -j $(RELEASE_JOBS) || failed="$$failed tok_lane"; \
+	signoff run signoff/tok_array.toml -j $(RELEASE_JOBS) || failed="$$failed tok_array"; \
+	$(MAKE) --no-print-directory -k checks SCAN_NETLIST=$(LANE_DIR)/final.v FOURSTATE_NETLIST=$(LANE_DIR)/final.v \
+	  || failed="$$failed checks"; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }
+
+.PHONY: signoff
+
 # layout pictures for the README, drawn by the open placer's viewer from a level's DEF
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \

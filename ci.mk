@@ -1,4 +1,4 @@
-# Checks of every landing: function on both levels, the lane's flow through placement with its checks,
+# Checks of every landing: function and coverage on both levels, the lane's flow through placement with its checks,
 # equivalence of the placed lane, early sign-off of both levels and the floorplan targets
 
 CI_DIR := $(BUILD)/ci
@@ -13,15 +13,15 @@ ci-model:
 	@for tool in signoff verilator klayout; do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-# bench, design and mutants; sign-off exits 0 for PARTIAL and for OPEN items that signoff/pending lists
+# bench, coverage, design and mutants; sign-off exits 0 for PARTIAL and for OPEN items that signoff/pending lists
 ci-function: ci-function-lane ci-function-top
 
 ci-function-lane: platform
-	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_lane
+	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_lane
 
 # One sign-off run at a time: two at once shared scratch files, and one crashed on the other's.
 ci-function-top: platform | ci-function-lane
-	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function_top
+	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_top
 
 # the placed lane: strict constraints, no unconstrained endpoint, legal macros, every supply pin on its net
 $(LANE_DIR)/3_4_check.ok: $(LANE_DIR)/3_3_place.odb flow/common/check_placed.tcl
