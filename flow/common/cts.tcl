@@ -11,41 +11,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Port buffers
-# A port that meets logic gets a buffer of its own next to it. An input that
-# feeds only registers or buffers, and an output driven by a register or
-# buffer that drives nothing else, are left as they are.
-proc touches_logic {net} {
-  set iterms [$net getITerms]
-  foreach iterm $iterms {
-    set plain [regexp {^(BUF|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]
-    if {!$plain || ([$iterm isOutputSignal] && [llength $iterms] > 1)} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set port_buffer $::env(PORT_BUFFER)
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || $name in {clk ring_clk scan_en}} {
-    continue
-  }
-  if {![touches_logic $net]} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-      -buffer_name port_buffer_$buffered -net_name port_net_$buffered
-  } else {
-    insert_buffer -load_pins [get_ports $name] -buffer_cell $port_buffer \
-      -buffer_name port_buffer_$buffered -net_name port_net_$buffered
-  }
-  incr buffered
-}
-puts "$buffered ports got a buffer"
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+puts "[buffer_logic_ports $block $::env(PORT_BUFFER)] ports got a buffer"
 detailed_placement
 
 # Clock port nets

@@ -3,8 +3,6 @@
 # feeds only registers or buffers, and an output driven by a register or
 # buffer that drives nothing else, are left as they are. The clock ports and
 # scan_en, which get trees of their own, are left out.
-# The lane's clock-tree stage holds the same rule inline, as it stood when the
-# routed lane was built.
 
 proc port_meets_logic {net} {
   set iterms [$net getITerms]
