@@ -65,10 +65,17 @@ check-fourstate-lane: $(FOURSTATE_NETLIST) $(LVT_MODELS)
 	  $(FOURSTATE_NETLIST) tb/fourstate/tb_fourstate_lane.sv); \
 	test -z "$$failed" || { echo "$@ failed:$$failed"; exit 1; }
 
-check-fourstate-top:
+# The top's gate-level runs take the routed netlists of both levels, once the top has one.
+FOURSTATE_TOP_NETLIST ?= $(wildcard $(TOP_DIR)/final.v)
+FOURSTATE_TOP_LANE ?= $(LANE_DIR)/final.v
+
+check-fourstate-top: $(LVT_MODELS)
 	@failed=""; \
 	$(call fourstate,top_rtl,tb_fourstate_top,$(CLOCK_GATE_MODEL) $(FOURSTATE_COMMON) $(FOURSTATE_RTL) \
 	  $(RAM_MODELS) tb/fourstate/tb_fourstate_top.sv); \
+	$(if $(FOURSTATE_TOP_NETLIST),$(call fourstate,top_gates,tb_fourstate_top,$(CELL_MODELS) $(FOURSTATE_COMMON) \
+	  $(RAM_MODELS) $(FOURSTATE_TOP_LANE) $(FOURSTATE_TOP_NETLIST) tb/fourstate/tb_fourstate_top.sv);, \
+	  echo "FAIL  top_gates: no routed netlist of the top"; failed="$$failed top_gates";) \
 	test -z "$$failed" || { echo "$@ failed:$$failed"; exit 1; }
 
 # all checks of the project's own

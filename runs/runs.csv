@@ -23,3 +23,6 @@ top-route-03,2026-12-23,tok_array,5_2_route,,,,,19729,,b4a6aa1,hand-off abstract
 top-route-04,2026-12-23,tok_array,5_2_route,,,,,2160,,b4a6aa1,M7 kept 0.2 um off the lanes' west and east edges; 0.05 um windows; stopped
 top-route-05,2026-12-23,tok_array,final,93.4,0,3.6,0,0,120193,b4a6aa1,M7 kept off the edges; abstract copy with 0.08 um windows; extracted SS setup and FF hold
 signoff-top-01,2026-12-23,tok_array,signoff whole,97.7,0,4.8,,,,b4a6aa1,FAIL structure crossings electrical equiv rtl routing (windows 0.05 in the hand-off LEF) mutants; ERROR sdc exceptions constrained clocks (timing audit over 60 min); ir 1.08%
+signoff-lane-05,2026-12-23,tok_lane,signoff whole,223.7,0,12.0,,0,,fc3b167,SIGNOFF PASS; 28 passed; 6 N/A; 28 min
+top-route-06,2026-12-23,tok_array,final,70.4,0,14.1,0,0,,82b0d5e,six streams; 2294 port buffers; scan behind the lanes by location; routed hold stage; 26907 hold buffers
+top-route-07,2026-12-23,tok_array,final,109.0,0,16.0,0,0,120252,c7c5c01,scan segments ordered by clock net; 18630 hold buffers; 56936 cells
