@@ -138,4 +138,10 @@ check-summary:
 
 .PHONY: check-summary
 
-checks: check-flat-timing check-ir-sum check-summary
+# the routed top's keep-out: no cell and no M1-M5 wire inside it
+check-keepout: $(TOP_DIR)/final.def
+	python3 flow/top/check_keepout.py $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(TOP_LANE_LEF),--lef $(lef)) $<
+
+.PHONY: check-keepout
+
+checks: check-flat-timing check-ir-sum check-summary check-keepout

@@ -296,3 +296,14 @@ columns.
      - minor
      - The head bit is reset with the valid bit.
      - ``check-fourstate-top``
+   * - F-7
+     - The top declared the streams of all eight lanes at six lanes and tied
+       the two without a lane off, so the array had 323 dead pins at its
+       west edge each, against the interface's rule that lane stream k
+       exists for k below ``LANES``. Sign-off's structure check reported
+       two constant outputs and 644 unread inputs.
+     - minor
+     - Streams 6 and 7 are ports only in a build that defines
+       ``TOK_STREAM6`` and ``TOK_STREAM7``; ``LANES`` follows the declared
+       streams, and elaboration stops where the two differ.
+     - Sign-off's structure check of the array; the array bench

@@ -87,7 +87,10 @@ $(eval $(call stage,top,final,flow/common/finish.tcl,$(TOP_DIR)/5_3_hold.odb,$(T
 
 $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_3_hold.odb: private THREADS := 8
 
+# As for the lane, the recipe has make look at these again once the stage has written them, or the GDS
+# behind them would be taken as up to date.
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+	@test -f $@
 
 # The lanes take the routed lane's own GDS. Until it exists they stay empty, like the RAMs.
 # It counts through a stamp as the lane's views do, so that the merge never starts the lane's rules.

@@ -45,6 +45,19 @@ def main():
         if not xs or not ys:
             sys.exit(f"{args.def_file}: no M9 or M8 stripes of {net}")
 
+        # M8 may run denser than the bumps: a bump row goes on the furthest M8
+        # strap within the limit of the last row, and on the last strap where
+        # the final row would stand too far from the edge.
+        rows = [ys[0]]
+        for index, centre in enumerate(ys[1:], start=1):
+            following = ys[index + 1] if index + 1 < len(ys) else None
+            if following is None or following - rows[-1] > args.max_pitch * units:
+                if centre != rows[-1]:
+                    rows.append(centre)
+        if 2 * (die[3] - rows[-1]) > args.max_pitch * units and rows[-1] != ys[-1]:
+            rows.append(ys[-1])
+        ys = rows
+
         # The bumps of one rail must lie no further apart than the limit, also
         # from the die's edges, or the corners of the grid sag.
         for name, centres, low, high in (("x", xs, die[0], die[2]), ("y", ys, die[1], die[3])):
@@ -54,7 +67,7 @@ def main():
             if widest > args.max_pitch:
                 sys.exit(f"{net}: bumps {widest:.2f} um apart in {name}, over {args.max_pitch} um")
 
-        # One bump per crossing of the rail's M9 and M8 straps. Its pad feeds the
+        # One bump per crossing of the rail's M9 strap and a bump row's M8 strap. Its pad feeds the
         # M9 strap over the pad's whole width, not at a single point, which would
         # put the whole current of a bump through one strap section.
         steps = round(args.pad / args.step)

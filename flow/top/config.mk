@@ -25,6 +25,7 @@ export SCAN_RING_CLOCK = ring_clk
 
 # power grid
 export PDN_M7_PITCH = 19.2
+export PDN_M8_PITCH = 10.24
 export PDN_MESH_PITCH = 30.72
 
 # routing layers, for placement estimates and every later stage

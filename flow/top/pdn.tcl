@@ -10,14 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Rails and M5/M6 straps serve the array's own cells in the channels and the
 # band. M7 runs over the lanes at most 20 um apart per net and lands on their
-# M6 pins. M8 and M9 form the mesh that the bumps will feed.
+# M6 pins. M8 and M9 form the mesh that the bumps will feed. M8 runs three
+# times as dense as M9, because the lanes' current reaches it over M7, whose
+# straps may be no wider than 0.544 um, and every M8 strap shortens the M7
+# run from a lane pin to the mesh.
 define_pdn_grid -name array -voltage_domains CORE -pins M9
 add_pdn_stripe -grid array -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid array -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 0.416 -pitch $::env(PDN_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 4.0
 add_pdn_stripe -grid array -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 4.0
 add_pdn_connect -grid array -layers {M1 M2}
 add_pdn_connect -grid array -layers {M2 M5}
