@@ -22,9 +22,9 @@ against and is kept for reference.
    * - view
      - content
    * - GDS
-     - the top merged with its eight lanes
+     - the top merged with its six lanes
    * - LEF
-     - abstract with pins, obstructions and the keep-out
+     - abstract with pins and obstructions, open on M1 to M5 over the keep-out
    * - Liberty
      - one timing view per corner (SS, TT and FF)
    * - netlist
@@ -35,8 +35,9 @@ against and is kept for reference.
      - the ``func`` and ``shift`` constraints
 
 The timing views are written one corner per session, from constraints
-without the input driving cells, so that they carry only the array's own
-delays. The RAMs have a typical model only, derated by 10% at every corner,
+with no driving cell on the clock ports, so that the clocks' insertion
+delays are the array's own. The data inputs keep the driving cell of the
+specification's port budgets. The RAMs have a typical model only, derated by 10% at every corner,
 so every timing figure that passes through a RAM is an estimate.
 
 Clocks and resets
@@ -149,8 +150,8 @@ still accepts beats until its input FIFO is full and then holds
 Floorplan, keep-out and bumps
 =============================
 
-The array is a rectangle of about 648 x 324 um (the LEF gives the final
-size). Its eight lane streams enter on the west edge, the results and the
+The array is a rectangle of 688.896 x 323.520 um (the LEF's size). Its
+six lane streams enter on the west edge, the results and the
 ring leave on the east edge around mid-height, and ``clk``, ``rst_n`` and
 the scan ports sit on the south edge. The table-scan units belong at the
 west edge, and the result writer's wires should reach the east pins around
@@ -158,14 +159,16 @@ mid-height.
 
 A 40 x 40 um keep-out is reserved for the die's process monitor and thermal
 sensor. It is centred 35% of the width from the west edge, at mid-height,
-which is (226.8, 162) um in the array's coordinates. The array places no
+which is (241.1, 161.7) um in the array's coordinates (the keep-out runs
+from (221.110, 141.730) to (261.110, 181.730) um). The array places no
 cells there and routes nothing on M1 to M5 inside it. Signals on M6 and M7
 and the M8 and M9 power mesh may cross it, so the sensor must keep to M5 and
 below.
 
 The array's power mesh on M8 and M9 is designed to be fed from bumps on M9
 at most 35 um apart for each rail, each bump feeding the mesh across a
-pad-sized area. Over the full outline that is about 19 by 10 bumps per rail.
+pad-sized area. The sign-off places them 30.72 um apart per rail, 23 by 11 bumps for VDD
+and 23 by 12 for VSS.
 The array's IR-drop sign-off feeds the mesh at those bump positions, so its
 3% budget (0.75% in the lanes and 2.25% at the top) covers the array from the
 bumps down. Drop ahead of the bumps, in the package and the chip's supply, is
@@ -176,8 +179,8 @@ Scan
 
 The array has nine scan chains. Chains 0 to 7 (``scan_in[7:0]``,
 ``scan_out[7:0]``) are on ``clk`` and chain 8 is on ``ring_clk``. No chain
-mixes clocks. Each chain passes through every lane in order and through the
-top's own flip-flops of its clock. ``scan_en`` selects the shift path of
+mixes clocks. Each chain passes through every lane in order and then
+through a segment of the top's own flip-flops of its clock. ``scan_en`` selects the shift path of
 every scan flip-flop and also enables every clock gate, so it must be high
 for the whole shift. Shift runs at 100 MHz on both clocks.
 

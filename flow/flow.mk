@@ -13,7 +13,8 @@ top_lane_lib = $(or $(wildcard $(TOP_LANE_VIEWS)/tok_lane_$(1).lib),$(TOP_LANE_V
 top_DIR := $(TOP_DIR)
 top_ENV := DESIGN=tok_array NETLIST=$(TOP_DIR)/synth.v SDC_FILE=constraints/tok_array.func.sdc \
   BLOCK_LEFS=$(TOP_LANE_LEF) BLOCK_LIBS=$(call top_lane_lib,ss) \
-  BLOCK_LIBS_SS=$(call top_lane_lib,ss) BLOCK_LIBS_FF=$(call top_lane_lib,ff) PNR_HOOKS=$(TOP_PNR_HOOKS)
+  BLOCK_LIBS_SS=$(call top_lane_lib,ss) BLOCK_LIBS_TT=$(call top_lane_lib,tt) BLOCK_LIBS_FF=$(call top_lane_lib,ff) \
+  PNR_HOOKS=$(TOP_PNR_HOOKS)
 
 # One run of the placer-router: $(call run,level,log name,script,input database)
 define run
@@ -171,3 +172,43 @@ handoff-lane: $(HANDOFF_DIR)/tok_lane.lef $(HANDOFF_DIR)/tok_lane.v $(HANDOFF_DI
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tok_lane_$(corner).lib $(HANDOFF_DIR)/tok_lane_$(corner).spef)
 
 .PHONY: route-lane handoff-lane
+
+# hand-off views of the routed top for the chip, each corner's timing in a session of its own
+TOP_HANDOFF_DIR := $(BUILD)/handoff/tok_array
+
+$(TOP_HANDOFF_DIR)/tok_array.lef: private export HANDOFF_DIR := $(TOP_HANDOFF_DIR)
+# The abstract's merged obstructions reach over the keep-out, which is cut open again on M1 to M5.
+$(TOP_HANDOFF_DIR)/tok_array.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def flow/common/handoff_abstract.tcl \
+  flow/top/open_keepout.py $(TOP_LATE)
+	$(call run,top,handoff_abstract,flow/common/handoff_abstract.tcl,$(TOP_DIR)/final.odb)
+	python3 flow/top/open_keepout.py $@ $(TOP_DIR)/final.def
+
+$(TOP_HANDOFF_DIR)/tok_array.v $(TOP_HANDOFF_DIR)/tok_array.sdc: $(TOP_HANDOFF_DIR)/tok_array.lef
+	@test -f $@
+
+$(TOP_HANDOFF_DIR)/tok_array.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+define top_handoff_corner
+$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: private export HANDOFF_DIR := $(TOP_HANDOFF_DIR)
+$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: private export CORNERS := $(1)
+$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: private export CLOCK_PORT_DRIVERS := 0
+$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: $(TOP_DIR)/final.odb flow/common/handoff_timing.tcl $(TOP_LATE)
+	$$(call run,top,handoff_$(1),flow/common/handoff_timing.tcl,$(TOP_DIR)/final.odb)
+
+$(TOP_HANDOFF_DIR)/tok_array_$(1).spef: $(TOP_HANDOFF_DIR)/tok_array_$(1).lib
+	@test -f $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_handoff_corner,$(corner))))
+
+handoff-top: $(TOP_HANDOFF_DIR)/tok_array.lef $(TOP_HANDOFF_DIR)/tok_array.v $(TOP_HANDOFF_DIR)/tok_array.sdc \
+  $(TOP_HANDOFF_DIR)/tok_array.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF_DIR)/tok_array_$(corner).lib $(TOP_HANDOFF_DIR)/tok_array_$(corner).spef)
+
+# Both levels' views: the lane's first, since the top is built against them.
+handoff:
+	$(MAKE) --no-print-directory handoff-lane
+	$(MAKE) --no-print-directory handoff-top
+
+.PHONY: handoff-top handoff

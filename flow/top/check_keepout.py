@@ -23,6 +23,18 @@ def hard_blockages(text):
     return boxes
 
 
+def find_keepout(text, side_um, where):
+    """The keep-out box in DEF units and the DEF's units, or an exit if there is not exactly one."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    # The keep-out is the square hard blockage; the middle channel has one too.
+    size = round(side_um * units)
+    keepouts = [box for box in hard_blockages(text)
+                if abs(box[2] - box[0] - size) <= 1 and abs(box[3] - box[1] - size) <= 1]
+    if len(keepouts) != 1:
+        sys.exit(f"{where}: expected one hard placement blockage of {side_um} um square, found {len(keepouts)}")
+    return keepouts[0], units
+
+
 def cell_boxes(text, sizes, units):
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     for name, master, x, y, orient in re.findall(
@@ -71,14 +83,7 @@ def main():
     args = parser.parse_args()
 
     text = args.def_file.read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    # The keep-out is the square hard blockage; the middle channel has one too.
-    size = round(args.size * units)
-    keepouts = [box for box in hard_blockages(text)
-                if abs(box[2] - box[0] - size) <= 1 and abs(box[3] - box[1] - size) <= 1]
-    if len(keepouts) != 1:
-        sys.exit(f"{args.def_file}: expected one hard placement blockage of {args.size} um square, found {len(keepouts)}")
-    keepout = keepouts[0]
+    keepout, units = find_keepout(text, args.size, args.def_file)
     sizes = macro_sizes(args.lef)
 
     cells = [name for name, box in cell_boxes(text, sizes, units) if overlaps(box, keepout)]

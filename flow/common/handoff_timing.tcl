@@ -1,0 +1,29 @@
+# Hand-off: parasitics and timing model of a routed level at one corner
+
+source $::env(FLOW_DIR)/common/open_corners.tcl
+
+if {[llength $corners] != 1} {
+  error "a timing view is written with one corner loaded, not $corners"
+}
+set corner [lindex $corners 0]
+set design $::env(DESIGN)
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+
+# The SDC is read with CLOCK_PORT_DRIVERS=0 here, because the model would
+# count the clock port's driving cell into every arc.
+if {![info exists ::env(CLOCK_PORT_DRIVERS)] || $::env(CLOCK_PORT_DRIVERS)} {
+  error "timing views need CLOCK_PORT_DRIVERS=0"
+}
+source $SETRC_TCL
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $handoff/${design}_$corner.spef
+
+# The SPEF is read again after the SDC, whose port loads come later and
+# would otherwise be timed without it.
+read_spef $handoff/${design}_$corner.spef
+read_tree_constraints
+read_spef $handoff/${design}_$corner.spef
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+report_corner_slacks
