@@ -90,7 +90,7 @@ RELEASE_JOBS ?= 8
 
 signoff:
 	$(MAKE) --no-print-directory route-lane handoff-lane
-	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory route-top handoff-top
 	@failed=""; \
 	signoff run signoff/tok_lane.toml -j $(RELEASE_JOBS) || failed="$$failed tok_lane"; \
 	signoff run signoff/tok_array.toml -j $(RELEASE_JOBS) || failed="$$failed tok_array"; \

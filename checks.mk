@@ -31,6 +31,7 @@ SCAN_NETLIST ?= $(LANE_NETLIST)
 SCAN_PACKAGE := $(CHECKS_DIR)/tok_lane/scan_chains_pkg.sv
 
 check-scan-lane: $(SCAN_NETLIST) $(LVT_MODELS)
+	@mkdir -p $(dir $(SCAN_PACKAGE))
 	python3 tb/scan/chain_lengths.py --log $(LANE_DIR)/logs/3_2_scan_stitch.log --netlist $(SCAN_NETLIST) \
 	  --out $(SCAN_PACKAGE)
 	@log=$(CHECKS_DIR)/tok_lane/scan_shift.log; \
