@@ -144,67 +144,75 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(LANE_DIR)/final.def flow/common/m
 
 route-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.v
 
-# hand-off views of the routed lane, each corner's timing in a session of its own
-HANDOFF_DIR := $(BUILD)/handoff/tok_lane
+# Hand-off views of a routed level: abstract, netlist, SDC, and a Liberty view and SPEF for each corner,
+# each corner's timing in a session of its own with no driving cell on the clock ports. Like the stages,
+# each view reruns when the content of its inputs changes, through a stamp in the level's build folder.
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_PLATFORM := flow/common/open.tcl flow/common/open_corners.tcl $(BUILD)/platform/asap7.stamp
 
-$(HANDOFF_DIR)/tok_lane.lef: private export HANDOFF_DIR := $(HANDOFF_DIR)
-# The abstract closes every layer that the lane uses over the whole lane, its edge pins included, and the
-# array's router then meets each pin inside an obstruction. A window is opened around each signal pin.
-$(HANDOFF_DIR)/tok_lane.lef: $(LANE_DIR)/final.odb flow/lane/handoff_abstract.tcl flow/lane/open_pins.py $(LANE_LATE)
-	$(call run,lane,handoff_abstract,flow/lane/handoff_abstract.tcl,$(LANE_DIR)/final.odb)
-	python3 flow/lane/open_pins.py $@
+# $(call handoff,level,design,hand-off folder,abstract post-processing command,its inputs), then
+# $(call handoff_corner,level,design,hand-off folder,corner) for each corner
+define handoff
+$$($(1)_DIR)/handoff_abstract.stamp: FORCE $$($(1)_DIR)/final.odb
+	@$$(STAMP) $$@ flow/common/handoff_abstract.tcl $(5) $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
+	  $$($(1)_SDC) $(HANDOFF_PLATFORM) --setting "$$($(1)_HANDOFF_BLOAT)"
 
-$(HANDOFF_DIR)/tok_lane.v $(HANDOFF_DIR)/tok_lane.sdc: $(HANDOFF_DIR)/tok_lane.lef
+$(3)/$(2).lef: private export HANDOFF_DIR := $(3)
+$(3)/$(2).lef: private export HANDOFF_LEF_BLOAT := $$($(1)_HANDOFF_BLOAT)
+$(3)/$(2).lef: $$($(1)_DIR)/handoff_abstract.stamp
+	$$(call run,$(1),handoff_abstract,flow/common/handoff_abstract.tcl,$$($(1)_DIR)/final.odb)
+	$(4)
+
+$(3)/$(2).v $(3)/$(2).sdc: $(3)/$(2).lef
+	@test -f $$@
+endef
 
 define handoff_corner
-$(HANDOFF_DIR)/tok_lane_$(1).lib: private export HANDOFF_DIR := $(HANDOFF_DIR)
-$(HANDOFF_DIR)/tok_lane_$(1).lib: private export CORNERS := $(1)
-$(HANDOFF_DIR)/tok_lane_$(1).lib: private export CLOCK_PORT_DRIVERS := 0
-$(HANDOFF_DIR)/tok_lane_$(1).lib: $(LANE_DIR)/final.odb flow/lane/handoff_timing.tcl $(LANE_LATE)
-	$$(call run,lane,handoff_$(1),flow/lane/handoff_timing.tcl,$(LANE_DIR)/final.odb)
+$$($(1)_DIR)/handoff_$(4).stamp: FORCE $$($(1)_DIR)/final.odb
+	@$$(STAMP) $$@ flow/common/handoff_timing.tcl $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
+	  $$($(1)_SDC) $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/tok_lane_$(1).spef: $(HANDOFF_DIR)/tok_lane_$(1).lib
+$(3)/$(2)_$(4).lib: private export HANDOFF_DIR := $(3)
+$(3)/$(2)_$(4).lib: private export CORNERS := $(4)
+$(3)/$(2)_$(4).lib: private export CLOCK_PORT_DRIVERS := 0
+$(3)/$(2)_$(4).lib: $$($(1)_DIR)/handoff_$(4).stamp
+	$$(call run,$(1),handoff_$(4),flow/common/handoff_timing.tcl,$$($(1)_DIR)/final.odb)
+
+$(3)/$(2)_$(4).spef: $(3)/$(2)_$(4).lib
+	@test -f $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
-handoff-lane: $(HANDOFF_DIR)/tok_lane.lef $(HANDOFF_DIR)/tok_lane.v $(HANDOFF_DIR)/tok_lane.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tok_lane_$(corner).lib $(HANDOFF_DIR)/tok_lane_$(corner).spef)
+handoff_views = $(1)/$(2).lef $(1)/$(2).v $(1)/$(2).sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef)
+
+# The lane's abstract closes every layer that the lane uses over the whole lane, its edge pins included,
+# and the array's router would then meet each pin inside an obstruction, so a window is opened around
+# each signal pin.
+HANDOFF_DIR := $(BUILD)/handoff/tok_lane
+lane_SDC := $(LANE_SDC)
+lane_HANDOFF_BLOAT := 1
+$(eval $(call handoff,lane,tok_lane,$(HANDOFF_DIR),python3 flow/lane/open_pins.py $$@,flow/lane/open_pins.py))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,lane,tok_lane,$(HANDOFF_DIR),$(corner))))
+
+handoff-lane: $(call handoff_views,$(HANDOFF_DIR),tok_lane)
 
 .PHONY: route-lane handoff-lane
 
-# hand-off views of the routed top for the chip, each corner's timing in a session of its own
+# The top's abstract obstructs each shape where it lies, and its merged obstructions, which reach over the
+# keep-out, are cut open again there on M1 to M5. The top's timing views read the lane's.
 TOP_HANDOFF_DIR := $(BUILD)/handoff/tok_array
-
-$(TOP_HANDOFF_DIR)/tok_array.lef: private export HANDOFF_DIR := $(TOP_HANDOFF_DIR)
-# The abstract's merged obstructions reach over the keep-out, which is cut open again on M1 to M5.
-$(TOP_HANDOFF_DIR)/tok_array.lef: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def flow/common/handoff_abstract.tcl \
-  flow/top/open_keepout.py $(TOP_LATE)
-	$(call run,top,handoff_abstract,flow/common/handoff_abstract.tcl,$(TOP_DIR)/final.odb)
-	python3 flow/top/open_keepout.py $@ $(TOP_DIR)/final.def
-
-$(TOP_HANDOFF_DIR)/tok_array.v $(TOP_HANDOFF_DIR)/tok_array.sdc: $(TOP_HANDOFF_DIR)/tok_array.lef
-	@test -f $@
+top_SDC := $(TOP_SDC)
+top_HANDOFF_BLOAT := 0
+top_HANDOFF_VIEWS := $(TOP_DIR)/lane_views.stamp
+$(eval $(call handoff,top,tok_array,$(TOP_HANDOFF_DIR),python3 flow/top/open_keepout.py $$@ $(TOP_DIR)/final.def,\
+  flow/top/open_keepout.py flow/top/check_keepout.py $(TOP_DIR)/final.def $(TOP_DIR)/lane_views.stamp))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,top,tok_array,$(TOP_HANDOFF_DIR),$(corner))))
 
 $(TOP_HANDOFF_DIR)/tok_array.gds: $(TOP_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-define top_handoff_corner
-$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: private export HANDOFF_DIR := $(TOP_HANDOFF_DIR)
-$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: private export CORNERS := $(1)
-$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: private export CLOCK_PORT_DRIVERS := 0
-$(TOP_HANDOFF_DIR)/tok_array_$(1).lib: $(TOP_DIR)/final.odb flow/common/handoff_timing.tcl $(TOP_LATE)
-	$$(call run,top,handoff_$(1),flow/common/handoff_timing.tcl,$(TOP_DIR)/final.odb)
-
-$(TOP_HANDOFF_DIR)/tok_array_$(1).spef: $(TOP_HANDOFF_DIR)/tok_array_$(1).lib
-	@test -f $$@
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_handoff_corner,$(corner))))
-
-handoff-top: $(TOP_HANDOFF_DIR)/tok_array.lef $(TOP_HANDOFF_DIR)/tok_array.v $(TOP_HANDOFF_DIR)/tok_array.sdc \
-  $(TOP_HANDOFF_DIR)/tok_array.gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF_DIR)/tok_array_$(corner).lib $(TOP_HANDOFF_DIR)/tok_array_$(corner).spef)
+handoff-top: $(call handoff_views,$(TOP_HANDOFF_DIR),tok_array) $(TOP_HANDOFF_DIR)/tok_array.gds
 
 # Both levels' views: the lane's first, since the top is built against them.
 handoff:
