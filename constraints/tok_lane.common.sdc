@@ -1,14 +1,13 @@
 # tok_lane constraints shared by both modes (ps, fF)
 
 # electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 5 [all_outputs]
-
-# The clock ports get the same driver, except where timing views are written (CLOCK_PORT_DRIVERS=0),
-# because a view counts the clock port's driver into every one of its arcs.
-if {![info exists ::env(CLOCK_PORT_DRIVERS)] || $::env(CLOCK_PORT_DRIVERS)} {
+# Every input port gets the driver of the port budgets, except where timing views are written
+# (PORT_DRIVERS=0): a view counts a port's driver into its arcs, and the clock port's into every one.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 }
+set_load 5 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

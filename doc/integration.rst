@@ -34,10 +34,9 @@ against and is kept for reference.
    * - SDC
      - the ``func`` and ``shift`` constraints
 
-The timing views are written one corner per session, from constraints
-with no driving cell on the clock ports, so that the clocks' insertion
-delays are the array's own. The data inputs keep the driving cell of the
-specification's port budgets. The RAMs have a typical model only, derated by 10% at every corner,
+The timing views are written one corner per session, from constraints with
+no driving cell on any port, so that they carry only the array's own delays
+and the clocks' insertion delays are the array's own. The RAMs have a typical model only, derated by 10% at every corner,
 so every timing figure that passes through a RAM is an estimate.
 
 Clocks and resets

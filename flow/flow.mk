@@ -145,7 +145,7 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(LANE_DIR)/final.def flow/common/m
 route-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.v
 
 # Hand-off views of a routed level: abstract, netlist, SDC, and a Liberty view and SPEF for each corner,
-# each corner's timing in a session of its own with no driving cell on the clock ports. Like the stages,
+# each corner's timing in a session of its own with no driving cell on any port. Like the stages,
 # each view reruns when the content of its inputs changes, through a stamp in the level's build folder.
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_PLATFORM := flow/common/open.tcl flow/common/open_corners.tcl $(BUILD)/platform/asap7.stamp
@@ -174,7 +174,7 @@ $$($(1)_DIR)/handoff_$(4).stamp: FORCE $$($(1)_DIR)/final.odb
 
 $(3)/$(2)_$(4).lib: private export HANDOFF_DIR := $(3)
 $(3)/$(2)_$(4).lib: private export CORNERS := $(4)
-$(3)/$(2)_$(4).lib: private export CLOCK_PORT_DRIVERS := 0
+$(3)/$(2)_$(4).lib: private export PORT_DRIVERS := 0
 $(3)/$(2)_$(4).lib: $$($(1)_DIR)/handoff_$(4).stamp
 	$$(call run,$(1),handoff_$(4),flow/common/handoff_timing.tcl,$$($(1)_DIR)/final.odb)
 

@@ -10,10 +10,10 @@ set design $::env(DESIGN)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
-# The SDC is read with CLOCK_PORT_DRIVERS=0 here, because the model would
-# count the clock port's driving cell into every arc.
-if {![info exists ::env(CLOCK_PORT_DRIVERS)] || $::env(CLOCK_PORT_DRIVERS)} {
-  error "timing views need CLOCK_PORT_DRIVERS=0"
+# The SDC is read with PORT_DRIVERS=0 here, with no driving cell on any
+# port, because the model would count a port's driver into its arcs.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+  error "timing views need PORT_DRIVERS=0"
 }
 source $SETRC_TCL
 extract_parasitics -ext_model_file $RCX_RULES

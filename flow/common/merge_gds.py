@@ -51,5 +51,8 @@ print(f"{len(empty)} cells have no layout: {' '.join(empty)}")
 if missing:
     raise RuntimeError(f"no layout for {' '.join(missing)}")
 
-merged.write(out)
+# No time stamps, so that the same layout always gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out, save_options)
 print(f"wrote {out}: {merged.cells()} cells")
