@@ -145,4 +145,15 @@ check-keepout: $(TOP_DIR)/final.def
 
 .PHONY: check-keepout
 
-checks: check-flat-timing check-ir-sum check-summary check-keepout
+# The array's DRC markers of M4.W.3 against the RAM outlines in the lanes, from the array's sign-off run
+DRC_VIOLATIONS ?= $(BUILD)/signoff/tok_array/drc/violations.txt
+
+check-drc-rams:
+	python3 scripts/drc_ram_markers.py $(DRC_VIOLATIONS) --rule M4.W.3 --top-def $(TOP_DIR)/final.def \
+	  --lane-def $(LANE_DIR)/final.def $(foreach lef,$(RAM_LEFS),--ram-lef $(lef))
+
+RAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: check-drc-rams
+
+checks: check-flat-timing check-ir-sum check-summary check-keepout check-drc-rams
