@@ -59,3 +59,14 @@ Not shown here
 
 The run does not time the lane inside the array; that is the flat timing of
 the array (runs record checks_03).
+
+signoff-lane-06
+---------------
+
+The lane's GDS was merged again once the merge wrote no time stamps
+(commit 47f8a7f); every stage database had come out byte for byte the same
+on the changed constraint files. The whole run on that GDS, at commit
+b986169 with ``-j 4``, took 46 minutes and gave the same verdict and
+figures::
+
+   SIGNOFF PASS tok_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -26,3 +26,7 @@ signoff-top-01,2026-12-23,tok_array,signoff whole,97.7,0,4.8,,,,b4a6aa1,FAIL str
 signoff-lane-05,2026-12-23,tok_lane,signoff whole,223.7,0,12.0,,0,,fc3b167,SIGNOFF PASS; 28 passed; 6 N/A; 28 min
 top-route-06,2026-12-23,tok_array,final,70.4,0,14.1,0,0,,82b0d5e,six streams; 2294 port buffers; scan behind the lanes by location; routed hold stage; 26907 hold buffers
 top-route-07,2026-12-23,tok_array,final,109.0,0,16.0,0,0,120252,c7c5c01,scan segments ordered by clock net; 18630 hold buffers; 56936 cells
+top-route-08,2026-12-23,tok_array,final,127.7,0,16.8,0,0,,5bbf010,M8 straps 10.24 um apart; 15162 hold buffers; top IR 2.14% VDD 2.21% VSS
+signoff-top-02,2026-12-23,tok_array,signoff whole (stopped),,,,,,,c7c5c01,ir 3.33% VDD 3.24% VSS at the lanes; every other finished check passed; stopped after ir
+signoff-top-03,2026-12-23,tok_array,signoff whole --record,136.2,0,16.2,,7274,,5bbf010,FAIL drc only (7274 M4.W.3 markers all over RAMs inside lanes); ir 2.14% VDD 2.21% VSS; audit 70 min; 76 min
+signoff-lane-06,2026-12-23,tok_lane,signoff whole,223.7,0,12.0,,0,,b986169,SIGNOFF PASS on the GDS merged without time stamps; 28 passed; 6 N/A; 46 min at -j 4
