@@ -30,3 +30,4 @@ top-route-08,2026-12-23,tok_array,final,127.7,0,16.8,0,0,,5bbf010,M8 straps 10.2
 signoff-top-02,2026-12-23,tok_array,signoff whole (stopped),,,,,,,c7c5c01,ir 3.33% VDD 3.24% VSS at the lanes; every other finished check passed; stopped after ir
 signoff-top-03,2026-12-23,tok_array,signoff whole --record,136.2,0,16.2,,7274,,5bbf010,FAIL drc only (7274 M4.W.3 markers all over RAMs inside lanes); ir 2.14% VDD 2.21% VSS; audit 70 min; 76 min
 signoff-lane-06,2026-12-23,tok_lane,signoff whole,223.7,0,12.0,,0,,b986169,SIGNOFF PASS on the GDS merged without time stamps; 28 passed; 6 N/A; 46 min at -j 4
+signoff-top-04,2026-12-23,tok_array,signoff whole,136.2,0,16.2,,7274,,187f8ab,SIGNOFF OPEN; 29 passed; open drc (tool item M4.W.3 over the RAMs); record and levels pass; 86 min
