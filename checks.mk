@@ -38,6 +38,22 @@ check-scan-lane: $(SCAN_NETLIST) $(LVT_MODELS)
 	$(call simulate,tb_scan_lane,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_NETLIST) $(SCAN_PACKAGE) tb/scan/tb_scan_lane.sv,,$$log); \
 	status=$$?; grep -E "^chain|chains|error" $$log; exit $$status
 
+# scan shift through the array's chains, lanes and top segments, on the routed netlists of both levels
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
+SCAN_TOP_LANE ?= $(LANE_DIR)/final.v
+SCAN_TOP_PACKAGE := $(CHECKS_DIR)/scan_top/scan_array_pkg.sv
+
+check-scan-top: $(LVT_MODELS)
+	@mkdir -p $(dir $(SCAN_TOP_PACKAGE))
+	python3 tb/scan/array_chain_lengths.py --lane-log $(LANE_DIR)/logs/3_2_scan_stitch.log \
+	  --lane-netlist $(SCAN_TOP_LANE) --top-log $(TOP_DIR)/logs/3_2_scan_stitch.log \
+	  --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_TOP_PACKAGE)
+	@log=$(CHECKS_DIR)/scan_top/scan_shift.log; \
+	$(call simulate,tb_scan_top,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_TOP_LANE) $(SCAN_TOP_NETLIST) \
+	  $(SCAN_TOP_PACKAGE) tb/scan/tb_scan_top.sv,,$$log); \
+	status=$$?; grep -E "^chain|chains|error" $$log; \
+	test $$status -eq 0 && grep -q "^all .* chains shift the pattern" $$log
+
 # four-state runs, one per reset order
 RESET_ORDERS := together core_first ring_first
 FOURSTATE_COMMON := tb/fourstate/fourstate_pkg.sv tb/fourstate/fourstate_reset.sv
@@ -80,9 +96,9 @@ check-fourstate-top: $(LVT_MODELS)
 	test -z "$$failed" || { echo "$@ failed:$$failed"; exit 1; }
 
 # all checks of the project's own
-checks: check-scan-lane check-fourstate-lane check-fourstate-top check-floorplan vt-lane vt-top
+checks: check-scan-lane check-scan-top check-fourstate-lane check-fourstate-top check-floorplan vt-lane vt-top
 
-.PHONY: check-scan-lane check-fourstate-lane check-fourstate-top checks
+.PHONY: check-scan-lane check-scan-top check-fourstate-lane check-fourstate-top checks
 
 # flat timing of the array, lanes by their routed netlists and parasitics
 FLAT_DIR := $(CHECKS_DIR)/flat
