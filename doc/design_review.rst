@@ -2,9 +2,10 @@
 SPLIT_PART tokenizer array: design review
 ============================================
 
-The architecture plan was reviewed before design work by reviewers who had
-only the requirements and the plan. Each case below was worked through the
-plan step by step, and the plan was fixed before the RTL was written. The
+The architecture plan (*SPLIT_PART tokenizer array: architecture plan*) was
+reviewed before design work by reviewers who had only the requirements and
+the plan. Each case below was worked through the plan step by step, and the
+plan was fixed before the RTL was written. The
 specification (*SPLIT_PART tokenizer array: specification*) and the interface
 specification (*SPLIT_PART tokenizer array: interfaces*) carry the fixes.
 
@@ -121,7 +122,8 @@ First review of the plan
        with pad-wide feeds, M7 straps over the lanes at most 20 um apart,
        and the lane's sign-off fed only at those M7 landing points.
      - Sign-off IR drop at both levels with those sources, and the two
-       figures added against 3% in the README
+       figures added rail by rail against 3% in the "Targets" table of
+       *SPLIT_PART tokenizer array*, section "Status"
    * - DR-10
      - Reading the end-of-record mask as marking the last string byte, the
        stream ``ab,cx,y`` with marks at bytes 3 and 6 gives ``c`` and ``y``
@@ -140,14 +142,19 @@ First review of the plan
        on each RAM input (about 3,600) and 8 to 24% cell growth to routing.
      - minor
      - First estimate 306 x 57 um, derived again from the first synthesis
-       with those allowances.
+       with those allowances. The lane is built at 326.5 x 57.0 um
+       (route-05).
      - Lane utilization from the first placement, in the floorplan check
    * - DR-12
      - The top's merge staging is 4,224 flip-flops, not 3,600, and the
        output slices add about 900 cells.
      - minor
-     - Top budget corrected to about 15,000 cells.
-     - Cell count of ``tok_array`` from the first synthesis
+     - Top budget corrected to about 15,000 cells. The fix did not hold.
+       The first synthesis gave 20,433 cells at six lanes, and the built top
+       synthesizes to 26,221 (signoff-top-04), mostly because of the input
+       stages' spare entries (F-1). That is still under the top's ceiling of
+       28,000 cells in the sign-off limits.
+     - Cell count of ``tok_array`` at synthesis, in sign-off's size check
    * - DR-13
      - The keep-out needs a 48 um band across the top, wider than the
        12 um channel limit.
@@ -162,8 +169,9 @@ Second review of the plan
 =========================
 
 The plan, as fixed after the first review, was reviewed again against the
-interface specification. Every case below was confirmed, and each fix is now
-part of the specification.
+interface specification. The cases below were worked by reading the plan and
+the requirements. Each fix is covered by the test named in its row, and each
+is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +277,9 @@ columns.
      - One copy per RAM and one for the three lookahead bytes, each driving
        at most 65 loads. The lookahead also takes its own copy of the
        matcher's ``skid_valid``.
-     - Loads per copy in the lane's synthesized netlist
+     - Loads per copy, counted once by a query of the lane's synthesized
+       netlist that is not kept as a script (run record *RTL faults found by
+       the benches*, section "F-3 and F-4")
    * - F-4
      - The parse half's stall enable ``go`` was a gate driving about 4,300
        register enables.
@@ -277,8 +287,9 @@ columns.
      - ``go`` is registered from the next state of the registers that decide
        it, so the pipeline advances in the same cycles, with one copy per
        stage (at most 714 registers each).
-     - Every lane bench run, the registers behind each copy in the
-       synthesized netlist, and the equivalence check of the lane netlist
+     - Every lane bench run and the equivalence check of the lane netlist.
+       The registers behind each copy were counted once by a query of the
+       synthesized netlist that is not kept as a script.
    * - F-5
      - In four-state simulation, a lane whose core reset ended before its
        ring reset's zero set was presented kept its configuration unknown
@@ -304,6 +315,6 @@ columns.
        two constant outputs and 644 unread inputs.
      - minor
      - Streams 6 and 7 are ports only in a build that defines
-       ``TOK_STREAM6`` and ``TOK_STREAM7``; ``LANES`` follows the declared
+       ``TOK_STREAM6`` and ``TOK_STREAM7``. ``LANES`` follows the declared
        streams, and elaboration stops where the two differ.
-     - Sign-off's structure check of the array; the array bench
+     - Sign-off's structure check of the array and the array bench

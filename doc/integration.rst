@@ -191,4 +191,5 @@ mode is timed. Capture timing with ``scan_en`` switching is not analysed.
 Open items
 ==========
 
-The array is not yet signed off. The project's README lists the open items.
+The array is not yet signed off. The open items are listed in the "Status"
+section of *SPLIT_PART tokenizer array*, the repository's overview.

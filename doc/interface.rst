@@ -48,16 +48,16 @@ terminator belongs to the stream but not to the string, and its data value is
 ignored. An empty string is a terminator alone. A NULL record is a terminator
 with its NULL flag set and no string bytes: it directly follows the previous
 record's terminator, or starts the batch. A source must not send string bytes
-before a NULL terminator; if it does, the record's end offset is still flagged
+before a NULL terminator. If it does, the record's end offset is still flagged
 NULL, but its value bytes and the batch's later end offsets are unspecified.
 A record may span any number of beats, but never two batches.
 
 A batch is a run of records that ends with a ``tlast`` beat. The bytes of a
 ``tlast`` beat after its last terminator are padding and are discarded, so a
 batch need not be a multiple of 32 bytes long. A ``tlast`` beat must hold at
-least one terminator; a ``tlast`` beat without one is a protocol error whose
-bytes are all discarded as padding. The next batch starts with the next beat,
-with no match, field or offset state carried over.
+least one terminator. A ``tlast`` beat without one is a protocol error, and
+all its bytes are discarded as padding. The next batch starts with the next
+beat, with no match, field or offset state carried over.
 
 Delimiter matching
 ------------------
@@ -128,7 +128,7 @@ batch produced.
 
 The value bytes are cut into chunks of 64 bytes. A chunk is written once the
 lane holds 64 bytes, or earlier as a partial chunk (see "Partial beats").
-Chunks do not respect batch or record boundaries; the end offsets give those.
+Chunks do not respect batch or record boundaries. The end offsets give those.
 
 Top level: ``tok_array``
 ========================
@@ -193,14 +193,14 @@ Ports
      - out
      - 32
      - east
-     - four bits per offset, all set for a valid offset; valid offsets are
-       contiguous from offset 0
+     - four bits per offset, all set for a valid offset, with the valid
+       offsets contiguous from offset 0
    * - ``off_tuser``
      - out
      - 16
      - east
-     - bit ``i``: offset ``i`` is for a NULL record; bit ``8+i``: offset ``i``
-       ends a batch
+     - bit ``i`` set if offset ``i`` is for a NULL record, bit ``8+i`` set if
+       offset ``i`` ends a batch
    * - ``off_tid``
      - out
      - 3
@@ -235,7 +235,7 @@ Ports
      - in
      - 1
      - south
-     - scan shift enable; also the clock gates' test enable
+     - scan shift enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 9, 9
@@ -245,7 +245,7 @@ Ports
 A stream is a port only where its lane exists: ``in<k>`` for k = 0 to
 ``LANES`` - 1. The build with six lanes has streams 0 to 5. A build with seven
 lanes defines the macro ``TOK_STREAM6``, and one with eight defines
-``TOK_STREAM7`` as well; ``LANES`` then defaults to the number of declared
+``TOK_STREAM7`` as well. ``LANES`` then defaults to the number of declared
 streams, and elaboration stops with an error where the two differ.
 
 Output streams
@@ -255,13 +255,13 @@ Each value beat is one chunk of one lane, with ``val_tid`` naming the lane and
 ``val_tkeep`` its valid bytes (64 for a full chunk). Each offset beat holds
 one to eight end offsets of one lane, in order, with ``off_tid`` naming the
 lane. The beats of one lane leave in order on each stream. Between lanes the
-order is free: the merge serves lanes round-robin, and a checker must not
+order is free. The merge serves lanes round-robin, and a checker must not
 expect any order between lanes. Values and offsets of one lane are not
-aligned with each other; a receiver splits a lane's value bytes into
+aligned with each other, so a receiver splits a lane's value bytes into
 records by the end offsets alone.
 
 There is no ``tlast`` on either output. Batch ends are the batch-end flags in
-``off_tuser``; the flagged record's end offset gives the number of value bytes
+``off_tuser``. The flagged record's end offset gives the number of value bytes
 of that batch.
 
 Partial beats
@@ -405,7 +405,7 @@ A ring word is ``valid``, ``head`` and 16 data bits, one word per
      - meaning
    * - 15:12
      - hop
-     - nodes still to pass before the target; 0 addresses the next node
+     - nodes still to pass before the target (0 addresses the next node)
    * - 11
      - write
      - 1 write, 0 read
@@ -433,7 +433,7 @@ addressed no node.
 
 A data word that does not directly follow a header is dropped: the node sends
 nothing in that slot. A header that is not directly followed by a data word
-performs no write; its header is still forwarded.
+performs no write. Its header is still forwarded.
 
 Lane registers
 --------------
@@ -467,8 +467,8 @@ Lane registers
      - 0 lane enable
    * - 5
      - ``COMMIT``
-     - write: start a commit; read: bit 0 commit pending
-     - 
+     - read/write
+     - 0 commit pending when read, and any write starts a commit
    * - 6
      - ``STATUS``
      - read
@@ -494,13 +494,13 @@ Lane registers
      - read
      - 6:0 most entries held in the offsets FIFO's RAM
 
-Registers 0 to 4 are shadow registers on ``ring_clk``; all read 0 after a ring
-reset. A write to ``COMMIT`` copies the five shadow registers as one set into
-the ``clk`` domain with a four-phase handshake. The commit stays pending from
-that write until the lane has adopted the set and the handshake has returned
-to idle. While a commit is pending, writes to registers 0 to 5 get status
-busy and are not performed. Reads are always performed. Addresses 7 and 15
-answer with status error, as does a write to 6 or 8 to 14.
+Registers 0 to 4 are shadow registers on ``ring_clk``. All of them read 0
+after a ring reset. A write to ``COMMIT`` copies the five shadow registers as
+one set into the ``clk`` domain with a four-phase handshake. The commit stays
+pending from that write until the lane has adopted the set and the handshake
+has returned to idle. While a commit is pending, writes to registers 0 to 5
+get status busy and are not performed. Reads are always performed. Addresses 7
+and 15 answer with status error, as does a write to 6 or 8 to 14.
 
 The lane adopts a committed set between batches: at once if no batch is in
 progress, otherwise when the beat that ends the current batch has left the

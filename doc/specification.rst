@@ -2,10 +2,10 @@
 SPLIT_PART tokenizer array: specification
 ===========================================
 
-The array ``tok_array`` evaluates SPLIT_PART(string, delimiter, n) on eight
+The array ``tok_array`` evaluates SPLIT_PART(string, delimiter, n) on six
 independent byte streams at one 256-bit beat per lane per cycle. Each stream
 is handled by a ``tok_lane``, which is hardened once as a partition and
-placed eight times in the top. The top registers the input streams at its
+placed six times in the top. The top registers the input streams at its
 west edge, carries them to the lanes, and merges the lanes' results onto one
 value stream and one offset stream at its east edge. A register ring on its
 own slow clock configures the lanes. The target is ASAP7 without the SLVT
@@ -22,25 +22,38 @@ specification is right.
 Design point
 ============
 
-A lane takes 32 bytes per cycle, which is 27.2 GB/s at 850 MHz and
-217.6 GB/s for eight lanes. We size the design for records of 32 bytes on
-average with the selected part a quarter of each record. At that point a
-lane keeps 8 value bytes and ends one record per cycle, so eight lanes
-together make 64 value bytes and eight end offsets per cycle. That is one
-512-bit value beat and one 256-bit offset beat per cycle, the full capacity
-of both output streams. The merges therefore interleave lanes and read
-several lanes in the same cycle. Draining one lane at a time would give only
-half of that, because a lane's value FIFO delivers 32 bytes per read.
+A lane takes 32 bytes per cycle, which is 27.2 GB/s at 850 MHz, so the six
+lanes take 163.2 GB/s. We size the design for records of 32 bytes on average
+with the selected part a quarter of each record. At that point a lane keeps
+8 value bytes and ends one record per cycle, so the six lanes together make
+48 value bytes and six end offsets per cycle. That fills 75% of one 512-bit
+value beat and one 256-bit offset beat per cycle, which gives the merges
+room to absorb bursts. Draining one lane at a time would give only half of
+each stream's capacity, because a lane's value FIFO delivers 32 bytes per
+read. The merges therefore interleave lanes and read several lanes in the
+same cycle.
 
-The parameter ``LANES`` (6 to 8) sets the number of lanes. It is fixed
-after the first synthesis, taking the value whose total cell count comes
-nearest 238,000. That synthesis gave 42,230 cells a lane and 20,433 for the
-top with six lanes, so ``LANES`` is 6 (273,807 cells in all, against 318,600
-for seven), and six lanes give 163.2 GB/s. With fewer than eight lanes the two-column floorplan
-stays, and the top row loses its east lane first. With six lanes, lanes 6
-and 7 of the drawings below are absent, and at the design point the lanes
-fill 75% of each output stream, which gives the merges room to absorb
-bursts.
+The parameter ``LANES`` (6 to 8) sets the number of lanes, and the design
+is built with ``LANES`` = 6. The value was fixed after the first synthesis
+(commit dbbfb42) as the one whose total cell count comes nearest the
+238,000 cells that the array was planned at. That synthesis gave 42,230
+cells a lane and 20,433 for the top with six lanes, which makes 273,807
+cells in all, against about 318,600 for seven lanes and 363,506 for eight
+(run record *First synthesis and the lane count*). The first placement of
+an eight-lane top also overflowed the east strip, where lanes 6 and 7 send
+their results to the merges (run record *Top placement at six lanes*).
+
+The lane as built synthesizes to 42,211 cells and the top to 26,221, in
+the whole sign-off runs signoff-lane-06 and signoff-top-04. The top grew
+mostly by the spare entries of its input stages (see "Input stage").
+Sign-off's size check counts 42,200 cells in a lane with buffers and ties
+aside, so six lanes and the top come to 279,421 cells.
+
+The floorplan, the merges and the port widths keep room for eight lanes.
+With eight lanes the design point would give 64 value bytes and eight end
+offsets per cycle, the full capacity of both output streams. With fewer than
+eight lanes the two-column floorplan stays, and the top row loses its east
+lane first, so lanes 6 and 7 of the drawings below are absent.
 
 Lane pipeline
 =============
@@ -107,10 +120,10 @@ The FIFO RAMs hold the 256 data bits of each beat. The terminator mask and
 flag of a record is written into bit 0 of its terminator byte, whose data is
 otherwise ignored. This keeps the side-band to one bit per byte. A second
 per-byte mask for the NULL flags would cost 4,096 more flip-flops, about a
-seventh of the lane. The side-band rows are written through clock gates, one
-per row. Every RAM read goes straight into a register with no logic in
-between, and the FIFO prefetches so that a ready consumer gets one beat per
-cycle.
+tenth of the lane's 42,211 cells. The side-band rows are written through
+clock gates, one per row. Every RAM read goes straight into a register with
+no logic in between, and the FIFO prefetches so that a ready consumer gets
+one beat per cycle.
 
 Delimiter matcher
 -----------------
@@ -294,11 +307,12 @@ the pins. From there each stream runs directly to its lane's west edge.
 ``in<k>_tready`` is the lane's ``in_tready`` registered once, so one beat
 can still be taken at the pin in the cycle after the lane stops accepting.
 The stage therefore holds its beat while the lane is not ready and keeps
-one spare entry for that late beat, both behind clock gates. The plan had
-the lane take every beat that the top sent, but that made the lane's port a
-credit interface rather than AXI4-Stream, and a lane bench that held a beat
-while ``in_tready`` was low wrote it twice (runs record rtl_faults, F-1).
-The spare entries cost about 5,800 cells at the top.
+one spare entry for that late beat, both behind clock gates. The first RTL
+(commit dbbfb42) had the lane take every beat that the top sent, but that
+made the lane's port a credit interface rather than AXI4-Stream, and a lane
+bench that held a beat while ``in_tready`` was low wrote it twice (run
+record *RTL faults found by the benches*, section "F-1"). The spare entries
+cost about 5,800 cells at the top.
 
 Value merge
 -----------
@@ -309,7 +323,8 @@ word goes from the lane port into a register with no logic on the way. A
 lane with a whole chunk staged asks for the beat register, and the merge
 serves the asking lanes round-robin. The merge can take words from any
 number of lanes in the same cycle, which it must, because at the design
-point it receives two words per cycle from the lanes together.
+point it receives one and a half words per cycle from the six lanes
+together (two from eight).
 
 ``val_flush_ok`` is a register per lane. It is high only while fewer than
 two lanes have a chunk waiting, counting a chunk staged in the merge or
@@ -394,14 +409,15 @@ The other 47% is the room for what the layout adds: scan flip-flops are
 larger than plain ones, repair buffers and resizing, the clock tree and the
 hold buffers at the RAM inputs (about 3,600 of 0.073 um\ :sup:`2`). Those
 grew the cell area by 8 to 24% on ASAP7 blocks of this kind, so a lane that
-starts at 53% is routed at about 62%. The RAMs take 2,481 um\ :sup:`2`
-(eight of 8.36 x 33.6 um and one of 8.36 x 28 um).
+starts at 53% should be routed at about 62%. The routed lane came to 63.7%.
+The RAMs take 2,481 um\ :sup:`2` (eight of 8.36 x 33.6 um and one of
+8.36 x 28 um).
 
 The shape comes from the top, which must be about twice as wide as tall.
 With the arrangement below, the top is :math:`2w + 36` um wide and
 :math:`4h + 96` um tall for a lane of :math:`w \times h`. The first estimate
 solved :math:`w = 4h + 78` with :math:`w h = A_\mathrm{core}`. The first
-synthesis gave a lane 1.5 times the planned cell count, and we kept the
+synthesis gave a lane 1.5 times the estimated cell count, and we kept the
 lane 57 um tall and let its width grow, because a taller lane would add
 four times its growth to the top's height while a wider one adds twice its
 growth to the width. The top stays within 10% of 2:1.
@@ -411,32 +427,40 @@ growth to the width. The top stays within 10% of 2:1.
 
    * - item
      - first estimate
-     - first synthesis
-   * - lane cells
+     - as built
+     - run
+   * - lane cells at synthesis
      - 28,000
-     - 42,230 (14,882 flip-flops)
-   * - cell area
-     - 5,653 um\ :sup:`2`
-     - 7,269 um\ :sup:`2` (placer's count)
-   * - taps
-     - included in the cell area
-     - 372 um\ :sup:`2` (3,552 taps)
+     - 42,211 (14,903 registers)
+     - signoff-lane-06
    * - RAMs
      - 2,481 um\ :sup:`2`
      - 2,481 um\ :sup:`2`
-   * - core at 53%
+     - signoff-lane-06
+   * - utilization at the floorplan
+     - 53%
+     - 53.03%
+     - floorplan check
+   * - utilization routed
+     - about 62%
+     - 63.7%
+     - signoff-lane-06
+   * - lane core
      - 17,442 um\ :sup:`2`
-     - 18,585 um\ :sup:`2`
+     - 18,602.9 um\ :sup:`2`
+     - signoff-lane-06
    * - lane
      - 306 x 57 um
-     - 326.2 x 57.0 um
+     - 326.5 x 57.0 um
+     - route-05, signoff-lane-06
    * - top
      - 648 x 324 um
-     - 688.7 x 324.5 um
+     - 688.9 x 323.5 um
+     - top-route-08, signoff-top-04
 
 The lane's outline is rounded to the row height (0.27 um) and the site
-width. The placed lane of the first full flow run reached 60% utilization
-before the clock tree (runs record place-01).
+width, which gives 326.538 x 56.970 um. The placed lane of the first full
+flow run reached 60% utilization before the clock tree (run place-01).
 
 .. list-table:: Lane pins
    :header-rows: 1
@@ -459,9 +483,10 @@ nothing above M6, so the top can route M7 over it.
 Top outline
 -----------
 
-The top is four rows by two columns of lanes. Lanes 0 to 3 form the west
-column and lanes 4 to 7 the east column, with row 0 at the bottom. Every lane
-is R0. The channels between lanes and along the edges are 12 um wide. Between
+The top is four rows by two columns of lane places. Lanes 0 to 3 form the
+west column and lanes 4 to 7 the east column, with row 0 at the bottom. With
+``LANES`` = 6, lanes 4 and 5 take rows 0 and 1 of the east column, and the
+places of lanes 6 and 7 hold no lane. Every lane is R0. The channels between lanes and along the edges are 12 um wide. Between
 rows 1 and 2 lies a band of 48 um that holds the keep-out in its west half
 and the merges in its east half.
 
@@ -482,8 +507,10 @@ and the merges in its east half.
                 E east strip 12
 
 The keep-out holds the die's process monitor and thermal sensor. It is
-40 x 40 um, centred at (0.35 W, 0.5 H), which is (226.8, 162) um, so it spans
-x 206.8 to 246.8 and y 142 to 182. It is a hard placement blockage and a
+40 x 40 um, centred at (0.35 W, 0.5 H). In the drawing above that is
+(226.8, 162) um, so it spans x 206.8 to 246.8 and y 142 to 182. In the top as
+built it runs from (221.110, 141.730) to (261.110, 181.730) um, as the
+keep-out check reports it. It is a hard placement blockage and a
 routing blockage on M1 to M5. That x range lies over the west column, so the
 keep-out can only sit in a horizontal gap between lanes, and at mid-height
 that gap is between rows 1 and 2. The band is 48 um because the keep-out
@@ -516,9 +543,10 @@ Routing supply
 
 The two-column arrangement is chosen for routing supply. Over a lane the top
 can route only on M7, which is vertical, so every west-to-east signal must
-run in a horizontal channel. With two columns, a vertical cut through the
-west column crosses only the east lanes' inputs (4 x 323 bits), and a cut
-through the east column only the west lanes' outputs (about 4 x 360 bits).
+run in a horizontal channel. With two columns and eight lanes, a vertical
+cut through the west column crosses only the east lanes' inputs
+(4 x 323 bits), and a cut through the east column only the west lanes'
+outputs (about 4 x 360 bits). Six lanes halve the first of these.
 M2, M4 and M6 give about 62 horizontal tracks per um. After the rails,
 straps and a 25% global-routing margin we count about 37 usable tracks per
 um. Each lane's 323 inputs split between the channels above and below its
@@ -527,8 +555,8 @@ its supply. The band is fuller of cells but carries the same share, and over
 the keep-out it still has M6 across its whole height. With two rows by four
 columns the first cut would carry about 2,600 bits, with the keep-out in it.
 
-The first routed top (runs record top_01) showed that this count was too
-generous. Each lane brings its outputs out in the lowest 22 um of its east
+The first routed top (run record *Top placement at six lanes*) showed that
+this count was too generous. Each lane brings its outputs out in the lowest 22 um of its east
 edge, so the outputs of lanes 0 and 1 climb the middle channel beside row 1
 together, 614 nets against about 750 vertical tracks. A 25% global-routing
 margin then overflowed 11,032 gcell edges. The top therefore routes with no
@@ -566,11 +594,15 @@ Each lane builds its own ``clk`` tree from its clock pin at the middle of its
 south edge. The RAMs' clock pins hang on the register tree instead of a
 separate macro tree, so each RAM is clocked together with its read register
 and the hold buffers stay few. The top's ``clk`` enters at the middle of the
-south edge. Its trunk runs up the middle channel and branches along the
-horizontal channels to each lane's clock pin, to the west and east strips
-and to the band. The top balances its tree against each lane's insertion
+south edge. The top's tree is built by the tree builder with no trunk of our
+own. Because the lanes fill the rest of the die, its buffers stand in the
+channels, the west and east strips and the band, which are the only rows
+with room. The builder balances the tree against each lane's insertion
 delay, taken from the lane's timing view, so that the top's registers at a
-lane boundary and the lane's port registers see the same clock arrival.
+lane boundary and the lane's port registers see about the same clock
+arrival. A lane's clock pin therefore sees a shorter latency than the
+top's registers, about 280 ps against a mean of 330 ps at FF after the tree
+of run top-route-08.
 
 ``ring_clk`` clocks only the ring nodes, the shadow registers and the ring
 side of the handshakes, a few hundred registers per lane. It enters on the
@@ -698,11 +730,12 @@ grid only at the points where the top's M7 straps land. Its figure therefore
 includes the drop along its M6 straps between those points, which feeding
 the whole pin would hide.
 
-We expect 50 to 70 mW per lane, of which the RAMs take 21.5 mW (2.5 mW for
-each 128x64 and 1.5 mW for the 64x64). Over a lane of 306 x 57 um that is
-2.9 to 4.0 W/mm\ :sup:`2`. The grid is sized for 4.5 W/mm\ :sup:`2` over
-the lanes, which leaves room for the lane to shrink after the first
-synthesis.
+The RAMs of a lane count 21.5 mW (2.5 mW for each 128x64 and 1.5 mW for
+the 64x64). The grid is sized for 4.5 W/mm\ :sup:`2` over the lanes of
+326.5 x 57.0 um. The lane's power is measured by its sign-off run, and the
+measured figure stands in the "Targets" table of *SPLIT_PART tokenizer
+array* (the repository's overview), section "Status", with the run that
+gave it.
 
 Timing budgets
 ==============
@@ -830,9 +863,12 @@ the reset source adjoins the south edge.
      - 2.0 / 0 ns
      - 7.97 ns
 
-``scan_en`` is held by case analysis in both modes. In the SDC every input
-except the two clocks is driven by ``BUFx4_ASAP7_75t_R`` (RVT), and every
-output drives 5 fF at the lane's ports and 10 fF at the top's. The input
+``scan_en`` is held by case analysis in both modes. In the SDC every input,
+the two clocks included, is driven by ``BUFx4_ASAP7_75t_R`` (RVT), and every
+output drives 5 fF at the lane's ports and 10 fF at the top's. The timing
+views are the exception. They are written with no driving cell on any port,
+because a view counts a port's driver into its arcs, and the clock port's
+into every arc. The input
 delays count from the mean clock arrival at the port registers. The
 ``rst_n`` path is the longest of the top's port paths, about 600 um from the
 south pin to the far input stages, and its 0.84 ns covers that.
@@ -846,8 +882,9 @@ Risks
 * The RAM read leaves under 900 ps in its cycle, and the RAM's timing is a
   typical view with a 10% derate. Each read goes straight into a register.
 * About 2,600 input bits leave the west edge for eight lanes, around a
-  keep-out that sits across their direct path. The channel loading above is
-  an estimate until the first global route of the top.
+  keep-out that sits across their direct path. The first global route of
+  the top showed the channel loading above to be too generous, and the top
+  now routes with no margin (see "Routing supply").
 * Both output streams run at full capacity at the design point. Any beat
   lost to a partial chunk or a merge bubble shows up as an input stall, so
   the sustained workload records each FIFO's high-water mark beside the beat

@@ -22,8 +22,8 @@ session takes 35 to 60 seconds on 4 threads, so the four take about
 3 minutes.
 
 The lane instances are renamed ``g_lane_N_u_lane`` in copies of the top's
-netlist and SPEF, because ``read_spef -path`` reported "no instance" for
-``g_lane\[0\].u_lane`` under every spelling we tried, while ``get_cells``
+netlist and SPEF, because ``read_spef -path`` did not find the instance
+``g_lane\[0\].u_lane`` under any spelling we tried, while ``get_cells``
 found it. Without ``-hier`` the reader refuses a lane SPEF whose nets leave
 by a port.
 
@@ -123,9 +123,9 @@ The worst setup path across a boundary leaves a lane for the value merge::
 
 and the worst hold path runs from lane 5's value FIFO into the merge
 (47.8 ps at FF). No boundary path fails. The check fails on the two FF hold
-rows, whose worst path stays inside the top, in the input stage of stream 2::
-
-   g_stream[2].g_used.u_in_stage.lane_tdata[222]$_DFF_P_ -> g_stream[2].g_used.u_in_stage.held_beat[220]$_DFF_P_   -0.3
+rows, whose worst path stays inside the top, in the input stage of stream 2.
+It runs from ``g_stream[2].g_used.u_in_stage.lane_tdata[222]`` to
+``g_stream[2].g_used.u_in_stage.held_beat[220]`` with -0.3 ps.
 
 The top's own flow showed 10.6 ps on estimated wires at ``5_1_grt``, so this
 is a top hold repair to follow up once the top routes clean, not a budget

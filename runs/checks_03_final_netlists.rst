@@ -9,12 +9,13 @@ sign-off run signoff-lane-05 passed) and the routed top of commit 5bbf010
 Flat timing across the hierarchy
 --------------------------------
 
-``make check-flat-timing``: one session a mode and corner, the top's
-``final.v`` linked with the lane's ``final.v`` as a module, the top's SPEF
-and each lane's SPEF of that corner under each of the six lane instances.
-"lane" is the lane's sign-off report; "top" is the flow's final report of
-the top alone (extracted), since the top's sign-off run was still going
-when this ran. Slack in ps; "boundary" is the worst path through a lane pin.
+``make check-flat-timing`` runs one session a mode and corner. Each links the
+top's ``final.v`` with the lane's ``final.v`` as a module and reads the top's
+SPEF and the lane's SPEF of that corner under each of the six lane instances.
+The column "lane" is the lane's sign-off report, and "top" is the flow's
+final report of the top alone (extracted), since the top's sign-off run was
+still going when this ran. Slack is in ps, and "boundary" is the worst path
+through a lane pin.
 
 ::
 
@@ -28,6 +29,51 @@ when this ran. Slack in ps; "boundary" is the worst path through a lane pin.
    shift  FF     setup      960.3        0.0     960.3    1032.3       n/a
    shift  FF     hold        12.7        0.0      27.7      12.0       n/a
    flat timing: pass
+
+The top's whole sign-off runs on the same layout, signoff-top-03 and
+signoff-top-04, ran after this check. Their figures for the top alone stand
+beside the flat ones here:
+
+.. list-table:: Flat timing and the top's sign-off (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - flat
+     - top, flow's final report
+     - top, sign-off (signoff-top-03 and -04)
+   * - func
+     - SS
+     - setup
+     - 127.7
+     - 127.7
+     - 136.2
+   * - func
+     - SS
+     - hold
+     - 29.7
+     - 43.7
+     - 43.6
+   * - func
+     - FF
+     - setup
+     - 358.7
+     - 348.7
+     - 350.2
+   * - func
+     - FF
+     - hold
+     - 12.7
+     - 16.8
+     - 16.2
+
+The flat run and the flow's report agree on the top's worst setup at SS
+(127.7 ps), where sign-off's own timing reads 136.2 ps. The flat hold at FF
+(12.7 ps) is a path inside a lane and stays under both top figures. In
+shift, sign-off reads the top's setup at 1,733.4 ps at SS and 1,898.0 ps at
+FF (signoff-top-04). The flat shift setup is lower because it includes the
+ring reset into each lane, described below.
 
 The worst flat hold (12.7 ps at FF) lies inside a lane, where the lane alone
 reads 12.0 ps, so no margin was lost at the boundary in this build. The
@@ -48,8 +94,8 @@ simulation on the routed lane netlist, hold buffers included::
    chain 8 on ring_clk: 207 flops, 3476 bits checked, 0 mismatches
    all 9 chains shift the pattern
 
-The bench was seen to fail on a netlist with a broken chain (runs record
-checks_01_scan_fourstate). The top's own segments are not simulated; their
+The bench was seen to fail on a netlist with a broken chain (run record
+*Scan shift and four-state checks, first run*). The top's own segments are not simulated; their
 stitching is checked by the floorplan check (each chain passes all six lanes
 once) and by sign-off's equivalence, which holds scan_en at 0.
 

@@ -20,7 +20,7 @@ then on three bad inputs, each of which it failed:
    * - the lane's SDC with a false path from ``no_such_cell/Q`` added
      - ``get_pins no_such_cell/Q matches nothing``
    * - the SDC cut down to its two clocks
-     - ``There are 15935 unconstrained endpoints``
+     - 15,935 unconstrained endpoints
    * - the placed lane with one RAM turned MX and one cell's VDD pin disconnected
      - the macro outside the die and MX, the supply pin not on a POWER net, and
        the placement check's failure

@@ -13,10 +13,9 @@ Global route
 
 With the usual reserve of 25% on every layer, the global route ended with 20
 gcell edges one track over the reduced capacity, all on M6 and all at the
-west edges of RAM ``u_in_fifo.g_ram[0]`` and ``u_val_fifo.g_ram[0]``::
-
-  M6              286642        129426           45.15%             1 /  0 / 20
-  [INFO GRT-9010] 20 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
+west edges of RAM ``u_in_fifo.g_ram[0]`` and ``u_val_fifo.g_ram[0]``. M6 as
+a whole was filled to 45.15%, and every one of the 20 edges still had free
+tracks in the reserve.
 
 Over a RAM only M5 and M6 are free, and every horizontal net that crosses the
 RAM rows uses M6, so the mouths of the pin channels are where M6 runs out.
@@ -27,9 +26,8 @@ Detailed route
 --------------
 
 The first detailed route stopped with 691 violations after 5 rounds, and the
-count no longer fell::
-
-  Violations left: 293 Metal Spacing on M4, 155 Short on M4, 102 Lef58EolKeepOut on M4, ...
+count no longer fell. Most of them were on M4: 293 metal spacing faults, 155
+shorts and 102 end-of-line keep-out faults.
 
 All but 11 lay in two columns, at x = 6.05 to 6.12 um (``u_in_fifo.g_ram[0]``)
 and x = 274.75 to 274.83 um (``u_val_fifo.g_ram[1]``), along the whole height of
@@ -78,5 +76,5 @@ west or from M3, and the route closed with no violation on the first try.
 
 The whole lane then ran from the floorplan to GDS in about two minutes. After
 extraction it met setup at SS by 153 ps, and hold at FF by only 1.2 ps, with a
-hold margin of 10 ps in the repairs (the sign-off timer read 2.1 ps). The next
-run record follows that up.
+hold margin of 10 ps in the repairs (the sign-off timer read 2.1 ps). The run
+record *Timing and electrical checks on the routed lane* follows that up.

@@ -44,7 +44,7 @@ Scan port budgets
    the 0.40 ns budget that the SDC gives them binds.
 
 The fifth failure, IR drop, is not a flow fault and is still open (see the
-sign-off run record).
+run record *First whole sign-off run of the lane*).
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,8 @@ First whole sign-off run of the lane
 The whole run (``-j 8``, 26 minutes) judged the lane of run route-05: the
 synthesis of 42,211 cells placed on a 326.5 x 57.0 um core, with the port
 buffers, the RAM leaf buffers and the hold repair on extracted wires of the
-previous record. It ended in FAIL, with 23 checks passed and five failed::
+run record *Timing and electrical checks on the routed lane*. It ended in
+FAIL, with 23 checks passed and five failed::
 
   SIGNOFF FAIL tok_lane (not signed off): 23 passed; failed: gatesim, ir, drc, lvs, record
 
@@ -34,7 +35,7 @@ The other three are open, with a row each in the pending list:
    only 0.2 to 0.3%. Two things make the RAM rows heavy. Each 128x64 RAM counts
    4.7 mW from its Liberty (1.3 pJ on each clock edge of two clock pins) on top
    of the 2.5 mW that the limits give it, so the nine RAMs draw 64 mW of the
-   lane's 77 mW, where the plan has 21.5 mW. And a RAM reaches the grid only
+   lane's 77 mW, where the specification's "Power" section has 21.5 mW. And a RAM reaches the grid only
    through the one or two lane M5 straps of each net that cross it. Scaled by
    hand to the planned RAM current, the drop there would still be about 0.9%,
    so the lane's grid needs denser straps over the RAM rows as well. Both are changes to the

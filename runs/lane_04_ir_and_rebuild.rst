@@ -15,8 +15,8 @@ Cause
 Sign-off adds ``power.macro_mw`` to whatever a RAM's Liberty gives, and the
 fakeregfile Liberty already gives about 4.7 mW a RAM (1.3 pJ on each edge of two
 clock pins, and 0.13 mW of leakage). The nine RAMs came to 63.9 mW of the lane's
-77.2 mW, where the requirements plan 21.5 mW (2.5 mW for each of the eight
-128x64 RAMs, 1.5 mW for the 64x64). With the RAMs at their planned figure the
+77.2 mW, where the lane's locked limits give 21.5 mW (2.5 mW for each of the
+eight 128x64 RAMs, 1.5 mW for the 64x64). With the RAMs at their planned figure the
 drop was still well over the limit, because the lane grid has one M5 pair every
 5.4 um. A RAM reached the M6 pins through the one or two pairs that cross it,
 and the cells beside the RAMs through their rails to the nearest pair. The west

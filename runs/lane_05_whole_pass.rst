@@ -57,8 +57,8 @@ across the hierarchy loses against a lane alone.
 Not shown here
 --------------
 
-The run does not time the lane inside the array; that is the flat timing of
-the array (runs record checks_03).
+The run does not time the lane inside the array. That is the flat timing of
+the array (run record *Own checks on the routed netlists of both levels*).
 
 signoff-lane-06
 ---------------

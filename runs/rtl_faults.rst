@@ -1,12 +1,12 @@
 RTL faults found by the benches
 ===============================
 
-We reproduced each finding with the lane and top benches, built by Verilator
-(``--binary --timing``) from commit 2a093a7 with ``LANES`` = 6 and the cases
-regenerated with text-free NULL records. Each fault was then fixed at its
-cause, and both benches and lint were run again after each fix. The rows
-F-1 to F-4 in the design review's table of later faults refer to the
-sections below.
+We reproduced each finding with the lane and top benches, built by the
+simulator from commit 2a093a7 with ``LANES`` = 6 and the cases regenerated
+with text-free NULL records. Each fault was then fixed at its cause, and both
+benches and lint were run again after each fix. The rows F-1 to F-4 in
+*SPLIT_PART tokenizer array: design review*, section "Faults found later",
+refer to the sections below.
 
 F-1: the lane took beats without a handshake
 --------------------------------------------
@@ -46,13 +46,14 @@ IN_LEVEL_MAX 128``).
 
 The spare entry is the costly part. Each input stage grows from 326 to 1,298
 cells (645 flip-flops), and the top from 20,433 to 26,240 cells and from 3,800
-to 4,675 um2 of cell area. The specification still says that the top needs no
-skid, which is no longer true.
+to 4,675 um2 of cell area. The specification said then that the top needs no
+skid. Its "Input stage" section now describes the spare entry.
 
 A scratch harness drove one input stage with an AXI4-Stream source at 80%
 and a random lane ready at 60%. It passed 104,522 beats in order with none
 lost or repeated, and used the spare entry in 54,316 cycles. With the spare
-entry removed it fails at once.
+entry removed it failed at once. The harness was not kept, so these figures
+cannot be rerun from the repository.
 
 F-2: a ring word was dropped after the ring reset
 -------------------------------------------------
@@ -99,7 +100,8 @@ A scratch harness fed one lane a beat in every cycle with both outputs always
 ready. It took 1.000 beats per cycle with one and with two record ends per
 beat. With three or four ends it took 0.509, because the serializer gives
 each end-queue entry its own cycles at two offsets per cycle, as specified.
-Nothing was changed.
+Nothing was changed. This harness was not kept either, and its figures
+cannot be rerun from the repository.
 
 F-3 and F-4: fan-out of the input FIFO head select and the parse stall enable
 -----------------------------------------------------------------------------
@@ -143,10 +145,12 @@ After synthesis of the lane (four threads, SS):
 
 The register counts behind ``go`` were traced through the netlist, up to six
 cells deep. The new ``go`` input path (end-queue level to ``go[0]``) is the
-second path in the estimate, at +3.9 ps. The equivalence check of the lane
-netlist against the RTL ends with ``Verdict: EQUIVALENT (exit 0)``. The lane
-and the top were not placed again, so the placed slack after these changes
-is not known.
+second path in the estimate, at +3.9 ps. The equivalence check proved the
+lane netlist equivalent to the RTL. The lane and the top were not placed
+again, so the placed slack after these changes is not known.
+
+The load and register counts in the table were taken once by querying the
+synthesized netlist by hand. No kept script repeats them.
 
 Bench results
 -------------
@@ -209,5 +213,6 @@ fixes and no new one: the unused ``scan_in`` of the lane, ``scan_en`` of the
 parse half and ``in_batch``, an empty ``acc_req`` pin in ``tok_top_regs``, and
 four on the input pins of streams 6 and 7, which ``LANES`` = 6 leaves unread.
 A scratch copy of the top that printed each cycle of a full spare entry
-showed that the benches reach it: 1,310 cycles in ``+test=resets`` and 1,315
-in ``+test=starvation``, none in the other runs.
+showed that the benches reach it, in 1,310 cycles of ``+test=resets`` and
+1,315 of ``+test=starvation`` and in none of the other runs. That copy was
+not kept, so these counts cannot be rerun from the repository.

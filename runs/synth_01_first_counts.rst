@@ -30,11 +30,13 @@ and LVT only, registers kept) gave these counts:
 
 The lane's largest parts are the parse half (18,400 cells, of which 4,500 are
 flip-flops holding the 256-bit beat at each stage and the end queue) and the
-input FIFO (8,100 cells, most of them the 128 x 33 side-band). The plan's
-28,000 cells counted neither the side-band arrays at full size nor the
-inverters that the QN-only flip-flops bring.
+input FIFO (8,100 cells, most of them the 128 x 33 side-band). The first
+estimate of 28,000 cells (specification, "Lane outline") counted neither the
+side-band arrays at full size nor the inverters that the QN-only flip-flops
+bring.
 
-Totals against the planned 238,000 cells:
+Totals against the 238,000 cells that the array was planned at
+(specification, "Design point"):
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +58,13 @@ We set ``LANES`` to 6, the nearest. The lane stays within its ceiling of 56,000
 cells, and the top's own logic within 28,000. The throughput per array falls
 to 6 x 27.2 = 163 GB/s, which the requirements accept. At the design point the
 six lanes fill 75% of each output stream, which leaves the merges headroom that
-eight lanes did not have (the eight-lane workload measured 0.967 beats per lane
-per cycle with every offsets FIFO full).
+eight lanes did not have. One run of the top bench's workload test with eight
+lanes, on the RTL of commit dbbfb42 and before the bench was committed, gave
+0.967 beats per cycle on its slowest lane, with every offsets FIFO full
+(``OFF_LEVEL_MAX`` 64). That run is not in the run table, and its log is not
+kept in the repository (it stands in the build folder as
+``build/tb/array/run.test.workload.log``). The figure is therefore an
+observation of that one run, not a recorded result.
 
 The specification's planned lane size is corrected to 42,000 cells. The floor
 plan keeps the lane 57 um tall and widens it to 326 um at 53% utilization.

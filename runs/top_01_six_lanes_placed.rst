@@ -35,10 +35,9 @@ its east edge (``val_*`` at y 1.2 to 22.2 um, ``off_*`` and ``ring_*`` up to
 beside lane 1 to reach the merges in the band, and lane 5's inputs enter the
 same stretch from the west. Counting the global route guides at y = 110 um in
 that channel gave 614 nets from lanes 0 and 1 alone (256 + 240 value, 65 + 53
-offset), against about 750 vertical tracks on M3, M5 and M7. The report put
-every overflowed edge there::
-
-   [INFO GRT-9011] Tightest area (337.4, 92.3) (339.7, 94.6) um: 146% of what detailed routing can fill
+offset), against about 750 vertical tracks on M3, M5 and M7. The global route
+report put every overflowed edge there. Its tightest area, from (337.4, 92.3)
+to (339.7, 94.6) um, asked for 146% of what detailed routing can fill.
 
 The timing-driven placement also left its repeaters along the straight route
 up the channel (about 450 cells per 10 um of height there), which pinned those
@@ -105,8 +104,8 @@ stream and result pin keeps 4 um from a lane's corner.
      - +131.0
      - +123.5
 
-The channels were sized in *SPLIT_PART tokenizer array: specification*
-("Routing supply") with a 25% global-routing margin. With a layer adjustment of 0.25 on M2 to M7 the placed top overflows
+The channels were sized in *SPLIT_PART tokenizer array: specification*,
+section "Routing supply", with a 25% global-routing margin. With a layer adjustment of 0.25 on M2 to M7 the placed top overflows
 11,032 edges, nearly all vertical (M3, M5, M7) in the middle channel and the
 east strip, so the top routes with no adjustment. There is no spare capacity
 in those channels, and the lane's pin placement is what costs it: outputs
@@ -120,12 +119,10 @@ top bounded them. They leave a ``ring_clk`` register in the reset stage, and
 the lane's view checks its ``ring_rst_n`` pin against ``clk`` as well, since
 the lane synchronizes it into ``clk``. The top now bounds that crossing to the
 2000 ps that the lane leaves outside it, without clock latency, and drops its
-hold check. The ``ring_clk`` check at the same pin stays as it was::
-
-   u_reset_stage.lane_ring_rst_q[0]  ->  g_lane[0].u_lane/ring_rst_n
-   2000.0   max_delay
-    -72.2   library setup time
-   1689.9   slack (MET)
+hold check. The ``ring_clk`` check at the same pin stays as it was. The path
+from ``u_reset_stage.lane_ring_rst_q[0]`` to ``g_lane[0].u_lane/ring_rst_n``
+then meets the 2000 ps bound with 1,689.9 ps of slack, with the library's
+setup time of 72.2 ps taken off the bound.
 
 Early sign-off
 --------------

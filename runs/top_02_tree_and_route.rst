@@ -40,11 +40,9 @@ Crosstalk buffering
 -------------------
 
 The first global route stopped with 1,282 gcell edges over capacity. Its
-repair had buffered nearly every long net of the top::
-
-   [INFO RSZ-9972] Found 13835 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 18351 buffers in 16339 nets.
-   [ERROR GRT-0232] Routing congestion too high.
+repair had buffered nearly every long net of the top. It had found 13,835
+nets that run into or over the lanes, put 18,351 buffers into 16,339 nets,
+and the global route then gave up on congestion.
 
 The router buffers nets that run over a hardened block or into one against
 crosstalk, which no limit of ours asks for. We turned those cures off for the
@@ -86,9 +84,8 @@ Detailed routing
 The remaining shorts sit on the lanes' M5 pins along their south edges, eight
 to sixteen per lane. The lane's abstract closes M4 to M6 from 0.042 um below
 its south edge, which covers the pins' whole length, so the router meets each
-pin inside the obstruction::
-
-   Short srcs: net:_05569_ inst:g_lane\[1\].u_lane bbox = (165.6850, 81.2160) - (165.7540, 81.2480) on Layer M6
+pin inside the obstruction. One example is a short on M6 between net
+``_05569_`` and lane 1, from (165.685, 81.216) to (165.754, 81.248) um.
 
 An abstract that stops its obstruction at the edge (or leaves the south pins
 open) should clear most of them. The other 29 lie at the north-east corner of

@@ -11,11 +11,9 @@ Cause
 
 The first route on the hand-off abstract ended with 19,729 violations,
 where the previous abstract had left 299. Nearly all of them sat on the
-lanes' west and east edges (16,048 west, 3,211 east)::
-
-   [INFO DRT-0199]   Number of violations = 19729.
-   eolKeepOut   ...   5804 (M6)   2170 (M7)
-   Cut Short    ...   1938 (V6)
+lanes' west and east edges (16,048 west, 3,211 east). The largest groups
+were end-of-line keep-out faults (5,804 on M6 and 2,170 on M7) and cut
+shorts on V6 (1,938).
 
 There were two faults. The windows let the router drop vias from M7 onto
 the M6 edge pins, and since a window is only 0.119 um deep, all those vias

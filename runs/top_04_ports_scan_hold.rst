@@ -1,11 +1,12 @@
 Top rebuilt: six streams, port buffers, scan behind the lanes, routed hold
-=========================================================================
+==========================================================================
 
-The first whole sign-off of the top (signoff-top-01, runs record
-top_03_route_and_signoff) failed seven classes. This record gives the causes
-found in its reports, the changes made for each, and the rebuilt top
-(runs top-route-06 and top-route-07, commits 82b0d5e to c7c5c01). The whole
-sign-off run on this layout is signoff-top-02, below.
+The first whole sign-off of the top (signoff-top-01, run record *Top
+detailed route and first whole sign-off*) failed seven classes. This record
+gives the causes found in its reports, the changes made for each, and the
+rebuilt top (runs top-route-06 and top-route-07, commits 82b0d5e to
+c7c5c01). The whole sign-off run on this layout is signoff-top-02, in the run
+record *Top whole sign-off runs on the rebuilt array*.
 
 Causes and changes
 ------------------
@@ -19,12 +20,12 @@ Causes and changes
    * - structure: 2 constant outputs (``in6_tready``, ``in7_tready``),
        644 unread inputs
      - the top declared all eight lane streams at six lanes and tied off
-       the two without a lane; the architecture names the streams
-       ``in<k>`` for k below ``LANES``
+       the two without a lane, while the interface specification's "Ports"
+       section has streams ``in<k>`` only for k below ``LANES``
      - streams 6 and 7 are ports only where ``TOK_STREAM6`` and
-       ``TOK_STREAM7`` are defined; ``LANES`` defaults to the declared
-       count and elaboration stops where the two differ (RTL, commit
-       82b0d5e)
+       ``TOK_STREAM7`` are defined. ``LANES`` defaults to the declared
+       count, and elaboration stops where the two differ (RTL, commit
+       82b0d5e).
    * - crossings: 6 unlisted crossings ``u_reset_stage.lane_ring_rst_q``
        (``ring_clk``) to ``g_lane[*].u_lane.ring_rst_n``
      - the ring reset enters each lane, which synchronizes it into ``clk``

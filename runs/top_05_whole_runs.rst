@@ -2,7 +2,8 @@ Top whole sign-off runs on the rebuilt array
 ============================================
 
 Two whole runs of ``signoff run signoff/tok_array.toml -j 12`` followed the
-rebuild of runs record top_04_ports_scan_hold. The lane's run signoff-lane-05
+rebuild of run record *Top rebuilt: six streams, port buffers, scan behind
+the lanes, routed hold*. The lane's run signoff-lane-05
 (SIGNOFF PASS) stood under ``build/signoff/tok_lane`` for the levels check.
 
 signoff-top-02: the drop at the lanes
@@ -62,8 +63,9 @@ run out of its hour in signoff-top-01, ended after 70 minutes with
    * - clock skew, slew, latency
      - 34.6 ps, 27.0 ps, 505.9 ps
    * - static IR drop
-     - VDD 2.14%, VSS 2.21% (limit 2.25%); with the lane's 0.686%,
-       2.90% at most (``make check-ir-sum``)
+     - VDD 2.14%, VSS 2.21% (limit 2.25%)
+   * - static IR drop with the lane's, rail by rail
+     - VDD 2.83% (2.14% + 0.686%), VSS 2.72% (2.21% + 0.507%), against 3%
    * - power (TT)
      - 233.7 mW, 211.0 mW of it the six lanes
    * - utilization
@@ -74,6 +76,12 @@ run out of its hour in signoff-top-01, ended after 70 minutes with
      - 93.3% (28 of 30), 90% in control logic (18 of 20)
    * - router violations, LVS
      - 0, pass (the lanes traced to their pins)
+
+The lane's drops (VDD 0.686%, VSS 0.507%) are those of its runs
+signoff-lane-05 and signoff-lane-06, and each rail is added to the same
+rail of the top. ``make check-ir-sum`` adds the worst rail of each level
+instead, the lane's VDD and the top's VSS, and reads 2.90%. That sum mixes
+two rails, so it is only a bound above the two rail sums.
 
 The M4.W.3 markers
 ------------------
