@@ -85,7 +85,8 @@ vt-top: $(TOP_DIR)/synth.v
 # Release run: both levels from the RTL to GDS with the lane's hand-off views, the whole sign-off of the
 # lane and then of the top (whose levels check reads the lane's run), and the project's own checks on the
 # routed netlists. The top is made in a second pass, which reads the lane's hand-off views once they
-# exist. Every part runs even where an earlier one failed, and the target fails if any did.
+# exist. A level that fails to build stops the run. Once both are built, both sign-off runs and the checks run
+# even where an earlier one failed, and the target fails if any did.
 RELEASE_JOBS ?= 8
 
 signoff:

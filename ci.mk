@@ -49,12 +49,15 @@ $(LANE_DIR)/equiv_placed.ok: $(LANE_DIR)/3_3_place.v
 
 ci-equiv: $(LANE_DIR)/equiv_placed.ok
 
-# constraints and taps of the placed lane; the top on its synthesized netlist
+# constraints and taps of the placed lane; the top's constraints on its synthesized netlist
 ci-early: ci-early-lane ci-early-top
 
 ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-top
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_DIR)/3_3_place.def --out $(CI_DIR)/early_lane
 
+# The top's early run takes its synthesized netlist. In a clean checkout the top is placed on the placed
+# lane's abstract, whose one timing view serves every corner, and sign-off then asks the 10% derate of a
+# typical-only view at each lane, which the constraints give no routed lane.
 ci-early-top: platform $(TOP_DIR)/synth.v | ci-early-lane
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
 

@@ -194,7 +194,11 @@ lane_HANDOFF_BLOAT := 1
 $(eval $(call handoff,lane,tok_lane,$(HANDOFF_DIR),python3 flow/lane/open_pins.py $$@,flow/lane/open_pins.py))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,lane,tok_lane,$(HANDOFF_DIR),$(corner))))
 
-handoff-lane: $(call handoff_views,$(HANDOFF_DIR),tok_lane)
+$(HANDOFF_DIR)/tok_lane.gds: $(LANE_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff-lane: $(call handoff_views,$(HANDOFF_DIR),tok_lane) $(HANDOFF_DIR)/tok_lane.gds
 
 .PHONY: route-lane handoff-lane
 

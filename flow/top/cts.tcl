@@ -71,6 +71,12 @@ report_cts -out_file $reports/4_cts_tree.rpt
 puts "before repair:"
 report_corner_slacks
 
+# One stream input's hold path before repair. Its budget counts from a
+# register near the mean arrival, and the timer gives no credit for the
+# trunk that this register shares with the input stage.
+report_checks -from [get_ports {in0_tdata[0]}] -path_delay min -scenes ff \
+  -format full_clock_expanded -digits 1 > $reports/4_cts_input_hold.rpt
+
 # Repair
 repair_design
 repair_timing -setup
