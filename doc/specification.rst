@@ -719,8 +719,11 @@ Power
 =====
 
 The lane's grid has M1 and M2 rails, M5 and M6 straps tied to the RAMs'
-supply pins, and its supply pins on M6. The top has M7 straps at most 20 um
-apart, landing on the lanes' M6 pins, and an M8 and M9 mesh above them. The
+supply pins, and its supply pins on M6. The top has M7 straps 9.6 um apart
+for each net, landing on the lanes' M6 pins, and an M8 and M9 mesh above
+them. The M7 pitch is set by the drop along the lanes' M6 pins between two
+landings: at 19.2 um, and with the lane's power from its sustained workload,
+the top's drop was 2.35% on VSS. The
 mesh is fed from bumps on M9, at most 35 um apart for each rail, each fed
 across a pad-sized area.
 

@@ -24,7 +24,7 @@ export SCAN_CORE_CLOCK = clk
 export SCAN_RING_CLOCK = ring_clk
 
 # power grid
-export PDN_M7_PITCH = 19.2
+export PDN_M7_PITCH = 9.6
 export PDN_M8_PITCH = 10.24
 export PDN_MESH_PITCH = 30.72
 

@@ -9,8 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails and M5/M6 straps serve the array's own cells in the channels and the
-# band. M7 runs over the lanes at most 20 um apart per net and lands on their
-# M6 pins. M8 and M9 form the mesh that the bumps will feed. M8 runs three
+# band. M7 runs over the lanes 9.6 um apart per net and lands on their M6
+# pins, since the drop along those pins between two landings sets the top's. M8 and M9 form the mesh that the bumps will feed. M8 runs three
 # times as dense as M9, because the lanes' current reaches it over M7, whose
 # straps may be no wider than 0.544 um, and every M8 strap shortens the M7
 # run from a lane pin to the mesh.
