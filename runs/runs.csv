@@ -31,3 +31,14 @@ signoff-top-02,2026-12-23,tok_array,signoff whole (stopped),,,,,,,c7c5c01,ir 3.3
 signoff-top-03,2026-12-23,tok_array,signoff whole --record,136.2,0,16.2,,7274,,5bbf010,FAIL drc only (7274 M4.W.3 markers all over RAMs inside lanes); ir 2.14% VDD 2.21% VSS; audit 70 min; 76 min
 signoff-lane-06,2026-12-23,tok_lane,signoff whole,223.7,0,12.0,,0,,b986169,SIGNOFF PASS on the GDS merged without time stamps; 28 passed; 6 N/A; 46 min at -j 4
 signoff-top-04,2026-12-23,tok_array,signoff whole,136.2,0,16.2,,7274,,187f8ab,SIGNOFF OPEN; 29 passed; open drc (tool item M4.W.3 over the RAMs); record and levels pass; 86 min
+ci-06,2026-12-23,both,CI on a clean clone,,,,,,,b986169,make ci with an empty HOME; passed in 31 min
+lane-pins-01,2026-12-23,tok_lane,signoff --only drc lvs (trial),,,,,44,,2ceaa54,RAM cells drawn with their LEF pins; lvs pass; drc M4.S.2 44 markers inside the RAMs; dropped
+lane-power-trial,2026-12-23,tok_lane,signoff --only power ir (trial),,,,,,,2ceaa54,workload = counters run; 37.3 mW; ir 0.724%
+top-power-trial,2026-12-23,tok_array,signoff --only power ir (trial),,,,,,,2ceaa54,lanes at 37.3 mW; FAIL ir 2.27% VDD 2.35% VSS
+top-early-placed,2026-12-23,tok_array,signoff --early on 3_3_place.def,,,,,,,2ceaa54,PARTIAL 5 passed with the routed lane's views; with the placed lane's single view sdc fails (typical-only derate)
+release-01,2026-12-23,both,make signoff from a clean checkout,136.2,0,16.2,,7274,,2ceaa54,lane SIGNOFF PASS 27 passed; top SIGNOFF OPEN 28 passed (drc tool item); record checks pass; own checks pass; 137 min
+top-route-09,2026-12-23,tok_array,final (trial),143.9,0,16.1,1,0,119910,2ceaa54,PDN_M7_PITCH 9.6; 14246 hold buffers; scratch checkout; 4 threads
+top-m7-ir,2026-12-23,tok_array,signoff --only power ir (trial),,,,,,,2ceaa54,top-route-09 with lanes at 37.3 mW; ir 1.66% VDD 1.87% VSS
+lane-m7-ir,2026-12-23,tok_lane,signoff --only power ir (trial),,,,,,,2ceaa54,748 feed points at the 9.6 um landings; counters workload; ir 0.292%
+checks-04,2026-12-23,both,own checks on bad inputs,,,,,,,2ceaa54,every check fails on its bad input and passes on the good one
+scan-top-01,2026-12-23,tok_array,check-scan-top,,,,,,,dff1149,9 chains of the routed array pass; a cut top segment fails chain 5
