@@ -72,7 +72,8 @@
       "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=starvation",
       "+test=delims +seed=9",
-      "+test=pressure +seed=10"
+      "+test=pressure +seed=10",
+      "+test=spill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,7 +67,8 @@
       "+test=reset_handshake",
       "+test=reset_random +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=aging",
-      "+test=counters"
+      "+test=counters",
+      "+test=null_runs"
     ]
   },
   "spec": "doc/specification.rst",

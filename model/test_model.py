@@ -4,7 +4,7 @@ import random
 import unittest
 
 from tok_model import (Beat, Config, Offset, Record, batch_results, decode_stream, encode_batch, lane_model,
-                       record_beats, split_merged, split_part)
+                       padding_beat, record_beats, split_merged, split_part)
 
 
 def records_of(text):
@@ -83,6 +83,29 @@ class Encoding(unittest.TestCase):
         beats = encode_batch([Record(b"", True), Record(b"a,b"), Record(b"", True)])
         self.assertEqual(beats[0].term & 0b111111, 0b110001)
         self.assertEqual(beats[0].null & 0b110001, 0b100001)
+
+    def test_padding_after_last_terminator(self):
+        beats = encode_batch([Record(b"a|b")], padding=b"||||")
+        self.assertEqual(beats[0].data[4:8], b"||||")
+        self.assertEqual(decode_stream(beats), [[Record(b"a|b")]])
+        with self.assertRaises(ValueError):
+            encode_batch([Record(b"x" * 20)], padding=b"|" * 12)
+
+    def test_tlast_beat_without_terminator(self):
+        lone = padding_beat(b"|" * 32)
+        following = encode_batch([Record(b"|a|b")])
+        self.assertEqual(decode_stream([lone] + following), [[], [Record(b"|a|b")]])
+        result = lane_model([lone] + following, Config.make(b"||", 2))
+        self.assertEqual(bytes(result.values), b"")
+        self.assertEqual(result.offsets, [Offset(0, False, True)])
+        unterminated = Beat(b"abc" + bytes(29), 0, 0, False)
+        with self.assertRaises(ValueError):
+            decode_stream([unterminated, lone])
+
+    def test_null_only_batch(self):
+        values, offsets = batch_results([Record(b"", True)] * 3, Config.make(b",", 2))
+        self.assertEqual(values, b"")
+        self.assertEqual(offsets, [Offset(0, True, False), Offset(0, True, False), Offset(0, True, True)])
 
     def test_terminator_beats(self):
         records = [Record(b"x" * 31), Record(b""), Record(b"y" * 40)]

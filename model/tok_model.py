@@ -107,8 +107,11 @@ def batch_results(records, config):
 
 # Stream encoding
 
-def encode_batch(records, rng=None, terminator=0x00):
-    """Beats of one batch. With rng, terminators, unread NULL bits and padding are random."""
+def encode_batch(records, rng=None, terminator=0x00, padding=b""):
+    """Beats of one batch. With rng, terminators, unread NULL bits and padding are random.
+
+    padding, if given, follows the last terminator and must end within its beat.
+    """
     stream = bytearray()
     terms = []
     nulls = []
@@ -121,6 +124,14 @@ def encode_batch(records, rng=None, terminator=0x00):
         stream.append(rng.getrandbits(8) if rng else terminator)
         terms.append(1)
         nulls.append(1 if record.null else 0)
+
+    if padding:
+        last_beat_end = (len(stream) + BEAT_BYTES - 1) // BEAT_BYTES * BEAT_BYTES
+        if len(stream) + len(padding) > last_beat_end:
+            raise ValueError("padding runs past the beat of the last terminator")
+        stream += padding
+        terms += [0] * len(padding)
+        nulls += [rng.getrandbits(1) if rng else 0 for _ in padding]
 
     while len(stream) % BEAT_BYTES:
         stream.append(rng.getrandbits(8) if rng else 0)
@@ -143,8 +154,13 @@ def decode_stream(beats):
     text = bytearray()
     for beat in beats:
         last_term = beat.term.bit_length() - 1
+        # A tlast beat without a terminator is all padding. Alone it is a batch of no records; after
+        # string bytes or records of its batch, the results of that batch are not specified.
         if beat.last and last_term < 0:
-            raise ValueError("tlast beat without a terminator: the results of its batch are not specified")
+            if records or text:
+                raise ValueError("tlast beat without a terminator: the results of its batch are not specified")
+            batches.append([])
+            continue
         for index in range(BEAT_BYTES):
             if beat.last and index > last_term:
                 break
@@ -159,6 +175,13 @@ def decode_stream(beats):
             records = []
             text = bytearray()
     return batches
+
+
+def padding_beat(data):
+    """A tlast beat that holds no terminator, so all of its bytes are padding."""
+    if len(data) != BEAT_BYTES:
+        raise ValueError("a beat holds 32 bytes")
+    return Beat(bytes(data), 0, 0, True)
 
 
 def record_beats(records):

@@ -216,6 +216,7 @@ module tb_array;
   logic [15:0] off_user_held;
   logic [2:0] off_id_held;
   longint value_beats;
+  longint value_beats_of [PORTS];
   longint partial_value_beats;
   longint offset_beats;
   longint partial_offset_beats;
@@ -228,6 +229,8 @@ module tb_array;
     off_held = 0;
     value_beats = 0;
     partial_value_beats = 0;
+    for (int lane = 0; lane < PORTS; lane++)
+      value_beats_of[lane] = 0;
     offset_beats = 0;
     partial_offset_beats = 0;
   end
@@ -279,6 +282,7 @@ module tb_array;
         if (val_tid >= lanes)
           fail($sformatf("val_tid %0d", val_tid));
         value_beats++;
+        value_beats_of[val_tid]++;
         if (count < 64)
           partial_value_beats++;
         for (int i = 0; i < count; i++)
@@ -518,8 +522,6 @@ module tb_array;
         lowest = rate;
     end
     $display("FIGURE lane_beats_per_cycle %0.3f", lowest);
-
-    wait_drained();
     $display("value beats %0d (%0d partial), offset beats %0d (%0d partial)", value_beats, partial_value_beats,
              offset_beats, partial_offset_beats);
     ring.wait_cycles(20);
@@ -529,15 +531,56 @@ module tb_array;
     for (int lane = 0; lane < lanes; lane++)
       $display("lane %0d IN_LEVEL_MAX %0d VAL_LEVEL_MAX %0d OFF_LEVEL_MAX %0d", lane, input_levels[lane][7:0],
                value_levels[lane][7:0], offset_levels[lane][6:0]);
+
+    saturated_values();
+    wait_drained();
     ring.check_counters_many(all_lanes);
   endtask
 
+  // With the value stream at half its capacity, below what the lanes make, every lane soon has a chunk
+  // waiting at the merge. Partial chunks are then not allowed, so no partial value beat may leave once the
+  // chunks made before have gone.
+  task automatic saturated_values();
+    localparam int SETTLE = 100;
+    localparam int WINDOW = 800;
+    longint partial_start;
+    longint lane_start [PORTS];
+
+    val_ready_percent = 50;
+    repeat (SETTLE)
+      @(posedge clk);
+    partial_start = partial_value_beats;
+    for (int lane = 0; lane < lanes; lane++)
+      lane_start[lane] = value_beats_of[lane];
+    repeat (WINDOW)
+      @(posedge clk);
+    val_ready_percent = 100;
+
+    $display("value stream at half capacity: %0d partial value beats in %0d cycles",
+             partial_value_beats - partial_start, WINDOW);
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (plan_position[lane] >= plan_length(lane))
+        fail($sformatf("lane %0d ran out of input with the value stream at half capacity", lane));
+      if (value_beats_of[lane] == lane_start[lane])
+        fail($sformatf("lane %0d sent no value beat with the value stream at half capacity", lane));
+    end
+    if (partial_value_beats != partial_start)
+      fail($sformatf("%0d partial value beats left while every lane had chunks waiting",
+                     partial_value_beats - partial_start));
+  endtask
+
+  // The case ends with records that end before an input gap, in a beat whose last bytes start a delimiter
+  // that the next beat completes or breaks. The gaps are 40 cycles, so a record that waited for the next
+  // beat would break the limit.
   task automatic test_latency();
     localparam int LIMIT = 24;
     ring.commit(0, 0);
-    release_count[0] = plan_length(0);
-    wait_drained();
+    run_lane_plan(0);
     $display("%0d records measured", checks[0].latency_records);
+    $display("records before an input gap: %0d, latency up to %0d cycles", checks[0].timed_records,
+             checks[0].timed_latency_max);
+    if (checks[0].timed_records == 0)
+      fail("no record ended before an input gap");
     $display("FIGURE uncontended_latency_cycles %0d", checks[0].latency_max);
     $display("burst_latency_cycles %0d", checks[0].burst_latency_max);
     if (checks[0].latency_records == 0)
@@ -580,6 +623,8 @@ module tb_array;
     $display("FIGURE starved_%s_latency_cycles %0d", what, checks[0].latency_max);
     if (checks[0].latency_max > bound)
       fail($sformatf("lane 0 latency %0d cycles under the %s flood, above %0d", checks[0].latency_max, what, bound));
+    if (batch > 0)
+      stop_sources();
     wait_drained();
   endtask
 
@@ -589,7 +634,58 @@ module tb_array;
     int bound = 256 + 20 + lanes - 1;
     commit_all(0, 1);
     starved_batch(0, bound, case_param(0), "value");
-    starved_batch(1, bound, plan_length(1), "offset");
+    starved_batch(1, bound, case_param(1), "offset");
+  endtask
+
+  // Each lane in turn ends nine records while every other lane floods the offset stream with full beats. The
+  // offset stream stops while the nine offsets arrive, so the ninth waits behind the lane's own full beat and
+  // then, as a partial beat, behind the others' full beats. Its age counts from its arrival all the same. An
+  // offset has no 4-cycle flush to wait for, so its whole path gets the 24 cycles of the latency limit, with
+  // the 256 cycles of age and one round-robin turn behind each other lane on top.
+  task automatic test_spill();
+    localparam int WARMUP = 100;
+    localparam int STALL = 150;
+    int bound = 256 + 24 + lanes - 1;
+    longint worst = 0;
+    commit_all(0, 1);
+    for (int turn = 0; turn < lanes; turn++) begin
+      int done;
+      int guard;
+      if (plan_entry(turn, plan_position[turn]) != case_param(turn))
+        fail($sformatf("lane %0d is not at its own batch in its turn", turn));
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane != turn)
+          release_count[lane] = plan_position[lane] + 1;
+      repeat (WARMUP)
+        @(posedge clk);
+
+      off_ready_percent = 0;
+      checks[turn].latency_max = 0;
+      done = checks[turn].batches_checked;
+      release_count[turn] = plan_position[turn] + 1;
+      repeat (STALL)
+        @(posedge clk);
+      off_ready_percent = 100;
+      for (guard = STALL; checks[turn].batches_checked == done; guard++) begin
+        if (guard > 2 * bound) begin
+          checks[turn].final_check();
+          fail($sformatf("lane %0d's nine records did not complete", turn));
+        end
+        @(posedge clk);
+      end
+      for (int lane = 0; lane < lanes; lane++)
+        if (lane != turn && checks[lane].sent.size() == 0)
+          fail($sformatf("lane %0d had no flood left when lane %0d finished", lane, turn));
+      $display("lane %0d: nine offsets behind a stall and full beats, latency %0d cycles", turn,
+               checks[turn].latency_max);
+      if (checks[turn].latency_max > bound)
+        fail($sformatf("lane %0d latency %0d cycles behind full offset beats, above %0d", turn,
+                       checks[turn].latency_max, bound));
+      if (checks[turn].latency_max > worst)
+        worst = checks[turn].latency_max;
+      wait_drained();
+    end
+    $display("spilled offset latency up to %0d cycles", worst);
   endtask
 
   task automatic test_stalls();
@@ -693,6 +789,8 @@ module tb_array;
     release_all();
     wait_drained();
     ring.check_counters_many(all_lanes);
+    for (int lane = 0; lane < lanes; lane++)
+      ring.check_high_halves(lane, 1);
 
     // a ring reset clears SCRATCH and every lane's registers; the first read follows at once
     ring_reset(4);
@@ -903,6 +1001,7 @@ module tb_array;
       "ring": test_ring();
       "resets": test_resets();
       "starvation": test_starvation();
+      "spill": test_spill();
       "delims": test_delims();
       "pressure": test_pressure();
       default: fail({"unknown test ", test});

@@ -360,12 +360,22 @@ module tb_lane;
 
   // Tests
 
-  // val_flush_ok is always high here, so no result may wait for the 256-cycle age.
+  // val_flush_ok is always high here, so no result may wait for the 256-cycle age. A record that ends
+  // before an input gap, in a beat whose last bytes start a delimiter, must not wait for the next beat:
+  // it gets the lane's 20 cycles of the 24-cycle latency limit, and the gaps are 40 cycles long.
   task automatic test_delims();
+    localparam int LANE_LIMIT = 20;
     run_plan();
     $display("latency %0d to %0d cycles", checks[0].latency_min, checks[0].latency_max);
     if (checks[0].latency_max >= 256)
       fail($sformatf("latency %0d cycles with val_flush_ok high", checks[0].latency_max));
+    $display("records before an input gap: %0d, latency up to %0d cycles", checks[0].timed_records,
+             checks[0].timed_latency_max);
+    if (checks[0].timed_records == 0)
+      fail("no record ended before an input gap");
+    if (checks[0].timed_latency_max > LANE_LIMIT)
+      fail($sformatf("a record ended before an input gap took %0d cycles, above the lane's %0d",
+                     checks[0].timed_latency_max, LANE_LIMIT));
   endtask
 
   task automatic test_commit();
@@ -793,6 +803,29 @@ module tb_lane;
     ring.check_counters(0);
   endtask
 
+  // Four NULL records and one 156-byte record, repeated, put five record ends into one beat in most
+  // alignments. The end queue must absorb them, so the lane keeps taking a beat per cycle.
+  task automatic test_null_runs();
+    int window = case_param(0);
+    longint start;
+    real rate;
+    ring.commit(0, 0);
+    release_to(plan_length(0));
+    repeat (100)
+      @(posedge clk);
+    start = accepted;
+    repeat (window)
+      @(posedge clk);
+    if (plan_position >= plan_length(0))
+      fail("the source ran out inside the measured window");
+    rate = real'(accepted - start) / window;
+    $display("lane took %0.3f beats per cycle with runs of NULL records", rate);
+    if (rate < 0.98)
+      fail($sformatf("the lane took %0.3f beats per cycle with runs of NULL records", rate));
+    wait_drained();
+    ring.check_counters(0);
+  endtask
+
   // Watchdog
   initial begin
     #2ms;
@@ -835,6 +868,7 @@ module tb_lane;
       "reset_random": test_reset_random();
       "aging": test_aging();
       "counters": test_counters();
+      "null_runs": test_null_runs();
       default: fail({"unknown test ", test});
     endcase
 

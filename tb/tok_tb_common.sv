@@ -5,7 +5,7 @@ package tok_tb_pkg;
 
   localparam int MAX_LANES = 8;
   localparam int MAX_BEATS = 16384;
-  localparam int MAX_BATCHES = 1024;
+  localparam int MAX_BATCHES = 2048;
   localparam int MAX_CONFIGS = 16;
   localparam int MAX_RECORDS = 65536;
   localparam int MAX_VALUES = 131072;
@@ -13,6 +13,8 @@ package tok_tb_pkg;
 
   localparam int ACTION_DRAIN_COMMIT = 1;
   localparam int FLAG_BURST = 1;
+  localparam int FLAG_EMPTY = 2;
+  localparam int FLAG_TIMED = 4;
 
   // lane registers
   localparam int REG_DELIM_LO = 0;
@@ -126,6 +128,8 @@ package tok_tb_pkg;
     int floor;
     int cap;
     bit burst;
+    bit empty;
+    bit timed;
     longint accept[$];
   endclass
 
@@ -154,6 +158,8 @@ package tok_tb_pkg;
     longint latency_min;
     longint burst_latency_max;
     int latency_records;
+    longint timed_latency_max;
+    int timed_records;
 
     function new(int lane);
       this.lane = lane;
@@ -189,6 +195,7 @@ package tok_tb_pkg;
     endfunction
 
     function bit idle();
+      resolve();
       return sent.size() == 0 && rx_offset.size() == 0 && rx_value.size() == 0;
     endfunction
 
@@ -198,6 +205,8 @@ package tok_tb_pkg;
       entry.batch = batch;
       entry.cap = -1;
       entry.burst = batch_table[batch][48];
+      entry.empty = batch_table[batch][49];
+      entry.timed = batch_table[batch][50];
       entry.accept.push_back(cycle);
       if (next_floor > floor)
         floor = next_floor;
@@ -256,6 +265,13 @@ package tok_tb_pkg;
         bit waiting = 0;
         string reason = "";
         logic [127:0] index;
+
+        // a tlast beat without a terminator is padding alone and gives no result
+        if (head.empty) begin
+          batches_checked++;
+          void'(sent.pop_front());
+          continue;
+        end
 
         foreach (rx_end[i])
           if (rx_end[i]) begin
@@ -366,6 +382,11 @@ package tok_tb_pkg;
         if (latency_trace)
           $display("lane %0d batch %0d record %0d: terminator beat at cycle %0d, latency %0d", lane, head.batch, i,
                    head.accept[beat], latency);
+        if (head.timed) begin
+          timed_records++;
+          if (latency > timed_latency_max)
+            timed_latency_max = latency;
+        end
         if (head.burst) begin
           if (latency > burst_latency_max)
             burst_latency_max = latency;
@@ -989,8 +1010,10 @@ module tok_tb_ring #(
                   configuration < 0 ? 16'h0 : config_register(configuration, register));
   endtask
 
-  // Counters lag by a few ring cycles, so wait before comparing. The low halves are both read before the
-  // high halves, so each captured high half must survive an unrelated read.
+  // Counters lag by a few ring cycles, so wait before comparing. The low halves are first both read before
+  // the high halves, so each captured high half must survive an unrelated read. Then each high half is read
+  // after its own low half with 0 to 3 idle ring words between, since the captured half must hold still for
+  // as long as the next read takes to come.
   task automatic check_counters(int lane);
     logic [15:0] words[4];
     longint beats;
@@ -1005,6 +1028,33 @@ module tok_tb_ring #(
     if (beats != checks[lane].beats_since_reset || records != checks[lane].records_since_reset)
       fail($sformatf("lane %0d counters: BEATS %0d RECORDS %0d, expected %0d and %0d", lane, beats, records,
                      checks[lane].beats_since_reset, checks[lane].records_since_reset));
+    for (int idle = 0; idle < 4; idle++)
+      check_high_halves(lane, idle);
+  endtask
+
+  task automatic check_high_halves(int lane, int idle);
+    int ids[4];
+    logic [15:0] words[4];
+    logic [1:0] status;
+    longint beats;
+    longint records;
+    ids[0] = send(lane_hop(lane), 0, REG_BEATS_LO, 16'h0);
+    send_idle(idle);
+    ids[1] = send(lane_hop(lane), 0, REG_BEATS_HI, 16'h0);
+    ids[2] = send(lane_hop(lane), 0, REG_RECORDS_LO, 16'h0);
+    send_idle(idle);
+    ids[3] = send(lane_hop(lane), 0, REG_RECORDS_HI, 16'h0);
+    for (int i = 0; i < 4; i++) begin
+      result(ids[i], status, words[i]);
+      if (status != STATUS_DONE)
+        fail($sformatf("lane %0d counter read: status %02b", lane, status));
+    end
+    beats = {words[1], words[0]};
+    records = {words[3], words[2]};
+    if (beats != checks[lane].beats_since_reset || records != checks[lane].records_since_reset)
+      fail($sformatf("lane %0d counters, %0d idle words before each high half: BEATS %0d RECORDS %0d, %s", lane, idle,
+                     beats, records, $sformatf("expected %0d and %0d", checks[lane].beats_since_reset,
+                                               checks[lane].records_since_reset)));
   endtask
 
   // Pipelined forms for many lanes: every request is sent back to back, then the answers are collected.
