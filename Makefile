@@ -88,13 +88,15 @@ vt-top: $(TOP_DIR)/synth.v
 # exist. A level that fails to build stops the run. Once both are built, both sign-off runs and the checks run
 # even where an earlier one failed, and the target fails if any did.
 RELEASE_JOBS ?= 8
+# SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv, once a change has moved them on purpose.
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory route-lane handoff-lane
 	$(MAKE) --no-print-directory route-top handoff-top
 	@failed=""; \
-	signoff run signoff/tok_lane.toml -j $(RELEASE_JOBS) || failed="$$failed tok_lane"; \
-	signoff run signoff/tok_array.toml -j $(RELEASE_JOBS) || failed="$$failed tok_array"; \
+	signoff run signoff/tok_lane.toml -j $(RELEASE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed tok_lane"; \
+	signoff run signoff/tok_array.toml -j $(RELEASE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed tok_array"; \
 	$(MAKE) --no-print-directory -k checks SCAN_NETLIST=$(LANE_DIR)/final.v FOURSTATE_NETLIST=$(LANE_DIR)/final.v \
 	  || failed="$$failed checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }
