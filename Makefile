@@ -121,7 +121,7 @@ doc/images/tok_lane.png: PICTURE_DEF = $(LANE_PICTURE_DEF)
 doc/images/tok_lane.png: PICTURE_RESOLUTION = 0.12
 doc/images/tok_array.png: PICTURE_DEF = $(TOP_PICTURE_DEF)
 doc/images/tok_array.png: PICTURE_RESOLUTION = 0.25
-doc/images/tok_array.png: PICTURE_EXTRA_LEFS = $(LANE_DIR)/tok_lane.lef
+doc/images/tok_array.png: PICTURE_EXTRA_LEFS = $(TOP_LANE_LEF)
 
 pictures: doc/images/tok_lane.png doc/images/tok_array.png
 

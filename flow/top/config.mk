@@ -55,5 +55,6 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_R
 # Hold is repaired once more on the extracted wires of the routed top, with room for the 4 to 6 ps that
 # timing across the hierarchy loses against the lanes' views.
 export ROUTED_HOLD_MARGIN = 14
+export GRT_SLEW_MARGIN = 15
 # No layer adjustment: the channels were sized on the full track count.
 export GRT_LAYER_ADJUSTMENTS =

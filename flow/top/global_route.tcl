@@ -26,8 +26,10 @@ puts "before repair:"
 report_corner_slacks
 
 # Repair
+# Extracted slew read up to 7% above this stage's estimate on long scan_en
+# nets, so the repair keeps a margin of the Liberty limit in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
