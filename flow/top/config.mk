@@ -56,5 +56,6 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_R
 # timing across the hierarchy loses against the lanes' views.
 export ROUTED_HOLD_MARGIN = 14
 export GRT_SLEW_MARGIN = 15
+export ROUTED_SLEW_MARGIN = 10
 # No layer adjustment: the channels were sized on the full track count.
 export GRT_LAYER_ADJUSTMENTS =

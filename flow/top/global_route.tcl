@@ -26,8 +26,8 @@ puts "before repair:"
 report_corner_slacks
 
 # Repair
-# Extracted slew read up to 7% above this stage's estimate on long scan_en
-# nets, so the repair keeps a margin of the Liberty limit in hand.
+# The repair keeps a margin of the Liberty slew limit in hand for wires
+# that extract longer than this stage estimates them.
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -setup
