@@ -53,9 +53,10 @@ First review of the plan
      - Lookahead from the beat one stage behind. After an input gap the
        matcher decides up to the last terminator at once and the rest in a
        second pass in the gap's slot. A step never exceeds 32 bytes.
-     - ``tb_lane +test=delims`` (2- and 4-byte delimiters across beat
-       ends, ``aaaa`` and ``||``, followed by input gaps, with results and
-       latency checked)
+     - ``tb_lane +test=delims`` (delimiters of one to four bytes, self-overlapping
+       ones too, split at every offset before a 40-cycle input gap, latency
+       at most the lane's 20 cycles asserted) and ``tb_array +test=latency``
+       (the same records, at most 24 cycles asserted)
    * - DR-4
      - A configuration took four 16-bit ring writes 20 ns apart, each with
        its own handshake adopted at batch ends. Writes overran a pending
@@ -88,8 +89,10 @@ First review of the plan
      - serious
      - The part selector writes a beat's whole end mask into an end queue of
        eight beat entries, serialized at two offsets per cycle.
-     - ``tb_array +test=workload`` (records of 1 to 63 bytes with runs of
-       NULL and empty records)
+     - ``tb_lane +test=null_runs`` (four NULL records and one 156-byte
+       record, repeated at all 32 alignments, at least 0.98 beats per cycle
+       asserted) and ``tb_array +test=workload`` (records of 1 to 63 bytes
+       with runs of NULL and empty records)
    * - DR-7
      - A beat of sixteen 2-byte records: the offsets FIFO takes two offsets
        per cycle, so the sixteenth offset left after 26 cycles (34 for 32
@@ -198,7 +201,9 @@ is part of the specification.
      - serious
      - Bytes of a ``tlast`` beat after its last terminator are padding.
        They are discarded, and the next batch starts clean.
-     - ``tb_lane +test=delims`` (padded last beats)
+     - ``tb_lane +test=delims`` and ``tb_array +test=delims`` (padding
+       full of delimiter bytes after the last terminator, and a ``tlast``
+       beat with no terminator, each followed at once by the next batch)
    * - R2-3
      - After a ring reset in mid-batch, the lane never adopted a new
        configuration, so it ran on with the old one or stayed disabled.
@@ -214,7 +219,8 @@ is part of the specification.
      - serious
      - ``val_tlast`` and ``off_tlast`` are removed. Batch ends are the
        batch-end flags in ``off_tuser``.
-     - Every batch end is checked in every run of both benches
+     - Every batch end is checked in every run of both benches, and the
+       ``delims`` runs of both send batches of 1, 3 and 40 NULL records
    * - R2-5
      - The rule "flush only while no full chunk waits" still let each lane
        flush whenever the merge had just drained, so partial beats formed
@@ -222,7 +228,9 @@ is part of the specification.
      - serious
      - ``val_flush_ok`` is high only while fewer than two lanes have a chunk
        waiting.
-     - ``tb_array +test=workload`` (beat rate and high-water marks)
+     - ``tb_array +test=workload`` (beat rate and high-water marks, and no
+       partial value beat asserted while the value stream is held at half
+       capacity for 800 cycles)
    * - R2-6
      - Busy lanes could hold back another lane's last value bytes or offsets
        without limit, because partial chunks and partial offset beats waited
@@ -231,7 +239,9 @@ is part of the specification.
      - A partial chunk goes unconditionally once its oldest byte has waited
        256 cycles, and a partial offset beat whose oldest offset has waited
        256 cycles takes a normal round-robin turn.
-     - ``tb_array +test=starvation``
+     - ``tb_array +test=starvation`` and ``tb_array +test=spill`` (a
+       leftover offset behind full offset beats of the other lanes, at most
+       256 + 24 + 5 cycles asserted)
 
 Faults found later
 ==================

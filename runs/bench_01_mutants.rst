@@ -63,3 +63,46 @@ These survive. None was answered by a change to the design.
    * - lane, control, 105
      - the input FIFO's all-entries-valid term stuck at 1
      - changes how early the FIFO reads ahead, not its rate or its output
+
+Second round of tests for the survivors
+---------------------------------------
+
+The benches of commit 678bb99 add the runs ``null_runs`` (lane) and
+``spill`` (top), and counter reads whose high halves come 0 to 3 idle ring
+words after their low half, on every lane at both levels. Each new check was
+seen to fail on a scratch copy of the RTL with the fault it aims at (for
+example 394 partial value beats in the half-capacity window when partial
+chunks were always allowed). In the whole runs of release-02 the lane
+caught 30 of 30 and 19 of 20 in control logic, and in the CI run on commit
+0c5703a the top caught 28 of 30 (2 more proved equivalent) and 19 of 20.
+Lane mutant 29 is now caught by ``reset_core``, and top mutant 105 by
+``spill``.
+
+Four survive. Each was run through every bench run on its own, and no port
+of either level shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, set, mutant
+     - what the mutant does at the ports
+   * - lane, control, 105
+     - After the lane is stalled from behind, the input FIFO shows one empty
+       cycle when it restarts, so ``in_tready`` rises one cycle later (cycle
+       695 instead of 694 in ``counters``). Results, order, FIFO capacity and
+       throughput are the same. The specification fixes no cycle-exact
+       restart time.
+   * - top, all, 19
+     - Lane 0's skid valid bit is not reset. The input FIFO's reset copy
+       lags the skid's by one cycle, so the stray write lands while the FIFO
+       is still in reset and is dropped, for any reset length.
+   * - top, all, 22
+     - Lane 4's input RAM reads on every cycle. The prefetch captures data
+       only in the cycle after a real read request, at the same address, so
+       the extra reads reach no output.
+   * - top, control, 108
+     - Lane 5's counter request synchronizer is inverted. The handshake still
+       cycles and every counter read is right, through 16 ring resets at
+       varied clock phases (a scratch test that is not kept). Only the copy's
+       age changes (worst 72 cycles against 97), which the specification
+       bounds as a few ring cycles.

@@ -42,3 +42,7 @@ top-m7-ir,2026-12-23,tok_array,signoff --only power ir (trial),,,,,,,2ceaa54,top
 lane-m7-ir,2026-12-23,tok_lane,signoff --only power ir (trial),,,,,,,2ceaa54,748 feed points at the 9.6 um landings; counters workload; ir 0.292%
 checks-04,2026-12-23,both,own checks on bad inputs,,,,,,,2ceaa54,every check fails on its bad input and passes on the good one
 scan-top-01,2026-12-23,tok_array,check-scan-top,,,,,,,dff1149,9 chains of the routed array pass; a cut top segment fails chain 5
+release-02,2026-12-23,tok_lane,make signoff --record (lane),223.7,0,12.0,,0,,0c5703a,lane SIGNOFF PASS 27 passed with the lock; power 37.3 mW (counters run); ir 0.292%; mutants 30/30 19/20; top run stopped (electrical fail)
+release-03,2026-12-23,tok_array,top rebuilt + signoff whole --record + checks,143.9,0,16.1,,7352,,153e66b,SIGNOFF FAIL 27 passed; drc M4.W.3 7348 (tool item) and M4.S.2 4; electrical 4 scan_en slew pins; ir 1.65% 1.87%; 14359 hold buffers; own checks pass; flat +143.4 setup +12.7 hold
+top-eco-check,2026-12-23,tok_array,signoff --only electrical slack clocks routing placement equiv,143.4,0,16.2,,,,ae9c194,routed slew repair with scan_en free: electrical 13/13 slack routing placement equiv pass; clocks not finished when recorded; 1 net repaired; scratch checkout
+ci-07,2026-12-23,both,CI on a clean clone,,,,,,,0c5703a,make ci with an empty HOME; passed in 31 min
