@@ -35,7 +35,7 @@ check-scan-lane: $(SCAN_NETLIST) $(LVT_MODELS)
 	python3 tb/scan/chain_lengths.py --log $(LANE_DIR)/logs/3_2_scan_stitch.log --netlist $(SCAN_NETLIST) \
 	  --out $(SCAN_PACKAGE)
 	@log=$(CHECKS_DIR)/tok_lane/scan_shift.log; \
-	$(call simulate,tb_scan_lane,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_NETLIST) $(SCAN_PACKAGE) tb/scan/tb_scan_lane.sv,,$$log); \
+	$(call simulate,tb_scan_lane,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_NETLIST) $(SCAN_PACKAGE) tb/scan/scan_shifter.sv tb/scan/tb_scan_lane.sv,,$$log); \
 	status=$$?; grep -E "^chain|chains|error" $$log; exit $$status
 
 # scan shift through the array's chains, lanes and top segments, on the routed netlists of both levels
@@ -50,7 +50,7 @@ check-scan-top: $(LVT_MODELS)
 	  --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_TOP_PACKAGE)
 	@log=$(CHECKS_DIR)/scan_top/scan_shift.log; \
 	$(call simulate,tb_scan_top,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_TOP_LANE) $(SCAN_TOP_NETLIST) \
-	  $(SCAN_TOP_PACKAGE) tb/scan/tb_scan_top.sv,,$$log); \
+	  $(SCAN_TOP_PACKAGE) tb/scan/scan_shifter.sv tb/scan/tb_scan_top.sv,,$$log); \
 	status=$$?; grep -E "^chain|chains|error" $$log; \
 	test $$status -eq 0 && grep -q "^all .* chains shift the pattern" $$log
 

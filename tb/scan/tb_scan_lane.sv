@@ -4,17 +4,24 @@
 module tb_scan_lane;
   import scan_chains_pkg::*;
 
-  localparam real PERIOD_NS = 10.0;
+  wire clk;
+  wire ring_clk;
+  wire [CHAINS-1:0] scan_in;
+  wire [CHAINS-1:0] scan_out;
+  wire done;
 
-  // The pattern is at least as long as the longest chain, so every flop
-  // holds pattern bits before the first of them reaches scan_out.
-  localparam int LONGEST = max_length();
-  localparam int SHIFTS = 2 * LONGEST + 8;
-
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic [CHAINS-1:0] scan_in;
-  wire  [CHAINS-1:0] scan_out;
+  scan_shifter #(
+    .CHAINS      (CHAINS),
+    .CORE_CHAINS (CORE_CHAINS),
+    .CHAIN_LENGTH(CHAIN_LENGTH),
+    .SEED        (31'h1234567)
+  ) u_shift (
+    .clk     (clk),
+    .ring_clk(ring_clk),
+    .scan_in (scan_in),
+    .scan_out(scan_out),
+    .done    (done)
+  );
 
   tok_lane dut (
     .clk           (clk),
@@ -48,82 +55,14 @@ module tb_scan_lane;
     .ring_out_data ()
   );
 
-  function automatic int max_length();
-    int longest = 0;
-    foreach (CHAIN_LENGTH[chain]) begin
-      if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
-    end
-    return longest;
-  endfunction
-
-  // Pattern bits
-  // A 31-bit LFSR per chain, each from its own seed, so that a chain that
-  // picks up another chain's bits fails as well as a short or long one.
-  logic pattern [CHAINS][SHIFTS];
-  int mismatches [CHAINS];
-  int checked [CHAINS];
-
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      automatic logic [30:0] state = 31'h1234567 + 31'(chain) * 31'h9e3779;
-      for (int index = 0; index < SHIFTS; index++) begin
-        pattern[chain][index] = state[30];
-        state = {state[29:0], state[30] ^ state[27]};
-      end
-    end
-  end
-
-  // Both clocks shift at 100 MHz. The ring clock runs a quarter period
-  // behind so that the two domains never share an edge.
-  always #(PERIOD_NS / 2) clk = ~clk;
-  initial begin
-    #(PERIOD_NS / 4);
-    forever #(PERIOD_NS / 2) ring_clk = ~ring_clk;
-  end
-
-  // Drive and sample
-  // Bit n enters before rising edge n+1. After that edge and L-1 more, the
-  // last flop of a chain of length L holds it, inverted once per flop
-  // because SDFH only has QN. Outputs are sampled on the falling edge, when
-  // the zero-delay netlist has settled.
-  task automatic run_chain(int chain);
-    int length = CHAIN_LENGTH[chain];
-    logic inversion = length[0];
-    logic expected;
-    scan_in[chain] = pattern[chain][0];
-    for (int shift = 1; shift <= SHIFTS; shift++) begin
-      if (chain < CORE_CHAINS) @(negedge clk);
-      else @(negedge ring_clk);
-      if (shift >= length) begin
-        expected = pattern[chain][shift - length] ^ inversion;
-        checked[chain]++;
-        if (scan_out[chain] !== expected) begin
-          mismatches[chain]++;
-          if (mismatches[chain] <= 4) begin
-            $display("chain %0d shift %0d: scan_out %b, expected %b", chain, shift, scan_out[chain], expected);
-          end
-        end
-      end
-      if (shift < SHIFTS) scan_in[chain] = pattern[chain][shift];
-    end
-  endtask
-
   initial begin
     automatic int failed = 0;
-    scan_in = '0;
-    #1;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      fork
-        automatic int index = chain;
-        run_chain(index);
-      join_none
-    end
-    wait fork;
-
+    wait (done === 1'b1);
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d on %s: %0d flops, %0d bits checked, %0d mismatches", chain,
-               chain < CORE_CHAINS ? "clk" : "ring_clk", CHAIN_LENGTH[chain], checked[chain], mismatches[chain]);
-      if (mismatches[chain] != 0 || checked[chain] < CHAIN_LENGTH[chain]) failed++;
+               chain < CORE_CHAINS ? "clk" : "ring_clk", CHAIN_LENGTH[chain], u_shift.checked[chain],
+               u_shift.mismatches[chain]);
+      if (!u_shift.chain_passed(chain)) failed++;
     end
     if (failed != 0) begin
       $error("%0d of %0d chains did not shift the pattern", failed, CHAINS);
