@@ -46,3 +46,4 @@ release-02,2026-12-23,tok_lane,make signoff --record (lane),223.7,0,12.0,,0,,0c5
 release-03,2026-12-23,tok_array,top rebuilt + signoff whole --record + checks,143.9,0,16.1,,7352,,153e66b,SIGNOFF FAIL 27 passed; drc M4.W.3 7348 (tool item) and M4.S.2 4; electrical 4 scan_en slew pins; ir 1.65% 1.87%; 14359 hold buffers; own checks pass; flat +143.4 setup +12.7 hold
 top-eco-check,2026-12-23,tok_array,signoff --only electrical slack clocks routing placement equiv,143.4,0,16.2,,,,ae9c194,routed slew repair with scan_en free: electrical 13/13 slack routing placement equiv pass; clocks not finished when recorded; 1 net repaired; scratch checkout
 ci-07,2026-12-23,both,CI on a clean clone,,,,,,,0c5703a,make ci with an empty HOME; passed in 31 min
+ci-08,2026-12-23,both,CI on a clean clone,,,,,,,ae9c194,make ci with an empty HOME; passed in 29 min
