@@ -65,3 +65,16 @@ min = 1.0
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 24
+
+# outline of four rows by two columns of lane places around the keep-out band, from the lane's outline
+# at 53% utilization and channels of 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 224500
+
+# the top about twice as wide as tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.8
+max = 2.2

@@ -1,4 +1,4 @@
-# tok_lane: the tokenizer-lane partition, hardened once and placed eight times.
+# tok_lane: the tokenizer-lane partition, hardened once and placed at every lane of the array.
 kind = "block"
 kit = "asap7"
 
@@ -38,3 +38,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the partition utilization of 53%: cells, taps and RAMs of the frozen RTL over 18,603 um2
+[[goal]]
+figure = "die_area_um2"
+max = 18700
