@@ -5,11 +5,15 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
-# scan_en stays high for the whole shift. Holding it at 1 selects the scan input of every flop and forces
-# every clock gate open, so the chains and the ungated clocks are what gets timed.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] tok_array.common.sdc]
+
+# scan enable
+# scan_en is a data input on clk with the scan ports' budget, so that its tree is timed at every scan flop
+# and clock gate. Chain 8's flops on ring_clk take it across the clocks, and that crossing is bounded by
+# the shift cycle less the uncertainty and a flop's setup (the bound counts the input delay).
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_max_delay 9850 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # scan chains: 0 to 7 on clk, 8 on ring_clk
 set_input_delay {*}$core -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -2,194 +2,810 @@
 SPLIT_PART tokenizer array: integration notes
 ===============================================
 
-These notes are for the chip team that places ``tok_array`` in the
-accelerator, four times, once per query engine. The array itself is
-described in *SPLIT_PART tokenizer array: specification*, and its ports and
-registers in *SPLIT_PART tokenizer array: interfaces*. Both are cited below
-by section title.
+The accelerator places ``tok_array`` four times on the die, once per query
+engine. Each copy takes six string streams from its engine's table-scan
+units at its west edge, gives its results to the result writer at its east
+edge and is configured over a slow register ring. These notes tell the chip
+team what it needs to place, feed, clock and configure the four copies. What
+the ports and registers do is stated in *SPLIT_PART tokenizer array:
+interfaces* and how the design meets it in *SPLIT_PART tokenizer array:
+specification*. Both are cited below by section title.
 
-Hand-off views
-==============
-
-``make handoff`` builds the views of both levels from a clean checkout into
-``build/handoff/tok_array/`` and ``build/handoff/tok_lane/``. The chip needs
-only the ``tok_array`` set. The lane's set is what the top was built
-against and is kept for reference.
+Every figure names the run that gave it, from the run table
+``runs/runs.csv``. The runs cited most are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - the top merged with its six lanes
-   * - LEF
-     - abstract with pins and obstructions, open on M1 to M5 over the keep-out
-   * - Liberty
-     - one timing view per corner (SS, TT and FF)
-   * - netlist
-     - final Verilog netlist, with scan
-   * - SPEF
-     - extracted parasitics, one file per corner
-   * - SDC
-     - the ``func`` and ``shift`` constraints
+   * - run
+     - what it is
+     - commit
+   * - release-02
+     - the lane's whole sign-off run, SIGNOFF PASS
+     - 0c5703a
+   * - release-03
+     - the top's whole sign-off run and the project's own checks, SIGNOFF
+       FAIL on three open items (see "Open items and known weaknesses")
+     - 153e66b
+   * - top-eco-check
+     - the slew repair of the routed top, electrical and slack checks only
+     - ae9c194
+   * - handoff-01
+     - the hand-off views of the release-02 and release-03 layouts, read
+       back into the tools that use them (run record *Hand-off views read
+       back*)
+     - 19a96bb
 
-The timing views are written one corner per session, from constraints with
-no driving cell on any port, so that they carry only the array's own delays
-and the clocks' insertion delays are the array's own. The RAMs have a typical model only, derated by 10% at every corner,
-so every timing figure that passes through a RAM is an estimate.
+A later release run will replace several figures, so each one carries its
+run id where it stands.
 
-Clocks and resets
-=================
+Outline and pins
+================
 
-``clk`` (850 MHz) enters at the middle of the south edge and ``ring_clk``
-(100 MHz) on the east edge. The two are asynchronous to each other and may
-come from unrelated sources. Only rising edges are used. The array builds
-its own clock trees, and its Liberty view gives the insertion delay from each
-clock pin. The 35 ps setup and 8 ps hold uncertainty in the constraints must
-cover the jitter of the chip's clock at the pins. In ``shift`` both clocks
-run at 100 MHz.
+The array is a rectangle of 688.896 x 323.520 um (release-03). Its origin
+is the lower left corner, and every figure below is in the array's own
+coordinates. Signals use M1 to M7 and the power mesh M8 and M9, so the chip
+routes nothing over the array, and inside the keep-out only on M1 to M5
+(see "Keep-out"). The array's LEF obstructs each of its shapes where it
+lies, which leaves gaps that a chip router may try. With all four copies
+R0 in the read-back of run handoff-01, the router took the ring's wires
+into those gaps to reach the next array's east pins and left 33
+violations, so the chip should block routing over each copy outside the
+keep-out.
 
-Both resets are synchronous and active low, so both clocks must run while a
-reset is applied. ``rst_n`` is timed against ``clk`` and ``ring_rst_n``
-against ``ring_clk``, with the budgets of the specification's "Top port
-budgets" section, so each must come from a register on its own clock. The
-reset source for ``rst_n`` is expected beside the south edge. The two
-resets may come in any order, and at power-up both are applied. Their
-minimum lengths, and what each does alone or together, are in the interface
-specification's "Resets" section.
+The array may be placed R0 or mirrored about its vertical axis (MY). In
+the same read-back the four copies stood in two columns 20 um apart with
+the east column mirrored, so that every ring pin faced the middle channel,
+and the router left no violation. The pin positions below are those of an R0 copy.
+In a mirrored copy a pin at x stands at 688.896 - x, and the power straps
+mirror with it, so the chip's feed follows each copy's own straps.
 
-After the core reset ends, the sources simply wait for ``in<k>_tready``,
-which rises a few cycles later. After the ring reset ends, the ring drops
-words until the lanes have left reset. Software should therefore read a
-register of the last lane (``STATUS``, for example) until the answer comes
-back with status done before it starts configuring.
+Pins by edge
+------------
+
+Every signal pin is a rectangle at the edge, on the layers below. The
+pitch is the smallest distance between two pins of one layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span along the edge
+     - pitch, pin size
+   * - west
+     - ``in<k>_*`` of streams 0 to 5, 323 pins a stream (1,938 in all)
+     - M4 (1,256 pins), M6 (682)
+     - stream 0: y 19.5 to 63.0, 1: y 89.8 to 131.5, 2: y 196.4 to 238.6,
+       3: y 264.8 to 307.5, 4: y 15.9 to 64.8, 5: y 84.9 to 133.8
+     - M4 0.048 um, 0.084 x 0.024 um; M6 0.064 um, 0.069 x 0.032 um
+   * - east
+     - ``val_*``, ``off_*``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+       ``ring_out_*`` (928 pins)
+     - M4 (565), M6 (363)
+     - y 141.8 to 213.2, the ring pins at y 141.8 to 142.8
+     - as on the west edge
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[8:0]``,
+       ``scan_out[8:0]`` (21 pins)
+     - M5
+     - x 6.4 to 683.8
+     - 0.024 x 0.084 um, at least 1.8 um apart
+   * - north
+     - none
+     -
+     -
+     -
+
+Streams 4 and 5 feed the east column's lanes. They enter beside rows 0 and
+1, interleaved with streams 0 and 1 over the same span.
+
+The south pins stand at these places (x in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - x
+     - pin
+     - x
+   * - ``scan_out[0]``
+     - 6.396
+     - ``clk``
+     - 344.460
+   * - ``scan_in[0]``
+     - 17.964
+     - ``scan_out[2]``
+     - 409.788
+   * - ``scan_in[1]``
+     - 68.652
+     - ``scan_en``
+     - 413.964
+   * - ``scan_in[2]``
+     - 94.524
+     - ``scan_out[8]``
+     - 495.132
+   * - ``scan_in[3]``
+     - 127.788
+     - ``scan_out[3]``
+     - 613.548
+   * - ``scan_in[4]``
+     - 165.516
+     - ``scan_out[4]``
+     - 638.028
+   * - ``scan_out[1]``
+     - 168.732
+     - ``scan_out[5]``
+     - 652.812
+   * - ``rst_n``
+     - 170.556
+     - ``scan_out[6]``
+     - 655.596
+   * - ``scan_in[5]``
+     - 193.212
+     - ``scan_out[7]``
+     - 683.772
+   * - ``scan_in[8]``
+     - 220.428
+     -
+     -
+   * - ``scan_in[6]``
+     - 239.292
+     -
+     -
+   * - ``scan_in[7]``
+     - 271.260
+     -
+     -
+
+Note that the ``clk`` pin is centred on the south edge and reaches 0.042 um
+below the outline (handoff-01), so the chip must keep that much clear
+under it.
+
+The table-scan units belong at the west edge beside their streams, and the
+result writer's wires should reach the east pins between y 141.8 and
+213.2. The reset source for ``rst_n`` is expected beside the south edge,
+because its budget is the tightest of all ports (see "Port budgets").
+
+Keep-out
+--------
+
+A 40 x 40 um keep-out is reserved for the die's process monitor and
+thermal sensor, one per array. It runs from (221.110, 141.730) to
+(261.110, 181.730) um (release-03, ``make check-keepout``), which puts its
+centre 35% of the width from the west edge at mid-height. In a mirrored
+copy it lies 35% of the width from the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - inside the keep-out
+   * - M1 to M5
+     - free for the sensor. The array places no cell there and routes
+       nothing, and its LEF is open on these layers over the keep-out.
+   * - M6, M7
+     - the array's own signal wires cross it
+   * - M8, M9
+     - the array's power mesh crosses it
+
+The sensor must therefore keep to M5 and below and take its supply from
+its own cells' rails or from the mesh above. On M1 to M5 the array's LEF
+encloses the keep-out completely, so no wire can leave it on those layers
+(handoff-01). On M6 the LEF leaves 39% of the keep-out free and gaps that
+reach an edge, but they lie between the array's own wires. The sensor's
+connections are therefore still to be agreed (see "Open items and known
+weaknesses").
+
+Power
+=====
+
+The array's grid has M1 and M2 rails, M5 and M6 straps, M7 straps that
+land on the lanes' M6 supply pins, and a mesh of M8 and M9 that the chip
+feeds from above. Its LEF has the supply pins ``VDD`` and ``VSS`` on M1,
+M2, M6, M8 and M9, and the chip connects to the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - role
+   * - M7
+     - vertical
+     - 0.544 um
+     - 9.6 um
+     - lands on the lanes' M6 supply pins
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.24 um
+     - mesh, three times as dense as M9 to shorten the M7 run to it
+   * - M9
+     - vertical
+     - 1.6 um
+     - 30.72 um
+     - mesh, fed by the chip
+
+The static drop allowed is 3% of the supply on each rail, shared as 0.75%
+in the lane and 2.25% at the top because the two add up. Both levels meet
+their share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - drop
+     - run
+   * - lane
+     - 0.75%
+     - 0.292%, fed only at the M7 landings every 9.6 um
+     - release-02
+   * - top, from the feed points down to the lanes' pins
+     - 2.25%
+     - 1.65% on VDD, 1.87% on VSS
+     - release-03
+   * - both levels together
+     - 3%
+     - 2.16% at most (``make check-ir-sum``)
+     - release-03
+
+The power comes from the sustained workload, one beat per lane per cycle
+with the outputs ready. A lane draws 37.3 mW at TT, 21.6 mW of it in its
+nine RAMs (release-02). The array draws 248.0 mW with its six lanes
+(release-03), so the four copies need about 0.99 W. The RAMs' power is an
+estimate (see "Hand-off views").
+
+**Bump pitch and feed model (to be completed with the new bump map).**
+*The drop figures above assume the feed model of release-03: one bump per
+rail where an M9 strap of that rail crosses every third of its M8 straps,
+30.72 um apart per rail (23 by 11 for VDD, 23 by 12 for VSS with one more
+row at the north edge), each feeding its M9 strap across a 12 um pad. In
+that model the VDD and VSS bumps stand about 4.5 um apart, closer than a
+real bump map would put them. The drop ahead of the bumps, in the package
+and the chip's supply, is outside the 3%. This paragraph is to be replaced
+with the pitch and feed model of the new bump map and the drop it gives.*
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - insertion, SS / TT / FF
+     - skew
+   * - ``clk``
+     - south edge, x 344.460, M5
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 517.7 / 393.7 / 324.3 ps
+     - 30.0 ps
+   * - ``ring_clk``
+     - east edge, y 142.8, M6
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 370.1 / 283.9 / 234.0 ps
+     -
+
+The insertion is the clock's mean arrival at the array's port registers
+(4,767 on ``clk`` and 49 on ``ring_clk``), counted from the array's pin,
+and the skew is that of the top's registers (release-03). The array builds its own trees. The top's ``clk`` tree is
+balanced against each lane's insertion, taken from the lane's Liberty
+view, so that the registers on both sides of a lane's edge see about the
+same arrival. Its registers on port paths stand within 18.7 ps of the mean
+(release-03).
+
+Integration must match the insertion at the array's ``clk`` pin, because
+every port budget counts from that mean arrival (see "Port budgets"). In
+practice the chip's tree takes the array's ``clk`` pin as a sink with an
+insertion delay of 517.7 ps at SS (393.7 ps at TT, 324.3 ps at FF), so that
+the table-scan units and the result writer are clocked at the same moment
+as the array's port registers. For example, if the chip's tree reaches the
+result writer's registers 900 ps after its root at SS, it must reach the
+array's ``clk`` pin 382.3 ps after the root. What the chip's tree leaves of
+that match, together with the jitter of the chip's clock, must fit in the
+uncertainty of the constraints, 35 ps for setup and 8 ps for hold. The
+Liberty views carry the insertion in their arcs, so a chip timing run that
+uses them sees any mismatch directly.
+
+``ring_clk`` is asynchronous to ``clk`` and may come from an unrelated
+source. It clocks only the ring nodes, the shadow registers and the ring
+side of the lanes' handshakes, and its tree follows the ring from node to
+node without being balanced to ``clk``. The ring ports have budgets of
+4.5 ns each way, so the chip need not balance ``ring_clk`` tightly.
+Chaining arrays port to port (see "Configuring the lanes") is timed on the
+Liberty views instead.
+
+Only rising edges are used. In shift mode both clocks run at 100 MHz.
+
+Resets
+======
+
+Both resets are synchronous and active low, so both clocks must run while
+a reset is applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - input budget
+     - source
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - 0.30 ns max, 0 min
+     - a register on ``clk`` beside the south edge
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 ``ring_clk`` cycles (40 ns)
+     - 4.5 ns max, 0 min
+     - a register on ``ring_clk``
+
+At power-up both resets must be low together for at least those lengths,
+and they may then be released in any order. After that either may be
+asserted alone, in any order and overlapping in any way (interface
+specification, "Resets").
+
+A core reset alone empties the input stages, the lanes' pipelines and
+FIFOs, the merges and the output slices, and clears the counters. Beats
+and results in flight are lost. The lanes keep their configuration and
+any pending commit, and the ring runs on. ``in<k>_tready``, ``val_tvalid``
+and ``off_tvalid`` fall at the first ``clk`` edge that samples ``rst_n``
+low and stay low until a few cycles after it rises again, so the sources
+simply wait for ``in<k>_tready``.
+
+A ring reset alone clears the shadow registers, the top's ``SCRATCH`` and
+both handshakes, and abandons a pending commit. Each lane then clears its
+configuration at its next batch boundary, or at once if no batch is in
+progress, and stays disabled until a new set is committed. A batch in
+progress completes with the configuration it started with. After the
+ring reset ends, the ring drops words until the lanes' own copies of the
+reset have ended, so software reads a register of the last lane
+(``STATUS``, say) until it comes back with status done before it starts
+configuring.
 
 Port budgets
 ============
 
-The array takes 0.47 ns of each stream cycle for the table-scan units at its
-west edge and gives 0.59 ns to the result writer across the die. The full
-table, with the driver and load that the constraints assume, is in the
-specification's "Top port budgets" section. The chip must meet those
-budgets at the pins, from the mean clock arrival at the array's port
-registers, with the 0 ns minimum delays as hold budgets. Note that
-``val_tready`` and ``off_tready`` act on the output registers in the same
-cycle, so the result writer's ready must arrive within its input budget like
-any data input.
-
-Configuring the lanes
-=====================
-
-The ring is one word per ``ring_clk`` cycle with no back-pressure, and a
-packet is a header word and one data word in the next cycle. Lane ``k`` is
-reached with hop ``k+1``, and the top's registers with hop 0. Every packet
-comes back at ``ring_out`` ``LANES+1`` cycles after it entered, with its
-status, in the order sent. The framing and the registers are in the
-interface specification's "Configuration ring", "Lane registers" and "Top
-registers" sections.
-
-A lane is configured in two steps. Software first writes the five shadow
-registers (``DELIM_LO``, ``DELIM_HI``, ``DELIM_LEN``, ``PART``, ``ENABLE``),
-then writes ``COMMIT``. The commit carries the whole set to the lane, which
-adopts it between batches. For example, to give lane 2 the delimiter ``,``
-and ``n = 2``:
+The array's budgets are set by its neighbours. Each input delay is the
+part of the cycle that the neighbour and the wire may use before the pin,
+and each output delay the part that the wire and the neighbour need after
+it, both counted from the mean clock arrival at the array's port registers
+(see "Clocks"). The minimum delays of 0 are the hold side: the neighbour's
+data must not change at the pin before that mean arrival, and the array's
+outputs do not change before it.
 
 .. list-table::
    :header-rows: 1
 
-   * - register
+   * - ports
+     - neighbour
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+     - left inside the array
+   * - ``in<k>_tdata``, ``in<k>_tuser``, ``in<k>_tlast``, ``in<k>_tvalid``,
+       ``in<k>_tready``
+     - table-scan unit of stream ``k``, at the west edge
+     - ``clk``
+     - 0.47 / 0 ns
+     - 0.47 / 0 ns
+     - 0.67 ns
+   * - ``val_*``, ``off_*``
+     - result writer, across the die
+     - ``clk``
+     - 0.59 / 0 ns
+     - 0.59 / 0 ns
+     - 0.55 ns
+   * - ``rst_n``
+     - reset source, beside the south edge
+     - ``clk``
+     - 0.30 / 0 ns
+     -
+     - 0.84 ns
+   * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - ring master or the previous and next array
+     - ``ring_clk``
+     - 4.5 / 0 ns
+     - 4.5 / 0 ns
+     - 5.47 ns
+   * - ``scan_in``, ``scan_out`` (shift)
+     - tester access
+     - both, 10 ns
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+     - 7.97 ns
+
+The constraints assume that every input is driven by a ``BUFx4_ASAP7_75t_R``
+and every output drives 10 fF. The hand-off timing views and SDC carry no
+driving cell, so the chip's own drivers take their place.
+
+What the neighbours must guarantee:
+
+* A table-scan unit launches each beat from a register at the mean
+  arrival and delivers it within 0.47 ns, and takes ``in<k>_tready`` into a
+  register within the same 0.47 ns. A source holds its beat until it
+  transfers (AXI4-Stream).
+* The result writer takes ``val_*`` and ``off_*`` within 0.59 ns and
+  drives ``val_tready`` and ``off_tready`` from a register within 0.59 ns.
+  Both ready inputs act on the output registers in the same cycle, so they
+  are budgeted like any data input.
+* On the hold side, a value that a neighbour launches at a clock edge
+  reaches the array's pin no earlier than that edge's mean arrival at the
+  array's port registers (the 0 ns minimum). With ideal edges at the pins
+  the array keeps 12.2 ps of hold at SS and 12.1 ps at FF beyond that, on
+  a stream input (``in5_tdata[205]``, handoff-01), and the chip's real
+  drivers and wires only add to it.
+* Likewise the array's outputs change no earlier than that mean arrival,
+  so a receiver clocked at the same moment must meet its own hold with the
+  wire alone.
+
+Configuring the lanes
+=====================
+
+The ring carries one word per ``ring_clk`` cycle with no back-pressure,
+and a packet is a header word and one data word in the next cycle. Inside
+an array the top's node is hop 0 and lane ``k`` is hop ``k+1``, and every
+word leaves at ``ring_out`` 7 cycles after it entered, in the order sent
+(interface specification, "Configuration ring").
+
+Chaining arrays
+---------------
+
+Arrays are chained by wiring ``ring_out_*`` of one to ``ring_in_*`` of the
+next, with the same ``ring_clk`` and ``ring_rst_n`` at all of them. A
+request that passes an array unanswered leaves it with its hop 7 lower, so
+the arrays of one chain are addressed in sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - node
+     - hop
+   * - array 0, top node and lanes 0 to 5
+     - 0 to 6
+   * - array 1, top node and lanes 0 to 5
+     - 7 to 13
+   * - array 2, top node and lane 0
+     - 14, 15
+
+The hop field has four bits, so one chain reaches 16 nodes. In a chain of
+four the lanes 1 to 5 of array 2 and all of array 3 are out of reach
+(handoff-01, bench of four chained arrays). The four arrays must therefore
+stand on two chains of two (or four chains of one), each from its own
+master port. In a chain of two a request with hop 14 or 15 addresses no
+node and leaves with status 00 and hop 0 or 1. A word takes 14 cycles
+through a chain of two arrays.
+
+Two arrays chained port to port need no register between them. In the
+read-back of run handoff-01, with the east column mirrored, the link from
+array 0 to array 1 was 20.5 um long and met setup with 8,966.6 ps and hold
+with 518.1 ps at SS (9,470.3 ps and 296.0 ps at FF) on the arrays'
+Liberty views. The two arrays' own shares of the budgets, 5.47 ns each,
+would not fit one cycle together, so such a link is timed on the views and
+not on the budgets.
+
+A worked sequence
+-----------------
+
+A lane is configured in two steps. Software first writes the five shadow
+registers (``DELIM_LO``, ``DELIM_HI``, ``DELIM_LEN``, ``PART``,
+``ENABLE``), then writes ``COMMIT``, which carries the whole set to the
+lane. To give lane 2 of array 1 (hop 7 + 3 = 10) the delimiter ``,`` and
+``n = 2``, the master sends these packets back to back. The answers are
+those that the RTL of two and of four chained arrays gave (handoff-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
      - header
      - data
-     - answer header (done)
-   * - ``DELIM_LO``
-     - 0x3800
+     - answer header
+     - answer data
+   * - write ``DELIM_LO``
+     - 0xA800
      - 0x002C
-     - 0x0A00
-   * - ``DELIM_LEN``
-     - 0x3802
+     - 0x0A00 (done)
+     - 0x002C
+   * - write ``DELIM_LEN``
+     - 0xA802
      - 0x0001
      - 0x0A02
-   * - ``PART``
-     - 0x3803
+     - 0x0001
+   * - write ``PART``
+     - 0xA803
      - 0x0002
      - 0x0A03
-   * - ``ENABLE``
-     - 0x3804
+     - 0x0002
+   * - write ``ENABLE``
+     - 0xA804
      - 0x0001
      - 0x0A04
-   * - ``COMMIT``
-     - 0x3805
+     - 0x0001
+   * - write ``COMMIT``
+     - 0xA805
      - any
      - 0x0A05
-   * - ``STATUS`` (read)
-     - 0x3006
+     - as sent
+   * - write ``ENABLE`` again
+     - 0xA804
+     - 0x0001
+     - 0x0C04 (busy, not performed)
+     - 0x0001
+   * - read ``STATUS``
+     - 0xA006
      - any
-     - 0x0206, data bit 1 is the pending commit
+     - 0x0206
+     - 0x0003: enabled, commit pending
+   * - read ``STATUS``, later
+     - 0xA006
+     - any
+     - 0x0206
+     - 0x0001: enabled, no commit pending
+   * - read address 7
+     - 0xA007
+     - any
+     - 0x0607 (error)
+     - as sent
 
-The packets may be sent back to back. ``DELIM_HI`` is left out here because
-a one-byte delimiter does not use it.
+``DELIM_HI`` is left out because a one-byte delimiter does not use it.
+Each answer header leaves the chain 14 ring cycles after its request
+entered (28 in a chain of four). It arrives with hop 0, because every node
+before the target counted the hop down, and with the status in bits 10:9.
 
-The commit stays pending until the lane has adopted the set. A lane with a
-batch in progress adopts it only after that batch has passed its matcher, so
-the wait has no fixed bound and depends on the traffic. While a commit is
-pending, writes to the shadow registers and to ``COMMIT`` are answered busy
-(status 10, so a refused ``COMMIT`` to lane 2 comes back as 0x0C05) and are
-not performed. Software must check the status of every write answer and resend a
-refused write once ``STATUS`` shows no pending commit. Reads are always
-answered.
-
-A commit written while a lane is idle takes effect at once. To be sure that
-a given batch runs with the new set, software waits until the commit is no
-longer pending before the first beat of that batch is sent. A lane whose set
-is invalid (enable 0, length outside 1 to 4, or ``n = 0``) is disabled. It
-still accepts beats until its input FIFO is full and then holds
+The commit stays pending until the lane has adopted the set. An idle lane
+adopts it at once. A lane with a batch in progress adopts it after that
+batch has passed its matcher, so the wait depends on the traffic. While a
+commit is pending, writes to the shadow registers and to ``COMMIT`` are
+answered busy and are not performed. Software must check the status of
+every write answer and resend a refused write once ``STATUS`` shows no
+pending commit. Reads are always answered. To be sure that a batch runs
+with the new set, software waits until the commit is no longer pending
+before the first beat of that batch is sent. A lane whose set is invalid
+(enable 0, length outside 1 to 4, or ``n = 0``) is disabled. It still
+accepts beats until its input FIFO is full and then holds
 ``in<k>_tready`` low.
-
-Floorplan, keep-out and bumps
-=============================
-
-The array is a rectangle of 688.896 x 323.520 um (the LEF's size). Its
-six lane streams enter on the west edge, the results and the
-ring leave on the east edge around mid-height, and ``clk``, ``rst_n`` and
-the scan ports sit on the south edge. The table-scan units belong at the
-west edge, and the result writer's wires should reach the east pins around
-mid-height.
-
-A 40 x 40 um keep-out is reserved for the die's process monitor and thermal
-sensor. It is centred 35% of the width from the west edge, at mid-height,
-which is (241.1, 161.7) um in the array's coordinates (the keep-out runs
-from (221.110, 141.730) to (261.110, 181.730) um). The array places no
-cells there and routes nothing on M1 to M5 inside it. Signals on M6 and M7
-and the M8 and M9 power mesh may cross it, so the sensor must keep to M5 and
-below.
-
-The array's power mesh on M8 and M9 is designed to be fed from bumps on M9
-at most 35 um apart for each rail, each bump feeding the mesh across a
-pad-sized area. The sign-off places them 30.72 um apart per rail, 23 by 11 bumps for VDD
-and 23 by 12 for VSS.
-The array's IR-drop sign-off feeds the mesh at those bump positions, so its
-3% budget (0.75% in the lanes and 2.25% at the top) covers the array from the
-bumps down. Drop ahead of the bumps, in the package and the chip's supply, is
-outside that budget.
 
 Scan
 ====
 
-The array has nine scan chains. Chains 0 to 7 (``scan_in[7:0]``,
-``scan_out[7:0]``) are on ``clk`` and chain 8 is on ``ring_clk``. No chain
-mixes clocks. Each chain passes through every lane in order and then
-through a segment of the top's own flip-flops of its clock. ``scan_en`` selects the shift path of
-every scan flip-flop and also enables every clock gate, so it must be high
-for the whole shift. Shift runs at 100 MHz on both clocks.
+The array has nine scan chains, each of which passes through the six lanes
+in order and then through a segment of the top's own flip-flops of its
+clock. No chain mixes clocks.
 
-The scan flip-flops have only an inverting output, so each chain inverts its
-data once per flip-flop. The chip's pattern generation must take each
-chain's polarity from its length in the hand-off netlist. Only the shift
-mode is timed. Capture timing with ``scan_en`` switching is not analysed.
+.. list-table::
+   :header-rows: 1
 
-Open items
-==========
+   * - chain
+     - clock
+     - flip-flops
+     - of which in each lane
+     - in the top's segment
+     - data at ``scan_out``
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 12,510
+     - 1,837
+     - 1,488
+     - as shifted in
+   * - 1, 3, 5, 7
+     - ``clk``
+     - 12,511
+     - 1,837
+     - 1,489
+     - inverted
+   * - 8
+     - ``ring_clk``
+     - 1,291
+     - 207
+     - 49
+     - inverted
 
-The array is not yet signed off. The open items are listed in the "Status"
-section of *SPLIT_PART tokenizer array*, the repository's overview.
+The lengths are those of the routed netlists, and a pattern shifts through
+every chain (release-03, ``make checks``). The scan flip-flops have only an
+inverting output, so each chain inverts its data once per flip-flop, and
+pattern generation takes each chain's polarity from its length in the
+hand-off netlist.
+
+Shift runs at 100 MHz on both clocks, with 2.0 ns budgets at ``scan_in``
+and ``scan_out``. At that rate the top's shift paths meet setup with
+1,728.5 ps at SS and hold with 16.1 ps at FF (release-03).
+
+``scan_en`` selects the shift path of every scan flip-flop and also
+enables every clock gate, so it must be high for the whole shift. It has no
+timing budget of its own, because both modes hold it by case analysis, and
+it must settle before the first shift edge. Its tree takes 3,090.4 ps at
+SS and 1,447.2 ps at FF from the pin to the farthest flip-flop, in lane 3
+(handoff-01, timed flat). Its delay to the top's own flip-flops is as short
+as 110.9 ps at SS, which is less than their clock insertion, so
+``scan_en`` must not change close after a clock edge either. The chip
+should therefore switch ``scan_en`` only while both clocks are stopped, and
+start shifting at least 3.1 ns after it has reached the pin. There is no
+capture mode, so capture timing with ``scan_en`` switching is not analysed.
+
+Hand-off views
+==============
+
+``make handoff`` builds both levels' views from the routed layouts into
+``build/handoff/tok_array/`` and ``build/handoff/tok_lane/``, the lane's
+first because the top is built against them. The chip needs only the
+``tok_array`` set. The lane's set is the one that the top was built and
+signed off with (release-03), and it is kept for a flat run. Each Liberty
+view and SPEF is written in a session with one corner loaded, and each SDC
+in a session of its own mode, all from constraints with no driving cell on
+any port (``PORT_DRIVERS=0``).
+
+The views of run handoff-01 were written from the layouts of release-02
+(lane, commit 0c5703a) and release-03 (top, commit 153e66b). Every view
+that the release runs had also written came out byte for byte equal to
+theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view (in ``build/handoff/tok_array/``)
+     - for
+     - made by
+     - read back in handoff-01
+   * - ``tok_array.gds``
+     - the layout, with the six lanes' GDS merged in and the RAMs as empty
+       cells
+     - release-03, commit 153e66b
+     - merged into a chip of four arrays: 2,889 pin labels for 2,889 LEF
+       pins, the outline equal to the LEF's
+   * - ``tok_array.lef``
+     - placement and routing at the chip, open on M1 to M5 over the
+       keep-out
+     - handoff-01, layout of commit 153e66b
+     - four arrays placed and their ring routed with 0 router violations
+   * - ``tok_array_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the chip's timing, one corner each
+     - handoff-01, layout of commit 153e66b
+     - the ring link between two arrays timed at SS and FF; minimum
+       ``clk`` period 1,032.6 ps at SS
+   * - ``tok_array.v``
+     - the final netlist with scan, for the chip's flat runs and pattern
+       generation
+     - handoff-01, layout of commit 153e66b
+     - timed with its SPEF and the lanes' Liberty views
+   * - ``tok_array_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the array's extracted parasitics, one corner each
+     - handoff-01, layout of commit 153e66b
+     - every net annotated except the lanes' six ``off_tkeep[0]`` outputs,
+       which the top leaves open
+   * - ``tok_array_func.sdc``, ``tok_array_shift.sdc``
+     - the constraints of each mode as the timer reads them on the routed
+       array, the port budgets tied to the register at the mean arrival
+     - handoff-01, layout of commit 153e66b
+     - setup +143.4 ps at SS, hold +12.1 ps at FF in func, as in the table
+       below
+   * - ``../tok_lane/``: the lane's GDS, LEF, Liberty, netlist, SPEF and
+       SDC, named as above
+     - the lane's views that the top was built and signed off with, for a
+       flat run. The lane's own timing through its RAMs rests on their
+       typical models.
+     - handoff-01, layout of release-02 (commit 0c5703a)
+     - the LEF under the routed top's DEF, the Liberty in the top's timing,
+       the netlist and SPEF timed alone (run record *Hand-off views read
+       back*)
+
+Read back with the lanes' Liberty views, the top's netlist and SPEF give
+the same setup slack as the flat timing of both levels' netlists
+(handoff-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing of the top, func
+     - setup at SS
+     - hold at FF
+   * - flat, both levels' netlists (``make check-flat-timing``)
+     - +143.4 ps
+     - +12.7 ps
+   * - hand-off views, constraints with drivers at the ports
+     - +143.4 ps
+     - +16.2 ps
+   * - hand-off views and hand-off SDC, no drivers
+     - +143.4 ps
+     - +12.1 ps
+   * - sign-off, release-03
+     - +143.9 ps
+     - +16.1 ps
+
+On the views the hold at FF reads 3.5 ps better than flat, within the 4 to
+6 ps that the top's routed hold repair keeps in hand for timing across the
+hierarchy. A chip timing run on the views should keep the same margin.
+Without drivers at the ports the worst hold is a stream input at the pin,
+which the chip's drivers relieve (see "Port budgets").
+
+The RAMs inside the lanes have typical models only, derated by 10% at
+every corner, so every timing figure through a RAM, the lane's own slack
+and minimum period included, and the RAMs' 21.6 mW of each lane's power
+are estimates. The RAMs also have no layout, so they stand as empty cells
+in the GDS. The lane's Liberty view was written with ``scan_en`` held by
+case analysis and has no arc from that pin, so a chip timing run on the
+views does not see ``scan_en`` inside the lanes. The flat figure under
+"Scan" does.
+
+Open items and known weaknesses
+===============================
+
+The array is not signed off. Its whole run release-03 failed on the first
+three items below, which ``signoff/pending`` lists with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+     - state
+   * - DRC rule M4.W.3 over the lanes' RAMs
+     - 7,348 markers, every one over a RAM of a lane
+     - release-03
+     - a fault of the sign-off tool, which does not take the RAMs inside
+       the lane's GDS as their LEF pins. ``make check-drc-rams`` stands in.
+   * - DRC rule M4.S.2 at the west lanes' edge
+     - 4 markers, 36 nm against 40 nm, at x 11.905 um
+     - release-03
+     - a fault of the layout, not fixed: the lane's abstract opens the
+       track beside each input pin
+   * - slew of ``scan_en`` at the value merge's clock gates
+     - 4 pins 3 to 8 ps over 0.32 ns at SS
+     - release-03
+     - repaired in commit ae9c194, after which electrical passed 13 of 13
+       (top-eco-check). That layout has had no DRC or whole run.
+   * - the sensor's connections out of the keep-out
+     - the keep-out enclosed on M1 to M5, no channel reserved
+     - handoff-01
+     - to be agreed with the chip team before the top is routed again
+   * - reach of one ring
+     - 16 nodes, two arrays and two nodes
+     - handoff-01
+     - the four arrays stand on two rings of two
+   * - uncontended latency
+     - 24 cycles against a limit of 24, the lane's share 20 cycles after an
+       input gap
+     - release-03
+     - no margin left
+   * - hold buffers at the top
+     - 14,359, most on the stream inputs
+     - release-03
+     - the inputs' hold budget counts from a register near the mean
+       arrival, which gets no credit for the trunk it shares with the
+       input stage
+   * - feed model of the drop figures
+     - VDD and VSS bumps about 4.5 um apart
+     - release-03
+     - to be replaced by the new bump map (see "Power")
+   * - RAM models
+     - typical only, 10% derate
+     - release-02, release-03
+     - timing and power through the RAMs are estimates
+   * - ``scan_en`` inside the lanes' Liberty
+     - no arc
+     - handoff-01
+     - timed flat only (see "Scan")
+   * - surviving mutants
+     - 1 in the lane, 3 in the top
+     - release-02, release-03
+     - none changes a port's behaviour that the specification fixes
+   * - equivalence on a faulty netlist
+     - ends without an answer, not a counterexample
+     - run record *Own checks on bad inputs*
+     - it still fails there
+   * - CI's early run of the top
+     - takes the synthesized netlist
+     - CI
+     - the placed lane's single timing view is typical-only

@@ -711,9 +711,16 @@ only the ``scan_out`` ports are rewired. In the RTL the lane's
 enable of every clock gate, so the gated registers shift. It gets its own
 buffer tree. In ``func`` it is held at 0 by case analysis, because the
 functional paths are timed with the scan multiplexers in their functional
-position. In ``shift`` it is held at 1, which times the shift paths on the
-10 ns clocks. There is no capture mode, so capture timing with ``scan_en``
-switching is not analysed.
+position. In ``shift`` it is a data input on ``clk`` with the scan ports'
+budget, 2.0 ns late and 0 ns early from the mean clock arrival. That leaves
+the tree 7.9 ns of the 10 ns shift cycle after the flops' setup and the
+uncertainty, and makes it meet the early edge with hold repair like any other
+input. Because it is timed, every stage of the flow builds, repairs and times
+the tree in both modes, and the clocks through the clock gates, which a held
+test enable would stop in the timer, reach the gated flops in ``shift``.
+Chain 8's flops on ``ring_clk`` take ``scan_en`` from ``clk`` as well, since
+both clocks come from the tester at the same rate in this mode. There is no
+capture mode, so capture timing with ``scan_en`` switching is not analysed.
 
 Power
 =====
@@ -865,8 +872,14 @@ the reset source adjoins the south edge.
      - 2.0 / 0 ns
      - 2.0 / 0 ns
      - 7.97 ns
+   * - ``scan_en`` (``shift``)
+     - ``clk``, 10 ns
+     - 2.0 / 0 ns
+     -
+     - 7.97 ns
 
-``scan_en`` is held by case analysis in both modes. In the SDC every input,
+``scan_en`` is held at 0 by case analysis in ``func`` and has the budget of
+``scan_in`` on ``clk`` in ``shift`` (see "Scan"). In the SDC every input,
 the two clocks included, is driven by ``BUFx4_ASAP7_75t_R`` (RVT), and every
 output drives 5 fF at the lane's ports and 10 fF at the top's. The timing
 views are the exception. They are written with no driving cell on any port,

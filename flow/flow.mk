@@ -1,7 +1,9 @@
 # Layout stages of tok_lane and tok_array
 
 lane_DIR := $(LANE_DIR)
-lane_ENV := DESIGN=tok_lane NETLIST=$(LANE_DIR)/synth.v SDC_FILE=constraints/tok_lane.func.sdc
+LANE_SDC := constraints/tok_lane.func.sdc constraints/tok_lane.shift.sdc constraints/tok_lane.common.sdc
+lane_ENV := DESIGN=tok_lane NETLIST=$(LANE_DIR)/synth.v SDC_FILE=constraints/tok_lane.func.sdc \
+  SHIFT_SDC_FILE=constraints/tok_lane.shift.sdc
 
 # The top takes the routed lane's views once they are handed off, and the placed lane's abstract until
 # then. Figures from the abstract are estimates: it has no clock tree, so its insertion delay is zero.
@@ -12,6 +14,7 @@ top_lane_lib = $(or $(wildcard $(TOP_LANE_VIEWS)/tok_lane_$(1).lib),$(TOP_LANE_V
 
 top_DIR := $(TOP_DIR)
 top_ENV := DESIGN=tok_array NETLIST=$(TOP_DIR)/synth.v SDC_FILE=constraints/tok_array.func.sdc \
+  SHIFT_SDC_FILE=constraints/tok_array.shift.sdc \
   BLOCK_LEFS=$(TOP_LANE_LEF) BLOCK_LIBS=$(call top_lane_lib,ss) \
   BLOCK_LIBS_SS=$(call top_lane_lib,ss) BLOCK_LIBS_TT=$(call top_lane_lib,tt) BLOCK_LIBS_FF=$(call top_lane_lib,ff) \
   PNR_HOOKS=$(TOP_PNR_HOOKS)
@@ -30,7 +33,7 @@ endef
 # input changes, and writes name.odb, name.def and logs/name.log.
 define stage
 $$($(1)_DIR)/$(2).stamp: FORCE $(4) $(5)
-	@$$(STAMP) $$@ $(3) $(4) $(5) flow/common/open.tcl flow/$(1)/config.mk $$(BUILD)/platform/asap7.stamp
+	@$$(STAMP) $$@ $(3) $(4) $(5) flow/common/open.tcl flow/common/modes.tcl flow/$(1)/config.mk $$(BUILD)/platform/asap7.stamp
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	$$(call run,$(1),$(2),$(3),$(filter %.odb,$(4)))
@@ -42,9 +45,9 @@ $(eval $(call stage,lane,2_1_floorplan,flow/lane/floorplan.tcl,$(LANE_DIR)/synth
 $(eval $(call stage,lane,2_2_scan_swap,flow/common/scan_swap.tcl,$(LANE_DIR)/2_1_floorplan.odb,))
 $(eval $(call stage,lane,2_3_pdn,flow/lane/pdn.tcl,$(LANE_DIR)/2_2_scan_swap.odb,))
 $(eval $(call stage,lane,2_4_pins,flow/lane/pins.tcl,$(LANE_DIR)/2_3_pdn.odb,flow/common/south_track.tcl))
-$(eval $(call stage,lane,3_1_global_place,flow/common/global_place.tcl,$(LANE_DIR)/2_4_pins.odb,constraints/tok_lane.func.sdc constraints/tok_lane.common.sdc))
+$(eval $(call stage,lane,3_1_global_place,flow/common/global_place.tcl,$(LANE_DIR)/2_4_pins.odb,$(LANE_SDC)))
 $(eval $(call stage,lane,3_2_scan_stitch,flow/common/scan_stitch.tcl,$(LANE_DIR)/3_1_global_place.odb,flow/common/south_track.tcl))
-$(eval $(call stage,lane,3_3_place,flow/common/detail_place.tcl,$(LANE_DIR)/3_2_scan_stitch.odb,constraints/tok_lane.func.sdc constraints/tok_lane.common.sdc))
+$(eval $(call stage,lane,3_3_place,flow/common/detail_place.tcl,$(LANE_DIR)/3_2_scan_stitch.odb,$(LANE_SDC)))
 
 # views of the placed lane for the top: abstract LEF and slow-corner timing model
 $(LANE_DIR)/4_views.stamp: FORCE $(LANE_DIR)/3_3_place.odb
@@ -66,7 +69,7 @@ TOP_LANE_FILES := $(TOP_LANE_LEF) $(call top_lane_lib,ss) $(call top_lane_lib,ff
 $(TOP_DIR)/lane_views.stamp: FORCE
 	@$(STAMP) $@ $(TOP_LANE_FILES)
 
-TOP_SDC := constraints/tok_array.func.sdc constraints/tok_array.common.sdc
+TOP_SDC := constraints/tok_array.func.sdc constraints/tok_array.shift.sdc constraints/tok_array.common.sdc
 $(eval $(call stage,top,2_1_floorplan,flow/top/floorplan.tcl,$(TOP_DIR)/synth.v,$(TOP_DIR)/lane_views.stamp $(TOP_PNR_HOOKS)))
 $(eval $(call stage,top,2_2_scan_swap,flow/common/scan_swap.tcl,$(TOP_DIR)/2_1_floorplan.odb,))
 $(eval $(call stage,top,2_3_pdn,flow/top/pdn.tcl,$(TOP_DIR)/2_2_scan_swap.odb,))
@@ -119,7 +122,6 @@ check-floorplan: $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/tok_lane.lef $(TOP_DIR)/3
 .PHONY: check-floorplan
 
 # lane, from the clock tree to GDS
-LANE_SDC := constraints/tok_lane.func.sdc constraints/tok_lane.common.sdc
 LANE_LATE := flow/common/open_corners.tcl $(LANE_SDC)
 
 $(eval $(call stage,lane,4_1_cts,flow/common/cts.tcl,$(LANE_DIR)/3_3_place.odb,$(LANE_LATE)))
@@ -144,18 +146,21 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(LANE_DIR)/final.def flow/common/m
 
 route-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.v
 
-# Hand-off views of a routed level: abstract, netlist, SDC, and a Liberty view and SPEF for each corner,
-# each corner's timing in a session of its own with no driving cell on any port. Like the stages,
-# each view reruns when the content of its inputs changes, through a stamp in the level's build folder.
+# Hand-off views of a routed level: abstract and netlist, a Liberty view and SPEF for each corner, and
+# an SDC for each mode. Each corner and each mode is written in a session of its own, with no driving
+# cell on any port. Like the stages, each view reruns when the content of its inputs changes, through a
+# stamp in the level's build folder.
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_PLATFORM := flow/common/open.tcl flow/common/open_corners.tcl $(BUILD)/platform/asap7.stamp
+HANDOFF_MODES := func shift
+HANDOFF_PLATFORM := flow/common/open.tcl flow/common/open_corners.tcl flow/common/modes.tcl $(BUILD)/platform/asap7.stamp
 
 # $(call handoff,level,design,hand-off folder,abstract post-processing command,its inputs), then
-# $(call handoff_corner,level,design,hand-off folder,corner) for each corner
+# $(call handoff_corner,level,design,hand-off folder,corner) for each corner and
+# $(call handoff_mode,level,design,hand-off folder,mode) for each mode
 define handoff
 $$($(1)_DIR)/handoff_abstract.stamp: FORCE $$($(1)_DIR)/final.odb
 	@$$(STAMP) $$@ flow/common/handoff_abstract.tcl $(5) $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
-	  $$($(1)_SDC) $(HANDOFF_PLATFORM) --setting "$$($(1)_HANDOFF_BLOAT)"
+	  $(HANDOFF_PLATFORM) --setting "$$($(1)_HANDOFF_BLOAT)"
 
 $(3)/$(2).lef: private export HANDOFF_DIR := $(3)
 $(3)/$(2).lef: private export HANDOFF_LEF_BLOAT := $$($(1)_HANDOFF_BLOAT)
@@ -163,7 +168,7 @@ $(3)/$(2).lef: $$($(1)_DIR)/handoff_abstract.stamp
 	$$(call run,$(1),handoff_abstract,flow/common/handoff_abstract.tcl,$$($(1)_DIR)/final.odb)
 	$(4)
 
-$(3)/$(2).v $(3)/$(2).sdc: $(3)/$(2).lef
+$(3)/$(2).v: $(3)/$(2).lef
 	@test -f $$@
 endef
 
@@ -175,6 +180,7 @@ $$($(1)_DIR)/handoff_$(4).stamp: FORCE $$($(1)_DIR)/final.odb
 $(3)/$(2)_$(4).lib: private export HANDOFF_DIR := $(3)
 $(3)/$(2)_$(4).lib: private export CORNERS := $(4)
 $(3)/$(2)_$(4).lib: private export PORT_DRIVERS := 0
+$(3)/$(2)_$(4).lib: private export SINGLE_MODE := 1
 $(3)/$(2)_$(4).lib: $$($(1)_DIR)/handoff_$(4).stamp
 	$$(call run,$(1),handoff_$(4),flow/common/handoff_timing.tcl,$$($(1)_DIR)/final.odb)
 
@@ -182,8 +188,26 @@ $(3)/$(2)_$(4).spef: $(3)/$(2)_$(4).lib
 	@test -f $$@
 endef
 
-handoff_views = $(1)/$(2).lef $(1)/$(2).v $(1)/$(2).sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef)
+# The mode's constraints as read on the routed level, the port budgets tied to the register that stands
+# at the mean clock arrival
+define handoff_mode
+$$($(1)_DIR)/handoff_$(4)_sdc.stamp: FORCE $$($(1)_DIR)/final.odb
+	@$$(STAMP) $$@ flow/common/handoff_sdc.tcl $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
+	  constraints/$(2).$(4).sdc constraints/$(2).common.sdc $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS)
+
+$(3)/$(2)_$(4).sdc: private export HANDOFF_DIR := $(3)
+$(3)/$(2)_$(4).sdc: private export HANDOFF_MODE := $(4)
+$(3)/$(2)_$(4).sdc: private export HANDOFF_SDC := constraints/$(2).$(4).sdc
+$(3)/$(2)_$(4).sdc: private export CORNERS := ss
+$(3)/$(2)_$(4).sdc: private export PORT_DRIVERS := 0
+$(3)/$(2)_$(4).sdc: private export SINGLE_MODE := 1
+$(3)/$(2)_$(4).sdc: $$($(1)_DIR)/handoff_$(4)_sdc.stamp
+	$$(call run,$(1),handoff_$(4)_sdc,flow/common/handoff_sdc.tcl,$$($(1)_DIR)/final.odb)
+endef
+
+handoff_views = $(1)/$(2).lef $(1)/$(2).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc)
 
 # The lane's abstract closes every layer that the lane uses over the whole lane, its edge pins included,
 # and the array's router would then meet each pin inside an obstruction, so a window is opened around
@@ -193,6 +217,7 @@ lane_SDC := $(LANE_SDC)
 lane_HANDOFF_BLOAT := 1
 $(eval $(call handoff,lane,tok_lane,$(HANDOFF_DIR),python3 flow/lane/open_pins.py $$@,flow/lane/open_pins.py))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,lane,tok_lane,$(HANDOFF_DIR),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,lane,tok_lane,$(HANDOFF_DIR),$(mode))))
 
 $(HANDOFF_DIR)/tok_lane.gds: $(LANE_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -211,6 +236,7 @@ top_HANDOFF_VIEWS := $(TOP_DIR)/lane_views.stamp
 $(eval $(call handoff,top,tok_array,$(TOP_HANDOFF_DIR),python3 flow/top/open_keepout.py $$@ $(TOP_DIR)/final.def,\
   flow/top/open_keepout.py flow/top/check_keepout.py $(TOP_DIR)/final.def $(TOP_DIR)/lane_views.stamp))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,top,tok_array,$(TOP_HANDOFF_DIR),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,top,tok_array,$(TOP_HANDOFF_DIR),$(mode))))
 
 $(TOP_HANDOFF_DIR)/tok_array.gds: $(TOP_DIR)/final.gds
 	@mkdir -p $(@D)

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/open_corners.tcl
 
-read_sdc $::env(SDC_FILE)
+read_modes
 source $SETRC_TCL
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set dont_use [lmap cell $DONT_USE_CELLS {expr {$cell eq "SDF*" ? "SDFL*" : $cell}}]

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 
-read_sdc $::env(SDC_FILE)
+read_modes
 source $SETRC_TCL
 
 # Repair may resize the scan flops within SDFH, while SDFL, the falling-edge

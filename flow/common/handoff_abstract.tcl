@@ -1,4 +1,4 @@
-# Hand-off: abstract, netlist and constraints of a routed level
+# Hand-off: abstract and netlist of a routed level
 
 source $::env(FLOW_DIR)/common/open_corners.tcl
 
@@ -18,7 +18,3 @@ if {[info exists ::env(HANDOFF_LEF_BLOAT)] && $::env(HANDOFF_LEF_BLOAT)} {
 
 set physical_only [concat $FILL_CELLS [list $TAP_CELL]]
 write_verilog -remove_cells $physical_only $handoff/$design.v
-
-source $SETRC_TCL
-read_tree_constraints
-write_sdc -map_hpins $handoff/$design.sdc

@@ -23,14 +23,15 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 
 # Slow corner only: every stage up to placement is judged at SS.
-foreach lib [concat $LIB_SS $MACRO_LIBS] {
+set libraries [concat $LIB_SS $MACRO_LIBS]
+if {[info exists ::env(BLOCK_LIBS)]} {
+  lappend libraries {*}$::env(BLOCK_LIBS)
+}
+foreach lib $libraries {
   read_liberty $lib
 }
-if {[info exists ::env(BLOCK_LIBS)]} {
-  foreach lib $::env(BLOCK_LIBS) {
-    read_liberty $lib
-  }
-}
+set scene_libraries [dict create ss $libraries]
+source $::env(FLOW_DIR)/common/modes.tcl
 
 if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
   read_db $::env(STAGE_INPUT)

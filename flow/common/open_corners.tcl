@@ -26,18 +26,19 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 # derate in the SDC covers the difference.
 set corners [string tolower $::env(CORNERS)]
 define_corners {*}$corners
+set scene_libraries [dict create]
 foreach corner $corners {
-  set libs [set LIB_[string toupper $corner]]
-  foreach lib [concat $libs $MACRO_LIBS] {
-    read_liberty -corner $corner $lib
-  }
+  set libraries [concat [set LIB_[string toupper $corner]] $MACRO_LIBS]
   set block_libs BLOCK_LIBS_[string toupper $corner]
   if {[info exists ::env($block_libs)]} {
-    foreach lib $::env($block_libs) {
-      read_liberty -corner $corner $lib
-    }
+    lappend libraries {*}$::env($block_libs)
   }
+  foreach lib $libraries {
+    read_liberty -corner $corner $lib
+  }
+  dict set scene_libraries $corner $libraries
 }
+source $::env(FLOW_DIR)/common/modes.tcl
 
 read_db $::env(STAGE_INPUT)
 
@@ -47,18 +48,34 @@ set dbu [$block getDbUnitsPerMicron]
 # Constraints of a built tree
 # Port budgets count from the tree's mean arrival, so the SDC is read once the
 # tree exists, and again whenever it changes.
+# A hand-off view is written from SDC_FILE's mode alone (SINGLE_MODE).
 proc read_tree_constraints {} {
   set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  if {[info exists ::env(SINGLE_MODE)] && $::env(SINGLE_MODE)} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    return
+  }
+  read_modes
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
 }
 
-# Worst slack of each corner, setup and hold
+# Worst slack of each scene, setup and hold
 proc report_corner_slacks {} {
-  foreach corner $::corners {
+  set scenes $::corners
+  if {[info exists ::shift_scenes]} {
+    lappend scenes {*}$::shift_scenes
+  }
+  foreach scene $scenes {
     foreach side {max min} {
-      puts "$corner $side:"
-      report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
+      puts "$scene $side:"
+      report_checks -path_delay $side -scenes $scene -format slack_only -digits 1
     }
+  }
+  if {[info exists ::shift_scenes]} {
+    report_scan_enable
   }
 }

@@ -35,15 +35,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# A level that sets ROUTED_SLEW_MARGIN also mends slew on the extracted
-# wires. The constraints hold scan_en at 0, and the timer then gives the
-# scan_en tree no slew at all, although it switches in every shift, so
-# scan_en is freed for this repair.
+# A level that sets ROUTED_SLEW_MARGIN also mends slew on the extracted wires.
 global_route -start_incremental
 if {[info exists ::env(ROUTED_SLEW_MARGIN)]} {
-  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
-  set_case_analysis 0 [get_ports scan_en]
 }
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 detailed_placement

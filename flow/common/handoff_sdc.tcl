@@ -1,0 +1,18 @@
+# Hand-off: constraints of a routed level in one mode
+
+source $::env(FLOW_DIR)/common/open_corners.tcl
+
+set design $::env(DESIGN)
+set mode $::env(HANDOFF_MODE)
+set handoff $::env(HANDOFF_DIR)
+file mkdir $handoff
+
+# Like the timing views, the constraints are written with no driving cell on
+# any port, so that the chip's own drivers take the place of the budgets'.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+  error "hand-off constraints need PORT_DRIVERS=0"
+}
+set ::env(SDC_FILE) $::env(HANDOFF_SDC)
+source $SETRC_TCL
+read_tree_constraints
+write_sdc -map_hpins $handoff/${design}_$mode.sdc
