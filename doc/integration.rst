@@ -260,15 +260,22 @@ nine RAMs (release-02). The array draws 248.0 mW with its six lanes
 (release-03), so the four copies need about 0.99 W. The RAMs' power is an
 estimate (see "Hand-off views").
 
-**Bump pitch and feed model (to be completed with the new bump map).**
-*The drop figures above assume the feed model of release-03: one bump per
-rail where an M9 strap of that rail crosses every third of its M8 straps,
-30.72 um apart per rail (23 by 11 for VDD, 23 by 12 for VSS with one more
-row at the north edge), each feeding its M9 strap across a 12 um pad. In
-that model the VDD and VSS bumps stand about 4.5 um apart, closer than a
-real bump map would put them. The drop ahead of the bumps, in the package
-and the chip's supply, is outside the 3%. This paragraph is to be replaced
-with the pitch and feed model of the new bump map and the drop it gives.*
+The mesh is fed from one checkerboard of bump sites 30.72 um apart in x and
+in y, VDD and VSS alternating in both directions. There are 23 columns from
+x 5.6 to 681.44 um and 11 rows from y 5.6 to 312.8 um, with VSS at
+(5.6, 5.6) um, which gives 126 VDD and 127 VSS bumps. Each site lies midway
+between the VDD and VSS straps of an M9 pair (3.2 um apart) and of an M8
+pair, so the strap of either rail passes 1.6 um from the site's centre. The
+bumps of one rail stand 43.4 um apart on the diagonals and 61.44 um apart
+along a row or a column. That is a micro-bump pitch, for a stacked die or an
+interposer. A coarser map needs a stronger M8 and M9 mesh: at 61.44 um the
+top's drop read 3.68% and 3.81% with 12 um pads (run top-bump-trials).
+
+In the IR sign-off each bump is a 12 um pad on its own rail's M9 strap,
+taken as ideal sources at the supply 1 um apart along the strap over the
+pad's length, centred on the site, so that each pad spans one M8 crossing of
+its rail. The 3% budget therefore covers the array from the bumps down. Drop
+ahead of the bumps, in the package and the chip's supply, is outside it.
 
 Clocks
 ======
@@ -785,10 +792,10 @@ three items below, which ``signoff/pending`` lists with their figures.
      - the inputs' hold budget counts from a register near the mean
        arrival, which gets no credit for the trunk it shares with the
        input stage
-   * - feed model of the drop figures
-     - VDD and VSS bumps about 4.5 um apart
-     - release-03
-     - to be replaced by the new bump map (see "Power")
+   * - bump pitch
+     - 30.72 um checkerboard, VSS drop 2.17% against 2.25%
+     - top-bump-ir
+     - a micro-bump pitch; a coarser map needs a stronger mesh
    * - RAM models
      - typical only, 10% derate
      - release-02, release-03

@@ -731,8 +731,11 @@ for each net, landing on the lanes' M6 pins, and an M8 and M9 mesh above
 them. The M7 pitch is set by the drop along the lanes' M6 pins between two
 landings: at 19.2 um, and with the lane's power from its sustained workload,
 the top's drop was 2.35% on VSS. The
-mesh is fed from bumps on M9, at most 35 um apart for each rail, each fed
-across a pad-sized area.
+mesh is fed from bumps on M9 on one checkerboard of sites 30.72 um apart in
+x and y, VDD and VSS alternating, each site midway between the two rails'
+straps. The bumps of one rail stand 43.4 um apart on the diagonals, and each
+is modelled as a 12 um pad on its own rail's M9 strap (run record *Bumps on
+one checkerboard*).
 
 The static drop allowed per rail is 3%, shared as 0.75% in the lane and
 2.25% at the top because the two drops add. The lane's own sign-off feeds its

@@ -52,3 +52,7 @@ flow-modes-01,2026-12-23,both,route-lane route-top with both modes in every stag
 flow-modes-01-lane,2026-12-23,tok_lane,signoff --only slack electrical sdc constrained exceptions clocks,141.6,0,3.8,,,,19a96bb,slack electrical clocks sdc pass; constrained and exceptions fail on scan_en timed on both clocks with false paths between them
 flow-modes-02-lane,2026-12-23,tok_lane,signoff --only sdc constrained exceptions,,,,,,,19a96bb,scan_en on clk with a 9850 ps bound into ring_clk: all three pass
 flow-modes-02-top,2026-12-23,tok_array,signoff --only slack electrical,66.0,0,15.4,,,,19a96bb,slack pass (shift setup 7.09 ns); electrical passes every item; pending slew row now stale and removed
+top-bump-trials,2026-12-23,tok_array,sign-off's ir script alone (trial),,,,,,,19a96bb,release-03 layout and power; checkerboard 30.72 um pad 12: 1.96% 2.16%; pad 15: 1.77% 2.14%; 61.44 um pad 12: 3.68% 3.81%; pad 24: 2.91% 3.14%
+top-bump-ir,2026-12-23,tok_array,signoff --only power ir,,,,,,,19a96bb,checkerboard bump map 30.72 um (uncommitted on 19a96bb); 248.0 mW; ir 1.97% VDD 2.17% VSS; IR sum 2.46%
+ci-09,2026-12-23,both,CI on a clean clone,,,,,,,19a96bb,sign-off runs at -j 12 (uncommitted on 19a96bb); passed in 33 min with the machine at load 9 to 35 (mean 24) from other runs; 3.2 cores on average
+ci-10,2026-12-23,both,CI on a clean clone,,,,,,,19a96bb,sign-off runs at -j 12 (uncommitted on 19a96bb); passed in 18 min at load 6 to 20 (mean 11.7) beside other runs; same checks as ci-08

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the array's bump feed points for sign-off's [power] table, spread along each rail's M9 strap under a pad."""
+"""Print the array's bump feed points for sign-off's [power] table: VDD and VSS bumps on one checkerboard."""
 
 import argparse
 import re
@@ -24,65 +24,78 @@ def stripes(text, layer):
     return found
 
 
+def pairs(found, layer):
+    """[(middle, {net: centre})] of the VDD and VSS straps that run side by side on a layer."""
+    power = sorted({centre for centre, _, _ in found.get("VDD", [])})
+    ground = sorted({centre for centre, _, _ in found.get("VSS", [])})
+    if not power or not ground:
+        sys.exit(f"no {layer} stripes of VDD and VSS")
+    paired = []
+    for centre in power:
+        nearest = min(ground, key=lambda other: abs(other - centre))
+        paired.append(((centre + nearest) // 2, {"VDD": centre, "VSS": nearest}))
+    return paired
+
+
+def every(paired, pitch, low, high, name):
+    """Every n-th of the pairs, n set by the bump pitch, the set centred between low and high."""
+    period = paired[1][0] - paired[0][0]
+    if any(b[0] - a[0] != period for a, b in zip(paired, paired[1:])):
+        sys.exit(f"the {name} straps are not evenly spaced")
+    step = round(pitch / period)
+    if step < 1 or step * period != pitch:
+        sys.exit(f"a bump pitch of {pitch / 1000} um is no whole multiple of the {name} pitch {period / 1000} um")
+    choices = [paired[start::step] for start in range(step)]
+    return max(choices, key=lambda chosen: (len(chosen), -abs((chosen[0][0] - low) - (high - chosen[-1][0]))))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="the array's DEF with its power grid")
-    parser.add_argument("--max-pitch", type=float, default=35.0, help="largest bump spacing along a rail, um")
-    parser.add_argument("--pad", type=float, default=12.0, help="bump pad width, um")
+    parser.add_argument("--pitch", type=float, default=30.72, help="bump pitch in both directions, um")
+    parser.add_argument("--pad", type=float, default=12.0, help="length of M9 strap under a bump pad, um")
     parser.add_argument("--step", type=float, default=1.0, help="feed point spacing under a pad, um")
+    parser.add_argument("--corner", choices=("VDD", "VSS"), default="VSS", help="rail of the south-west bump")
     args = parser.parse_args()
 
     text = args.def_file.read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (\d+) (\d+) \)", text).groups()]
     upright = stripes(text, "M9")
     across = stripes(text, "M8")
+    pitch = round(args.pitch * units)
 
-    lines = []
+    # Bump sites
+    # A site stands between a VDD and a VSS strap on M9 and between a VDD and
+    # a VSS strap on M8, so that whichever rail it takes, its pad spans that
+    # rail's M9 strap and one of its M8 crossings.
+    columns = every(pairs(upright, "M9"), pitch, die[0], die[2], "M9")
+    rows = every(pairs(across, "M8"), pitch, die[1], die[3], "M8")
+    spans = {net: {centre: (low, high) for centre, low, high in upright[net]} for net in ("VDD", "VSS")}
+
+    # Checkerboard
+    # A pad feeds its strap over its whole length, since a single point would
+    # put the whole current of a bump through one strap section.
+    steps = round(args.pad / args.step)
+    offsets = [(index - steps / 2) * args.step * units for index in range(steps + 1)]
+    other = {"VDD": "VSS", "VSS": "VDD"}
+    points = {"VDD": [], "VSS": []}
+    bumps = {"VDD": 0, "VSS": 0}
+    for column_index, (_, column) in enumerate(columns):
+        for row_index, (y, _) in enumerate(rows):
+            net = args.corner if (column_index + row_index) % 2 == 0 else other[args.corner]
+            x = column[net]
+            low, high = spans[net][x]
+            bumps[net] += 1
+            points[net] += [(x, y + offset) for offset in offsets if low <= y + offset <= high]
+
+    print(f"# {len(columns)} x {len(rows)} sites {args.pitch:.2f} um apart, "
+          f"x {columns[0][0] / units:.2f} to {columns[-1][0] / units:.2f}, "
+          f"y {rows[0][0] / units:.2f} to {rows[-1][0] / units:.2f}", file=sys.stderr)
     for net in ("VDD", "VSS"):
-        xs = sorted({centre for centre, _, _ in upright.get(net, [])})
-        ys = sorted({centre for centre, _, _ in across.get(net, [])})
-        if not xs or not ys:
-            sys.exit(f"{args.def_file}: no M9 or M8 stripes of {net}")
-
-        # M8 may run denser than the bumps: a bump row goes on the furthest M8
-        # strap within the limit of the last row, and on the last strap where
-        # the final row would stand too far from the edge.
-        rows = [ys[0]]
-        for index, centre in enumerate(ys[1:], start=1):
-            following = ys[index + 1] if index + 1 < len(ys) else None
-            if following is None or following - rows[-1] > args.max_pitch * units:
-                if centre != rows[-1]:
-                    rows.append(centre)
-        if 2 * (die[3] - rows[-1]) > args.max_pitch * units and rows[-1] != ys[-1]:
-            rows.append(ys[-1])
-        ys = rows
-
-        # The bumps of one rail must lie no further apart than the limit, also
-        # from the die's edges, or the corners of the grid sag.
-        for name, centres, low, high in (("x", xs, die[0], die[2]), ("y", ys, die[1], die[3])):
-            gaps = [b - a for a, b in zip(centres, centres[1:])]
-            edges = [centres[0] - low, high - centres[-1]]
-            widest = max(gaps + [2 * edge for edge in edges]) / units
-            if widest > args.max_pitch:
-                sys.exit(f"{net}: bumps {widest:.2f} um apart in {name}, over {args.max_pitch} um")
-
-        # One bump per crossing of the rail's M9 strap and a bump row's M8 strap. Its pad feeds the
-        # M9 strap over the pad's whole width, not at a single point, which would
-        # put the whole current of a bump through one strap section.
-        steps = round(args.pad / args.step)
-        offsets = [(index - steps / 2) * args.step * units for index in range(steps + 1)]
-        spans = {centre: (low, high) for centre, low, high in upright[net]}
-        points = []
-        for x in xs:
-            low, high = spans[x]
-            for y in ys:
-                points += [f'["M9", {x / units:.3f}, {(y + offset) / units:.3f}]' for offset in offsets
-                           if low <= y + offset <= high]
-        print(f"# {net}: {len(xs)} x {len(ys)} bumps, {(xs[1] - xs[0]) / units:.2f} um apart, "
-              f"{len(points)} feed points", file=sys.stderr)
-        lines.append(f"sources.{net} = [" + ",\n  ".join(points) + "]")
-    print("\n".join(lines))
+        print(f"# {net}: {bumps[net]} bumps, {len(points[net])} feed points", file=sys.stderr)
+        listed = [f'["M9", {x / units:.3f}, {y / units:.3f}]' for x, y in sorted(points[net])]
+        print(f"sources.{net} = [" + ",\n  ".join(listed) + "]")
 
 
 if __name__ == "__main__":
