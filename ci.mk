@@ -2,7 +2,10 @@
 # equivalence of the placed lane, early sign-off of both levels and the floorplan targets
 
 CI_DIR := $(BUILD)/ci
-SIGNOFF_JOBS ?= 4
+
+# The sign-off runs go one after another and hold up CI, while the flows end within the first five
+# minutes, so each run takes most of the 15 cores.
+SIGNOFF_JOBS ?= 12
 
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 .PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top
