@@ -215,7 +215,7 @@ handoff_views = $(1)/$(2).lef $(1)/$(2).v \
 HANDOFF_DIR := $(BUILD)/handoff/tok_lane
 lane_SDC := $(LANE_SDC)
 lane_HANDOFF_BLOAT := 1
-$(eval $(call handoff,lane,tok_lane,$(HANDOFF_DIR),python3 flow/lane/open_pins.py $$@,flow/lane/open_pins.py))
+$(eval $(call handoff,lane,tok_lane,$(HANDOFF_DIR),python3 flow/lane/open_pins.py $$@ --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,flow/lane/open_pins.py))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,lane,tok_lane,$(HANDOFF_DIR),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,lane,tok_lane,$(HANDOFF_DIR),$(mode))))
 

@@ -56,3 +56,5 @@ top-bump-trials,2026-12-23,tok_array,sign-off's ir script alone (trial),,,,,,,19
 top-bump-ir,2026-12-23,tok_array,signoff --only power ir,,,,,,,19a96bb,checkerboard bump map 30.72 um (uncommitted on 19a96bb); 248.0 mW; ir 1.97% VDD 2.17% VSS; IR sum 2.46%
 ci-09,2026-12-23,both,CI on a clean clone,,,,,,,19a96bb,sign-off runs at -j 12 (uncommitted on 19a96bb); passed in 33 min with the machine at load 9 to 35 (mean 24) from other runs; 3.2 cores on average
 ci-10,2026-12-23,both,CI on a clean clone,,,,,,,19a96bb,sign-off runs at -j 12 (uncommitted on 19a96bb); passed in 18 min at load 6 to 20 (mean 11.7) beside other runs; same checks as ci-08
+top-pins-a1,2026-12-23,tok_array,route-top from floorplan with bars beside the lane pins (trial),79.3,0,16.9,,0,,19a96bb,probe: 0 conflicts with lane metal (2 before); detailed route 715 s; scratch build
+top-pins-a2,2026-12-23,tok_array,same at PLACE_SEED 2 (trial),,,,,1417,,19a96bb,detailed route failed; old abstract at seed 2 routed clean (111.2 setup)
