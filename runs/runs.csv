@@ -58,3 +58,6 @@ ci-09,2026-12-23,both,CI on a clean clone,,,,,,,19a96bb,sign-off runs at -j 12 (
 ci-10,2026-12-23,both,CI on a clean clone,,,,,,,19a96bb,sign-off runs at -j 12 (uncommitted on 19a96bb); passed in 18 min at load 6 to 20 (mean 11.7) beside other runs; same checks as ci-08
 top-pins-a1,2026-12-23,tok_array,route-top from floorplan with bars beside the lane pins (trial),79.3,0,16.9,,0,,19a96bb,probe: 0 conflicts with lane metal (2 before); detailed route 715 s; scratch build
 top-pins-a2,2026-12-23,tok_array,same at PLACE_SEED 2 (trial),,,,,1417,,19a96bb,detailed route failed; old abstract at seed 2 routed clean (111.2 setup)
+top-hold-base,2026-12-23,tok_array,route-top with the scripts of 19a96bb (reference for the hold trials),143.4,0,16.2,,0,,19a96bb,14355 hold buffers; reproduces release-03 within 0.5 ps; scratch build
+top-hold-01,2026-12-23,tok_array,route-top with port registers ahead of the mean and hold delay cells (trial),137.6,0,10.7,,0,,19a96bb,1996 hold buffers (14359 before); 40490 cells; signoff --only slack: setup +146.9 hold +10.5; port registers -46.6 to +20.2 ps from the mean at SS; flat hold +10.7; scratch build
+top-trunk-01,2026-12-23,tok_array,cts with a trunk of our own up the middle channel (trial),,,,,,,19a96bb,far gated groups 728 ps after balancing against 548 ps stock; not kept

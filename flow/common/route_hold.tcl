@@ -40,7 +40,18 @@ global_route -start_incremental
 if {[info exists ::env(ROUTED_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
 }
+# A level that names HOLD_CELLS lets this repair use them, and keeps its
+# port buffers as they are, as its earlier repairs do.
+set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+if {$hold_cells ne ""} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  set_dont_touch [get_cells -quiet port_buffer_*]
+}
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+if {$hold_cells ne ""} {
+  unset_dont_touch [get_cells -quiet port_buffer_*]
+  set_dont_use $dont_use
+}
 detailed_placement
 check_placement
 

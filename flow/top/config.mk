@@ -47,14 +47,23 @@ export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
+# The stream inputs' port registers are clocked this far (ps at SS) ahead of the mean arrival.
+export PORT_CLOCK_LEAD = 35
+export PORT_CLOCK_TOLERANCE = 4
 export SCAN_EN_MAX_FANOUT = 32
 export HOLD_MARGIN = 10
+# The kit's hold delay cells, which the platform bars with every *xp* cell, are freed for hold repair alone.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
+# A stream input's port buffer becomes a delay cell while setup keeps this much slack (ps) there.
+export PORT_HOLD_SETUP = 150
 
 # routing
-# Hold is repaired once more on the extracted wires of the routed top, with room for the 4 to 6 ps that
-# timing across the hierarchy loses against the lanes' views.
-export ROUTED_HOLD_MARGIN = 14
+# Hold is repaired once more on the extracted wires of the routed top. Sign-off's hold at FF equalled the
+# flow's final figure (16.2 and 16.1 ps in release-03), and flat timing read the paths through a lane pin
+# 4.5 ps better than the top with the lanes' views, so the margin only covers the final extraction after
+# this repair's own routing.
+export ROUTED_HOLD_MARGIN = 5
 export GRT_SLEW_MARGIN = 15
 export ROUTED_SLEW_MARGIN = 10
 # No layer adjustment: the channels were sized on the full track count.

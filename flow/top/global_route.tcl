@@ -31,7 +31,13 @@ report_corner_slacks
 global_route -start_incremental
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -setup
+# Hold repair may use the delay cells, but it may not resize a port buffer
+# (see the clock tree stage).
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+set_dont_touch [get_cells port_buffer_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_touch [get_cells port_buffer_*]
+set_dont_use $dont_use
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt
