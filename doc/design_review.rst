@@ -243,6 +243,83 @@ is part of the specification.
        leftover offset behind full offset beats of the other lanes, at most
        256 + 24 + 5 cycles asserted)
 
+Review of the layout
+====================
+
+The committed reports, run records, scripts and layout picture of
+release-03 were reviewed, without runs. Each case was then shown with a run
+before it was fixed; the run records named in the last column give the
+before-and-after figures. The closing run is release-04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The top carried 14,359 hold buffers, 27% of its placed cells, most
+       on the stream inputs: the input stages' port registers sat behind
+       clock gates clocked 55 to 60 ps after the mean arrival that their
+       zero hold budget counts from, and hold repair had plain buffers only.
+     - high
+     - The port registers' gates take the clock 35 ps ahead of the mean,
+       inside sign-off's port-register window; the stream port buffers
+       become the kit's HB delay cells where setup allows, and hold repair
+       may use the HB cells. The routed hold margin is 5 ps, since sign-off
+       read the top's hold as the flow did.
+     - Run record *Top hold buffers: port registers ahead of the mean,
+       delay cells for hold* (14,359 to 1,996 hold buffers in trial
+       top-hold-01) and release-04
+   * - R3-2
+     - The top's tree is the stock builder on a flat sink list, with 505.9 ps
+       of insertion at the top's registers, so the unshared part of the
+       insertion costs paths that part near the root about 50 ps of OCV.
+     - high
+     - Not fixed. A trunk of our own up the middle channel with taps per
+       group (trial top-trunk-01) reached the far gated groups, 640 um from
+       the port, at 728 ps after balancing against 548 ps for the stock tree.
+       The insertion is set by the distance to those gates, not by the
+       lanes, so the 400 ps aim is not met with this floorplan.
+     - Same run record, section on the trunk trial
+   * - R3-3
+     - ``scan_en`` was held by case analysis in both modes, so no mode
+       timed its tree: the flow read 126 ps of slew where sign-off read
+       328 ps, and with the test enable held at 1 no clock passed a clock
+       gate in shift.
+     - medium
+     - In ``shift`` it is a data input on ``clk`` with the scan ports'
+       budget, bounded into ``ring_clk``; every flow stage times both modes.
+     - Run record *scan_en timed in shift mode at every stage*
+       (worst slew 338.8 to 158.2 ps at the top) and release-04
+   * - R3-4
+     - Each lane brings all its outputs out in the lowest 22 um of its east
+       edge, so 614 nets climb the middle channel beside row 1, and the top
+       routes with no global-routing reserve.
+     - medium
+     - Not fixed. Spreading the east pins over the whole edge (values,
+       offsets and ring in the merges' order, M6 over the RAMs) routed the
+       lane cleanly (setup +168.9 ps in the flow), but the top still
+       overflowed at global route with a reserve of 10% (232) and 12% (342),
+       at the junction of the middle channel and the channel between rows 0
+       and 1.
+     - Trial runs lane-pins-02 and top-grt-reserve-01
+   * - R3-5
+     - CI took 29 to 31 minutes against an aim of 20.
+     - low
+     - The sign-off runs in CI take 12 jobs.
+     - Run ci-10 (18 minutes)
+   * - R3-6
+     - The top's VDD and VSS bumps stood 4.5 um apart, closer than any bump
+       map.
+     - low
+     - One checkerboard of bump sites 30.72 um apart, VDD and VSS
+       alternating, midway between the rails' straps.
+     - Run record *Bumps on one checkerboard* and release-04
+
 Faults found later
 ==================
 

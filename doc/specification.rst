@@ -594,8 +594,7 @@ Each lane builds its own ``clk`` tree from its clock pin at the middle of its
 south edge. The RAMs' clock pins hang on the register tree instead of a
 separate macro tree, so each RAM is clocked together with its read register
 and the hold buffers stay few. The top's ``clk`` enters at the middle of the
-south edge. The top's tree is built by the tree builder with no trunk of our
-own. Because the lanes fill the rest of the die, its buffers stand in the
+south edge. The top's tree is built by the tree builder on every sink. Because the lanes fill the rest of the die, its buffers stand in the
 channels, the west and east strips and the band, which are the only rows
 with room. The builder balances the tree against each lane's insertion
 delay, taken from the lane's timing view, so that the top's registers at a
@@ -603,6 +602,25 @@ lane boundary and the lane's port registers see about the same clock
 arrival. A lane's clock pin therefore sees a shorter latency than the
 top's registers, about 280 ps against a mean of 330 ps at FF after the tree
 of run top-route-08.
+
+The input stages' port registers are the exception. Their hold budget is
+0 ns from the mean arrival, and at the mean the 5% derate on the latency
+that they do not share with the reference register leaves them about 55 ps
+short at FF. After the tree, each clock gate whose registers mostly take a
+stream input is moved up the tree so that these registers are clocked 35 ps
+ahead of the mean at SS, inside sign-off's window of 5% of the period
+(58.8 ps) for port registers. A trunk of our own was tried and not kept: the
+far clock gates, 640 um from the port, set the insertion (run record *Top
+hold buffers: port registers ahead of the mean, delay cells for hold*).
+
+Hold repair keeps 10 ps over the 8 ps uncertainty at the tree and global
+route stages, where the wires are estimates, and 5 ps on the extracted top,
+where sign-off read 16.1 ps of hold against the flow's 16.2 ps (release-03).
+The lane keeps 10 ps on its extracted wires too, because timing across the
+hierarchy read hold inside a lane 4 to 6 ps worse than the lane alone. The
+kit's hold delay cells (``HB1xp67`` to ``HB4xp67``) serve hold repair at the
+top only, and a stream input's port buffer is made one of them where setup
+keeps 150 ps.
 
 ``ring_clk`` clocks only the ring nodes, the shadow registers and the ring
 side of the handshakes, a few hundred registers per lane. It enters on the

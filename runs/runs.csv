@@ -61,3 +61,5 @@ top-pins-a2,2026-12-23,tok_array,same at PLACE_SEED 2 (trial),,,,,1417,,19a96bb,
 top-hold-base,2026-12-23,tok_array,route-top with the scripts of 19a96bb (reference for the hold trials),143.4,0,16.2,,0,,19a96bb,14355 hold buffers; reproduces release-03 within 0.5 ps; scratch build
 top-hold-01,2026-12-23,tok_array,route-top with port registers ahead of the mean and hold delay cells (trial),137.6,0,10.7,,0,,19a96bb,1996 hold buffers (14359 before); 40490 cells; signoff --only slack: setup +146.9 hold +10.5; port registers -46.6 to +20.2 ps from the mean at SS; flat hold +10.7; scratch build
 top-trunk-01,2026-12-23,tok_array,cts with a trunk of our own up the middle channel (trial),,,,,,,19a96bb,far gated groups 728 ps after balancing against 548 ps stock; not kept
+lane-pins-02,2026-12-23,tok_lane,route-lane with the east pins spread over the whole edge (trial),168.9,0,12.6,13,0,,19a96bb,global route overflow 4 on M3 and 9 on M5 at the offsets RAM's lower edge; router 0 violations; not kept; scratch build
+top-grt-reserve-01,2026-12-23,tok_array,global route on the spread-pin lane with 10% and 12% reserve on M2-M6 (trial),111.0,0,12.6,232,,,19a96bb,overflow 232 at 10% and 342 at 12%; at the junction of the middle channel and the channel between rows 0 and 1; not kept
