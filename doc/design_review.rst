@@ -273,7 +273,9 @@ before-and-after figures. The closing run is release-04.
        read the top's hold as the flow did.
      - Run record *Top hold buffers: port registers ahead of the mean,
        delay cells for hold* (14,359 to 1,996 hold buffers in trial
-       top-hold-01) and release-04
+       top-hold-01). In release-04, with both modes timed, the top carries
+       7,319, so the aim of 4,000 is not met there (run record *Closing
+       run*).
    * - R3-2
      - The top's tree is the stock builder on a flat sink list, with 505.9 ps
        of insertion at the top's registers, so the unshared part of the

@@ -20,6 +20,11 @@ Every figure names the run that gave it, from the run table
    * - run
      - what it is
      - commit
+   * - release-04
+     - the closing run: both levels rebuilt from a clean checkout, their
+       whole sign-off runs (lane SIGNOFF PASS, top SIGNOFF FAIL on slew) and
+       the project's own checks
+     - d48b4b5
    * - release-02
      - the lane's whole sign-off run, SIGNOFF PASS
      - 0c5703a
@@ -36,8 +41,9 @@ Every figure names the run that gave it, from the run table
        back*)
      - 19a96bb
 
-A later release run will replace several figures, so each one carries its
-run id where it stands.
+Figures of release-02 and release-03 stand where release-04 has not been
+read for them; each carries its run id. The hand-off views of release-04 are
+built by ``make handoff`` but were not read back.
 
 Outline and pins
 ================
@@ -748,8 +754,9 @@ views does not see ``scan_en`` inside the lanes. The flat figure under
 Open items and known weaknesses
 ===============================
 
-The array is not signed off. Its whole run release-03 failed on the first
-three items below, which ``signoff/pending`` lists with their figures.
+The array is not signed off. Its whole run release-04 failed on the first
+two items below, which ``signoff/pending`` lists with their figures. The
+M4.S.2 markers and the ``scan_en`` slew of release-03 are gone there.
 
 .. list-table::
    :header-rows: 1
@@ -758,21 +765,16 @@ three items below, which ``signoff/pending`` lists with their figures.
      - figure
      - run
      - state
+   * - slew at the middle channel beside lane 4's west pins
+     - 24 pins over 0.32 ns at SS, worst 0.492 ns
+     - release-04
+     - a fault of the layout, not fixed: the router detours there since
+       the lane abstract closes the tracks beside each pin
    * - DRC rule M4.W.3 over the lanes' RAMs
-     - 7,348 markers, every one over a RAM of a lane
-     - release-03
+     - 6,529 markers, every one over a RAM of a lane
+     - release-04
      - a fault of the sign-off tool, which does not take the RAMs inside
        the lane's GDS as their LEF pins. ``make check-drc-rams`` stands in.
-   * - DRC rule M4.S.2 at the west lanes' edge
-     - 4 markers, 36 nm against 40 nm, at x 11.905 um
-     - release-03
-     - a fault of the layout, not fixed: the lane's abstract opens the
-       track beside each input pin
-   * - slew of ``scan_en`` at the value merge's clock gates
-     - 4 pins 3 to 8 ps over 0.32 ns at SS
-     - release-03
-     - repaired in commit ae9c194, after which electrical passed 13 of 13
-       (top-eco-check). That layout has had no DRC or whole run.
    * - the sensor's connections out of the keep-out
      - the keep-out enclosed on M1 to M5, no channel reserved
      - handoff-01
@@ -786,12 +788,11 @@ three items below, which ``signoff/pending`` lists with their figures.
        input gap
      - release-03
      - no margin left
-   * - hold buffers at the top
-     - 14,359, most on the stream inputs
-     - release-03
-     - the inputs' hold budget counts from a register near the mean
-       arrival, which gets no credit for the trunk it shares with the
-       input stage
+   * - hold cells at the top
+     - 7,319 (14,359 in release-03)
+     - release-04
+     - the stream inputs' port registers are now clocked ahead of the mean;
+       a trial without the shift scenes needed 1,996
    * - bump pitch
      - 30.72 um checkerboard, VSS drop 2.17% against 2.25%
      - top-bump-ir

@@ -63,3 +63,9 @@ top-hold-01,2026-12-23,tok_array,route-top with port registers ahead of the mean
 top-trunk-01,2026-12-23,tok_array,cts with a trunk of our own up the middle channel (trial),,,,,,,19a96bb,far gated groups 728 ps after balancing against 548 ps stock; not kept
 lane-pins-02,2026-12-23,tok_lane,route-lane with the east pins spread over the whole edge (trial),168.9,0,12.6,13,0,,19a96bb,global route overflow 4 on M3 and 9 on M5 at the offsets RAM's lower edge; router 0 violations; not kept; scratch build
 top-grt-reserve-01,2026-12-23,tok_array,global route on the spread-pin lane with 10% and 12% reserve on M2-M6 (trial),111.0,0,12.6,232,,,19a96bb,overflow 232 at 10% and 342 at 12%; at the junction of the middle channel and the channel between rows 0 and 1; not kept
+top-pins-a3,2026-12-23,tok_array,route-top with the bars beside the lane pins and both modes (scratch),,,,,0,,43b92fd,router 0 violations; flow's final report: 49 pins over the slew limit (worst 0.678 ns) at the middle channel beside lane 4's west pins; scratch build
+top-slew-eco-01,2026-12-23,tok_array,slew ECO on the routed top of release-04 (trial),137.6,0,11.7,,0,,d48b4b5,repair_design on extracted wires and reroute of 65 nets: 21 found and 23 buffers; after rerouting still 23 pins over (worst 0.397 ns against 0.522); not kept
+release-04,2026-12-23,tok_lane,make signoff --record from a clean checkout (lane),160.1,0,12.0,,0,18603,d48b4b5,SIGNOFF PASS 28 passed with the lock and goals; power 36.9 mW; ir 0.297% VDD 0.273% VSS; mutants 30/30 19/20; coverage 100/99.7
+release-04,2026-12-23,tok_array,make signoff --record from a clean checkout (top),150.5,0,11.7,,6529,222872,d48b4b5,SIGNOFF FAIL 27 passed; electrical 24 slew pins at SS (worst 0.492 ns); drc M4.W.3 6529 (tool item) and M4.S.2 0; ir 1.949% 2.144%; 243.2 mW; 45207 placed cells 7319 hold cells; latency 454.5 ps; port skew 43.4 ps
+release-04-checks,2026-12-23,both,make checks on the routed netlists,122.5,0,11.7,,,,d48b4b5,all pass: scan 9+9 chains; four-state; flat +122.5 setup +11.7 hold (boundary +168.5 +18.3); IR sum 2.441%; Vt 0 SLVT; check-drc-rams 0 elsewhere
+ci-11,2026-12-23,both,CI on a clean clone,,,,,,,444ef3c,make ci with an empty HOME and SIGNOFF_JOBS=4 beside the closing run; passed in 28 min

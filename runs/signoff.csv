@@ -3,30 +3,31 @@ tok_array,bench_lane_beats_per_cycle,1
 tok_array,bench_starved_offset_latency_cycles,279
 tok_array,bench_starved_value_latency_cycles,277
 tok_array,bench_uncontended_latency_cycles,24
-tok_array,cell_area_um2,7953.78
+tok_array,cell_area_um2,7250.66
 tok_array,core_area_um2,222824
 tok_array,die_area_um2,222872
-tok_array,excepted_endpoints,24
+tok_array,die_aspect,2.12938
+tok_array,excepted_endpoints,73
 tok_array,exceptions,4
-tok_array,hold_slack_ns,0.016149
-tok_array,max_delays_ns,2
+tok_array,hold_slack_ns,0.011678
+tok_array,max_delays_ns,11.85
 tok_array,period_ns,1.176
-tok_array,power_mw,248.024
-tok_array,setup_slack_ns,0.143859
+tok_array,power_mw,243.151
+tok_array,setup_slack_ns,0.150487
 tok_array,synth_cells,26221
-tok_array,timed_endpoints,54098
-tok_array,wire_length_um,1.16765e+06
+tok_array,timed_endpoints,66145
+tok_array,wire_length_um,1.14136e+06
 tok_lane,bench_lane_beats_per_cycle,1
-tok_lane,cell_area_um2,9259.96
+tok_lane,cell_area_um2,9291.72
 tok_lane,core_area_um2,18602.9
 tok_lane,die_area_um2,18602.9
-tok_lane,excepted_endpoints,582
+tok_lane,excepted_endpoints,1203
 tok_lane,exceptions,7
-tok_lane,hold_slack_ns,0.012006
-tok_lane,max_delays_ns,4.352
+tok_lane,hold_slack_ns,0.011978
+tok_lane,max_delays_ns,14.202
 tok_lane,period_ns,1.176
-tok_lane,power_mw,37.268
-tok_lane,setup_slack_ns,0.223655
+tok_lane,power_mw,36.9094
+tok_lane,setup_slack_ns,0.160126
 tok_lane,synth_cells,42211
-tok_lane,timed_endpoints,62420
-tok_lane,wire_length_um,328630
+tok_lane,timed_endpoints,77646
+tok_lane,wire_length_um,334801
