@@ -47,7 +47,7 @@ release-03,2026-12-23,tok_array,top rebuilt + signoff whole --record + checks,14
 top-eco-check,2026-12-23,tok_array,signoff --only electrical slack clocks routing placement equiv,143.4,0,16.2,,,,ae9c194,routed slew repair with scan_en free: electrical 13/13 slack routing placement equiv pass; clocks not finished when recorded; 1 net repaired; scratch checkout
 ci-07,2026-12-23,both,CI on a clean clone,,,,,,,0c5703a,make ci with an empty HOME; passed in 31 min
 ci-08,2026-12-23,both,CI on a clean clone,,,,,,,ae9c194,make ci with an empty HOME; passed in 29 min
-handoff-01,2026-12-23,both,make handoff-lane handoff-top and read-back of each view,143.4,0,12.1,,,,19a96bb,views of the release-02 and release-03 layouts equal byte for byte; top on the lane views +143.4 setup SS as flat; hold +12.1 FF with no port drivers; four arrays placed from the LEF and ring routed with 0 violations (east column MY); one ring reaches 16 nodes
+handoff-01,2026-12-23,both,make handoff-lane handoff-top and read-back of each view,143.4,0,12.1,,,,cf919b1,views of the release-02 and release-03 layouts equal byte for byte; top on the lane views +143.4 setup SS as flat; hold +12.1 FF with no port drivers; four arrays placed from the LEF and ring routed with 0 violations (east column MY); one ring reaches 16 nodes
 flow-modes-01,2026-12-23,both,route-lane route-top with both modes in every stage,65.6,0,15.6,,0,,19a96bb,flow's final report of the top (lane 126.0 setup 6.3 hold); scan_en tree worst slew 158.2 ps top 148.7 ps lane in shift (before 338.8 and 227.9); scratch build
 flow-modes-01-lane,2026-12-23,tok_lane,signoff --only slack electrical sdc constrained exceptions clocks,141.6,0,3.8,,,,19a96bb,slack electrical clocks sdc pass; constrained and exceptions fail on scan_en timed on both clocks with false paths between them
 flow-modes-02-lane,2026-12-23,tok_lane,signoff --only sdc constrained exceptions,,,,,,,19a96bb,scan_en on clk with a 9850 ps bound into ring_clk: all three pass
