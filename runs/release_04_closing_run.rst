@@ -110,4 +110,14 @@ floorplan, keep-out, the Vt mix and ``check-drc-rams``::
 Every netlist and GDS of both levels has 0 SLVT instances. The routed
 netlists are 97.6% RVT and 2.4% LVT by instances at both levels.
 
-Not run: ``signoff run --release`` on either level.
+Release bars
+------------
+
+``signoff run --release`` on the lane of this run (run
+release-04-lane-release) passed, the record check included::
+
+   SIGNOFF PASS tok_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made: with the electrical item failing and the
+M4.W.3 item open it cannot pass, since an open item fails under the release
+bars.

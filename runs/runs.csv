@@ -69,3 +69,4 @@ release-04,2026-12-23,tok_lane,make signoff --record from a clean checkout (lane
 release-04,2026-12-23,tok_array,make signoff --record from a clean checkout (top),150.5,0,11.7,,6529,222872,d48b4b5,SIGNOFF FAIL 27 passed; electrical 24 slew pins at SS (worst 0.492 ns); drc M4.W.3 6529 (tool item) and M4.S.2 0; ir 1.949% 2.144%; 243.2 mW; 45207 placed cells 7319 hold cells; latency 454.5 ps; port skew 43.4 ps
 release-04-checks,2026-12-23,both,make checks on the routed netlists,122.5,0,11.7,,,,d48b4b5,all pass: scan 9+9 chains; four-state; flat +122.5 setup +11.7 hold (boundary +168.5 +18.3); IR sum 2.441%; Vt 0 SLVT; check-drc-rams 0 elsewhere
 ci-11,2026-12-23,both,CI on a clean clone,,,,,,,444ef3c,make ci with an empty HOME and SIGNOFF_JOBS=4 beside the closing run; passed in 28 min
+release-04-lane-release,2026-12-23,tok_lane,signoff run --release on the lane of release-04,160.1,0,12.0,,0,18603,d48b4b5,SIGNOFF PASS 29 passed with the release bars; record within 2% of runs/signoff.csv
