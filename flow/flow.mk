@@ -82,7 +82,7 @@ floorplan-top: $(TOP_DIR)/2_4_pins.odb
 place-top: $(TOP_DIR)/3_3_place.odb
 
 # top, from the clock trees to GDS
-TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_DIR)/lane_views.stamp
+TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_DIR)/lane_views.stamp $(TOP_PNR_HOOKS)
 $(eval $(call stage,top,4_1_cts,flow/top/cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_LATE) flow/common/port_buffers.tcl))
 $(eval $(call stage,top,5_1_grt,flow/top/global_route.tcl,$(TOP_DIR)/4_1_cts.odb,$(TOP_LATE)))
 $(eval $(call stage,top,5_2_route,flow/common/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_LATE)))

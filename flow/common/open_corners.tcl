@@ -42,6 +42,12 @@ source $::env(FLOW_DIR)/common/modes.tcl
 
 read_db $::env(STAGE_INPUT)
 
+# Options of the placer-router's own for hold repair, which a level's hooks may set
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -10,6 +10,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# A level may also cut the capacity of a region: {x1 y1 x2 y2} layer share, in um
+if {[info exists ::env(GRT_REGION_ADJUSTMENTS)]} {
+  foreach {region layer adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+}
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -34,10 +40,67 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair
-# A level that sets ROUTED_SLEW_MARGIN also mends slew on the extracted wires.
+# Slew on the extracted wires
+# A level that sets ROUTED_SLEW_MARGIN also mends slew here. New buffers in a
+# full channel make the router lead other nets round it (100 um and more at
+# the top), so the drivers of the nets over the margin are first sized up
+# where they stand, and only what that leaves is buffered.
+proc routed_slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 2
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin]} {
+      lappend misses $pin
+    }
+  }
+  if {[llength $misses] != [regexp -all {\(VIOLATED\)} $text]} {
+    error "slew report not read in full:\n$text"
+  }
+  return $misses
+}
+
+proc size_slew_drivers {rounds} {
+  set ladders {
+    BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set misses [routed_slew_misses]
+    set sized [dict create]
+    foreach pin $misses {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {[dict exists $sized $name] ||
+          ![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[RL])$} [get_property $inst ref_name] -> kind size vt]} {
+        continue
+      }
+      set ladder [dict get $ladders $kind]
+      set here [lsearch -exact $ladder $kind$size]
+      set next [lindex $ladder [expr {min($here + 2, [llength $ladder] - 1)}]]
+      if {$here < 0 || $next eq "$kind$size"} {
+        continue
+      }
+      replace_cell $name $next$vt
+      dict set sized $name 1
+    }
+    puts "slew, round $round: [llength $misses] pins over the margin, [dict size $sized] drivers sized up"
+    if {[dict size $sized] == 0} {
+      break
+    }
+  }
+}
+
 global_route -start_incremental
 if {[info exists ::env(ROUTED_SLEW_MARGIN)]} {
+  set_max_transition [expr {$::env(SLEW_LIMIT) * (100 - $::env(ROUTED_SLEW_MARGIN)) / 100.0}] [current_design]
+  size_slew_drivers 3
+  set_max_transition $::env(SLEW_LIMIT) [current_design]
   repair_design -slew_margin $::env(ROUTED_SLEW_MARGIN)
 }
 # A level that names HOLD_CELLS lets this repair use them, and keeps its
@@ -47,7 +110,7 @@ if {$hold_cells ne ""} {
   unset_dont_use [get_lib_cells $hold_cells]
   set_dont_touch [get_cells -quiet port_buffer_*]
 }
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$hold_repair_options
 if {$hold_cells ne ""} {
   unset_dont_touch [get_cells -quiet port_buffer_*]
   set_dont_use $dont_use

@@ -64,7 +64,16 @@ export PORT_HOLD_SETUP = 150
 # 4.5 ps better than the top with the lanes' views, so the margin only covers the final extraction after
 # this repair's own routing.
 export ROUTED_HOLD_MARGIN = 5
-export GRT_SLEW_MARGIN = 15
+export GRT_SLEW_MARGIN = 30
+# Rounds of slew repair on the routes that the global-route stage's own reroute leaves
+export GRT_SLEW_ROUNDS = 2
 export ROUTED_SLEW_MARGIN = 10
+# the Liberty views' slew limit (ps), which the routed slew repair takes its margin from
+export SLEW_LIMIT = 320
 # No layer adjustment: the channels were sized on the full track count.
 export GRT_LAYER_ADJUSTMENTS =
+# The channel between rows 0 and 1, from x 180 um to the east lanes' edge, carries the inputs of lanes 4 and
+# 5 and their repeaters. Global routing counted it full where detailed routing could not fill it, and nets
+# rerouted there later went round through the bottom channel, 130 um longer. A fifth of its horizontal
+# capacity is kept back.
+export GRT_REGION_ADJUSTMENTS = {180 68.8 362 80.8} M2 0.2 {180 68.8 362 80.8} M4 0.2 {180 68.8 362 80.8} M6 0.2

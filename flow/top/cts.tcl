@@ -283,7 +283,7 @@ foreach bterm [$block getBTerms] {
 puts "stream input port buffers made delay cells: $delayed"
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_dont_touch [get_cells port_buffer_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_repair_options
 unset_dont_touch [get_cells port_buffer_*]
 set_dont_use $dont_use
 

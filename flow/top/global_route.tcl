@@ -11,6 +11,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+# A level may also cut the capacity of a region: {x1 y1 x2 y2} layer share, in um
+if {[info exists ::env(GRT_REGION_ADJUSTMENTS)]} {
+  foreach {region layer adjustment} $::env(GRT_REGION_ADJUSTMENTS) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+}
 
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -35,12 +41,25 @@ repair_timing -setup
 # (see the clock tree stage).
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_dont_touch [get_cells port_buffer_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_repair_options
 unset_dont_touch [get_cells port_buffer_*]
 set_dont_use $dont_use
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt
+
+# Slew after the reroute
+# The reroute of the repaired nets leads other nets round the full gcells at
+# the junction of the middle channel, up to 130 um longer, after the slew
+# repair above. Their slew is read on the new routes and repaired again.
+for {set round 1} {$round <= $::env(GRT_SLEW_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt
+}
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_def $::env(RESULTS_DIR)/5_1_grt.def
