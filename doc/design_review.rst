@@ -273,9 +273,12 @@ before-and-after figures. The closing run is release-04.
        read the top's hold as the flow did.
      - Run record *Top hold buffers: port registers ahead of the mean,
        delay cells for hold* (14,359 to 1,996 hold buffers in trial
-       top-hold-01). In release-04, with both modes timed, the top carries
-       7,319, so the aim of 4,000 is not met there (run record *Closing
-       run*).
+       top-hold-01). In release-04, with both modes timed, the top carried
+       7,319: the placer-router's hold repair padded ends that already met
+       the margin. Stopping the repair at the margin gave 2,443 (trial
+       top-slew-06, run record *Top slew in the channel between rows 0 and
+       1, and hold repair to its margin*); release-05 gives the closing
+       figure.
    * - R3-2
      - The top's tree is the stock builder on a flat sink list, with 505.9 ps
        of insertion at the top's registers, so the unshared part of the
@@ -307,7 +310,9 @@ before-and-after figures. The closing run is release-04.
        lane cleanly (setup +168.9 ps in the flow), but the top still
        overflowed at global route with a reserve of 10% (232) and 12% (342),
        at the junction of the middle channel and the channel between rows 0
-       and 1.
+       and 1. Since finding F-1 the channel between rows 0 and 1 routes
+       with 20% of M2, M4 and M6 held back from x 180 um to the east lanes;
+       the rest of the top still has no reserve.
      - Trial runs lane-pins-02 and top-grt-reserve-01
    * - R3-5
      - CI took 29 to 31 minutes against an aim of 20.
@@ -327,6 +332,31 @@ Faults found later
 
 Faults that the project finds after the reviews are added here with the same
 columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - Release-04's top failed sign-off's electrical check on 24 pins over
+       the 0.32 ns slew limit at SS, on repeaters of lanes 4 and 5's inputs
+       in the channel between rows 0 and 1. Later repairs rerouted nets in
+       that channel, which global routing counted full where detailed
+       routing could not fill it, and untouched nets went round through the
+       bottom channel, 130 um longer.
+     - high
+     - Global routing holds back a fifth of M2, M4 and M6 in that channel,
+       keeps 30% of the slew limit in hand and repairs slew again after its
+       own reroute; the routed stage sizes drivers up in place before it
+       buffers.
+     - Run record *Top slew in the channel between rows 0 and 1, and hold
+       repair to its margin* (trials top-slew-02 to top-slew-06) and
+       release-05
 
 .. list-table::
    :header-rows: 1

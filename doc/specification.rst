@@ -564,6 +564,18 @@ margin, keeps the middle channel beside rows 0 and 1 free of cells, and sets
 the east pins above lane 5; placed overflow is then 0. Spreading the lane's
 east pins over its whole edge would give the channels their margin back.
 
+The channel between rows 0 and 1 is the one exception to routing without a
+margin. It carries half the inputs of lanes 4 and 5 and their repeaters to
+the junction with the middle channel, and global routing counted it full
+where detailed routing could not fill it: nets rerouted there after a
+repair went round through the bottom channel, 130 um longer, and ended
+over the slew limit (release-04). Global routing therefore holds back a
+fifth of M2, M4 and M6 in that channel from x 180 um to the east lanes'
+edge, keeps 30% of the slew limit in hand, and repairs slew again after its
+own reroute. The routed stage sizes up the drivers of nets within 10% of
+the limit before it buffers any (run record *Top slew in the channel
+between rows 0 and 1, and hold repair to its margin*).
+
 Clocking
 ========
 
@@ -616,6 +628,10 @@ hold buffers: port registers ahead of the mean, delay cells for hold*).
 Hold repair keeps 10 ps over the 8 ps uncertainty at the tree and global
 route stages, where the wires are estimates, and 5 ps on the extracted top,
 where sign-off read 16.1 ps of hold against the flow's 16.2 ps (release-03).
+At the top the repair stops at these margins: ends that already meet them
+get no more delay cells, which took the top from 7,297 hold cells to 2,443
+in the trials of the run record *Top slew in the channel between rows 0
+and 1, and hold repair to its margin*.
 The lane keeps 10 ps on its extracted wires too, because timing across the
 hierarchy read hold inside a lane 4 to 6 ps worse than the lane alone. The
 kit's hold delay cells (``HB1xp67`` to ``HB4xp67``) serve hold repair at the
@@ -921,7 +937,8 @@ Risks
 * About 2,600 input bits leave the west edge for eight lanes, around a
   keep-out that sits across their direct path. The first global route of
   the top showed the channel loading above to be too generous, and the top
-  now routes with no margin (see "Routing supply").
+  now routes with no margin but in the channel between rows 0 and 1 (see
+  "Routing supply").
 * Both output streams run at full capacity at the design point. Any beat
   lost to a partial chunk or a merge bubble shows up as an input stall, so
   the sustained workload records each FIFO's high-water mark beside the beat

@@ -70,3 +70,12 @@ release-04,2026-12-23,tok_array,make signoff --record from a clean checkout (top
 release-04-checks,2026-12-23,both,make checks on the routed netlists,122.5,0,11.7,,,,d48b4b5,all pass: scan 9+9 chains; four-state; flat +122.5 setup +11.7 hold (boundary +168.5 +18.3); IR sum 2.441%; Vt 0 SLVT; check-drc-rams 0 elsewhere
 ci-11,2026-12-23,both,CI on a clean clone,,,,,,,444ef3c,make ci with an empty HOME and SIGNOFF_JOBS=4 beside the closing run; passed in 28 min
 release-04-lane-release,2026-12-23,tok_lane,signoff run --release on the lane of release-04,160.1,0,12.0,,0,18603,d48b4b5,SIGNOFF PASS 29 passed with the release bars; record within 2% of runs/signoff.csv
+lane-rebuild-05,2026-12-24,tok_lane,make route-lane handoff-lane and signoff whole on a new machine,160.1,0,12.0,,0,18603,a63cb8f,SIGNOFF PASS 29 passed with sign-off 1.6d; figures equal release-04's
+top-slew-01,2026-12-24,tok_array,route-top rebuilt on the same machine (scratch),137.6,0,11.7,,,,a63cb8f,same as release-04: flow's final report 23 pins over the slew limit (worst 0.525 ns); 7319 hold cells; 17 nets in the channel between rows 0 and 1 rerouted 130 um longer by the routed hold stage
+top-slew-02,2026-12-24,tok_array,route-top with two slew rounds after the global-route reroute (trial),140.6,0,11.7,,,,a63cb8f,12 pins over (worst 0.456 ns); uncommitted change
+top-slew-03,2026-12-24,tok_array,route-top with top-slew-02 and a 5 um cell strip beside lanes 4 and 5 (trial),147.7,0,10.0,,,,a63cb8f,0 pins over; signoff --only electrical slack: every slew item passes; 7106 hold cells; uncommitted change
+top-slew-04,2026-12-24,tok_array,route-top with top-slew-02 and a 30% global-route slew margin (trial),155.0,0,11.8,,,,a63cb8f,0 pins over; signoff --only electrical slack: every slew item passes; 7297 hold cells; uncommitted change
+top-hold-02,2026-12-24,tok_array,route-top with top-slew-04 and hold repair stopping at its margin (trial),147.8,0,5.5,,,,a63cb8f,2603 hold cells; 13 pins over (worst 0.599 ns) after the routed stage buffered 16 nets; uncommitted change
+top-hold-03,2026-12-24,tok_array,top-hold-02 with the routed slew repair sizing drivers first (trial),147.8,0,5.5,,,,a63cb8f,7 pins over (worst 0.553 ns); 3 sized drivers' nets rerouted 130 um longer; uncommitted change
+top-slew-05,2026-12-24,tok_array,route-top with top-hold-03 and the cell strip of top-slew-03 (trial),134.3,0,9.2,,,,a63cb8f,0 pins over in the flow's final report; 3108 hold cells; uncommitted change
+top-slew-06,2026-12-24,tok_array,route-top with top-hold-03 and 20% of M2 M4 M6 held back in the channel between rows 0 and 1 (trial),164.5,0,7.6,,,,a63cb8f,0 pins over; signoff --only electrical slack: every slew item passes (setup +164.5 hold +7.6 ps); 2443 hold cells; kept as commits 2b1088b and 2d6211d
