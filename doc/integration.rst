@@ -20,35 +20,37 @@ Every figure names the run that gave it, from the run table
    * - run
      - what it is
      - commit
-   * - release-04
+   * - release-05
      - the closing run: both levels rebuilt from a clean checkout, their
-       whole sign-off runs (lane SIGNOFF PASS, top SIGNOFF FAIL on slew) and
-       the project's own checks
-     - d48b4b5
+       whole sign-off runs (lane SIGNOFF PASS, top SIGNOFF OPEN on the DRC
+       tool item alone) and the project's own checks
+     - f4ae6c5
+   * - handoff-02
+     - the top's hand-off views of release-05 read back into the timer
+       (run record *Closing run release-05*)
+     - f4ae6c5
    * - release-02
      - the lane's whole sign-off run, SIGNOFF PASS
      - 0c5703a
    * - release-03
-     - the top's whole sign-off run and the project's own checks, SIGNOFF
-       FAIL on three open items (see "Open items and known weaknesses")
+     - the top's whole sign-off run and the project's own checks
      - 153e66b
-   * - top-eco-check
-     - the slew repair of the routed top, electrical and slack checks only
-     - ae9c194
    * - handoff-01
      - the hand-off views of the release-02 and release-03 layouts, read
        back into the tools that use them (run record *Hand-off views read
        back*)
      - 19a96bb
 
-Figures of release-02 and release-03 stand where release-04 has not been
-read for them; each carries its run id. The hand-off views of release-04 are
-built by ``make handoff`` but were not read back.
+Figures of the earlier runs stand where release-05 has not been read for
+them, mostly the pin map and the chip-level read-back of handoff-01; each
+carries its run id. The outline, the west and east pins and the keep-out
+are the same in release-05 as in release-03; the south scan pins moved a
+few um.
 
 Outline and pins
 ================
 
-The array is a rectangle of 688.896 x 323.520 um (release-03). Its origin
+The array is a rectangle of 688.896 x 323.520 um (release-05). Its origin
 is the lower left corner, and every figure below is in the array's own
 coordinates. Signals use M1 to M7 and the power mesh M8 and M9, so the chip
 routes nothing over the array, and inside the keep-out only on M1 to M5
@@ -96,7 +98,7 @@ pitch is the smallest distance between two pins of one layer.
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[8:0]``,
        ``scan_out[8:0]`` (21 pins)
      - M5
-     - x 6.4 to 683.8
+     - x 3.9 to 686.4
      - 0.024 x 0.084 um, at least 1.8 um apart
    * - north
      - none
@@ -107,7 +109,9 @@ pitch is the smallest distance between two pins of one layer.
 Streams 4 and 5 feed the east column's lanes. They enter beside rows 0 and
 1, interleaved with streams 0 and 1 over the same span.
 
-The south pins stand at these places (x in um):
+The south pins stand at these places in release-05 (x in um). The scan
+pins follow the ends of the chains, so they can move a few um between
+layouts; ``clk``, ``rst_n`` and ``scan_en`` keep their places.
 
 .. list-table::
    :header-rows: 1
@@ -117,51 +121,51 @@ The south pins stand at these places (x in um):
      - pin
      - x
    * - ``scan_out[0]``
-     - 6.396
+     - 3.852
      - ``clk``
      - 344.460
    * - ``scan_in[0]``
-     - 17.964
+     - 16.044
      - ``scan_out[2]``
-     - 409.788
+     - 408.252
    * - ``scan_in[1]``
-     - 68.652
+     - 67.356
      - ``scan_en``
      - 413.964
    * - ``scan_in[2]``
      - 94.524
      - ``scan_out[8]``
-     - 495.132
+     - 499.164
    * - ``scan_in[3]``
-     - 127.788
+     - 125.916
      - ``scan_out[3]``
-     - 613.548
-   * - ``scan_in[4]``
-     - 165.516
-     - ``scan_out[4]``
-     - 638.028
+     - 609.468
    * - ``scan_out[1]``
-     - 168.732
+     - 156.012
+     - ``scan_out[4]``
+     - 637.836
+   * - ``scan_in[4]``
+     - 163.692
      - ``scan_out[5]``
-     - 652.812
+     - 654.012
    * - ``rst_n``
      - 170.556
      - ``scan_out[6]``
-     - 655.596
+     - 654.252
    * - ``scan_in[5]``
-     - 193.212
+     - 193.260
      - ``scan_out[7]``
-     - 683.772
+     - 686.412
    * - ``scan_in[8]``
-     - 220.428
+     - 219.180
      -
      -
    * - ``scan_in[6]``
-     - 239.292
+     - 239.916
      -
      -
    * - ``scan_in[7]``
-     - 271.260
+     - 271.548
      -
      -
 
@@ -179,7 +183,7 @@ Keep-out
 
 A 40 x 40 um keep-out is reserved for the die's process monitor and
 thermal sensor, one per array. It runs from (221.110, 141.730) to
-(261.110, 181.730) um (release-03, ``make check-keepout``), which puts its
+(261.110, 181.730) um (release-05, ``make check-keepout``), which puts its
 centre 35% of the width from the west edge at mid-height. In a mirrored
 copy it lies 35% of the width from the east edge.
 
@@ -249,21 +253,22 @@ their share:
      - run
    * - lane
      - 0.75%
-     - 0.292%, fed only at the M7 landings every 9.6 um
-     - release-02
+     - 0.297% on VDD, 0.273% on VSS, fed only at the M7 landings every
+       9.6 um
+     - release-05
    * - top, from the feed points down to the lanes' pins
      - 2.25%
-     - 1.65% on VDD, 1.87% on VSS
-     - release-03
+     - 1.949% on VDD, 2.144% on VSS
+     - release-05
    * - both levels together
      - 3%
-     - 2.16% at most (``make check-ir-sum``)
-     - release-03
+     - 2.441% at most (``make check-ir-sum``)
+     - release-05
 
 The power comes from the sustained workload, one beat per lane per cycle
-with the outputs ready. A lane draws 37.3 mW at TT, 21.6 mW of it in its
-nine RAMs (release-02). The array draws 248.0 mW with its six lanes
-(release-03), so the four copies need about 0.99 W. The RAMs' power is an
+with the outputs ready. A lane draws 36.9 mW at TT, 21.6 mW of it in its
+nine RAMs (release-05). The array draws 242.7 mW with its six lanes
+(release-05), so the four copies need about 0.97 W. The RAMs' power is an
 estimate (see "Hand-off views").
 
 The mesh is fed from one checkerboard of bump sites 30.72 um apart in x and
@@ -299,31 +304,34 @@ Clocks
      - south edge, x 344.460, M5
      - 1.176 ns (850 MHz)
      - 10 ns
-     - 517.7 / 393.7 / 324.3 ps
-     - 30.0 ps
+     - 454.6 / 344.0 / 282.1 ps
+     - 83.1 ps
    * - ``ring_clk``
      - east edge, y 142.8, M6
      - 10 ns (100 MHz)
      - 10 ns
-     - 370.1 / 283.9 / 234.0 ps
+     - 419.6 / 321.5 / 265.3 ps
      -
 
 The insertion is the clock's mean arrival at the array's port registers
-(4,767 on ``clk`` and 49 on ``ring_clk``), counted from the array's pin,
-and the skew is that of the top's registers (release-03). The array builds its own trees. The top's ``clk`` tree is
+(4,766 on ``clk`` and 49 on ``ring_clk``), counted from the array's pin,
+and the skew is that of the top's registers at SS (release-05), which
+includes the stream inputs' port registers clocked ahead of the mean on
+purpose. The array builds its own trees. The top's ``clk`` tree is
 balanced against each lane's insertion, taken from the lane's Liberty
 view, so that the registers on both sides of a lane's edge see about the
-same arrival. Its registers on port paths stand within 18.7 ps of the mean
-(release-03).
+same arrival. Its registers on port paths stand within 45.6 ps of the mean
+at SS, 31.6 ps at TT and 22.6 ps at FF, inside the 58.8 ps that the
+constraints allow (release-05).
 
 Integration must match the insertion at the array's ``clk`` pin, because
 every port budget counts from that mean arrival (see "Port budgets"). In
 practice the chip's tree takes the array's ``clk`` pin as a sink with an
-insertion delay of 517.7 ps at SS (393.7 ps at TT, 324.3 ps at FF), so that
+insertion delay of 454.6 ps at SS (344.0 ps at TT, 282.1 ps at FF), so that
 the table-scan units and the result writer are clocked at the same moment
 as the array's port registers. For example, if the chip's tree reaches the
 result writer's registers 900 ps after its root at SS, it must reach the
-array's ``clk`` pin 382.3 ps after the root. What the chip's tree leaves of
+array's ``clk`` pin 445.4 ps after the root. What the chip's tree leaves of
 that match, together with the jitter of the chip's clock, must fit in the
 uncertainty of the constraints, 35 ps for setup and 8 ps for hold. The
 Liberty views carry the insertion in their arcs, so a chip timing run that
@@ -455,10 +463,15 @@ What the neighbours must guarantee:
   are budgeted like any data input.
 * On the hold side, a value that a neighbour launches at a clock edge
   reaches the array's pin no earlier than that edge's mean arrival at the
-  array's port registers (the 0 ns minimum). With ideal edges at the pins
-  the array keeps 12.2 ps of hold at SS and 12.1 ps at FF beyond that, on
-  a stream input (``in5_tdata[205]``, handoff-01), and the chip's real
-  drivers and wires only add to it.
+  array's port registers (the 0 ns minimum). That mean is taken at one
+  register, and the registers near it spread at FF. Sign-off, which takes
+  ``u_val_merge.beat_data[480]`` at FF, keeps +15.4 ps of hold on the
+  worst stream input (``in5_tuser[27]``); the hand-off SDC, which names
+  ``u_val_merge.g_lane[5].first_word[111]`` from SS, misses it by 2.0 ps
+  at FF with ideal edges at the pins (handoff-02). Until that is mended,
+  a table-scan unit's data must reach a stream pin no earlier than 2.0 ps
+  after the mean arrival at FF, which any launching register's
+  clock-to-output and wire give.
 * Likewise the array's outputs change no earlier than that mean arrival,
   so a receiver clocked at the same moment must meet its own hold with the
   wire alone.
@@ -626,26 +639,28 @@ clock. No chain mixes clocks.
      - inverted
 
 The lengths are those of the routed netlists, and a pattern shifts through
-every chain (release-03, ``make checks``). The scan flip-flops have only an
+every chain (release-05, ``make checks``). The scan flip-flops have only an
 inverting output, so each chain inverts its data once per flip-flop, and
 pattern generation takes each chain's polarity from its length in the
 hand-off netlist.
 
 Shift runs at 100 MHz on both clocks, with 2.0 ns budgets at ``scan_in``
 and ``scan_out``. At that rate the top's shift paths meet setup with
-1,728.5 ps at SS and hold with 16.1 ps at FF (release-03).
+1,861.1 ps at SS and hold with 7.6 ps at FF (release-05).
 
 ``scan_en`` selects the shift path of every scan flip-flop and also
-enables every clock gate, so it must be high for the whole shift. It has no
-timing budget of its own, because both modes hold it by case analysis, and
-it must settle before the first shift edge. Its tree takes 3,090.4 ps at
-SS and 1,447.2 ps at FF from the pin to the farthest flip-flop, in lane 3
-(handoff-01, timed flat). Its delay to the top's own flip-flops is as short
-as 110.9 ps at SS, which is less than their clock insertion, so
-``scan_en`` must not change close after a clock edge either. The chip
-should therefore switch ``scan_en`` only while both clocks are stopped, and
-start shifting at least 3.1 ns after it has reached the pin. There is no
-capture mode, so capture timing with ``scan_en`` switching is not analysed.
+enables every clock gate, so it must be high for the whole shift. In func
+it is held at 0. In shift it is a data input on ``clk`` with the scan
+ports' budget, like ``scan_in``: it may reach the pin up to 2.0 ns after
+the mean clock arrival and must stay put for 0 ns after it, and into chain
+8's flip-flops on ``ring_clk`` it must arrive within 9.85 ns of its launch
+(see "Port budgets"). Sign-off's shift mode times its tree at every scan
+flip-flop and clock gate: the lane's run inside each lane, the array's run
+in the top, where the lanes' Liberty views carry no arc from ``scan_en``.
+The shift figures above include it. The chip may therefore switch ``scan_en`` like any other
+scan input, one cycle of the shift clock ahead of the first shift edge.
+There is no capture mode, so capture timing with ``scan_en`` switching is
+not analysed.
 
 Hand-off views
 ==============
@@ -654,15 +669,17 @@ Hand-off views
 ``build/handoff/tok_array/`` and ``build/handoff/tok_lane/``, the lane's
 first because the top is built against them. The chip needs only the
 ``tok_array`` set. The lane's set is the one that the top was built and
-signed off with (release-03), and it is kept for a flat run. Each Liberty
+signed off with (release-05), and it is kept for a flat run. Each Liberty
 view and SPEF is written in a session with one corner loaded, and each SDC
 in a session of its own mode, all from constraints with no driving cell on
 any port (``PORT_DRIVERS=0``).
 
-The views of run handoff-01 were written from the layouts of release-02
-(lane, commit 0c5703a) and release-03 (top, commit 153e66b). Every view
-that the release runs had also written came out byte for byte equal to
-theirs.
+The views of release-05 (commit f4ae6c5) are the ones to hand over. Run
+handoff-01 read the views of the earlier layouts, release-02 (lane, commit
+0c5703a) and release-03 (top, commit 153e66b), back into each tool that
+uses them; the last column gives what it found. Run handoff-02 read the
+top's release-05 views back into the timer (table below); the chip-level
+read-backs of handoff-01 were not repeated on them.
 
 .. list-table::
    :header-rows: 1
@@ -674,48 +691,48 @@ theirs.
    * - ``tok_array.gds``
      - the layout, with the six lanes' GDS merged in and the RAMs as empty
        cells
-     - release-03, commit 153e66b
+     - release-05, commit f4ae6c5
      - merged into a chip of four arrays: 2,889 pin labels for 2,889 LEF
        pins, the outline equal to the LEF's
    * - ``tok_array.lef``
      - placement and routing at the chip, open on M1 to M5 over the
        keep-out
-     - handoff-01, layout of commit 153e66b
+     - release-05, commit f4ae6c5
      - four arrays placed and their ring routed with 0 router violations
    * - ``tok_array_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the chip's timing, one corner each
-     - handoff-01, layout of commit 153e66b
+     - release-05, commit f4ae6c5
      - the ring link between two arrays timed at SS and FF; minimum
        ``clk`` period 1,032.6 ps at SS
    * - ``tok_array.v``
      - the final netlist with scan, for the chip's flat runs and pattern
        generation
-     - handoff-01, layout of commit 153e66b
+     - release-05, commit f4ae6c5
      - timed with its SPEF and the lanes' Liberty views
    * - ``tok_array_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the array's extracted parasitics, one corner each
-     - handoff-01, layout of commit 153e66b
+     - release-05, commit f4ae6c5
      - every net annotated except the lanes' six ``off_tkeep[0]`` outputs,
        which the top leaves open
    * - ``tok_array_func.sdc``, ``tok_array_shift.sdc``
      - the constraints of each mode as the timer reads them on the routed
        array, the port budgets tied to the register at the mean arrival
-     - handoff-01, layout of commit 153e66b
-     - setup +143.4 ps at SS, hold +12.1 ps at FF in func, as in the table
-       below
+     - release-05, commit f4ae6c5
+     - setup +156.3 ps at SS, hold -2.0 ps at FF in func (handoff-02), as
+       in the table below
    * - ``../tok_lane/``: the lane's GDS, LEF, Liberty, netlist, SPEF and
        SDC, named as above
      - the lane's views that the top was built and signed off with, for a
        flat run. The lane's own timing through its RAMs rests on their
        typical models.
-     - handoff-01, layout of release-02 (commit 0c5703a)
+     - release-05, commit f4ae6c5
      - the LEF under the routed top's DEF, the Liberty in the top's timing,
        the netlist and SPEF timed alone (run record *Hand-off views read
        back*)
 
-Read back with the lanes' Liberty views, the top's netlist and SPEF give
-the same setup slack as the flat timing of both levels' netlists
-(handoff-01):
+Read back with the lanes' Liberty views, the top's netlist and SPEF of
+release-05 give these figures (handoff-02), against flat timing of both
+levels' netlists and sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -724,23 +741,23 @@ the same setup slack as the flat timing of both levels' netlists
      - setup at SS
      - hold at FF
    * - flat, both levels' netlists (``make check-flat-timing``)
-     - +143.4 ps
-     - +12.7 ps
-   * - hand-off views, constraints with drivers at the ports
-     - +143.4 ps
-     - +16.2 ps
+     - +124.3 ps
+     - +6.2 ps
+   * - hand-off views, the project's constraints with drivers at the ports
+     - +151.8 ps
+     - -1.4 ps
    * - hand-off views and hand-off SDC, no drivers
-     - +143.4 ps
-     - +12.1 ps
-   * - sign-off, release-03
-     - +143.9 ps
-     - +16.1 ps
+     - +156.3 ps
+     - -2.0 ps
+   * - sign-off, release-05
+     - +164.5 ps
+     - +7.6 ps
 
-On the views the hold at FF reads 3.5 ps better than flat, within the 4 to
-6 ps that the top's routed hold repair keeps in hand for timing across the
-hierarchy. A chip timing run on the views should keep the same margin.
-Without drivers at the ports the worst hold is a stream input at the pin,
-which the chip's drivers relieve (see "Port budgets").
+Every hold figure above but sign-off's is set by one stream input,
+``in5_tuser[27]``, whose hold depends on the register that each run takes
+at the mean arrival (see "Port budgets"); sign-off reads +15.4 ps there.
+Setup on the views reads 8 to 13 ps under sign-off's, on the flow's
+extraction. A chip timing run on the views should keep that margin.
 
 The RAMs inside the lanes have typical models only, derated by 10% at
 every corner, so every timing figure through a RAM, the lane's own slack
@@ -748,15 +765,15 @@ and minimum period included, and the RAMs' 21.6 mW of each lane's power
 are estimates. The RAMs also have no layout, so they stand as empty cells
 in the GDS. The lane's Liberty view was written with ``scan_en`` held by
 case analysis and has no arc from that pin, so a chip timing run on the
-views does not see ``scan_en`` inside the lanes. The flat figure under
-"Scan" does.
+views does not see ``scan_en`` inside the lanes. The lane's own sign-off
+and the shift mode of flat timing (``make check-flat-timing``) do.
 
 Open items and known weaknesses
 ===============================
 
-The array is not signed off. Its whole run release-04 failed on the first
-two items below, which ``signoff/pending`` lists with their figures. The
-M4.S.2 markers and the ``scan_en`` slew of release-03 are gone there.
+The array is not signed off. Its whole run release-05 is OPEN on the first
+item below alone, which ``signoff/pending`` lists with its figure; only
+SIGNOFF PASS is signed off. The slew misses of release-04 are gone there.
 
 .. list-table::
    :header-rows: 1
@@ -765,14 +782,9 @@ M4.S.2 markers and the ``scan_en`` slew of release-03 are gone there.
      - figure
      - run
      - state
-   * - slew at the middle channel beside lane 4's west pins
-     - 24 pins over 0.32 ns at SS, worst 0.492 ns
-     - release-04
-     - a fault of the layout, not fixed: the router detours there since
-       the lane abstract closes the tracks beside each pin
    * - DRC rule M4.W.3 over the lanes' RAMs
-     - 6,529 markers, every one over a RAM of a lane
-     - release-04
+     - 6,717 markers, every one over a RAM of a lane
+     - release-05
      - a fault of the sign-off tool, which does not take the RAMs inside
        the lane's GDS as their LEF pins. ``make check-drc-rams`` stands in.
    * - the sensor's connections out of the keep-out
@@ -786,28 +798,29 @@ M4.S.2 markers and the ``scan_en`` slew of release-03 are gone there.
    * - uncontended latency
      - 24 cycles against a limit of 24, the lane's share 20 cycles after an
        input gap
-     - release-03
+     - release-05
      - no margin left
-   * - hold cells at the top
-     - 7,319 (14,359 in release-03)
-     - release-04
-     - the stream inputs' port registers are now clocked ahead of the mean;
-       a trial without the shift scenes needed 1,996
+   * - hold at the stream inputs
+     - +15.4 ps at sign-off, -2.0 ps on the hand-off views with the
+       hand-off SDC at FF (``in5_tuser[27]``)
+     - release-05, handoff-02
+     - the port budgets count from one register at the mean arrival, and
+       the registers near it spread at FF (see "Port budgets")
    * - bump pitch
-     - 30.72 um checkerboard, VSS drop 2.17% against 2.25%
-     - top-bump-ir
+     - 30.72 um checkerboard, VSS drop 2.144% against 2.25%
+     - release-05
      - a micro-bump pitch; a coarser map needs a stronger mesh
    * - RAM models
      - typical only, 10% derate
-     - release-02, release-03
+     - release-05
      - timing and power through the RAMs are estimates
    * - ``scan_en`` inside the lanes' Liberty
      - no arc
      - handoff-01
-     - timed flat only (see "Scan")
+     - timed in the lane's own sign-off and in flat timing (see "Scan")
    * - surviving mutants
      - 1 in the lane, 3 in the top
-     - release-02, release-03
+     - release-05
      - none changes a port's behaviour that the specification fixes
    * - equivalence on a faulty netlist
      - ends without an answer, not a counterexample

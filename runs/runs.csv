@@ -79,3 +79,8 @@ top-hold-02,2026-12-24,tok_array,route-top with top-slew-04 and hold repair stop
 top-hold-03,2026-12-24,tok_array,top-hold-02 with the routed slew repair sizing drivers first (trial),147.8,0,5.5,,,,a63cb8f,7 pins over (worst 0.553 ns); 3 sized drivers' nets rerouted 130 um longer; uncommitted change
 top-slew-05,2026-12-24,tok_array,route-top with top-hold-03 and the cell strip of top-slew-03 (trial),134.3,0,9.2,,,,a63cb8f,0 pins over in the flow's final report; 3108 hold cells; uncommitted change
 top-slew-06,2026-12-24,tok_array,route-top with top-hold-03 and 20% of M2 M4 M6 held back in the channel between rows 0 and 1 (trial),164.5,0,7.6,,,,a63cb8f,0 pins over; signoff --only electrical slack: every slew item passes (setup +164.5 hold +7.6 ps); 2443 hold cells; kept as commits 2b1088b and 2d6211d
+release-05,2026-12-24,tok_lane,make signoff --record from a clean checkout (lane),160.1,0,12.0,,0,18603,f4ae6c5,SIGNOFF PASS 28 passed; figures equal release-04's; power 36.9 mW; ir 0.297% 0.273%
+release-05,2026-12-24,tok_array,make signoff --record from a clean checkout (top),164.5,0,7.6,,6717,222872,f4ae6c5,SIGNOFF OPEN 28 passed; open drc M4.W.3 6717 (tool item); electrical passes (0 slew pins); ir 1.949% 2.144%; 242.7 mW; 40324 placed cells 2443 hold cells; latency 454.6 ps; port skew 45.6 ps
+release-05-checks,2026-12-24,both,make checks on the routed netlists,124.3,0,6.2,,,,f4ae6c5,all pass: scan 9+9 chains; four-state; flat +124.3 setup +6.2 hold (boundary +180.0 +19.1); IR sum 2.441%; Vt 0 SLVT; check-drc-rams 6717 over RAMs 0 elsewhere
+ci-12,2026-12-24,both,CI on a clean clone,,,,,,,c65114b,make ci with an empty HOME and SIGNOFF_JOBS=4 beside the closing run; passed in 21 min
+handoff-02,2026-12-24,tok_array,hand-off views of release-05 read back into the timer (scripts/handoff_readback.tcl),151.8,0,-1.4,,,,f4ae6c5,hand-off SDC: setup +156.3 hold -2.0 ps at FF on in5_tuser[27]; project SDC with drivers: +151.8 and -1.4 ps; sign-off +15.4 ps on that path
