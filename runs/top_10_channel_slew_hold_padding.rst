@@ -29,10 +29,11 @@ buffers into the same channel (x 258 to 305 um), and its global reroute
 then found the channel over capacity and led the untouched nets round
 through the bottom channel and M7 over lane 0, 130 um longer. The same
 happens a step earlier: the global-route stage repairs slew, then setup and
-hold, and its closing reroute (``Incremental routing ... left an overflow
-of 173``) leads nets round after the slew repair has run. Global routing
-counts the channel at its full track count, and its tightest area, at the
-junction, was 132% of what detailed routing can fill.
+hold, and its closing reroute, which the router reported with an overflow
+of 173 before it led nets round it, comes after the slew repair has run.
+Global routing counts the channel at its full track count; the router put
+its tightest area at the junction, at 132% of the tracks that detailed
+routing can use there.
 
 Cause of the hold cells
 -----------------------
