@@ -140,3 +140,31 @@ Setup reads 8 to 13 ps under sign-off's on the hand-off SPEF and views; the
 hold side is the reference register of the port budgets (above). The views
 of the earlier layouts were read into their other tools in run handoff-01;
 that was not repeated here.
+
+Release bars
+------------
+
+``signoff run --release`` on each level of this run's layouts, from the
+same checkout (outputs in folders of their own), after the whole runs::
+
+   SIGNOFF PASS tok_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tok_array (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+Both record checks passed: every figure stayed within the recorded ones of
+``runs/signoff.csv``. The top fails on its one pending row, which the
+release bars do not let stand open::
+
+   tok_array:drc:rule/M4.W.3   tool: the array's DRC does not take the RAMs inside the lane's GDS as their LEF pins ...
+   FAIL  drc          3 of 4 items passed, 2023 s
+           fail rule/M4.W.3: 6717 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+
+README targets against this run
+-------------------------------
+
+Each figure of the README's targets table was read from this run: the
+timing, clock, power, drop, outline, coverage and mutant figures from the
+two levels' ``report.json`` (``build/signoff/tok_lane`` and
+``build/signoff/tok_array``), the flat timing, floorplan, keep-out, scan,
+four-state, Vt and IR-sum figures from the output of ``make checks``, and
+the hold-cell count from the routed top's database. The README was written
+from them after the run; no figure of the run was changed.

@@ -84,3 +84,5 @@ release-05,2026-12-24,tok_array,make signoff --record from a clean checkout (top
 release-05-checks,2026-12-24,both,make checks on the routed netlists,124.3,0,6.2,,,,f4ae6c5,all pass: scan 9+9 chains; four-state; flat +124.3 setup +6.2 hold (boundary +180.0 +19.1); IR sum 2.441%; Vt 0 SLVT; check-drc-rams 6717 over RAMs 0 elsewhere
 ci-12,2026-12-24,both,CI on a clean clone,,,,,,,c65114b,make ci with an empty HOME and SIGNOFF_JOBS=4 beside the closing run; passed in 21 min
 handoff-02,2026-12-24,tok_array,hand-off views of release-05 read back into the timer (scripts/handoff_readback.tcl),151.8,0,-1.4,,,,f4ae6c5,hand-off SDC: setup +156.3 hold -2.0 ps at FF on in5_tuser[27]; project SDC with drivers: +151.8 and -1.4 ps; sign-off +15.4 ps on that path
+release-05-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-05,160.1,0,12.0,,0,18603,f4ae6c5,SIGNOFF PASS 29 passed with the release bars; record within the recorded figures
+release-05-top-release,2026-12-24,tok_array,signoff run --release on the top of release-05,164.5,0,7.6,,6717,222872,f4ae6c5,SIGNOFF FAIL 29 passed; failed drc: the open M4.W.3 tool item (6717 markers) fails under the release bars; record passes
