@@ -277,8 +277,10 @@ before-and-after figures. The closing run is release-04.
        7,319: the placer-router's hold repair padded ends that already met
        the margin. Stopping the repair at the margin gave 2,443 (trial
        top-slew-06, run record *Top slew in the channel between rows 0 and
-       1, and hold repair to its margin*); release-05 gives the closing
-       figure.
+       1, and hold repair to its margin*), and the closing run release-05
+       carries 2,443 with setup +164.5 ps at SS, so the aim of 4,000 with
+       +60 ps is met. 2,392 of them sit on the stream inputs, about one a
+       bit.
    * - R3-2
      - The top's tree is the stock builder on a flat sink list, with 505.9 ps
        of insertion at the top's registers, so the unshared part of the
