@@ -86,3 +86,4 @@ ci-12,2026-12-24,both,CI on a clean clone,,,,,,,c65114b,make ci with an empty HO
 handoff-02,2026-12-24,tok_array,hand-off views of release-05 read back into the timer (scripts/handoff_readback.tcl),151.8,0,-1.4,,,,f4ae6c5,hand-off SDC: setup +156.3 hold -2.0 ps at FF on in5_tuser[27]; project SDC with drivers: +151.8 and -1.4 ps; sign-off +15.4 ps on that path
 release-05-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-05,160.1,0,12.0,,0,18603,f4ae6c5,SIGNOFF PASS 29 passed with the release bars; record within the recorded figures
 release-05-top-release,2026-12-24,tok_array,signoff run --release on the top of release-05,164.5,0,7.6,,6717,222872,f4ae6c5,SIGNOFF FAIL 29 passed; failed drc: the open M4.W.3 tool item (6717 markers) fails under the release bars; record passes
+ci-13,2026-12-24,both,CI on a clean clone,,,,,,,4a11f17,make ci with an empty HOME and SIGNOFF_JOBS=12 on a quiet machine; passed in 12.5 min
