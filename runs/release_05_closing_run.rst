@@ -137,7 +137,13 @@ project's own func constraints. It ran in the placer-router's timer
    sign-off, release-05             +164.5 ps     +7.6 ps (+15.4 ps on in5_tuser[27])
 
 Setup reads 8 to 13 ps under sign-off's on the hand-off SPEF and views; the
-hold side is the reference register of the port budgets (above). The views
+hold side is the reference register of the port budgets (above). A trial
+that wrote the hand-off SDC's hold budgets from a second session at FF
+(run handoff-03, not kept) took ``g_stream[4].u_in_stage.lane_tdata[144]``,
+itself a port register, as the register nearest the mean there, and the
+same stream input read -16.1 ps; the views of this run were written again
+as before and came out equal to them. The spread of the registers around
+the mean at FF, not the corner at which one is taken, sets this figure. The views
 of the earlier layouts were read into their other tools in run handoff-01;
 that was not repeated here.
 
