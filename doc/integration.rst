@@ -471,10 +471,11 @@ What the neighbours must guarantee:
   at FF with ideal edges at the pins (handoff-02). Until that is mended,
   a table-scan unit's data must reach a stream pin no earlier than 2.0 ps
   after the clock reaches that register at FF, which any launching
-  register's clock-to-output and wire give. Registers near the mean stand
-  up to about 17 ps apart at FF (run record *Closing run release-05*), so
-  a chip that clocks its table-scan units to another of them must check
-  this hold itself.
+  register's clock-to-output and wire give. The registers that different
+  runs take as nearest the mean move this path's hold at FF between
+  -16.1 and +15.4 ps (runs handoff-02, handoff-03 and sign-off; run record
+  *Closing run release-05*), so a chip that clocks its table-scan units
+  to another register must check this hold itself.
 * Likewise the array's outputs change no earlier than that mean arrival,
   so a receiver clocked at the same moment must meet its own hold with the
   wire alone.
