@@ -359,6 +359,18 @@ columns.
      - Run record *Top slew in the channel between rows 0 and 1, and hold
        repair to its margin* (trials top-slew-02 to top-slew-06) and
        release-05
+   * - F-2
+     - The stream inputs' hold at FF depends on the register that a run
+       takes as nearest the mean clock arrival: ``in5_tuser[27]`` into
+       ``g_stream[5]``'s ``held_beat[283]`` reads +15.4 ps at sign-off,
+       +6.2 ps flat, -2.0 ps on the hand-off views with the hand-off SDC
+       and -16.1 ps with an FF session's choice.
+     - medium
+     - Not fixed. Listed in the README and the integration notes, with the
+       guarantee that a table-scan unit must give against the hand-off
+       SDC's register.
+     - Runs handoff-02 and handoff-03 (run record *Closing run
+       release-05*)
 
 .. list-table::
    :header-rows: 1
