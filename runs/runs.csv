@@ -88,3 +88,4 @@ release-05-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of
 release-05-top-release,2026-12-24,tok_array,signoff run --release on the top of release-05,164.5,0,7.6,,6717,222872,f4ae6c5,SIGNOFF FAIL 29 passed; failed drc: the open M4.W.3 tool item (6717 markers) fails under the release bars; record passes
 ci-13,2026-12-24,both,CI on a clean clone,,,,,,,4a11f17,make ci with an empty HOME and SIGNOFF_JOBS=12 on a quiet machine; passed in 12.5 min
 handoff-03,2026-12-24,tok_array,hand-off SDC with the hold budgets from an FF session (trial),156.3,0,-16.1,,,,b949bc2,FF session took a port register as the mean; in5_tuser[27] -16.1 ps at FF; not kept and the views written again equal to release-05's
+ci-14,2026-12-24,both,CI on a clean clone,,,,,,,90ecb0f,make ci with an empty HOME and SIGNOFF_JOBS=12; passed in 12m54.109s
