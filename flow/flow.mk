@@ -86,8 +86,8 @@ TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_DIR)/lane_views.stamp 
 $(eval $(call stage,top,4_1_cts,flow/top/cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_LATE) flow/common/port_buffers.tcl))
 $(eval $(call stage,top,5_1_grt,flow/top/global_route.tcl,$(TOP_DIR)/4_1_cts.odb,$(TOP_LATE)))
 $(eval $(call stage,top,5_2_route,flow/common/detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_LATE)))
-$(eval $(call stage,top,5_3_hold,flow/common/route_hold.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_LATE)))
-$(eval $(call stage,top,final,flow/common/finish.tcl,$(TOP_DIR)/5_3_hold.odb,$(TOP_LATE)))
+$(eval $(call stage,top,5_3_hold,flow/common/route_hold.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_LATE) flow/common/extract.tcl))
+$(eval $(call stage,top,final,flow/common/finish.tcl,$(TOP_DIR)/5_3_hold.odb,$(TOP_LATE) flow/common/extract.tcl))
 
 $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_3_hold.odb: private THREADS := 8
 
@@ -127,8 +127,8 @@ LANE_LATE := flow/common/open_corners.tcl $(LANE_SDC)
 $(eval $(call stage,lane,4_1_cts,flow/common/cts.tcl,$(LANE_DIR)/3_3_place.odb,$(LANE_LATE)))
 $(eval $(call stage,lane,5_1_grt,flow/common/global_route.tcl,$(LANE_DIR)/4_1_cts.odb,$(LANE_LATE)))
 $(eval $(call stage,lane,5_2_route,flow/common/detail_route.tcl,$(LANE_DIR)/5_1_grt.odb,$(LANE_LATE)))
-$(eval $(call stage,lane,5_3_hold,flow/common/route_hold.tcl,$(LANE_DIR)/5_2_route.odb,$(LANE_LATE)))
-$(eval $(call stage,lane,final,flow/common/finish.tcl,$(LANE_DIR)/5_3_hold.odb,$(LANE_LATE)))
+$(eval $(call stage,lane,5_3_hold,flow/common/route_hold.tcl,$(LANE_DIR)/5_2_route.odb,$(LANE_LATE) flow/common/extract.tcl))
+$(eval $(call stage,lane,final,flow/common/finish.tcl,$(LANE_DIR)/5_3_hold.odb,$(LANE_LATE) flow/common/extract.tcl))
 
 # Detailed routing is the one step that gets eight threads.
 $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_3_hold.odb: private THREADS := 8
@@ -152,11 +152,12 @@ route-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.v
 # stamp in the level's build folder.
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_PLATFORM := flow/common/open.tcl flow/common/open_corners.tcl flow/common/modes.tcl $(BUILD)/platform/asap7.stamp
+HANDOFF_PLATFORM := flow/common/open.tcl flow/common/open_corners.tcl flow/common/modes.tcl flow/common/extract.tcl \
+  $(BUILD)/platform/asap7.stamp
 
 # $(call handoff,level,design,hand-off folder,abstract post-processing command,its inputs), then
 # $(call handoff_corner,level,design,hand-off folder,corner) for each corner and
-# $(call handoff_mode,level,design,hand-off folder,mode) for each mode
+# $(call handoff_mode,level,design,hand-off folder,mode[,corner]) for each mode
 define handoff
 $$($(1)_DIR)/handoff_abstract.stamp: FORCE $$($(1)_DIR)/final.odb
 	@$$(STAMP) $$@ flow/common/handoff_abstract.tcl $(5) $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
@@ -189,25 +190,28 @@ $(3)/$(2)_$(4).spef: $(3)/$(2)_$(4).lib
 endef
 
 # The mode's constraints as read on the routed level, the port budgets tied to the register that stands
-# at the mean clock arrival
+# at the mean clock arrival. Where a level names corners for them, each corner gets its own SDC, read on
+# that corner's extracted parasitics, because the register nearest the mean differs by corner.
 define handoff_mode
-$$($(1)_DIR)/handoff_$(4)_sdc.stamp: FORCE $$($(1)_DIR)/final.odb
+$$($(1)_DIR)/handoff_$(4)$(if $(5),_$(5))_sdc.stamp: FORCE $$($(1)_DIR)/final.odb $(if $(5),$(3)/$(2)_$(5).spef)
 	@$$(STAMP) $$@ flow/common/handoff_sdc.tcl $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
-	  constraints/$(2).$(4).sdc constraints/$(2).common.sdc $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS)
+	  constraints/$(2).$(4).sdc constraints/$(2).common.sdc $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS) \
+	  $(if $(5),$(3)/$(2)_$(5).spef)
 
-$(3)/$(2)_$(4).sdc: private export HANDOFF_DIR := $(3)
-$(3)/$(2)_$(4).sdc: private export HANDOFF_MODE := $(4)
-$(3)/$(2)_$(4).sdc: private export HANDOFF_SDC := constraints/$(2).$(4).sdc
-$(3)/$(2)_$(4).sdc: private export CORNERS := ss
-$(3)/$(2)_$(4).sdc: private export PORT_DRIVERS := 0
-$(3)/$(2)_$(4).sdc: private export SINGLE_MODE := 1
-$(3)/$(2)_$(4).sdc: $$($(1)_DIR)/handoff_$(4)_sdc.stamp
-	$$(call run,$(1),handoff_$(4)_sdc,flow/common/handoff_sdc.tcl,$$($(1)_DIR)/final.odb)
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export HANDOFF_DIR := $(3)
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export HANDOFF_MODE := $(4)
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export HANDOFF_SDC := constraints/$(2).$(4).sdc
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export HANDOFF_SPEF := $(if $(5),$(3)/$(2)_$(5).spef)
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export CORNERS := $(or $(5),ss)
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export PORT_DRIVERS := 0
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export SINGLE_MODE := 1
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: $$($(1)_DIR)/handoff_$(4)$(if $(5),_$(5))_sdc.stamp
+	$$(call run,$(1),handoff_$(4)$(if $(5),_$(5))_sdc,flow/common/handoff_sdc.tcl,$$($(1)_DIR)/final.odb)
 endef
 
 handoff_views = $(1)/$(2).lef $(1)/$(2).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(if $(3),$(foreach corner,$(3),$(1)/$(2)_$(mode)_$(corner).sdc),$(1)/$(2)_$(mode).sdc))
 
 # The lane's abstract closes every layer that the lane uses over the whole lane, its edge pins included,
 # and the array's router would then meet each pin inside an obstruction, so a window is opened around
@@ -236,13 +240,14 @@ top_HANDOFF_VIEWS := $(TOP_DIR)/lane_views.stamp
 $(eval $(call handoff,top,tok_array,$(TOP_HANDOFF_DIR),python3 flow/top/open_keepout.py $$@ $(TOP_DIR)/final.def,\
   flow/top/open_keepout.py flow/top/check_keepout.py $(TOP_DIR)/final.def $(TOP_DIR)/lane_views.stamp))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,top,tok_array,$(TOP_HANDOFF_DIR),$(corner))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,top,tok_array,$(TOP_HANDOFF_DIR),$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_mode,top,tok_array,$(TOP_HANDOFF_DIR),$(mode),$(corner)))))
 
 $(TOP_HANDOFF_DIR)/tok_array.gds: $(TOP_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff-top: $(call handoff_views,$(TOP_HANDOFF_DIR),tok_array) $(TOP_HANDOFF_DIR)/tok_array.gds
+handoff-top: $(call handoff_views,$(TOP_HANDOFF_DIR),tok_array,$(HANDOFF_CORNERS)) $(TOP_HANDOFF_DIR)/tok_array.gds
 
 # Both levels' views: the lane's first, since the top is built against them.
 handoff:

@@ -1,28 +1,76 @@
 # Reads the array's hand-off views back into the timer, one corner a session: the final netlist with the
 # cells', RAMs' and lanes' Liberty views of that corner, the array's SPEF of that corner and the SDC of
-# the func mode. Prints the worst setup (SS) or hold (FF) slack of each clock.
-# Environment: PLATFORM_DIR, HANDOFF (build/handoff), CORNER (ss or ff), and SDC to read the project's
-# func constraints, with drivers at the ports, in place of the hand-off SDC
+# one mode at that corner. Prints the worst setup and hold slack of each clock and the worst hold of the
+# stream inputs.
+# Environment: PLATFORM_DIR, HANDOFF (build/handoff), CORNER (ss, tt or ff), MODE (func or shift; func
+# by default), SDC to read the project's constraints, with drivers at the ports, in place of the hand-off
+# SDC, REFERENCE to tie every port budget of the hand-off SDC to another register's clock pin, and
+# ARRIVALS, a file to which each register's clock arrival at this corner is written (pin, mid, early,
+# late, in ps).
 
 source $::env(PLATFORM_DIR)/platform.tcl
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set handoff $::env(HANDOFF)
 foreach lib [concat [set LIB_[string toupper $corner]] $MACRO_LIBS [list $handoff/tok_lane/tok_lane_$corner.lib]] {
   read_liberty $lib
 }
 read_verilog $handoff/tok_array/tok_array.v
 link_design tok_array
+read_spef $handoff/tok_array/tok_array_$corner.spef
+
+# Constraints
+set ::clock_tree_built 1
 if {[info exists ::env(SDC)]} {
-  set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   set constraints $::env(SDC)
 } else {
-  read_sdc $handoff/tok_array/tok_array_func.sdc
+  set sdc $handoff/tok_array/tok_array_${mode}_$corner.sdc
   set constraints "the hand-off SDC"
+  if {[info exists ::env(REFERENCE)]} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]]
+    if {[llength $references] == 0} {
+      error "$sdc ties no port budget to a reference pin"
+    }
+    foreach reference $references {
+      set text [string map [list $reference "-reference_pin \[get_pins \{$::env(REFERENCE)\}\]"] $text]
+    }
+    set sdc [file join [pwd] readback_reference.sdc]
+    set file [open $sdc w]
+    puts $file $text
+    close $file
+    append constraints " tied to $::env(REFERENCE)"
+  }
+  read_sdc $sdc
 }
 read_spef $handoff/tok_array/tok_array_$corner.spef
-set side [expr {$corner eq "ff" ? "min" : "max"}]
-puts "hand-off views, func, $corner, $side, $constraints:"
-report_checks -path_delay $side -format slack_only -digits 1
-report_checks -path_delay $side -group_path_count 1 -fields {input_pins} -digits 1
+puts "hand-off views, $mode, $corner, $constraints:"
+
+# Worst slack of each clock
+foreach side {max min} {
+  puts "$side:"
+  report_checks -path_delay $side -format slack_only -digits 1
+}
+report_checks -path_delay min -group_path_count 1 -fields {input_pins} -digits 1
+set streams [get_ports {in*_tdata* in*_tuser* in*_tlast in*_tvalid}]
+puts "stream inputs, hold:"
+report_checks -path_delay min -from $streams -format end -digits 1
+
+# Register clock arrivals
+if {[info exists ::env(ARRIVALS)]} {
+  set file [open $::env(ARRIVALS) w]
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[regexp {^(ICG|tok_lane)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts $file [format "%s\t%.3f\t%.3f\t%.3f" [get_full_name $pin] [expr {($early + $late) / 2}] $early $late]
+    }
+  }
+  close $file
+}

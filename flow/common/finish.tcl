@@ -24,8 +24,8 @@ write_verilog -remove_cells $physical_only $results/final.v
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 source $SETRC_TCL
-extract_parasitics -ext_model_file $RCX_RULES
-write_spef $results/final.spef
+source $::env(FLOW_DIR)/common/extract.tcl
+extract_routed $results/final.spef
 
 # The SPEF is read again after the SDC, whose port loads come later and
 # would otherwise be timed without it.

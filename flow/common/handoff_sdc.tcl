@@ -14,5 +14,19 @@ if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
 }
 set ::env(SDC_FILE) $::env(HANDOFF_SDC)
 source $SETRC_TCL
-read_tree_constraints
-write_sdc -map_hpins $handoff/${design}_$mode.sdc
+
+# Per corner, the reference register of the port budgets is found on the
+# corner's own extracted wires, as sign-off finds it.
+set name ${design}_$mode
+if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+  if {[llength $corners] != 1} {
+    error "an SDC for one corner is written with that corner alone loaded, not $corners"
+  }
+  append name _[lindex $corners 0]
+  read_spef $::env(HANDOFF_SPEF)
+  read_tree_constraints
+  read_spef $::env(HANDOFF_SPEF)
+} else {
+  read_tree_constraints
+}
+write_sdc -map_hpins $handoff/$name.sdc

@@ -16,8 +16,8 @@ if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
   error "timing views need PORT_DRIVERS=0"
 }
 source $SETRC_TCL
-extract_parasitics -ext_model_file $RCX_RULES
-write_spef $handoff/${design}_$corner.spef
+source $::env(FLOW_DIR)/common/extract.tcl
+extract_routed $handoff/${design}_$corner.spef
 
 # The SPEF is read again after the SDC, whose port loads come later and
 # would otherwise be timed without it.

@@ -26,8 +26,8 @@ file delete $reports/5_3_hold_drc.rpt
 # Hold reads 10 to 17 ps worse on extracted wires than on the global-route
 # estimate, mostly in the clock leaves, so the last hold repair works from
 # the extraction itself.
-extract_parasitics -ext_model_file $RCX_RULES
-write_spef $results/5_3_hold.spef
+source $::env(FLOW_DIR)/common/extract.tcl
+extract_routed $results/5_3_hold.spef
 read_spef $results/5_3_hold.spef
 read_tree_constraints
 read_spef $results/5_3_hold.spef

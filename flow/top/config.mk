@@ -59,6 +59,9 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export PORT_HOLD_SETUP = 150
 
 # routing
+# The routed top extracts its vias with the kit's resistance, as sign-off does. Without it the clock read
+# about 10 ps earlier at FF than at sign-off, and the hand-off views disagreed with sign-off's figures.
+export EXTRACT_CUT_RESISTANCE = 1
 # Hold is repaired once more on the extracted wires of the routed top. Sign-off's hold at FF equalled the
 # flow's final figure (16.2 and 16.1 ps in release-03), and flat timing read the paths through a lane pin
 # 4.5 ps better than the top with the lanes' views, so the margin only covers the final extraction after
