@@ -312,7 +312,7 @@ before-and-after figures. The closing run is release-04.
        lane cleanly (setup +168.9 ps in the flow), but the top still
        overflowed at global route with a reserve of 10% (232) and 12% (342),
        at the junction of the middle channel and the channel between rows 0
-       and 1. Since finding F-1 the channel between rows 0 and 1 routes
+       and 1. Since finding F-8 the channel between rows 0 and 1 routes
        with 20% of M2, M4 and M6 held back from x 180 um to the east lanes;
        the rest of the top still has no reserve.
      - Trial runs lane-pins-02 and top-grt-reserve-01
@@ -334,43 +334,6 @@ Faults found later
 
 Faults that the project finds after the reviews are added here with the same
 columns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 38 10 26 20
-
-   * - id
-     - failing case
-     - severity
-     - fix
-     - covered by
-   * - F-1
-     - Release-04's top failed sign-off's electrical check on 24 pins over
-       the 0.32 ns slew limit at SS, on repeaters of lanes 4 and 5's inputs
-       in the channel between rows 0 and 1. Later repairs rerouted nets in
-       that channel, which global routing counted full where detailed
-       routing could not fill it, and untouched nets went round through the
-       bottom channel, 130 um longer.
-     - high
-     - Global routing holds back a fifth of M2, M4 and M6 in that channel,
-       keeps 30% of the slew limit in hand and repairs slew again after its
-       own reroute; the routed stage sizes drivers up in place before it
-       buffers.
-     - Run record *Top slew in the channel between rows 0 and 1, and hold
-       repair to its margin* (trials top-slew-02 to top-slew-06) and
-       release-05
-   * - F-2
-     - The stream inputs' hold at FF depends on the register that a run
-       takes as nearest the mean clock arrival: ``in5_tuser[27]`` into
-       ``g_stream[5]``'s ``held_beat[283]`` reads +15.4 ps at sign-off,
-       +6.2 ps flat, -2.0 ps on the hand-off views with the hand-off SDC
-       and -16.1 ps with an FF session's choice.
-     - medium
-     - Not fixed. Listed in the README and the integration notes, with the
-       guarantee that a table-scan unit must give against the hand-off
-       SDC's register.
-     - Runs handoff-02 and handoff-03 (run record *Closing run
-       release-05*)
 
 .. list-table::
    :header-rows: 1
@@ -451,3 +414,30 @@ columns.
        ``TOK_STREAM6`` and ``TOK_STREAM7``. ``LANES`` follows the declared
        streams, and elaboration stops where the two differ.
      - Sign-off's structure check of the array and the array bench
+   * - F-8
+     - Release-04's top failed sign-off's electrical check on 24 pins over
+       the 0.32 ns slew limit at SS, on repeaters of lanes 4 and 5's inputs
+       in the channel between rows 0 and 1. Later repairs rerouted nets in
+       that channel, which global routing counted full where detailed
+       routing could not fill it, and untouched nets went round through the
+       bottom channel, 130 um longer.
+     - high
+     - Global routing holds back a fifth of M2, M4 and M6 in that channel,
+       keeps 30% of the slew limit in hand and repairs slew again after its
+       own reroute; the routed stage sizes drivers up in place before it
+       buffers.
+     - Run record *Top slew in the channel between rows 0 and 1, and hold
+       repair to its margin* (trials top-slew-02 to top-slew-06) and
+       release-05
+   * - F-9
+     - The stream inputs' hold at FF depends on the register that a run
+       takes as nearest the mean clock arrival: ``in5_tuser[27]`` into
+       ``g_stream[5]``'s ``held_beat[283]`` reads +15.4 ps at sign-off,
+       +6.2 ps flat, -2.0 ps on the hand-off views with the hand-off SDC
+       and -16.1 ps with an FF session's choice.
+     - medium
+     - Not fixed. Listed in the README and the integration notes, with the
+       guarantee that a table-scan unit must give against the hand-off
+       SDC's register.
+     - Runs handoff-02 and handoff-03 (run record *Closing run
+       release-05*)
