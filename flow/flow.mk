@@ -174,11 +174,12 @@ $(3)/$(2).v: $(3)/$(2).lef
 endef
 
 define handoff_corner
-$$($(1)_DIR)/handoff_$(4).stamp: FORCE $$($(1)_DIR)/final.odb
+$$($(1)_DIR)/handoff_$(4).stamp: FORCE $$($(1)_DIR)/final.odb $$($(1)_HANDOFF_PARASITICS)
 	@$$(STAMP) $$@ flow/common/handoff_timing.tcl $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
-	  $$($(1)_SDC) $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS)
+	  $$($(1)_SDC) $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_PARASITICS)
 
 $(3)/$(2)_$(4).lib: private export HANDOFF_DIR := $(3)
+$(3)/$(2)_$(4).lib: private export HANDOFF_PARASITICS := $$($(1)_HANDOFF_PARASITICS)
 $(3)/$(2)_$(4).lib: private export CORNERS := $(4)
 $(3)/$(2)_$(4).lib: private export PORT_DRIVERS := 0
 $(3)/$(2)_$(4).lib: private export SINGLE_MODE := 1
@@ -203,7 +204,7 @@ $(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export HANDOFF_MODE := $(4)
 $(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export HANDOFF_SDC := constraints/$(2).$(4).sdc
 $(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export HANDOFF_SPEF := $(if $(5),$(3)/$(2)_$(5).spef)
 $(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export CORNERS := $(or $(5),ss)
-$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export PORT_DRIVERS := 0
+$(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export PORT_DRIVERS := $(if $(5),1,0)
 $(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: private export SINGLE_MODE := 1
 $(3)/$(2)_$(4)$(if $(5),_$(5)).sdc: $$($(1)_DIR)/handoff_$(4)$(if $(5),_$(5))_sdc.stamp
 	$$(call run,$(1),handoff_$(4)$(if $(5),_$(5))_sdc,flow/common/handoff_sdc.tcl,$$($(1)_DIR)/final.odb)
@@ -237,6 +238,20 @@ TOP_HANDOFF_DIR := $(BUILD)/handoff/tok_array
 top_SDC := $(TOP_SDC)
 top_HANDOFF_BLOAT := 0
 top_HANDOFF_VIEWS := $(TOP_DIR)/lane_views.stamp
+top_HANDOFF_PARASITICS := $(TOP_DIR)/handoff.spef
+
+# The top's hand-off parasitics come from the open extractor on the final DEF, as sign-off's do. The
+# placer-router's own extraction read some clock nets about 10% lower in capacitance, and the views read
+# back with it put the mean clock arrival 10 ps earlier at SS than sign-off.
+$(TOP_DIR)/handoff_spef.stamp: FORCE $(TOP_DIR)/final.def
+	@$(STAMP) $@ flow/common/handoff_spef.tcl flow/common/extract.tcl $(TOP_DIR)/final.def $(TOP_LANE_LEF) \
+	  $(BUILD)/platform/asap7.stamp
+
+$(TOP_DIR)/handoff.spef: $(TOP_DIR)/handoff_spef.stamp
+	$(top_ENV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) HANDOFF_DEF=$(TOP_DIR)/final.def \
+	  HANDOFF_PARASITICS=$@ timeout $(TOOL_TIMEOUT) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/common/handoff_spef.tcl > $(TOP_DIR)/logs/handoff_spef.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/handoff_spef.log; exit 1; }
 $(eval $(call handoff,top,tok_array,$(TOP_HANDOFF_DIR),python3 flow/top/open_keepout.py $$@ $(TOP_DIR)/final.def,\
   flow/top/open_keepout.py flow/top/check_keepout.py $(TOP_DIR)/final.def $(TOP_DIR)/lane_views.stamp))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,top,tok_array,$(TOP_HANDOFF_DIR),$(corner))))

@@ -4,7 +4,7 @@
 # stream inputs.
 # Environment: PLATFORM_DIR, HANDOFF (build/handoff), CORNER (ss, tt or ff), MODE (func or shift; func
 # by default), SDC to read the project's constraints, with drivers at the ports, in place of the hand-off
-# SDC, REFERENCE to tie every port budget of the hand-off SDC to another register's clock pin, and
+# SDC, REFERENCE to tie every clk port budget of the hand-off SDC to another register's clock pin, and
 # ARRIVALS, a file to which each register's clock arrival at this corner is written (pin, mid, early,
 # late, in ps).
 
@@ -32,13 +32,19 @@ if {[info exists ::env(SDC)]} {
     set file [open $sdc]
     set text [read $file]
     close $file
-    set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]]
-    if {[llength $references] == 0} {
-      error "$sdc ties no port budget to a reference pin"
+    set lines {}
+    set tied 0
+    foreach line [split $text "\n"] {
+      if {[string match {*-clock \[get_clocks \{clk\}\]*} $line]} {
+        incr tied [regsub {\-reference_pin \[get_pins \{[^\}]*\}\]} $line \
+          "-reference_pin \[get_pins \{$::env(REFERENCE)\}\]" line]
+      }
+      lappend lines $line
     }
-    foreach reference $references {
-      set text [string map [list $reference "-reference_pin \[get_pins \{$::env(REFERENCE)\}\]"] $text]
+    if {$tied == 0} {
+      error "$sdc ties no clk budget to a reference pin"
     }
+    set text [join $lines "\n"]
     set sdc [file join [pwd] readback_reference.sdc]
     set file [open $sdc w]
     puts $file $text

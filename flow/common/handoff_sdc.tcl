@@ -7,11 +7,8 @@ set mode $::env(HANDOFF_MODE)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 
-# Like the timing views, the constraints are written with no driving cell on
-# any port, so that the chip's own drivers take the place of the budgets'.
-if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
-  error "hand-off constraints need PORT_DRIVERS=0"
-}
+# The constraints of one corner keep the budgets' port drivers, as sign-off
+# reads them. Those written without a corner have none, like the timing views.
 set ::env(SDC_FILE) $::env(HANDOFF_SDC)
 source $SETRC_TCL
 

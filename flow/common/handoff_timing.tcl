@@ -16,8 +16,12 @@ if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
   error "timing views need PORT_DRIVERS=0"
 }
 source $SETRC_TCL
-source $::env(FLOW_DIR)/common/extract.tcl
-extract_routed $handoff/${design}_$corner.spef
+if {[info exists ::env(HANDOFF_PARASITICS)] && $::env(HANDOFF_PARASITICS) ne ""} {
+  file copy -force $::env(HANDOFF_PARASITICS) $handoff/${design}_$corner.spef
+} else {
+  source $::env(FLOW_DIR)/common/extract.tcl
+  extract_routed $handoff/${design}_$corner.spef
+}
 
 # The SPEF is read again after the SDC, whose port loads come later and
 # would otherwise be timed without it.

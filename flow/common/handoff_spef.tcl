@@ -1,0 +1,15 @@
+# Hand-off: parasitics of a routed level from its DEF
+
+source $::env(PLATFORM_DIR)/platform.tcl
+source $::env(FLOW_DIR)/common/extract.tcl
+
+read_lef $TECH_LEF
+foreach lef [concat $SC_LEFS $MACRO_LEFS $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(HANDOFF_DEF)
+
+set_cut_resistances
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $::env(HANDOFF_PARASITICS)
