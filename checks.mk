@@ -172,4 +172,12 @@ RAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakere
 
 .PHONY: check-drc-rams
 
-checks: check-flat-timing check-ir-sum check-summary check-keepout check-drc-rams
+# The array's hand-off views read back in the open timer, each mode at each corner, and the stream inputs'
+# hold at FF against the earliest register near the mean arrival
+check-handoff:
+	python3 scripts/check_handoff.py --platform $(PLATFORM_DIR) --handoff $(BUILD)/handoff \
+	  --out $(CHECKS_DIR)/handoff
+
+.PHONY: check-handoff
+
+checks: check-flat-timing check-ir-sum check-summary check-keepout check-drc-rams check-handoff

@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Reads the array's hand-off views back in each mode at every corner and fails on any negative slack, and on
+stream-input hold at FF under the margin against the earliest register near the mean clock arrival at SS or FF."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "shift")
+GROUPS = ("clk", "ring_clk", "path delay")
+
+
+def read_back(args, mode, corner, out, extra=None):
+    """Runs one read-back session and returns its log text."""
+    env = dict(os.environ, PLATFORM_DIR=args.platform, HANDOFF=args.handoff, CORNER=corner, MODE=mode)
+    env.update(extra or {})
+    log = out / f"{mode}_{corner}{'_reference' if extra and 'REFERENCE' in extra else ''}.log"
+    with open(log, "w") as stream:
+        result = subprocess.run([args.timer, "-no_init", "-exit", args.script], env=env, cwd=out,
+                                stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
+    text = log.read_text()
+    if result.returncode != 0 or "hand-off views" not in text:
+        sys.exit(f"{log}: the read-back did not finish (exit {result.returncode})")
+    return text
+
+
+def slacks(text, log):
+    """{(side, group): slack} from the 'max:' and 'min:' tables."""
+    found = {}
+    for side in ("max", "min"):
+        match = re.search(rf"^{side}:\n(.*?)(?=^\S+:\n|^Startpoint|\Z)", text, re.S | re.M)
+        if not match:
+            sys.exit(f"{log}: no {side} table")
+        for line in match.group(1).splitlines():
+            for group in GROUPS:
+                words = line.split()
+                if line.startswith(group + " ") and len(words) == len(group.split()) + 1:
+                    found[(side, group)] = float(words[-1])
+    if ("max", "clk") not in found or ("min", "clk") not in found:
+        sys.exit(f"{log}: no clk slack in the tables")
+    return found
+
+
+def stream_hold(text, log):
+    match = re.search(r"^stream inputs, hold:\n.*?^(\S+)\s+\(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)",
+                      text, re.S | re.M)
+    if not match:
+        sys.exit(f"{log}: no stream-input hold line")
+    return match.group(1), float(match.group(4))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timer", default="sta")
+    parser.add_argument("--script", default=str(Path(__file__).with_name("handoff_readback.tcl").resolve()))
+    parser.add_argument("--margin", type=float, default=5.0, help="ps of stream-input hold at FF")
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    args.handoff = str(Path(args.handoff).resolve())
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+
+    failed = False
+    print(f"{'mode':6s} {'corner':6s} {'setup clk':>10s} {'hold clk':>9s} {'setup ring':>11s} {'hold ring':>10s} "
+          f"{'stream hold':>12s}")
+    for mode in MODES:
+        for corner in CORNERS:
+            extra = {"ARRIVALS": str(out / f"arrivals_{corner}.tsv")} if mode == "func" else {}
+            text = read_back(args, mode, corner, out, extra)
+            log = out / f"{mode}_{corner}.log"
+            found = slacks(text, log)
+            _, stream = stream_hold(text, log)
+            print(f"{mode:6s} {corner:6s} {found[('max', 'clk')]:10.1f} {found[('min', 'clk')]:9.1f} "
+                  f"{found.get(('max', 'ring_clk'), float('nan')):11.1f} "
+                  f"{found.get(('min', 'ring_clk'), float('nan')):10.1f} {stream:12.1f}")
+            if min(found.values()) < 0 or stream < 0:
+                print(f"  {mode} {corner}: negative slack")
+                failed = True
+
+    spread = subprocess.run([sys.executable, str(Path(__file__).with_name("reference_spread.py")),
+                             "--ss", str(out / "arrivals_ss.tsv"), "--ff", str(out / "arrivals_ff.tsv")],
+                            capture_output=True, text=True)
+    print(spread.stdout, end="")
+    if spread.returncode != 0:
+        sys.exit(f"reference spread failed: {spread.stderr.strip()}")
+    match = re.search(r"^earliest at FF \(early arrival\): (\S+) ", spread.stdout, re.M)
+    if not match:
+        sys.exit("reference spread named no earliest register")
+    reference = match.group(1)
+    text = read_back(args, "func", "ff", out, {"REFERENCE": reference})
+    endpoint, hold = stream_hold(text, out / "func_ff_reference.log")
+    print(f"stream-input hold at FF tied to {reference}: {hold:.1f} ps at {endpoint}")
+    if hold < args.margin:
+        print(f"  under the margin of {args.margin} ps")
+        failed = True
+
+    print("hand-off read-back:", "FAIL" if failed else "pass")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
