@@ -25,8 +25,12 @@ export SCAN_RING_CLOCK = ring_clk
 
 # power grid
 export PDN_M7_PITCH = 9.6
-export PDN_M8_PITCH = 10.24
-export PDN_MESH_PITCH = 30.72
+export PDN_M8_WIDTH = 2.0
+export PDN_M8_SPACING = 1.072
+export PDN_M8_PITCH = 6.144
+export PDN_M9_WIDTH = 2.0
+export PDN_M9_SPACING = 1.072
+export PDN_M9_PITCH = 6.144
 
 # routing layers, for placement estimates and every later stage
 export MIN_ROUTING_LAYER = M2

@@ -10,18 +10,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Rails and M5/M6 straps serve the array's own cells in the channels and the
 # band. M7 runs over the lanes 9.6 um apart per net and lands on their M6
-# pins, since the drop along those pins between two landings sets the top's. M8 and M9 form the mesh that the bumps will feed. M8 runs three
-# times as dense as M9, because the lanes' current reaches it over M7, whose
-# straps may be no wider than 0.544 um, and every M8 strap shortens the M7
-# run from a lane pin to the mesh.
+# pins, since the drop along those pins between two landings sets the top's.
+# M8 and M9 form the mesh that the bumps feed, and carry no signal. Their
+# straps are as wide as the kit allows (2 um) and as close as its 1 um
+# spacing lets a VDD and VSS pair repeat, because a bump's whole current
+# spreads through the few straps under its pad.
 define_pdn_grid -name array -voltage_domains CORE -pins M9
 add_pdn_stripe -grid array -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid array -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 0.416 -pitch $::env(PDN_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 4.0
-add_pdn_stripe -grid array -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid array -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
+  -pitch $::env(PDN_M8_PITCH) -offset 4.0
+add_pdn_stripe -grid array -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
+  -pitch $::env(PDN_M9_PITCH) -offset 4.0
 add_pdn_connect -grid array -layers {M1 M2}
 add_pdn_connect -grid array -layers {M2 M5}
 add_pdn_connect -grid array -layers {M5 M6}
