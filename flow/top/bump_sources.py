@@ -52,7 +52,7 @@ def every(paired, pitch, low, high, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="the array's DEF with its power grid")
-    parser.add_argument("--pitch", type=float, default=30.72, help="bump pitch in both directions, um")
+    parser.add_argument("--pitch", type=float, default=61.44, help="bump pitch in both directions, um")
     parser.add_argument("--pad", type=float, default=12.0, help="length of M9 strap under a bump pad, um")
     parser.add_argument("--step", type=float, default=1.0, help="feed point spacing under a pad, um")
     parser.add_argument("--corner", choices=("VDD", "VSS"), default="VSS", help="rail of the south-west bump")
