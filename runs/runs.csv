@@ -89,3 +89,8 @@ release-05-top-release,2026-12-24,tok_array,signoff run --release on the top of 
 ci-13,2026-12-24,both,CI on a clean clone,,,,,,,4a11f17,make ci with an empty HOME and SIGNOFF_JOBS=12 on a quiet machine; passed in 12.5 min
 handoff-03,2026-12-24,tok_array,hand-off SDC with the hold budgets from an FF session (trial),156.3,0,-16.1,,,,b949bc2,FF session took a port register as the mean; in5_tuser[27] -16.1 ps at FF; not kept and the views written again equal to release-05's
 ci-14,2026-12-24,both,CI on a clean clone,,,,,,,90ecb0f,make ci with an empty HOME and SIGNOFF_JOBS=12; passed in 12m54.109s
+top-pdn-01,2026-12-24,tok_array,PDN stage and analyze_power_grid with the lanes alone (trial),,,,,,,96407bc,61.44 um checkerboard; M8/M9 1.6 um at 10.24/30.72: 1.78% 1.75%; 2.0 um same pitches: 1.46% 1.44%; 2.0 um at 6.144/6.144: 0.76% 0.77%; old mesh at 30.72 um bumps: 0.45% 0.50%
+top-pdn-02,2026-12-24,tok_array,signoff --only ir on release-05's layout with a 61.44 um checkerboard,,,,,,,96407bc,old mesh; ir fails 3.500% VDD 3.749% VSS; IR sum 4.046%
+top-pdn-03,2026-12-24,tok_array,route-top with M8 and M9 2.0 um at 6.144 um and signoff --only ir,122.8,0,5.0,,,222872,09fcd3b,61.44 um checkerboard; ir 1.839% VDD 2.073% VSS; IR sum 2.369%; flow's router report empty; 38960 placed cells
+top-pdn-04,2026-12-24,tok_array,signoff --only grid routing slack electrical on top-pdn-03,133.0,0,6.4,,,222872,09fcd3b,all pass; 0 router rule violations; 0 slew pins over
+top-pdn-05,2026-12-24,tok_array,signoff --only drc on top-pdn-03,,,,,6266,222872,09fcd3b,SIGNOFF PARTIAL; drc open on M4.W.3 only (6266 all over RAMs by check-drc-rams); no M8 V8 M9 marker; 456 of 2277 windows; V7.M8.AUX.2 not judged 265517 (was 128370)
