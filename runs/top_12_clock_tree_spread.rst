@@ -193,6 +193,12 @@ than sign-off on release-05.
      - 500.1, pins at 206.1 to 312.2
      -
      -
+   * - top-tree-19
+     - as top-tree-16, then a chain of BUFx16f 70 um apart from the clock
+       port to each lane pin, padded to the aim
+     - 451.4, pins at 213.8 to 252.7
+     -
+     -
 
 Top-tree-03 shows that the builder meets a requested latency by delaying
 the rest, not by speeding the far branch. Top-tree-06 overflowed global
@@ -225,14 +231,24 @@ hung on the builder's trunk nets with long wires to the pins loaded those
 nets and slowed every register behind them (mean 500.1 ps), while the far
 pins still came out 90 ps late. Neither was kept.
 
-The third attempt is therefore a hand-built branch to the lanes' pins:
-repeaters about 80 um apart along the bottom channel, the channel between
-rows 0 and 1, the band and the channel between rows 2 and 3, each fed from
-a buffer beside the clock port and padded per lane to 200 ps before the
-mean, with the builder left to the registers alone. With the registers'
-tree of top-tree-16, that would put the mean near 400 ps at SS once routed.
+Top-tree-19 built the branch by hand: for each lane a chain of BUFx16f
+about 70 um apart from the clock port up the middle channel and along the
+channel below the lane, padded in front of its last buffer. The six first
+buffers on the port net slowed the whole tree by 32 ps (mean 419.0 to
+451.4 ps), and lane 3's pin, 424 um of channel from the port, came 33 ps
+after its aim of 219.3 ps, which a top-to-lane hold path cannot take.
+So the floor is set by the farthest lane pins and the lanes' 200 ps of
+insertion: reached at about 250 ps at SS with these repeaters, they hold
+the registers near 450 ps at this stage, about 425 ps once routed.
+
+The third attempt is therefore a shared branch to the lanes' pins, one
+buffer on the port net feeding a spine up the middle channel with a tap per
+channel, and the clock pin moved west to about x 260 um, where the farthest
+lane pins (lanes 3 and 5) are 340 um away instead of 424. With the
+registers' tree of top-tree-16 and the builder left to the registers alone,
+that would put the mean near 400 ps at SS once routed.
 The far input-stage gates are reached at 650 um in that tree too, and the
 ungated registers of the west strip (``held_valid``, ``lane_tvalid``,
 ``in_tready`` and the reset stage's copies) end 65 ps after its mean, so the
 skew aim also needs those registers on the early branch of their gates. The
-trials are listed in runs.csv as top-tree-01 to top-tree-18.
+trials are listed in runs.csv as top-tree-01 to top-tree-19.
