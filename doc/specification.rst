@@ -621,9 +621,22 @@ that they do not share with the reference register leaves them about 55 ps
 short at FF. After the tree, each clock gate whose registers mostly take a
 stream input is moved up the tree so that these registers are clocked 35 ps
 ahead of the mean at SS, inside sign-off's window of 5% of the period
-(58.8 ps) for port registers. A trunk of our own was tried and not kept: the
-far clock gates, 640 um from the port, set the insertion (run record *Top
-hold buffers: port registers ahead of the mean, delay cells for hold*).
+(58.8 ps) for port registers.
+
+The insertion, about 455 ps at SS, is set by the lanes' clock pins rather
+than by the far clock gates. Each pin must be reached about 200 ps (the
+lane's own insertion) before the top's registers, and the builder's
+branches to the pins, up to 424 um of channel from the port, take about
+245 ps. With the pins off the tree, the registers alone came out 60 ps
+earlier, while taking the whole west strip off saved 9 ps (run record *Top
+clock tree: arrivals by branch, and tree trials*). Branches of our own to
+the pins were tried and not kept, because they slowed the registers' tree
+or reached the farthest pin too late. ``clk`` stays at the middle of the
+south edge, where most of the registers, in the band and the east strip,
+are nearest: at x 264, 300, 390 and 430 um the builder's tree came out 20 to
+54 ps later at the tree stage. A pin near x 260 um becomes the better place
+only with a branch of our own to the lanes, since it brings the farthest
+lane pin from 424 to 340 um.
 
 Hold repair keeps 10 ps over the 8 ps uncertainty at the tree and global
 route stages, where the wires are estimates, and 5 ps on the extracted top,
@@ -764,12 +777,20 @@ supply pins, and its supply pins on M6. The top has M7 straps 9.6 um apart
 for each net, landing on the lanes' M6 pins, and an M8 and M9 mesh above
 them. The M7 pitch is set by the drop along the lanes' M6 pins between two
 landings: at 19.2 um, and with the lane's power from its sustained workload,
-the top's drop was 2.35% on VSS. The
-mesh is fed from bumps on M9 on one checkerboard of sites 30.72 um apart in
-x and y, VDD and VSS alternating, each site midway between the two rails'
-straps. The bumps of one rail stand 43.4 um apart on the diagonals, and each
-is modelled as a 12 um pad on its own rail's M9 strap (run record *Bumps on
-one checkerboard*).
+the top's drop was 2.35% on VSS.
+
+The mesh is fed from bumps on M9 on one checkerboard of sites 61.44 um
+apart in x and y, VDD and VSS alternating, each site midway between the two
+rails' straps (run record *Bumps on one checkerboard*). The bumps of one
+rail stand 86.9 um apart on the diagonals, a flip-chip pitch, and each is
+modelled as a 12 um pad on its own rail's M9 strap. With bumps that far
+apart, each bump's current spreads through the few straps under its pad, so
+M8 and M9 both have straps of 2 um, the widest that the kit allows, in a
+VDD and VSS pair every 6.144 um, the closest pitch that 1 um spacing allows
+and that divides the bump pitch. Neither layer carries signals. On the
+earlier mesh of 1.6 um straps, 10.24 um apart on M8 and 30.72 um on M9, the
+same bumps gave 3.50% on VDD and 3.75% on VSS (run record *Power mesh for
+bumps 61.44 um apart*).
 
 The static drop allowed per rail is 3%, shared as 0.75% in the lane and
 2.25% at the top because the two drops add. The lane's own sign-off feeds its
