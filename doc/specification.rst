@@ -632,9 +632,8 @@ earlier, while taking the whole west strip off saved 9 ps (run record *Top
 clock tree: arrivals by branch, and tree trials*). Branches of our own to
 the pins were tried and not kept, because they slowed the registers' tree
 or reached the farthest pin too late. ``clk`` stays at the middle of the
-south edge, where most of the registers, in the band and the east strip,
-are nearest: at x 264, 300, 390 and 430 um the builder's tree came out 20 to
-54 ps later at the tree stage. A pin near x 260 um becomes the better place
+south edge, because with the pin at x 264, 300, 390 or 430 um the builder's
+tree came out 20 to 54 ps later at the tree stage. A pin near x 260 um becomes the better place
 only with a branch of our own to the lanes, since it brings the farthest
 lane pin from 424 to 340 um.
 
