@@ -94,3 +94,24 @@ top-pdn-02,2026-12-24,tok_array,signoff --only ir on release-05's layout with a 
 top-pdn-03,2026-12-24,tok_array,route-top with M8 and M9 2.0 um at 6.144 um and signoff --only ir,122.8,0,5.0,,,222872,09fcd3b,61.44 um checkerboard; ir 1.839% VDD 2.073% VSS; IR sum 2.369%; flow's router report empty; 38960 placed cells
 top-pdn-04,2026-12-24,tok_array,signoff --only grid routing slack electrical on top-pdn-03,133.0,0,6.4,,,222872,09fcd3b,all pass; 0 router rule violations; 0 slew pins over
 top-pdn-05,2026-12-24,tok_array,signoff --only drc on top-pdn-03,,,,,6266,222872,09fcd3b,SIGNOFF PARTIAL; drc open on M4.W.3 only (6266 all over RAMs by check-drc-rams); no M8 V8 M9 marker; 456 of 2277 windows; V7.M8.AUX.2 not judged 265517 (was 128370)
+top-tree-00,2026-12-24,tok_array,clock arrivals of every register on release-05 with sign-off's parasitics (probe),,,,,,,f4ae6c5,mean 454.6 SS 282.1 FF; near-mean at SS stand -7.1 to +8.2 ps at FF; 236 port registers off the FF/SS ratio by over 3%; stream input worst hold +9.2 ps against the earliest near-mean register
+top-tree-01,2026-12-24,tok_array,tree stage on release-05's placement: builder may copy clock gates (trial),,,,,,,96407bc,no gate copied; mean 478.6 at SS estimate as release-05; skew without port registers 43.1
+top-tree-02,2026-12-24,tok_array,tree stage: BUFx12f and BUFx16f only (trial),,,,,,,96407bc,mean 498.8; skew 27.2; 11 registers off the ratio by over 3%
+top-tree-03,2026-12-24,tok_array,tree stage: port registers asked 35 ps early by latency (trial),,,,,,,96407bc,mean 594.5; the builder delays the rest
+top-tree-04,2026-12-24,tok_array,tree stage: clock gates ICGx4 (trial),,,,,,,96407bc,mean 465.5; skew 35.3; 28 registers off the ratio
+top-tree-05,2026-12-24,tok_array,tree stage: clock gates ICGx2 (trial),,,,,,,96407bc,mean 469.1; skew 40.6; 9 registers off the ratio
+top-tree-06,2026-12-24,tok_array,flow to global route: ICGx4 and non-default rules on every tree level (trial),,,,2367,,,96407bc,global route overflow 2367 at the middle channel junction (144% at 336.3 69.5); stopped
+top-tree-07,2026-12-24,tok_array,tree stage: clock wires on M6 and M7 only (trial),,,,,,,540145a,mean 511.4 in the stage log (release-05 478.6); stopped before global route
+top-tree-08,2026-12-24,tok_array,tree stage: clk pin at x 264 um (trial),,,,,,,540145a,mean 522.2; skew 58.8
+top-tree-09,2026-12-24,tok_array,tree stage: clk pin at x 300 um (trial),,,,,,,540145a,mean 498.7; skew 34.6
+top-tree-10,2026-12-24,tok_array,tree stage: clk pin at x 390 um (trial),,,,,,,540145a,mean 499.1; skew 48.1
+top-tree-11,2026-12-24,tok_array,tree stage: clk pin at x 430 um (trial),,,,,,,540145a,mean 532.9; skew 33.5
+top-tree-12,2026-12-24,tok_array,tree stage: leaf clusters of 16 sinks and 30 um (trial),,,,,,,f136d8b,mean 573.7; skew 47.1
+top-tree-13,2026-12-24,tok_array,tree stage: buffers at most 60 um apart (trial),,,,,,,f136d8b,mean 624.0; skew 32.3
+top-tree-14,2026-12-24,tok_array,tree stage: slew aim 35 ps at the registers (trial),,,,,,,f136d8b,mean 520.8; skew 68.7
+top-tree-15,2026-12-24,tok_array,tree stage: west strip's input stages off the tree (trial),,,,,,,f136d8b,mean before the gate move 477.8 against 486.7; the far gates do not set the insertion
+top-tree-16,2026-12-24,tok_array,tree stage: the six lanes' clock pins off the tree (trial),,,,,,,f136d8b,mean 419.0 (415.9 before the gate move); builder latency 412.7 to 436.3; the lanes' pins set the insertion
+top-tree-17,2026-12-24,tok_array,tree stage: top-tree-16 then one buffer and a builder tree for the lanes' pins (trial),,,,,,,f136d8b,mean 466.3; pins at 305.1; not kept
+top-tree-18,2026-12-24,tok_array,tree stage: top-tree-16 then a buffer per lane pin on a builder trunk net (trial),,,,,,,f136d8b,mean 500.1; pins 206.1 to 312.2; not kept
+top-tree-19,2026-12-24,tok_array,tree stage: top-tree-16 then a BUFx16f chain from the port to each lane pin (trial),,,,,,,f136d8b,mean 451.4 (the six first buffers load the port net); pins 213.8 to 252.7 against an aim of 219.3; not kept
+handoff-04,2026-12-24,tok_array,hand-off views of release-05's layout with the open extractor and per-corner SDC read back in the open timer,164.5,0,7.6,,,,def6fdc,same DEF as release-05; SS +164.5/+32.4 TT +286.4/+21.5 FF +355.0/+7.6 equal to sign-off within 0.8 ps; stream inputs +16.1 at FF and +9.2 against the earliest near-mean register
