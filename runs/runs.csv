@@ -115,3 +115,5 @@ top-tree-17,2026-12-24,tok_array,tree stage: top-tree-16 then one buffer and a b
 top-tree-18,2026-12-24,tok_array,tree stage: top-tree-16 then a buffer per lane pin on a builder trunk net (trial),,,,,,,f136d8b,mean 500.1; pins 206.1 to 312.2; not kept
 top-tree-19,2026-12-24,tok_array,tree stage: top-tree-16 then a BUFx16f chain from the port to each lane pin (trial),,,,,,,f136d8b,mean 451.4 (the six first buffers load the port net); pins 213.8 to 252.7 against an aim of 219.3; not kept
 handoff-04,2026-12-24,tok_array,hand-off views of release-05's layout with the open extractor and per-corner SDC read back in the open timer,164.5,0,7.6,,,,def6fdc,same DEF as release-05; SS +164.5/+32.4 TT +286.4/+21.5 FF +355.0/+7.6 equal to sign-off within 0.8 ps; stream inputs +16.1 at FF and +9.2 against the earliest near-mean register
+top-tree-20,2026-12-24,tok_array,route-top with the lanes' pins on a branch of our own and clk at x 264 um (trial),150.8,0,2.8,,,,f136d8b,sign-off slack on the open extractor; mean 394.2 at SS; lanes' pins 128.5 to 174.3 against an aim near 194; 4679 hold cells; skew 66.5; not kept
+top-tree-21,2026-12-24,tok_array,as top-tree-20 with the lanes' taps padded again at global route (trial),151.5,0,9.1,,,,5135283,open timer on the open extractor's SPEF; mean 393.4 at SS; lanes' pins 156.0 to 199.2 against 193.7; 4292 hold cells over the 4000 limit; skew 65.4; port registers' ratio -5.3 to +5.0%; not kept

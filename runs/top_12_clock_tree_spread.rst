@@ -5,7 +5,8 @@ The review of release 1.0 asked for the spread of the top's clock arrivals
 between SS and FF, by branch, and for a tree that reaches its registers in
 under 400 ps at SS with under 40 ps of skew. This record gives the spread
 on the layout of release-05 and the trials of this session. The insertion
-and skew aims are not met, and the trials found what sets the insertion.
+and skew aims are not met together: the trials found what sets the insertion,
+and the two routed trials that met it took more hold cells than allowed.
 
 Arrivals by branch on release-05
 --------------------------------
@@ -241,14 +242,66 @@ So the floor is set by the farthest lane pins and the lanes' 200 ps of
 insertion: reached at about 250 ps at SS with these repeaters, they hold
 the registers near 450 ps at this stage, about 425 ps once routed.
 
-The third attempt is therefore a shared branch to the lanes' pins, one
-buffer on the port net feeding a spine up the middle channel with a tap per
-channel, and the clock pin moved west to about x 260 um, where the farthest
-lane pins (lanes 3 and 5) are 340 um away instead of 424. With the
-registers' tree of top-tree-16 and the builder left to the registers alone,
-that would put the mean near 400 ps at SS once routed.
-The far input-stage gates are reached at 650 um in that tree too, and the
-ungated registers of the west strip (``held_valid``, ``lane_tvalid``,
-``in_tready`` and the reset stage's copies) end 65 ps after its mean, so the
-skew aim also needs those registers on the early branch of their gates. The
-trials are listed in runs.csv as top-tree-01 to top-tree-19.
+Routed trials of a shared branch
+--------------------------------
+
+Two trials then routed the whole top with the lanes' pins off the builder's
+tree and a branch of our own, the clock pin moved to x 264 um, where the
+farthest lane pin is 340 um away instead of 424 (the registers' tree alone
+came out the same there, 420.2 ps at the tree stage against 419.0). One
+BUFx16f beside the port feeds an arm along the bottom channel to each
+column of lane pins and a spine up the column with a node in the channel
+below each lane, each node driving the next and a tap for its lane, with
+pads in front of each tap. In top-tree-20 the taps were padded on the tree
+stage's estimates; in top-tree-21 they were padded again at global route.
+Figures are the open timer on the open extractor's SPEF of the final DEF
+with the project's constraints (sign-off's own run for top-tree-20).
+
+.. list-table:: Routed trials (ps at SS unless named)
+   :header-rows: 1
+
+   * - figure
+     - release-05
+     - top-tree-20
+     - top-tree-21
+   * - mean arrival of the top's registers
+     - 454.6
+     - 394.2
+     - 393.4
+   * - lanes' pins (aim: mean less 199.7)
+     - 238.2 to 247.8
+     - 128.5 to 174.3
+     - 156.0 to 199.2
+   * - skew without the port registers
+     - 46.1
+     - 66.5
+     - 65.4
+   * - registers off the mean's FF/SS ratio by over 3%
+     - 236
+     - 1,926
+     - port registers, -5.3 to +5.0%
+   * - registers within 5 ps of the mean at SS, at FF
+     - -7.1 to +8.2
+     - -11.3 to +12.9
+     - -11.9 to +12.9
+   * - setup / hold (FF)
+     - +164.5 / +7.6
+     - +150.8 / +2.8 (sign-off)
+     - +151.5 / +9.1
+   * - hold cells
+     - 2,443
+     - 4,679
+     - 4,292
+
+Both meet the insertion aim, and neither could be kept: each needs more
+hold cells than the limit of 4,000, the lanes' pins route up to 38 ps
+earlier than either estimate put them, so the boundary paths out of lanes
+2 and 3 take hold cells, the skew rises to about 65 ps, and the port
+registers' gates, moved up a shorter tree by up to 69 ps, scatter their
+FF/SS ratios to 5%. The third attempt should pad the lanes' taps on the
+routed branch, in the routed hold stage, and give the west strip's ungated
+registers (``held_valid``, ``lane_tvalid``, ``in_tready`` and the reset
+stage's copies, 65 ps after the mean) and the port gates taps on a branch
+of their own instead of moves up the builder's tree. The trials are listed
+in runs.csv as top-tree-01 to top-tree-21, and neither routed trial's flow
+changes are in the repository.
