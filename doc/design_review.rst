@@ -329,6 +329,71 @@ before-and-after figures. The closing run is release-04.
        alternating, midway between the rails' straps.
      - Run record *Bumps on one checkerboard* and release-04
 
+Review of release 1.0
+=====================
+
+The committed run records, reports, scripts, integration notes and layout
+pictures of release 1.0 (release-05) were reviewed, without runs. Each case
+was then measured before it was changed; the run records named in the last
+column give the before-and-after figures. The closing run is release-06
+(commit 8fd272d).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4-1
+     - The stream inputs' hold at FF moved with the register that each run
+       took as nearest the mean arrival (F-9), and the hand-off views read
+       back with their own SDC missed it by 2.0 ps. The review suspected
+       branches of a different make-up scaling apart from SS to FF.
+     - high
+     - The spread was small (registers at the mean at SS stand within
+       8.2 ps of it at FF). The hand-off was at fault: its SDC named a
+       register chosen with no parasitics and no port drivers, and its SPEF
+       came from the placer-router's extraction with vias at 0 ohm. The
+       top's hand-off SPEF now comes from the open extractor with the kit's
+       via resistances, there is one SDC per mode and corner with the
+       budgets' drivers, and the views read back equal to sign-off within
+       0.8 ps at every corner. Still open: against the earliest register
+       near the mean the stream inputs keep +4.4 ps at FF in release-06,
+       under the aim of +5 ps, because no stream-input margin was added.
+     - Run records *Hand-off views that read back as sign-off reads them*
+       (handoff-04) and *Closing run release-06*; ``make check-handoff``
+       fails on it
+   * - R4-2
+     - The top's clock insertion, 454.6 ps at SS in release-05 against an
+       aim of 400 ps, with 83.1 ps of skew among the top's registers.
+     - high
+     - Not fixed (second attempt). Twenty-one trials found that the lanes'
+       clock pins, reached about 200 ps before the registers, set the
+       insertion, not the far gates. A branch of our own to the pins with
+       the clock pin at x 264 um met 400 ps when routed (393.4 ps) but
+       needed 4,292 hold cells against the limit of 4,000, and was not
+       kept. Release-06, on the new power mesh, reads 477.8 ps.
+     - Run record *Top clock tree: arrivals by branch, and tree trials*
+       (top-tree-00 to top-tree-21)
+   * - R4-3
+     - The top's drop rested on bumps on a 30.72 um checkerboard, and a
+       61.44 um one gave 3.68% and 3.81% on the mesh of release-05.
+     - medium
+     - M8 and M9 straps of 2 um, the kit's widest, in a pair every
+       6.144 um. Bumps on a 61.44 um checkerboard now give 1.84% on VDD
+       and 2.07% on VSS at the top and 2.37% for both levels.
+     - Run record *Power mesh for bumps 61.44 um apart* (top-pdn-01 to
+       top-pdn-05) and release-06
+   * - R4-4
+     - The section "Faults found later" held two tables in which F-1 and
+       F-2 each named two faults.
+     - low
+     - One table; the layout faults are F-8 and F-9.
+     - This document
+
 Faults found later
 ==================
 
@@ -436,8 +501,9 @@ columns.
        +6.2 ps flat, -2.0 ps on the hand-off views with the hand-off SDC
        and -16.1 ps with an FF session's choice.
      - medium
-     - Not fixed. Listed in the README and the integration notes, with the
-       guarantee that a table-scan unit must give against the hand-off
-       SDC's register.
-     - Runs handoff-02 and handoff-03 (run record *Closing run
-       release-05*)
+     - The cause was the hand-off views, not the spread (R4-1): they now
+       read back as sign-off reads them. Against the earliest register
+       near the mean the stream inputs keep +4.4 ps in release-06, 0.6 ps
+       under the aim of +5 ps.
+     - Runs handoff-02, handoff-03, handoff-04 and release-06
+       (``make check-handoff``)

@@ -20,14 +20,15 @@ Every figure names the run that gave it, from the run table
    * - run
      - what it is
      - commit
+   * - release-06
+     - the closing run of release 1.1: both levels rebuilt from a clean
+       checkout, their whole sign-off runs (lane SIGNOFF PASS, top SIGNOFF
+       OPEN on the DRC tool item alone), the project's own checks and the
+       read-back of the top's hand-off views (run record *Closing run
+       release-06*)
+     - 8fd272d
    * - release-05
-     - the closing run: both levels rebuilt from a clean checkout, their
-       whole sign-off runs (lane SIGNOFF PASS, top SIGNOFF OPEN on the DRC
-       tool item alone) and the project's own checks
-     - f4ae6c5
-   * - handoff-02
-     - the top's hand-off views of release-05 read back into the timer
-       (run record *Closing run release-05*)
+     - the closing run of release 1.0 (run record *Closing run release-05*)
      - f4ae6c5
    * - release-02
      - the lane's whole sign-off run, SIGNOFF PASS
@@ -41,16 +42,15 @@ Every figure names the run that gave it, from the run table
        back*)
      - 19a96bb
 
-Figures of the earlier runs stand where release-05 has not been read for
-them, mostly the pin map and the chip-level read-back of handoff-01; each
-carries its run id. The outline, the west and east pins and the keep-out
-are the same in release-05 as in release-03; the south scan pins moved a
-few um.
+Figures of the earlier runs stand where release-06 has not been read for
+them, mostly the chip-level read-back of handoff-01; each carries its run
+id. The outline, the west and east pins and the keep-out are the same in
+release-06 as in release-03; the south scan pins moved a few um.
 
 Outline and pins
 ================
 
-The array is a rectangle of 688.896 x 323.520 um (release-05). Its origin
+The array is a rectangle of 688.896 x 323.520 um (release-06). Its origin
 is the lower left corner, and every figure below is in the array's own
 coordinates. Signals use M1 to M7 and the power mesh M8 and M9, so the chip
 routes nothing over the array, and inside the keep-out only on M1 to M5
@@ -109,7 +109,7 @@ pitch is the smallest distance between two pins of one layer.
 Streams 4 and 5 feed the east column's lanes. They enter beside rows 0 and
 1, interleaved with streams 0 and 1 over the same span.
 
-The south pins stand at these places in release-05 (x in um). The scan
+The south pins stand at these places in release-06 (x in um). The scan
 pins follow the ends of the chains, so they can move a few um between
 layouts; ``clk``, ``rst_n`` and ``scan_en`` keep their places.
 
@@ -121,51 +121,47 @@ layouts; ``clk``, ``rst_n`` and ``scan_en`` keep their places.
      - pin
      - x
    * - ``scan_out[0]``
-     - 3.852
-     - ``clk``
-     - 344.460
+     - 3.324
+     - ``scan_in[7]``
+     - 271.548
    * - ``scan_in[0]``
      - 16.044
-     - ``scan_out[2]``
-     - 408.252
+     - ``clk``
+     - 344.460
    * - ``scan_in[1]``
      - 67.356
-     - ``scan_en``
-     - 413.964
+     - ``scan_out[2]``
+     - 411.276
    * - ``scan_in[2]``
      - 94.524
-     - ``scan_out[8]``
-     - 499.164
+     - ``scan_en``
+     - 413.964
    * - ``scan_in[3]``
      - 125.916
-     - ``scan_out[3]``
-     - 609.468
-   * - ``scan_out[1]``
-     - 156.012
-     - ``scan_out[4]``
-     - 637.836
+     - ``scan_out[8]``
+     - 499.356
    * - ``scan_in[4]``
      - 163.692
-     - ``scan_out[5]``
-     - 654.012
+     - ``scan_out[3]``
+     - 607.740
+   * - ``scan_out[1]``
+     - 166.188
+     - ``scan_out[4]``
+     - 638.172
    * - ``rst_n``
      - 170.556
-     - ``scan_out[6]``
-     - 654.252
+     - ``scan_out[5]``
+     - 653.532
    * - ``scan_in[5]``
      - 193.260
-     - ``scan_out[7]``
-     - 686.412
+     - ``scan_out[6]``
+     - 654.252
    * - ``scan_in[8]``
      - 219.180
-     -
-     -
+     - ``scan_out[7]``
+     - 680.460
    * - ``scan_in[6]``
      - 239.916
-     -
-     -
-   * - ``scan_in[7]``
-     - 271.548
      -
      -
 
@@ -183,7 +179,7 @@ Keep-out
 
 A 40 x 40 um keep-out is reserved for the die's process monitor and
 thermal sensor, one per array. It runs from (221.110, 141.730) to
-(261.110, 181.730) um (release-05, ``make check-keepout``), which puts its
+(261.110, 181.730) um (release-06, ``make check-keepout``), which puts its
 centre 35% of the width from the west edge at mid-height. In a mirrored
 copy it lies 35% of the width from the east edge.
 
@@ -231,13 +227,13 @@ M2, M6, M8 and M9, and the chip connects to the M9 straps.
      - lands on the lanes' M6 supply pins
    * - M8
      - horizontal
-     - 1.6 um
-     - 10.24 um
-     - mesh, three times as dense as M9 to shorten the M7 run to it
+     - 2.0 um
+     - 6.144 um
+     - mesh, the kit's widest strap
    * - M9
      - vertical
-     - 1.6 um
-     - 30.72 um
+     - 2.0 um
+     - 6.144 um
      - mesh, fed by the chip
 
 The static drop allowed is 3% of the supply on each rail, shared as 0.75%
@@ -255,37 +251,37 @@ their share:
      - 0.75%
      - 0.297% on VDD, 0.273% on VSS, fed only at the M7 landings every
        9.6 um
-     - release-05
-   * - top, from the feed points down to the lanes' pins
+     - release-06 (as release-05)
+   * - top, from the bumps down to the lanes' pins
      - 2.25%
-     - 1.949% on VDD, 2.144% on VSS
-     - release-05
+     - 1.839% on VDD, 2.073% on VSS
+     - release-06
    * - both levels together
      - 3%
-     - 2.441% at most (``make check-ir-sum``)
-     - release-05
+     - 2.369% at most (``make check-ir-sum``)
+     - release-06
 
 The power comes from the sustained workload, one beat per lane per cycle
 with the outputs ready. A lane draws 36.9 mW at TT, 21.6 mW of it in its
-nine RAMs (release-05). The array draws 242.7 mW with its six lanes
-(release-05), so the four copies need about 0.97 W. The RAMs' power is an
+nine RAMs (release-06). The array draws 242.6 mW with its six lanes
+(release-06), so the four copies need about 0.97 W. The RAMs' power is an
 estimate (see "Hand-off views").
 
-The mesh is fed from one checkerboard of bump sites 30.72 um apart in x and
-in y, VDD and VSS alternating in both directions. There are 23 columns from
-x 5.6 to 681.44 um and 11 rows from y 5.6 to 312.8 um, with VSS at
-(5.6, 5.6) um, which gives 126 VDD and 127 VSS bumps. Each site lies midway
-between the VDD and VSS straps of an M9 pair (3.2 um apart) and of an M8
-pair, so the strap of either rail passes 1.6 um from the site's centre. The
-bumps of one rail stand 43.4 um apart on the diagonals and 61.44 um apart
-along a row or a column. That is a micro-bump pitch, for a stacked die or an
-interposer. A coarser map needs a stronger M8 and M9 mesh: at 61.44 um the
-top's drop read 3.68% and 3.81% with 12 um pads (run top-bump-trials).
+The mesh is fed from one checkerboard of bump sites 61.44 um apart in x and
+in y, VDD and VSS alternating in both directions, with VSS at the
+south-west corner: 12 columns by 6 rows, 36 bumps for each rail. Each site
+lies between the VDD and VSS straps of an M9 pair and of an M8 pair, so the
+strap of either rail passes beside the site's centre. The bumps of one rail
+stand 86.9 um apart on the diagonals and 122.88 um apart along a row or a
+column, a flip-chip pitch. The earlier mesh (1.6 um straps, 10.24 um apart
+on M8 and 30.72 um on M9) needed sites 30.72 um apart; on this one it read
+3.50% and 3.75% (run record *Power mesh for bumps 61.44 um apart*).
 
 In the IR sign-off each bump is a 12 um pad on its own rail's M9 strap,
 taken as ideal sources at the supply 1 um apart along the strap over the
-pad's length, centred on the site, so that each pad spans one M8 crossing of
-its rail. The 3% budget therefore covers the array from the bumps down. Drop
+pad's length, centred on the site (462 feed points for each rail, pads at
+the die's edge cut short), so that each pad spans at least one M8 crossing
+of its rail. The 3% budget therefore covers the array from the bumps down. Drop
 ahead of the bumps, in the package and the chip's supply, is outside it.
 
 Clocks
@@ -304,34 +300,33 @@ Clocks
      - south edge, x 344.460, M5
      - 1.176 ns (850 MHz)
      - 10 ns
-     - 454.6 / 344.0 / 282.1 ps
-     - 83.1 ps
+     - 477.8 / 363.8 / 300.1 ps
+     - 91.5 ps
    * - ``ring_clk``
      - east edge, y 142.8, M6
      - 10 ns (100 MHz)
      - 10 ns
-     - 419.6 / 321.5 / 265.3 ps
+     - 409.1 / 318.9 / 267.3 ps
      -
 
 The insertion is the clock's mean arrival at the array's port registers
 (4,766 on ``clk`` and 49 on ``ring_clk``), counted from the array's pin,
-and the skew is that of the top's registers at SS (release-05), which
+and the skew is that of the top's registers at SS (release-06), which
 includes the stream inputs' port registers clocked ahead of the mean on
 purpose. The array builds its own trees. The top's ``clk`` tree is
 balanced against each lane's insertion, taken from the lane's Liberty
 view, so that the registers on both sides of a lane's edge see about the
-same arrival. Its registers on port paths stand within 45.6 ps of the mean
-at SS, 31.6 ps at TT and 22.6 ps at FF, inside the 58.8 ps that the
-constraints allow (release-05).
+same arrival. Its registers on port paths stand within 48.5 ps of the mean
+at SS, inside the 58.8 ps that the constraints allow (release-06).
 
 Integration must match the insertion at the array's ``clk`` pin, because
 every port budget counts from that mean arrival (see "Port budgets"). In
 practice the chip's tree takes the array's ``clk`` pin as a sink with an
-insertion delay of 454.6 ps at SS (344.0 ps at TT, 282.1 ps at FF), so that
+insertion delay of 477.8 ps at SS (363.8 ps at TT, 300.1 ps at FF), so that
 the table-scan units and the result writer are clocked at the same moment
 as the array's port registers. For example, if the chip's tree reaches the
 result writer's registers 900 ps after its root at SS, it must reach the
-array's ``clk`` pin 445.4 ps after the root. What the chip's tree leaves of
+array's ``clk`` pin 422.2 ps after the root. What the chip's tree leaves of
 that match, together with the jitter of the chip's clock, must fit in the
 uncertainty of the constraints, 35 ps for setup and 8 ps for hold. The
 Liberty views carry the insertion in their arcs, so a chip timing run that
@@ -463,19 +458,15 @@ What the neighbours must guarantee:
   are budgeted like any data input.
 * On the hold side, a value that a neighbour launches at a clock edge
   reaches the array's pin no earlier than that edge's mean arrival at the
-  array's port registers (the 0 ns minimum). That mean is taken at one
-  register, and the registers near it spread at FF. Sign-off, which takes
-  ``u_val_merge.beat_data[480]`` at FF, keeps +15.4 ps of hold on the
-  worst stream input (``in5_tuser[27]``); the hand-off SDC, which names
-  ``u_val_merge.g_lane[5].first_word[111]`` from SS, misses it by 2.0 ps
-  at FF with ideal edges at the pins (handoff-02). Until that is mended,
-  a table-scan unit's data must reach a stream pin no earlier than 2.0 ps
-  after the clock reaches that register at FF, which any launching
-  register's clock-to-output and wire give. The registers that different
-  runs take as nearest the mean move this path's hold at FF between
-  -16.1 and +15.4 ps (runs handoff-02, handoff-03 and sign-off; run record
-  *Closing run release-05*), so a chip that clocks its table-scan units
-  to another register must check this hold itself.
+  array's port registers (the 0 ns minimum), driven by the budgets'
+  ``BUFx4_ASAP7_75t_R``. The hand-off SDC of each corner ties that mean to
+  the register nearest it at that corner, as sign-off does. Against it the
+  stream inputs keep at least +6.4 ps of hold at FF, and at least +4.4 ps
+  against any register within 5 ps of the mean at SS or FF taken instead
+  (release-06, ``make check-handoff``). A table-scan unit that meets the
+  0 ns minimum against the mean therefore meets the array's hold with
+  4.4 ps to spare whichever of those registers the chip's run takes; the
+  project's own aim for that figure is 5 ps.
 * Likewise the array's outputs change no earlier than that mean arrival,
   so a receiver clocked at the same moment must meet its own hold with the
   wire alone.
@@ -643,14 +634,14 @@ clock. No chain mixes clocks.
      - inverted
 
 The lengths are those of the routed netlists, and a pattern shifts through
-every chain (release-05, ``make checks``). The scan flip-flops have only an
+every chain (release-06, ``make checks``). The scan flip-flops have only an
 inverting output, so each chain inverts its data once per flip-flop, and
 pattern generation takes each chain's polarity from its length in the
 hand-off netlist.
 
 Shift runs at 100 MHz on both clocks, with 2.0 ns budgets at ``scan_in``
 and ``scan_out``. At that rate the top's shift paths meet setup with
-1,861.1 ps at SS and hold with 7.6 ps at FF (release-05).
+1,858.9 ps at SS and hold with 6.4 ps at FF (release-06).
 
 ``scan_en`` selects the shift path of every scan flip-flop and also
 enables every clock gate, so it must be high for the whole shift. In func
@@ -673,95 +664,85 @@ Hand-off views
 ``build/handoff/tok_array/`` and ``build/handoff/tok_lane/``, the lane's
 first because the top is built against them. The chip needs only the
 ``tok_array`` set. The lane's set is the one that the top was built and
-signed off with (release-05), and it is kept for a flat run. Each Liberty
-view and SPEF is written in a session with one corner loaded, and each SDC
-in a session of its own mode, all from constraints with no driving cell on
-any port (``PORT_DRIVERS=0``).
+signed off with, and it is kept for a flat run. Each Liberty view and SPEF
+is written in a session with one corner loaded, the Liberty views with no
+driving cell on any port. The top's SPEF comes from the open extractor on
+the final DEF with the kit's via resistances, as sign-off's does, and each
+of the top's SDCs is written for one mode and one corner, on that corner's
+SPEF, with the budgets' port drivers and loads.
 
-The views of release-05 (commit f4ae6c5) are the ones to hand over. Run
-handoff-01 read the views of the earlier layouts, release-02 (lane, commit
-0c5703a) and release-03 (top, commit 153e66b), back into each tool that
-uses them; the last column gives what it found. Run handoff-02 read the
-top's release-05 views back into the timer (table below); the chip-level
-read-backs of handoff-01 were not repeated on them.
+The views of release-06 (commit 8fd272d) are the ones to hand over. Run
+handoff-01 read the views of earlier layouts back into each tool that uses
+them; the last column gives what it found. ``make check-handoff`` reads the
+top's views of release-06 back into the open timer (table below); the
+chip-level read-backs of handoff-01 were not repeated on them.
 
 .. list-table::
    :header-rows: 1
 
    * - view (in ``build/handoff/tok_array/``)
      - for
-     - made by
      - read back in handoff-01
    * - ``tok_array.gds``
      - the layout, with the six lanes' GDS merged in and the RAMs as empty
        cells
-     - release-05, commit f4ae6c5
      - merged into a chip of four arrays: 2,889 pin labels for 2,889 LEF
        pins, the outline equal to the LEF's
    * - ``tok_array.lef``
      - placement and routing at the chip, open on M1 to M5 over the
        keep-out
-     - release-05, commit f4ae6c5
      - four arrays placed and their ring routed with 0 router violations
    * - ``tok_array_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - the chip's timing, one corner each
-     - release-05, commit f4ae6c5
-     - the ring link between two arrays timed at SS and FF; minimum
-       ``clk`` period 1,032.6 ps at SS
+     - the ring link between two arrays timed at SS and FF
    * - ``tok_array.v``
      - the final netlist with scan, for the chip's flat runs and pattern
        generation
-     - release-05, commit f4ae6c5
      - timed with its SPEF and the lanes' Liberty views
    * - ``tok_array_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the array's extracted parasitics, one corner each
-     - release-05, commit f4ae6c5
      - every net annotated except the lanes' six ``off_tkeep[0]`` outputs,
        which the top leaves open
-   * - ``tok_array_func.sdc``, ``tok_array_shift.sdc``
-     - the constraints of each mode as the timer reads them on the routed
-       array, the port budgets tied to the register at the mean arrival
-     - release-05, commit f4ae6c5
-     - setup +156.3 ps at SS, hold -2.0 ps at FF in func (handoff-02), as
-       in the table below
+   * - ``tok_array_func_ss.sdc``, ``_func_tt.sdc``, ``_func_ff.sdc``,
+       ``tok_array_shift_ss.sdc``, ``_shift_tt.sdc``, ``_shift_ff.sdc``
+     - the constraints of each mode at each corner as the timer reads them
+       on the routed array, the port budgets tied to the register nearest
+       the mean arrival at that corner
+     - read back in each mode at each corner by ``make check-handoff``, as
+       below
    * - ``../tok_lane/``: the lane's GDS, LEF, Liberty, netlist, SPEF and
-       SDC, named as above
+       SDC, named as in release 1.0
      - the lane's views that the top was built and signed off with, for a
        flat run. The lane's own timing through its RAMs rests on their
        typical models.
-     - release-05, commit f4ae6c5
      - the LEF under the routed top's DEF, the Liberty in the top's timing,
        the netlist and SPEF timed alone (run record *Hand-off views read
        back*)
 
-Read back with the lanes' Liberty views, the top's netlist and SPEF of
-release-05 give these figures (handoff-02), against flat timing of both
-levels' netlists and sign-off:
+Read back with the lanes' Liberty views, the top's netlist, SPEF and SDC of
+release-06 give sign-off's figures within 0.8 ps (worst ``clk`` slack,
+func):
 
 .. list-table::
    :header-rows: 1
 
-   * - timing of the top, func
-     - setup at SS
-     - hold at FF
-   * - flat, both levels' netlists (``make check-flat-timing``)
-     - +124.3 ps
-     - +6.2 ps
-   * - hand-off views, the project's constraints with drivers at the ports
-     - +151.8 ps
-     - -1.4 ps
-   * - hand-off views and hand-off SDC, no drivers
-     - +156.3 ps
-     - -2.0 ps
-   * - sign-off, release-05
-     - +164.5 ps
-     - +7.6 ps
+   * - corner
+     - read back, setup / hold
+     - sign-off, setup / hold
+   * - SS
+     - +133.0 / +25.3 ps
+     - +133.0 / +25.3 ps
+   * - TT
+     - +276.3 / +16.2 ps
+     - +275.5 / +16.8 ps
+   * - FF
+     - +342.3 / +6.4 ps
+     - +342.2 / +6.4 ps
 
-Every hold figure above but sign-off's is set by one stream input,
-``in5_tuser[27]``, whose hold depends on the register that each run takes
-at the mean arrival (see "Port budgets"); sign-off reads +15.4 ps there.
-Setup on the views reads 8 to 13 ps under sign-off's, on the flow's
-extraction. A chip timing run on the views should keep that margin.
+Flat timing of both levels' netlists reads +122.8 ps of setup at SS and
++11.0 ps of hold at FF (``make check-flat-timing``, release-06). The
+read-back runs in the open timer: the placer-router's own timer placed the
+output budgets up to 55 ps earlier on the same views (``tools/README.rst``).
 
 The RAMs inside the lanes have typical models only, derated by 10% at
 every corner, so every timing figure through a RAM, the lane's own slack
@@ -775,9 +756,9 @@ and the shift mode of flat timing (``make check-flat-timing``) do.
 Open items and known weaknesses
 ===============================
 
-The array is not signed off. Its whole run release-05 is OPEN on the first
+The array is not signed off. Its whole run release-06 is OPEN on the first
 item below alone, which ``signoff/pending`` lists with its figure; only
-SIGNOFF PASS is signed off. The slew misses of release-04 are gone there.
+SIGNOFF PASS is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -787,8 +768,8 @@ SIGNOFF PASS is signed off. The slew misses of release-04 are gone there.
      - run
      - state
    * - DRC rule M4.W.3 over the lanes' RAMs
-     - 6,717 markers, every one over a RAM of a lane
-     - release-05
+     - 6,266 markers, every one over a RAM of a lane
+     - release-06
      - a fault of the sign-off tool, which does not take the RAMs inside
        the lane's GDS as their LEF pins. ``make check-drc-rams`` stands in.
    * - the sensor's connections out of the keep-out
@@ -802,21 +783,23 @@ SIGNOFF PASS is signed off. The slew misses of release-04 are gone there.
    * - uncontended latency
      - 24 cycles against a limit of 24, the lane's share 20 cycles after an
        input gap
-     - release-05
+     - release-06
      - no margin left
    * - hold at the stream inputs
-     - +15.4 ps at sign-off, -2.0 ps on the hand-off views with the
-       hand-off SDC at FF (``in5_tuser[27]``)
-     - release-05, handoff-02
-     - the port budgets count from one register at the mean arrival, and
-       the registers near it spread at FF (see "Port budgets")
-   * - bump pitch
-     - 30.72 um checkerboard, VSS drop 2.144% against 2.25%
-     - release-05
-     - a micro-bump pitch; a coarser map needs a stronger mesh
+     - +6.4 ps at FF with the hand-off SDC, +4.4 ps against the earliest
+       register within 5 ps of the mean
+     - release-06 (``make check-handoff`` fails on it)
+     - 0.6 ps under the project's aim of 5 ps; the flow has no extra
+       margin for the stream inputs yet (see "Port budgets")
+   * - ``clk`` insertion
+     - 477.8 ps at SS, skew 91.5 ps among the top's registers
+     - release-06
+     - over the aim of 400 ps; the lanes' clock pins, which must be reached
+       about 200 ps ahead, set it, and a branch of our own to them met the
+       aim in a trial but needed too many hold cells
    * - RAM models
      - typical only, 10% derate
-     - release-05
+     - release-06
      - timing and power through the RAMs are estimates
    * - ``scan_en`` inside the lanes' Liberty
      - no arc
@@ -824,7 +807,7 @@ SIGNOFF PASS is signed off. The slew misses of release-04 are gone there.
      - timed in the lane's own sign-off and in flat timing (see "Scan")
    * - surviving mutants
      - 1 in the lane, 3 in the top
-     - release-05
+     - release-06
      - none changes a port's behaviour that the specification fixes
    * - equivalence on a faulty netlist
      - ends without an answer, not a counterexample
