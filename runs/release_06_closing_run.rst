@@ -107,6 +107,15 @@ on the same lane::
 
    SIGNOFF PASS tok_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Run release-06-top-release, the same on the top::
+
+   SIGNOFF FAIL tok_array (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+The array's release run fails only on the open M4.W.3 item, which the
+release bars do not let stand open. Global routing ended, as in release-05,
+with 1,481 tracks over on 735 gcell edges (1,652 on 786), and detailed
+routing with 0 violations.
+
 Not checked
 -----------
 

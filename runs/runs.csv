@@ -117,3 +117,8 @@ top-tree-19,2026-12-24,tok_array,tree stage: top-tree-16 then a BUFx16f chain fr
 handoff-04,2026-12-24,tok_array,hand-off views of release-05's layout with the open extractor and per-corner SDC read back in the open timer,164.5,0,7.6,,,,def6fdc,same DEF as release-05; SS +164.5/+32.4 TT +286.4/+21.5 FF +355.0/+7.6 equal to sign-off within 0.8 ps; stream inputs +16.1 at FF and +9.2 against the earliest near-mean register
 top-tree-20,2026-12-24,tok_array,route-top with the lanes' pins on a branch of our own and clk at x 264 um (trial),150.8,0,2.8,,,,f136d8b,sign-off slack on the open extractor; mean 394.2 at SS; lanes' pins 128.5 to 174.3 against an aim near 194; 4679 hold cells; skew 66.5; not kept
 top-tree-21,2026-12-24,tok_array,as top-tree-20 with the lanes' taps padded again at global route (trial),151.5,0,9.1,,,,5135283,open timer on the open extractor's SPEF; mean 393.4 at SS; lanes' pins 156.0 to 199.2 against 193.7; 4292 hold cells over the 4000 limit; skew 65.4; port registers' ratio -5.3 to +5.0%; not kept
+release-06,2026-12-24,tok_lane,make signoff SIGNOFF_ARGS=--record on a clean checkout,160.1,0,12.0,,0,18603,8fd272d,SIGNOFF PASS 28 passed; DEF and GDS byte for byte as release-05; 91.6 min for the whole run
+release-06,2026-12-24,tok_array,make signoff SIGNOFF_ARGS=--record on a clean checkout,133.0,0,6.4,,6266,222872,8fd272d,SIGNOFF OPEN 28 passed; open drc M4.W.3 (tool row); clk mean 477.8/363.8/300.1 ps; IR 1.839/2.073%; 242.6 mW; 38960 placed cells 1083 hold cells
+release-06-checks,2026-12-24,both,make checks in the closing run,122.8,0,11.0,,,,8fd272d,scan 9+9 chains 0 mismatches; four-state 12 pass; flat timing pass; IR sum 2.369%; Vt 0 SLVT; check-drc-rams 6266 over RAMs 0 elsewhere; check-handoff FAIL: stream inputs +4.4 ps against the earliest near-mean register (aim 5); read-back equal to sign-off within 0.8 ps
+release-06-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-06,160.1,0,12.0,,0,18603,8fd272d,SIGNOFF PASS 29 passed; 14.0 min
+release-06-top-release,2026-12-24,tok_array,signoff run --release on the top of release-06,133.0,0,6.4,,6266,222872,8fd272d,SIGNOFF FAIL 29 passed; failed drc: the open M4.W.3 tool item fails under the release bars; 44.6 min
