@@ -122,3 +122,4 @@ release-06,2026-12-24,tok_array,make signoff SIGNOFF_ARGS=--record on a clean ch
 release-06-checks,2026-12-24,both,make checks in the closing run,122.8,0,11.0,,,,8fd272d,scan 9+9 chains 0 mismatches; four-state 12 pass; flat timing pass; IR sum 2.369%; Vt 0 SLVT; check-drc-rams 6266 over RAMs 0 elsewhere; check-handoff FAIL: stream inputs +4.4 ps against the earliest near-mean register (aim 5); read-back equal to sign-off within 0.8 ps
 release-06-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-06,160.1,0,12.0,,0,18603,8fd272d,SIGNOFF PASS 29 passed; 14.0 min
 release-06-top-release,2026-12-24,tok_array,signoff run --release on the top of release-06,133.0,0,6.4,,6266,222872,8fd272d,SIGNOFF FAIL 29 passed; failed drc: the open M4.W.3 tool item fails under the release bars; 44.6 min
+ci-15,2026-12-24,both,CI on a clean clone,,,,,,,27668f7,make ci with an empty HOME and SIGNOFF_JOBS=12 beside the top release run; passed in 13m39.592s
