@@ -214,21 +214,41 @@ handoff_views = $(1)/$(2).lef $(1)/$(2).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(if $(3),$(foreach corner,$(3),$(1)/$(2)_$(mode)_$(corner).sdc),$(1)/$(2)_$(mode).sdc))
 
+# Each level's hand-off parasitics come from the open extractor on its final DEF, with the kit's via
+# resistances, as sign-off's do. The placer-router's own extraction read some of the top's clock nets about
+# 10% lower in capacitance, and views read back with it put the top's mean clock arrival 10 ps earlier at
+# SS than sign-off. $(call handoff_spef,level) needs level_HANDOFF_SPEF_INPUTS, the LEFs beyond the kit's.
+define handoff_spef
+$$($(1)_DIR)/handoff_spef.stamp: FORCE $$($(1)_DIR)/final.def
+	@$$(STAMP) $$@ flow/common/handoff_spef.tcl flow/common/extract.tcl $$($(1)_DIR)/final.def \
+	  $$($(1)_HANDOFF_SPEF_INPUTS) $$(BUILD)/platform/asap7.stamp
+
+$$($(1)_DIR)/handoff.spef: $$($(1)_DIR)/handoff_spef.stamp
+	$$($(1)_ENV) PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_DIR=$$(abspath flow) HANDOFF_DEF=$$($(1)_DIR)/final.def \
+	  HANDOFF_PARASITICS=$$@ timeout $$(TOOL_TIMEOUT) openroad -exit -no_init -no_splash -threads $$(THREADS) \
+	  flow/common/handoff_spef.tcl > $$($(1)_DIR)/logs/handoff_spef.log 2>&1 \
+	  || { tail -n 30 $$($(1)_DIR)/logs/handoff_spef.log; exit 1; }
+endef
+
 # The lane's abstract closes every layer that the lane uses over the whole lane, its edge pins included,
 # and the array's router would then meet each pin inside an obstruction, so a window is opened around
 # each signal pin.
 HANDOFF_DIR := $(BUILD)/handoff/tok_lane
 lane_SDC := $(LANE_SDC)
 lane_HANDOFF_BLOAT := 1
+lane_HANDOFF_PARASITICS := $(LANE_DIR)/handoff.spef
+lane_HANDOFF_SPEF_INPUTS :=
+$(eval $(call handoff_spef,lane))
 $(eval $(call handoff,lane,tok_lane,$(HANDOFF_DIR),python3 flow/lane/open_pins.py $$@ --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,flow/lane/open_pins.py))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,lane,tok_lane,$(HANDOFF_DIR),$(corner))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,lane,tok_lane,$(HANDOFF_DIR),$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_mode,lane,tok_lane,$(HANDOFF_DIR),$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/tok_lane.gds: $(LANE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff-lane: $(call handoff_views,$(HANDOFF_DIR),tok_lane) $(HANDOFF_DIR)/tok_lane.gds
+handoff-lane: $(call handoff_views,$(HANDOFF_DIR),tok_lane,$(HANDOFF_CORNERS)) $(HANDOFF_DIR)/tok_lane.gds
 
 .PHONY: route-lane handoff-lane
 
@@ -239,19 +259,8 @@ top_SDC := $(TOP_SDC)
 top_HANDOFF_BLOAT := 0
 top_HANDOFF_VIEWS := $(TOP_DIR)/lane_views.stamp
 top_HANDOFF_PARASITICS := $(TOP_DIR)/handoff.spef
-
-# The top's hand-off parasitics come from the open extractor on the final DEF, as sign-off's do. The
-# placer-router's own extraction read some clock nets about 10% lower in capacitance, and the views read
-# back with it put the mean clock arrival 10 ps earlier at SS than sign-off.
-$(TOP_DIR)/handoff_spef.stamp: FORCE $(TOP_DIR)/final.def
-	@$(STAMP) $@ flow/common/handoff_spef.tcl flow/common/extract.tcl $(TOP_DIR)/final.def $(TOP_LANE_LEF) \
-	  $(BUILD)/platform/asap7.stamp
-
-$(TOP_DIR)/handoff.spef: $(TOP_DIR)/handoff_spef.stamp
-	$(top_ENV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) HANDOFF_DEF=$(TOP_DIR)/final.def \
-	  HANDOFF_PARASITICS=$@ timeout $(TOOL_TIMEOUT) openroad -exit -no_init -no_splash -threads $(THREADS) \
-	  flow/common/handoff_spef.tcl > $(TOP_DIR)/logs/handoff_spef.log 2>&1 \
-	  || { tail -n 30 $(TOP_DIR)/logs/handoff_spef.log; exit 1; }
+top_HANDOFF_SPEF_INPUTS := $(TOP_LANE_LEF)
+$(eval $(call handoff_spef,top))
 $(eval $(call handoff,top,tok_array,$(TOP_HANDOFF_DIR),python3 flow/top/open_keepout.py $$@ $(TOP_DIR)/final.def,\
   flow/top/open_keepout.py flow/top/check_keepout.py $(TOP_DIR)/final.def $(TOP_DIR)/lane_views.stamp))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,top,tok_array,$(TOP_HANDOFF_DIR),$(corner))))

@@ -4,7 +4,8 @@ source $::env(PLATFORM_DIR)/platform.tcl
 source $::env(FLOW_DIR)/common/extract.tcl
 
 read_lef $TECH_LEF
-foreach lef [concat $SC_LEFS $MACRO_LEFS $::env(BLOCK_LEFS)] {
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
+foreach lef [concat $SC_LEFS $MACRO_LEFS $block_lefs] {
   read_lef $lef
 }
 read_def $::env(HANDOFF_DEF)
