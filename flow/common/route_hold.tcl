@@ -34,6 +34,28 @@ read_spef $results/5_3_hold.spef
 puts "routed, before repair:"
 report_corner_slacks
 
+# Hold window of the port budgets
+# A level that sets PORT_HOLD_WINDOW (ps) repairs the inputs that match
+# PORT_HOLD_WINDOW_PORTS with that much more hold. Their budgets count from
+# the register that this timer finds nearest the mean clock arrival, and the
+# timer of a chip that takes the views may pick any register within that
+# window of the mean, up to that much earlier, which takes the same time off
+# these inputs' hold. Their minimum input delay is lowered by the window for
+# this repair alone; the written constraints stay as they are.
+if {[info exists ::env(PORT_HOLD_WINDOW)]} {
+  set window_ports [get_ports $::env(PORT_HOLD_WINDOW_PORTS)]
+  if {[llength $window_ports] == 0} {
+    error "PORT_HOLD_WINDOW_PORTS matches no port"
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_input_delay -min [expr {-$::env(PORT_HOLD_WINDOW)}] {*}[at_mean_arrival clk] $window_ports
+  }
+  set_mode func
+  puts "[llength $window_ports] inputs repaired with $::env(PORT_HOLD_WINDOW) ps more hold; their worst hold now:"
+  report_checks -path_delay min -from $window_ports -format end -digits 1
+}
+
 # Cells as they stand
 set before [dict create]
 foreach inst [$block getInsts] {

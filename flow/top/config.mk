@@ -71,6 +71,11 @@ export EXTRACT_CUT_RESISTANCE = 1
 # 4.5 ps better than the top with the lanes' views, so the margin only covers the final extraction after
 # this repair's own routing.
 export ROUTED_HOLD_MARGIN = 5
+# The inputs' budgets count from the register nearest the mean clock arrival, and a chip's timer may take
+# any register within 5 ps of the mean as that reference (the window of the hand-off read-back). The
+# inputs are repaired with that much more hold, so that they keep the margin against the earliest of them.
+export PORT_HOLD_WINDOW = 5
+export PORT_HOLD_WINDOW_PORTS = in*_tdata* in*_tuser* in*_tlast in*_tvalid val_tready off_tready
 export GRT_SLEW_MARGIN = 30
 # Rounds of slew repair on the routes that the global-route stage's own reroute leaves
 export GRT_SLEW_ROUNDS = 2
