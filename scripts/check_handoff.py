@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Reads the array's hand-off views back in each mode at every corner and fails on any negative slack, and on
-stream-input hold at FF under the margin against the earliest register near the mean clock arrival at SS or FF."""
+"""Reads the lane's and the array's hand-off views back in each mode at every corner and fails on any negative
+slack, and on the array's stream-input or result-input hold at FF under the margin against the earliest register
+near the mean clock arrival at SS or FF."""
 
 import argparse
 import os
@@ -14,11 +15,12 @@ MODES = ("func", "shift")
 GROUPS = ("clk", "ring_clk", "path delay")
 
 
-def read_back(args, mode, corner, out, extra=None):
+def read_back(args, design, mode, corner, out, extra=None):
     """Runs one read-back session and returns its log text."""
-    env = dict(os.environ, PLATFORM_DIR=args.platform, HANDOFF=args.handoff, CORNER=corner, MODE=mode)
+    env = dict(os.environ, PLATFORM_DIR=args.platform, HANDOFF=args.handoff, DESIGN=design, CORNER=corner,
+               MODE=mode)
     env.update(extra or {})
-    log = out / f"{mode}_{corner}{'_reference' if extra and 'REFERENCE' in extra else ''}.log"
+    log = out / f"{design}_{mode}_{corner}{'_reference' if extra and 'REFERENCE' in extra else ''}.log"
     with open(log, "w") as stream:
         result = subprocess.run([args.timer, "-no_init", "-exit", args.script], env=env, cwd=out,
                                 stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -45,12 +47,16 @@ def slacks(text, log):
     return found
 
 
-def stream_hold(text, log):
-    match = re.search(r"^stream inputs, hold:\n.*?^(\S+)\s+\(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)",
-                      text, re.S | re.M)
+def input_hold(text, log, kind="stream"):
+    """(endpoint, slack) of the worst hold path from the stream or result inputs."""
+    match = re.search(rf"^{kind} inputs, hold:\n(.*?)(?=^\S[^\n]*:\n|\Z)", text, re.S | re.M)
     if not match:
-        sys.exit(f"{log}: no stream-input hold line")
-    return match.group(1), float(match.group(4))
+        sys.exit(f"{log}: no {kind}-input hold section")
+    line = re.search(r"^(\S+)\s+\(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)",
+                     match.group(1), re.M)
+    if not line:
+        sys.exit(f"{log}: no {kind}-input hold line")
+    return line.group(1), float(line.group(4))
 
 
 def main():
@@ -60,7 +66,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--script", default=str(Path(__file__).with_name("handoff_readback.tcl").resolve()))
-    parser.add_argument("--margin", type=float, default=5.0, help="ps of stream-input hold at FF")
+    parser.add_argument("--margin", type=float, default=5.0, help="ps of stream- and result-input hold at FF")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     args.handoff = str(Path(args.handoff).resolve())
@@ -68,21 +74,24 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     failed = False
-    print(f"{'mode':6s} {'corner':6s} {'setup clk':>10s} {'hold clk':>9s} {'setup ring':>11s} {'hold ring':>10s} "
-          f"{'stream hold':>12s}")
-    for mode in MODES:
-        for corner in CORNERS:
-            extra = {"ARRIVALS": str(out / f"arrivals_{corner}.tsv")} if mode == "func" else {}
-            text = read_back(args, mode, corner, out, extra)
-            log = out / f"{mode}_{corner}.log"
-            found = slacks(text, log)
-            _, stream = stream_hold(text, log)
-            print(f"{mode:6s} {corner:6s} {found[('max', 'clk')]:10.1f} {found[('min', 'clk')]:9.1f} "
-                  f"{found.get(('max', 'ring_clk'), float('nan')):11.1f} "
-                  f"{found.get(('min', 'ring_clk'), float('nan')):10.1f} {stream:12.1f}")
-            if min(found.values()) < 0 or stream < 0:
-                print(f"  {mode} {corner}: negative slack")
-                failed = True
+    print(f"{'level':9s} {'mode':6s} {'corner':6s} {'setup clk':>10s} {'hold clk':>9s} {'setup ring':>11s} "
+          f"{'hold ring':>10s} {'stream hold':>12s} {'result hold':>12s}")
+    for design in ("tok_lane", "tok_array"):
+        for mode in MODES:
+            for corner in CORNERS:
+                extra = {"ARRIVALS": str(out / f"arrivals_{corner}.tsv")} \
+                    if mode == "func" and design == "tok_array" else {}
+                text = read_back(args, design, mode, corner, out, extra)
+                log = out / f"{design}_{mode}_{corner}.log"
+                found = slacks(text, log)
+                _, stream = input_hold(text, log)
+                _, result = input_hold(text, log, "result")
+                print(f"{design:9s} {mode:6s} {corner:6s} {found[('max', 'clk')]:10.1f} {found[('min', 'clk')]:9.1f} "
+                      f"{found.get(('max', 'ring_clk'), float('nan')):11.1f} "
+                      f"{found.get(('min', 'ring_clk'), float('nan')):10.1f} {stream:12.1f} {result:12.1f}")
+                if min(found.values()) < 0 or stream < 0 or result < 0:
+                    print(f"  {design} {mode} {corner}: negative slack")
+                    failed = True
 
     spread = subprocess.run([sys.executable, str(Path(__file__).with_name("reference_spread.py")),
                              "--ss", str(out / "arrivals_ss.tsv"), "--ff", str(out / "arrivals_ff.tsv")],
@@ -94,12 +103,13 @@ def main():
     if not match:
         sys.exit("reference spread named no earliest register")
     reference = match.group(1)
-    text = read_back(args, "func", "ff", out, {"REFERENCE": reference})
-    endpoint, hold = stream_hold(text, out / "func_ff_reference.log")
-    print(f"stream-input hold at FF tied to {reference}: {hold:.1f} ps at {endpoint}")
-    if hold < args.margin:
-        print(f"  under the margin of {args.margin} ps")
-        failed = True
+    text = read_back(args, "tok_array", "func", "ff", out, {"REFERENCE": reference})
+    for kind in ("stream", "result"):
+        endpoint, hold = input_hold(text, out / "tok_array_func_ff_reference.log", kind)
+        print(f"{kind}-input hold at FF tied to {reference}: {hold:.1f} ps at {endpoint}")
+        if hold < args.margin:
+            print(f"  under the margin of {args.margin} ps")
+            failed = True
 
     print("hand-off read-back:", "FAIL" if failed else "pass")
     sys.exit(1 if failed else 0)

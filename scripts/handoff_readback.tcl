@@ -1,9 +1,9 @@
-# Reads the array's hand-off views back into the timer, one corner a session: the final netlist with the
-# cells', RAMs' and lanes' Liberty views of that corner, the array's SPEF of that corner and the SDC of
-# one mode at that corner. Prints the worst setup and hold slack of each clock and the worst hold of the
-# stream inputs.
-# Environment: PLATFORM_DIR, HANDOFF (build/handoff), CORNER (ss, tt or ff), MODE (func or shift; func
-# by default), SDC to read the project's constraints, with drivers at the ports, in place of the hand-off
+# Reads a level's hand-off views back into the timer, one corner a session: the final netlist with the
+# cells', RAMs' and (for the array) lanes' Liberty views of that corner, the level's SPEF of that corner
+# and the SDC of one mode at that corner. Prints the worst setup and hold slack of each clock and the
+# worst hold of the stream inputs and of the result inputs.
+# Environment: PLATFORM_DIR, HANDOFF (build/handoff), DESIGN (tok_array by default, or tok_lane), CORNER
+# (ss, tt or ff), MODE (func or shift; func by default), SDC to read the project's constraints, with drivers at the ports, in place of the hand-off
 # SDC, REFERENCE to tie every clk port budget of the hand-off SDC to another register's clock pin, and
 # ARRIVALS, a file to which each register's clock arrival at this corner is written (pin, mid, early,
 # late, in ps).
@@ -12,12 +12,17 @@ source $::env(PLATFORM_DIR)/platform.tcl
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set handoff $::env(HANDOFF)
-foreach lib [concat [set LIB_[string toupper $corner]] $MACRO_LIBS [list $handoff/tok_lane/tok_lane_$corner.lib]] {
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tok_array"}]
+set libraries [concat [set LIB_[string toupper $corner]] $MACRO_LIBS]
+if {$design eq "tok_array"} {
+  lappend libraries $handoff/tok_lane/tok_lane_$corner.lib
+}
+foreach lib $libraries {
   read_liberty $lib
 }
-read_verilog $handoff/tok_array/tok_array.v
-link_design tok_array
-read_spef $handoff/tok_array/tok_array_$corner.spef
+read_verilog $handoff/$design/$design.v
+link_design $design
+read_spef $handoff/$design/${design}_$corner.spef
 
 # Constraints
 set ::clock_tree_built 1
@@ -26,7 +31,7 @@ if {[info exists ::env(SDC)]} {
   set_propagated_clock [all_clocks]
   set constraints $::env(SDC)
 } else {
-  set sdc $handoff/tok_array/tok_array_${mode}_$corner.sdc
+  set sdc $handoff/$design/${design}_${mode}_$corner.sdc
   set constraints "the hand-off SDC"
   if {[info exists ::env(REFERENCE)]} {
     set file [open $sdc]
@@ -53,7 +58,7 @@ if {[info exists ::env(SDC)]} {
   }
   read_sdc $sdc
 }
-read_spef $handoff/tok_array/tok_array_$corner.spef
+read_spef $handoff/$design/${design}_$corner.spef
 puts "hand-off views, $mode, $corner, $constraints:"
 
 # Worst slack of each clock
@@ -65,6 +70,8 @@ report_checks -path_delay min -group_path_count 1 -fields {input_pins} -digits 1
 set streams [get_ports {in*_tdata* in*_tuser* in*_tlast in*_tvalid}]
 puts "stream inputs, hold:"
 report_checks -path_delay min -from $streams -format end -digits 1
+puts "result inputs, hold:"
+report_checks -path_delay min -from [get_ports {val_tready off_tready}] -format end -digits 1
 
 # Register clock arrivals
 if {[info exists ::env(ARRIVALS)]} {
