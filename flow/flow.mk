@@ -128,7 +128,8 @@ $(eval $(call stage,lane,4_1_cts,flow/common/cts.tcl,$(LANE_DIR)/3_3_place.odb,$
 $(eval $(call stage,lane,5_1_grt,flow/common/global_route.tcl,$(LANE_DIR)/4_1_cts.odb,$(LANE_LATE)))
 $(eval $(call stage,lane,5_2_route,flow/common/detail_route.tcl,$(LANE_DIR)/5_1_grt.odb,$(LANE_LATE)))
 $(eval $(call stage,lane,5_3_hold,flow/common/route_hold.tcl,$(LANE_DIR)/5_2_route.odb,$(LANE_LATE) flow/common/extract.tcl))
-$(eval $(call stage,lane,final,flow/common/finish.tcl,$(LANE_DIR)/5_3_hold.odb,$(LANE_LATE) flow/common/extract.tcl))
+$(eval $(call stage,lane,5_4_landings,flow/lane/ram_landings.tcl,$(LANE_DIR)/5_3_hold.odb,))
+$(eval $(call stage,lane,final,flow/common/finish.tcl,$(LANE_DIR)/5_4_landings.odb,$(LANE_LATE) flow/common/extract.tcl))
 
 # Detailed routing is the one step that gets eight threads.
 $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_3_hold.odb: private THREADS := 8

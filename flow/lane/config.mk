@@ -50,5 +50,3 @@ export GRT_LAYER_ADJUSTMENTS = M2-M5 0.25 M6 0.1
 export RAM_PIN_COLUMN = 0.1
 # Hold is repaired once more on the extracted wires, with the same margin.
 export ROUTED_HOLD_MARGIN = 10
-# Vias extract with the kit's resistances, as in sign-off.
-export EXTRACT_CUT_RESISTANCE = 1
