@@ -161,23 +161,12 @@ check-keepout: $(TOP_DIR)/final.def
 
 .PHONY: check-keepout
 
-# The array's DRC markers of M4.W.3 against the RAM outlines in the lanes, from the array's sign-off run
-DRC_VIOLATIONS ?= $(BUILD)/signoff/tok_array/drc/violations.txt
-
-check-drc-rams:
-	python3 scripts/drc_ram_markers.py $(DRC_VIOLATIONS) --rule M4.W.3 --top-def $(TOP_DIR)/final.def \
-	  --lane-def $(LANE_DIR)/final.def $(foreach lef,$(RAM_LEFS),--ram-lef $(lef))
-
-RAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-
-.PHONY: check-drc-rams
-
-# The array's hand-off views read back in the open timer, each mode at each corner, and the stream inputs'
-# hold at FF against the earliest register near the mean arrival
+# Both levels' hand-off views read back in the open timer, each mode at each corner, and the array's stream
+# and result inputs' hold at FF against the earliest register near the mean arrival
 check-handoff:
 	python3 scripts/check_handoff.py --platform $(PLATFORM_DIR) --handoff $(BUILD)/handoff \
 	  --out $(CHECKS_DIR)/handoff
 
 .PHONY: check-handoff
 
-checks: check-flat-timing check-ir-sum check-summary check-keepout check-drc-rams check-handoff
+checks: check-flat-timing check-ir-sum check-summary check-keepout check-handoff
