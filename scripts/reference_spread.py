@@ -60,11 +60,15 @@ def main():
 
     near_slow = [pin for pin in slow if abs(slow[pin][0] - slow_mean) <= args.window]
     near_fast = [pin for pin in fast if abs(fast[pin][0] - fast_mean) <= args.window]
-    for label, pins in (("SS", near_slow), ("FF", near_fast)):
+    for label, pins, arrivals, mean in (("SS", near_slow, slow, slow_mean), ("FF", near_fast, fast, fast_mean)):
+        # With no register inside the window, a timer takes the one nearest the mean
         if not pins:
-            sys.exit(f"no register within {args.window} ps of the mean at {label}")
+            nearest = min(arrivals, key=lambda pin: abs(arrivals[pin][0] - mean))
+            pins.append(nearest)
+            print(f"no register within {args.window} ps of the mean at {label}; nearest {nearest} "
+                  f"{arrivals[nearest][0] - mean:+.1f} ps")
         offsets = [fast[pin][0] - fast_mean for pin in pins]
-        print(f"within {args.window} ps of the mean at {label}: {len(pins)} registers, at FF {min(offsets):+.1f} to {max(offsets):+.1f} ps")
+        print(f"near the mean at {label}: {len(pins)} registers, at FF {min(offsets):+.1f} to {max(offsets):+.1f} ps")
     candidates = set(near_slow) | set(near_fast)
     earliest = min(candidates, key=lambda pin: fast[pin][1])
     latest = max(candidates, key=lambda pin: fast[pin][1])
