@@ -394,6 +394,70 @@ column give the before-and-after figures. The closing run is release-06
      - One table; the layout faults are F-8 and F-9.
      - This document
 
+Review of release 1.1
+=====================
+
+The committed run records, reports, scripts, the pending list, the kit's
+DRC rules and the RAMs' LEF of release 1.1 (release-06) were read, without
+runs. Each case was then measured before it was changed. The closing run is
+release-07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R5-1
+     - The array's M4.W.3 markers, listed as a fault of the sign-off
+       command, are the lane's own landings on the RAMs' 96 nm supply bars,
+       whose M4 is cut to the bar and so stands at an even multiple of the
+       minimum width wherever the bar is not drawn.
+     - high
+     - The lane redraws each landing after routing as M4 72 nm tall with
+       one cut of the strap's width, inside the bar, and leaves out the 19
+       at the bars' ends. The array's DRC reports no M4.W.3 marker; the
+       pending row and ``make check-drc-rams`` are removed.
+     - Run record *Landings on the RAMs' supply bars* (lane-land-01 to 03,
+       top-land-02) and release-07
+   * - R5-2
+     - The lane's hand-off views rested on the placer-router's extraction
+       with vias at 0 ohm, and the array's sign-off, flow and flat timing
+       read the lane through them.
+     - medium
+     - The lane's SPEF comes from the open extractor with the kit's via
+       resistances, and the Liberty views and one SDC per mode and corner
+       are written on it. Boundary arcs moved by 3 ps at most, the lane's
+       clock insertion by about +2 ps. ``make check-handoff`` reads the
+       lane's views back too.
+     - Run record *Lane hand-off views from the open extractor*
+       (lane-views-01, flat-10, flat-11) and release-07
+   * - R5-3
+     - The stream inputs kept +4.4 ps of hold at FF against the earliest
+       register within 5 ps of the mean, under the aim of +5 ps, so
+       ``make signoff`` ended with its checks failing.
+     - medium
+     - The routed hold repair gives the stream and result inputs the 5 ps
+       window as extra hold against the SDC's register. The check also
+       holds the result inputs to the margin, and takes the register
+       nearest the mean where none lies within the window.
+     - Run record *Hold of the top's inputs against any register near the
+       mean* (top-land-03) and release-07; ``make check-handoff``
+   * - R5-4
+     - The denser M8 mesh of release 1.1 came with 31.5 ps less setup at SS
+       and 23 ps more clock insertion, and no run separated the cause.
+     - low
+     - Read from the reports: no strap, via stack or detour took the time.
+       The grid moved the placer's first routing estimate, and the tree
+       builder then chose two more buffer levels to the lanes' clock pins;
+       the setup went to a worst path that repair left with smaller cells.
+       The mesh is kept.
+     - Run record *Where the top's setup and clock insertion went with the
+       new mesh* (top-mesh-01, top-mesh-02)
+
 Faults found later
 ==================
 

@@ -123,3 +123,16 @@ release-06-checks,2026-12-24,both,make checks in the closing run,122.8,0,11.0,,,
 release-06-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-06,160.1,0,12.0,,0,18603,8fd272d,SIGNOFF PASS 29 passed; 14.0 min
 release-06-top-release,2026-12-24,tok_array,signoff run --release on the top of release-06,133.0,0,6.4,,6266,222872,8fd272d,SIGNOFF FAIL 29 passed; failed drc: the open M4.W.3 tool item fails under the release bars; 44.6 min
 ci-15,2026-12-24,both,CI on a clean clone,,,,,,,27668f7,make ci with an empty HOME and SIGNOFF_JOBS=12 beside the top release run; passed in 13m39.592s
+lane-land-01,2026-12-24,tok_lane,RAM-bar landings redrawn in the grid stage,,,,,38,,d985e45,first draft placed each landing on the old via's centre; 38 Rect Only markers on M5 at the bar ends stopped detailed routing
+lane-land-02,2026-12-24,tok_lane,RAM-bar landings in the grid stage on the straps' centres,153.6,0,12.4,,0,,d985e45,5539 landings 19 left out at bar ends; sign-off drc pass (40 of 198 windows); placement and routes changed from detailed placement on; 945 hold cells
+top-land-02,2026-12-24,tok_array,top on the views of lane-land-02 with the input hold window,96.5,0,4.0,1872,0,,269223e,sign-off drc pass with no M4.W.3 marker (456 of 2277 windows); electrical FAIL 5 slew pins (detours round the channel between rows 0 and 1); overflow 1872 tracks on 843 edges; tree-stage mean 547.3 ps; IR pass
+top-tree-22,2026-12-24,tok_array,tree stage on the placement of release-06 with the new lane views,,,,,,,269223e,tree-stage mean 481.9 ps at SS against 508.0 in release-06 and 547.3 in top-land-02
+top-slew-01,2026-12-24,tok_array,two rounds of slew repair on the final routes of the routed hold stage,145.4,0,5.3,,,,269223e,slew pins over the margin 6 then 10 and 8 over the limit at the end: the repaired nets detoured again; not kept
+lane-land-03,2026-12-24,tok_lane,RAM-bar landings redrawn in a stage after routing,,,,,,,89af897,placed and routed databases equal to release-06; 5539 landings 19 left out
+top-land-03,2026-12-24,tok_array,top on the views of lane-land-03,129.2,0,7.4,454,,,89af897,flow figures; overflow 454 tracks on 269 edges; 0 slew pins; tree-stage mean 545.2 ps; read-back mean 504.3 ps at SS; 144 routed hold cells; check-handoff stream +9.7 result +14.8 ps
+lane-views-01,2026-12-24,tok_lane,lane views with the placer-router's and the open extractor's parasitics on the same layout,,,,,,,89af897,clk insertion +1.5 to +1.9 ps; input hold requirement up to +3.0 ps; outputs within 2.3 ps
+flat-10,2026-12-24,both,flat timing of top-land-03 with the lane's old parasitics,120.4,0,1.9,,,,89af897,boundary setup +188.6 SS; boundary hold +8.4 FF
+flat-11,2026-12-24,both,flat timing of top-land-03 with the lane's open-extractor parasitics,123.8,0,3.9,,,,89af897,boundary setup +191.5 SS; boundary hold +8.2 FF
+top-mesh-01,2026-12-24,tok_array,release-05 and release-06 timed on their sign-off parasitics,133.0,0,,,,,8fd272d,reproduced +164.5 and +133.0 ps; lane pins 254-264 against 306-314 ps late arrival
+top-mesh-02,2026-12-24,tok_array,shape and tree-depth counts from the DEFs of release-05 and release-06,,,,,,,8fd272d,lane pins 6 against 8 buffers deep; mean register depth 11.83 against 13.24; clk wire 31115 against 30876 um
+ci-16,2026-12-24,both,CI on a clean clone,,,,,,,35ec75a,make ci with an empty HOME and SIGNOFF_JOBS=12 beside the closing run; passed in 11 min
