@@ -20,12 +20,14 @@ Every figure names the run that gave it, from the run table
    * - run
      - what it is
      - commit
+   * - release-07
+     - the closing run of release 1.2: both levels rebuilt from a clean
+       checkout, their whole sign-off runs (SIGNOFF PASS for both), the
+       project's own checks and the read-back of both levels' hand-off views
+       (run record *Closing run release-07*)
+     - 35ec75a
    * - release-06
-     - the closing run of release 1.1: both levels rebuilt from a clean
-       checkout, their whole sign-off runs (lane SIGNOFF PASS, top SIGNOFF
-       OPEN on the DRC tool item alone), the project's own checks and the
-       read-back of the top's hand-off views (run record *Closing run
-       release-06*)
+     - the closing run of release 1.1 (run record *Closing run release-06*)
      - 8fd272d
    * - release-05
      - the closing run of release 1.0 (run record *Closing run release-05*)
@@ -42,15 +44,15 @@ Every figure names the run that gave it, from the run table
        back*)
      - 19a96bb
 
-Figures of the earlier runs stand where release-06 has not been read for
+Figures of the earlier runs stand where release-07 has not been read for
 them, mostly the chip-level read-back of handoff-01; each carries its run
 id. The outline, the west and east pins and the keep-out are the same in
-release-06 as in release-03; the south scan pins moved a few um.
+release-07 as in release-03; the south scan pins moved a few um.
 
 Outline and pins
 ================
 
-The array is a rectangle of 688.896 x 323.520 um (release-06). Its origin
+The array is a rectangle of 688.896 x 323.520 um (release-07). Its origin
 is the lower left corner, and every figure below is in the array's own
 coordinates. Signals use M1 to M7 and the power mesh M8 and M9, so the chip
 routes nothing over the array, and inside the keep-out only on M1 to M5
@@ -109,7 +111,7 @@ pitch is the smallest distance between two pins of one layer.
 Streams 4 and 5 feed the east column's lanes. They enter beside rows 0 and
 1, interleaved with streams 0 and 1 over the same span.
 
-The south pins stand at these places in release-06 (x in um). The scan
+The south pins stand at these places in release-07 (x in um). The scan
 pins follow the ends of the chains, so they can move a few um between
 layouts; ``clk``, ``rst_n`` and ``scan_en`` keep their places.
 
@@ -121,7 +123,7 @@ layouts; ``clk``, ``rst_n`` and ``scan_en`` keep their places.
      - pin
      - x
    * - ``scan_out[0]``
-     - 3.324
+     - 3.180
      - ``scan_in[7]``
      - 271.548
    * - ``scan_in[0]``
@@ -131,7 +133,7 @@ layouts; ``clk``, ``rst_n`` and ``scan_en`` keep their places.
    * - ``scan_in[1]``
      - 67.356
      - ``scan_out[2]``
-     - 411.276
+     - 425.340
    * - ``scan_in[2]``
      - 94.524
      - ``scan_en``
@@ -139,27 +141,27 @@ layouts; ``clk``, ``rst_n`` and ``scan_en`` keep their places.
    * - ``scan_in[3]``
      - 125.916
      - ``scan_out[8]``
-     - 499.356
+     - 496.716
    * - ``scan_in[4]``
      - 163.692
      - ``scan_out[3]``
-     - 607.740
+     - 595.212
    * - ``scan_out[1]``
-     - 166.188
+     - 159.324
      - ``scan_out[4]``
-     - 638.172
+     - 636.540
    * - ``rst_n``
      - 170.556
      - ``scan_out[5]``
-     - 653.532
+     - 647.100
    * - ``scan_in[5]``
      - 193.260
      - ``scan_out[6]``
-     - 654.252
+     - 655.116
    * - ``scan_in[8]``
      - 219.180
      - ``scan_out[7]``
-     - 680.460
+     - 685.788
    * - ``scan_in[6]``
      - 239.916
      -
@@ -179,7 +181,7 @@ Keep-out
 
 A 40 x 40 um keep-out is reserved for the die's process monitor and
 thermal sensor, one per array. It runs from (221.110, 141.730) to
-(261.110, 181.730) um (release-06, ``make check-keepout``), which puts its
+(261.110, 181.730) um (release-07, ``make check-keepout``), which puts its
 centre 35% of the width from the west edge at mid-height. In a mirrored
 copy it lies 35% of the width from the east edge.
 
@@ -251,20 +253,20 @@ their share:
      - 0.75%
      - 0.297% on VDD, 0.273% on VSS, fed only at the M7 landings every
        9.6 um
-     - release-06 (as release-05)
+     - release-07 (as release-05 and release-06)
    * - top, from the bumps down to the lanes' pins
      - 2.25%
-     - 1.839% on VDD, 2.073% on VSS
-     - release-06
+     - 1.839% on VDD, 2.074% on VSS
+     - release-07
    * - both levels together
      - 3%
-     - 2.369% at most (``make check-ir-sum``)
-     - release-06
+     - 2.370% at most (``make check-ir-sum``)
+     - release-07
 
 The power comes from the sustained workload, one beat per lane per cycle
 with the outputs ready. A lane draws 36.9 mW at TT, 21.6 mW of it in its
-nine RAMs (release-06). The array draws 242.6 mW with its six lanes
-(release-06), so the four copies need about 0.97 W. The RAMs' power is an
+nine RAMs (release-07). The array draws 242.7 mW with its six lanes
+(release-07), so the four copies need about 0.97 W. The RAMs' power is an
 estimate (see "Hand-off views").
 
 The mesh is fed from one checkerboard of bump sites 61.44 um apart in x and
@@ -300,33 +302,33 @@ Clocks
      - south edge, x 344.460, M5
      - 1.176 ns (850 MHz)
      - 10 ns
-     - 477.8 / 363.8 / 300.1 ps
-     - 91.5 ps
+     - 504.3 / 380.8 / 311.1 ps
+     - 80.0 ps
    * - ``ring_clk``
      - east edge, y 142.8, M6
      - 10 ns (100 MHz)
      - 10 ns
-     - 409.1 / 318.9 / 267.3 ps
+     - 397.2 / 303.1 / 249.5 ps
      -
 
 The insertion is the clock's mean arrival at the array's port registers
 (4,766 on ``clk`` and 49 on ``ring_clk``), counted from the array's pin,
-and the skew is that of the top's registers at SS (release-06), which
+and the skew is that of the top's registers at SS (release-07), which
 includes the stream inputs' port registers clocked ahead of the mean on
 purpose. The array builds its own trees. The top's ``clk`` tree is
 balanced against each lane's insertion, taken from the lane's Liberty
 view, so that the registers on both sides of a lane's edge see about the
-same arrival. Its registers on port paths stand within 48.5 ps of the mean
-at SS, inside the 58.8 ps that the constraints allow (release-06).
+same arrival. Its registers on port paths stand within 42.4 ps of the mean
+at SS, inside the 58.8 ps that the constraints allow (release-07).
 
 Integration must match the insertion at the array's ``clk`` pin, because
 every port budget counts from that mean arrival (see "Port budgets"). In
 practice the chip's tree takes the array's ``clk`` pin as a sink with an
-insertion delay of 477.8 ps at SS (363.8 ps at TT, 300.1 ps at FF), so that
+insertion delay of 504.3 ps at SS (380.8 ps at TT, 311.1 ps at FF), so that
 the table-scan units and the result writer are clocked at the same moment
 as the array's port registers. For example, if the chip's tree reaches the
 result writer's registers 900 ps after its root at SS, it must reach the
-array's ``clk`` pin 422.2 ps after the root. What the chip's tree leaves of
+array's ``clk`` pin 395.7 ps after the root. What the chip's tree leaves of
 that match, together with the jitter of the chip's clock, must fit in the
 uncertainty of the constraints, 35 ps for setup and 8 ps for hold. The
 Liberty views carry the insertion in their arcs, so a chip timing run that
@@ -461,12 +463,14 @@ What the neighbours must guarantee:
   array's port registers (the 0 ns minimum), driven by the budgets'
   ``BUFx4_ASAP7_75t_R``. The hand-off SDC of each corner ties that mean to
   the register nearest it at that corner, as sign-off does. Against it the
-  stream inputs keep at least +6.4 ps of hold at FF, and at least +4.4 ps
-  against any register within 5 ps of the mean at SS or FF taken instead
-  (release-06, ``make check-handoff``). A table-scan unit that meets the
+  stream inputs keep at least +9.7 ps of hold at FF and the result inputs
+  +14.8 ps, and as much against the earliest register within 5 ps of the
+  mean at FF, or nearest the mean at SS where none lies within 5 ps
+  (release-07, ``make check-handoff``). A table-scan unit that meets the
   0 ns minimum against the mean therefore meets the array's hold with
-  4.4 ps to spare whichever of those registers the chip's run takes; the
-  project's own aim for that figure is 5 ps.
+  9.7 ps to spare whichever of those registers the chip's run takes; the
+  project's own aim for that figure is 5 ps, and the flow repairs these
+  inputs with 5 ps more than the rest for it.
 * Likewise the array's outputs change no earlier than that mean arrival,
   so a receiver clocked at the same moment must meet its own hold with the
   wire alone.
@@ -634,14 +638,14 @@ clock. No chain mixes clocks.
      - inverted
 
 The lengths are those of the routed netlists, and a pattern shifts through
-every chain (release-06, ``make checks``). The scan flip-flops have only an
+every chain (release-07, ``make checks``). The scan flip-flops have only an
 inverting output, so each chain inverts its data once per flip-flop, and
 pattern generation takes each chain's polarity from its length in the
 hand-off netlist.
 
 Shift runs at 100 MHz on both clocks, with 2.0 ns budgets at ``scan_in``
 and ``scan_out``. At that rate the top's shift paths meet setup with
-1,858.9 ps at SS and hold with 6.4 ps at FF (release-06).
+1,807.1 ps at SS and hold with 9.5 ps at FF (release-07).
 
 ``scan_en`` selects the shift path of every scan flip-flop and also
 enables every clock gate, so it must be high for the whole shift. In func
@@ -666,15 +670,15 @@ first because the top is built against them. The chip needs only the
 ``tok_array`` set. The lane's set is the one that the top was built and
 signed off with, and it is kept for a flat run. Each Liberty view and SPEF
 is written in a session with one corner loaded, the Liberty views with no
-driving cell on any port. The top's SPEF comes from the open extractor on
-the final DEF with the kit's via resistances, as sign-off's does, and each
-of the top's SDCs is written for one mode and one corner, on that corner's
-SPEF, with the budgets' port drivers and loads.
+driving cell on any port. Both levels' SPEFs come from the open extractor
+on the final DEF with the kit's via resistances, as sign-off's do, and each
+SDC is written for one mode and one corner, on that corner's SPEF, with the
+budgets' port drivers and loads.
 
-The views of release-06 (commit 8fd272d) are the ones to hand over. Run
+The views of release-07 (commit 35ec75a) are the ones to hand over. Run
 handoff-01 read the views of earlier layouts back into each tool that uses
-them; the last column gives what it found. ``make check-handoff`` reads the
-top's views of release-06 back into the open timer (table below); the
+them; the last column gives what it found. ``make check-handoff`` reads
+both levels' views of release-07 back into the open timer (table below); the
 chip-level read-backs of handoff-01 were not repeated on them.
 
 .. list-table::
@@ -710,8 +714,9 @@ chip-level read-backs of handoff-01 were not repeated on them.
        the mean arrival at that corner
      - read back in each mode at each corner by ``make check-handoff``, as
        below
-   * - ``../tok_lane/``: the lane's GDS, LEF, Liberty, netlist, SPEF and
-       SDC, named as in release 1.0
+   * - ``../tok_lane/``: the lane's GDS, LEF, Liberty, netlist and SPEF,
+       named as in release 1.0, and its SDCs named as the array's
+       (``tok_lane_func_ss.sdc`` and so on)
      - the lane's views that the top was built and signed off with, for a
        flat run. The lane's own timing through its RAMs rests on their
        typical models.
@@ -719,28 +724,38 @@ chip-level read-backs of handoff-01 were not repeated on them.
        the netlist and SPEF timed alone (run record *Hand-off views read
        back*)
 
-Read back with the lanes' Liberty views, the top's netlist, SPEF and SDC of
-release-06 give sign-off's figures within 0.8 ps (worst ``clk`` slack,
-func):
+Read back with their own SDCs, and the top with the lanes' Liberty views,
+both levels' views of release-07 give sign-off's figures within 0.8 ps
+(worst ``clk`` slack, func):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - read back, setup / hold
-     - sign-off, setup / hold
+     - top read back, setup / hold
+     - top sign-off, setup / hold
+     - lane read back, setup / hold
+     - lane sign-off, setup / hold
    * - SS
-     - +133.0 / +25.3 ps
-     - +133.0 / +25.3 ps
+     - +135.1 / +36.0 ps
+     - +135.1 / +36.0 ps
+     - +160.1 / +36.7 ps
+     - +160.1 / +36.7 ps
    * - TT
-     - +276.3 / +16.2 ps
-     - +275.5 / +16.8 ps
+     - +265.9 / +19.7 ps
+     - +265.9 / +19.7 ps
+     - +421.4 / +23.2 ps
+     - +422.2 / +23.2 ps
    * - FF
-     - +342.3 / +6.4 ps
-     - +342.2 / +6.4 ps
+     - +339.9 / +9.5 ps
+     - +339.9 / +9.5 ps
+     - +502.0 / +12.0 ps
+     - +502.2 / +12.0 ps
 
-Flat timing of both levels' netlists reads +122.8 ps of setup at SS and
-+11.0 ps of hold at FF (``make check-flat-timing``, release-06). The
+Flat timing of both levels' netlists reads +123.8 ps of setup at SS and
++3.9 ps of hold at FF (``make check-flat-timing``, release-07). That hold
+path lies inside the top, where the top with the lanes' views reads
++9.5 ps. The
 read-back runs in the open timer: the placer-router's own timer placed the
 output budgets up to 55 ps earlier on the same views (``tools/README.rst``).
 
@@ -756,9 +771,8 @@ and the shift mode of flat timing (``make check-flat-timing``) do.
 Open items and known weaknesses
 ===============================
 
-The array is not signed off. Its whole run release-06 is OPEN on the first
-item below alone, which ``signoff/pending`` lists with its figure; only
-SIGNOFF PASS is signed off.
+Both levels are signed off in release-07, and ``signoff/pending`` is empty.
+What stays open for integration:
 
 .. list-table::
    :header-rows: 1
@@ -767,11 +781,6 @@ SIGNOFF PASS is signed off.
      - figure
      - run
      - state
-   * - DRC rule M4.W.3 over the lanes' RAMs
-     - 6,266 markers, every one over a RAM of a lane
-     - release-06
-     - a fault of the sign-off tool, which does not take the RAMs inside
-       the lane's GDS as their LEF pins. ``make check-drc-rams`` stands in.
    * - the sensor's connections out of the keep-out
      - the keep-out enclosed on M1 to M5, no channel reserved
      - handoff-01
@@ -783,23 +792,22 @@ SIGNOFF PASS is signed off.
    * - uncontended latency
      - 24 cycles against a limit of 24, the lane's share 20 cycles after an
        input gap
-     - release-06
+     - release-07
      - no margin left
-   * - hold at the stream inputs
-     - +6.4 ps at FF with the hand-off SDC, +4.4 ps against the earliest
-       register within 5 ps of the mean
-     - release-06 (``make check-handoff`` fails on it)
-     - 0.6 ps under the project's aim of 5 ps; the flow has no extra
-       margin for the stream inputs yet (see "Port budgets")
+   * - flat hold at FF
+     - +3.9 ps on a path inside the top
+     - release-07 (``make check-flat-timing``)
+     - met; the least hold margin of any figure
    * - ``clk`` insertion
-     - 477.8 ps at SS, skew 91.5 ps among the top's registers
-     - release-06
-     - over the aim of 400 ps; the lanes' clock pins, which must be reached
-       about 200 ps ahead, set it, and a branch of our own to them met the
-       aim in a trial but needed too many hold cells
+     - 504.3 ps at SS, skew 80.0 ps among the top's registers
+     - release-07
+     - over the aim of 400 ps and 26.5 ps over release-06; the lanes' clock
+       pins, which must be reached about 200 ps ahead, set it, the tree's
+       depth to them follows the placement, and a branch of our own to them
+       met the aim in a trial but needed too many hold cells
    * - RAM models
      - typical only, 10% derate
-     - release-06
+     - release-07
      - timing and power through the RAMs are estimates
    * - ``scan_en`` inside the lanes' Liberty
      - no arc
@@ -807,7 +815,7 @@ SIGNOFF PASS is signed off.
      - timed in the lane's own sign-off and in flat timing (see "Scan")
    * - surviving mutants
      - 1 in the lane, 3 in the top
-     - release-06
+     - release-07
      - none changes a port's behaviour that the specification fixes
    * - equivalence on a faulty netlist
      - ends without an answer, not a counterexample

@@ -623,8 +623,11 @@ stream input is moved up the tree so that these registers are clocked 35 ps
 ahead of the mean at SS, inside sign-off's window of 5% of the period
 (58.8 ps) for port registers.
 
-The insertion, about 455 ps at SS, is set by the lanes' clock pins rather
-than by the far clock gates. Each pin must be reached about 200 ps (the
+The insertion, 455 to 505 ps at SS in the closing runs so far, is set by
+the lanes' clock pins rather than by the far clock gates, and the number of
+buffer levels that the builder puts in front of those pins follows the
+placement (run record *Where the top's setup and clock insertion went with
+the new mesh*). Each pin must be reached about 200 ps (the
 lane's own insertion) before the top's registers, and the builder's
 branches to the pins, up to 424 um of channel from the port, take about
 245 ps. With the pins off the tree, the registers alone came out 60 ps
@@ -648,7 +651,11 @@ The lane keeps 10 ps on its extracted wires too, because timing across the
 hierarchy read hold inside a lane 4 to 6 ps worse than the lane alone. The
 kit's hold delay cells (``HB1xp67`` to ``HB4xp67``) serve hold repair at the
 top only, and a stream input's port buffer is made one of them where setup
-keeps 150 ps.
+keeps 150 ps. On the extracted top the stream and result inputs are repaired
+with 5 ps more, the window within which a chip's timer may take another
+register near the mean as the budgets' reference, so that they keep their
+5 ps against the earliest of those registers (run record *Hold of the top's
+inputs against any register near the mean*).
 
 ``ring_clk`` clocks only the ring nodes, the shadow registers and the ring
 side of the handshakes, a few hundred registers per lane. It enters on the
@@ -772,7 +779,11 @@ Power
 =====
 
 The lane's grid has M1 and M2 rails, M5 and M6 straps tied to the RAMs'
-supply pins, and its supply pins on M6. The top has M7 straps 9.6 um apart
+supply pins, and its supply pins on M6. The RAMs' supply pins are M4 bars
+96 nm tall, an even multiple of the M4 width, which the kit's rules forbid,
+so the lane must not draw M4 of that height: each V4 landing on a bar is
+72 nm of M4 with one cut, inside the bar (run record *Landings on the RAMs'
+supply bars*). The top has M7 straps 9.6 um apart
 for each net, landing on the lanes' M6 pins, and an M8 and M9 mesh above
 them. The M7 pitch is set by the drop along the lanes' M6 pins between two
 landings: at 19.2 um, and with the lane's power from its sustained workload,

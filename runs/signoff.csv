@@ -3,20 +3,20 @@ tok_array,bench_lane_beats_per_cycle,1
 tok_array,bench_starved_offset_latency_cycles,279
 tok_array,bench_starved_value_latency_cycles,277
 tok_array,bench_uncontended_latency_cycles,24
-tok_array,cell_area_um2,6822.08
+tok_array,cell_area_um2,6840.75
 tok_array,core_area_um2,222824
 tok_array,die_area_um2,222872
 tok_array,die_aspect,2.12938
 tok_array,excepted_endpoints,73
 tok_array,exceptions,4
-tok_array,hold_slack_ns,0.006399
+tok_array,hold_slack_ns,0.009459
 tok_array,max_delays_ns,11.85
 tok_array,period_ns,1.176
-tok_array,power_mw,242.568
-tok_array,setup_slack_ns,0.133042
+tok_array,power_mw,242.726
+tok_array,setup_slack_ns,0.135135
 tok_array,synth_cells,26221
 tok_array,timed_endpoints,66145
-tok_array,wire_length_um,1.12519e+06
+tok_array,wire_length_um,1.11709e+06
 tok_lane,bench_lane_beats_per_cycle,1
 tok_lane,cell_area_um2,9291.72
 tok_lane,core_area_um2,18602.9
