@@ -136,3 +136,8 @@ flat-11,2026-12-24,both,flat timing of top-land-03 with the lane's open-extracto
 top-mesh-01,2026-12-24,tok_array,release-05 and release-06 timed on their sign-off parasitics,133.0,0,,,,,8fd272d,reproduced +164.5 and +133.0 ps; lane pins 254-264 against 306-314 ps late arrival
 top-mesh-02,2026-12-24,tok_array,shape and tree-depth counts from the DEFs of release-05 and release-06,,,,,,,8fd272d,lane pins 6 against 8 buffers deep; mean register depth 11.83 against 13.24; clk wire 31115 against 30876 um
 ci-16,2026-12-24,both,CI on a clean clone,,,,,,,35ec75a,make ci with an empty HOME and SIGNOFF_JOBS=12 beside the closing run; passed in 11 min
+release-07,2026-12-24,tok_lane,make signoff SIGNOFF_ARGS=--record on a clean checkout,160.1,0,12.0,,0,18603,35ec75a,SIGNOFF PASS 28 passed; DEF as release-06 apart from the RAM-bar landings; IR 0.297/0.273%; 36.9 mW
+release-07,2026-12-24,tok_array,make signoff SIGNOFF_ARGS=--record on a clean checkout,135.1,0,9.5,454,0,222872,35ec75a,SIGNOFF PASS 29 passed; no M4.W.3 marker; clk mean 504.3/380.8/311.1 ps skew 80.0; IR 1.839/2.074%; 242.7 mW; 39166 placed cells 1227 hold cells; 81 min for the whole make signoff
+release-07-checks,2026-12-24,both,make checks in the closing run,123.8,0,3.9,,,,35ec75a,scan 9+9 chains 0 mismatches; four-state pass; flat timing pass (boundary +191.5/+8.2); IR sum 2.370%; Vt 0 SLVT; check-handoff pass: stream +9.7 result +14.8 ps against the earliest register near the mean; read-back equal to sign-off within 0.8 ps on both levels
+release-07-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-07,160.1,0,12.0,,0,18603,35ec75a,SIGNOFF PASS 29 passed; 11 min
+release-07-top-release,2026-12-24,tok_array,signoff run --release on the top of release-07,135.1,0,9.5,,0,222872,35ec75a,SIGNOFF PASS 30 passed; 34 min
