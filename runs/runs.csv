@@ -141,3 +141,4 @@ release-07,2026-12-24,tok_array,make signoff SIGNOFF_ARGS=--record on a clean ch
 release-07-checks,2026-12-24,both,make checks in the closing run,123.8,0,3.9,,,,35ec75a,scan 9+9 chains 0 mismatches; four-state pass; flat timing pass (boundary +191.5/+8.2); IR sum 2.370%; Vt 0 SLVT; check-handoff pass: stream +9.7 result +14.8 ps against the earliest register near the mean; read-back equal to sign-off within 0.8 ps on both levels
 release-07-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-07,160.1,0,12.0,,0,18603,35ec75a,SIGNOFF PASS 29 passed; 11 min
 release-07-top-release,2026-12-24,tok_array,signoff run --release on the top of release-07,135.1,0,9.5,,0,222872,35ec75a,SIGNOFF PASS 30 passed; 34 min
+ci-17,2026-12-24,both,CI on a clean clone,,,,,,,1a82a1a,make ci with an empty HOME and SIGNOFF_JOBS=12; passed in 11.3 min
