@@ -56,7 +56,8 @@ A batch is a run of records that ends with a ``tlast`` beat. The bytes of a
 ``tlast`` beat after its last terminator are padding and are discarded, so a
 batch need not be a multiple of 32 bytes long. A ``tlast`` beat must hold at
 least one terminator. A ``tlast`` beat without one is a protocol error, and
-all its bytes are discarded as padding. The next batch starts with the next
+all its bytes are discarded as padding. From release 1.3 the lane records the
+error in bit 2 of its ``STATUS`` register (``LAST_ERROR``). The next batch starts with the next
 beat, with no match, field or offset state carried over.
 
 Delimiter matching
@@ -472,7 +473,8 @@ Lane registers
    * - 6
      - ``STATUS``
      - read
-     - 0 active configuration enabled, 1 commit pending
+     - 0 active configuration enabled, 1 commit pending, 2 ``LAST_ERROR``
+       (release 1.3, reads 0 in earlier releases)
    * - 8, 9
      - ``BEATS_LO``, ``BEATS_HI``
      - read
@@ -510,10 +512,29 @@ configuration. A disabled lane processes no beat: it keeps accepting input
 while its input FIFO has room, so ``in_tready`` falls once the FIFO is full,
 and it adopts a committed set at once.
 
-The counters and the three high-water marks count on ``clk`` and are
-cleared by the core reset. The ring side
-holds a copy that is refreshed continuously through a second handshake, so a
-read returns a value at most a few ``ring_clk`` cycles old. A read of
+The counters, the three high-water marks and ``LAST_ERROR`` live on
+``clk`` and are cleared by the core reset. The ring side holds a copy of
+them that is refreshed continuously through a second handshake. A read
+returns the ``clk``-side value of some instant in the R = 9 ``ring_clk``
+cycles before the ``ring_clk`` edge at which the lane's node sends the read
+data word on. Each refresh takes six ``ring_clk`` cycles: the request
+reaches ``clk`` through two synchronizer flops, the ``clk`` side takes its
+snapshot one ``clk`` cycle later (within 3.6 ns of the request), the
+acknowledge returns through two ``ring_clk`` synchronizer flops, and the copy
+is loaded on the third ``ring_clk`` edge after the request. It then serves
+reads for six edges, so the oldest value read is less than 3 + 6 = 9 cycles
+old. The copy is not reset. After power-up it is undefined until the first
+refresh, and a ring reset stops the refresh, so for R cycles after a ring
+reset ends a read can return the value from before that reset. The refresh
+keeps running through a core reset alone, so after one the copy shows the
+cleared values within R cycles, and until then it can still show the old
+ones.
+
+``LAST_ERROR`` is set one ``clk`` cycle after the lane's input register
+takes a ``tlast`` beat whose terminator mask ``tuser[31:0]`` is all zero. A
+disabled lane, which still accepts beats, sets it too. It stays set until
+the next core reset, and a ring reset leaves it. A ``tlast`` beat with any
+terminator, and padding bytes after a terminator, leave it unchanged. A read of
 ``BEATS_LO`` or ``RECORDS_LO`` also captures the matching high half, which the
 next read of ``BEATS_HI`` or ``RECORDS_HI`` returns.
 
