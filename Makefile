@@ -22,6 +22,7 @@ LANE_VIEWS ?=
 include tools/tools.mk
 include $(wildcard flow/flow.mk)
 include $(wildcard checks.mk)
+include $(wildcard flow/eco/eco.mk)
 include ci.mk
 
 ifeq ($(wildcard flow/flow.mk),)
@@ -82,23 +83,24 @@ vt-lane: $(LANE_DIR)/synth.v
 vt-top: $(TOP_DIR)/synth.v
 	python3 scripts/vt_mix.py $<
 
-# Release run: both levels from the RTL to GDS with the lane's hand-off views, the whole sign-off of the
-# lane and then of the top (whose levels check reads the lane's run), and the project's own checks on the
-# routed netlists. The top is made in a second pass, which reads the lane's hand-off views once they
-# exist. A level that fails to build stops the run. Once both are built, both sign-off runs and the checks run
-# even where an earlier one failed, and the target fails if any did.
-RELEASE_JOBS ?= 8
+# Release run: both released levels from the RTL to GDS with the lane's hand-off views, then ECO 1 on the
+# routed lane and the array's views around it (make eco); the whole sign-off of the released lane and top,
+# of the lane with the ECO and of the array around it (each top's levels check reads its lane's run); and
+# the project's own checks on the levels that ship. A level that fails to build stops the run. Once all
+# are built, every sign-off run and the checks run even where an earlier one failed, and the target fails
+# if any did.
+RELEASE_JOBS ?= 12
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv, once a change has moved them on purpose.
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := tok_lane tok_array tok_lane_eco1 tok_array_eco1
 
 signoff:
-	$(MAKE) --no-print-directory route-lane handoff-lane
-	$(MAKE) --no-print-directory route-top handoff-top
+	$(MAKE) --no-print-directory eco
 	@failed=""; \
-	signoff run signoff/tok_lane.toml -j $(RELEASE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed tok_lane"; \
-	signoff run signoff/tok_array.toml -j $(RELEASE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed tok_array"; \
-	$(MAKE) --no-print-directory -k checks SCAN_NETLIST=$(LANE_DIR)/final.v FOURSTATE_NETLIST=$(LANE_DIR)/final.v \
-	  || failed="$$failed checks"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(RELEASE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
+	done; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }
 
 .PHONY: signoff

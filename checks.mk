@@ -28,11 +28,12 @@ $(LANE_NETLIST): $(LANE_DIR)/3_3_place.odb tb/scan/write_netlist.tcl
 
 # scan shift
 SCAN_NETLIST ?= $(LANE_NETLIST)
+SCAN_LOG ?= $(LANE_DIR)/logs/3_2_scan_stitch.log
 SCAN_PACKAGE := $(CHECKS_DIR)/tok_lane/scan_chains_pkg.sv
 
 check-scan-lane: $(SCAN_NETLIST) $(LVT_MODELS)
 	@mkdir -p $(dir $(SCAN_PACKAGE))
-	python3 tb/scan/chain_lengths.py --log $(LANE_DIR)/logs/3_2_scan_stitch.log --netlist $(SCAN_NETLIST) \
+	python3 tb/scan/chain_lengths.py --log $(SCAN_LOG) --netlist $(SCAN_NETLIST) \
 	  --out $(SCAN_PACKAGE)
 	@log=$(CHECKS_DIR)/tok_lane/scan_shift.log; \
 	$(call simulate,tb_scan_lane,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_NETLIST) $(SCAN_PACKAGE) tb/scan/scan_shifter.sv tb/scan/tb_scan_lane.sv,,$$log); \
@@ -41,11 +42,12 @@ check-scan-lane: $(SCAN_NETLIST) $(LVT_MODELS)
 # scan shift through the array's chains, lanes and top segments, on the routed netlists of both levels
 SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
 SCAN_TOP_LANE ?= $(LANE_DIR)/final.v
+SCAN_TOP_LANE_LOG ?= $(LANE_DIR)/logs/3_2_scan_stitch.log
 SCAN_TOP_PACKAGE := $(CHECKS_DIR)/scan_top/scan_array_pkg.sv
 
 check-scan-top: $(LVT_MODELS)
 	@mkdir -p $(dir $(SCAN_TOP_PACKAGE))
-	python3 tb/scan/array_chain_lengths.py --lane-log $(LANE_DIR)/logs/3_2_scan_stitch.log \
+	python3 tb/scan/array_chain_lengths.py --lane-log $(SCAN_TOP_LANE_LOG) \
 	  --lane-netlist $(SCAN_TOP_LANE) --top-log $(TOP_DIR)/logs/3_2_scan_stitch.log \
 	  --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_TOP_PACKAGE)
 	@log=$(CHECKS_DIR)/scan_top/scan_shift.log; \
@@ -107,7 +109,8 @@ FLAT_CORNERS := ss ff
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
 FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
-flat_lane_spef = $(or $(wildcard $(BUILD)/handoff/tok_lane/tok_lane_$(1).spef),$(LANE_DIR)/final.spef)
+FLAT_LANE_HANDOFF ?= $(BUILD)/handoff/tok_lane
+flat_lane_spef = $(or $(wildcard $(FLAT_LANE_HANDOFF)/tok_lane_$(1).spef),$(LANE_DIR)/final.spef)
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) \
   $(foreach corner,$(FLAT_CORNERS),$(call flat_lane_spef,$(corner)))
 
@@ -135,8 +138,11 @@ check-flat-timing:
 .PHONY: check-flat-timing
 
 # static IR drop of both levels from their sign-off reports
+# IR_LEVELS names other sign-off runs and their DEFs (RUN:DEF), as for the lane with an ECO.
+IR_LEVELS ?=
+
 check-ir-sum:
-	python3 scripts/ir_sum.py
+	python3 scripts/ir_sum.py $(foreach level,$(IR_LEVELS),--level $(level))
 
 .PHONY: check-ir-sum
 
@@ -163,8 +169,10 @@ check-keepout: $(TOP_DIR)/final.def
 
 # Both levels' hand-off views read back in the open timer, each mode at each corner, and the array's stream
 # and result inputs' hold at FF against the earliest register near the mean arrival
+CHECK_HANDOFF ?= $(BUILD)/handoff
+
 check-handoff:
-	python3 scripts/check_handoff.py --platform $(PLATFORM_DIR) --handoff $(BUILD)/handoff \
+	python3 scripts/check_handoff.py --platform $(PLATFORM_DIR) --handoff $(CHECK_HANDOFF) \
 	  --out $(CHECKS_DIR)/handoff
 
 .PHONY: check-handoff

@@ -8,7 +8,7 @@ CI_DIR := $(BUILD)/ci
 SIGNOFF_JOBS ?= 12
 
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
-.PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top
+.PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top ci-function-eco-lane ci-function-eco-top
 
 ci: tool-check platform ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 
@@ -17,7 +17,7 @@ ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # bench, coverage, design and mutants; sign-off exits 0 for PARTIAL and for OPEN items that signoff/pending lists
-ci-function: ci-function-lane ci-function-top
+ci-function: ci-function-lane ci-function-top ci-function-eco-lane ci-function-eco-top
 
 ci-function-lane: platform
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_lane
@@ -25,6 +25,15 @@ ci-function-lane: platform
 # One sign-off run at a time: two at once shared scratch files, and one crashed on the other's.
 ci-function-top: platform | ci-function-lane
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_top
+
+# The same checks of ECO 1's patched lane and of the array around it, on the patched sources
+ci-function-eco-lane: platform $(ECO_LANE_DIR)/synth.v | ci-function-top
+	signoff run signoff/tok_lane_eco1.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants \
+	  --out $(CI_DIR)/function_eco_lane
+
+ci-function-eco-top: platform $(ECO_SRC)/patched | ci-function-eco-lane
+	signoff run signoff/tok_array_eco1.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants \
+	  --out $(CI_DIR)/function_eco_top
 
 # the placed lane: strict constraints, no unconstrained endpoint, legal macros, every supply pin on its net
 $(LANE_DIR)/3_4_check.ok: $(LANE_DIR)/3_3_place.odb flow/common/check_placed.tcl
@@ -55,7 +64,7 @@ ci-equiv: $(LANE_DIR)/equiv_placed.ok
 # constraints and taps of the placed lane; the top's constraints on its synthesized netlist
 ci-early: ci-early-lane ci-early-top
 
-ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-top
+ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-eco-top
 	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_DIR)/3_3_place.def --out $(CI_DIR)/early_lane
 
 # The top's early run takes its synthesized netlist. In a clean checkout the top is placed on the placed

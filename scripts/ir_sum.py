@@ -16,10 +16,9 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def level_drop(root, level):
+def level_drop(root, level, def_file):
     """(drop in percent or None, why not) from one level's sign-off report."""
     report = root / "build" / "signoff" / level / "report.json"
-    def_file = f"build/{level}/final.def"
     if not report.exists():
         return None, f"{report.relative_to(root)} is missing"
     try:
@@ -43,22 +42,26 @@ def main():
     parser.add_argument("--root", type=Path, default=Path(__file__).resolve().parents[1],
                         help="tree that holds build/signoff and the levels' final DEF")
     parser.add_argument("--limit", type=float, default=3.0, help="drop allowed per rail, in percent of the supply")
+    parser.add_argument("--level", action="append", metavar="RUN:DEF",
+                        help="a sign-off run and the final DEF that it must have read; default the released levels")
     arguments = parser.parse_args()
+    levels = arguments.level or ["tok_lane:build/tok_lane/final.def", "tok_array:build/tok_array/final.def"]
 
     misses = []
     drops = []
-    for level in ("tok_lane", "tok_array"):
-        drop, why = level_drop(arguments.root, level)
+    for entry in levels:
+        level, def_file = entry.split(":", 1)
+        drop, why = level_drop(arguments.root, level, def_file)
         if drop is None:
             misses.append(why)
-            print(f"{level:10} n/a")
+            print(f"{level:14} n/a")
         else:
             drops.append(drop)
-            print(f"{level:10} {drop:6.3f} %")
+            print(f"{level:14} {drop:6.3f} %")
 
-    if len(drops) == 2:
+    if len(drops) == len(levels):
         total = sum(drops)
-        print(f"{'sum':10} {total:6.3f} %  (limit {arguments.limit:.2f} %)")
+        print(f"{'sum':14} {total:6.3f} %  (limit {arguments.limit:.2f} %)")
         if total > arguments.limit:
             misses.append(f"the levels' drops add up to {total:.3f} %, over {arguments.limit:.2f} %")
 
