@@ -458,6 +458,53 @@ release-07.
      - Run record *Where the top's setup and clock insertion went with the
        new mesh* (top-mesh-01, top-mesh-02)
 
+Review of release 1.2
+=====================
+
+The findings on release 1.2 (release-07) are answered below. A case
+answered by a calculation, without a run, says so in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - Flat timing reads +3.9 ps of hold at FF on a path inside the top,
+       where the top's own sign-off with the lanes' views reads +9.5 ps,
+       and the cell that reads differently was not traced.
+     - low
+     - Traced; the lane's views are not changed. The two figures belong to
+       different paths. The flat worst path (``rst_n`` to stream 4's
+       ``in_tready``) passes no lane pin and reads +11.5 ps at sign-off.
+       The flat check counts the port budgets from a lane register 10.8 ps
+       earlier than sign-off's top register, because the lanes' registers
+       enter the mean clock arrival when they are linked as netlists, and
+       it reads the placer-router's SPEF of the top. The lane's ``clk``
+       pin capacitance and clock-tree arcs match its netlist within
+       0.9 ps. The flat check's reference register stays a listed
+       weakness.
+     - Run record *Flat hold at FF against the top's sign-off*
+       (release-07's build)
+   * - R6-2
+     - The top keeps eight lane places for six lanes, and its north-east
+       quarter, about a quarter of the die, holds only the merges. The
+       specification showed why eight lanes take two columns, but not why
+       six lanes do not take a smaller outline.
+     - low
+     - Counted without a run. Three columns by two rows of a lane reshaped
+       to 174.5 x 106.7 um fit at 92% of the usable tracks on the worst
+       cut, beside the keep-out, and would save 60,121 um\ :sup:`2` (27%).
+       Three rows by two columns put the keep-out on a lane. The smaller
+       outline is listed as a later area job, because it needs a new lane
+       floorplan and sign-off and a layout trial of the top.
+     - The track count for six lanes in *SPLIT_PART tokenizer array:
+       specification*, section "Routing supply"
+
 Faults found later
 ==================
 

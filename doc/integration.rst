@@ -520,6 +520,22 @@ Liberty views. The two arrays' own shares of the budgets, 5.47 ns each,
 would not fit one cycle together, so such a link is timed on the views and
 not on the budgets.
 
+Protocol errors
+---------------
+
+From release 1.3 bit 2 of each lane's ``STATUS`` register, ``LAST_ERROR``,
+tells software that a batch on that lane ended with a ``tlast`` beat
+without a terminator, whose bytes the lane dropped as padding. The bit is
+sticky until the next core reset and is read through the same statistics
+copy as the counters, so a read shows the lane's state of at most 9
+``ring_clk`` cycles before (interface specification, "Lane registers").
+Software that checks it after a batch should wait those 9 cycles after the
+batch's last beat has been accepted. After a core reset the bit can read
+its old 1 for up to 9 cycles, and after power-up it is undefined until the
+first refresh, like the counters. A ring reset leaves it as it is. In
+release 1.2 the bit reads 0. The pins and the timing views' port budgets
+are those of release 1.2.
+
 A worked sequence
 -----------------
 

@@ -273,6 +273,14 @@ cleared by the core reset. The ring side reads them through a second
 four-phase handshake that runs continuously. The registers are listed in the
 interface specification's "Lane registers" section.
 
+From release 1.3 the status bundle also carries ``LAST_ERROR``, a sticky
+flag on ``clk`` that a ``tlast`` beat without a terminator sets. It reads
+the registered beat in the skid (``skid_valid``, ``skid_last`` and
+``skid_user[31:0]``), not the input pins, so the pins keep their loads. It
+is bit 87 of ``stats_hold`` and ``stats_copy`` and so crosses with the
+counters under the same handshake. The change was made after sign-off as an
+ECO on the routed lane (section "ECO 1: protocol-error status").
+
 Top
 ===
 
@@ -575,6 +583,90 @@ edge, keeps 30% of the slew limit in hand, and repairs slew again after its
 own reroute. The routed stage sizes up the drivers of nets within 10% of
 the limit before it buffers any (run record *Top slew in the channel
 between rows 0 and 1, and hold repair to its margin*).
+
+Six lanes keep the eight-lane outline, and the places of lanes 6 and 7,
+about a quarter of the die, hold only the merges. A smaller outline at 2:1
+with the keep-out at mid-height needs a lane of another shape with the same
+area. Three columns by two rows, with the band between the rows, take a lane
+of 174.474 x 106.650 um (395 rows), and three rows by two columns take one
+of 271.296 x 68.580 um. Both keep the 12 um channels, the 48 um band and the
+rounding of lane places to 0.192 um, and both were counted without a layout.
+
+The count follows the one above. A lane's inputs are 323 bits and its
+outputs about 360 with the ring. The lane's LEF has 323 pins on the west
+edge and 374 on the east, of which 338 run to the merges and 36 belong to
+the ring. The merges are taken at the east end of the band, so a west lane's
+outputs cross every cut on their way east. Each um of horizontal channel
+gives 37 usable tracks. Over the keep-out and its 1 um guard, 42 um of the
+band, M6 is the only horizontal layer open. It is counted at its share of
+the 37 tracks, 15.6 of the 62 raw tracks per um, which gives 9.3 usable
+tracks per um. The worst cut is the one with the highest fill. In the first
+two outlines below, the cut through the east column carries more bits
+(1,440) but has more tracks, so its fill is lower (19% and 54%).
+
+.. list-table:: Track count for six lanes (present outline from release-07, the others computed)
+   :header-rows: 1
+
+   * - outline
+     - die w x h
+     - aspect
+     - worst cut
+     - bits
+     - tracks
+     - fill
+     - fits
+   * - four rows by two columns of places (present)
+     - 688.9 x 323.5 um (222,872 um\ :sup:`2`)
+     - 2.13
+     - west column, past the keep-out
+     - 646
+     - 2,374
+     - 27%
+     - yes
+   * - three columns by two rows, band between the rows
+     - 571.2 x 284.9 um (162,751 um\ :sup:`2`)
+     - 2.00
+     - column 1, past the keep-out (x 198.3 to 220.9 um)
+     - 1,366
+     - 1,485
+     - 92%
+     - yes
+   * - three rows by two columns
+     - 578.3 x 289.3 um (167,329 um\ :sup:`2`)
+     - 2.00
+     - east column
+     - 1,080
+     - 3,093
+     - 35%
+     - no, the keep-out lands on lane 1
+
+Three columns by two rows fit. At their worst cut, the inputs of the two
+lanes in column 2 and the outputs of the two in column 0 cross on the south
+and north channels, on 5.9 um of band beside the keep-out and on M6 over it.
+The fill of 92% keeps the 25% margin that the count holds back but little
+more. The busiest channel of the present top carries 73%, and it routes
+only with a fifth of its tracks held back in global routing. If each lane
+split its nets evenly between the channels above and below its row, the band
+would take 683 bits on its 608 tracks at this cut. The lanes of row 0 must
+therefore send most of their nets through the south channel, and those of
+row 1 through the north channel. The longest lane routes come to an
+estimated 430 um, within the 450 um that the lane's port budgets assume
+(see "Lane port budgets"). This outline would save 60,121 um\ :sup:`2`
+(27%) of the present die.
+
+It is listed as a later area job. It needs a new lane floorplan and pin
+plan, a new sign-off of the lane, and a layout trial of the top that
+confirms the count beside the keep-out. The top's own cells, about
+7,200 um\ :sup:`2` in release-07 (its final area less the six lanes), would
+then stand in the band east of the keep-out, the strips and the channels,
+without the empty quarter that they now spread into.
+
+Three rows by two columns do not fit. With three equal rows and one band,
+mid-height falls in the middle row, and the keep-out at 35% of the width
+lands on lane 1 in the west column (y 124.7 to 164.7 um against the lane's
+128.4 to 197.0 um). A band that holds the keep-out must be the lane's height
+plus 60 um tall. The top is then :math:`4h + 96` um tall, as now, and at 2:1
+the outline is the present one. The routing alone would fit at 35%.
 
 Clocking
 ========
@@ -956,6 +1048,57 @@ into every arc. The input
 delays count from the mean clock arrival at the port registers. The
 ``rst_n`` path is the longest of the top's port paths, about 600 um from the
 south pin to the far input stages, and its 0.84 ns covers that.
+
+ECO 1: protocol-error status
+============================
+
+Release 1.3 adds ``LAST_ERROR`` to the lane's ``STATUS`` register after
+release 1.2 was signed off. The released RTL, constraints and flow stay as
+they are, so make still builds release 1.2's databases, and the change is a
+patch that make applies to a copy of the sources. The patched lane is
+synthesized by the same script, and that netlist is what the changed layout
+is proved equal to. The patched synthesis has 39 more cells than the
+released one: the sticky flop with its set term, bit 87 of both statistics
+registers, and a read multiplexer for ``STATUS`` bit 2 that synthesis
+rebuilt from scratch.
+
+The ECO is one stage on the lane's routed and filled database
+(``flow/eco/lane/last_error.tcl``). It draws the three new flops' cones as
+the patched netlist has them, on the existing nets that carry the same
+signals: the skid's terminator-mask outputs, ``skid_valid`` and
+``skid_last``, the registered core reset, and the two bundles' select nets.
+For the read bit it does not copy the rebuilt multiplexer. At address 6 the
+released multiplexer gives 0 on bit 2, so one AO31 gate in front of
+``u_ring_node.out_data[2]`` adds the term "data word of this node's read of
+address 6 AND copy bit 87". That keeps the ECO at about 30 cells where a copy
+of the cone would add 30 gates and leave 25 released ones without a load.
+
+The new cells go on filler cells only. The stage takes out the fillers under
+each new cell, leaves every logic, tap and clock cell where it stands, and
+fills what is left of each gap again. Each new flop sits beside a flop of
+its bundle and takes that flop's clock leaf and scan enable. The sticky flop
+is on an ungated ``clk`` leaf, so that its synchronous clear sees the clock
+during a core reset. The bundles have no clock gates of their own (their
+flops hold through an enable multiplexer), so the new bits take the same
+leaves as their neighbours, and the stage checks that no clock gate lies
+between each leaf and its clock pin. The new flops join the chain of their
+clock right behind that neighbour, with any hold buffers of the old link in
+front of them.
+
+The set term spans the lane, from the skid at the west edge to the register
+block 190 um east. Every new cell input whose driver stands more than 40 um
+away gets a ``BUFx4`` beside that driver, so the weak gates keep their slew
+and an existing net sees one buffer input in place of the new wire. Hold is
+checked on every new and rewired end at FF in both modes, and a ``BUFx2`` is
+added where an end misses the routed margin of 10 ps. Routing is
+incremental: the nets of new cells and the nets that lost or gained a pin
+lose their wires and are routed again, and the rest stay as they were.
+
+The array is not touched. Its database, netlist, clock tree and placement
+are release 1.2's. The lane's abstract comes out byte for byte equal, and
+only the lane's GDS, netlist, Liberty views and SPEF change. The array's GDS
+is merged again with the new lane, and its own timing views are written
+again on the new lane's.
 
 Risks
 =====
