@@ -27,7 +27,7 @@
  
    function automatic void fail(string message);
      error_count++;
-@@ -121,6 +134,126 @@
+@@ -121,6 +134,165 @@
      return limit <= 1 ? 0 : int'(random_word() % limit);
    endfunction
  
@@ -70,17 +70,22 @@
 +        kept.push_back(text[i]);
 +  endfunction
 +
-+  // tlast beat as a batch of its own, with its results under every set
-+  function automatic int add_beat(logic [255:0] data, logic [63:0] user);
-+    int beat = int'(meta_table[0]);
++  // beats as a batch of their own, with its results under every set
++  function automatic int add_batch(logic [255:0] data[$], logic [63:0] user[$]);
++    int first = int'(meta_table[0]);
 +    int batch = int'(meta_table[1]);
-+    bit empty = user[31:0] == 0;
-+    if (beat >= MAX_BEATS || batch >= MAX_BATCHES || meta_table[3] + 32 * config_count() > MAX_RECORDS
-+        || meta_table[4] + 32 * config_count() > MAX_VALUES)
-+      fail("no room for another beat in the bench's tables");
-+    beat_table[beat] = {8'd0, 7'd0, 1'b1, user, data};
-+    batch_table[batch] = {13'd0, 3'(empty ? FLAG_EMPTY : 0), 16'd1, 32'(beat)};
-+    meta_table[0]++;
++    int count = data.size();
++    bit empty = user[count - 1][31:0] == 0;
++    if (first + count > MAX_BEATS || batch >= MAX_BATCHES
++        || meta_table[3] + 32 * count * config_count() > MAX_RECORDS
++        || meta_table[4] + 32 * count * config_count() > MAX_VALUES)
++      fail("no room for another batch in the bench's tables");
++    if (empty && count > 1)
++      fail("the bench made a batch that ends in a tlast beat without a terminator");
++    for (int b = 0; b < count; b++)
++      beat_table[first + b] = {8'd0, 7'd0, 1'(b == count - 1), user[b], data[b]};
++    batch_table[batch] = {13'd0, 3'(empty ? FLAG_EMPTY : 0), 16'(count), 32'(first)};
++    meta_table[0] += count;
 +    meta_table[1]++;
 +
 +    for (int configuration = 0; configuration < config_count(); configuration++) begin
@@ -89,27 +94,37 @@
 +      int values = 0;
 +      byte unsigned text[$];
 +      if (config_valid(configuration) && !empty)
-+        for (int i = 0; i < 32 && (user[31:0] >> i) != 0; i++) begin
-+          if (!user[i]) begin
-+            text.push_back(data[8 * i +: 8]);
-+            continue;
++        for (int b = 0; b < count; b++)
++          for (int i = 0; i < 32; i++) begin
++            bit last_end = b == count - 1 && (user[b][31:0] >> (i + 1)) == 0;
++            if (b == count - 1 && (user[b][31:0] >> i) == 0)
++              break;
++            if (!user[b][i]) begin
++              text.push_back(data[b][8 * i +: 8]);
++              continue;
++            end
++            if (user[b][32 + i] && text.size() > 0)
++              fail("the bench made a NULL record with string bytes");
++            if (!user[b][32 + i]) begin
++              byte unsigned kept[$];
++              split_part(text, configuration, kept);
++              foreach (kept[k])
++                value_table[meta_table[4]++] = kept[k];
++              values += kept.size();
++            end
++            record_table[meta_table[3]++] = {16'(b), 14'd0, last_end, user[b][32 + i], 32'(values)};
++            text.delete();
 +          end
-+          if (user[32 + i] && text.size() > 0)
-+            fail("the bench made a NULL record with string bytes");
-+          if (!user[32 + i]) begin
-+            byte unsigned kept[$];
-+            split_part(text, configuration, kept);
-+            foreach (kept[k])
-+              value_table[meta_table[4]++] = kept[k];
-+            values += kept.size();
-+          end
-+          record_table[meta_table[3]++] = {16'd0, 14'd0, 1'((user[31:0] >> (i + 1)) == 0), user[32 + i], 32'(values)};
-+          text.delete();
-+        end
 +      expect_table[batch * config_count() + configuration] =
 +          {32'(values), 32'(value_start), 32'(int'(meta_table[3]) - record_start), 32'(record_start)};
 +    end
 +    return batch;
++  endfunction
++
++  function automatic int add_beat(logic [255:0] data, logic [63:0] user);
++    logic [255:0] beats[$] = '{data};
++    logic [63:0] users[$] = '{user};
++    return add_batch(beats, users);
 +  endfunction
 +
 +  function automatic logic [7:0] random_byte();
@@ -151,10 +166,34 @@
 +    return add_beat(data, {nulls, ends});
 +  endfunction
 +
++  // A record over two or three beats: only the last beat holds terminators.
++  function automatic int long_record_batch();
++    logic [255:0] data[$];
++    logic [63:0] user[$];
++    logic [31:0] ends = 0;
++    logic [31:0] nulls = random_word();
++    int count = 2 + random_below(2);
++    for (int b = 0; b < count; b++) begin
++      logic [255:0] bytes;
++      for (int i = 0; i < 32; i++)
++        bytes[8 * i +: 8] = random_byte();
++      data.push_back(bytes);
++    end
++    for (int b = 0; b < count - 1; b++)
++      user.push_back({32'(random_word()), 32'd0});
++    for (int terminators = 1 + random_below(2); terminators > 0; terminators--)
++      ends[random_below(32)] = 1'b1;
++    for (int i = 0; i < 32; i++)
++      if (ends[i] && !(i > 0 && ends[i - 1]))
++        nulls[i] = 1'b0;
++    user.push_back({nulls, ends});
++    return add_batch(data, user);
++  endfunction
++
    // Scoreboard of one lane
  
    class SentBatch;
-@@ -161,12 +294,26 @@
+@@ -161,12 +333,26 @@
      longint timed_latency_max;
      int timed_records;
  
@@ -181,7 +220,7 @@
      endfunction
  
      function int issued();
-@@ -399,6 +546,100 @@
+@@ -399,6 +585,100 @@
        end
      endfunction
  
@@ -282,7 +321,7 @@
      // Results received before a core reset must start the expected sequence; the rest is lost.
      function void reset_flush();
        int offset_index = 0;
-@@ -503,6 +744,7 @@
+@@ -503,6 +783,7 @@
    int beats;
    int first;
    int wait_cycles;
@@ -290,7 +329,7 @@
  
    initial begin
      tdata = '0;
-@@ -517,6 +759,7 @@
+@@ -517,6 +798,7 @@
      beats = 0;
      first = 0;
      wait_cycles = 0;
@@ -298,7 +337,7 @@
    end
  
    function automatic int gap_before(int index);
-@@ -536,10 +779,13 @@
+@@ -536,10 +818,13 @@
          checks[LANE].batch_started(batch, cycle);
        else
          checks[LANE].beat_accepted(cycle);
@@ -313,7 +352,7 @@
        end
      end
  
-@@ -547,12 +793,15 @@
+@@ -547,12 +832,15 @@
      if (!rst_n) begin
        if (running) begin
          running = 0;
@@ -332,7 +371,7 @@
          first = batch_table[batch][31:0];
          beats = batch_table[batch][47:32];
          beat = 0;
-@@ -642,6 +891,17 @@
+@@ -642,6 +930,17 @@
    bit dropped_of [0:MAX_REQUESTS-1];
    logic [1:0] status_of [0:MAX_REQUESTS-1];
    logic [15:0] data_of [0:MAX_REQUESTS-1];
@@ -350,7 +389,7 @@
  
    initial begin
      in_valid = 1'b0;
-@@ -659,6 +919,12 @@
+@@ -659,6 +958,12 @@
      previous_kind = '0;
      previous_write = 0;
      answered_status = '0;
@@ -363,7 +402,7 @@
      for (int i = 0; i < MAX_REQUESTS; i++) begin
        done_of[i] = 0;
        dropped_of[i] = 0;
-@@ -692,6 +958,9 @@
+@@ -692,6 +997,9 @@
    // Monitor
    always @(posedge ring_clk) begin
      ring_cycle++;
@@ -373,7 +412,7 @@
      if (trace && (in_valid || out_valid || !ring_rst_n))
        $display("ring %0d: rst_n %0b in %0b%0b %04x out %0b%0b %04x", ring_cycle, ring_rst_n, in_valid, in_head, in_data,
                 out_valid, out_head, out_data);
-@@ -715,8 +984,10 @@
+@@ -715,8 +1023,10 @@
  
      if (!ring_rst_n) begin
        reset_seen = 1;
@@ -385,7 +424,7 @@
        if (in_valid && driven_id != 0)
          mark_dropped(driven_id);
        in_reset = 1;
-@@ -725,6 +996,10 @@
+@@ -725,6 +1035,10 @@
        if (in_reset) begin
          in_reset = 0;
          previous_header = 0;
@@ -396,7 +435,7 @@
        end
        if (learning) begin
          if (in_valid && in_head)
-@@ -792,6 +1067,8 @@
+@@ -792,6 +1106,8 @@
  
    function automatic void predict();
      expect_t entry;
@@ -405,7 +444,7 @@
      entry.edge_index = ring_cycle + nodes;
      entry.id = driven_id;
      entry.head = in_head;
-@@ -859,10 +1136,32 @@
+@@ -859,10 +1175,32 @@
        if (entry.id != 0) begin
          data_of[entry.id] = out_data;
          done_of[entry.id] = 1;
@@ -438,7 +477,7 @@
    // Requests
  
    function automatic int lane_hop(int lane);
-@@ -877,6 +1176,8 @@
+@@ -877,6 +1215,8 @@
      if (next_id >= MAX_REQUESTS)
        fail("ring agent ran out of request slots");
      header = '{1'b1, 1'b1, {4'(hop), write, 2'b00, reserved, 4'(register)}, 16'(id)};
@@ -447,7 +486,7 @@
      word = '{1'b1, 1'b0, data, 16'(id)};
      queue.push_back(header);
      queue.push_back(word);
-@@ -897,6 +1198,40 @@
+@@ -897,6 +1237,40 @@
        @(posedge ring_clk);
    endtask
  
@@ -527,7 +566,7 @@
        if (waited > limit) begin
          checks[0].final_check();
          fail($sformatf("lane did not drain: source at %0d of %0d, running %0b, idle %0b", plan_position,
-@@ -826,6 +830,154 @@
+@@ -826,6 +830,156 @@
      ring.check_counters(0);
    endtask
  
@@ -615,11 +654,13 @@
 +    core_reset(4);
 +    ring.expect_last_error(0, 0, "after a core reset");
 +
-+    // one terminator in each byte position, padding behind it
++    // one terminator in each byte position, padding behind it, and records over several beats
 +    for (int position = 0; position < 32; position++)
 +      extra_batches[0].push_back(single_end_beat(position));
-+    for (int i = 0; i < 8; i++)
++    for (int i = 0; i < 8; i++) begin
 +      extra_batches[0].push_back(record_beat());
++      extra_batches[0].push_back(long_record_batch());
++    end
 +    id = ring.status_reads(status_lanes, 20);
 +    wait_drained();
 +    ring.settle(id);
@@ -682,7 +723,7 @@
    // Watchdog
    initial begin
      #2ms;
-@@ -839,8 +991,10 @@
+@@ -839,8 +993,10 @@
        test = "delims";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -694,7 +735,7 @@
      checks[0] = new(0);
  
      // power-up, each reset at its minimum length
-@@ -869,12 +1023,14 @@
+@@ -869,12 +1025,14 @@
        "aging": test_aging();
        "counters": test_counters();
        "null_runs": test_null_runs();
@@ -752,7 +793,7 @@
    endfunction
  
    function automatic bit drained();
-@@ -954,6 +962,193 @@
+@@ -954,6 +962,195 @@
               offset_beats, partial_offset_beats);
    endtask
  
@@ -897,9 +938,11 @@
 +    ring.settle(id);
 +    expect_last_errors(-1, "after a core reset in mid-traffic");
 +
-+    // one terminator in each byte position, padding behind it
++    // one terminator in each byte position, padding behind it, and records over several beats
 +    for (int position = 0; position < 32; position++)
 +      extra_batches[target].push_back(single_end_beat(position));
++    for (int i = 0; i < 4; i++)
++      extra_batches[target].push_back(long_record_batch());
 +    id = ring.status_reads(all_lanes, 4);
 +    wait_extra_sent(target);
 +    ring.settle(id);
@@ -946,7 +989,7 @@
    // Watchdog
    initial begin
      #2ms;
-@@ -967,8 +1162,12 @@
+@@ -967,8 +1164,12 @@
        test = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -960,7 +1003,7 @@
      for (int lane = 0; lane < PORTS; lane++)
        checks[lane] = new(lane);
  
-@@ -1004,6 +1203,8 @@
+@@ -1004,6 +1205,8 @@
        "spill": test_spill();
        "delims": test_delims();
        "pressure": test_pressure();
@@ -969,7 +1012,7 @@
        default: fail({"unknown test ", test});
      endcase
  
-@@ -1011,6 +1212,7 @@
+@@ -1011,6 +1214,7 @@
        checks[lane].final_check();
        $display("lane %0d: %0d batches, %0d records, %0d value bytes checked", lane, checks[lane].batches_checked,
                 checks[lane].records_checked, checks[lane].bytes_checked);
