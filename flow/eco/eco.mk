@@ -165,6 +165,7 @@ eco-checks:
 	@failed=""; \
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory check-eco-inputs || failed="$$failed check-eco-inputs"; \
+	$(MAKE) --no-print-directory check-eco-array || failed="$$failed check-eco-array"; \
 	$(MAKE) --no-print-directory vt-eco-lane || failed="$$failed vt-eco-lane"; \
 	test -z "$$failed" || { echo "eco-checks: failed:$$failed" >&2; exit 1; }
 
@@ -183,3 +184,13 @@ doc/images/tok_lane_eco1.png: $(ECO_LANE_DIR)/final.def scripts/mark_cells.py
 	convert $(BUILD)/pictures/tok_lane_eco1_marked.png -resize 1000x -strip -colors 64 $@
 
 pictures: doc/images/tok_lane_eco1.png
+
+# The array's layout against release 1.2's. Sign-off's frozen check of the array refuses to compare the
+# released DEF with an equal copy, and the array's database is release 1.2's by design, so this compares
+# the GDS that ships with release 1.2's cell by cell: only the lane may differ.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-eco-array: $(ECO_TOP_DIR)/final.gds $(TOP_DIR)/final.gds
+	$(KLAYOUT_PYTHON) scripts/gds_cells.py $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds --changed-cell tok_lane
+
+.PHONY: check-eco-array
