@@ -505,6 +505,84 @@ answered by a calculation, without a run, says so in its row.
      - The track count for six lanes in *SPLIT_PART tokenizer array:
        specification*, section "Routing supply"
 
+Review of the plan for ECO 1
+============================
+
+The plan for ECO 1 (``LAST_ERROR``) was reviewed before any of it was
+built, against the requirements and the plan alone. Each row names the
+bench case or run that covers it. The lane's bench run is ``last_error``
+and the array's are ``last_error_fill`` and ``last_error_resets``. Beyond
+them, the ring agent checks bit 2 of every ``STATUS`` read of every run
+against the ``clk``-side bit and the refresh bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - A ``tlast`` beat without a terminator that arrives as the lane's
+       ready falls would be stored without setting the bit, if the set
+       term sat on the input handshake.
+     - not a fault as built
+     - The set term reads the registered beat (``skid_valid``,
+       ``skid_last``, ``skid_user[31:0]``), so the input pins keep their
+       loads.
+     - Array run ``last_error_fill``: lane 3 disabled and full, the bad beat
+       sent as its last accepted beat, as the beat the pins take while
+       ready falls, and as the first beat refused; only lane 3's bit sets.
+       ``make check-eco-inputs``: no input net gained a cell (its equal
+       capacitances are a listed miss).
+   * - ECO-2
+     - Software reads the ``ring_clk`` copy, so after a core reset alone a
+       read can return the old 1, and after power-up the copy is
+       undefined.
+     - serious
+     - The bit has the counters' timing: a read returns the ``clk``-side
+       value of at most R = 9 ``ring_clk`` cycles before (interface
+       specification, "Lane registers").
+     - Lane run ``last_error`` and array run ``last_error_resets``: core
+       reset alone in mid-traffic (0 within R, never 1 after), both resets
+       at their minimum length from a random start, each reset swept over
+       a refresh period in ``clk`` steps with a read in the first
+       ``ring_clk`` cycle after it. Oldest read 8.76 cycles (lane) and 8.56
+       (array).
+   * - ECO-3
+     - The routed lane is filled, so no site is free, and refilling would
+       count far beyond 60 cells.
+     - serious
+     - Fillers come out only under a new cell, the rest of each gap is
+       filled again, and the goal counts cells apart from fillers.
+     - Lane frozen check in release-08: 29 cells added, 0 moved, resized
+       or removed (the check counts no filler; 46 taken out, 47 placed).
+   * - ECO-4
+     - A gated leaf would keep the sticky flop from its clear during a
+       core reset, and new loads slow existing paths.
+     - minor
+     - Each new flop takes its neighbour's leaf, checked free of clock
+       gates up to its clock pin. Long wires get a buffer at the driver.
+     - Equivalence with the patched netlist and the lane's slack goals in
+       release-08 (within 2 ps of release-07 at every mode and corner).
+   * - ECO-5
+     - Without a beat that has a single terminator in one byte, a mutant
+       that drops one bit of the all-zero test survives.
+     - minor
+     - The benches send a ``tlast`` beat with one terminator in each byte
+       position 0 to 31, and records spread over several beats.
+     - Lane run ``last_error`` and array run ``last_error_resets``; a
+       copy of the RTL that ignores ``tuser[31]`` fails all three runs.
+   * - ECO-6
+     - A bench that checks a latency of exactly 24 cycles fails a correct
+       design.
+     - minor
+     - At most 24 cycles and equal to release 1.2's figure.
+     - Array run ``latency`` and the array's goals in release-08: 24
+       cycles, as in release-07.
+
 Faults found later
 ==================
 

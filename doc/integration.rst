@@ -640,21 +640,29 @@ clock. No chain mixes clocks.
      - 1,837
      - 1,488
      - as shifted in
-   * - 1, 3, 5, 7
+   * - 1, 3, 7
      - ``clk``
      - 12,511
      - 1,837
      - 1,489
      - inverted
+   * - 5
+     - ``clk``
+     - 12,523
+     - 1,839
+     - 1,489
+     - inverted
    * - 8
      - ``ring_clk``
-     - 1,291
-     - 207
+     - 1,297
+     - 208
      - 49
      - inverted
 
-The lengths are those of the routed netlists, and a pattern shifts through
-every chain (release-07, ``make checks``). The scan flip-flops have only an
+The lengths are those of the routed netlists of release 1.3, and a pattern
+shifts through every chain (release-08, ``make eco-checks``). ECO 1 put two
+flip-flops into each lane's chain 5 and one into its ring chain; in release
+1.2 chain 5 held 12,511 and chain 8 1,291. The scan flip-flops have only an
 inverting output, so each chain inverts its data once per flip-flop, and
 pattern generation takes each chain's polarity from its length in the
 hand-off netlist.
@@ -691,7 +699,15 @@ on the final DEF with the kit's via resistances, as sign-off's do, and each
 SDC is written for one mode and one corner, on that corner's SPEF, with the
 budgets' port drivers and loads.
 
-The views of release-07 (commit 35ec75a) are the ones to hand over. Run
+From release 1.3 the views that ship are those of the lane with ECO 1 and
+of the array around it, which ``make handoff`` builds as well, into
+``build/eco/handoff/tok_lane/`` and ``build/eco/handoff/tok_array/``. The
+array's layout is release 1.2's: its LEF and the lane's LEF are byte for
+byte release 1.2's, and its GDS differs only inside the lanes. Its Liberty
+views, SPEFs and SDCs are written again on the new lane's views. The views
+of release-08 (commit d569835) are the ones to hand over. The rest of this
+section was written for release-07's views (commit 35ec75a), which
+release 1.3's match wherever the lane's inside does not enter. Run
 handoff-01 read the views of earlier layouts back into each tool that uses
 them; the last column gives what it found. ``make check-handoff`` reads
 both levels' views of release-07 back into the open timer (table below); the
@@ -787,8 +803,14 @@ and the shift mode of flat timing (``make check-flat-timing``) do.
 Open items and known weaknesses
 ===============================
 
-Both levels are signed off in release-07, and ``signoff/pending`` is empty.
-What stays open for integration:
+In release-08 release 1.2's lane and top and the lane with ECO 1 are
+signed off. The array around the ECO lane is not: sign-off's frozen check
+refuses to compare its layout with release 1.2's, which it equals by
+design, and the item is listed as a fault of the command with
+``make check-eco-array`` standing in (README, "Release 1.3").
+``signoff/pending`` also holds a row of the project's own: the lane's input
+capacitances in ECO 1's Liberty views are not equal to release 1.2's
+(below). What stays open for integration:
 
 .. list-table::
    :header-rows: 1
@@ -810,10 +832,17 @@ What stays open for integration:
        input gap
      - release-07
      - no margin left
+   * - lane input capacitances
+     - 267 of 357 pins differ from release 1.2's views, by up to 0.87 fF
+     - release-08 (``make check-eco-inputs``)
+     - no input net gained a cell; the coupling to the input register's
+       rerouted outputs changed; take release 1.3's views
    * - flat hold at FF
-     - +3.9 ps on a path inside the top
-     - release-07 (``make check-flat-timing``)
-     - met; the least hold margin of any figure
+     - +4.0 ps on a path inside the top
+     - release-08 (``make check-flat-timing``)
+     - met; the flat check counts port budgets from a lane register, not
+       from sign-off's top register (run record *Flat hold at FF against
+       the top's sign-off*)
    * - ``clk`` insertion
      - 504.3 ps at SS, skew 80.0 ps among the top's registers
      - release-07

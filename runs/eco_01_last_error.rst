@@ -5,7 +5,7 @@ ECO 1 adds ``LAST_ERROR``, bit 2 of the lane's ``STATUS`` register, to the
 signed-off layouts of release 1.2. The RTL change is ``eco/last_error/rtl.patch``,
 the layout change the stage ``flow/eco/lane/last_error.tcl`` on the lane's
 routed and filled database (``make eco``). The figures below are those of
-the closing run release-08; the trial eco-01 on release-07's databases gave
+the closing run release-08; the trial eco-01c on release-07's databases gave
 the same cells, places and slacks.
 
 What it added

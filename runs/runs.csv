@@ -142,3 +142,20 @@ release-07-checks,2026-12-24,both,make checks in the closing run,123.8,0,3.9,,,,
 release-07-lane-release,2026-12-24,tok_lane,signoff run --release on the lane of release-07,160.1,0,12.0,,0,18603,35ec75a,SIGNOFF PASS 29 passed; 11 min
 release-07-top-release,2026-12-24,tok_array,signoff run --release on the top of release-07,135.1,0,9.5,,0,222872,35ec75a,SIGNOFF PASS 30 passed; 34 min
 ci-17,2026-12-24,both,CI on a clean clone,,,,,,,1a82a1a,make ci with an empty HOME and SIGNOFF_JOBS=12; passed in 11.3 min
+eco-01a,2026-12-24,tok_lane,ECO 1 stage on release-07's routed lane,152.2,0,12.9,,0,18603,dc72480,first trial: 22 cells; AND5x1 of the set term drove 20 fF across the lane: 324 ps slew against 320 at eco1_last_error_next/A2; not kept (uncommitted on dc72480)
+eco-01b,2026-12-24,tok_lane,ECO 1 stage with wire buffers by insert_buffer,,,,,,18603,dc72480,insert_buffer moved 7 existing cells to make room; the stage stopped on its own check that no existing cell moves (uncommitted on dc72480)
+eco-01c,2026-12-24,tok_lane,ECO 1 stage with wire buffers made in the database,152.4,0,12.9,,0,18603,dc72480,29 cells; 46 fillers out and 47 in; 85 nets routed again with 0 violations; no hold cell; lane abstract byte for byte release 1.2's; 267 input pins differ in Liberty capacitance by up to 0.87 fF (uncommitted on dc72480)
+eco-01d,2026-12-24,tok_lane,ECO 1 stage keeping the old wires of existing nets,152.4,0,12.9,,0,18603,dc72480,router added branches; still 443 port nets changed by up to 0.54 fF and one input net rerouted; not kept (uncommitted on dc72480)
+signoff-eco-lane-01,2026-12-24,tok_lane_eco1,whole sign-off of the ECO lane (trial),160.1,0,12.0,,0,18603,dc72480,FAIL: frozen could not read the start .odb (schema newer than sign-off's reader); start taken from the DEF; last_error stuck-at-1 mutant survived before the new bench runs (uncommitted on dc72480)
+signoff-eco-lane-02,2026-12-24,tok_lane_eco1,--only frozen (trial),,,,,,,dc72480,frozen.except FILLER* matched no change: the check compares no filler; except removed; cells_added 29 removed 0 resized 0 moved 0 nets_rerouted 97 (uncommitted on dc72480)
+signoff-eco-top-01,2026-12-24,tok_array_eco1,whole sign-off of the array around the ECO lane (trial),135.1,0,9.5,,0,222872,dc72480,FAIL: frozen start was the final DEF itself (layout now a copy in build/eco); levels on the lane's FAIL; every other check passed with release-07's slacks (uncommitted on dc72480)
+signoff-eco-lane-03,2026-12-24,tok_lane_eco1,whole sign-off of the ECO lane with the new bench runs (trial),160.1,0,12.0,,0,18603,dc72480,29 passed; failed only record (no row before --record); coverage 100/99.69%; mutants 30/30 and 19/20 (uncommitted on dc72480)
+flat-12,2026-12-24,both,R6-1 trace of release-07's flat hold at FF,,,3.9,,,,35ec75a,flat worst path rst_n to g_stream[4] in_tready; sign-off reads it +11.5; reference register 10.8 ps earlier in flat (a lane register) and the top's SPEF from the placer-router; lane views match the netlist within 0.9 ps
+ci-18,2026-12-24,both,CI on a clean clone,,,,,,,b9370f4,make ci with an empty HOME and SIGNOFF_JOBS=12 while the closing run built its levels beside it; passed in 23.4 min; the ECO configurations' design bench coverage and mutants pass
+release-08-lane,2026-12-24,tok_lane,closing run: release 1.2's lane rebuilt and signed off,160.1,0,12.0,,0,18603,d569835,SIGNOFF PASS 28 passed; DEF GDS and netlist equal to release-07's by SHA-256
+release-08-top,2026-12-24,tok_array,closing run: release 1.2's top rebuilt and signed off,135.1,0,9.5,454,0,222872,d569835,SIGNOFF PASS 29 passed; DEF and GDS equal to release-07's by SHA-256; 37 min
+release-08-lane-eco1,2026-12-24,tok_lane_eco1,closing run: ECO 1 on the lane and its sign-off,160.1,0,12.0,,0,18603,d569835,SIGNOFF PASS 29 passed; frozen: cells_added 29 removed 0 resized 0 moved 0 nets_rerouted 97; equal to trial eco-01c
+release-08-top-eco1,2026-12-24,tok_array_eco1,closing run: the array around the ECO lane and its sign-off,135.1,0,9.5,,0,222872,d569835,SIGNOFF FAIL 29 passed; failed frozen: frozen.start is the final layout itself (the layout is release 1.2's by design); listed as a tool row after the run
+release-08-checks,2026-12-24,both,make eco-checks in the closing run,117.1,0,4.0,,,,d569835,scan 9+9 chains 0 mismatches; four-state pass; flat pass (boundary +191.5/+8.4); IR sum 2.371%; Vt 0 SLVT; read-back pass: stream +9.7 result +14.8 ps; check-eco-inputs FAIL: 267 of 357 input pins differ by up to 0.874 fF
+check-eco-array-01,2026-12-24,tok_array_eco1,GDS of the array against release 1.2's cell by cell,,,,,,,d569835,202 cells compared: only tok_lane differs; 3 standard cells new; fails as it should with tok_lane not named as changed
+release-08-lane-eco1-release,2026-12-24,tok_lane_eco1,signoff run --release on the lane with ECO 1,160.1,0,12.0,,0,18603,d569835,SIGNOFF PASS 30 passed; 13 min
