@@ -38,7 +38,14 @@ Release bars
 
 ``signoff run --release`` on the same layouts, one run at a time::
 
-   RELEASE_LINES
+   SIGNOFF PASS tok_lane_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tok_array_eco1 (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The array's release run fails on the same frozen item alone (its record
+check passed). The release bars of release 1.2's lane and top were not run
+on release-08's layouts before release 1.3 landed, for lack of time in the session. Those layouts are byte
+for byte release-07's, whose release bars passed (runs
+release-07-lane-release and release-07-top-release).
 
 Figures
 -------

@@ -159,3 +159,4 @@ release-08-top-eco1,2026-12-24,tok_array_eco1,closing run: the array around the 
 release-08-checks,2026-12-24,both,make eco-checks in the closing run,117.1,0,4.0,,,,d569835,scan 9+9 chains 0 mismatches; four-state pass; flat pass (boundary +191.5/+8.4); IR sum 2.371%; Vt 0 SLVT; read-back pass: stream +9.7 result +14.8 ps; check-eco-inputs FAIL: 267 of 357 input pins differ by up to 0.874 fF
 check-eco-array-01,2026-12-24,tok_array_eco1,GDS of the array against release 1.2's cell by cell,,,,,,,d569835,202 cells compared: only tok_lane differs; 3 standard cells new; fails as it should with tok_lane not named as changed
 release-08-lane-eco1-release,2026-12-24,tok_lane_eco1,signoff run --release on the lane with ECO 1,160.1,0,12.0,,0,18603,d569835,SIGNOFF PASS 30 passed; 13 min
+release-08-top-eco1-release,2026-12-24,tok_array_eco1,signoff run --release on the array around the ECO lane,135.1,0,9.5,,0,222872,d569835,SIGNOFF FAIL 30 passed; failed frozen alone (tool row); 40 min
