@@ -11,9 +11,12 @@ synth = "build/tok_array/synth.v"
 def = "build/eco/tok_array/final.def"
 gds = "build/eco/tok_array/final.gds"
 
+# The array's layout is release 1.2's, so the frozen check starts from release 1.2's routed netlist: a
+# layout start would equal the layout judged, which the check cannot compare. make check-eco-array holds
+# the layout itself to release 1.2's, the GDS cell by cell with only the lane changed.
 [frozen]
-start = "build/tok_array/final.def"
-keep = ["netlist", "clock_tree", "placement", "base_layers", "ports", "pins", "pin_order", "outline"]
+start = "build/tok_array/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the array is released as it stands; only the lane it instantiates changes"
 
 # the lane with ECO 1, by the views of its routed layout
