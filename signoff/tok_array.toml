@@ -1,5 +1,5 @@
 # tok_array: implementation side of the sign-off configuration
-include = ["signoff/tok_array.limits.toml", "signoff/tok_array.common.toml"]
+include = ["signoff/tok_array.limits.toml", "signoff/tok_array.common.toml", "signoff/tok_array.bumps.toml"]
 design = "designs/tok_array.json"
 
 # The timing audit traces each of the array's 2,884 ports on its own, at about a second a port in each

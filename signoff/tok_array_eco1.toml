@@ -1,5 +1,5 @@
 # tok_array around the lane with ECO 1 (LAST_ERROR); the array itself is the routed array of release 1.2
-include = ["signoff/tok_array.limits.toml", "signoff/tok_array.common.toml"]
+include = ["signoff/tok_array.limits.toml", "signoff/tok_array.common.toml", "signoff/tok_array.bumps.toml"]
 design = "designs/tok_array_eco1.json"
 
 # The timing audit traces each of the array's 2,884 ports on its own, at about a second a port in each

@@ -1,5 +1,5 @@
 # tok_lane: implementation side of the sign-off configuration
-include = ["signoff/tok_lane.limits.toml", "signoff/tok_lane.common.toml"]
+include = ["signoff/tok_lane.limits.toml", "signoff/tok_lane.common.toml", "signoff/tok_lane.landings.toml"]
 design = "designs/tok_lane.json"
 
 [files]

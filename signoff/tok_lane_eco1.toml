@@ -1,5 +1,5 @@
 # tok_lane with ECO 1 (LAST_ERROR), made on the routed lane of release 1.2
-include = ["signoff/tok_lane.limits.toml", "signoff/tok_lane.common.toml"]
+include = ["signoff/tok_lane.limits.toml", "signoff/tok_lane.common.toml", "signoff/tok_lane.landings.toml"]
 design = "designs/tok_lane_eco1.json"
 
 [files]
