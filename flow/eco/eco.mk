@@ -185,12 +185,14 @@ doc/images/tok_lane_eco1.png: $(ECO_LANE_DIR)/final.def scripts/mark_cells.py
 
 pictures: doc/images/tok_lane_eco1.png
 
-# The array's layout against release 1.2's. Sign-off's frozen check of the array refuses to compare the
-# released DEF with an equal copy, and the array's database is release 1.2's by design, so this compares
-# the GDS that ships with release 1.2's cell by cell: only the lane may differ.
+# The array's layout against release 1.2's: its database and DEF byte for byte, and the GDS that ships cell
+# by cell, where only the lane may differ. Sign-off's frozen check of the array starts from release 1.2's
+# routed netlist, so this holds the layout itself.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-eco-array: $(ECO_TOP_DIR)/final.gds $(TOP_DIR)/final.gds
+	cmp $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
+	cmp $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def
 	$(KLAYOUT_PYTHON) scripts/gds_cells.py $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds --changed-cell tok_lane
 
 .PHONY: check-eco-array
