@@ -106,11 +106,12 @@ checks: check-scan-lane check-scan-top check-fourstate-lane check-fourstate-top 
 FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
+# Both levels are read with their hand-off parasitics from the open extractor, as sign-off reads them.
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
+FLAT_TOP_SPEF ?= $(TOP_DIR)/handoff.spef
 FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
 FLAT_LANE_HANDOFF ?= $(BUILD)/handoff/tok_lane
-flat_lane_spef = $(or $(wildcard $(FLAT_LANE_HANDOFF)/tok_lane_$(1).spef),$(LANE_DIR)/final.spef)
+flat_lane_spef = $(FLAT_LANE_HANDOFF)/tok_lane_$(1).spef
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) \
   $(foreach corner,$(FLAT_CORNERS),$(call flat_lane_spef,$(corner)))
 
