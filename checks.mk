@@ -107,20 +107,28 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 # Both levels are read with their hand-off parasitics from the open extractor, as sign-off reads them.
+# The top's constraints are its hand-off SDC of each mode and corner, with the port budgets counted from
+# the register that the top's sign-off on FLAT_TOP_DEF named. The hand-off SDC names the same register at
+# SS, but at FF another one that sign-off's own arrivals put 0.06 ps further from the mean.
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/handoff.spef
+FLAT_TOP_HANDOFF ?= $(BUILD)/handoff/tok_array
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/tok_array
+FLAT_TOP_DEF ?= $(TOP_DIR)/final.def
 FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
 FLAT_LANE_HANDOFF ?= $(BUILD)/handoff/tok_lane
+flat_top_sdc = $(FLAT_TOP_HANDOFF)/tok_array_$(1)_$(2).sdc
 flat_lane_spef = $(FLAT_LANE_HANDOFF)/tok_lane_$(1).spef
-FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) \
-  $(foreach corner,$(FLAT_CORNERS),$(call flat_lane_spef,$(corner)))
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TOP_DEF) $(FLAT_LANE_NETLIST) \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_lane_spef,$(corner))) \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_top_sdc,$(mode),$(corner))))
 
 # One session: $(call flat_session,mode,corner). A failed session leaves no figures, which the
 # comparison below counts as a miss.
 define flat_session
 out=$(FLAT_DIR)/$(1)_$(2); rm -rf $$out; mkdir -p $$out; echo "flat timing, $(1) $(2)"; \
 PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$out \
-  TOP_NETLIST=$(FLAT_DIR)/tok_array.v TOP_SPEF=$(FLAT_DIR)/tok_array.spef \
+  TOP_NETLIST=$(FLAT_DIR)/tok_array.v TOP_SPEF=$(FLAT_DIR)/tok_array.spef TOP_SDC=$(FLAT_DIR)/tok_array_$(1)_$(2).sdc \
   LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(call flat_lane_spef,$(2)) \
   $(PNR) scripts/flat_timing.tcl > $$out.log 2>&1 || tail -n 20 $$out.log;
 endef
@@ -133,6 +141,9 @@ check-flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	sed -E 's/\\g_lane\[([0-9]+)\]\.u_lane /g_lane_\1_u_lane /' $(FLAT_TOP_NETLIST) > $(FLAT_DIR)/tok_array.v
 	sed -E 's/^(\*[0-9]+ )g_lane\\\[([0-9]+)\\\]\\\.u_lane$$/\1g_lane_\2_u_lane/' $(FLAT_TOP_SPEF) > $(FLAT_DIR)/tok_array.spef
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),python3 scripts/flat_sdc.py \
+	  --handoff $(call flat_top_sdc,$(mode),$(corner)) --signoff $(FLAT_TOP_SIGNOFF) --def $(FLAT_TOP_DEF) \
+	  --mode $(mode) --corner $(corner) --out $(FLAT_DIR)/tok_array_$(mode)_$(corner).sdc || exit 1;))
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
 	python3 scripts/flat_timing.py --flat $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 

@@ -150,6 +150,13 @@ def main():
                     misses.append(f"{mode} {corner} {side}: no path crosses a lane boundary")
 
     for (mode, corner), folder in sessions.items():
+        references = folder / "references.txt"
+        if not references.exists():
+            misses.append(f"{mode} {corner}: no reference registers of the port budgets ({references})")
+        else:
+            for line in references.read_text().splitlines():
+                clock, pin = line.split(maxsplit=1)
+                print(f"port budgets of {clock}, {mode} {corner.upper()}: from {pin}")
         annotation = folder / "unannotated.rpt"
         text = annotation.read_text() if annotation.exists() else ""
         counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)

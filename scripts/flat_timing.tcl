@@ -44,10 +44,39 @@ proc read_parasitics {} {
 read_parasitics
 
 # Constraints of the top
-# The port budgets count from the built tree's mean arrival, as at sign-off.
-set ::clock_tree_built 1
-read_sdc constraints/tok_array.$mode.sdc
+# These are the top's hand-off constraints of the mode and corner, with the
+# port budgets counted from the register that sign-off named. The committed
+# SDC read here would take the register nearest the mean of all registers,
+# a lane register, since the lanes hold seven in eight of them.
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Reference registers of the port budgets
+set sdc_file [open $::env(TOP_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set references [dict create]
+foreach {line clock pin} [regexp -all -inline -line -- {-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text] {
+  dict set references $clock $pin 1
+}
+if {![dict size $references]} {
+  error "no port budget in $::env(TOP_SDC) names a reference register"
+}
+set reference_file [open $out/references.txt w]
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    if {![llength [get_pins -quiet $pin]]} {
+      error "reference register $pin of $clock is not in $::env(TOP_NETLIST)"
+    }
+    foreach lane $lanes {
+      if {[string first $lane/ $pin] == 0} {
+        error "reference register $pin of $clock lies in a lane, where sign-off never looks"
+      }
+    }
+    puts $reference_file "$clock $pin"
+  }
+}
+close $reference_file
 
 # Exceptions of the lanes
 # The top's SDC leaves the crossings inside a lane to the lane's own SDC, which

@@ -149,7 +149,8 @@ ECO_CHECKS := SCAN_NETLIST=$(ECO_LANE_DIR)/final.v SCAN_LOG=$(ECO_LANE_DIR)/logs
   SCAN_TOP_LANE=$(ECO_LANE_DIR)/final.v SCAN_TOP_LANE_LOG=$(ECO_LANE_DIR)/logs/final.log \
   FOURSTATE_RTL="$(ECO_RTL)" FOURSTATE_NETLIST=$(ECO_LANE_DIR)/final.v FOURSTATE_TOP_LANE=$(ECO_LANE_DIR)/final.v \
   FLAT_LANE_NETLIST=$(ECO_LANE_DIR)/final.v FLAT_LANE_HANDOFF=$(ECO_LANE_HANDOFF) \
-  FLAT_TOP_SPEF=$(ECO_TOP_DIR)/handoff.spef \
+  FLAT_TOP_SPEF=$(ECO_TOP_DIR)/handoff.spef FLAT_TOP_HANDOFF=$(ECO_TOP_HANDOFF) \
+  FLAT_TOP_SIGNOFF=$(BUILD)/signoff/tok_array_eco1 FLAT_TOP_DEF=$(ECO_TOP_DIR)/final.def \
   IR_LEVELS="tok_lane_eco1:$(ECO_LANE_DIR)/final.def tok_array_eco1:$(ECO_TOP_DIR)/final.def" \
   CHECK_HANDOFF=$(ECO_DIR)/handoff
 
