@@ -787,7 +787,9 @@ both levels' views of release-07 give sign-off's figures within 0.8 ps
 Flat timing of both levels' netlists reads +123.8 ps of setup at SS and
 +3.9 ps of hold at FF (``make check-flat-timing``, release-07). That hold
 path lies inside the top, where the top with the lanes' views reads
-+9.5 ps. The
++9.5 ps. Since the check reads the top's hand-off SPEF and counts the port
+budgets from sign-off's register, it reads +135.1 ps and +9.5 ps on the
+layouts of release-08, as the top's own sign-off does (run flat-18). The
 read-back runs in the open timer: the placer-router's own timer placed the
 output budgets up to 55 ps earlier on the same views (``tools/README.rst``).
 
@@ -838,11 +840,11 @@ capacitances in ECO 1's Liberty views are not equal to release 1.2's
      - no input net gained a cell; the coupling to the input register's
        rerouted outputs changed; take release 1.3's views
    * - flat hold at FF
-     - +4.0 ps on a path inside the top
-     - release-08 (``make check-flat-timing``)
-     - met; the flat check counts port budgets from a lane register, not
-       from sign-off's top register (run record *Flat hold at FF against
-       the top's sign-off*)
+     - +9.5 ps, sign-off's worst path inside the top
+     - flat-18 (``make check-flat-timing``)
+     - met; the flat check counts port budgets from sign-off's top register
+       and needs the top's sign-off on its current DEF (run record *Flat
+       timing against the array's sign-off*)
    * - ``clk`` insertion
      - 504.3 ps at SS, skew 80.0 ps among the top's registers
      - release-07
