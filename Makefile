@@ -23,6 +23,7 @@ include tools/tools.mk
 include $(wildcard flow/flow.mk)
 include $(wildcard checks.mk)
 include $(wildcard flow/eco/eco.mk)
+include $(wildcard flow/b/b.mk)
 include ci.mk
 
 ifeq ($(wildcard flow/flow.mk),)

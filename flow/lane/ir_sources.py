@@ -40,7 +40,7 @@ def main():
     # Every lane in a column sees the same straps. The column whose first strap
     # lands furthest from a lane edge leaves the longest M6 run unfed, so its
     # points are the ones the lane is signed off with.
-    columns = sorted({int(x) for x in re.findall(rf"- \S+ {args.cell} \+ FIXED \( (\d+) \d+ \) N", top)})
+    columns = sorted({int(x) for x in re.findall(rf"- \S+ {args.cell} \+ FIXED \( (\d+) \d+ \) (?:N|FS)\b", top)})
     if not columns:
         sys.exit(f"{args.top}: no placed {args.cell}")
     straps = special_stripes(top, "M7", upright=True)

@@ -1,0 +1,89 @@
+# tok_array_b layout settings, by stage
+
+# floorplan
+export LANE_CELL = tok_lane
+export LANE_COLUMNS = 3
+export LANE_ROWS = 2
+export LANE_CHANNEL = 12
+# The band between the rows takes the growth that the die goal allows, 5.376 um on the 0.192 um grid,
+# because global routing overflowed at the keep-out with the planned 48 um.
+export LANE_BAND = 53.376
+export KEEPOUT_SIZE = 40
+export KEEPOUT_X = 0.35
+export KEEPOUT_Y = 0.5
+export MACRO_ROWS_HALO = 1.0
+export TAP_DISTANCE = 25
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+# The result and ring pins stand around mid-height, over the band and a little beside the east lanes.
+export RESULT_PIN_SPAN = 80
+export PIN_CORNER_INSET = 4
+export LANE_EDGE_M7_KEEPOFF = 0.2
+
+# scan, a top segment behind the lanes' chains
+export SCAN_CORE_CHAINS = 8
+export SCAN_CORE_CLOCK = clk
+export SCAN_RING_CLOCK = ring_clk
+
+# power grid
+export PDN_M7_PITCH = 9.6
+export PDN_M8_WIDTH = 2.0
+export PDN_M8_SPACING = 1.072
+export PDN_M8_PITCH = 6.144
+export PDN_M9_WIDTH = 2.0
+export PDN_M9_SPACING = 1.072
+export PDN_M9_PITCH = 6.144
+
+# routing layers, for placement estimates and every later stage
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_SEED = 1
+export PLACE_REPAIR_TIMING = 1
+export PLACE_GLOBAL_ROUTE = 1
+
+# clock trees and the repairs behind them, at both corners
+export CORNERS = ss ff
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+# The stream inputs' port registers are clocked this far (ps at SS) ahead of the mean arrival.
+export PORT_CLOCK_LEAD = 35
+export PORT_CLOCK_TOLERANCE = 4
+export SCAN_EN_MAX_FANOUT = 32
+export HOLD_MARGIN = 10
+# The kit's hold delay cells, which the platform bars with every *xp* cell, are freed for hold repair alone.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+# A stream input's port buffer becomes a delay cell while setup keeps this much slack (ps) there.
+export PORT_HOLD_SETUP = 150
+
+# routing
+# The routed top extracts its vias with the kit's resistance, as sign-off does. Without it the clock read
+# about 10 ps earlier at FF than at sign-off, and the hand-off views disagreed with sign-off's figures.
+export EXTRACT_CUT_RESISTANCE = 1
+# Hold is repaired once more on the extracted wires of the routed top. Sign-off's hold at FF equalled the
+# flow's final figure (16.2 and 16.1 ps in release-03), and flat timing read the paths through a lane pin
+# 4.5 ps better than the top with the lanes' views, so the margin only covers the final extraction after
+# this repair's own routing.
+export ROUTED_HOLD_MARGIN = 5
+# The inputs' budgets count from the register nearest the mean clock arrival, and a chip's timer may take
+# any register within 5 ps of the mean as that reference (the window of the hand-off read-back). The
+# inputs are repaired with that much more hold, so that they keep the margin against the earliest of them.
+export PORT_HOLD_WINDOW = 5
+export PORT_HOLD_WINDOW_PORTS = in*_tdata* in*_tuser* in*_tlast in*_tvalid val_tready off_tready
+export GRT_SLEW_MARGIN = 30
+# Rounds of slew repair on the routes that the global-route stage's own reroute leaves
+export GRT_SLEW_ROUNDS = 2
+export ROUTED_SLEW_MARGIN = 10
+# the Liberty views' slew limit (ps), which the routed slew repair takes its margin from
+export SLEW_LIMIT = 320
+# No layer adjustment: the channels were sized on the full track count.
+export GRT_LAYER_ADJUSTMENTS =
+export GRT_REGION_ADJUSTMENTS =

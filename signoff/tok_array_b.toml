@@ -1,0 +1,26 @@
+# tok_array_b: derivative B's array, six lanes in three columns by two rows around lane B
+include = ["signoff/tok_array_b.limits.toml", "signoff/tok_array.common.toml", "signoff/tok_array_b.bumps.toml"]
+design = "designs/tok_array_b.json"
+
+# The timing audit traces each of the array's ports on its own, at about a second a port in each of its
+# two passes, which is over the default hour.
+patience = 3
+
+[files]
+synth = "build/tok_array_b/synth.v"
+def = "build/tok_array_b/final.def"
+gds = "build/tok_array_b/final.gds"
+
+# lane B, by the views of its routed layout
+[[macro]]
+name = "tok_lane"
+lef = "build/handoff/tok_lane_b/tok_lane.lef"
+gds = "build/tok_lane_b/final.gds"
+lib = { SS = "build/handoff/tok_lane_b/tok_lane_ss.lib", TT = "build/handoff/tok_lane_b/tok_lane_tt.lib", FF = "build/handoff/tok_lane_b/tok_lane_ff.lib" }
+report = "build/signoff/tok_lane_b/report.json"
+
+# latency as in release 1.3
+[[goal]]
+figure = "bench_uncontended_latency_cycles"
+min = 24
+max = 24
