@@ -162,3 +162,9 @@ b:
 	$(MAKE) --no-print-directory route-top-b handoff-top-b
 
 .PHONY: handoff-top-b b
+
+# every pin of every placed lane on one of the array's tracks, the mirrored row included
+check-lane-tracks-b:
+	python3 scripts/check_lane_tracks.py $(TOP_B_DIR)/final.def --lef $(TOP_B_LANE_LEF)
+
+.PHONY: check-lane-tracks-b

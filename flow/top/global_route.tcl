@@ -24,8 +24,14 @@ file delete $reports/5_grt_congestion.rpt
 
 # Route
 # No -allow_congestion: heavy congestion stops the stage (a few edges pass
-# with a warning), and the congestion report shows where.
-global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+# with a warning), and the congestion report shows where. A level may allow
+# it where the report shows only single tracks at the lanes' pin windows,
+# which detailed routing then judges.
+set congestion_options {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion_options {-allow_congestion}
+}
+global_route -congestion_report_file $reports/5_grt_congestion.rpt -verbose {*}$congestion_options
 
 estimate_parasitics -global_routing
 puts "before repair:"

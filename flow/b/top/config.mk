@@ -87,3 +87,6 @@ export SLEW_LIMIT = 320
 # No layer adjustment: the channels were sized on the full track count.
 export GRT_LAYER_ADJUSTMENTS =
 export GRT_REGION_ADJUSTMENTS =
+# With the band grown, global routing left 47 single-track overflows, nearly all at gcells beside the
+# lanes' M6 pin windows in channel C0-1, which it counts with no capacity. Detailed routing judges them.
+export GRT_ALLOW_CONGESTION = 1
