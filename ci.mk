@@ -9,8 +9,9 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 .PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top ci-function-eco-lane ci-function-eco-top
+.PHONY: ci-place-b ci-early-b ci-early-lane-b ci-early-top-b
 
-ci: tool-check platform ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
+ci: tool-check platform ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt ci-place-b ci-early-b
 
 ci-model:
 	@for tool in signoff verilator klayout; do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
@@ -72,6 +73,24 @@ ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-eco-top
 # typical-only view at each lane, which the constraints give no routed lane.
 ci-early-top: platform $(TOP_DIR)/synth.v | ci-early-lane
 	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
+
+# Derivative B: lane B through placement with the placed level's checks, and the early sign-off of both of
+# B's levels. B's array is built only by make signoff, since its floorplan needs lane B's abstract and its
+# flow takes longer than CI allows.
+$(LANE_B_DIR)/3_4_check.ok: $(LANE_B_DIR)/3_3_place.odb flow/common/check_placed.tcl
+	rm -f $@
+	$(call run,b/lane,3_4_check,flow/common/check_placed.tcl,$(LANE_B_DIR)/3_3_place.odb)
+	touch $@
+
+ci-place-b: $(LANE_B_DIR)/3_4_check.ok
+
+ci-early-b: ci-early-lane-b ci-early-top-b
+
+ci-early-lane-b: platform $(LANE_B_DIR)/3_3_place.odb | ci-early-top
+	signoff run signoff/tok_lane_b.toml -j $(SIGNOFF_JOBS) --early $(LANE_B_DIR)/3_3_place.def --out $(CI_DIR)/early_lane_b
+
+ci-early-top-b: platform $(TOP_B_DIR)/synth.v | ci-early-lane-b
+	signoff run signoff/tok_array_b.toml -j $(SIGNOFF_JOBS) --early $(TOP_B_DIR)/synth.v --out $(CI_DIR)/early_top_b
 
 ci-floorplan: check-floorplan
 
