@@ -89,7 +89,7 @@ vt-top: $(TOP_DIR)/synth.v
 # of the lane with the ECO and of the array around it (each top's levels check reads its lane's run); and
 # the project's own checks on the levels that ship. A level that fails to build stops the run. Once all
 # are built, every sign-off run and the checks run even where an earlier one failed, and the target fails
-# if any did.
+# if any did. Derivative B stopped at its routing trial and is built on its own (make b).
 RELEASE_JOBS ?= 12
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv, once a change has moved them on purpose.
 SIGNOFF_ARGS ?=
@@ -103,6 +103,11 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }
+
+# The release bars of one configuration, on the layouts and the record that make signoff left, in a
+# folder of their own: make release-NAME
+release-%:
+	signoff run signoff/$*.toml -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff-release/$*
 
 .PHONY: signoff
 
