@@ -190,3 +190,23 @@ check-handoff:
 .PHONY: check-handoff
 
 checks: check-flat-timing check-ir-sum check-summary check-keepout check-handoff
+
+# The extractor's locality, as the hand-off extracts: release 1.2's lane twice, which must match net for
+# net, and once with one new M4 wire in the east half, which must leave every port net as it was
+EXTRACT_CHECK_DIR := $(BUILD)/checks/extract
+extract_lane = DESIGN=tok_lane PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) HANDOFF_DEF=$(1) \
+  HANDOFF_PARASITICS=$(EXTRACT_CHECK_DIR)/$(2).spef timeout $(TOOL_TIMEOUT) openroad -exit -no_init -no_splash \
+  -threads $(THREADS) flow/common/handoff_spef.tcl > $(EXTRACT_CHECK_DIR)/$(2).log 2>&1 \
+  || { tail -n 30 $(EXTRACT_CHECK_DIR)/$(2).log; exit 1; }
+
+check-extract-locality: $(LANE_DIR)/final.def scripts/probe_wire.py scripts/spef_nets.py
+	@mkdir -p $(EXTRACT_CHECK_DIR)
+	python3 scripts/probe_wire.py $(LANE_DIR)/final.def $(EXTRACT_CHECK_DIR)/probe.def --x 240 --length 5 --y 30 \
+	  --clearance 0.1
+	$(call extract_lane,$(LANE_DIR)/final.def,first)
+	$(call extract_lane,$(LANE_DIR)/final.def,second)
+	$(call extract_lane,$(EXTRACT_CHECK_DIR)/probe.def,probe)
+	python3 scripts/spef_nets.py $(EXTRACT_CHECK_DIR)/first.spef $(EXTRACT_CHECK_DIR)/second.spef
+	python3 scripts/spef_nets.py $(EXTRACT_CHECK_DIR)/first.spef $(EXTRACT_CHECK_DIR)/probe.spef --fail-on ports
+
+.PHONY: check-extract-locality
