@@ -41,8 +41,13 @@ eco/lane_DIR := $(ECO_LANE_DIR)
 eco/lane_ENV := DESIGN=tok_lane NETLIST=$(ECO_LANE_DIR)/synth.v SDC_FILE=constraints/tok_lane.func.sdc \
   SHIFT_SDC_FILE=constraints/tok_lane.shift.sdc ECO_BASE_SPEF=$(LANE_DIR)/final.spef \
   ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_WIRE_CELL=BUFx4_ASAP7_75t_R
-$(eval $(call stage,eco/lane,final,flow/eco/lane/last_error.tcl,$(LANE_DIR)/final.odb,\
-  $(ECO_LANE_DIR)/synth.v $(LANE_DIR)/final.spef $(LANE_LATE) flow/common/extract.tcl))
+# ECO_LANE_METHOD=corridor selects the variant that keeps every existing wire and routes the new branches
+# east of the input nets (run record "ECO 1: the lane's input capacitances").
+ECO_LANE_METHOD ?= reroute
+ECO_LANE_SCRIPT := flow/eco/lane/$(if $(filter corridor,$(ECO_LANE_METHOD)),last_error_corridor.tcl,last_error.tcl)
+$(eval $(call stage,eco/lane,final,$(ECO_LANE_SCRIPT),$(LANE_DIR)/final.odb,\
+  $(ECO_LANE_DIR)/synth.v $(LANE_DIR)/final.spef $(LANE_LATE) flow/common/extract.tcl \
+  $(if $(filter corridor,$(ECO_LANE_METHOD)),flow/eco/lane/last_error.tcl)))
 
 $(ECO_LANE_DIR)/final.odb: private THREADS := 8
 

@@ -161,6 +161,52 @@ foreach scene $scenes {
   }
 }
 
+# Input corridor
+# The corridor variant keeps every existing wire and routes only the new nets, those that lost a pin, and new
+# branches. Its new cells stand east of the wiring of the west-edge input nets, and that corridor is closed to
+# the ECO's global routing on every signal layer, so that a branch to a net inside it takes the shortest way
+# out. The adjustments are the ECO's only: the other nets keep their routes.
+if {![info exists eco_corridor]} {
+  set eco_corridor 0
+}
+set corridor_east 0
+if {$eco_corridor} {
+  set die [$block getDieArea]
+  set shape [odb::dbShape]
+  set corridor_nets 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getWire] eq "NULL"} {
+      continue
+    }
+    set west 0
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box xMin] <= [$die xMin]} {
+          set west 1
+        }
+      }
+    }
+    if {!$west} {
+      continue
+    }
+    incr corridor_nets
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [[$bterm getNet] getWire]
+    while {[$shapes next $shape]} {
+      set corridor_east [expr {max($corridor_east, [$shape xMax])}]
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set corridor_east [expr {$corridor_east + round($corridor_margin * $units)}]
+  set corridor [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {$corridor_east / double($units)}] [expr {[$die yMax] / double($units)}]]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $corridor -layer $layer -adjustment 1.0
+  }
+  puts [format "corridor: %d west-edge input nets, wiring up to x %.3f um with the margin, closed on M2 to M6" \
+    $corridor_nets [lindex $corridor 2]]
+}
+
 global_route -start_incremental
 
 # New cells and nets
@@ -182,8 +228,11 @@ proc new_cell {master name connections} {
 }
 
 # Nets take a suffix of their own, since a netlist reader refuses a net and a cell of one name.
+set created [list]
 proc new_net {name} {
-  return [odb::dbNet_create $::block ${name}_net]
+  set net [odb::dbNet_create $::block ${name}_net]
+  lappend ::created $net
+  return $net
 }
 
 proc skid_user {bit} {
@@ -339,10 +388,12 @@ proc free_place {width target_x target_y} {
           continue
         }
         set free_to [expr {min($taken_start, $end)}]
-        if {$free_to - $free_from >= $width} {
+        set free_west [expr {max($free_from,
+          $start + (($::corridor_east - $start + $::site_width - 1) / $::site_width) * $::site_width)}]
+        if {$free_to - $free_west >= $width} {
           set x [expr {$target_x - $width / 2}]
           set x [expr {$start + (($x - $start) / $::site_width) * $::site_width}]
-          set x [expr {max($free_from, min($x, $free_to - $width))}]
+          set x [expr {max($free_west, min($x, $free_to - $width))}]
           set cost [expr {$row_cost + abs($x + $width / 2 - $target_x)}]
           if {$cost < $best_cost} {
             set best_cost $cost
@@ -466,9 +517,13 @@ while {[llength $waiting]} {
 }
 
 # A buffer in front of some loads of a net, made in the database so that no other cell moves
+set rewired [dict create]
 proc buffer_loads {net iterms master name} {
   set output [new_net $name]
   foreach iterm $iterms {
+    if {[lsearch -exact $::added [$iterm getInst]] < 0} {
+      dict set ::rewired [$net getName] $net
+    }
     $iterm disconnect
     $iterm connect $output
   }
@@ -556,6 +611,7 @@ proc stitch_after {flop new_flop} {
     error "[$flop getName] ends its chain"
   }
   set link_net [$link getNet]
+  dict set ::rewired [$link_net getName] $link_net
   $link disconnect
   [$new_flop findITerm SI] connect $link_net
   $link connect [pin_net $new_flop QN]
@@ -632,6 +688,20 @@ proc mend_hold {} {
 # Wires to redo: every net on a new cell, and the nets that lost or gained a pin
 proc destroy_wires {} {
   set nets [dict create]
+  if {$::eco_corridor} {
+    foreach net $::created {
+      dict set nets [$net getName] $net
+    }
+    dict set nets [$::status_old getName] $::status_old
+    set nets [dict merge $nets $::rewired]
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    return [dict size $nets]
+  }
   foreach inst $::added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -650,9 +720,55 @@ proc destroy_wires {} {
   return [dict size $nets]
 }
 
+# Wires kept through the incremental session
+# The session removes the wires of every net whose pins change, so in the corridor variant the wires of
+# the nets that only gained a pin are copied onto holder nets first and put back after it. The router then
+# adds the branches to what stands.
+proc keep_wires {} {
+  set kept [dict create]
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" ||
+          [lsearch -exact $::created $net] >= 0 || [dict exists $::rewired [$net getName]] ||
+          $net eq $::status_old} {
+        continue
+      }
+      dict set kept [$net getName] $net
+    }
+  }
+  set holders [dict create]
+  dict for {name net} $kept {
+    set holder [odb::dbNet_create $::block eco1_keep_[dict size $holders]]
+    [odb::dbWire_create $holder] append [$net getWire]
+    dict set holders $name [list $net $holder]
+  }
+  return $holders
+}
+
+proc restore_wires {holders} {
+  set restored 0
+  dict for {name pair} $holders {
+    lassign $pair net holder
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [$holder getWire]
+    odb::dbNet_destroy $holder
+    incr restored
+  }
+  return $restored
+}
+
 proc route_changes {round} {
   set nets [destroy_wires]
-  global_route -end_incremental
+  if {$::eco_corridor} {
+    set holders [keep_wires]
+    global_route -end_incremental -allow_congestion
+    puts "route, round $round: [restore_wires $holders] nets keep their wires and gain branches"
+  } else {
+    global_route -end_incremental
+  }
   detailed_route -output_drc $::reports/eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   set report [open $::reports/eco_drc.rpt]
