@@ -583,6 +583,136 @@ against the ``clk``-side bit and the refresh bound.
      - Array run ``latency`` and the array's goals in release-08: 24
        cycles, as in release-07.
 
+Review of release 1.3
+=====================
+
+The findings on release 1.3 (release-08) are answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R7-1
+     - The array around the ECO lane was judged by a frozen check whose
+       start was its own final layout, which the check cannot compare, and
+       the refusal was listed as a fault of the command.
+     - high
+     - The frozen check starts from release 1.2's routed netlist of the
+       array and keeps its ports, netlist, clock tree and logic. It passes
+       and gives its figures, and the pending row is gone.
+       ``make check-eco-array`` now also compares the array's database and
+       DEF with release 1.2's byte for byte, beside the GDS cell by cell.
+     - ``signoff run signoff/tok_array_eco1.toml`` in release-09 and a
+       ``--only frozen`` run on release-08's build (4 of 4 items);
+       ``make check-eco-array``
+   * - R7-2
+     - ECO 1's views give 267 of the lane's 357 input pins another
+       capacitance than release 1.2's, up to 0.87 fF, and more port nets
+       changed in the second attempt than the lane has inputs.
+     - medium
+     - The extractor is deterministic and local: two extractions of release
+       1.2's lane match, and a wire added in the east half moves two nets
+       and no port net. A third attempt kept every existing wire, placed
+       the set term east of the input nets' corridor and closed the
+       corridor to the ECO's global routing. It came out worse (315 pins,
+       up to 2.97 fF, 38 slew misses at SS), because 24 of the 32 mask
+       nets lie wholly inside the corridor. The released method stays, the
+       row stays in ``signoff/pending``, and the array's stream inputs lose
+       0.06 ps of setup and 0.17 ps of hold with ECO 1's views.
+     - Run record *ECO 1: the lane's input capacitances* (eco-02a to
+       eco-02e); ``make check-extract-locality``; ``make check-eco-inputs``
+   * - R7-3
+     - Flat setup at SS fell from +123.8 to +117.1 ps with the ECO lane while
+       both levels' sign-off slacks held, and the flat check read the
+       placer-router's SPEF of the top and counted the port budgets from a
+       lane register.
+     - low
+     - Traced: the path is the same in both runs, and only the budget's
+       reference register moved. ECO 1's twelve registers moved the mean
+       arrival of all registers by 0.015 ps, and the nearest one went from
+       lane 4 to lane 2, with 5.5 ps less reconvergence credit. The check
+       now reads the top's hand-off SPEF and counts the budgets from the
+       register that sign-off names for each mode and corner. It reads
+       +135.1 ps at SS and +9.5 ps at FF with either lane, as the array's
+       sign-off does.
+     - Run record *Flat timing against the array's sign-off* (flat-13 to
+       flat-19); ``make check-flat-timing`` in release-09
+
+Review of the plan for derivative B
+===================================
+
+The plan for derivative B (three columns by two rows of a squarer lane) was
+reviewed before any of it was built. B stopped at its routing trial (run
+record *Derivative B: lane B and the array's trials*), so the rows name the
+trial runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DB-1
+     - A mirrored lane's M4 and M6 pins cannot both land on the array's
+       tracks, and with the released origin rule the M6 pins of row 0 sit
+       6 nm off.
+     - serious
+     - Lane B's edge signal pins are all on M6, and row 0's origin
+       (11.974 um) is derived from the M6 tracks and a pin of the lane's
+       abstract.
+     - ``make check-lane-tracks-b``: 0 of 720 pin shapes off track on each
+       lane of top-b-04; 697 off on each mirrored lane with the released
+       origin rule (11.904 um). Detailed routing of the array did not
+       finish (DB-3), so the pins' routing is not judged.
+   * - DB-2
+     - The smaller die has 25 bumps a rail for the same power, and the
+       array's drop was estimated at 2.8 to 3.0%.
+     - serious
+     - The mesh was already at the kit's widest straps and closest pitch,
+       so it could be neither widened nor brought closer. The trial ran
+       on release 1.3's mesh.
+     - IR_ROW
+   * - DB-3
+     - The worst cut and the junctions near the keep-out were counted at
+       about 97% of their tracks.
+     - minor
+     - Trials top-b-01 to top-b-04. The band grew by the 5.376 um that the
+       die goal allows, and lane B's results face the band. Global routing
+       then left 47 single-track overflows, and detailed routing left 9,919
+       violations, 8,623 of them in channel C0-1 beside the lanes, where
+       the keep-out makes the results change layers. The channels may be at
+       most 12 um wide, and the die goal's allowance went to the band, so
+       B stopped.
+     - Run record *Derivative B: lane B and the array's trials*
+   * - DB-4
+     - A trunk through a channel gives branches of 93 and 280 um and an
+       insertion of about 510 ps.
+     - minor (an aim)
+     - Not built: the trial used the stock tree from the south edge's
+       middle. Insertion 503.2 ps at SS against the 400 ps aim, with 2,164
+       hold cells by global route (at most 4,000).
+     - Top-b-04's clock-tree and global-route stages
+   * - DB-5
+     - Stream 2 to lane 2 runs about 470 um.
+     - minor
+     - The array's west pins put streams 2 and 5 nearest the outer
+       channels. Their slack was not judged, since the array was not
+       routed clean.
+     - Not covered (B stopped)
+   * - DB-6
+     - The plan's M7 pitch was misquoted.
+     - minor
+     - B's grid uses release 1.3's M7 straps, 9.6 um apart per net.
+     - IR trial ir-b-03
+
 Faults found later
 ==================
 

@@ -802,6 +802,43 @@ case analysis and has no arc from that pin, so a chip timing run on the
 views does not see ``scan_en`` inside the lanes. The lane's own sign-off
 and the shift mode of flat timing (``make check-flat-timing``) do.
 
+Derivative B
+============
+
+Derivative B, the same array on three columns by two rows of a squarer lane
+(about 25% less die), is not delivered: it stopped at the array's routing
+trial (specification, "Derivative B: six lanes on a smaller outline"), and
+the hand-off views in ``build/handoff/tok_lane`` and
+``build/handoff/tok_array`` stay release 1.3's. Its plan differs from release
+1.3 in what integration sees, should a later attempt close it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - derivative B as tried
+   * - outline
+     - 688.896 x 323.520 um
+     - 571.776 x 290.304 um
+   * - pins
+     - streams on the west edge beside their lanes' rows, results and ring
+       on the east edge around mid-height, ``clk`` at the middle of the
+       south edge
+     - the same edges; each row's streams share its west edge, streams 2
+       and 5 nearest the north and south edges; results and ring within
+       40 um of mid-height
+   * - lanes
+     - all R0
+     - lanes 0 to 2 mirrored (MX) in the south row, 3 to 5 in the north row
+   * - bumps
+     - the chip's checkerboard, 36 a rail
+     - the same checkerboard, 25 a rail
+   * - ring order
+     - top node, then lanes 0 to 5
+     - unchanged; lanes 0 to 2 run west to east along the south row and 3
+       to 5 along the north row
+
 Open items and known weaknesses
 ===============================
 

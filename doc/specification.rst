@@ -1100,6 +1100,93 @@ only the lane's GDS, netlist, Liberty views and SPEF change. The array's GDS
 is merged again with the new lane, and its own timing views are written
 again on the new lane's.
 
+Derivative B: six lanes on a smaller outline
+============================================
+
+Derivative B puts release 1.3's function, the patched sources of ECO 1, on
+three columns by two rows of a squarer lane, 27% smaller than the present
+die (see "Routing supply"). It is built beside release 1.3 (``make b``) from
+the patched lane netlist and an array synthesized from the patched sources
+by the released script. B stopped at the array's routing trial, and release
+1.3 stands. The figures below come from the trials in the run record
+*Derivative B: lane B and the array's trials*.
+
+Lane B keeps the lane's cells, RAMs and 53% utilization on 395 rows,
+174.636 x 106.650 um (18,625 um\ :sup:`2`). The four input RAMs stand at the
+west end and the five output and offsets RAMs at the east end, two or three
+against the north edge and the rest against the south edge, every one R0
+with its pin channel on its west side. The middle of the height is left to
+the data path. All 697 edge signal pins are on M6. The inputs keep to the
+north 80% of the west edge, where they face the array's outer channel in
+both rows, and the results and the ring to the south 80% of the east edge,
+where they face the band. Clock, reset and scan pins stay at the middle of
+the south edge on M5. Lane B routed with 0 violations at +161.3 ps of setup
+at SS and +12.9 ps of hold at FF (the flow's final figures).
+
+.. list-table:: B's outlines
+   :header-rows: 1
+
+   * - level
+     - outline
+     - goal
+   * - lane B
+     - 174.636 x 106.650 um, 18,625 um\ :sup:`2`
+     - at most 18,700 um\ :sup:`2`
+   * - array B
+     - 571.776 x 290.304 um, 165,988 um\ :sup:`2`, 1.97 to 1
+     - at most 166,000 um\ :sup:`2`, 1.8 to 2.2
+
+In the array, lane k takes column k % 3 of row k / 3, with 12 um channels
+and strips. The band between the rows is 53.2 um: the planned 48 um plus
+the 5.376 um that the die goal allows on the 0.192 um grid, because global
+routing overflowed by 2,118 edges at the keep-out with 48 um. The keep-out
+stands at (0.35 W, 0.5 H), (180.1, 125.3) to (220.1, 165.3) um, over
+channel C0-1 in the band. Row 0 stands mirrored (MX), so that every lane's
+south edge faces the band.
+
+A mirrored lane's pin at height y lands at y0 + H - y. The array's M6 tracks
+lie at 0.016 + 0.064 n um, and so do the lane's, so a mirrored M6 pin lands
+on a track when y0 + H = 0.032 (mod 0.064). With H = 106.650 um that is
+y0 = 0.006 (mod 0.064), and row 0 takes 11.974 um, the largest such origin
+within its 12 um channel. M4 would need y0 + H = 0.024 (mod 0.048), which no
+M6 origin meets, so the lane has no M4 edge pins. Row 1 and the columns keep
+origins on the 0.192 um grid. The array's west pins give each stream a third
+of its row's edge, with streams 2 and 5 nearest the outer channels.
+
+``clk`` enters at the middle of the south edge. The trial built the stock
+tree with the lanes as sinks and did not build the trunk over lane 1 that
+the plan names. The latest top register saw 503.2 ps at SS against the
+400 ps aim, and the tree and global routing added 2,164 hold cells against
+the 4,000 allowed.
+
+The grid is release 1.3's (M7 straps 9.6 um apart per net over the lanes,
+M8 and M9 straps 2 um wide a pair every 6.144 um, the kit's widest straps at
+its closest pitch), fed by the chip's checkerboard of bumps 61.44 um apart,
+25 a rail on B's die. B_IR_SENTENCE
+
+Routing supply counted again
+----------------------------
+
+The review recounted the worst cut, column 1 past the keep-out, with all
+374 east pins of the column-0 lanes, the scan hops and the copies of reset,
+``ring_clk`` and ``scan_en``: about 1,444 bits on 1,487 usable tracks, 97%.
+The trial bore the horizontal count out once the band had grown: the cut
+routed globally with no overflow. What it did not count is the vertical
+supply of channel C0-1. Beside each row it carries one lane's results up to
+the band and the next lane's 323 inputs in from the outer channel, about
+700 bits on 12 um of M3, M5 and M7, some 770 raw tracks less the straps.
+Channel C1-2 carries the same and routed nearly clean, but C0-1 meets the
+band under the keep-out, where M1 to M5 are closed, so its results must
+change layers inside the channel beside two lanes' pin windows. Detailed
+routing left 9,919 violations, 8,623 of them in C0-1 beside the lanes.
+
+A wider C0-1 would cure it, but the top's channels may be at most 12 um
+wide, and the die goal's allowance over the planned outline, 3,085
+um\ :sup:`2`, went to the band, which overflowed by 2,118 edges without
+it. B therefore stopped at this trial. A later attempt needs a keep-out that
+does not fall on a channel, or a channel rule that lets C0-1 grow where it
+meets the keep-out.
+
 Risks
 =====
 
