@@ -677,9 +677,12 @@ trial runs that cover them.
        array's drop was estimated at 2.8 to 3.0%.
      - serious
      - The mesh was already at the kit's widest straps and closest pitch,
-       so it could be neither widened nor brought closer. The trial ran
-       on release 1.3's mesh.
-     - IR_ROW
+       so it could be neither widened nor brought closer. The trial on
+       release 1.3's mesh read 1.440% on VDD and 1.455% on VSS with the six
+       lanes at 36.91 mW each, within the 2.25% share, so the mesh stays.
+     - IR trial ir-b-03 (sign-off's levels, power and ir checks on the
+       routed trial top-b-04); the whole sign-off of ``tok_array_b`` was
+       not run (B stopped)
    * - DB-3
      - The worst cut and the junctions near the keep-out were counted at
        about 97% of their tracks.

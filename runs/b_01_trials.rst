@@ -186,10 +186,37 @@ Trial ir-b-02 ran sign-off's power and IR checks (``--only power,ir``) on
 top-b-04's routed database (its violations aside) with B's bumps, 25 a
 rail, printed by ``flow/top/bump_sources.py``, and release 1.3's mesh (M8
 and M9 straps 2 um wide, a pair every 6.144 um, the kit's widest at its
-spacing). The lanes' power came from ECO 1's lane sign-off report, lane B's
-own being unfinished when it started.
+spacing). Sign-off counts a hardened lane's power only from a passing run of its own
+on the same GDS (the levels check). Lane B's run failed its record item, so
+the first routed trial (ir-b-02) counted no lane power at all (0.55%, not a
+figure). Trial ir-b-03 named ECO 1's lane, whose GDS and run passed in
+release-08 and whose function is lane B's, so each lane counted with the
+36.91 mW of that run (lane B's own run read 36.8 mW)::
 
-IR_RESULT
+   drop/VDD pass 1.4403 % (at most 2.25), 10.1 mV at g_lane[4].u_lane (253.608, 222.119)
+   drop/VSS pass 1.4547 % (at most 2.25), 10.2 mV at g_lane[4].u_lane (254.207, 221.609)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (release-08)
+     - B, ir-b-03
+   * - bumps a rail
+     - 36
+     - 25
+   * - power at TT
+     - 242.8 mW
+     - 246.4 mW
+   * - array's drop, VDD / VSS
+     - 1.839 / 2.074%
+     - 1.440 / 1.455%
+
+The drop is lower than release 1.3's, not the 2.8 to 3.0% that the plan
+scaled from it. The worst point of release 1.3 lies where the east
+column's lanes stand far from the nearest bump pair, and B's lanes are
+shorter and squarer, so no point of a lane is as far from a bump's strap.
+The mesh therefore needed no change, and the trial passes the gate.
 
 What was not run
 ----------------

@@ -160,3 +160,29 @@ release-08-checks,2026-12-24,both,make eco-checks in the closing run,117.1,0,4.0
 check-eco-array-01,2026-12-24,tok_array_eco1,GDS of the array against release 1.2's cell by cell,,,,,,,d569835,202 cells compared: only tok_lane differs; 3 standard cells new; fails as it should with tok_lane not named as changed
 release-08-lane-eco1-release,2026-12-24,tok_lane_eco1,signoff run --release on the lane with ECO 1,160.1,0,12.0,,0,18603,d569835,SIGNOFF PASS 30 passed; 13 min
 release-08-top-eco1-release,2026-12-24,tok_array_eco1,signoff run --release on the array around the ECO lane,135.1,0,9.5,,0,222872,d569835,SIGNOFF FAIL 30 passed; failed frozen alone (tool row); 40 min
+frozen-eco-01,2026-12-25,tok_array_eco1,signoff --only frozen (netlist start),,,,,,,306e199,start build/tok_array/final.v keeping ports netlist clock_tree logic on release-08's build: 4 of 4 items passed
+eco-02a,2026-12-25,tok_lane,extractor locality: release 1.2's lane extracted twice and with one 5 um M4 wire at x 240 um,,,,,,,c04ed2d,two runs equal line for line (4 and 8 threads); probe changed 2 nets and 0 port nets; 357 input caps equal at SS TT FF
+eco-02b,2026-12-25,tok_lane_eco1,ECO 1 corridor variant: wires kept; set term east of x 47.98 um; corridor closed to global routing M2-M6,160.2,0,12.0,,0,,5d1a557,46 cells (24 wire buffers) 0 moved; 53 nets kept wires; input caps 314/314/315 of 357 differ up to 2.965 fF (released 267/265/267 up to 0.874); not kept
+eco-02c,2026-12-25,tok_lane_eco1,signoff run on the corridor lane,160.2,0,12.0,,0,18603,5d1a557,SIGNOFF FAIL 29 passed; failed electrical: 38 slew pins at SS (worst eco1_and_10_13/A 0.490 ns); frozen cells_added=46 nets_rerouted=126
+eco-02d,2026-12-25,tok_array,stream slack at the lanes' in_t* pins on the array's hand-off views with each lane view,,,,,,,d48b09a,setup SS +297.42 (1.2) +297.36 (ECO 1) +297.41 (corridor); hold FF +46.24 +46.08 +46.26 ps
+eco-02e,2026-12-25,tok_lane_eco1,released ECO method rerun after the script edit,,,,,0,,5d1a557,DEF (apart from date) netlist and Liberty equal to release-08; check-eco-inputs FAIL 267/265/267 up to 0.874 fF
+flat-13,2026-12-25,both,R7-3 flat check as released with release 1.2's lane,123.8,0,3.9,,,,df5a712,release-08 build; worst val_tdata[272] with budget from g_lane[4] row_data[18]; boundary +191.5/+8.2
+flat-14,2026-12-25,both,R7-3 flat check as released with the ECO lane,117.1,0,4.0,,,,df5a712,same data path; budget from g_lane[2] row_data[7]: 5.5 ps less CRPR and 1.1 ps earlier capture; boundary +191.5/+8.4
+flat-15,2026-12-25,both,flat check with the top's hand-off SPEF only; release 1.2's lane,125.8,0,4.1,,,,103c27a,budgets still from a lane register; boundary +181.6/+7.0
+flat-16,2026-12-25,both,flat check with the top's hand-off SPEF only; ECO lane,125.4,0,3.1,,,,103c27a,budgets still from a lane register; boundary +181.6/+6.0
+flat-17,2026-12-25,both,changed flat check; release 1.2's lane,135.1,0,9.5,,,,7ec7783,budgets from sign-off's register (SS first_word[52] FF skid_data[424]); equal to the array's sign-off; boundary +181.6/+12.6
+flat-18,2026-12-25,both,changed flat check; ECO lane (ECO_CHECKS settings),135.1,0,9.5,,,,7ec7783,same as flat-17 in every figure
+flat-19,2026-12-25,both,changed flat check on bad inputs,,,,,,,7ec7783,missing top SPEF; sign-off record of another DEF; lane reference register: each fails with make exit 2
+lane-b-01,2026-12-25,tok_lane_b,final,133.7,0,13.3,0,0,18625,6ec4a60,395 rows; RAMs at the four corners; edge pins on M6 in the north 80% (55% gave 325 slots for 374 east pins); placed setup +103.9
+lane-b-02,2026-12-25,tok_lane_b,final,161.3,0,12.9,0,0,18625,1e644d0,results and ring in the south 80% of the east edge facing the band; inputs in the north 80%
+lane-b-03,2026-12-25,tok_lane_b,signoff whole,171.5,0,12.1,,0,18625,1e644d0,SIGNOFF FAIL 28 passed; failed record only (no row for a new configuration); ir 0.248%; 36.8 mW
+top-b-01,2026-12-25,tok_array_b,5_1_grt (trial),,,,2726,,162915,6ec4a60,band 48; lane B's placed abstract (clk pin 3571 fF: 11000 hold buffers at CTS; not judged); stopped GRT-0116; 236% at (193.8 160.7)
+top-b-02,2026-12-25,tok_array_b,5_1_grt (trial),,,9.9,2118,,162915,6ec4a60,band 48; routed lane views; M6 1231 of the overflow; all in C0-1 and its band junctions; 220% at (192.7 160.7)
+top-b-03,2026-12-25,tok_array_b,5_1_grt (trial),,,,21,,165988,6ec4a60,band 53.216 (die goal's 5.376 um); 151% at (212.0 155.0); stopped GRT-0116
+top-b-04,2026-12-25,tok_array_b,5_2_route (trial),-14.9,,9.6,47,9919,165988,1e644d0,band 53.216 and lane-b-02; GRT allowed 47 single-track overflows; DRT stopped with 9919 violations (8623 in C0-1 beside the lanes); clk insertion 503.2 ps; 2164 hold cells; B stopped
+tracks-b-01,2026-12-25,tok_array_b,check-lane-tracks-b,,,,,,,1e644d0,origin 11.974: 0 of 720 pin shapes off track on each lane; released origin rule 11.904: 697 off on each mirrored lane (fail)
+ir-b-01,2026-12-25,tok_array_b,signoff --only power ir (trial),,,,,,,6ec4a60,placed DEF: ERROR extraction found no routed net; not a figure
+ir-b-02,2026-12-25,tok_array_b,signoff --only power ir (trial),,,,,,,1e644d0,top-b-04 routed DEF; lanes' power not counted (macro_power_mw 0; levels check not run): 0.549% VDD 0.557% VSS; not a figure for DB-2
+ir-b-03,2026-12-25,tok_array_b,signoff --only levels power ir (trial),,,,,,,1e644d0,top-b-04 routed DEF; each lane at 36.91 mW from ECO 1's lane run (levels pass); 246.4 mW; ir 1.440% VDD 1.455% VSS (at most 2.25); mesh unchanged
+lane-b-ci,2026-12-25,tok_lane_b,signoff --early (CI trial),,,,,,,8cecad8,early lane B on 3_3_place.def 5 passed; early array B on its synthesized netlist 4 passed in CI (3 passed and exceptions failed in a build that holds lane B's Liberty)
+ci-19,2026-12-25,both,.ci/run on a clean checkout,,,,,,,8cecad8,passed in 1904 s (beside the closing run's builds and two sign-off trials); adds lane B through placement and the early runs of both B levels
