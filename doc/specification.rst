@@ -1164,8 +1164,8 @@ M8 and M9 straps 2 um wide a pair every 6.144 um, the kit's widest straps at
 its closest pitch), fed by the chip's checkerboard of bumps 61.44 um apart,
 25 a rail on B's die. With the six lanes at 36.91 mW each, sign-off's IR
 check read 1.440% on VDD and 1.455% on VSS at the array, within its 2.25%
-share and below release 1.3's 2.074%, because no point of B's shorter
-lanes lies as far from a bump's strap. The mesh needed no change.
+share and below release 1.3's 2.074%, where the plan had estimated 2.8 to
+3.0% (the difference was not traced). The mesh needed no change.
 
 Routing supply counted again
 ----------------------------

@@ -212,11 +212,11 @@ release-08 and whose function is lane B's, so each lane counted with the
      - 1.839 / 2.074%
      - 1.440 / 1.455%
 
-The drop is lower than release 1.3's, not the 2.8 to 3.0% that the plan
-scaled from it. The worst point of release 1.3 lies where the east
-column's lanes stand far from the nearest bump pair, and B's lanes are
-shorter and squarer, so no point of a lane is as far from a bump's strap.
-The mesh therefore needed no change, and the trial passes the gate.
+The drop is lower than release 1.3's, where the plan had scaled it up to
+2.8 to 3.0% for the fewer bumps. Why was not traced: release 1.3's worst
+point lies in lane 1 (124.7, 104.8) and B's in lane 4 (253.6, 222.1), and
+the lanes' current is drawn over squarer, shorter lanes in B, but no
+comparison of the two grids' paths was made. The mesh therefore needed no change, and the trial passes the gate.
 
 What was not run
 ----------------
