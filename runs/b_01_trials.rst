@@ -215,8 +215,7 @@ release-08 and whose function is lane B's, so each lane counted with the
 The drop is lower than release 1.3's, where the plan had scaled it up to
 2.8 to 3.0% for the fewer bumps. Why was not traced: release 1.3's worst
 point lies in lane 1 (124.7, 104.8) and B's in lane 4 (253.6, 222.1), and
-the lanes' current is drawn over squarer, shorter lanes in B, but no
-comparison of the two grids' paths was made. The mesh therefore needed no change, and the trial passes the gate.
+no comparison of the two grids' current paths was made. The mesh therefore needed no change, and the trial passes the gate.
 
 What was not run
 ----------------
