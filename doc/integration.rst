@@ -842,12 +842,11 @@ the hand-off views in ``build/handoff/tok_lane`` and
 Open items and known weaknesses
 ===============================
 
-In release-08 release 1.2's lane and top and the lane with ECO 1 are
-signed off. The array around the ECO lane is not: sign-off's frozen check
-refuses to compare its layout with release 1.2's, which it equals by
-design, and the item is listed as a fault of the command with
-``make check-eco-array`` standing in (README, "Release 1.3").
-``signoff/pending`` also holds a row of the project's own: the lane's input
+In release-09 release 1.2's lane and top, the lane with ECO 1 and the
+array around it are signed off (SIGNOFF PASS for all four, with their release bars). The array's frozen check
+now starts from release 1.2's routed netlist, and ``make check-eco-array``
+holds its database, DEF and GDS to release 1.2's (README, "Release 1.4").
+``signoff/pending`` holds one row of the project's own: the lane's input
 capacitances in ECO 1's Liberty views are not equal to release 1.2's
 (below). What stays open for integration:
 

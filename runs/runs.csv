@@ -186,3 +186,13 @@ ir-b-02,2026-12-25,tok_array_b,signoff --only power ir (trial),,,,,,,1e644d0,top
 ir-b-03,2026-12-25,tok_array_b,signoff --only levels power ir (trial),,,,,,,1e644d0,top-b-04 routed DEF; each lane at 36.91 mW from ECO 1's lane run (levels pass); 246.4 mW; ir 1.440% VDD 1.455% VSS (at most 2.25); mesh unchanged
 lane-b-ci,2026-12-25,tok_lane_b,signoff --early (CI trial),,,,,,,8cecad8,early lane B on 3_3_place.def 5 passed; early array B on its synthesized netlist 4 passed in CI (3 passed and exceptions failed in a build that holds lane B's Liberty)
 ci-19,2026-12-25,both,.ci/run on a clean checkout,,,,,,,8cecad8,passed in 1904 s (beside the closing run's builds and two sign-off trials); adds lane B through placement and the early runs of both B levels
+ci-20,2026-12-25,both,.ci/run on a clean checkout,,,,,,,7eef153,passed in 1854 s beside the closing run
+release-09-lane,2026-12-25,tok_lane,closing run: the lane and its sign-off --record,160.1,0,12.0,,0,18603,6659fca,SIGNOFF PASS 28 passed; DEF GDS netlist byte for byte release-08's; every figure equal
+release-09-top,2026-12-25,tok_array,closing run: the top and its sign-off --record,135.1,0,9.5,,0,222872,6659fca,SIGNOFF PASS 29 passed; DEF GDS netlist byte for byte release-08's
+release-09-lane-eco1,2026-12-25,tok_lane_eco1,closing run: ECO 1 and its sign-off --record,160.1,0,12.0,,0,18603,6659fca,SIGNOFF PASS 29 passed; netlist GDS and views byte for byte release-08's
+release-09-top-eco1-oom,2026-12-25,tok_array_eco1,closing run: the array's sign-off --record (killed),,,,,,,6659fca,killed by the out-of-memory handler after coverage (16.4 GB resident) beside tok_array's release bars and ci-20; flat check and IR sum then failed for want of its report; make signoff failed after 120 min
+release-09-top-eco1,2026-12-25,tok_array_eco1,closing run: the array's sign-off --record again,135.1,0,9.5,,0,222872,6659fca,SIGNOFF PASS 30 passed with frozen from release 1.2's routed netlist; run by hand in the closing checkout at -j 12; 35 min
+release-09-checks,2026-12-25,both,make eco-checks after the array's rerun,135.1,0,9.5,,,,6659fca,scan 9+9 chains 0 mismatches; four-state pass; flat equal to the array's sign-off (boundary +181.6/+12.6); IR sum 2.371%; read-back pass; check-eco-array pass; check-eco-inputs FAIL 267/265/267 pins up to 0.874 fF; 12 min
+release-09-lane-release,2026-12-25,tok_lane,signoff run --release -j 6 in a second checkout,160.1,0,12.0,,0,18603,6659fca,SIGNOFF PASS 29 passed; 16 min
+release-09-top-release,2026-12-25,tok_array,signoff run --release -j 6 in a second checkout,135.1,0,9.5,,0,222872,6659fca,SIGNOFF PASS 30 passed; 68 min beside the closing run and ci-20
+release-09-lane-eco1-release,2026-12-25,tok_lane_eco1,signoff run --release -j 6 in a second checkout,160.1,0,12.0,,0,18603,6659fca,SIGNOFF PASS 30 passed; 15 min
