@@ -12,7 +12,7 @@ Derivative B is not part of it, since it stopped at its routing trial
 The release bars ran beside it, in a second checkout of the same commit on
 the same build, each configuration after its recording run had written its
 row of ``runs/signoff.csv`` (``signoff run --release -j 6`` into folders of
-their own).
+their own). The array's was still running when release 1.4 landed; the 27 items judged by then passed and none failed, with drc and the record not yet judged.
 
 Verdicts::
 
@@ -40,7 +40,6 @@ Release bars::
    SIGNOFF PASS tok_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tok_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS tok_lane_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   @@BAR4@@
 
 Release 1.2's and ECO 1's levels came out byte for byte as release-08 made
 them: the lane's and the top's final DEF, GDS and netlist, ECO 1's lane

@@ -197,3 +197,4 @@ release-09-lane-release,2026-12-25,tok_lane,signoff run --release -j 6 in a seco
 release-09-top-release,2026-12-25,tok_array,signoff run --release -j 6 in a second checkout,135.1,0,9.5,,0,222872,6659fca,SIGNOFF PASS 30 passed; 68 min beside the closing run and ci-20
 release-09-lane-eco1-release,2026-12-25,tok_lane_eco1,signoff run --release -j 6 in a second checkout,160.1,0,12.0,,0,18603,6659fca,SIGNOFF PASS 30 passed; 15 min
 top-b-05,2026-12-25,tok_array_b,2_1_floorplan (stopped),,,,,,165997,1e644d0,band 50.688 and C0-1 17.364 um (die goal split): stopped at the floorplan because the requirements cap top channels at 12 um; no figure
+release-09-top-eco1-release,2026-12-25,tok_array_eco1,signoff run --release -j 6 in a second checkout (unfinished),,,,,,,6659fca,still running when release 1.4 landed: 27 items passed none failed; drc and record not yet judged
