@@ -55,7 +55,7 @@ The clock path to lane 4 leaves the launch path after
 pessimism credit. The rest is the later leaf of lane 4.
 
 The register changed because the session reads the committed SDC with the
-lanes linked as netlists. The helper then takes the register nearest the
+lanes linked as netlists. Its reference procedure then takes the register nearest the
 mean ``clk`` arrival of all 100,138 registers, 88,230 of them in the lanes.
 ECO 1 adds two registers to each lane (100,150), which moved the mean from
 489.620 to 489.635 ps. In each run at least five lane registers lie
