@@ -66,12 +66,12 @@ min = 1.0
 figure = "bench_uncontended_latency_cycles"
 max = 24
 
-# outline of three columns by two rows of lane places with the keep-out band between the rows, from the
-# lane's outline at 53% utilization and channels of 12 um (about 571.2 x 284.9 um); the bound leaves room
-# for about 5.8 um more band if the routing at the keep-out needs it
+# outline of three columns by two rows of lane places with the keep-out band between the rows, the lane
+# grid moved east so that the keep-out stands inside column 0's part of the band, clear of every channel
+# (about 629.9 x 290.3 um); from the lane's outline at 53% utilization and channels of 12 um
 [[goal]]
 figure = "die_area_um2"
-max = 166000
+max = 184000
 
 # the top about twice as wide as tall
 [[goal]]
