@@ -85,26 +85,35 @@ vt-top: $(TOP_DIR)/synth.v
 	python3 scripts/vt_mix.py $<
 
 # Release run: both released levels from the RTL to GDS with the lane's hand-off views, then ECO 1 on the
-# routed lane and the array's views around it (make eco); the whole sign-off of the released lane and top,
-# of the lane with the ECO and of the array around it (each top's levels check reads its lane's run); and
+# routed lane and the array's views around it (make eco), and derivative B's lane and array (make b); the
+# whole sign-off of every configuration, each followed by its release bars, side by side as memory allows
+# (each top's runs start once its lane's recording run has ended, since its levels check reads it); and
 # the project's own checks on the levels that ship. A level that fails to build stops the run. Once all
 # are built, every sign-off run and the checks run even where an earlier one failed, and the target fails
-# if any did. Derivative B stopped at its routing trial and is built on its own (make b).
-RELEASE_JOBS ?= 12
+# if any did. The schedule, with each run's times and peak memory, goes to build/closing/schedule.csv.
+RELEASE_JOBS ?= 4
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv, once a change has moved them on purpose.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := tok_lane tok_array tok_lane_eco1 tok_array_eco1
+SIGNOFF_CONFIGS ?= tok_lane tok_array tok_lane_eco1 tok_array_eco1 tok_lane_b tok_array_b
+# Three runs side by side within 36 GiB leave the machine's 47 GiB room for the system, and two tops at
+# most run at once: three together were stopped by the kernel's out-of-memory handler.
+SIGNOFF_SLOTS ?= 3
+SIGNOFF_MEMORY ?= 36
 
 signoff:
 	$(MAKE) --no-print-directory eco
+	$(if $(filter tok_lane_b tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory route-lane-b handoff-lane-b)
+	$(if $(filter tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory route-top-b handoff-top-b)
+	@mkdir -p $(BUILD)/closing
 	@failed=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(RELEASE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
-	done; \
+	python3 scripts/closing_run.py $(SIGNOFF_CONFIGS) --jobs $(RELEASE_JOBS) --slots $(SIGNOFF_SLOTS) \
+	  --memory $(SIGNOFF_MEMORY) --peaks runs/signoff_memory.csv --args="$(SIGNOFF_ARGS)" \
+	  --after tok_array=tok_lane --after tok_array_eco1=tok_lane_eco1 --after tok_array_b=tok_lane_b \
+	  --release-out $(BUILD)/signoff-release --schedule $(BUILD)/closing/schedule.csv || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }
 
-# The release bars of one configuration, on the layouts and the record that make signoff left, in a
+# The release bars of one configuration alone, on the layouts and the record that make signoff left, in a
 # folder of their own: make release-NAME
 release-%:
 	signoff run signoff/$*.toml -j $(RELEASE_JOBS) --release --out $(BUILD)/signoff-release/$*
