@@ -11,6 +11,8 @@ export LANE_BAND = 53.376
 export KEEPOUT_SIZE = 40
 export KEEPOUT_X = 0.35
 export KEEPOUT_Y = 0.5
+# Channel C0-1 starts at least this far (um) east of the keep-out, which sets the west area's width.
+export KEEPOUT_CHANNEL_GUARD = 4
 export MACRO_ROWS_HALO = 1.0
 export TAP_DISTANCE = 25
 export IO_PLACER_H = M4 M6
@@ -18,6 +20,9 @@ export IO_PLACER_V = M5
 # The result and ring pins stand around mid-height, over the band and a little beside the east lanes.
 export RESULT_PIN_SPAN = 80
 export PIN_CORNER_INSET = 4
+# Inputs of each far-column lane that enter beside the band: the outer channel over column 0 has about
+# 444 usable tracks for the 646 inputs of a row's two far lanes, and the rest split evenly.
+export STREAM_BAND_BITS = 101
 export LANE_EDGE_M7_KEEPOFF = 0.2
 
 # scan, a top segment behind the lanes' chains
@@ -87,6 +92,4 @@ export SLEW_LIMIT = 320
 # No layer adjustment: the channels were sized on the full track count.
 export GRT_LAYER_ADJUSTMENTS =
 export GRT_REGION_ADJUSTMENTS =
-# With the band grown, global routing left 47 single-track overflows, nearly all at gcells beside the
-# lanes' M6 pin windows in channel C0-1, which it counts with no capacity. Detailed routing judges them.
-export GRT_ALLOW_CONGESTION = 1
+export GRT_ALLOW_CONGESTION = 0

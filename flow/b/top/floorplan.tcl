@@ -98,11 +98,35 @@ set snap 0.192
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
-set column_x [list [snap_down $channel $snap]]
-for {set column 1} {$column < $columns} {incr column} {
-  lappend column_x [snap_down [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
+
+# Lane grid
+# The keep-out stands at a share of the die's width, and with columns that
+# start at the west channel it always covers channel C0-1. The grid's start
+# is moved east until C0-1 begins the guard past the keep-out's east edge,
+# so that the keep-out stands in column 0's part of the band. The gap west of
+# the grid is then a region of the top, whose width the keep-out sets.
+foreach lib [[ord::get_db] getLibs] {
+  set place_site [$lib findSite $PLACE_SITE]
+  if {$place_site ne "NULL"} {
+    set site_width [expr {double([$place_site getWidth]) / $dbu}]
+  }
 }
-set die_width [snap_down [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
+set keepout_guard $::env(KEEPOUT_CHANNEL_GUARD)
+set west [snap_down $channel $snap]
+while {1} {
+  set column_x [list $west]
+  for {set column 1} {$column < $columns} {incr column} {
+    lappend column_x [snap_down [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
+  }
+  set die_width [snap_down [expr {[lindex $column_x end] + $lane_width + $channel}] $snap]
+  set keepout_east [expr {round($::env(KEEPOUT_X) * $die_width / $site_width) * $site_width + $::env(KEEPOUT_SIZE) / 2.0}]
+  if {[lindex $column_x 0] + $lane_width - $keepout_east >= $keepout_guard} {
+    break
+  }
+  set west [expr {$west + $snap}]
+}
+puts [format "lane grid from x %.3f um: channel C0-1 starts %.3f um east of the keep-out" \
+  $west [expr {$west + $lane_width - $keepout_east}]]
 
 # Mirrored row
 # A mirrored lane's pin at height y lands at y0 + H - y. The lane's edge pins
@@ -243,7 +267,7 @@ tapcell -tapcell_master $TAP_CELL -endcap_master $TAP_CELL -distance $::env(TAP_
 
 # Figures
 set gaps [list]
-lappend gaps [format "west %.3f" [lindex $column_x 0]]
+lappend gaps [format "west area %.3f" [lindex $column_x 0]]
 for {set column 1} {$column < $columns} {incr column} {
   lappend gaps [format "column %d-%d %.3f" [expr {$column - 1}] $column \
     [expr {[lindex $column_x $column] - [lindex $column_x [expr {$column - 1}]] - $lane_width}]]

@@ -6,22 +6,23 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# Lane rows, from the bottom
-set row_spans [dict create]
+# Lanes by place
+# Lane k stands in column k % columns of row k / columns.
+set columns $::env(LANE_COLUMNS)
+set lanes [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(LANE_CELL)} {
     set box [$inst getBBox]
-    dict set row_spans [$box yMin] [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    lappend lanes [list [$box yMin] [$box xMin] $inst]
   }
 }
-set rows [lmap key [lsort -integer [dict keys $row_spans]] {dict get $row_spans $key}]
-set columns $::env(LANE_COLUMNS)
+set lanes [lmap lane [lsort -integer -index 0 [lsort -integer -index 1 $lanes]] {lindex $lane 2}]
+set rows [list]
+for {set row 0} {$row < [llength $lanes] / $columns} {incr row} {
+  set box [[lindex $lanes [expr {$row * $columns}]] getBBox]
+  lappend rows [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
 
-# Stream k enters the west edge beside the row of its lane. Within a row the
-# streams of the far columns stand nearest the outer channel, which their
-# wires take, so row 0 lists them from the east column down and row 1 from
-# the west column up. Results and the ring leave the east edge around
-# mid-height, and clk enters at the middle of the south edge.
 set streams [dict create]
 set east_pins [list]
 set south_pins [list]
@@ -41,21 +42,71 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Clock port
+# clk enters the south edge under the middle column's lane clock pins, so
+# that a trunk over that column reaches both rows and branches east and west.
+set clock_pins [list]
+foreach lane $lanes {
+  lassign [[$lane findITerm clk] getAvgXY] found x y
+  lappend clock_pins $x
+}
+set clock_pins [lsort -integer $clock_pins]
+set middle_x [expr {double([lindex $clock_pins [expr {[llength $clock_pins] / 2}]]) / $dbu}]
 source $::env(FLOW_DIR)/common/south_track.tcl
-set clock_x [south_track $block [expr {$die_width / 2}] clk]
+set clock_x [south_track $block $middle_x clk]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0]
+puts [format "clk at x %.3f um, under the middle column's lane clock pins at %.3f" $clock_x $middle_x]
 
-# Pins keep clear of the lanes' corners, where the wires of a whole stream
-# turn into a channel and the router needs the room.
+# Stream pins
+# Each stream enters the west edge beside the row of its lane. The outer
+# channel over column 0 cannot take all inputs of the two far columns, so
+# the bits of each far lane whose pins lie nearest the band enter beside
+# the band, and come down channels C0-1 and C1-2 in equal shares. From the
+# outer channel inwards a row holds the far lanes' outer bits (the farthest
+# column outermost), then column 0's stream, then the far lanes' band bits.
+set band_bits $::env(STREAM_BAND_BITS)
 set inset $::env(PIN_CORNER_INSET)
+set groups [dict create]
 dict for {index names} $streams {
   set row [expr {$index / $columns}]
   set column [expr {$index % $columns}]
-  set slot [expr {$row == 0 ? $columns - 1 - $column : $column}]
+  set lane [lindex $lanes $index]
+  set band_above [expr {$row == 0}]
+  if {$column == 0} {
+    dict lappend groups $row [list 0 $names]
+    continue
+  }
+  set by_distance [list]
+  foreach name $names {
+    regsub {^in\d+_} $name in_ pin
+    set iterm [$lane findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "lane [$lane getName] has no pin $pin for port $name"
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend by_distance [list [expr {$band_above ? -$y : $y}] $name]
+  }
+  set by_distance [lsort -integer -index 0 $by_distance]
+  set band_names [lmap item [lrange $by_distance 0 [expr {$band_bits - 1}]] {lindex $item 1}]
+  set outer_names [lmap item [lrange $by_distance $band_bits end] {lindex $item 1}]
+  dict lappend groups $row [list [expr {-$column}] $outer_names] [list $column $band_names]
+}
+dict for {row row_groups} $groups {
+  set row_groups [lsort -integer -index 0 $row_groups]
+  if {$row != 0} {
+    set row_groups [lreverse $row_groups]
+  }
   lassign [lindex $rows $row] bottom top
-  set step [expr {($top - $bottom - 2 * $inset) / $columns}]
-  set low [expr {$bottom + $inset + $slot * $step}]
-  set_io_pin_constraint -pin_names $names -region left:$low-[expr {$low + $step}]
+  set total [tcl::mathop::+ {*}[lmap group $row_groups {llength [lindex $group 1]}]]
+  set span [expr {$top - $bottom - 2 * $inset}]
+  set low [expr {$bottom + $inset}]
+  foreach group $row_groups {
+    set names [lindex $group 1]
+    set high [expr {$low + $span * [llength $names] / $total}]
+    set_io_pin_constraint -pin_names $names -region left:$low-$high
+    puts [format "  row %d, group %d: %d stream pins from y %.3f to %.3f" $row [lindex $group 0] [llength $names] $low $high]
+    set low $high
+  }
 }
 
 set half_span [expr {$::env(RESULT_PIN_SPAN) / 2.0}]
