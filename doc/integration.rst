@@ -845,7 +845,8 @@ Open items and known weaknesses
 In release-09 release 1.2's lane and top, the lane with ECO 1 and the
 array around it are signed off (SIGNOFF PASS for all four, with their release bars). The array's frozen check
 now starts from release 1.2's routed netlist, and ``make check-eco-array``
-holds its database, DEF and GDS to release 1.2's (README, "Release 1.4").
+holds its database, DEF and GDS to release 1.2's (*SPLIT_PART tokenizer
+array: release history*, section "Release 1.4").
 ``signoff/pending`` holds one row of the project's own: the lane's input
 capacitances in ECO 1's Liberty views are not equal to release 1.2's
 (below). What stays open for integration:
