@@ -84,7 +84,9 @@ design review*, section "Review of release 1.3"):
   lane 4 to lane 2. The flat check now reads the top's hand-off SPEF and
   counts the budgets from sign-off's register: +135.1 ps of setup at SS
   and +9.5 ps of hold at FF with either lane, as the array's sign-off
-  reads (run record *Flat timing against the array's sign-off*).
+  reads (run record *Flat timing against the array's sign-off*). This
+  fixes the weakness listed in release 1.3 from R6-1 (see "Known
+  weaknesses as of release 1.4" below).
 
 Derivative B, release 1.3's function on three columns by two rows of a
 squarer lane, stopped at the array's routing trial (run record *Derivative
@@ -136,29 +138,37 @@ section "Open items and known weaknesses"), and derivative B.
 Known weaknesses as of release 1.4
 ----------------------------------
 
-The list as it stood when release 1.4 landed, written for release 1.3:
+The weaknesses below stand after release 1.4, each with the run that shows
+it. The list of release 1.3, which was unchanged when release 1.4 landed,
+also held the flat check's reference register: the flat check counted the
+port budgets from a lane register, where sign-off counts them from a top
+register, and read the top's SPEF from the placer-router (R6-1), so its
+hold on port paths was no measure of the array's margin. Release 1.4
+fixed it (R7-3 above, runs flat-17 and flat-18, and ``make
+check-flat-timing`` in release-09), and the entry is gone.
 
 * ECO 1's lane reads other input capacitances than release 1.2's views
   give, by up to 0.87 fF (listed under ECO 1's targets in release 1.3); a
   chip timed on release 1.2's lane views is off by that much at those
-  pins.
+  pins. Release-09's ``make check-eco-inputs`` reads 267 of 357 pins, up
+  to 0.874 fF, and the row stands in ``signoff/pending`` (run record *ECO
+  1: the lane's input capacitances*).
 * The array bench cannot see when a lane takes a beat or leaves reset, so
   it checks ``LAST_ERROR``'s age with a few ``clk`` cycles of slack, and
   it sweeps only the core reset over the refresh period (the lane bench
   sweeps both). The new runs build their beats from the bench's own copy
-  of the split rule, which only agreement with the design checks.
-* The flat check counts the port budgets from a lane register, where
-  sign-off counts them from a top register, and reads the top's SPEF from
-  the placer-router (R6-1), so its hold on port paths is no measure of the
-  array's margin.
-
+  of the split rule, which only agreement with the design checks (array
+  runs ``last_error_fill`` and ``last_error_resets``; *SPLIT_PART
+  tokenizer array: design review*, section "Review of the plan for ECO
+  1").
 * The uncontended latency sits exactly on its limit of 24 cycles, and the
-  lane's share of it (20 cycles after an input gap) too.
+  lane's share of it (20 cycles after an input gap) too (release-09, top
+  bench ``latency``, and release-07 for the lane's share).
 * Four mutants survive, one in the lane and three in the top. Each was run
   through every bench run and changes no port's behaviour that the
-  specification fixes (run record *Surviving mutants*).
+  specification fixes (run record *Surviving mutants*, and release-09).
 * The top's hold at FF is +9.5 ps at sign-off, the least margin of any
-  sign-off figure.
+  sign-off figure (release-09).
 * The top's registers see 504.3 ps of clock insertion at SS (release-07),
   over the aim of 400 ps, with 80.0 ps of skew, and 26.5 ps more than in
   release 1.1, which release 1.2 was not to let grow. The lanes' clock
@@ -167,31 +177,36 @@ The list as it stood when release 1.4 landed, written for release 1.3:
   read 545.2 ps against 481.9 ps on release-06's placement with the same
   views (run record *Closing run release-07*, run top-tree-22). The trials
   of a branch of our own are in the run record *Top clock tree: arrivals
-  by branch, and tree trials*.
+  by branch, and tree trials*. Release-08 and release-09 rebuilt the top
+  byte for byte, so the figure stands.
 * No register lies within 5 ps of the mean clock arrival at SS in
   release-07 (the port registers sit ahead of it and the merges after), so
   the hand-off check takes the register nearest the mean there, 8.2 ps
-  off.
+  off (run record *Closing run release-07*).
 * DRC markers that sign-off does not judge, in rules that stock blocks
-  break too, stand at 529,682, nearly all V7.M8.AUX.2 under the M8 mesh.
+  break too, stand at 529,682, nearly all V7.M8.AUX.2 under the M8 mesh
+  (release-07; their rise with the mesh is in the run record *Power mesh
+  for bumps 61.44 um apart*).
 * The core grid's stacked vias from M2 to M5 land on M4 shapes 24 nm tall
-  with no enclosure of the V4 cut; the deck passes them.
+  with no enclosure of the V4 cut; the deck passes them (run record
+  *Landings on the RAMs' supply bars*, section "Not checked", release-07).
 * The flow's own extraction of the routed lane still takes vias at 0 ohm;
-  only its hand-off views use the open extractor.
+  only its hand-off views use the open extractor (run record *ECO 1:
+  LAST_ERROR on the routed lane*, section "Not checked", release-08).
 * Each lane still brings its outputs out in the lowest 22 um of its east
   edge, and the top routes with a global-routing reserve only in the
   channel between rows 0 and 1 (trials lane-pins-02 and
   top-grt-reserve-01).
 * The keep-out is enclosed by the array on M1 to M5, so the sensor's
   wires must leave it on M6 or above; and one configuration ring reaches
-  16 nodes, so the four arrays stand on two rings (run record *Hand-off
-  views read back*).
+  16 nodes, so the four arrays stand on two rings (run handoff-01, run
+  record *Hand-off views read back*).
 * The equivalence check ends without an answer, not with a counterexample,
   on a lane netlist with one gate changed. It still fails there (run
-  record *Own checks on bad inputs*).
+  checks-04, run record *Own checks on bad inputs*).
 * CI's early run of the top takes its synthesized netlist, because the top
   that CI places stands on the placed lane's abstract, whose single timing
-  view sign-off treats as typical-only.
+  view sign-off treats as typical-only (run top-early-placed).
 
 Release 1.3
 ===========
