@@ -126,7 +126,7 @@ First review of the plan
        and the lane's sign-off fed only at those M7 landing points.
      - Sign-off IR drop at both levels with those sources, and the two
        figures added rail by rail against 3% in the "Targets" table of
-       *SPLIT_PART tokenizer array*, section "Status"
+       *SPLIT_PART tokenizer array*
    * - DR-10
      - Reading the end-of-record mask as marking the last string byte, the
        stream ``ab,cx,y`` with marks at bytes 3 and 6 gives ``c`` and ``y``

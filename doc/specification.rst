@@ -904,8 +904,7 @@ The RAMs of a lane count 21.5 mW (2.5 mW for each 128x64 and 1.5 mW for
 the 64x64). The grid is sized for 4.5 W/mm\ :sup:`2` over the lanes of
 326.5 x 57.0 um. The lane's power is measured by its sign-off run, and the
 measured figure stands in the "Targets" table of *SPLIT_PART tokenizer
-array* (the repository's overview), section "Status", with the run that
-gave it.
+array* (the repository's overview), with the run that gave it.
 
 Timing budgets
 ==============
