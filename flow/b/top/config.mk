@@ -13,12 +13,15 @@ export KEEPOUT_X = 0.35
 export KEEPOUT_Y = 0.5
 # Channel C0-1 starts at least this far (um) east of the keep-out, which sets the west area's width.
 export KEEPOUT_CHANNEL_GUARD = 4
+# The input stages of columns 1 and 2 keep this far (um) west of lane 0's and lane 3's edge pins.
+export WEST_AREA_PIN_CLEARANCE = 12
 export MACRO_ROWS_HALO = 1.0
 export TAP_DISTANCE = 25
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-# The result and ring pins stand around mid-height, over the band and a little beside the east lanes.
-export RESULT_PIN_SPAN = 80
+# The result and ring pins stand in the band's height, clear of the east channel's junctions with the band,
+# where lanes 2 and 5 send their results up and down beside them.
+export RESULT_PIN_SPAN = 48
 export PIN_CORNER_INSET = 4
 # Inputs of each far-column lane that enter beside the band: the outer channel over column 0 has about
 # 444 usable tracks for the 646 inputs of a row's two far lanes, and the rest split evenly.

@@ -225,6 +225,26 @@ puts [format "keep-out (%.3f %.3f) to (%.3f %.3f)" {*}$keepout]
 
 set row_cuts [list $keepout]
 
+# West area
+# The input stages of the streams whose lanes stand east of column 0 go to
+# the west area, clear of lane 0's and lane 3's edge pins. Left to the placer,
+# they went into channel C0-1, half way to their lanes, and their wires
+# filled the channel where it meets the band.
+set west_region [odb::dbRegion_create $block west_area]
+odb::dbBox_create $west_region 0 0 [expr {round(([lindex $column_x 0] - $::env(WEST_AREA_PIN_CLEARANCE)) * $dbu)}] \
+  [expr {round($die_height * $dbu)}]
+$west_region setRegionType INCLUSIVE
+set west_group [odb::dbGroup_create $west_region west_area]
+set west_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^g_stream\\?\[(\d+)\\?\]\.u_in_stage\.} [$inst getName] -> stream] &&
+      $stream % $columns != 0} {
+    $west_group addInst $inst
+    incr west_cells
+  }
+}
+puts "west area: $west_cells cells of the input stages of columns 1 to [expr {$columns - 1}]"
+
 # Rows and taps
 # Rows under the hard blockages are cut here and those under the lanes by
 # tapcell, so that no rail and no tap lands in either.
