@@ -1,655 +1,721 @@
 # Bumps of derivative B on the chip's checkerboard, 61.44 um apart in x and y, VDD and VSS alternating,
-# VSS at the south-west corner: 25 a rail on B's die. Each site stands between the VDD and VSS straps of
-# every tenth M9 pair and every tenth M8 pair, so a bump feeds its own rail's M9 strap across a 12 um pad,
-# as points 1 um apart along the strap. Printed by flow/top/bump_sources.py from B's power grid.
+# VSS at the south-west corner: 11 x 5 sites, 27 VDD and 28 VSS on B's second floorplan. Each site stands
+# between the VDD and VSS straps of every tenth M9 pair and every tenth M8 pair, so a bump feeds its own
+# rail's M9 strap across a 12 um pad, as points 1 um apart along the strap. Printed by
+# flow/top/bump_sources.py from B's power grid (build/tok_array_b/2_3_pdn.def).
 [power]
-sources.VDD = [["M9", 13.216, 73.264],
-  ["M9", 13.216, 74.264],
-  ["M9", 13.216, 75.264],
-  ["M9", 13.216, 76.264],
-  ["M9", 13.216, 77.264],
-  ["M9", 13.216, 78.264],
-  ["M9", 13.216, 79.264],
-  ["M9", 13.216, 80.264],
-  ["M9", 13.216, 81.264],
-  ["M9", 13.216, 82.264],
-  ["M9", 13.216, 83.264],
-  ["M9", 13.216, 84.264],
-  ["M9", 13.216, 85.264],
-  ["M9", 13.216, 196.144],
-  ["M9", 13.216, 197.144],
-  ["M9", 13.216, 198.144],
-  ["M9", 13.216, 199.144],
-  ["M9", 13.216, 200.144],
-  ["M9", 13.216, 201.144],
-  ["M9", 13.216, 202.144],
-  ["M9", 13.216, 203.144],
-  ["M9", 13.216, 204.144],
-  ["M9", 13.216, 205.144],
-  ["M9", 13.216, 206.144],
-  ["M9", 13.216, 207.144],
-  ["M9", 13.216, 208.144],
-  ["M9", 74.656, 11.824],
-  ["M9", 74.656, 12.824],
-  ["M9", 74.656, 13.824],
-  ["M9", 74.656, 14.824],
-  ["M9", 74.656, 15.824],
-  ["M9", 74.656, 16.824],
-  ["M9", 74.656, 17.824],
-  ["M9", 74.656, 18.824],
-  ["M9", 74.656, 19.824],
-  ["M9", 74.656, 20.824],
-  ["M9", 74.656, 21.824],
-  ["M9", 74.656, 22.824],
-  ["M9", 74.656, 23.824],
-  ["M9", 74.656, 134.704],
-  ["M9", 74.656, 135.704],
-  ["M9", 74.656, 136.704],
-  ["M9", 74.656, 137.704],
-  ["M9", 74.656, 138.704],
-  ["M9", 74.656, 139.704],
-  ["M9", 74.656, 140.704],
-  ["M9", 74.656, 141.704],
-  ["M9", 74.656, 142.704],
-  ["M9", 74.656, 143.704],
-  ["M9", 74.656, 144.704],
-  ["M9", 74.656, 145.704],
-  ["M9", 74.656, 146.704],
-  ["M9", 74.656, 257.584],
-  ["M9", 74.656, 258.584],
-  ["M9", 74.656, 259.584],
-  ["M9", 74.656, 260.584],
-  ["M9", 74.656, 261.584],
-  ["M9", 74.656, 262.584],
-  ["M9", 74.656, 263.584],
-  ["M9", 74.656, 264.584],
-  ["M9", 74.656, 265.584],
-  ["M9", 74.656, 266.584],
-  ["M9", 74.656, 267.584],
-  ["M9", 74.656, 268.584],
-  ["M9", 74.656, 269.584],
-  ["M9", 136.096, 73.264],
-  ["M9", 136.096, 74.264],
-  ["M9", 136.096, 75.264],
-  ["M9", 136.096, 76.264],
-  ["M9", 136.096, 77.264],
-  ["M9", 136.096, 78.264],
-  ["M9", 136.096, 79.264],
-  ["M9", 136.096, 80.264],
-  ["M9", 136.096, 81.264],
-  ["M9", 136.096, 82.264],
-  ["M9", 136.096, 83.264],
-  ["M9", 136.096, 84.264],
-  ["M9", 136.096, 85.264],
-  ["M9", 136.096, 196.144],
-  ["M9", 136.096, 197.144],
-  ["M9", 136.096, 198.144],
-  ["M9", 136.096, 199.144],
-  ["M9", 136.096, 200.144],
-  ["M9", 136.096, 201.144],
-  ["M9", 136.096, 202.144],
-  ["M9", 136.096, 203.144],
-  ["M9", 136.096, 204.144],
-  ["M9", 136.096, 205.144],
-  ["M9", 136.096, 206.144],
-  ["M9", 136.096, 207.144],
-  ["M9", 136.096, 208.144],
-  ["M9", 197.536, 11.824],
-  ["M9", 197.536, 12.824],
-  ["M9", 197.536, 13.824],
-  ["M9", 197.536, 14.824],
-  ["M9", 197.536, 15.824],
-  ["M9", 197.536, 16.824],
-  ["M9", 197.536, 17.824],
-  ["M9", 197.536, 18.824],
-  ["M9", 197.536, 19.824],
-  ["M9", 197.536, 20.824],
-  ["M9", 197.536, 21.824],
-  ["M9", 197.536, 22.824],
-  ["M9", 197.536, 23.824],
-  ["M9", 197.536, 134.704],
-  ["M9", 197.536, 135.704],
-  ["M9", 197.536, 136.704],
-  ["M9", 197.536, 137.704],
-  ["M9", 197.536, 138.704],
-  ["M9", 197.536, 139.704],
-  ["M9", 197.536, 140.704],
-  ["M9", 197.536, 141.704],
-  ["M9", 197.536, 142.704],
-  ["M9", 197.536, 143.704],
-  ["M9", 197.536, 144.704],
-  ["M9", 197.536, 145.704],
-  ["M9", 197.536, 146.704],
-  ["M9", 197.536, 257.584],
-  ["M9", 197.536, 258.584],
-  ["M9", 197.536, 259.584],
-  ["M9", 197.536, 260.584],
-  ["M9", 197.536, 261.584],
-  ["M9", 197.536, 262.584],
-  ["M9", 197.536, 263.584],
-  ["M9", 197.536, 264.584],
-  ["M9", 197.536, 265.584],
-  ["M9", 197.536, 266.584],
-  ["M9", 197.536, 267.584],
-  ["M9", 197.536, 268.584],
-  ["M9", 197.536, 269.584],
-  ["M9", 258.976, 73.264],
-  ["M9", 258.976, 74.264],
-  ["M9", 258.976, 75.264],
-  ["M9", 258.976, 76.264],
-  ["M9", 258.976, 77.264],
-  ["M9", 258.976, 78.264],
-  ["M9", 258.976, 79.264],
-  ["M9", 258.976, 80.264],
-  ["M9", 258.976, 81.264],
-  ["M9", 258.976, 82.264],
-  ["M9", 258.976, 83.264],
-  ["M9", 258.976, 84.264],
-  ["M9", 258.976, 85.264],
-  ["M9", 258.976, 196.144],
-  ["M9", 258.976, 197.144],
-  ["M9", 258.976, 198.144],
-  ["M9", 258.976, 199.144],
-  ["M9", 258.976, 200.144],
-  ["M9", 258.976, 201.144],
-  ["M9", 258.976, 202.144],
-  ["M9", 258.976, 203.144],
-  ["M9", 258.976, 204.144],
-  ["M9", 258.976, 205.144],
-  ["M9", 258.976, 206.144],
-  ["M9", 258.976, 207.144],
-  ["M9", 258.976, 208.144],
-  ["M9", 320.416, 11.824],
-  ["M9", 320.416, 12.824],
-  ["M9", 320.416, 13.824],
-  ["M9", 320.416, 14.824],
-  ["M9", 320.416, 15.824],
-  ["M9", 320.416, 16.824],
-  ["M9", 320.416, 17.824],
-  ["M9", 320.416, 18.824],
-  ["M9", 320.416, 19.824],
-  ["M9", 320.416, 20.824],
-  ["M9", 320.416, 21.824],
-  ["M9", 320.416, 22.824],
-  ["M9", 320.416, 23.824],
-  ["M9", 320.416, 134.704],
-  ["M9", 320.416, 135.704],
-  ["M9", 320.416, 136.704],
-  ["M9", 320.416, 137.704],
-  ["M9", 320.416, 138.704],
-  ["M9", 320.416, 139.704],
-  ["M9", 320.416, 140.704],
-  ["M9", 320.416, 141.704],
-  ["M9", 320.416, 142.704],
-  ["M9", 320.416, 143.704],
-  ["M9", 320.416, 144.704],
-  ["M9", 320.416, 145.704],
-  ["M9", 320.416, 146.704],
-  ["M9", 320.416, 257.584],
-  ["M9", 320.416, 258.584],
-  ["M9", 320.416, 259.584],
-  ["M9", 320.416, 260.584],
-  ["M9", 320.416, 261.584],
-  ["M9", 320.416, 262.584],
-  ["M9", 320.416, 263.584],
-  ["M9", 320.416, 264.584],
-  ["M9", 320.416, 265.584],
-  ["M9", 320.416, 266.584],
-  ["M9", 320.416, 267.584],
-  ["M9", 320.416, 268.584],
-  ["M9", 320.416, 269.584],
-  ["M9", 381.856, 73.264],
-  ["M9", 381.856, 74.264],
-  ["M9", 381.856, 75.264],
-  ["M9", 381.856, 76.264],
-  ["M9", 381.856, 77.264],
-  ["M9", 381.856, 78.264],
-  ["M9", 381.856, 79.264],
-  ["M9", 381.856, 80.264],
-  ["M9", 381.856, 81.264],
-  ["M9", 381.856, 82.264],
-  ["M9", 381.856, 83.264],
-  ["M9", 381.856, 84.264],
-  ["M9", 381.856, 85.264],
-  ["M9", 381.856, 196.144],
-  ["M9", 381.856, 197.144],
-  ["M9", 381.856, 198.144],
-  ["M9", 381.856, 199.144],
-  ["M9", 381.856, 200.144],
-  ["M9", 381.856, 201.144],
-  ["M9", 381.856, 202.144],
-  ["M9", 381.856, 203.144],
-  ["M9", 381.856, 204.144],
-  ["M9", 381.856, 205.144],
-  ["M9", 381.856, 206.144],
-  ["M9", 381.856, 207.144],
-  ["M9", 381.856, 208.144],
-  ["M9", 443.296, 11.824],
-  ["M9", 443.296, 12.824],
-  ["M9", 443.296, 13.824],
-  ["M9", 443.296, 14.824],
-  ["M9", 443.296, 15.824],
-  ["M9", 443.296, 16.824],
-  ["M9", 443.296, 17.824],
-  ["M9", 443.296, 18.824],
-  ["M9", 443.296, 19.824],
-  ["M9", 443.296, 20.824],
-  ["M9", 443.296, 21.824],
-  ["M9", 443.296, 22.824],
-  ["M9", 443.296, 23.824],
-  ["M9", 443.296, 134.704],
-  ["M9", 443.296, 135.704],
-  ["M9", 443.296, 136.704],
-  ["M9", 443.296, 137.704],
-  ["M9", 443.296, 138.704],
-  ["M9", 443.296, 139.704],
-  ["M9", 443.296, 140.704],
-  ["M9", 443.296, 141.704],
-  ["M9", 443.296, 142.704],
-  ["M9", 443.296, 143.704],
-  ["M9", 443.296, 144.704],
-  ["M9", 443.296, 145.704],
-  ["M9", 443.296, 146.704],
-  ["M9", 443.296, 257.584],
-  ["M9", 443.296, 258.584],
-  ["M9", 443.296, 259.584],
-  ["M9", 443.296, 260.584],
-  ["M9", 443.296, 261.584],
-  ["M9", 443.296, 262.584],
-  ["M9", 443.296, 263.584],
-  ["M9", 443.296, 264.584],
-  ["M9", 443.296, 265.584],
-  ["M9", 443.296, 266.584],
-  ["M9", 443.296, 267.584],
-  ["M9", 443.296, 268.584],
-  ["M9", 443.296, 269.584],
-  ["M9", 504.736, 73.264],
-  ["M9", 504.736, 74.264],
-  ["M9", 504.736, 75.264],
-  ["M9", 504.736, 76.264],
-  ["M9", 504.736, 77.264],
-  ["M9", 504.736, 78.264],
-  ["M9", 504.736, 79.264],
-  ["M9", 504.736, 80.264],
-  ["M9", 504.736, 81.264],
-  ["M9", 504.736, 82.264],
-  ["M9", 504.736, 83.264],
-  ["M9", 504.736, 84.264],
-  ["M9", 504.736, 85.264],
-  ["M9", 504.736, 196.144],
-  ["M9", 504.736, 197.144],
-  ["M9", 504.736, 198.144],
-  ["M9", 504.736, 199.144],
-  ["M9", 504.736, 200.144],
-  ["M9", 504.736, 201.144],
-  ["M9", 504.736, 202.144],
-  ["M9", 504.736, 203.144],
-  ["M9", 504.736, 204.144],
-  ["M9", 504.736, 205.144],
-  ["M9", 504.736, 206.144],
-  ["M9", 504.736, 207.144],
-  ["M9", 504.736, 208.144],
-  ["M9", 566.176, 11.824],
-  ["M9", 566.176, 12.824],
-  ["M9", 566.176, 13.824],
-  ["M9", 566.176, 14.824],
-  ["M9", 566.176, 15.824],
-  ["M9", 566.176, 16.824],
-  ["M9", 566.176, 17.824],
-  ["M9", 566.176, 18.824],
-  ["M9", 566.176, 19.824],
-  ["M9", 566.176, 20.824],
-  ["M9", 566.176, 21.824],
-  ["M9", 566.176, 22.824],
-  ["M9", 566.176, 23.824],
-  ["M9", 566.176, 134.704],
-  ["M9", 566.176, 135.704],
-  ["M9", 566.176, 136.704],
-  ["M9", 566.176, 137.704],
-  ["M9", 566.176, 138.704],
-  ["M9", 566.176, 139.704],
-  ["M9", 566.176, 140.704],
-  ["M9", 566.176, 141.704],
-  ["M9", 566.176, 142.704],
-  ["M9", 566.176, 143.704],
-  ["M9", 566.176, 144.704],
-  ["M9", 566.176, 145.704],
-  ["M9", 566.176, 146.704],
-  ["M9", 566.176, 257.584],
-  ["M9", 566.176, 258.584],
-  ["M9", 566.176, 259.584],
-  ["M9", 566.176, 260.584],
-  ["M9", 566.176, 261.584],
-  ["M9", 566.176, 262.584],
-  ["M9", 566.176, 263.584],
-  ["M9", 566.176, 264.584],
-  ["M9", 566.176, 265.584],
-  ["M9", 566.176, 266.584],
-  ["M9", 566.176, 267.584],
-  ["M9", 566.176, 268.584],
-  ["M9", 566.176, 269.584]]
-sources.VSS = [["M9", 10.144, 11.824],
-  ["M9", 10.144, 12.824],
-  ["M9", 10.144, 13.824],
-  ["M9", 10.144, 14.824],
-  ["M9", 10.144, 15.824],
-  ["M9", 10.144, 16.824],
-  ["M9", 10.144, 17.824],
-  ["M9", 10.144, 18.824],
-  ["M9", 10.144, 19.824],
-  ["M9", 10.144, 20.824],
-  ["M9", 10.144, 21.824],
-  ["M9", 10.144, 22.824],
-  ["M9", 10.144, 23.824],
-  ["M9", 10.144, 134.704],
-  ["M9", 10.144, 135.704],
-  ["M9", 10.144, 136.704],
-  ["M9", 10.144, 137.704],
-  ["M9", 10.144, 138.704],
-  ["M9", 10.144, 139.704],
-  ["M9", 10.144, 140.704],
-  ["M9", 10.144, 141.704],
-  ["M9", 10.144, 142.704],
-  ["M9", 10.144, 143.704],
-  ["M9", 10.144, 144.704],
-  ["M9", 10.144, 145.704],
-  ["M9", 10.144, 146.704],
-  ["M9", 10.144, 257.584],
-  ["M9", 10.144, 258.584],
-  ["M9", 10.144, 259.584],
-  ["M9", 10.144, 260.584],
-  ["M9", 10.144, 261.584],
-  ["M9", 10.144, 262.584],
-  ["M9", 10.144, 263.584],
-  ["M9", 10.144, 264.584],
-  ["M9", 10.144, 265.584],
-  ["M9", 10.144, 266.584],
-  ["M9", 10.144, 267.584],
-  ["M9", 10.144, 268.584],
-  ["M9", 10.144, 269.584],
-  ["M9", 71.584, 73.264],
-  ["M9", 71.584, 74.264],
-  ["M9", 71.584, 75.264],
-  ["M9", 71.584, 76.264],
-  ["M9", 71.584, 77.264],
-  ["M9", 71.584, 78.264],
-  ["M9", 71.584, 79.264],
-  ["M9", 71.584, 80.264],
-  ["M9", 71.584, 81.264],
-  ["M9", 71.584, 82.264],
-  ["M9", 71.584, 83.264],
-  ["M9", 71.584, 84.264],
-  ["M9", 71.584, 85.264],
-  ["M9", 71.584, 196.144],
-  ["M9", 71.584, 197.144],
-  ["M9", 71.584, 198.144],
-  ["M9", 71.584, 199.144],
-  ["M9", 71.584, 200.144],
-  ["M9", 71.584, 201.144],
-  ["M9", 71.584, 202.144],
-  ["M9", 71.584, 203.144],
-  ["M9", 71.584, 204.144],
-  ["M9", 71.584, 205.144],
-  ["M9", 71.584, 206.144],
-  ["M9", 71.584, 207.144],
-  ["M9", 71.584, 208.144],
-  ["M9", 133.024, 11.824],
-  ["M9", 133.024, 12.824],
-  ["M9", 133.024, 13.824],
-  ["M9", 133.024, 14.824],
-  ["M9", 133.024, 15.824],
-  ["M9", 133.024, 16.824],
-  ["M9", 133.024, 17.824],
-  ["M9", 133.024, 18.824],
-  ["M9", 133.024, 19.824],
-  ["M9", 133.024, 20.824],
-  ["M9", 133.024, 21.824],
-  ["M9", 133.024, 22.824],
-  ["M9", 133.024, 23.824],
-  ["M9", 133.024, 134.704],
-  ["M9", 133.024, 135.704],
-  ["M9", 133.024, 136.704],
-  ["M9", 133.024, 137.704],
-  ["M9", 133.024, 138.704],
-  ["M9", 133.024, 139.704],
-  ["M9", 133.024, 140.704],
-  ["M9", 133.024, 141.704],
-  ["M9", 133.024, 142.704],
-  ["M9", 133.024, 143.704],
-  ["M9", 133.024, 144.704],
-  ["M9", 133.024, 145.704],
-  ["M9", 133.024, 146.704],
-  ["M9", 133.024, 257.584],
-  ["M9", 133.024, 258.584],
-  ["M9", 133.024, 259.584],
-  ["M9", 133.024, 260.584],
-  ["M9", 133.024, 261.584],
-  ["M9", 133.024, 262.584],
-  ["M9", 133.024, 263.584],
-  ["M9", 133.024, 264.584],
-  ["M9", 133.024, 265.584],
-  ["M9", 133.024, 266.584],
-  ["M9", 133.024, 267.584],
-  ["M9", 133.024, 268.584],
-  ["M9", 133.024, 269.584],
-  ["M9", 194.464, 73.264],
-  ["M9", 194.464, 74.264],
-  ["M9", 194.464, 75.264],
-  ["M9", 194.464, 76.264],
-  ["M9", 194.464, 77.264],
-  ["M9", 194.464, 78.264],
-  ["M9", 194.464, 79.264],
-  ["M9", 194.464, 80.264],
-  ["M9", 194.464, 81.264],
-  ["M9", 194.464, 82.264],
-  ["M9", 194.464, 83.264],
-  ["M9", 194.464, 84.264],
-  ["M9", 194.464, 85.264],
-  ["M9", 194.464, 196.144],
-  ["M9", 194.464, 197.144],
-  ["M9", 194.464, 198.144],
-  ["M9", 194.464, 199.144],
-  ["M9", 194.464, 200.144],
-  ["M9", 194.464, 201.144],
-  ["M9", 194.464, 202.144],
-  ["M9", 194.464, 203.144],
-  ["M9", 194.464, 204.144],
-  ["M9", 194.464, 205.144],
-  ["M9", 194.464, 206.144],
-  ["M9", 194.464, 207.144],
-  ["M9", 194.464, 208.144],
-  ["M9", 255.904, 11.824],
-  ["M9", 255.904, 12.824],
-  ["M9", 255.904, 13.824],
-  ["M9", 255.904, 14.824],
-  ["M9", 255.904, 15.824],
-  ["M9", 255.904, 16.824],
-  ["M9", 255.904, 17.824],
-  ["M9", 255.904, 18.824],
-  ["M9", 255.904, 19.824],
-  ["M9", 255.904, 20.824],
-  ["M9", 255.904, 21.824],
-  ["M9", 255.904, 22.824],
-  ["M9", 255.904, 23.824],
-  ["M9", 255.904, 134.704],
-  ["M9", 255.904, 135.704],
-  ["M9", 255.904, 136.704],
-  ["M9", 255.904, 137.704],
-  ["M9", 255.904, 138.704],
-  ["M9", 255.904, 139.704],
-  ["M9", 255.904, 140.704],
-  ["M9", 255.904, 141.704],
-  ["M9", 255.904, 142.704],
-  ["M9", 255.904, 143.704],
-  ["M9", 255.904, 144.704],
-  ["M9", 255.904, 145.704],
-  ["M9", 255.904, 146.704],
-  ["M9", 255.904, 257.584],
-  ["M9", 255.904, 258.584],
-  ["M9", 255.904, 259.584],
-  ["M9", 255.904, 260.584],
-  ["M9", 255.904, 261.584],
-  ["M9", 255.904, 262.584],
-  ["M9", 255.904, 263.584],
-  ["M9", 255.904, 264.584],
-  ["M9", 255.904, 265.584],
-  ["M9", 255.904, 266.584],
-  ["M9", 255.904, 267.584],
-  ["M9", 255.904, 268.584],
-  ["M9", 255.904, 269.584],
-  ["M9", 317.344, 73.264],
-  ["M9", 317.344, 74.264],
-  ["M9", 317.344, 75.264],
-  ["M9", 317.344, 76.264],
-  ["M9", 317.344, 77.264],
-  ["M9", 317.344, 78.264],
-  ["M9", 317.344, 79.264],
-  ["M9", 317.344, 80.264],
-  ["M9", 317.344, 81.264],
-  ["M9", 317.344, 82.264],
-  ["M9", 317.344, 83.264],
-  ["M9", 317.344, 84.264],
-  ["M9", 317.344, 85.264],
-  ["M9", 317.344, 196.144],
-  ["M9", 317.344, 197.144],
-  ["M9", 317.344, 198.144],
-  ["M9", 317.344, 199.144],
-  ["M9", 317.344, 200.144],
-  ["M9", 317.344, 201.144],
-  ["M9", 317.344, 202.144],
-  ["M9", 317.344, 203.144],
-  ["M9", 317.344, 204.144],
-  ["M9", 317.344, 205.144],
-  ["M9", 317.344, 206.144],
-  ["M9", 317.344, 207.144],
-  ["M9", 317.344, 208.144],
-  ["M9", 378.784, 11.824],
-  ["M9", 378.784, 12.824],
-  ["M9", 378.784, 13.824],
-  ["M9", 378.784, 14.824],
-  ["M9", 378.784, 15.824],
-  ["M9", 378.784, 16.824],
-  ["M9", 378.784, 17.824],
-  ["M9", 378.784, 18.824],
-  ["M9", 378.784, 19.824],
-  ["M9", 378.784, 20.824],
-  ["M9", 378.784, 21.824],
-  ["M9", 378.784, 22.824],
-  ["M9", 378.784, 23.824],
-  ["M9", 378.784, 134.704],
-  ["M9", 378.784, 135.704],
-  ["M9", 378.784, 136.704],
-  ["M9", 378.784, 137.704],
-  ["M9", 378.784, 138.704],
-  ["M9", 378.784, 139.704],
-  ["M9", 378.784, 140.704],
-  ["M9", 378.784, 141.704],
-  ["M9", 378.784, 142.704],
-  ["M9", 378.784, 143.704],
-  ["M9", 378.784, 144.704],
-  ["M9", 378.784, 145.704],
-  ["M9", 378.784, 146.704],
-  ["M9", 378.784, 257.584],
-  ["M9", 378.784, 258.584],
-  ["M9", 378.784, 259.584],
-  ["M9", 378.784, 260.584],
-  ["M9", 378.784, 261.584],
-  ["M9", 378.784, 262.584],
-  ["M9", 378.784, 263.584],
-  ["M9", 378.784, 264.584],
-  ["M9", 378.784, 265.584],
-  ["M9", 378.784, 266.584],
-  ["M9", 378.784, 267.584],
-  ["M9", 378.784, 268.584],
-  ["M9", 378.784, 269.584],
-  ["M9", 440.224, 73.264],
-  ["M9", 440.224, 74.264],
-  ["M9", 440.224, 75.264],
-  ["M9", 440.224, 76.264],
-  ["M9", 440.224, 77.264],
-  ["M9", 440.224, 78.264],
-  ["M9", 440.224, 79.264],
-  ["M9", 440.224, 80.264],
-  ["M9", 440.224, 81.264],
-  ["M9", 440.224, 82.264],
-  ["M9", 440.224, 83.264],
-  ["M9", 440.224, 84.264],
-  ["M9", 440.224, 85.264],
-  ["M9", 440.224, 196.144],
-  ["M9", 440.224, 197.144],
-  ["M9", 440.224, 198.144],
-  ["M9", 440.224, 199.144],
-  ["M9", 440.224, 200.144],
-  ["M9", 440.224, 201.144],
-  ["M9", 440.224, 202.144],
-  ["M9", 440.224, 203.144],
-  ["M9", 440.224, 204.144],
-  ["M9", 440.224, 205.144],
-  ["M9", 440.224, 206.144],
-  ["M9", 440.224, 207.144],
-  ["M9", 440.224, 208.144],
-  ["M9", 501.664, 11.824],
-  ["M9", 501.664, 12.824],
-  ["M9", 501.664, 13.824],
-  ["M9", 501.664, 14.824],
-  ["M9", 501.664, 15.824],
-  ["M9", 501.664, 16.824],
-  ["M9", 501.664, 17.824],
-  ["M9", 501.664, 18.824],
-  ["M9", 501.664, 19.824],
-  ["M9", 501.664, 20.824],
-  ["M9", 501.664, 21.824],
-  ["M9", 501.664, 22.824],
-  ["M9", 501.664, 23.824],
-  ["M9", 501.664, 134.704],
-  ["M9", 501.664, 135.704],
-  ["M9", 501.664, 136.704],
-  ["M9", 501.664, 137.704],
-  ["M9", 501.664, 138.704],
-  ["M9", 501.664, 139.704],
-  ["M9", 501.664, 140.704],
-  ["M9", 501.664, 141.704],
-  ["M9", 501.664, 142.704],
-  ["M9", 501.664, 143.704],
-  ["M9", 501.664, 144.704],
-  ["M9", 501.664, 145.704],
-  ["M9", 501.664, 146.704],
-  ["M9", 501.664, 257.584],
-  ["M9", 501.664, 258.584],
-  ["M9", 501.664, 259.584],
-  ["M9", 501.664, 260.584],
-  ["M9", 501.664, 261.584],
-  ["M9", 501.664, 262.584],
-  ["M9", 501.664, 263.584],
-  ["M9", 501.664, 264.584],
-  ["M9", 501.664, 265.584],
-  ["M9", 501.664, 266.584],
-  ["M9", 501.664, 267.584],
-  ["M9", 501.664, 268.584],
-  ["M9", 501.664, 269.584],
-  ["M9", 563.104, 73.264],
-  ["M9", 563.104, 74.264],
-  ["M9", 563.104, 75.264],
-  ["M9", 563.104, 76.264],
-  ["M9", 563.104, 77.264],
-  ["M9", 563.104, 78.264],
-  ["M9", 563.104, 79.264],
-  ["M9", 563.104, 80.264],
-  ["M9", 563.104, 81.264],
-  ["M9", 563.104, 82.264],
-  ["M9", 563.104, 83.264],
-  ["M9", 563.104, 84.264],
-  ["M9", 563.104, 85.264],
-  ["M9", 563.104, 196.144],
-  ["M9", 563.104, 197.144],
-  ["M9", 563.104, 198.144],
-  ["M9", 563.104, 199.144],
-  ["M9", 563.104, 200.144],
-  ["M9", 563.104, 201.144],
-  ["M9", 563.104, 202.144],
-  ["M9", 563.104, 203.144],
-  ["M9", 563.104, 204.144],
-  ["M9", 563.104, 205.144],
-  ["M9", 563.104, 206.144],
-  ["M9", 563.104, 207.144],
-  ["M9", 563.104, 208.144]]
+sources.VDD = [["M9", 7.072, 79.408],
+  ["M9", 7.072, 80.408],
+  ["M9", 7.072, 81.408],
+  ["M9", 7.072, 82.408],
+  ["M9", 7.072, 83.408],
+  ["M9", 7.072, 84.408],
+  ["M9", 7.072, 85.408],
+  ["M9", 7.072, 86.408],
+  ["M9", 7.072, 87.408],
+  ["M9", 7.072, 88.408],
+  ["M9", 7.072, 89.408],
+  ["M9", 7.072, 90.408],
+  ["M9", 7.072, 91.408],
+  ["M9", 7.072, 202.288],
+  ["M9", 7.072, 203.288],
+  ["M9", 7.072, 204.288],
+  ["M9", 7.072, 205.288],
+  ["M9", 7.072, 206.288],
+  ["M9", 7.072, 207.288],
+  ["M9", 7.072, 208.288],
+  ["M9", 7.072, 209.288],
+  ["M9", 7.072, 210.288],
+  ["M9", 7.072, 211.288],
+  ["M9", 7.072, 212.288],
+  ["M9", 7.072, 213.288],
+  ["M9", 7.072, 214.288],
+  ["M9", 68.512, 17.968],
+  ["M9", 68.512, 18.968],
+  ["M9", 68.512, 19.968],
+  ["M9", 68.512, 20.968],
+  ["M9", 68.512, 21.968],
+  ["M9", 68.512, 22.968],
+  ["M9", 68.512, 23.968],
+  ["M9", 68.512, 24.968],
+  ["M9", 68.512, 25.968],
+  ["M9", 68.512, 26.968],
+  ["M9", 68.512, 27.968],
+  ["M9", 68.512, 28.968],
+  ["M9", 68.512, 29.968],
+  ["M9", 68.512, 140.848],
+  ["M9", 68.512, 141.848],
+  ["M9", 68.512, 142.848],
+  ["M9", 68.512, 143.848],
+  ["M9", 68.512, 144.848],
+  ["M9", 68.512, 145.848],
+  ["M9", 68.512, 146.848],
+  ["M9", 68.512, 147.848],
+  ["M9", 68.512, 148.848],
+  ["M9", 68.512, 149.848],
+  ["M9", 68.512, 150.848],
+  ["M9", 68.512, 151.848],
+  ["M9", 68.512, 152.848],
+  ["M9", 68.512, 263.728],
+  ["M9", 68.512, 264.728],
+  ["M9", 68.512, 265.728],
+  ["M9", 68.512, 266.728],
+  ["M9", 68.512, 267.728],
+  ["M9", 68.512, 268.728],
+  ["M9", 68.512, 269.728],
+  ["M9", 68.512, 270.728],
+  ["M9", 68.512, 271.728],
+  ["M9", 68.512, 272.728],
+  ["M9", 68.512, 273.728],
+  ["M9", 68.512, 274.728],
+  ["M9", 68.512, 275.728],
+  ["M9", 129.952, 79.408],
+  ["M9", 129.952, 80.408],
+  ["M9", 129.952, 81.408],
+  ["M9", 129.952, 82.408],
+  ["M9", 129.952, 83.408],
+  ["M9", 129.952, 84.408],
+  ["M9", 129.952, 85.408],
+  ["M9", 129.952, 86.408],
+  ["M9", 129.952, 87.408],
+  ["M9", 129.952, 88.408],
+  ["M9", 129.952, 89.408],
+  ["M9", 129.952, 90.408],
+  ["M9", 129.952, 91.408],
+  ["M9", 129.952, 202.288],
+  ["M9", 129.952, 203.288],
+  ["M9", 129.952, 204.288],
+  ["M9", 129.952, 205.288],
+  ["M9", 129.952, 206.288],
+  ["M9", 129.952, 207.288],
+  ["M9", 129.952, 208.288],
+  ["M9", 129.952, 209.288],
+  ["M9", 129.952, 210.288],
+  ["M9", 129.952, 211.288],
+  ["M9", 129.952, 212.288],
+  ["M9", 129.952, 213.288],
+  ["M9", 129.952, 214.288],
+  ["M9", 191.392, 17.968],
+  ["M9", 191.392, 18.968],
+  ["M9", 191.392, 19.968],
+  ["M9", 191.392, 20.968],
+  ["M9", 191.392, 21.968],
+  ["M9", 191.392, 22.968],
+  ["M9", 191.392, 23.968],
+  ["M9", 191.392, 24.968],
+  ["M9", 191.392, 25.968],
+  ["M9", 191.392, 26.968],
+  ["M9", 191.392, 27.968],
+  ["M9", 191.392, 28.968],
+  ["M9", 191.392, 29.968],
+  ["M9", 191.392, 140.848],
+  ["M9", 191.392, 141.848],
+  ["M9", 191.392, 142.848],
+  ["M9", 191.392, 143.848],
+  ["M9", 191.392, 144.848],
+  ["M9", 191.392, 145.848],
+  ["M9", 191.392, 146.848],
+  ["M9", 191.392, 147.848],
+  ["M9", 191.392, 148.848],
+  ["M9", 191.392, 149.848],
+  ["M9", 191.392, 150.848],
+  ["M9", 191.392, 151.848],
+  ["M9", 191.392, 152.848],
+  ["M9", 191.392, 263.728],
+  ["M9", 191.392, 264.728],
+  ["M9", 191.392, 265.728],
+  ["M9", 191.392, 266.728],
+  ["M9", 191.392, 267.728],
+  ["M9", 191.392, 268.728],
+  ["M9", 191.392, 269.728],
+  ["M9", 191.392, 270.728],
+  ["M9", 191.392, 271.728],
+  ["M9", 191.392, 272.728],
+  ["M9", 191.392, 273.728],
+  ["M9", 191.392, 274.728],
+  ["M9", 191.392, 275.728],
+  ["M9", 252.832, 79.408],
+  ["M9", 252.832, 80.408],
+  ["M9", 252.832, 81.408],
+  ["M9", 252.832, 82.408],
+  ["M9", 252.832, 83.408],
+  ["M9", 252.832, 84.408],
+  ["M9", 252.832, 85.408],
+  ["M9", 252.832, 86.408],
+  ["M9", 252.832, 87.408],
+  ["M9", 252.832, 88.408],
+  ["M9", 252.832, 89.408],
+  ["M9", 252.832, 90.408],
+  ["M9", 252.832, 91.408],
+  ["M9", 252.832, 202.288],
+  ["M9", 252.832, 203.288],
+  ["M9", 252.832, 204.288],
+  ["M9", 252.832, 205.288],
+  ["M9", 252.832, 206.288],
+  ["M9", 252.832, 207.288],
+  ["M9", 252.832, 208.288],
+  ["M9", 252.832, 209.288],
+  ["M9", 252.832, 210.288],
+  ["M9", 252.832, 211.288],
+  ["M9", 252.832, 212.288],
+  ["M9", 252.832, 213.288],
+  ["M9", 252.832, 214.288],
+  ["M9", 314.272, 17.968],
+  ["M9", 314.272, 18.968],
+  ["M9", 314.272, 19.968],
+  ["M9", 314.272, 20.968],
+  ["M9", 314.272, 21.968],
+  ["M9", 314.272, 22.968],
+  ["M9", 314.272, 23.968],
+  ["M9", 314.272, 24.968],
+  ["M9", 314.272, 25.968],
+  ["M9", 314.272, 26.968],
+  ["M9", 314.272, 27.968],
+  ["M9", 314.272, 28.968],
+  ["M9", 314.272, 29.968],
+  ["M9", 314.272, 140.848],
+  ["M9", 314.272, 141.848],
+  ["M9", 314.272, 142.848],
+  ["M9", 314.272, 143.848],
+  ["M9", 314.272, 144.848],
+  ["M9", 314.272, 145.848],
+  ["M9", 314.272, 146.848],
+  ["M9", 314.272, 147.848],
+  ["M9", 314.272, 148.848],
+  ["M9", 314.272, 149.848],
+  ["M9", 314.272, 150.848],
+  ["M9", 314.272, 151.848],
+  ["M9", 314.272, 152.848],
+  ["M9", 314.272, 263.728],
+  ["M9", 314.272, 264.728],
+  ["M9", 314.272, 265.728],
+  ["M9", 314.272, 266.728],
+  ["M9", 314.272, 267.728],
+  ["M9", 314.272, 268.728],
+  ["M9", 314.272, 269.728],
+  ["M9", 314.272, 270.728],
+  ["M9", 314.272, 271.728],
+  ["M9", 314.272, 272.728],
+  ["M9", 314.272, 273.728],
+  ["M9", 314.272, 274.728],
+  ["M9", 314.272, 275.728],
+  ["M9", 375.712, 79.408],
+  ["M9", 375.712, 80.408],
+  ["M9", 375.712, 81.408],
+  ["M9", 375.712, 82.408],
+  ["M9", 375.712, 83.408],
+  ["M9", 375.712, 84.408],
+  ["M9", 375.712, 85.408],
+  ["M9", 375.712, 86.408],
+  ["M9", 375.712, 87.408],
+  ["M9", 375.712, 88.408],
+  ["M9", 375.712, 89.408],
+  ["M9", 375.712, 90.408],
+  ["M9", 375.712, 91.408],
+  ["M9", 375.712, 202.288],
+  ["M9", 375.712, 203.288],
+  ["M9", 375.712, 204.288],
+  ["M9", 375.712, 205.288],
+  ["M9", 375.712, 206.288],
+  ["M9", 375.712, 207.288],
+  ["M9", 375.712, 208.288],
+  ["M9", 375.712, 209.288],
+  ["M9", 375.712, 210.288],
+  ["M9", 375.712, 211.288],
+  ["M9", 375.712, 212.288],
+  ["M9", 375.712, 213.288],
+  ["M9", 375.712, 214.288],
+  ["M9", 437.152, 17.968],
+  ["M9", 437.152, 18.968],
+  ["M9", 437.152, 19.968],
+  ["M9", 437.152, 20.968],
+  ["M9", 437.152, 21.968],
+  ["M9", 437.152, 22.968],
+  ["M9", 437.152, 23.968],
+  ["M9", 437.152, 24.968],
+  ["M9", 437.152, 25.968],
+  ["M9", 437.152, 26.968],
+  ["M9", 437.152, 27.968],
+  ["M9", 437.152, 28.968],
+  ["M9", 437.152, 29.968],
+  ["M9", 437.152, 140.848],
+  ["M9", 437.152, 141.848],
+  ["M9", 437.152, 142.848],
+  ["M9", 437.152, 143.848],
+  ["M9", 437.152, 144.848],
+  ["M9", 437.152, 145.848],
+  ["M9", 437.152, 146.848],
+  ["M9", 437.152, 147.848],
+  ["M9", 437.152, 148.848],
+  ["M9", 437.152, 149.848],
+  ["M9", 437.152, 150.848],
+  ["M9", 437.152, 151.848],
+  ["M9", 437.152, 152.848],
+  ["M9", 437.152, 263.728],
+  ["M9", 437.152, 264.728],
+  ["M9", 437.152, 265.728],
+  ["M9", 437.152, 266.728],
+  ["M9", 437.152, 267.728],
+  ["M9", 437.152, 268.728],
+  ["M9", 437.152, 269.728],
+  ["M9", 437.152, 270.728],
+  ["M9", 437.152, 271.728],
+  ["M9", 437.152, 272.728],
+  ["M9", 437.152, 273.728],
+  ["M9", 437.152, 274.728],
+  ["M9", 437.152, 275.728],
+  ["M9", 498.592, 79.408],
+  ["M9", 498.592, 80.408],
+  ["M9", 498.592, 81.408],
+  ["M9", 498.592, 82.408],
+  ["M9", 498.592, 83.408],
+  ["M9", 498.592, 84.408],
+  ["M9", 498.592, 85.408],
+  ["M9", 498.592, 86.408],
+  ["M9", 498.592, 87.408],
+  ["M9", 498.592, 88.408],
+  ["M9", 498.592, 89.408],
+  ["M9", 498.592, 90.408],
+  ["M9", 498.592, 91.408],
+  ["M9", 498.592, 202.288],
+  ["M9", 498.592, 203.288],
+  ["M9", 498.592, 204.288],
+  ["M9", 498.592, 205.288],
+  ["M9", 498.592, 206.288],
+  ["M9", 498.592, 207.288],
+  ["M9", 498.592, 208.288],
+  ["M9", 498.592, 209.288],
+  ["M9", 498.592, 210.288],
+  ["M9", 498.592, 211.288],
+  ["M9", 498.592, 212.288],
+  ["M9", 498.592, 213.288],
+  ["M9", 498.592, 214.288],
+  ["M9", 560.032, 17.968],
+  ["M9", 560.032, 18.968],
+  ["M9", 560.032, 19.968],
+  ["M9", 560.032, 20.968],
+  ["M9", 560.032, 21.968],
+  ["M9", 560.032, 22.968],
+  ["M9", 560.032, 23.968],
+  ["M9", 560.032, 24.968],
+  ["M9", 560.032, 25.968],
+  ["M9", 560.032, 26.968],
+  ["M9", 560.032, 27.968],
+  ["M9", 560.032, 28.968],
+  ["M9", 560.032, 29.968],
+  ["M9", 560.032, 140.848],
+  ["M9", 560.032, 141.848],
+  ["M9", 560.032, 142.848],
+  ["M9", 560.032, 143.848],
+  ["M9", 560.032, 144.848],
+  ["M9", 560.032, 145.848],
+  ["M9", 560.032, 146.848],
+  ["M9", 560.032, 147.848],
+  ["M9", 560.032, 148.848],
+  ["M9", 560.032, 149.848],
+  ["M9", 560.032, 150.848],
+  ["M9", 560.032, 151.848],
+  ["M9", 560.032, 152.848],
+  ["M9", 560.032, 263.728],
+  ["M9", 560.032, 264.728],
+  ["M9", 560.032, 265.728],
+  ["M9", 560.032, 266.728],
+  ["M9", 560.032, 267.728],
+  ["M9", 560.032, 268.728],
+  ["M9", 560.032, 269.728],
+  ["M9", 560.032, 270.728],
+  ["M9", 560.032, 271.728],
+  ["M9", 560.032, 272.728],
+  ["M9", 560.032, 273.728],
+  ["M9", 560.032, 274.728],
+  ["M9", 560.032, 275.728],
+  ["M9", 621.472, 79.408],
+  ["M9", 621.472, 80.408],
+  ["M9", 621.472, 81.408],
+  ["M9", 621.472, 82.408],
+  ["M9", 621.472, 83.408],
+  ["M9", 621.472, 84.408],
+  ["M9", 621.472, 85.408],
+  ["M9", 621.472, 86.408],
+  ["M9", 621.472, 87.408],
+  ["M9", 621.472, 88.408],
+  ["M9", 621.472, 89.408],
+  ["M9", 621.472, 90.408],
+  ["M9", 621.472, 91.408],
+  ["M9", 621.472, 202.288],
+  ["M9", 621.472, 203.288],
+  ["M9", 621.472, 204.288],
+  ["M9", 621.472, 205.288],
+  ["M9", 621.472, 206.288],
+  ["M9", 621.472, 207.288],
+  ["M9", 621.472, 208.288],
+  ["M9", 621.472, 209.288],
+  ["M9", 621.472, 210.288],
+  ["M9", 621.472, 211.288],
+  ["M9", 621.472, 212.288],
+  ["M9", 621.472, 213.288],
+  ["M9", 621.472, 214.288]]
+sources.VSS = [["M9", 4.000, 17.968],
+  ["M9", 4.000, 18.968],
+  ["M9", 4.000, 19.968],
+  ["M9", 4.000, 20.968],
+  ["M9", 4.000, 21.968],
+  ["M9", 4.000, 22.968],
+  ["M9", 4.000, 23.968],
+  ["M9", 4.000, 24.968],
+  ["M9", 4.000, 25.968],
+  ["M9", 4.000, 26.968],
+  ["M9", 4.000, 27.968],
+  ["M9", 4.000, 28.968],
+  ["M9", 4.000, 29.968],
+  ["M9", 4.000, 140.848],
+  ["M9", 4.000, 141.848],
+  ["M9", 4.000, 142.848],
+  ["M9", 4.000, 143.848],
+  ["M9", 4.000, 144.848],
+  ["M9", 4.000, 145.848],
+  ["M9", 4.000, 146.848],
+  ["M9", 4.000, 147.848],
+  ["M9", 4.000, 148.848],
+  ["M9", 4.000, 149.848],
+  ["M9", 4.000, 150.848],
+  ["M9", 4.000, 151.848],
+  ["M9", 4.000, 152.848],
+  ["M9", 4.000, 263.728],
+  ["M9", 4.000, 264.728],
+  ["M9", 4.000, 265.728],
+  ["M9", 4.000, 266.728],
+  ["M9", 4.000, 267.728],
+  ["M9", 4.000, 268.728],
+  ["M9", 4.000, 269.728],
+  ["M9", 4.000, 270.728],
+  ["M9", 4.000, 271.728],
+  ["M9", 4.000, 272.728],
+  ["M9", 4.000, 273.728],
+  ["M9", 4.000, 274.728],
+  ["M9", 4.000, 275.728],
+  ["M9", 65.440, 79.408],
+  ["M9", 65.440, 80.408],
+  ["M9", 65.440, 81.408],
+  ["M9", 65.440, 82.408],
+  ["M9", 65.440, 83.408],
+  ["M9", 65.440, 84.408],
+  ["M9", 65.440, 85.408],
+  ["M9", 65.440, 86.408],
+  ["M9", 65.440, 87.408],
+  ["M9", 65.440, 88.408],
+  ["M9", 65.440, 89.408],
+  ["M9", 65.440, 90.408],
+  ["M9", 65.440, 91.408],
+  ["M9", 65.440, 202.288],
+  ["M9", 65.440, 203.288],
+  ["M9", 65.440, 204.288],
+  ["M9", 65.440, 205.288],
+  ["M9", 65.440, 206.288],
+  ["M9", 65.440, 207.288],
+  ["M9", 65.440, 208.288],
+  ["M9", 65.440, 209.288],
+  ["M9", 65.440, 210.288],
+  ["M9", 65.440, 211.288],
+  ["M9", 65.440, 212.288],
+  ["M9", 65.440, 213.288],
+  ["M9", 65.440, 214.288],
+  ["M9", 126.880, 17.968],
+  ["M9", 126.880, 18.968],
+  ["M9", 126.880, 19.968],
+  ["M9", 126.880, 20.968],
+  ["M9", 126.880, 21.968],
+  ["M9", 126.880, 22.968],
+  ["M9", 126.880, 23.968],
+  ["M9", 126.880, 24.968],
+  ["M9", 126.880, 25.968],
+  ["M9", 126.880, 26.968],
+  ["M9", 126.880, 27.968],
+  ["M9", 126.880, 28.968],
+  ["M9", 126.880, 29.968],
+  ["M9", 126.880, 140.848],
+  ["M9", 126.880, 141.848],
+  ["M9", 126.880, 142.848],
+  ["M9", 126.880, 143.848],
+  ["M9", 126.880, 144.848],
+  ["M9", 126.880, 145.848],
+  ["M9", 126.880, 146.848],
+  ["M9", 126.880, 147.848],
+  ["M9", 126.880, 148.848],
+  ["M9", 126.880, 149.848],
+  ["M9", 126.880, 150.848],
+  ["M9", 126.880, 151.848],
+  ["M9", 126.880, 152.848],
+  ["M9", 126.880, 263.728],
+  ["M9", 126.880, 264.728],
+  ["M9", 126.880, 265.728],
+  ["M9", 126.880, 266.728],
+  ["M9", 126.880, 267.728],
+  ["M9", 126.880, 268.728],
+  ["M9", 126.880, 269.728],
+  ["M9", 126.880, 270.728],
+  ["M9", 126.880, 271.728],
+  ["M9", 126.880, 272.728],
+  ["M9", 126.880, 273.728],
+  ["M9", 126.880, 274.728],
+  ["M9", 126.880, 275.728],
+  ["M9", 188.320, 79.408],
+  ["M9", 188.320, 80.408],
+  ["M9", 188.320, 81.408],
+  ["M9", 188.320, 82.408],
+  ["M9", 188.320, 83.408],
+  ["M9", 188.320, 84.408],
+  ["M9", 188.320, 85.408],
+  ["M9", 188.320, 86.408],
+  ["M9", 188.320, 87.408],
+  ["M9", 188.320, 88.408],
+  ["M9", 188.320, 89.408],
+  ["M9", 188.320, 90.408],
+  ["M9", 188.320, 91.408],
+  ["M9", 188.320, 202.288],
+  ["M9", 188.320, 203.288],
+  ["M9", 188.320, 204.288],
+  ["M9", 188.320, 205.288],
+  ["M9", 188.320, 206.288],
+  ["M9", 188.320, 207.288],
+  ["M9", 188.320, 208.288],
+  ["M9", 188.320, 209.288],
+  ["M9", 188.320, 210.288],
+  ["M9", 188.320, 211.288],
+  ["M9", 188.320, 212.288],
+  ["M9", 188.320, 213.288],
+  ["M9", 188.320, 214.288],
+  ["M9", 249.760, 17.968],
+  ["M9", 249.760, 18.968],
+  ["M9", 249.760, 19.968],
+  ["M9", 249.760, 20.968],
+  ["M9", 249.760, 21.968],
+  ["M9", 249.760, 22.968],
+  ["M9", 249.760, 23.968],
+  ["M9", 249.760, 24.968],
+  ["M9", 249.760, 25.968],
+  ["M9", 249.760, 26.968],
+  ["M9", 249.760, 27.968],
+  ["M9", 249.760, 28.968],
+  ["M9", 249.760, 29.968],
+  ["M9", 249.760, 140.848],
+  ["M9", 249.760, 141.848],
+  ["M9", 249.760, 142.848],
+  ["M9", 249.760, 143.848],
+  ["M9", 249.760, 144.848],
+  ["M9", 249.760, 145.848],
+  ["M9", 249.760, 146.848],
+  ["M9", 249.760, 147.848],
+  ["M9", 249.760, 148.848],
+  ["M9", 249.760, 149.848],
+  ["M9", 249.760, 150.848],
+  ["M9", 249.760, 151.848],
+  ["M9", 249.760, 152.848],
+  ["M9", 249.760, 263.728],
+  ["M9", 249.760, 264.728],
+  ["M9", 249.760, 265.728],
+  ["M9", 249.760, 266.728],
+  ["M9", 249.760, 267.728],
+  ["M9", 249.760, 268.728],
+  ["M9", 249.760, 269.728],
+  ["M9", 249.760, 270.728],
+  ["M9", 249.760, 271.728],
+  ["M9", 249.760, 272.728],
+  ["M9", 249.760, 273.728],
+  ["M9", 249.760, 274.728],
+  ["M9", 249.760, 275.728],
+  ["M9", 311.200, 79.408],
+  ["M9", 311.200, 80.408],
+  ["M9", 311.200, 81.408],
+  ["M9", 311.200, 82.408],
+  ["M9", 311.200, 83.408],
+  ["M9", 311.200, 84.408],
+  ["M9", 311.200, 85.408],
+  ["M9", 311.200, 86.408],
+  ["M9", 311.200, 87.408],
+  ["M9", 311.200, 88.408],
+  ["M9", 311.200, 89.408],
+  ["M9", 311.200, 90.408],
+  ["M9", 311.200, 91.408],
+  ["M9", 311.200, 202.288],
+  ["M9", 311.200, 203.288],
+  ["M9", 311.200, 204.288],
+  ["M9", 311.200, 205.288],
+  ["M9", 311.200, 206.288],
+  ["M9", 311.200, 207.288],
+  ["M9", 311.200, 208.288],
+  ["M9", 311.200, 209.288],
+  ["M9", 311.200, 210.288],
+  ["M9", 311.200, 211.288],
+  ["M9", 311.200, 212.288],
+  ["M9", 311.200, 213.288],
+  ["M9", 311.200, 214.288],
+  ["M9", 372.640, 17.968],
+  ["M9", 372.640, 18.968],
+  ["M9", 372.640, 19.968],
+  ["M9", 372.640, 20.968],
+  ["M9", 372.640, 21.968],
+  ["M9", 372.640, 22.968],
+  ["M9", 372.640, 23.968],
+  ["M9", 372.640, 24.968],
+  ["M9", 372.640, 25.968],
+  ["M9", 372.640, 26.968],
+  ["M9", 372.640, 27.968],
+  ["M9", 372.640, 28.968],
+  ["M9", 372.640, 29.968],
+  ["M9", 372.640, 140.848],
+  ["M9", 372.640, 141.848],
+  ["M9", 372.640, 142.848],
+  ["M9", 372.640, 143.848],
+  ["M9", 372.640, 144.848],
+  ["M9", 372.640, 145.848],
+  ["M9", 372.640, 146.848],
+  ["M9", 372.640, 147.848],
+  ["M9", 372.640, 148.848],
+  ["M9", 372.640, 149.848],
+  ["M9", 372.640, 150.848],
+  ["M9", 372.640, 151.848],
+  ["M9", 372.640, 152.848],
+  ["M9", 372.640, 263.728],
+  ["M9", 372.640, 264.728],
+  ["M9", 372.640, 265.728],
+  ["M9", 372.640, 266.728],
+  ["M9", 372.640, 267.728],
+  ["M9", 372.640, 268.728],
+  ["M9", 372.640, 269.728],
+  ["M9", 372.640, 270.728],
+  ["M9", 372.640, 271.728],
+  ["M9", 372.640, 272.728],
+  ["M9", 372.640, 273.728],
+  ["M9", 372.640, 274.728],
+  ["M9", 372.640, 275.728],
+  ["M9", 434.080, 79.408],
+  ["M9", 434.080, 80.408],
+  ["M9", 434.080, 81.408],
+  ["M9", 434.080, 82.408],
+  ["M9", 434.080, 83.408],
+  ["M9", 434.080, 84.408],
+  ["M9", 434.080, 85.408],
+  ["M9", 434.080, 86.408],
+  ["M9", 434.080, 87.408],
+  ["M9", 434.080, 88.408],
+  ["M9", 434.080, 89.408],
+  ["M9", 434.080, 90.408],
+  ["M9", 434.080, 91.408],
+  ["M9", 434.080, 202.288],
+  ["M9", 434.080, 203.288],
+  ["M9", 434.080, 204.288],
+  ["M9", 434.080, 205.288],
+  ["M9", 434.080, 206.288],
+  ["M9", 434.080, 207.288],
+  ["M9", 434.080, 208.288],
+  ["M9", 434.080, 209.288],
+  ["M9", 434.080, 210.288],
+  ["M9", 434.080, 211.288],
+  ["M9", 434.080, 212.288],
+  ["M9", 434.080, 213.288],
+  ["M9", 434.080, 214.288],
+  ["M9", 495.520, 17.968],
+  ["M9", 495.520, 18.968],
+  ["M9", 495.520, 19.968],
+  ["M9", 495.520, 20.968],
+  ["M9", 495.520, 21.968],
+  ["M9", 495.520, 22.968],
+  ["M9", 495.520, 23.968],
+  ["M9", 495.520, 24.968],
+  ["M9", 495.520, 25.968],
+  ["M9", 495.520, 26.968],
+  ["M9", 495.520, 27.968],
+  ["M9", 495.520, 28.968],
+  ["M9", 495.520, 29.968],
+  ["M9", 495.520, 140.848],
+  ["M9", 495.520, 141.848],
+  ["M9", 495.520, 142.848],
+  ["M9", 495.520, 143.848],
+  ["M9", 495.520, 144.848],
+  ["M9", 495.520, 145.848],
+  ["M9", 495.520, 146.848],
+  ["M9", 495.520, 147.848],
+  ["M9", 495.520, 148.848],
+  ["M9", 495.520, 149.848],
+  ["M9", 495.520, 150.848],
+  ["M9", 495.520, 151.848],
+  ["M9", 495.520, 152.848],
+  ["M9", 495.520, 263.728],
+  ["M9", 495.520, 264.728],
+  ["M9", 495.520, 265.728],
+  ["M9", 495.520, 266.728],
+  ["M9", 495.520, 267.728],
+  ["M9", 495.520, 268.728],
+  ["M9", 495.520, 269.728],
+  ["M9", 495.520, 270.728],
+  ["M9", 495.520, 271.728],
+  ["M9", 495.520, 272.728],
+  ["M9", 495.520, 273.728],
+  ["M9", 495.520, 274.728],
+  ["M9", 495.520, 275.728],
+  ["M9", 556.960, 79.408],
+  ["M9", 556.960, 80.408],
+  ["M9", 556.960, 81.408],
+  ["M9", 556.960, 82.408],
+  ["M9", 556.960, 83.408],
+  ["M9", 556.960, 84.408],
+  ["M9", 556.960, 85.408],
+  ["M9", 556.960, 86.408],
+  ["M9", 556.960, 87.408],
+  ["M9", 556.960, 88.408],
+  ["M9", 556.960, 89.408],
+  ["M9", 556.960, 90.408],
+  ["M9", 556.960, 91.408],
+  ["M9", 556.960, 202.288],
+  ["M9", 556.960, 203.288],
+  ["M9", 556.960, 204.288],
+  ["M9", 556.960, 205.288],
+  ["M9", 556.960, 206.288],
+  ["M9", 556.960, 207.288],
+  ["M9", 556.960, 208.288],
+  ["M9", 556.960, 209.288],
+  ["M9", 556.960, 210.288],
+  ["M9", 556.960, 211.288],
+  ["M9", 556.960, 212.288],
+  ["M9", 556.960, 213.288],
+  ["M9", 556.960, 214.288],
+  ["M9", 618.400, 17.968],
+  ["M9", 618.400, 18.968],
+  ["M9", 618.400, 19.968],
+  ["M9", 618.400, 20.968],
+  ["M9", 618.400, 21.968],
+  ["M9", 618.400, 22.968],
+  ["M9", 618.400, 23.968],
+  ["M9", 618.400, 24.968],
+  ["M9", 618.400, 25.968],
+  ["M9", 618.400, 26.968],
+  ["M9", 618.400, 27.968],
+  ["M9", 618.400, 28.968],
+  ["M9", 618.400, 29.968],
+  ["M9", 618.400, 140.848],
+  ["M9", 618.400, 141.848],
+  ["M9", 618.400, 142.848],
+  ["M9", 618.400, 143.848],
+  ["M9", 618.400, 144.848],
+  ["M9", 618.400, 145.848],
+  ["M9", 618.400, 146.848],
+  ["M9", 618.400, 147.848],
+  ["M9", 618.400, 148.848],
+  ["M9", 618.400, 149.848],
+  ["M9", 618.400, 150.848],
+  ["M9", 618.400, 151.848],
+  ["M9", 618.400, 152.848],
+  ["M9", 618.400, 263.728],
+  ["M9", 618.400, 264.728],
+  ["M9", 618.400, 265.728],
+  ["M9", 618.400, 266.728],
+  ["M9", 618.400, 267.728],
+  ["M9", 618.400, 268.728],
+  ["M9", 618.400, 269.728],
+  ["M9", 618.400, 270.728],
+  ["M9", 618.400, 271.728],
+  ["M9", 618.400, 272.728],
+  ["M9", 618.400, 273.728],
+  ["M9", 618.400, 274.728],
+  ["M9", 618.400, 275.728]]
