@@ -198,3 +198,8 @@ release-09-top-release,2026-12-25,tok_array,signoff run --release -j 6 in a seco
 release-09-lane-eco1-release,2026-12-25,tok_lane_eco1,signoff run --release -j 6 in a second checkout,160.1,0,12.0,,0,18603,6659fca,SIGNOFF PASS 30 passed; 15 min
 top-b-05,2026-12-25,tok_array_b,2_1_floorplan (stopped),,,,,,165997,1e644d0,band 50.688 and C0-1 17.364 um (die goal split): stopped at the floorplan because the requirements cap top channels at 12 um; no figure
 release-09-top-eco1-release,2026-12-25,tok_array_eco1,signoff run --release -j 6 in a second checkout (unfinished),,,,,,,6659fca,still running when release 1.4 landed: 27 items passed none failed; drc and record not yet judged
+top-b-06,2026-12-25,tok_array_b,5_2_route (trial),,,,0,4254,182822,f6447fb,second floorplan: grid from x 69.888 (C0-1 4.096 um east of the keep-out); clk at x 343.836; C0-1 junction 713 nets (M3 101% of raw tracks) against 505 in C1-2; DRT stopped at iteration 5 (2592 at C0-1's junctions); tree-stage clk mean 488.8 ps
+top-b-07,2026-12-25,tok_array_b,5_1_grt (trial),,,,7468,,182822,f6447fb,C0-1 beside the band 30% less capacity on M3 M5 M7 and result pins within the band: overflow in the regions and no net moved (726 at C0-1); cause: input stages of streams 2 and 5 placed inside C0-1
+top-b-08,2026-12-25,tok_array_b,5_1_grt (trial),,,,75159,,182822,f6447fb,every input stage in a west-area region up to the lanes' edge: stages packed against lanes 0 and 3's input pins; 53460 horizontal overflow down that edge; stopped
+top-b-09,2026-12-25,tok_array_b,5_1_grt (trial),,,,0,,182822,f6447fb,stages of streams 2 and 5 in the west area 12 um clear of the lane pins: C0-1 627 and C1-2 529 at the band; stream 1's stage moved into C0-1 (444 cells)
+top-b-10,2026-12-25,tok_array_b,final (trial),46.8,0,5.2,0,0,182822,3dc1d1a,stages of streams 1 2 4 5 in the west area: C0-1 603/616 and C1-2 606/611 nets at the band (55%); DRT 0 violations in 6 min; stock tree clk mean 533.5 ps at the tree stage; flow figures
