@@ -92,9 +92,9 @@ Top-b-06 met the plan's split of the pins, but not of the nets. Global
 routing took 713 nets through C0-1 where it meets the band against 505 in
 C1-2, with M3 there at 101% of its raw tracks, while the outer channel over
 column 0 ran at 53%. Detailed routing fell from 12,110 violations to 3,240
-and rose again to 4,254 in its fifth iteration, 2,592 of them within 20 um
-of C0-1's two junctions with the band and 612 beside lane 2's results in the
-east channel at the band, and was stopped.
+and rose again to 4,254 in its fifth iteration, 2,592 of them in the two
+20 um squares at C0-1's junctions with the band and 612 beside lane 2's
+results in the east channel at the band, and was stopped.
 
 Cutting C0-1's capacity beside the band (top-b-07) moved no net: global
 routing overflowed there by 7,468 instead. The nets were sorted by what they
