@@ -46,14 +46,14 @@ Trials
      - overflow
      - C0-1 at the band
      - C1-2 at the band
-     - outer channel over column 0
+     - south channel at the keep-out
      - detailed routing
    * - top-b-06
      - grid east, pins split by the west order
      - 0
      - 713 / 1,103 (M3 336 / 333)
      - 505 / 1,103
-     - 393 / 747
+     - 423 / 747
      - stopped at 4,254 violations (iteration 5)
    * - top-b-07
      - as top-b-06, C0-1 beside the band 30% less capacity on M3, M5, M7,
@@ -61,7 +61,7 @@ Trials
      - 7,468
      - 726 / 1,103
      - 469 / 1,103
-     - 393 / 747
+     - 405 / 747
      - not run
    * - top-b-08
      - every input stage in a region over the west area, up to the lanes'
@@ -77,7 +77,7 @@ Trials
      - 0
      - 627 / 1,103 (M3 312 / 333)
      - 529 / 1,103
-     - 419 / 747
+     - 371 / 747
      - not run
    * - top-b-10
      - the input stages of streams 1, 2, 4 and 5 in the west area, 12 um
@@ -85,13 +85,13 @@ Trials
      - 0
      - 603 / 1,103 (M3 306 / 333)
      - 606 / 1,103 (M3 306 / 333)
-     - 403 / 747
+     - 400 / 747
      - 0 violations
 
 Top-b-06 met the plan's split of the pins, but not of the nets. Global
 routing took 713 nets through C0-1 where it meets the band against 505 in
-C1-2, with M3 there at 101% of its raw tracks, while the outer channel over
-column 0 ran at 53%. Detailed routing fell from 12,110 violations to 3,240
+C1-2, with M3 there at 101% of its raw tracks, while the south channel ran
+at 57%. Detailed routing fell from 12,110 violations to 3,240
 and rose again to 4,254 in its fifth iteration, 2,592 of them in the two
 20 um squares at C0-1's junctions with the band and 612 beside lane 2's
 results in the east channel at the band, and was stopped.
@@ -119,8 +119,8 @@ detailed routing ended clean::
    C1-2 at the band, row 0 side             all       606    1103    55%  (11.988 um)
    C1-2 at the band, row 1 side             all       611    1103    55%  (11.988 um)
    band through the keep-out                all       592    3319    18%  (53.216 um)
-   south channel over column 0              all       403     747    54%  (11.974 um)
-   north channel over column 0              all       393     736    53%  (11.814 um)
+   south channel at the keep-out            all       400     747    54%  (11.974 um)
+   north channel at the keep-out            all       392     736    53%  (11.814 um)
 
    [INFO DRT-0199]   Number of violations = 316.
    [INFO DRT-0199]   Number of violations = 31.

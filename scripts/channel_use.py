@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Nets that global routing takes across the array's cuts: the vertical channels where they meet the band, the
-band through the keep-out, and the outer channels over column 0, against the raw tracks there."""
+"""Nets that global routing takes across the array's cuts: the vertical channels where they meet the band, and
+the band and the outer channels at the keep-out, against the raw tracks there."""
 
 import argparse
 import re
@@ -103,9 +103,8 @@ def main():
             cuts.append((f"C{index}-{index + 1} at the band, {side} side", "y", line, west, east, VERTICAL))
     keepout = round(args.keepout_x * units)
     cuts.append(("band through the keep-out", "x", keepout, band_low, band_high, HORIZONTAL))
-    column0 = columns[0] + width // 2
-    cuts.append(("south channel over column 0", "x", column0, die[1], rows[0], HORIZONTAL))
-    cuts.append(("north channel over column 0", "x", column0, rows[1] + height, die[3], HORIZONTAL))
+    cuts.append(("south channel at the keep-out", "x", keepout, die[1], rows[0], HORIZONTAL))
+    cuts.append(("north channel at the keep-out", "x", keepout, rows[1] + height, die[3], HORIZONTAL))
 
     print(f"{'cut':40s} {'layer':6s} {'nets':>6s} {'tracks':>7s} {'use':>6s}")
     for name, axis, line, low, high, layers in cuts:
