@@ -1103,12 +1103,14 @@ Derivative B: six lanes on a smaller outline
 ============================================
 
 Derivative B puts release 1.3's function, the patched sources of ECO 1, on
-three columns by two rows of a squarer lane, 27% smaller than the present
-die (see "Routing supply"). It is built beside release 1.3 (``make b``) from
-the patched lane netlist and an array synthesized from the patched sources
-by the released script. B stopped at the array's routing trial, and release
-1.3 stands. The figures below come from the trials in the run record
-*Derivative B: lane B and the array's trials*.
+three columns by two rows of a squarer lane. It is built beside release 1.3
+(``make b``) from the patched lane netlist and an array synthesized from the
+patched sources by the released script. The first floorplan stopped at the
+array's detailed routing, because the keep-out stood on channel C0-1. The
+second floorplan moves the lane grid east of the keep-out and routes clean.
+The figures below come from the run records *Derivative B: lane B and the
+array's trials* and *Derivative B: the second floorplan, with the lane grid
+east of the keep-out*.
 
 Lane B keeps the lane's cells, RAMs and 53% utilization on 395 rows,
 174.636 x 106.650 um (18,625 um\ :sup:`2`). The four input RAMs stand at the
@@ -1131,12 +1133,115 @@ at SS and +12.9 ps of hold at FF (the flow's final figures).
    * - lane B
      - 174.636 x 106.650 um, 18,625 um\ :sup:`2`
      - at most 18,700 um\ :sup:`2`
-   * - array B
+   * - array B, second floorplan
+     - 629.760 x 290.304 um, 182,822 um\ :sup:`2`, 2.17 to 1
+     - at most 184,000 um\ :sup:`2`, 1.8 to 2.2
+   * - array B, first floorplan (stopped)
      - 571.776 x 290.304 um, 165,988 um\ :sup:`2`, 1.97 to 1
-     - at most 166,000 um\ :sup:`2`, 1.8 to 2.2
+     - at most 166,000 um\ :sup:`2` at the time
 
-In the array, lane k takes column k % 3 of row k / 3, with 12 um channels
-and strips. The band between the rows is 53.2 um: the planned 48 um plus
+Second floorplan
+----------------
+
+Lane k takes column k % 3 of row k / 3. Row 0 stands mirrored (MX), so that
+every lane's south edge, with its clock, reset and scan pins, faces the band
+between the rows, and row 0's origin is 11.974 um, which puts the mirrored
+lanes' M6 pins on the array's M6 tracks (see "First floorplan" below). The
+channels between the columns, along the north, south and east edges are
+12 um or less, and the band is 53.216 um.
+
+The keep-out is centred at 35% of the die's width, so it moves with the die.
+With columns that start at the west channel it always covers C0-1: the die is
+3w + 48 um wide for a lane of width w, the keep-out's centre lies at 1.05w +
+16.8 um and C0-1 spans w + 12 to w + 24 um. The lane grid therefore starts
+at x = r, and C0-1's west edge, r + w, must lie a guard g east of the
+keep-out's east edge, 0.35 (r + 3w + 36) + 20 um. That gives 0.65 r >=
+0.05 w + 32.6 + g, so r >= 69.7 um for w = 174.636 um and g = 4 um. The
+floorplan script steps r on the 0.192 um grid until the guard holds, and
+stops at 69.888 um. The keep-out then spans (200.428, 125.260) to (240.428,
+165.260) um, inside column 0's part of the band and 4.096 um west of C0-1.
+
+.. list-table:: Gaps of the second floorplan
+   :header-rows: 1
+
+   * - gap
+     - width
+     - kind
+   * - west of column 0
+     - 69.888 um
+     - region of the top (west area)
+   * - C0-1, C1-2
+     - 11.988 um
+     - channel
+   * - east
+     - 11.988 um
+     - channel
+   * - south, north
+     - 11.974 um, 11.814 um
+     - channel
+   * - between the rows
+     - 53.216 um
+     - region of the top (band, with the keep-out)
+
+A gap between a partition and the edge counts as a channel where it only
+carries wires and its width is free, and as a region where it holds top
+logic and the floorplan forces its width. The west area is a region: the
+keep-out's position sets its width, and it holds the input stages of
+streams 1, 2, 4 and 5 (5,200 cells in an inclusive placement region that
+ends 12 um west of the lanes' edge pins) beside the stages of streams 0 and
+3, which the placer puts there unaided, with the first repeaters of the far
+streams and filler and decap in the rest. Left free, the placer had put the
+stages of the far streams inside C0-1, half way to their lanes, and their
+wires filled C0-1 where it meets the band. Held against the lanes' edge, the
+stages covered lane 0's and lane 3's input pins and global routing
+overflowed down that edge.
+
+Each stream enters the west edge beside its lane's row. The outer channel
+cannot take all 646 inputs of a row's two far lanes (about 444 usable
+tracks over column 0), so 101 bits of each far lane, those whose lane pins
+lie nearest the band, enter beside the band and come down C0-1 and C1-2 in
+equal shares. From the outer channel inwards a row's west pins hold the far
+lanes' outer bits (column 2's outermost), then column 0's stream, then the
+far lanes' band bits. The results and the ring leave the east edge within
+the band's height (a 48 um span around mid-height), clear of the east
+channel's junctions with the band, where lanes 2 and 5 bring their results
+in. ``clk`` enters the south edge at x 343.836 um, on the M5 track under the
+middle column's lane clock pins.
+
+The table compares the plan's count with global routing in run top-b-10.
+A cut is counted as the nets whose routing guides cross it, against the raw
+tracks there. A buffered bit counts once for each of its nets across the
+line, so the counts are above the plan's bit counts where repeaters stand
+beside the junctions.
+
+.. list-table:: Cuts of the second floorplan (top-b-10, row 0 side)
+   :header-rows: 1
+
+   * - cut
+     - plan
+     - global routing
+   * - C0-1 where it meets the band
+     - about 475 nets on about 771 raw vertical tracks
+     - 603 nets on 1,103 raw tracks of M3, M5 and M7 (M3 306 of 333)
+   * - C1-2 where it meets the band
+     - about 475 nets
+     - 606 nets on 1,103 (M3 306 of 333)
+   * - through the keep-out (band, south and north channels)
+     - about 1,340 nets on about 1,690 usable tracks
+     - 1,384 nets on 4,802 raw tracks (592 in the band, 400 south, 392
+       north)
+
+Global routing ended with no overflow and detailed routing with no
+violation, in 6 minutes. In the first trial of this floorplan, with the
+stages free, C0-1 carried 713 nets where it met the band against 505 in
+C1-2, and detailed routing stopped at 4,254 violations, 2,592 of them at
+C0-1's two junctions.
+
+First floorplan
+---------------
+
+In the first floorplan the columns started at a 12 um west strip, with
+12 um channels. The band between the rows is 53.2 um: the planned 48 um plus
 the 5.376 um that the die goal allows on the 0.192 um grid, because global
 routing overflowed by 2,118 edges at the keep-out with 48 um. The keep-out
 stands at (0.35 W, 0.5 H), (180.1, 125.3) to (220.1, 165.3) um, over
@@ -1165,9 +1270,6 @@ its closest pitch), fed by the chip's checkerboard of bumps 61.44 um apart,
 check read 1.440% on VDD and 1.455% on VSS at the array, within its 2.25%
 share and below release 1.3's 2.074%, where the plan had estimated 2.8 to
 3.0% (the difference was not traced). The mesh needed no change.
-
-Routing supply counted again
-----------------------------
 
 The review recounted the worst cut, column 1 past the keep-out, with all
 374 east pins of the column-0 lanes, the scan hops and the copies of reset,
