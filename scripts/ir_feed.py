@@ -334,9 +334,9 @@ def report_rail(rail, run, layout, feed, args):
     drawn = feed["total_mw"] / args.volts
     if abs(fed - drawn) > 0.02 * drawn:
         fail(f"{rail}'s bumps feed {fed:.1f} mA in the current table, the run's power draws {drawn:.1f} mA")
-    hottest = max(range(len(bump)), key=lambda index: bump[index])
-    print(f"  bump current {fed:.1f} mA in all, mean {fed / len(bump):.2f} mA, "
-          f"largest {1000 * bump[hottest]:.2f} mA at ({sites[hottest][0]:.1f}, {sites[hottest][1]:.1f})")
+    hottest = sorted(range(len(bump)), key=lambda index: -bump[index])[:3]
+    print(f"  bump current {fed:.1f} mA in all, mean {fed / len(bump):.2f} mA, largest "
+          + ", ".join(f"{1000 * bump[i]:.2f} mA at ({sites[i][0]:.1f}, {sites[i][1]:.1f})" for i in hottest))
     print(f"  nearest own bump to the worst point carries {1000 * bump[order[0]]:.2f} mA")
     lane_names = {lane[0] for lane in lanes}
     spread = spread_estimate(boxes, feed["lane_mw"] / 1000, cells,
