@@ -203,3 +203,8 @@ top-b-07,2026-12-25,tok_array_b,5_1_grt (trial),,,,7468,,182822,f6447fb,C0-1 bes
 top-b-08,2026-12-25,tok_array_b,5_1_grt (trial),,,,75159,,182822,f6447fb,every input stage in a west-area region up to the lanes' edge: stages packed against lanes 0 and 3's input pins; 53460 horizontal overflow down that edge; stopped
 top-b-09,2026-12-25,tok_array_b,5_1_grt (trial),,,,0,,182822,f6447fb,stages of streams 2 and 5 in the west area 12 um clear of the lane pins: C0-1 627 and C1-2 529 at the band; stream 1's stage moved into C0-1 (444 cells)
 top-b-10,2026-12-25,tok_array_b,final (trial),46.8,0,5.2,0,0,182822,3dc1d1a,stages of streams 1 2 4 5 in the west area: C0-1 603/616 and C1-2 606/611 nets at the band (55%); DRT 0 violations in 6 min; stock tree clk mean 533.5 ps at the tree stage; flow figures
+ir-feed-01,2026-12-25,both,scripts/ir_feed.py on release-09-top and ir-b-03,,,,,,,bf4826d,worst points are lane pin centroids; each lane's 52.73 mA enters at its M6 straps' ends and middles (release west-column lanes 68-70% at the middles on VSS; lane B about 25/50/25); busiest bump VDD 25.5 vs 24.3 mA and VSS 31.9 vs 22.9 mA; spread over the lanes 19.4/20.1 vs 20.7/20.5 mA; mean 9.63 vs 14.08 mA
+ir-b-04,2026-12-25,tok_array_b,signoff --only levels power ir (trial),,,,,,,b27fcc0,top-b-04 routed DEF and ECO 1's lane run as ir-b-03; bump list one strap pair west (sites x 5.536); 246.4 mW; ir 1.455% VDD 1.444% VSS
+ir-b-05,2026-12-25,tok_array_b,signoff --only levels power ir (trial),,,,,,,b27fcc0,as ir-b-04 with the bump list printed from the routed DEF (rows from y 23.968); ir 1.441% VDD 1.432% VSS; worst in lane 1
+ir-b-06,2026-12-25,tok_array_b,signoff run signoff/tok_array_b.toml --only levels power ir,,,,,,,bf4826d,top-b-04 routed DEF as final.def with lane B's recorded run (PASS on GDS 091bd7f6; 36.81 mW); committed bump list; levels pass; 245.7 mW; ir 1.436% VDD 1.451% VSS; IR sum 1.699%; 9.6 min 2.7 GB
+ir-b-06-levels,2026-12-25,tok_array_b,signoff --only levels,,,,,,,bf4826d,gate: FAIL with lane-b-03's report (record item failed); PASS in 6 s with lane B's recorded run
