@@ -805,35 +805,49 @@ and the shift mode of flat timing (``make check-flat-timing``) do.
 Derivative B
 ============
 
-Derivative B, the same array on three columns by two rows of a squarer lane
-(about 25% less die), is not delivered: it stopped at the array's routing
-trial (specification, "Derivative B: six lanes on a smaller outline"), and
-the hand-off views in ``build/handoff/tok_lane`` and
-``build/handoff/tok_array`` stay release 1.3's. Its plan differs from release
-1.3 in what integration sees, should a later attempt close it:
+Derivative B is the same array on three columns by two rows of a squarer
+lane (specification, section "Derivative B: six lanes on a smaller outline",
+second floorplan). Its views are built by ``make b`` into
+``build/handoff/tok_lane_b`` and ``build/handoff/tok_array_b``, with the
+same file names as release 1.3's. What integration sees differs from
+release 1.3 as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - release 1.3
-     - derivative B as tried
+     - derivative B
    * - outline
-     - 688.896 x 323.520 um
-     - 571.776 x 290.304 um
-   * - pins
-     - streams on the west edge beside their lanes' rows, results and ring
-       on the east edge around mid-height, ``clk`` at the middle of the
-       south edge
-     - the same edges; each row's streams share its west edge, streams 2
-       and 5 nearest the north and south edges; results and ring within
-       40 um of mid-height
+     - 688.896 x 323.520 um, 222,872 um\ :sup:`2`
+     - 629.760 x 290.304 um, 182,822 um\ :sup:`2`
+   * - streams
+     - west edge beside their lanes' rows
+     - west edge, each row's three streams within that row's height; from
+       the outer edge inwards the far lanes' outer bits, the column-0 stream,
+       then 101 bits of each far lane
+   * - results and ring
+     - east edge around mid-height
+     - east edge within 24 um of mid-height (y 121.152 to 169.152 um)
+   * - ``clk``
+     - middle of the south edge
+     - south edge at x 343.836 um on M5, under the middle column
+   * - reset and scan
+     - south edge
+     - south edge
    * - lanes
      - all R0
-     - lanes 0 to 2 mirrored (MX) in the south row, 3 to 5 in the north row
+     - lanes 0 to 2 mirrored (MX) in the south row at y 11.974 um, lanes 3
+       to 5 R0 in the north row; columns at x 69.888, 256.512 and
+       443.136 um
+   * - keep-out
+     - 40 x 40 um at (0.35 W, 0.5 H)
+     - 40 x 40 um, (200.428, 125.260) to (240.428, 165.260) um, M1 to M5
+       closed
    * - bumps
      - the chip's checkerboard, 36 a rail
-     - the same checkerboard, 25 a rail
+     - the same 61.44 um checkerboard, 11 x 5 sites on the die, 27 VDD and
+       28 VSS
    * - ring order
      - top node, then lanes 0 to 5
      - unchanged; lanes 0 to 2 run west to east along the south row and 3
