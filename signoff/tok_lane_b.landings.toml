@@ -1,749 +1,748 @@
 # IR feed points of lane B: the array's M7 straps land on the lane's M6 supply pins every 9.6 um. These
-# are the landings of the west column of B's second floorplan (x 69.888 um), whose last strap stops
-# furthest short of a lane edge (8.91 um), so the lane is signed off with the longest unfed run. The lanes
-# of row 0 stand mirrored and meet the same straps. Written by flow/lane/ir_sources.py from derivative B's
-# routed array and the lane's DEF.
+# are the landings of the west column, whose last strap stops furthest short of a lane edge, so the lane
+# is signed off with the longest unfed run. The lanes of row 0 stand mirrored and meet the same straps.
+# Written by flow/lane/ir_sources.py from derivative B's power grid and the lane's DEF.
 # The activity comes from the sustained workload, the counters run, in which the lane takes one beat per
 # cycle with its outputs ready.
 [power]
 workload = "test=counters"
-sources.VDD = [["M6", 0.272, 0.897],
-  ["M6", 0.272, 6.297],
-  ["M6", 0.272, 11.697],
-  ["M6", 0.272, 17.097],
-  ["M6", 0.272, 22.497],
-  ["M6", 0.272, 27.897],
-  ["M6", 0.272, 33.297],
-  ["M6", 0.272, 38.697],
-  ["M6", 0.272, 44.097],
-  ["M6", 0.272, 49.497],
-  ["M6", 0.272, 54.897],
-  ["M6", 0.272, 60.297],
-  ["M6", 0.272, 65.697],
-  ["M6", 0.272, 71.097],
-  ["M6", 0.272, 76.497],
-  ["M6", 0.272, 81.897],
-  ["M6", 0.272, 87.297],
-  ["M6", 0.272, 92.697],
-  ["M6", 0.272, 98.097],
-  ["M6", 0.272, 103.497],
-  ["M6", 9.872, 0.897],
-  ["M6", 9.872, 6.297],
-  ["M6", 9.872, 11.697],
-  ["M6", 9.872, 17.097],
-  ["M6", 9.872, 22.497],
-  ["M6", 9.872, 27.897],
-  ["M6", 9.872, 33.297],
-  ["M6", 9.872, 38.697],
-  ["M6", 9.872, 44.097],
-  ["M6", 9.872, 49.497],
-  ["M6", 9.872, 54.897],
-  ["M6", 9.872, 60.297],
-  ["M6", 9.872, 65.697],
-  ["M6", 9.872, 71.097],
-  ["M6", 9.872, 76.497],
-  ["M6", 9.872, 81.897],
-  ["M6", 9.872, 87.297],
-  ["M6", 9.872, 92.697],
-  ["M6", 9.872, 98.097],
-  ["M6", 9.872, 103.497],
-  ["M6", 19.472, 0.897],
-  ["M6", 19.472, 6.297],
-  ["M6", 19.472, 11.697],
-  ["M6", 19.472, 17.097],
-  ["M6", 19.472, 22.497],
-  ["M6", 19.472, 27.897],
-  ["M6", 19.472, 33.297],
-  ["M6", 19.472, 38.697],
-  ["M6", 19.472, 44.097],
-  ["M6", 19.472, 49.497],
-  ["M6", 19.472, 54.897],
-  ["M6", 19.472, 60.297],
-  ["M6", 19.472, 65.697],
-  ["M6", 19.472, 71.097],
-  ["M6", 19.472, 76.497],
-  ["M6", 19.472, 81.897],
-  ["M6", 19.472, 87.297],
-  ["M6", 19.472, 92.697],
-  ["M6", 19.472, 98.097],
-  ["M6", 19.472, 103.497],
-  ["M6", 29.072, 0.897],
-  ["M6", 29.072, 6.297],
-  ["M6", 29.072, 11.697],
-  ["M6", 29.072, 17.097],
-  ["M6", 29.072, 22.497],
-  ["M6", 29.072, 27.897],
-  ["M6", 29.072, 33.297],
-  ["M6", 29.072, 38.697],
-  ["M6", 29.072, 44.097],
-  ["M6", 29.072, 49.497],
-  ["M6", 29.072, 54.897],
-  ["M6", 29.072, 60.297],
-  ["M6", 29.072, 65.697],
-  ["M6", 29.072, 71.097],
-  ["M6", 29.072, 76.497],
-  ["M6", 29.072, 81.897],
-  ["M6", 29.072, 87.297],
-  ["M6", 29.072, 92.697],
-  ["M6", 29.072, 98.097],
-  ["M6", 29.072, 103.497],
-  ["M6", 38.672, 0.897],
-  ["M6", 38.672, 6.297],
-  ["M6", 38.672, 11.697],
-  ["M6", 38.672, 17.097],
-  ["M6", 38.672, 22.497],
-  ["M6", 38.672, 27.897],
-  ["M6", 38.672, 33.297],
-  ["M6", 38.672, 38.697],
-  ["M6", 38.672, 44.097],
-  ["M6", 38.672, 49.497],
-  ["M6", 38.672, 54.897],
-  ["M6", 38.672, 60.297],
-  ["M6", 38.672, 65.697],
-  ["M6", 38.672, 71.097],
-  ["M6", 38.672, 76.497],
-  ["M6", 38.672, 81.897],
-  ["M6", 38.672, 87.297],
-  ["M6", 38.672, 92.697],
-  ["M6", 38.672, 98.097],
-  ["M6", 38.672, 103.497],
-  ["M6", 48.272, 0.897],
-  ["M6", 48.272, 6.297],
-  ["M6", 48.272, 11.697],
-  ["M6", 48.272, 17.097],
-  ["M6", 48.272, 22.497],
-  ["M6", 48.272, 27.897],
-  ["M6", 48.272, 33.297],
-  ["M6", 48.272, 38.697],
-  ["M6", 48.272, 44.097],
-  ["M6", 48.272, 49.497],
-  ["M6", 48.272, 54.897],
-  ["M6", 48.272, 60.297],
-  ["M6", 48.272, 65.697],
-  ["M6", 48.272, 71.097],
-  ["M6", 48.272, 76.497],
-  ["M6", 48.272, 81.897],
-  ["M6", 48.272, 87.297],
-  ["M6", 48.272, 92.697],
-  ["M6", 48.272, 98.097],
-  ["M6", 48.272, 103.497],
-  ["M6", 57.872, 0.897],
-  ["M6", 57.872, 6.297],
-  ["M6", 57.872, 11.697],
-  ["M6", 57.872, 17.097],
-  ["M6", 57.872, 22.497],
-  ["M6", 57.872, 27.897],
-  ["M6", 57.872, 33.297],
-  ["M6", 57.872, 38.697],
-  ["M6", 57.872, 44.097],
-  ["M6", 57.872, 49.497],
-  ["M6", 57.872, 54.897],
-  ["M6", 57.872, 60.297],
-  ["M6", 57.872, 65.697],
-  ["M6", 57.872, 71.097],
-  ["M6", 57.872, 76.497],
-  ["M6", 57.872, 81.897],
-  ["M6", 57.872, 87.297],
-  ["M6", 57.872, 92.697],
-  ["M6", 57.872, 98.097],
-  ["M6", 57.872, 103.497],
-  ["M6", 67.472, 0.897],
-  ["M6", 67.472, 6.297],
-  ["M6", 67.472, 11.697],
-  ["M6", 67.472, 17.097],
-  ["M6", 67.472, 22.497],
-  ["M6", 67.472, 27.897],
-  ["M6", 67.472, 33.297],
-  ["M6", 67.472, 38.697],
-  ["M6", 67.472, 44.097],
-  ["M6", 67.472, 49.497],
-  ["M6", 67.472, 54.897],
-  ["M6", 67.472, 60.297],
-  ["M6", 67.472, 65.697],
-  ["M6", 67.472, 71.097],
-  ["M6", 67.472, 76.497],
-  ["M6", 67.472, 81.897],
-  ["M6", 67.472, 87.297],
-  ["M6", 67.472, 92.697],
-  ["M6", 67.472, 98.097],
-  ["M6", 67.472, 103.497],
-  ["M6", 77.072, 0.897],
-  ["M6", 77.072, 6.297],
-  ["M6", 77.072, 11.697],
-  ["M6", 77.072, 17.097],
-  ["M6", 77.072, 22.497],
-  ["M6", 77.072, 27.897],
-  ["M6", 77.072, 33.297],
-  ["M6", 77.072, 38.697],
-  ["M6", 77.072, 44.097],
-  ["M6", 77.072, 49.497],
-  ["M6", 77.072, 54.897],
-  ["M6", 77.072, 60.297],
-  ["M6", 77.072, 65.697],
-  ["M6", 77.072, 71.097],
-  ["M6", 77.072, 76.497],
-  ["M6", 77.072, 81.897],
-  ["M6", 77.072, 87.297],
-  ["M6", 77.072, 92.697],
-  ["M6", 77.072, 98.097],
-  ["M6", 77.072, 103.497],
-  ["M6", 86.672, 0.897],
-  ["M6", 86.672, 6.297],
-  ["M6", 86.672, 11.697],
-  ["M6", 86.672, 17.097],
-  ["M6", 86.672, 22.497],
-  ["M6", 86.672, 27.897],
-  ["M6", 86.672, 33.297],
-  ["M6", 86.672, 38.697],
-  ["M6", 86.672, 44.097],
-  ["M6", 86.672, 49.497],
-  ["M6", 86.672, 54.897],
-  ["M6", 86.672, 60.297],
-  ["M6", 86.672, 65.697],
-  ["M6", 86.672, 71.097],
-  ["M6", 86.672, 76.497],
-  ["M6", 86.672, 81.897],
-  ["M6", 86.672, 87.297],
-  ["M6", 86.672, 92.697],
-  ["M6", 86.672, 98.097],
-  ["M6", 86.672, 103.497],
-  ["M6", 96.272, 0.897],
-  ["M6", 96.272, 6.297],
-  ["M6", 96.272, 11.697],
-  ["M6", 96.272, 17.097],
-  ["M6", 96.272, 22.497],
-  ["M6", 96.272, 27.897],
-  ["M6", 96.272, 33.297],
-  ["M6", 96.272, 38.697],
-  ["M6", 96.272, 44.097],
-  ["M6", 96.272, 49.497],
-  ["M6", 96.272, 54.897],
-  ["M6", 96.272, 60.297],
-  ["M6", 96.272, 65.697],
-  ["M6", 96.272, 71.097],
-  ["M6", 96.272, 76.497],
-  ["M6", 96.272, 81.897],
-  ["M6", 96.272, 87.297],
-  ["M6", 96.272, 92.697],
-  ["M6", 96.272, 98.097],
-  ["M6", 96.272, 103.497],
-  ["M6", 105.872, 0.897],
-  ["M6", 105.872, 6.297],
-  ["M6", 105.872, 11.697],
-  ["M6", 105.872, 17.097],
-  ["M6", 105.872, 22.497],
-  ["M6", 105.872, 27.897],
-  ["M6", 105.872, 33.297],
-  ["M6", 105.872, 38.697],
-  ["M6", 105.872, 44.097],
-  ["M6", 105.872, 49.497],
-  ["M6", 105.872, 54.897],
-  ["M6", 105.872, 60.297],
-  ["M6", 105.872, 65.697],
-  ["M6", 105.872, 71.097],
-  ["M6", 105.872, 76.497],
-  ["M6", 105.872, 81.897],
-  ["M6", 105.872, 87.297],
-  ["M6", 105.872, 92.697],
-  ["M6", 105.872, 98.097],
-  ["M6", 105.872, 103.497],
-  ["M6", 115.472, 0.897],
-  ["M6", 115.472, 6.297],
-  ["M6", 115.472, 11.697],
-  ["M6", 115.472, 17.097],
-  ["M6", 115.472, 22.497],
-  ["M6", 115.472, 27.897],
-  ["M6", 115.472, 33.297],
-  ["M6", 115.472, 38.697],
-  ["M6", 115.472, 44.097],
-  ["M6", 115.472, 49.497],
-  ["M6", 115.472, 54.897],
-  ["M6", 115.472, 60.297],
-  ["M6", 115.472, 65.697],
-  ["M6", 115.472, 71.097],
-  ["M6", 115.472, 76.497],
-  ["M6", 115.472, 81.897],
-  ["M6", 115.472, 87.297],
-  ["M6", 115.472, 92.697],
-  ["M6", 115.472, 98.097],
-  ["M6", 115.472, 103.497],
-  ["M6", 125.072, 0.897],
-  ["M6", 125.072, 6.297],
-  ["M6", 125.072, 11.697],
-  ["M6", 125.072, 17.097],
-  ["M6", 125.072, 22.497],
-  ["M6", 125.072, 27.897],
-  ["M6", 125.072, 33.297],
-  ["M6", 125.072, 38.697],
-  ["M6", 125.072, 44.097],
-  ["M6", 125.072, 49.497],
-  ["M6", 125.072, 54.897],
-  ["M6", 125.072, 60.297],
-  ["M6", 125.072, 65.697],
-  ["M6", 125.072, 71.097],
-  ["M6", 125.072, 76.497],
-  ["M6", 125.072, 81.897],
-  ["M6", 125.072, 87.297],
-  ["M6", 125.072, 92.697],
-  ["M6", 125.072, 98.097],
-  ["M6", 125.072, 103.497],
-  ["M6", 134.672, 0.897],
-  ["M6", 134.672, 6.297],
-  ["M6", 134.672, 11.697],
-  ["M6", 134.672, 17.097],
-  ["M6", 134.672, 22.497],
-  ["M6", 134.672, 27.897],
-  ["M6", 134.672, 33.297],
-  ["M6", 134.672, 38.697],
-  ["M6", 134.672, 44.097],
-  ["M6", 134.672, 49.497],
-  ["M6", 134.672, 54.897],
-  ["M6", 134.672, 60.297],
-  ["M6", 134.672, 65.697],
-  ["M6", 134.672, 71.097],
-  ["M6", 134.672, 76.497],
-  ["M6", 134.672, 81.897],
-  ["M6", 134.672, 87.297],
-  ["M6", 134.672, 92.697],
-  ["M6", 134.672, 98.097],
-  ["M6", 134.672, 103.497],
-  ["M6", 144.272, 0.897],
-  ["M6", 144.272, 6.297],
-  ["M6", 144.272, 11.697],
-  ["M6", 144.272, 17.097],
-  ["M6", 144.272, 22.497],
-  ["M6", 144.272, 27.897],
-  ["M6", 144.272, 33.297],
-  ["M6", 144.272, 38.697],
-  ["M6", 144.272, 44.097],
-  ["M6", 144.272, 49.497],
-  ["M6", 144.272, 54.897],
-  ["M6", 144.272, 60.297],
-  ["M6", 144.272, 65.697],
-  ["M6", 144.272, 71.097],
-  ["M6", 144.272, 76.497],
-  ["M6", 144.272, 81.897],
-  ["M6", 144.272, 87.297],
-  ["M6", 144.272, 92.697],
-  ["M6", 144.272, 98.097],
-  ["M6", 144.272, 103.497],
-  ["M6", 153.872, 0.897],
-  ["M6", 153.872, 6.297],
-  ["M6", 153.872, 11.697],
-  ["M6", 153.872, 17.097],
-  ["M6", 153.872, 22.497],
-  ["M6", 153.872, 27.897],
-  ["M6", 153.872, 33.297],
-  ["M6", 153.872, 38.697],
-  ["M6", 153.872, 44.097],
-  ["M6", 153.872, 49.497],
-  ["M6", 153.872, 54.897],
-  ["M6", 153.872, 60.297],
-  ["M6", 153.872, 65.697],
-  ["M6", 153.872, 71.097],
-  ["M6", 153.872, 76.497],
-  ["M6", 153.872, 81.897],
-  ["M6", 153.872, 87.297],
-  ["M6", 153.872, 92.697],
-  ["M6", 153.872, 98.097],
-  ["M6", 153.872, 103.497],
-  ["M6", 163.472, 0.897],
-  ["M6", 163.472, 6.297],
-  ["M6", 163.472, 11.697],
-  ["M6", 163.472, 17.097],
-  ["M6", 163.472, 22.497],
-  ["M6", 163.472, 27.897],
-  ["M6", 163.472, 33.297],
-  ["M6", 163.472, 38.697],
-  ["M6", 163.472, 44.097],
-  ["M6", 163.472, 49.497],
-  ["M6", 163.472, 54.897],
-  ["M6", 163.472, 60.297],
-  ["M6", 163.472, 65.697],
-  ["M6", 163.472, 71.097],
-  ["M6", 163.472, 76.497],
-  ["M6", 163.472, 81.897],
-  ["M6", 163.472, 87.297],
-  ["M6", 163.472, 92.697],
-  ["M6", 163.472, 98.097],
-  ["M6", 163.472, 103.497],
-  ["M6", 173.072, 0.897],
-  ["M6", 173.072, 6.297],
-  ["M6", 173.072, 11.697],
-  ["M6", 173.072, 17.097],
-  ["M6", 173.072, 22.497],
-  ["M6", 173.072, 27.897],
-  ["M6", 173.072, 33.297],
-  ["M6", 173.072, 38.697],
-  ["M6", 173.072, 44.097],
-  ["M6", 173.072, 49.497],
-  ["M6", 173.072, 54.897],
-  ["M6", 173.072, 60.297],
-  ["M6", 173.072, 65.697],
-  ["M6", 173.072, 71.097],
-  ["M6", 173.072, 76.497],
-  ["M6", 173.072, 81.897],
-  ["M6", 173.072, 87.297],
-  ["M6", 173.072, 92.697],
-  ["M6", 173.072, 98.097],
-  ["M6", 173.072, 103.497]]
-sources.VSS = [["M6", 8.912, 0.513],
-  ["M6", 8.912, 5.913],
-  ["M6", 8.912, 11.313],
-  ["M6", 8.912, 16.713],
-  ["M6", 8.912, 22.113],
-  ["M6", 8.912, 27.513],
-  ["M6", 8.912, 32.913],
-  ["M6", 8.912, 38.313],
-  ["M6", 8.912, 43.713],
-  ["M6", 8.912, 49.113],
-  ["M6", 8.912, 54.513],
-  ["M6", 8.912, 59.913],
-  ["M6", 8.912, 65.313],
-  ["M6", 8.912, 70.713],
-  ["M6", 8.912, 76.113],
-  ["M6", 8.912, 81.513],
-  ["M6", 8.912, 86.913],
-  ["M6", 8.912, 92.313],
-  ["M6", 8.912, 97.713],
-  ["M6", 8.912, 103.113],
-  ["M6", 18.512, 0.513],
-  ["M6", 18.512, 5.913],
-  ["M6", 18.512, 11.313],
-  ["M6", 18.512, 16.713],
-  ["M6", 18.512, 22.113],
-  ["M6", 18.512, 27.513],
-  ["M6", 18.512, 32.913],
-  ["M6", 18.512, 38.313],
-  ["M6", 18.512, 43.713],
-  ["M6", 18.512, 49.113],
-  ["M6", 18.512, 54.513],
-  ["M6", 18.512, 59.913],
-  ["M6", 18.512, 65.313],
-  ["M6", 18.512, 70.713],
-  ["M6", 18.512, 76.113],
-  ["M6", 18.512, 81.513],
-  ["M6", 18.512, 86.913],
-  ["M6", 18.512, 92.313],
-  ["M6", 18.512, 97.713],
-  ["M6", 18.512, 103.113],
-  ["M6", 28.112, 0.513],
-  ["M6", 28.112, 5.913],
-  ["M6", 28.112, 11.313],
-  ["M6", 28.112, 16.713],
-  ["M6", 28.112, 22.113],
-  ["M6", 28.112, 27.513],
-  ["M6", 28.112, 32.913],
-  ["M6", 28.112, 38.313],
-  ["M6", 28.112, 43.713],
-  ["M6", 28.112, 49.113],
-  ["M6", 28.112, 54.513],
-  ["M6", 28.112, 59.913],
-  ["M6", 28.112, 65.313],
-  ["M6", 28.112, 70.713],
-  ["M6", 28.112, 76.113],
-  ["M6", 28.112, 81.513],
-  ["M6", 28.112, 86.913],
-  ["M6", 28.112, 92.313],
-  ["M6", 28.112, 97.713],
-  ["M6", 28.112, 103.113],
-  ["M6", 37.712, 0.513],
-  ["M6", 37.712, 5.913],
-  ["M6", 37.712, 11.313],
-  ["M6", 37.712, 16.713],
-  ["M6", 37.712, 22.113],
-  ["M6", 37.712, 27.513],
-  ["M6", 37.712, 32.913],
-  ["M6", 37.712, 38.313],
-  ["M6", 37.712, 43.713],
-  ["M6", 37.712, 49.113],
-  ["M6", 37.712, 54.513],
-  ["M6", 37.712, 59.913],
-  ["M6", 37.712, 65.313],
-  ["M6", 37.712, 70.713],
-  ["M6", 37.712, 76.113],
-  ["M6", 37.712, 81.513],
-  ["M6", 37.712, 86.913],
-  ["M6", 37.712, 92.313],
-  ["M6", 37.712, 97.713],
-  ["M6", 37.712, 103.113],
-  ["M6", 47.312, 0.513],
-  ["M6", 47.312, 5.913],
-  ["M6", 47.312, 11.313],
-  ["M6", 47.312, 16.713],
-  ["M6", 47.312, 22.113],
-  ["M6", 47.312, 27.513],
-  ["M6", 47.312, 32.913],
-  ["M6", 47.312, 38.313],
-  ["M6", 47.312, 43.713],
-  ["M6", 47.312, 49.113],
-  ["M6", 47.312, 54.513],
-  ["M6", 47.312, 59.913],
-  ["M6", 47.312, 65.313],
-  ["M6", 47.312, 70.713],
-  ["M6", 47.312, 76.113],
-  ["M6", 47.312, 81.513],
-  ["M6", 47.312, 86.913],
-  ["M6", 47.312, 92.313],
-  ["M6", 47.312, 97.713],
-  ["M6", 47.312, 103.113],
-  ["M6", 56.912, 0.513],
-  ["M6", 56.912, 5.913],
-  ["M6", 56.912, 11.313],
-  ["M6", 56.912, 16.713],
-  ["M6", 56.912, 22.113],
-  ["M6", 56.912, 27.513],
-  ["M6", 56.912, 32.913],
-  ["M6", 56.912, 38.313],
-  ["M6", 56.912, 43.713],
-  ["M6", 56.912, 49.113],
-  ["M6", 56.912, 54.513],
-  ["M6", 56.912, 59.913],
-  ["M6", 56.912, 65.313],
-  ["M6", 56.912, 70.713],
-  ["M6", 56.912, 76.113],
-  ["M6", 56.912, 81.513],
-  ["M6", 56.912, 86.913],
-  ["M6", 56.912, 92.313],
-  ["M6", 56.912, 97.713],
-  ["M6", 56.912, 103.113],
-  ["M6", 66.512, 0.513],
-  ["M6", 66.512, 5.913],
-  ["M6", 66.512, 11.313],
-  ["M6", 66.512, 16.713],
-  ["M6", 66.512, 22.113],
-  ["M6", 66.512, 27.513],
-  ["M6", 66.512, 32.913],
-  ["M6", 66.512, 38.313],
-  ["M6", 66.512, 43.713],
-  ["M6", 66.512, 49.113],
-  ["M6", 66.512, 54.513],
-  ["M6", 66.512, 59.913],
-  ["M6", 66.512, 65.313],
-  ["M6", 66.512, 70.713],
-  ["M6", 66.512, 76.113],
-  ["M6", 66.512, 81.513],
-  ["M6", 66.512, 86.913],
-  ["M6", 66.512, 92.313],
-  ["M6", 66.512, 97.713],
-  ["M6", 66.512, 103.113],
-  ["M6", 76.112, 0.513],
-  ["M6", 76.112, 5.913],
-  ["M6", 76.112, 11.313],
-  ["M6", 76.112, 16.713],
-  ["M6", 76.112, 22.113],
-  ["M6", 76.112, 27.513],
-  ["M6", 76.112, 32.913],
-  ["M6", 76.112, 38.313],
-  ["M6", 76.112, 43.713],
-  ["M6", 76.112, 49.113],
-  ["M6", 76.112, 54.513],
-  ["M6", 76.112, 59.913],
-  ["M6", 76.112, 65.313],
-  ["M6", 76.112, 70.713],
-  ["M6", 76.112, 76.113],
-  ["M6", 76.112, 81.513],
-  ["M6", 76.112, 86.913],
-  ["M6", 76.112, 92.313],
-  ["M6", 76.112, 97.713],
-  ["M6", 76.112, 103.113],
-  ["M6", 85.712, 0.513],
-  ["M6", 85.712, 5.913],
-  ["M6", 85.712, 11.313],
-  ["M6", 85.712, 16.713],
-  ["M6", 85.712, 22.113],
-  ["M6", 85.712, 27.513],
-  ["M6", 85.712, 32.913],
-  ["M6", 85.712, 38.313],
-  ["M6", 85.712, 43.713],
-  ["M6", 85.712, 49.113],
-  ["M6", 85.712, 54.513],
-  ["M6", 85.712, 59.913],
-  ["M6", 85.712, 65.313],
-  ["M6", 85.712, 70.713],
-  ["M6", 85.712, 76.113],
-  ["M6", 85.712, 81.513],
-  ["M6", 85.712, 86.913],
-  ["M6", 85.712, 92.313],
-  ["M6", 85.712, 97.713],
-  ["M6", 85.712, 103.113],
-  ["M6", 95.312, 0.513],
-  ["M6", 95.312, 5.913],
-  ["M6", 95.312, 11.313],
-  ["M6", 95.312, 16.713],
-  ["M6", 95.312, 22.113],
-  ["M6", 95.312, 27.513],
-  ["M6", 95.312, 32.913],
-  ["M6", 95.312, 38.313],
-  ["M6", 95.312, 43.713],
-  ["M6", 95.312, 49.113],
-  ["M6", 95.312, 54.513],
-  ["M6", 95.312, 59.913],
-  ["M6", 95.312, 65.313],
-  ["M6", 95.312, 70.713],
-  ["M6", 95.312, 76.113],
-  ["M6", 95.312, 81.513],
-  ["M6", 95.312, 86.913],
-  ["M6", 95.312, 92.313],
-  ["M6", 95.312, 97.713],
-  ["M6", 95.312, 103.113],
-  ["M6", 104.912, 0.513],
-  ["M6", 104.912, 5.913],
-  ["M6", 104.912, 11.313],
-  ["M6", 104.912, 16.713],
-  ["M6", 104.912, 22.113],
-  ["M6", 104.912, 27.513],
-  ["M6", 104.912, 32.913],
-  ["M6", 104.912, 38.313],
-  ["M6", 104.912, 43.713],
-  ["M6", 104.912, 49.113],
-  ["M6", 104.912, 54.513],
-  ["M6", 104.912, 59.913],
-  ["M6", 104.912, 65.313],
-  ["M6", 104.912, 70.713],
-  ["M6", 104.912, 76.113],
-  ["M6", 104.912, 81.513],
-  ["M6", 104.912, 86.913],
-  ["M6", 104.912, 92.313],
-  ["M6", 104.912, 97.713],
-  ["M6", 104.912, 103.113],
-  ["M6", 114.512, 0.513],
-  ["M6", 114.512, 5.913],
-  ["M6", 114.512, 11.313],
-  ["M6", 114.512, 16.713],
-  ["M6", 114.512, 22.113],
-  ["M6", 114.512, 27.513],
-  ["M6", 114.512, 32.913],
-  ["M6", 114.512, 38.313],
-  ["M6", 114.512, 43.713],
-  ["M6", 114.512, 49.113],
-  ["M6", 114.512, 54.513],
-  ["M6", 114.512, 59.913],
-  ["M6", 114.512, 65.313],
-  ["M6", 114.512, 70.713],
-  ["M6", 114.512, 76.113],
-  ["M6", 114.512, 81.513],
-  ["M6", 114.512, 86.913],
-  ["M6", 114.512, 92.313],
-  ["M6", 114.512, 97.713],
-  ["M6", 114.512, 103.113],
-  ["M6", 124.112, 0.513],
-  ["M6", 124.112, 5.913],
-  ["M6", 124.112, 11.313],
-  ["M6", 124.112, 16.713],
-  ["M6", 124.112, 22.113],
-  ["M6", 124.112, 27.513],
-  ["M6", 124.112, 32.913],
-  ["M6", 124.112, 38.313],
-  ["M6", 124.112, 43.713],
-  ["M6", 124.112, 49.113],
-  ["M6", 124.112, 54.513],
-  ["M6", 124.112, 59.913],
-  ["M6", 124.112, 65.313],
-  ["M6", 124.112, 70.713],
-  ["M6", 124.112, 76.113],
-  ["M6", 124.112, 81.513],
-  ["M6", 124.112, 86.913],
-  ["M6", 124.112, 92.313],
-  ["M6", 124.112, 97.713],
-  ["M6", 124.112, 103.113],
-  ["M6", 133.712, 0.513],
-  ["M6", 133.712, 5.913],
-  ["M6", 133.712, 11.313],
-  ["M6", 133.712, 16.713],
-  ["M6", 133.712, 22.113],
-  ["M6", 133.712, 27.513],
-  ["M6", 133.712, 32.913],
-  ["M6", 133.712, 38.313],
-  ["M6", 133.712, 43.713],
-  ["M6", 133.712, 49.113],
-  ["M6", 133.712, 54.513],
-  ["M6", 133.712, 59.913],
-  ["M6", 133.712, 65.313],
-  ["M6", 133.712, 70.713],
-  ["M6", 133.712, 76.113],
-  ["M6", 133.712, 81.513],
-  ["M6", 133.712, 86.913],
-  ["M6", 133.712, 92.313],
-  ["M6", 133.712, 97.713],
-  ["M6", 133.712, 103.113],
-  ["M6", 143.312, 0.513],
-  ["M6", 143.312, 5.913],
-  ["M6", 143.312, 11.313],
-  ["M6", 143.312, 16.713],
-  ["M6", 143.312, 22.113],
-  ["M6", 143.312, 27.513],
-  ["M6", 143.312, 32.913],
-  ["M6", 143.312, 38.313],
-  ["M6", 143.312, 43.713],
-  ["M6", 143.312, 49.113],
-  ["M6", 143.312, 54.513],
-  ["M6", 143.312, 59.913],
-  ["M6", 143.312, 65.313],
-  ["M6", 143.312, 70.713],
-  ["M6", 143.312, 76.113],
-  ["M6", 143.312, 81.513],
-  ["M6", 143.312, 86.913],
-  ["M6", 143.312, 92.313],
-  ["M6", 143.312, 97.713],
-  ["M6", 143.312, 103.113],
-  ["M6", 152.912, 0.513],
-  ["M6", 152.912, 5.913],
-  ["M6", 152.912, 11.313],
-  ["M6", 152.912, 16.713],
-  ["M6", 152.912, 22.113],
-  ["M6", 152.912, 27.513],
-  ["M6", 152.912, 32.913],
-  ["M6", 152.912, 38.313],
-  ["M6", 152.912, 43.713],
-  ["M6", 152.912, 49.113],
-  ["M6", 152.912, 54.513],
-  ["M6", 152.912, 59.913],
-  ["M6", 152.912, 65.313],
-  ["M6", 152.912, 70.713],
-  ["M6", 152.912, 76.113],
-  ["M6", 152.912, 81.513],
-  ["M6", 152.912, 86.913],
-  ["M6", 152.912, 92.313],
-  ["M6", 152.912, 97.713],
-  ["M6", 152.912, 103.113],
-  ["M6", 162.512, 0.513],
-  ["M6", 162.512, 5.913],
-  ["M6", 162.512, 11.313],
-  ["M6", 162.512, 16.713],
-  ["M6", 162.512, 22.113],
-  ["M6", 162.512, 27.513],
-  ["M6", 162.512, 32.913],
-  ["M6", 162.512, 38.313],
-  ["M6", 162.512, 43.713],
-  ["M6", 162.512, 49.113],
-  ["M6", 162.512, 54.513],
-  ["M6", 162.512, 59.913],
-  ["M6", 162.512, 65.313],
-  ["M6", 162.512, 70.713],
-  ["M6", 162.512, 76.113],
-  ["M6", 162.512, 81.513],
-  ["M6", 162.512, 86.913],
-  ["M6", 162.512, 92.313],
-  ["M6", 162.512, 97.713],
-  ["M6", 162.512, 103.113],
-  ["M6", 172.112, 0.513],
-  ["M6", 172.112, 5.913],
-  ["M6", 172.112, 11.313],
-  ["M6", 172.112, 16.713],
-  ["M6", 172.112, 22.113],
-  ["M6", 172.112, 27.513],
-  ["M6", 172.112, 32.913],
-  ["M6", 172.112, 38.313],
-  ["M6", 172.112, 43.713],
-  ["M6", 172.112, 49.113],
-  ["M6", 172.112, 54.513],
-  ["M6", 172.112, 59.913],
-  ["M6", 172.112, 65.313],
-  ["M6", 172.112, 70.713],
-  ["M6", 172.112, 76.113],
-  ["M6", 172.112, 81.513],
-  ["M6", 172.112, 86.913],
-  ["M6", 172.112, 92.313],
-  ["M6", 172.112, 97.713],
-  ["M6", 172.112, 103.113]]
+sources.VDD = [["M6", 0.656, 0.897],
+  ["M6", 0.656, 6.297],
+  ["M6", 0.656, 11.697],
+  ["M6", 0.656, 17.097],
+  ["M6", 0.656, 22.497],
+  ["M6", 0.656, 27.897],
+  ["M6", 0.656, 33.297],
+  ["M6", 0.656, 38.697],
+  ["M6", 0.656, 44.097],
+  ["M6", 0.656, 49.497],
+  ["M6", 0.656, 54.897],
+  ["M6", 0.656, 60.297],
+  ["M6", 0.656, 65.697],
+  ["M6", 0.656, 71.097],
+  ["M6", 0.656, 76.497],
+  ["M6", 0.656, 81.897],
+  ["M6", 0.656, 87.297],
+  ["M6", 0.656, 92.697],
+  ["M6", 0.656, 98.097],
+  ["M6", 0.656, 103.497],
+  ["M6", 10.256, 0.897],
+  ["M6", 10.256, 6.297],
+  ["M6", 10.256, 11.697],
+  ["M6", 10.256, 17.097],
+  ["M6", 10.256, 22.497],
+  ["M6", 10.256, 27.897],
+  ["M6", 10.256, 33.297],
+  ["M6", 10.256, 38.697],
+  ["M6", 10.256, 44.097],
+  ["M6", 10.256, 49.497],
+  ["M6", 10.256, 54.897],
+  ["M6", 10.256, 60.297],
+  ["M6", 10.256, 65.697],
+  ["M6", 10.256, 71.097],
+  ["M6", 10.256, 76.497],
+  ["M6", 10.256, 81.897],
+  ["M6", 10.256, 87.297],
+  ["M6", 10.256, 92.697],
+  ["M6", 10.256, 98.097],
+  ["M6", 10.256, 103.497],
+  ["M6", 19.856, 0.897],
+  ["M6", 19.856, 6.297],
+  ["M6", 19.856, 11.697],
+  ["M6", 19.856, 17.097],
+  ["M6", 19.856, 22.497],
+  ["M6", 19.856, 27.897],
+  ["M6", 19.856, 33.297],
+  ["M6", 19.856, 38.697],
+  ["M6", 19.856, 44.097],
+  ["M6", 19.856, 49.497],
+  ["M6", 19.856, 54.897],
+  ["M6", 19.856, 60.297],
+  ["M6", 19.856, 65.697],
+  ["M6", 19.856, 71.097],
+  ["M6", 19.856, 76.497],
+  ["M6", 19.856, 81.897],
+  ["M6", 19.856, 87.297],
+  ["M6", 19.856, 92.697],
+  ["M6", 19.856, 98.097],
+  ["M6", 19.856, 103.497],
+  ["M6", 29.456, 0.897],
+  ["M6", 29.456, 6.297],
+  ["M6", 29.456, 11.697],
+  ["M6", 29.456, 17.097],
+  ["M6", 29.456, 22.497],
+  ["M6", 29.456, 27.897],
+  ["M6", 29.456, 33.297],
+  ["M6", 29.456, 38.697],
+  ["M6", 29.456, 44.097],
+  ["M6", 29.456, 49.497],
+  ["M6", 29.456, 54.897],
+  ["M6", 29.456, 60.297],
+  ["M6", 29.456, 65.697],
+  ["M6", 29.456, 71.097],
+  ["M6", 29.456, 76.497],
+  ["M6", 29.456, 81.897],
+  ["M6", 29.456, 87.297],
+  ["M6", 29.456, 92.697],
+  ["M6", 29.456, 98.097],
+  ["M6", 29.456, 103.497],
+  ["M6", 39.056, 0.897],
+  ["M6", 39.056, 6.297],
+  ["M6", 39.056, 11.697],
+  ["M6", 39.056, 17.097],
+  ["M6", 39.056, 22.497],
+  ["M6", 39.056, 27.897],
+  ["M6", 39.056, 33.297],
+  ["M6", 39.056, 38.697],
+  ["M6", 39.056, 44.097],
+  ["M6", 39.056, 49.497],
+  ["M6", 39.056, 54.897],
+  ["M6", 39.056, 60.297],
+  ["M6", 39.056, 65.697],
+  ["M6", 39.056, 71.097],
+  ["M6", 39.056, 76.497],
+  ["M6", 39.056, 81.897],
+  ["M6", 39.056, 87.297],
+  ["M6", 39.056, 92.697],
+  ["M6", 39.056, 98.097],
+  ["M6", 39.056, 103.497],
+  ["M6", 48.656, 0.897],
+  ["M6", 48.656, 6.297],
+  ["M6", 48.656, 11.697],
+  ["M6", 48.656, 17.097],
+  ["M6", 48.656, 22.497],
+  ["M6", 48.656, 27.897],
+  ["M6", 48.656, 33.297],
+  ["M6", 48.656, 38.697],
+  ["M6", 48.656, 44.097],
+  ["M6", 48.656, 49.497],
+  ["M6", 48.656, 54.897],
+  ["M6", 48.656, 60.297],
+  ["M6", 48.656, 65.697],
+  ["M6", 48.656, 71.097],
+  ["M6", 48.656, 76.497],
+  ["M6", 48.656, 81.897],
+  ["M6", 48.656, 87.297],
+  ["M6", 48.656, 92.697],
+  ["M6", 48.656, 98.097],
+  ["M6", 48.656, 103.497],
+  ["M6", 58.256, 0.897],
+  ["M6", 58.256, 6.297],
+  ["M6", 58.256, 11.697],
+  ["M6", 58.256, 17.097],
+  ["M6", 58.256, 22.497],
+  ["M6", 58.256, 27.897],
+  ["M6", 58.256, 33.297],
+  ["M6", 58.256, 38.697],
+  ["M6", 58.256, 44.097],
+  ["M6", 58.256, 49.497],
+  ["M6", 58.256, 54.897],
+  ["M6", 58.256, 60.297],
+  ["M6", 58.256, 65.697],
+  ["M6", 58.256, 71.097],
+  ["M6", 58.256, 76.497],
+  ["M6", 58.256, 81.897],
+  ["M6", 58.256, 87.297],
+  ["M6", 58.256, 92.697],
+  ["M6", 58.256, 98.097],
+  ["M6", 58.256, 103.497],
+  ["M6", 67.856, 0.897],
+  ["M6", 67.856, 6.297],
+  ["M6", 67.856, 11.697],
+  ["M6", 67.856, 17.097],
+  ["M6", 67.856, 22.497],
+  ["M6", 67.856, 27.897],
+  ["M6", 67.856, 33.297],
+  ["M6", 67.856, 38.697],
+  ["M6", 67.856, 44.097],
+  ["M6", 67.856, 49.497],
+  ["M6", 67.856, 54.897],
+  ["M6", 67.856, 60.297],
+  ["M6", 67.856, 65.697],
+  ["M6", 67.856, 71.097],
+  ["M6", 67.856, 76.497],
+  ["M6", 67.856, 81.897],
+  ["M6", 67.856, 87.297],
+  ["M6", 67.856, 92.697],
+  ["M6", 67.856, 98.097],
+  ["M6", 67.856, 103.497],
+  ["M6", 77.456, 0.897],
+  ["M6", 77.456, 6.297],
+  ["M6", 77.456, 11.697],
+  ["M6", 77.456, 17.097],
+  ["M6", 77.456, 22.497],
+  ["M6", 77.456, 27.897],
+  ["M6", 77.456, 33.297],
+  ["M6", 77.456, 38.697],
+  ["M6", 77.456, 44.097],
+  ["M6", 77.456, 49.497],
+  ["M6", 77.456, 54.897],
+  ["M6", 77.456, 60.297],
+  ["M6", 77.456, 65.697],
+  ["M6", 77.456, 71.097],
+  ["M6", 77.456, 76.497],
+  ["M6", 77.456, 81.897],
+  ["M6", 77.456, 87.297],
+  ["M6", 77.456, 92.697],
+  ["M6", 77.456, 98.097],
+  ["M6", 77.456, 103.497],
+  ["M6", 87.056, 0.897],
+  ["M6", 87.056, 6.297],
+  ["M6", 87.056, 11.697],
+  ["M6", 87.056, 17.097],
+  ["M6", 87.056, 22.497],
+  ["M6", 87.056, 27.897],
+  ["M6", 87.056, 33.297],
+  ["M6", 87.056, 38.697],
+  ["M6", 87.056, 44.097],
+  ["M6", 87.056, 49.497],
+  ["M6", 87.056, 54.897],
+  ["M6", 87.056, 60.297],
+  ["M6", 87.056, 65.697],
+  ["M6", 87.056, 71.097],
+  ["M6", 87.056, 76.497],
+  ["M6", 87.056, 81.897],
+  ["M6", 87.056, 87.297],
+  ["M6", 87.056, 92.697],
+  ["M6", 87.056, 98.097],
+  ["M6", 87.056, 103.497],
+  ["M6", 96.656, 0.897],
+  ["M6", 96.656, 6.297],
+  ["M6", 96.656, 11.697],
+  ["M6", 96.656, 17.097],
+  ["M6", 96.656, 22.497],
+  ["M6", 96.656, 27.897],
+  ["M6", 96.656, 33.297],
+  ["M6", 96.656, 38.697],
+  ["M6", 96.656, 44.097],
+  ["M6", 96.656, 49.497],
+  ["M6", 96.656, 54.897],
+  ["M6", 96.656, 60.297],
+  ["M6", 96.656, 65.697],
+  ["M6", 96.656, 71.097],
+  ["M6", 96.656, 76.497],
+  ["M6", 96.656, 81.897],
+  ["M6", 96.656, 87.297],
+  ["M6", 96.656, 92.697],
+  ["M6", 96.656, 98.097],
+  ["M6", 96.656, 103.497],
+  ["M6", 106.256, 0.897],
+  ["M6", 106.256, 6.297],
+  ["M6", 106.256, 11.697],
+  ["M6", 106.256, 17.097],
+  ["M6", 106.256, 22.497],
+  ["M6", 106.256, 27.897],
+  ["M6", 106.256, 33.297],
+  ["M6", 106.256, 38.697],
+  ["M6", 106.256, 44.097],
+  ["M6", 106.256, 49.497],
+  ["M6", 106.256, 54.897],
+  ["M6", 106.256, 60.297],
+  ["M6", 106.256, 65.697],
+  ["M6", 106.256, 71.097],
+  ["M6", 106.256, 76.497],
+  ["M6", 106.256, 81.897],
+  ["M6", 106.256, 87.297],
+  ["M6", 106.256, 92.697],
+  ["M6", 106.256, 98.097],
+  ["M6", 106.256, 103.497],
+  ["M6", 115.856, 0.897],
+  ["M6", 115.856, 6.297],
+  ["M6", 115.856, 11.697],
+  ["M6", 115.856, 17.097],
+  ["M6", 115.856, 22.497],
+  ["M6", 115.856, 27.897],
+  ["M6", 115.856, 33.297],
+  ["M6", 115.856, 38.697],
+  ["M6", 115.856, 44.097],
+  ["M6", 115.856, 49.497],
+  ["M6", 115.856, 54.897],
+  ["M6", 115.856, 60.297],
+  ["M6", 115.856, 65.697],
+  ["M6", 115.856, 71.097],
+  ["M6", 115.856, 76.497],
+  ["M6", 115.856, 81.897],
+  ["M6", 115.856, 87.297],
+  ["M6", 115.856, 92.697],
+  ["M6", 115.856, 98.097],
+  ["M6", 115.856, 103.497],
+  ["M6", 125.456, 0.897],
+  ["M6", 125.456, 6.297],
+  ["M6", 125.456, 11.697],
+  ["M6", 125.456, 17.097],
+  ["M6", 125.456, 22.497],
+  ["M6", 125.456, 27.897],
+  ["M6", 125.456, 33.297],
+  ["M6", 125.456, 38.697],
+  ["M6", 125.456, 44.097],
+  ["M6", 125.456, 49.497],
+  ["M6", 125.456, 54.897],
+  ["M6", 125.456, 60.297],
+  ["M6", 125.456, 65.697],
+  ["M6", 125.456, 71.097],
+  ["M6", 125.456, 76.497],
+  ["M6", 125.456, 81.897],
+  ["M6", 125.456, 87.297],
+  ["M6", 125.456, 92.697],
+  ["M6", 125.456, 98.097],
+  ["M6", 125.456, 103.497],
+  ["M6", 135.056, 0.897],
+  ["M6", 135.056, 6.297],
+  ["M6", 135.056, 11.697],
+  ["M6", 135.056, 17.097],
+  ["M6", 135.056, 22.497],
+  ["M6", 135.056, 27.897],
+  ["M6", 135.056, 33.297],
+  ["M6", 135.056, 38.697],
+  ["M6", 135.056, 44.097],
+  ["M6", 135.056, 49.497],
+  ["M6", 135.056, 54.897],
+  ["M6", 135.056, 60.297],
+  ["M6", 135.056, 65.697],
+  ["M6", 135.056, 71.097],
+  ["M6", 135.056, 76.497],
+  ["M6", 135.056, 81.897],
+  ["M6", 135.056, 87.297],
+  ["M6", 135.056, 92.697],
+  ["M6", 135.056, 98.097],
+  ["M6", 135.056, 103.497],
+  ["M6", 144.656, 0.897],
+  ["M6", 144.656, 6.297],
+  ["M6", 144.656, 11.697],
+  ["M6", 144.656, 17.097],
+  ["M6", 144.656, 22.497],
+  ["M6", 144.656, 27.897],
+  ["M6", 144.656, 33.297],
+  ["M6", 144.656, 38.697],
+  ["M6", 144.656, 44.097],
+  ["M6", 144.656, 49.497],
+  ["M6", 144.656, 54.897],
+  ["M6", 144.656, 60.297],
+  ["M6", 144.656, 65.697],
+  ["M6", 144.656, 71.097],
+  ["M6", 144.656, 76.497],
+  ["M6", 144.656, 81.897],
+  ["M6", 144.656, 87.297],
+  ["M6", 144.656, 92.697],
+  ["M6", 144.656, 98.097],
+  ["M6", 144.656, 103.497],
+  ["M6", 154.256, 0.897],
+  ["M6", 154.256, 6.297],
+  ["M6", 154.256, 11.697],
+  ["M6", 154.256, 17.097],
+  ["M6", 154.256, 22.497],
+  ["M6", 154.256, 27.897],
+  ["M6", 154.256, 33.297],
+  ["M6", 154.256, 38.697],
+  ["M6", 154.256, 44.097],
+  ["M6", 154.256, 49.497],
+  ["M6", 154.256, 54.897],
+  ["M6", 154.256, 60.297],
+  ["M6", 154.256, 65.697],
+  ["M6", 154.256, 71.097],
+  ["M6", 154.256, 76.497],
+  ["M6", 154.256, 81.897],
+  ["M6", 154.256, 87.297],
+  ["M6", 154.256, 92.697],
+  ["M6", 154.256, 98.097],
+  ["M6", 154.256, 103.497],
+  ["M6", 163.856, 0.897],
+  ["M6", 163.856, 6.297],
+  ["M6", 163.856, 11.697],
+  ["M6", 163.856, 17.097],
+  ["M6", 163.856, 22.497],
+  ["M6", 163.856, 27.897],
+  ["M6", 163.856, 33.297],
+  ["M6", 163.856, 38.697],
+  ["M6", 163.856, 44.097],
+  ["M6", 163.856, 49.497],
+  ["M6", 163.856, 54.897],
+  ["M6", 163.856, 60.297],
+  ["M6", 163.856, 65.697],
+  ["M6", 163.856, 71.097],
+  ["M6", 163.856, 76.497],
+  ["M6", 163.856, 81.897],
+  ["M6", 163.856, 87.297],
+  ["M6", 163.856, 92.697],
+  ["M6", 163.856, 98.097],
+  ["M6", 163.856, 103.497],
+  ["M6", 173.456, 0.897],
+  ["M6", 173.456, 6.297],
+  ["M6", 173.456, 11.697],
+  ["M6", 173.456, 17.097],
+  ["M6", 173.456, 22.497],
+  ["M6", 173.456, 27.897],
+  ["M6", 173.456, 33.297],
+  ["M6", 173.456, 38.697],
+  ["M6", 173.456, 44.097],
+  ["M6", 173.456, 49.497],
+  ["M6", 173.456, 54.897],
+  ["M6", 173.456, 60.297],
+  ["M6", 173.456, 65.697],
+  ["M6", 173.456, 71.097],
+  ["M6", 173.456, 76.497],
+  ["M6", 173.456, 81.897],
+  ["M6", 173.456, 87.297],
+  ["M6", 173.456, 92.697],
+  ["M6", 173.456, 98.097],
+  ["M6", 173.456, 103.497]]
+sources.VSS = [["M6", 9.296, 0.513],
+  ["M6", 9.296, 5.913],
+  ["M6", 9.296, 11.313],
+  ["M6", 9.296, 16.713],
+  ["M6", 9.296, 22.113],
+  ["M6", 9.296, 27.513],
+  ["M6", 9.296, 32.913],
+  ["M6", 9.296, 38.313],
+  ["M6", 9.296, 43.713],
+  ["M6", 9.296, 49.113],
+  ["M6", 9.296, 54.513],
+  ["M6", 9.296, 59.913],
+  ["M6", 9.296, 65.313],
+  ["M6", 9.296, 70.713],
+  ["M6", 9.296, 76.113],
+  ["M6", 9.296, 81.513],
+  ["M6", 9.296, 86.913],
+  ["M6", 9.296, 92.313],
+  ["M6", 9.296, 97.713],
+  ["M6", 9.296, 103.113],
+  ["M6", 18.896, 0.513],
+  ["M6", 18.896, 5.913],
+  ["M6", 18.896, 11.313],
+  ["M6", 18.896, 16.713],
+  ["M6", 18.896, 22.113],
+  ["M6", 18.896, 27.513],
+  ["M6", 18.896, 32.913],
+  ["M6", 18.896, 38.313],
+  ["M6", 18.896, 43.713],
+  ["M6", 18.896, 49.113],
+  ["M6", 18.896, 54.513],
+  ["M6", 18.896, 59.913],
+  ["M6", 18.896, 65.313],
+  ["M6", 18.896, 70.713],
+  ["M6", 18.896, 76.113],
+  ["M6", 18.896, 81.513],
+  ["M6", 18.896, 86.913],
+  ["M6", 18.896, 92.313],
+  ["M6", 18.896, 97.713],
+  ["M6", 18.896, 103.113],
+  ["M6", 28.496, 0.513],
+  ["M6", 28.496, 5.913],
+  ["M6", 28.496, 11.313],
+  ["M6", 28.496, 16.713],
+  ["M6", 28.496, 22.113],
+  ["M6", 28.496, 27.513],
+  ["M6", 28.496, 32.913],
+  ["M6", 28.496, 38.313],
+  ["M6", 28.496, 43.713],
+  ["M6", 28.496, 49.113],
+  ["M6", 28.496, 54.513],
+  ["M6", 28.496, 59.913],
+  ["M6", 28.496, 65.313],
+  ["M6", 28.496, 70.713],
+  ["M6", 28.496, 76.113],
+  ["M6", 28.496, 81.513],
+  ["M6", 28.496, 86.913],
+  ["M6", 28.496, 92.313],
+  ["M6", 28.496, 97.713],
+  ["M6", 28.496, 103.113],
+  ["M6", 38.096, 0.513],
+  ["M6", 38.096, 5.913],
+  ["M6", 38.096, 11.313],
+  ["M6", 38.096, 16.713],
+  ["M6", 38.096, 22.113],
+  ["M6", 38.096, 27.513],
+  ["M6", 38.096, 32.913],
+  ["M6", 38.096, 38.313],
+  ["M6", 38.096, 43.713],
+  ["M6", 38.096, 49.113],
+  ["M6", 38.096, 54.513],
+  ["M6", 38.096, 59.913],
+  ["M6", 38.096, 65.313],
+  ["M6", 38.096, 70.713],
+  ["M6", 38.096, 76.113],
+  ["M6", 38.096, 81.513],
+  ["M6", 38.096, 86.913],
+  ["M6", 38.096, 92.313],
+  ["M6", 38.096, 97.713],
+  ["M6", 38.096, 103.113],
+  ["M6", 47.696, 0.513],
+  ["M6", 47.696, 5.913],
+  ["M6", 47.696, 11.313],
+  ["M6", 47.696, 16.713],
+  ["M6", 47.696, 22.113],
+  ["M6", 47.696, 27.513],
+  ["M6", 47.696, 32.913],
+  ["M6", 47.696, 38.313],
+  ["M6", 47.696, 43.713],
+  ["M6", 47.696, 49.113],
+  ["M6", 47.696, 54.513],
+  ["M6", 47.696, 59.913],
+  ["M6", 47.696, 65.313],
+  ["M6", 47.696, 70.713],
+  ["M6", 47.696, 76.113],
+  ["M6", 47.696, 81.513],
+  ["M6", 47.696, 86.913],
+  ["M6", 47.696, 92.313],
+  ["M6", 47.696, 97.713],
+  ["M6", 47.696, 103.113],
+  ["M6", 57.296, 0.513],
+  ["M6", 57.296, 5.913],
+  ["M6", 57.296, 11.313],
+  ["M6", 57.296, 16.713],
+  ["M6", 57.296, 22.113],
+  ["M6", 57.296, 27.513],
+  ["M6", 57.296, 32.913],
+  ["M6", 57.296, 38.313],
+  ["M6", 57.296, 43.713],
+  ["M6", 57.296, 49.113],
+  ["M6", 57.296, 54.513],
+  ["M6", 57.296, 59.913],
+  ["M6", 57.296, 65.313],
+  ["M6", 57.296, 70.713],
+  ["M6", 57.296, 76.113],
+  ["M6", 57.296, 81.513],
+  ["M6", 57.296, 86.913],
+  ["M6", 57.296, 92.313],
+  ["M6", 57.296, 97.713],
+  ["M6", 57.296, 103.113],
+  ["M6", 66.896, 0.513],
+  ["M6", 66.896, 5.913],
+  ["M6", 66.896, 11.313],
+  ["M6", 66.896, 16.713],
+  ["M6", 66.896, 22.113],
+  ["M6", 66.896, 27.513],
+  ["M6", 66.896, 32.913],
+  ["M6", 66.896, 38.313],
+  ["M6", 66.896, 43.713],
+  ["M6", 66.896, 49.113],
+  ["M6", 66.896, 54.513],
+  ["M6", 66.896, 59.913],
+  ["M6", 66.896, 65.313],
+  ["M6", 66.896, 70.713],
+  ["M6", 66.896, 76.113],
+  ["M6", 66.896, 81.513],
+  ["M6", 66.896, 86.913],
+  ["M6", 66.896, 92.313],
+  ["M6", 66.896, 97.713],
+  ["M6", 66.896, 103.113],
+  ["M6", 76.496, 0.513],
+  ["M6", 76.496, 5.913],
+  ["M6", 76.496, 11.313],
+  ["M6", 76.496, 16.713],
+  ["M6", 76.496, 22.113],
+  ["M6", 76.496, 27.513],
+  ["M6", 76.496, 32.913],
+  ["M6", 76.496, 38.313],
+  ["M6", 76.496, 43.713],
+  ["M6", 76.496, 49.113],
+  ["M6", 76.496, 54.513],
+  ["M6", 76.496, 59.913],
+  ["M6", 76.496, 65.313],
+  ["M6", 76.496, 70.713],
+  ["M6", 76.496, 76.113],
+  ["M6", 76.496, 81.513],
+  ["M6", 76.496, 86.913],
+  ["M6", 76.496, 92.313],
+  ["M6", 76.496, 97.713],
+  ["M6", 76.496, 103.113],
+  ["M6", 86.096, 0.513],
+  ["M6", 86.096, 5.913],
+  ["M6", 86.096, 11.313],
+  ["M6", 86.096, 16.713],
+  ["M6", 86.096, 22.113],
+  ["M6", 86.096, 27.513],
+  ["M6", 86.096, 32.913],
+  ["M6", 86.096, 38.313],
+  ["M6", 86.096, 43.713],
+  ["M6", 86.096, 49.113],
+  ["M6", 86.096, 54.513],
+  ["M6", 86.096, 59.913],
+  ["M6", 86.096, 65.313],
+  ["M6", 86.096, 70.713],
+  ["M6", 86.096, 76.113],
+  ["M6", 86.096, 81.513],
+  ["M6", 86.096, 86.913],
+  ["M6", 86.096, 92.313],
+  ["M6", 86.096, 97.713],
+  ["M6", 86.096, 103.113],
+  ["M6", 95.696, 0.513],
+  ["M6", 95.696, 5.913],
+  ["M6", 95.696, 11.313],
+  ["M6", 95.696, 16.713],
+  ["M6", 95.696, 22.113],
+  ["M6", 95.696, 27.513],
+  ["M6", 95.696, 32.913],
+  ["M6", 95.696, 38.313],
+  ["M6", 95.696, 43.713],
+  ["M6", 95.696, 49.113],
+  ["M6", 95.696, 54.513],
+  ["M6", 95.696, 59.913],
+  ["M6", 95.696, 65.313],
+  ["M6", 95.696, 70.713],
+  ["M6", 95.696, 76.113],
+  ["M6", 95.696, 81.513],
+  ["M6", 95.696, 86.913],
+  ["M6", 95.696, 92.313],
+  ["M6", 95.696, 97.713],
+  ["M6", 95.696, 103.113],
+  ["M6", 105.296, 0.513],
+  ["M6", 105.296, 5.913],
+  ["M6", 105.296, 11.313],
+  ["M6", 105.296, 16.713],
+  ["M6", 105.296, 22.113],
+  ["M6", 105.296, 27.513],
+  ["M6", 105.296, 32.913],
+  ["M6", 105.296, 38.313],
+  ["M6", 105.296, 43.713],
+  ["M6", 105.296, 49.113],
+  ["M6", 105.296, 54.513],
+  ["M6", 105.296, 59.913],
+  ["M6", 105.296, 65.313],
+  ["M6", 105.296, 70.713],
+  ["M6", 105.296, 76.113],
+  ["M6", 105.296, 81.513],
+  ["M6", 105.296, 86.913],
+  ["M6", 105.296, 92.313],
+  ["M6", 105.296, 97.713],
+  ["M6", 105.296, 103.113],
+  ["M6", 114.896, 0.513],
+  ["M6", 114.896, 5.913],
+  ["M6", 114.896, 11.313],
+  ["M6", 114.896, 16.713],
+  ["M6", 114.896, 22.113],
+  ["M6", 114.896, 27.513],
+  ["M6", 114.896, 32.913],
+  ["M6", 114.896, 38.313],
+  ["M6", 114.896, 43.713],
+  ["M6", 114.896, 49.113],
+  ["M6", 114.896, 54.513],
+  ["M6", 114.896, 59.913],
+  ["M6", 114.896, 65.313],
+  ["M6", 114.896, 70.713],
+  ["M6", 114.896, 76.113],
+  ["M6", 114.896, 81.513],
+  ["M6", 114.896, 86.913],
+  ["M6", 114.896, 92.313],
+  ["M6", 114.896, 97.713],
+  ["M6", 114.896, 103.113],
+  ["M6", 124.496, 0.513],
+  ["M6", 124.496, 5.913],
+  ["M6", 124.496, 11.313],
+  ["M6", 124.496, 16.713],
+  ["M6", 124.496, 22.113],
+  ["M6", 124.496, 27.513],
+  ["M6", 124.496, 32.913],
+  ["M6", 124.496, 38.313],
+  ["M6", 124.496, 43.713],
+  ["M6", 124.496, 49.113],
+  ["M6", 124.496, 54.513],
+  ["M6", 124.496, 59.913],
+  ["M6", 124.496, 65.313],
+  ["M6", 124.496, 70.713],
+  ["M6", 124.496, 76.113],
+  ["M6", 124.496, 81.513],
+  ["M6", 124.496, 86.913],
+  ["M6", 124.496, 92.313],
+  ["M6", 124.496, 97.713],
+  ["M6", 124.496, 103.113],
+  ["M6", 134.096, 0.513],
+  ["M6", 134.096, 5.913],
+  ["M6", 134.096, 11.313],
+  ["M6", 134.096, 16.713],
+  ["M6", 134.096, 22.113],
+  ["M6", 134.096, 27.513],
+  ["M6", 134.096, 32.913],
+  ["M6", 134.096, 38.313],
+  ["M6", 134.096, 43.713],
+  ["M6", 134.096, 49.113],
+  ["M6", 134.096, 54.513],
+  ["M6", 134.096, 59.913],
+  ["M6", 134.096, 65.313],
+  ["M6", 134.096, 70.713],
+  ["M6", 134.096, 76.113],
+  ["M6", 134.096, 81.513],
+  ["M6", 134.096, 86.913],
+  ["M6", 134.096, 92.313],
+  ["M6", 134.096, 97.713],
+  ["M6", 134.096, 103.113],
+  ["M6", 143.696, 0.513],
+  ["M6", 143.696, 5.913],
+  ["M6", 143.696, 11.313],
+  ["M6", 143.696, 16.713],
+  ["M6", 143.696, 22.113],
+  ["M6", 143.696, 27.513],
+  ["M6", 143.696, 32.913],
+  ["M6", 143.696, 38.313],
+  ["M6", 143.696, 43.713],
+  ["M6", 143.696, 49.113],
+  ["M6", 143.696, 54.513],
+  ["M6", 143.696, 59.913],
+  ["M6", 143.696, 65.313],
+  ["M6", 143.696, 70.713],
+  ["M6", 143.696, 76.113],
+  ["M6", 143.696, 81.513],
+  ["M6", 143.696, 86.913],
+  ["M6", 143.696, 92.313],
+  ["M6", 143.696, 97.713],
+  ["M6", 143.696, 103.113],
+  ["M6", 153.296, 0.513],
+  ["M6", 153.296, 5.913],
+  ["M6", 153.296, 11.313],
+  ["M6", 153.296, 16.713],
+  ["M6", 153.296, 22.113],
+  ["M6", 153.296, 27.513],
+  ["M6", 153.296, 32.913],
+  ["M6", 153.296, 38.313],
+  ["M6", 153.296, 43.713],
+  ["M6", 153.296, 49.113],
+  ["M6", 153.296, 54.513],
+  ["M6", 153.296, 59.913],
+  ["M6", 153.296, 65.313],
+  ["M6", 153.296, 70.713],
+  ["M6", 153.296, 76.113],
+  ["M6", 153.296, 81.513],
+  ["M6", 153.296, 86.913],
+  ["M6", 153.296, 92.313],
+  ["M6", 153.296, 97.713],
+  ["M6", 153.296, 103.113],
+  ["M6", 162.896, 0.513],
+  ["M6", 162.896, 5.913],
+  ["M6", 162.896, 11.313],
+  ["M6", 162.896, 16.713],
+  ["M6", 162.896, 22.113],
+  ["M6", 162.896, 27.513],
+  ["M6", 162.896, 32.913],
+  ["M6", 162.896, 38.313],
+  ["M6", 162.896, 43.713],
+  ["M6", 162.896, 49.113],
+  ["M6", 162.896, 54.513],
+  ["M6", 162.896, 59.913],
+  ["M6", 162.896, 65.313],
+  ["M6", 162.896, 70.713],
+  ["M6", 162.896, 76.113],
+  ["M6", 162.896, 81.513],
+  ["M6", 162.896, 86.913],
+  ["M6", 162.896, 92.313],
+  ["M6", 162.896, 97.713],
+  ["M6", 162.896, 103.113],
+  ["M6", 172.496, 0.513],
+  ["M6", 172.496, 5.913],
+  ["M6", 172.496, 11.313],
+  ["M6", 172.496, 16.713],
+  ["M6", 172.496, 22.113],
+  ["M6", 172.496, 27.513],
+  ["M6", 172.496, 32.913],
+  ["M6", 172.496, 38.313],
+  ["M6", 172.496, 43.713],
+  ["M6", 172.496, 49.113],
+  ["M6", 172.496, 54.513],
+  ["M6", 172.496, 59.913],
+  ["M6", 172.496, 65.313],
+  ["M6", 172.496, 70.713],
+  ["M6", 172.496, 76.113],
+  ["M6", 172.496, 81.513],
+  ["M6", 172.496, 86.913],
+  ["M6", 172.496, 92.313],
+  ["M6", 172.496, 97.713],
+  ["M6", 172.496, 103.113]]
