@@ -1,7 +1,9 @@
 # IR feed points of lane B: the array's M7 straps land on the lane's M6 supply pins every 9.6 um. These
-# are the landings of the west column, whose last strap stops furthest short of a lane edge, so the lane
-# is signed off with the longest unfed run. The lanes of row 0 stand mirrored and meet the same straps.
-# Written by flow/lane/ir_sources.py from derivative B's power grid and the lane's DEF.
+# are the landings of the west column of B's first floorplan (x 11.904 um), whose last strap stops furthest
+# short of a lane edge (9.30 um), so the lane is signed off with the longest unfed run. The lanes of row 0
+# stand mirrored and meet the same straps. Written by flow/lane/ir_sources.py from the first floorplan's
+# array and the lane's DEF. On the second floorplan the straps land 0.384 um further west and the longest
+# unfed end is 8.91 um, so these points are kept as the harder case.
 # The activity comes from the sustained workload, the counters run, in which the lane takes one beat per
 # cycle with its outputs ready.
 [power]
