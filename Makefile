@@ -91,14 +91,15 @@ vt-top: $(TOP_DIR)/synth.v
 # the project's own checks on the levels that ship. A level that fails to build stops the run. Once all
 # are built, every sign-off run and the checks run even where an earlier one failed, and the target fails
 # if any did. The schedule, with each run's times and peak memory, goes to build/closing/schedule.csv.
-RELEASE_JOBS ?= 4
+RELEASE_JOBS ?= 12
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv, once a change has moved them on purpose.
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS ?= tok_lane tok_array tok_lane_eco1 tok_array_eco1 tok_lane_b tok_array_b
-# Three runs side by side within 36 GiB leave the machine's 47 GiB room for the system, and two tops at
-# most run at once: three together were stopped by the kernel's out-of-memory handler.
+# Runs side by side within 40 GiB leave the machine's 47 GiB room for the system: the three lanes go
+# together, and each top alone, since two tops together were stopped by the kernel's out-of-memory handler.
 SIGNOFF_SLOTS ?= 3
-SIGNOFF_MEMORY ?= 36
+SIGNOFF_CORES ?= 15
+SIGNOFF_MEMORY ?= 40
 
 signoff:
 	$(MAKE) --no-print-directory eco
@@ -106,7 +107,7 @@ signoff:
 	$(if $(filter tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory route-top-b handoff-top-b)
 	@mkdir -p $(BUILD)/closing
 	@failed=""; \
-	python3 scripts/closing_run.py $(SIGNOFF_CONFIGS) --jobs $(RELEASE_JOBS) --slots $(SIGNOFF_SLOTS) \
+	python3 scripts/closing_run.py $(SIGNOFF_CONFIGS) --cores $(SIGNOFF_CORES) --slots $(SIGNOFF_SLOTS) \
 	  --memory $(SIGNOFF_MEMORY) --peaks runs/signoff_memory.csv --args="$(SIGNOFF_ARGS)" \
 	  --after tok_array=tok_lane --after tok_array_eco1=tok_lane_eco1 --after tok_array_b=tok_lane_b \
 	  --release-out $(BUILD)/signoff-release --schedule $(BUILD)/closing/schedule.csv || failed="$$failed signoff"; \

@@ -1,10 +1,11 @@
 # Expected peak memory of one whole sign-off run (GiB, all its processes together), which the closing run
-# schedules by (scripts/closing_run.py). Tops from release-09's out-of-memory report (16.4 GiB after
-# coverage), lanes estimated until a closing run measures them; each closing run's schedule gives the peaks.
+# schedules by (scripts/closing_run.py). Measured in closing run release-10: lanes 12.5 to 13.3 GiB at four
+# threads; a top's recording run reached 29.3 GiB at seven threads when the kernel stopped it beside another
+# top (its sign-off process alone held 16.6 GiB), so tops are set at 30.
 configuration,peak_gib
-tok_lane,8
-tok_lane_eco1,8
-tok_lane_b,8
-tok_array,17
-tok_array_eco1,17
-tok_array_b,17
+tok_lane,14
+tok_lane_eco1,14
+tok_lane_b,14
+tok_array,30
+tok_array_eco1,30
+tok_array_b,30

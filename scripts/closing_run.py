@@ -130,11 +130,13 @@ def main():
     parser.add_argument("configurations", nargs="+")
     parser.add_argument("--after", action="append", default=[],
                         help="TOP=LANE: TOP's runs start once LANE's recording run has ended")
-    parser.add_argument("--jobs", type=int, default=4, help="threads of each sign-off run")
+    parser.add_argument("--cores", type=int, default=15, help="threads of the sign-off runs together")
     parser.add_argument("--slots", type=int, default=3, help="sign-off runs at most side by side")
     parser.add_argument("--memory", type=float, default=36.0, help="GiB that the runs together may take")
     parser.add_argument("--reserve", type=float, default=6.0, help="GiB left free when a run starts")
     parser.add_argument("--peaks", type=Path, required=True, help="each configuration's expected peak, GiB")
+    parser.add_argument("--release-only", action="store_true",
+                        help="the release bars alone, against the figures that runs/signoff.csv holds")
     parser.add_argument("--args", default="", help="arguments of the recording runs, such as --record")
     parser.add_argument("--release-out", type=Path, required=True, help="folder of the release bars' outputs")
     parser.add_argument("--schedule", type=Path, required=True, help="CSV of every run's slot, times and peak")
@@ -154,14 +156,17 @@ def main():
     # Chains
     # A configuration's release bars compare with the figures that its own
     # recording run wrote, so both run in one slot, one after the other.
+    # A run that fits twice in the budget shares the cores with the other
+    # slots; one that does not runs alone and takes them all.
     chains = []
     for name in args.configurations:
-        record = Run(name, "record", ["signoff", "run", f"signoff/{name}.toml", "-j", str(args.jobs),
+        jobs = str(args.cores // args.slots if 2 * peaks[name] <= args.memory else args.cores)
+        record = Run(name, "record", ["signoff", "run", f"signoff/{name}.toml", "-j", jobs,
                                       *args.args.split()], logs / f"{name}.log")
-        release = Run(name, "release", ["signoff", "run", f"signoff/{name}.toml", "-j", str(args.jobs),
+        release = Run(name, "release", ["signoff", "run", f"signoff/{name}.toml", "-j", jobs,
                                         "--release", "--out", str(release_out / name)],
                       logs / f"{name}.release.log")
-        chains.append([record, release])
+        chains.append([release] if args.release_only else [record, release])
 
     recorded = set()
     finished = []
@@ -191,7 +196,8 @@ def main():
             if not free:
                 break
             name = chain[0].configuration
-            if name in after and after[name] not in recorded and after[name] in args.configurations:
+            if name in after and after[name] not in recorded and after[name] in args.configurations \
+                    and not args.release_only:
                 continue
             taken = sum(peaks[item[0].configuration] for item in running.values())
             need = peaks[name]
