@@ -2,6 +2,7 @@
 """Hold the placed lane and array to their floorplan and scan targets."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -18,6 +19,13 @@ UTILIZATION_TOLERANCE = 0.5
 GAP_STEP = 0.192
 
 METALS = [f"M{index}" for index in range(1, 10)]
+
+# Cells that a gap holds without holding logic
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Derivative B's keep-out stands at least this far (um) from every channel,
+# unless the array's settings give KEEPOUT_GUARD.
+KEEPOUT_GUARD = 4.0
 
 
 class Report:
@@ -210,10 +218,14 @@ def check_orientation(report, level, design, macros):
               if macros.get(part["master"], {}).get("block")}
     turned = sorted(f"{name} {part['orient']}" for name, part in blocks.items() if part["orient"] != "N")
     report.check(blocks and not turned, f"{level}: {len(blocks)} macros R0", ", ".join(turned))
+    check_grid(report, level, design, blocks)
+    return blocks
+
+
+def check_grid(report, level, design, blocks):
     off_grid = sorted(name for name, part in blocks.items()
                       if part["location_dbu"] is None or any(value % (design["units"] // 1000) for value in part["location_dbu"]))
     report.check(not off_grid, f"{level}: macros on the 1 nm manufacturing grid", ", ".join(off_grid))
-    return blocks
 
 
 def trace_clock(design, macros, net, drivers):
@@ -319,7 +331,56 @@ def check_chains(report, design, macros, settings):
     report.check(on_chain == flops, "lane: every scan flop on a chain", f"{len(on_chain)} of {len(flops)}")
 
 
-def check_lane(report, folder, settings, macros):
+def check_corner_rams(report, blocks, die, macros):
+    """Derivative B: input RAMs at the west end, output RAMs at the east end, each group against both the
+    north and the south edge."""
+    edges = {}
+    for name, part in blocks.items():
+        box = component_box(part, macros)
+        if die[3] - box[3] < 0.27:
+            edges[name] = "north"
+        elif box[1] - die[1] < 0.27:
+            edges[name] = "south"
+    loose = sorted(name for name in blocks if name not in edges)
+    report.check(not loose, "lane: RAMs flush with the north or the south edge", ", ".join(loose))
+    middle = (die[0] + die[2]) / 2
+    wrong = []
+    for group, west in (("input", True), ("output", False)):
+        members = [name for name in blocks if name.startswith("u_in_fifo") == west]
+        if {edges.get(name) for name in members} != {"north", "south"}:
+            wrong.append(f"{group} RAMs not against both edges")
+        wrong.extend(name for name in members
+                     if (component_box(blocks[name], macros)[2] <= middle) != west)
+    report.check(not wrong, "lane: input RAMs at the west corners, output RAMs at the east corners",
+                 ", ".join(wrong[:8]))
+
+
+def check_edge_shares(report, design, settings):
+    """Derivative B: edge pins on M6 alone, the inputs in the north share of the west edge and the results
+    and ring in the south share of the east edge."""
+    die = design["die"]
+    height = die[3] - die[1]
+    inset = float(settings["PIN_EDGE_INSET"])
+    west = (die[3] - float(settings["WEST_PIN_SHARE"]) * height, die[3] - inset)
+    east = (die[1] + inset, die[1] + float(settings["EAST_PIN_SHARE"]) * height)
+    off_layer, outside = [], []
+    for name, pin in design["pins"].items():
+        if pin["use"] != "SIGNAL" or pin["location"] is None:
+            continue
+        side = edge_of(pin, die)
+        if side not in ("west", "east"):
+            continue
+        if pin["layer"] != "M6":
+            off_layer.append(f"{name} {pin['layer']}")
+        low, high = west if side == "west" else east
+        if not low <= pin["location"][1] <= high:
+            outside.append(name)
+    report.check(not off_layer, "lane: west and east pins on M6 only", " ".join(off_layer[:8]))
+    report.check(not outside, f"lane: inputs in the north {settings['WEST_PIN_SHARE']} of the west edge, "
+                 f"results and ring in the south {settings['EAST_PIN_SHARE']} of the east edge", " ".join(outside[:8]))
+
+
+def check_lane(report, folder, settings, macros, derivative=None):
     floorplan = read_def(folder / "2_1_floorplan.def")
     placed = read_def(folder / "3_3_place.def")
     die = placed["die"]
@@ -340,9 +401,12 @@ def check_lane(report, folder, settings, macros):
                  f"{utilization:.2f}% (cells, taps and RAMs over the core)")
 
     blocks = check_orientation(report, "lane", placed, macros)
-    flush = [name for name, part in blocks.items()
-             if die[3] - component_box(part, macros)[3] >= 0.27]
-    report.check(not flush, "lane: RAMs flush with the north edge", ", ".join(flush))
+    if derivative == "b":
+        check_corner_rams(report, blocks, die, macros)
+    else:
+        flush = [name for name, part in blocks.items()
+                 if die[3] - component_box(part, macros)[3] >= 0.27]
+        report.check(not flush, "lane: RAMs flush with the north edge", ", ".join(flush))
 
     sides = {"in_": "west", "val_": "east", "off_": "east", "ring_in_": "east", "ring_out_": "east",
              "clk": "south", "rst_n": "south", "ring_clk": "south", "ring_rst_n": "south", "scan_": "south"}
@@ -357,6 +421,8 @@ def check_lane(report, folder, settings, macros):
     report.check(not wrong, "lane: pins on their sides", " ".join(wrong[:8]))
     clock = placed["pins"]["clk"]["location"]
     report.check(abs(clock[0] - width / 2) <= 1.0, "lane: clk at the middle of the south edge", f"x {clock[0]:.3f}")
+    if derivative == "b":
+        check_edge_shares(report, placed, settings)
 
     check_layers(report, "lane", placed, settings, "M6", macros.get("tok_lane"))
     supply_above = sorted({layer for layer, _ in placed["special_shapes"] if layer in METALS[6:]})
@@ -401,13 +467,25 @@ def check_top(report, folder, settings, macros):
     gap = rows[2] - rows[1] - lane_height
     report.check(band - GAP_STEP < gap <= band + 1e-6, f"array: band rows 1-2 {band:g} um", f"{gap:.3f}")
 
+    keepout = check_keepout(report, placed, settings, macros)
+    if keepout is None:
+        return
+
+    lane_rows = [(row, row + lane_height) for row in rows]
+    check_array_pins(report, placed, settings, lambda stream: lane_rows[stream % 4])
+
+
+def check_keepout(report, placed, settings, macros):
+    """The keep-out's blockages and what may not stand in it; its box, or None where there is none."""
+    die = placed["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
     size = float(settings["KEEPOUT_SIZE"])
     centre = (float(settings["KEEPOUT_X"]) * width, float(settings["KEEPOUT_Y"]) * height)
     hard = [box for kind, partial, box in placed["blockages"] if kind == "PLACEMENT" and not partial
             and abs(box[2] - box[0] - size) < 0.01 and abs(box[3] - box[1] - size) < 0.01]
     report.check(len(hard) == 1, "array: one hard placement blockage of the keep-out's size", f"{len(hard)}")
     if not hard:
-        return
+        return None
     keepout = hard[0]
     middle = ((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2)
     report.check(abs(middle[0] - centre[0]) <= 0.3 and abs(middle[1] - centre[1]) <= 0.3,
@@ -423,8 +501,14 @@ def check_top(report, folder, settings, macros):
     report.check(not inside, "array: no cell in the keep-out", " ".join(inside[:8]))
     metal = sorted({layer for layer, box in placed["special_shapes"] if layer in METALS[:5] and overlaps(box, keepout)})
     report.check(not metal, "array: no M1 to M5 shape in the keep-out", " ".join(metal))
+    return keepout
 
-    lane_rows = [(row, row + lane_height) for row in rows]
+
+def check_array_pins(report, placed, settings, stream_rows):
+    """Streams on the west edge beside the row of their lane, results and ring on the east edge around
+    mid-height, the rest on the south edge."""
+    die = placed["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
     half_span = float(settings["RESULT_PIN_SPAN"]) / 2
     wrong = []
     for name, pin in placed["pins"].items():
@@ -436,7 +520,7 @@ def check_top(report, folder, settings, macros):
         side = edge_of(pin, die)
         stream = re.match(r"in(\d+)_", name)
         if stream:
-            bottom, top = lane_rows[int(stream.group(1)) % 4]
+            bottom, top = stream_rows(int(stream.group(1)))
             good = side == "west" and bottom <= pin["location"][1] <= top
         elif re.match(r"(val_|off_|ring_)", name):
             good = side == "east" and abs(pin["location"][1] - height / 2) <= half_span
@@ -450,6 +534,124 @@ def check_top(report, folder, settings, macros):
     check_layers(report, "array", placed, settings, "M7")
 
 
+def span_distance(box, low, high, axis):
+    """Distance from a box to a band of the die along one axis, negative where they overlap."""
+    first, last = box[axis], box[axis + 2]
+    if last <= low:
+        return low - last
+    if first >= high:
+        return first - high
+    return -(min(high, last) - max(low, first))
+
+
+def check_top_b(report, path, settings, macros):
+    """Derivative B's array: columns and rows of lanes, row 0 mirrored, the band between the rows, and the
+    keep-out inside column 0's part of the band, clear of every channel. A gap between the lanes and the
+    west edge that is wider than a channel is the top's west area."""
+    placed = read_def(path)
+    die = placed["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"array {width:.3f} x {height:.3f} um ({path})")
+
+    blocks = {name: part for name, part in placed["components"].items()
+              if macros.get(part["master"], {}).get("block")}
+    check_grid(report, "array", placed, blocks)
+    column_count = int(settings["LANE_COLUMNS"])
+    row_count = int(settings["LANE_ROWS"])
+    lanes = {}
+    for name, part in blocks.items():
+        found = re.match(r"g_lane\\?\[(\d+)\\?\]", name)
+        if part["master"] == settings["LANE_CELL"] and found and part["location"] is not None:
+            lanes[int(found.group(1))] = (name, part, component_box(part, macros))
+    columns = sorted({round(box[0], 3) for _, _, box in lanes.values()})
+    rows = sorted({round(box[1], 3) for _, _, box in lanes.values()})
+    if len(columns) != column_count or len(rows) != row_count:
+        report.check(False, f"array: lanes in {column_count} columns and {row_count} rows",
+                     f"{len(lanes)} lanes, {len(columns)} columns, {len(rows)} rows")
+        return
+    astray = [f"lane {index}" for index, (_, _, box) in sorted(lanes.items())
+              if (columns.index(round(box[0], 3)), rows.index(round(box[1], 3)))
+              != (index % column_count, index // column_count)]
+    report.check(len(lanes) == column_count * row_count and not astray,
+                 f"array: lanes in {column_count} columns and {row_count} rows, lane k in column k % {column_count} "
+                 f"of row k / {column_count}", f"{len(lanes)} lanes " + " ".join(astray))
+    turned = [f"{name} {part['orient']}" for index, (name, part, _) in sorted(lanes.items())
+              if part["orient"] != ("FS" if index < column_count else "N")]
+    report.check(not turned, "array: row 0 mirrored (MX), the other rows R0", ", ".join(turned))
+    lane_width, lane_height = macros[settings["LANE_CELL"]]["size"]
+
+    # Gaps
+    # A vertical gap runs the die's height and a horizontal one its width, and
+    # the keep-out is measured against both kinds.
+    channel = float(settings["LANE_CHANNEL"])
+    band = float(settings["LANE_BAND"])
+    band_row = row_count // 2 - 1
+    vertical = {"west strip": (die[0], columns[0])}
+    for column in range(1, column_count):
+        vertical[f"channel C{column - 1}-{column}"] = (columns[column - 1] + lane_width, columns[column])
+    vertical["east strip"] = (columns[-1] + lane_width, die[2])
+    horizontal = {"south strip": (die[1], rows[0])}
+    for row in range(1, row_count):
+        if row - 1 != band_row:
+            horizontal[f"channel R{row - 1}-{row}"] = (rows[row - 1] + lane_height, rows[row])
+    horizontal["north strip"] = (rows[-1] + lane_height, die[3])
+
+    west = columns[0] - die[0]
+    west_area = west > channel + 1e-6
+    if west_area:
+        del vertical["west strip"]
+    for name, (low, high) in list(vertical.items()) + list(horizontal.items()):
+        gap = high - low
+        report.check(channel - GAP_STEP < gap <= channel + 1e-6, f"array: {name} at most {channel:g} um", f"{gap:.3f}")
+    gap = rows[band_row + 1] - rows[band_row] - lane_height
+    report.check(band - GAP_STEP < gap <= band + 1e-6, f"array: band rows {band_row}-{band_row + 1} {band:g} um",
+                 f"{gap:.3f}")
+
+    keepout = check_keepout(report, placed, settings, macros)
+    guard = float(settings.get("KEEPOUT_GUARD", KEEPOUT_GUARD))
+
+    # West area
+    # Wider than a channel, the gap is no channel but the top's own region: it
+    # must hold top logic, and the keep-out must force its width. The keep-out
+    # stands at a fixed share of the die's width, so each micron of west area
+    # moves C0-1 east by one micron and the keep-out by that share.
+    if west_area:
+        logic = [name for name, part in placed["components"].items()
+                 if part["location"] is not None and not macros.get(part["master"], {}).get("block")
+                 and not PHYSICAL_ONLY.match(part["master"])]
+        boxes = {name: component_box(placed["components"][name], macros) for name in logic}
+        inside = [name for name, box in boxes.items() if (box[0] + box[2]) / 2 < columns[0]]
+        detail = f"{len(inside)} top cells (taps, fill and decap aside)"
+        if not logic:
+            detail += "; no top cell is placed in this DEF"
+        report.check(bool(inside), f"array: west area {west:.3f} um, wider than a channel, holds top logic", detail)
+        share = float(settings["KEEPOUT_X"])
+        rest = width - west
+        needed = (share * rest + float(settings["KEEPOUT_SIZE"]) / 2 + guard - lane_width) / (1 - share)
+        needed = max(0.0, math.ceil(needed / GAP_STEP - 1e-9) * GAP_STEP)
+        report.check(needed - 1e-6 <= west <= needed + channel + 1e-6,
+                     f"array: west area {west:.3f} um, its width forced by the keep-out",
+                     f"at least {needed:.3f} um puts the keep-out {guard:g} um west of C0-1; "
+                     f"more than a channel beyond that would be free width")
+
+    if keepout is None:
+        return
+    low, high = rows[band_row] + lane_height, rows[band_row + 1]
+    in_band = keepout[1] >= low - 1e-6 and keepout[3] <= high + 1e-6
+    in_column = keepout[0] >= columns[0] - 1e-6 and keepout[2] <= columns[0] + lane_width + 1e-6
+    report.check(in_band and in_column, "array: keep-out inside column 0's part of the band",
+                 "({:.3f} {:.3f}) to ({:.3f} {:.3f})".format(*keepout))
+    distances = {name: span_distance(keepout, low, high, 0) for name, (low, high) in vertical.items()}
+    distances.update({name: span_distance(keepout, low, high, 1) for name, (low, high) in horizontal.items()})
+    nearest = min(distances, key=distances.get)
+    distance = distances[nearest]
+    report.check(distance >= guard - 1e-6, f"array: keep-out {guard:g} um or more from every channel",
+                 f"{distance:.3f} um from {nearest}" if distance >= 0 else f"over {nearest} by {-distance:.3f} um")
+
+    check_array_pins(report, placed, settings,
+                     lambda stream: (rows[stream // column_count], rows[stream // column_count] + lane_height))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lane", type=Path, required=True, help="lane results folder")
@@ -458,14 +660,19 @@ def main():
     parser.add_argument("--top-config", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", required=True,
                         help="cell and block LEFs, the lane's abstract among them")
+    parser.add_argument("--derivative", choices=["b"], help="the derivative's floorplan rules in place of the release's")
+    parser.add_argument("--top-def", type=Path, help="the array's DEF, where not the placed one in its folder")
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
 
     report = Report()
     try:
-        check_lane(report, args.lane, read_config(args.lane_config), macros)
-        check_top(report, args.top, read_config(args.top_config), macros)
+        check_lane(report, args.lane, read_config(args.lane_config), macros, args.derivative)
+        if args.derivative == "b":
+            check_top_b(report, args.top_def or args.top / "3_3_place.def", read_config(args.top_config), macros)
+        else:
+            check_top(report, args.top, read_config(args.top_config), macros)
     except (OSError, KeyError) as fault:
         report.check(False, "inputs readable", str(fault))
     print(f"{report.misses} missed")
