@@ -18,7 +18,7 @@ GROUPS = ("clk", "ring_clk", "path delay")
 def read_back(args, design, mode, corner, out, extra=None):
     """Runs one read-back session and returns its log text."""
     env = dict(os.environ, PLATFORM_DIR=args.platform, HANDOFF=args.handoff, DESIGN=design, CORNER=corner,
-               MODE=mode)
+               MODE=mode, LEVEL_VIEWS=args.views[design], LANE_VIEWS=args.views["tok_lane"])
     env.update(extra or {})
     log = out / f"{design}_{mode}_{corner}{'_reference' if extra and 'REFERENCE' in extra else ''}.log"
     with open(log, "w") as stream:
@@ -68,15 +68,20 @@ def main():
     parser.add_argument("--script", default=str(Path(__file__).with_name("handoff_readback.tcl").resolve()))
     parser.add_argument("--margin", type=float, default=5.0, help="ps of stream- and result-input hold at FF")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--lane-views", default="tok_lane", help="the lane's folder in the hand-off folder")
+    parser.add_argument("--top-views", default="tok_array", help="the array's folder in the hand-off folder")
+    parser.add_argument("--levels", nargs="+", choices=["lane", "top"], default=["lane", "top"])
     args = parser.parse_args()
     args.handoff = str(Path(args.handoff).resolve())
+    args.views = {"tok_lane": args.lane_views, "tok_array": args.top_views}
+    designs = [design for level, design in (("lane", "tok_lane"), ("top", "tok_array")) if level in args.levels]
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
     failed = False
     print(f"{'level':9s} {'mode':6s} {'corner':6s} {'setup clk':>10s} {'hold clk':>9s} {'setup ring':>11s} "
           f"{'hold ring':>10s} {'stream hold':>12s} {'result hold':>12s}")
-    for design in ("tok_lane", "tok_array"):
+    for design in designs:
         for mode in MODES:
             for corner in CORNERS:
                 extra = {"ARRIVALS": str(out / f"arrivals_{corner}.tsv")} \
@@ -92,6 +97,10 @@ def main():
                 if min(found.values()) < 0 or stream < 0 or result < 0:
                     print(f"  {design} {mode} {corner}: negative slack")
                     failed = True
+
+    if "tok_array" not in designs:
+        print("hand-off read-back:", "FAIL" if failed else "pass")
+        sys.exit(1 if failed else 0)
 
     spread = subprocess.run([sys.executable, str(Path(__file__).with_name("reference_spread.py")),
                              "--ss", str(out / "arrivals_ss.tsv"), "--ff", str(out / "arrivals_ff.tsv")],

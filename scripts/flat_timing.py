@@ -52,16 +52,20 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_figures(root, level):
+def shown(path, root):
+    return path.relative_to(root) if path.is_relative_to(root) else path
+
+
+def signoff_figures(root, runs, level):
     """Slack by (mode, corner, side) from the level's sign-off report, if it was run on the current DEF."""
-    report = root / "build" / "signoff" / level / "report.json"
+    report = runs / level / "report.json"
     def_file = f"build/{level}/final.def"
     if not report.exists():
-        return None, f"no {report.relative_to(root)}"
+        return None, f"no {shown(report, root)}"
     data = json.loads(report.read_text())
     recorded = data.get("inputs", {}).get(def_file)
     if not recorded or not (root / def_file).exists() or recorded != sha256(root / def_file):
-        return None, f"{report.relative_to(root)} is not of the current {def_file}"
+        return None, f"{shown(report, root)} is not of the current {def_file}"
     slacks = {}
     for key, value in data.get("figures", {}).items():
         found = re.fullmatch(r"(setup|hold)_slack_(\w+)_(SS|FF)_ns", key)
@@ -93,8 +97,8 @@ def flow_figures(root, level):
     return None, f"no flow log with slack under build/{level}/logs"
 
 
-def level_figures(root, level):
-    slacks, source = signoff_figures(root, level)
+def level_figures(root, runs, level):
+    slacks, source = signoff_figures(root, runs, level)
     if slacks:
         return slacks, source
     fallback, flow_source = flow_figures(root, level)
@@ -112,12 +116,17 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--paths", type=int, default=3, help="worst boundary paths shown per session and side")
     parser.add_argument("--root", type=Path, default=Path(__file__).resolve().parents[1])
+    parser.add_argument("--levels", nargs=2, default=["tok_lane", "tok_array"], metavar=("LANE", "TOP"),
+                        help="sign-off runs of the lane and the top, each also the name of its build folder")
+    parser.add_argument("--signoff", type=Path, help="folder of the sign-off runs; default build/signoff under the root")
     arguments = parser.parse_args()
+    runs = arguments.signoff.resolve() if arguments.signoff else arguments.root / "build" / "signoff"
+    lane_level, top_level = arguments.levels
 
     misses = []
     levels = {}
-    for level in ("tok_lane", "tok_array"):
-        slacks, source = level_figures(arguments.root, level)
+    for level in (lane_level, top_level):
+        slacks, source = level_figures(arguments.root, runs, level)
         levels[level] = slacks or {}
         print(f"{level} alone: {source}")
         if slacks is None:
@@ -138,8 +147,8 @@ def main():
             for side in SIDES:
                 worst = figures.get(f"{side}_worst_ps")
                 boundary = figures.get(f"{side}_boundary_worst_ps")
-                lane = levels["tok_lane"].get((mode, corner, side))
-                top = levels["tok_array"].get((mode, corner, side))
+                lane = levels[lane_level].get((mode, corner, side))
+                top = levels[top_level].get((mode, corner, side))
                 print(f"{mode:6} {corner.upper():6} {side:6} {show(worst):>9} "
                       f"{show(figures.get(f'{side}_tns_ps')):>10} {show(boundary):>9} {show(lane):>9} {show(top):>9}")
                 if worst is None:

@@ -6,23 +6,26 @@
 # (ss, tt or ff), MODE (func or shift; func by default), SDC to read the project's constraints, with drivers at the ports, in place of the hand-off
 # SDC, REFERENCE to tie every clk port budget of the hand-off SDC to another register's clock pin, and
 # ARRIVALS, a file to which each register's clock arrival at this corner is written (pin, mid, early,
-# late, in ps).
+# late, in ps). LEVEL_VIEWS and LANE_VIEWS name the folders of the level's and the lane's views in HANDOFF,
+# where not the design's name and tok_lane.
 
 source $::env(PLATFORM_DIR)/platform.tcl
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set handoff $::env(HANDOFF)
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "tok_array"}]
+set views $handoff/[expr {[info exists ::env(LEVEL_VIEWS)] ? $::env(LEVEL_VIEWS) : $design}]
+set lane_views $handoff/[expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "tok_lane"}]
 set libraries [concat [set LIB_[string toupper $corner]] $MACRO_LIBS]
 if {$design eq "tok_array"} {
-  lappend libraries $handoff/tok_lane/tok_lane_$corner.lib
+  lappend libraries $lane_views/tok_lane_$corner.lib
 }
 foreach lib $libraries {
   read_liberty $lib
 }
-read_verilog $handoff/$design/$design.v
+read_verilog $views/$design.v
 link_design $design
-read_spef $handoff/$design/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # Constraints
 set ::clock_tree_built 1
@@ -31,7 +34,7 @@ if {[info exists ::env(SDC)]} {
   set_propagated_clock [all_clocks]
   set constraints $::env(SDC)
 } else {
-  set sdc $handoff/$design/${design}_${mode}_$corner.sdc
+  set sdc $views/${design}_${mode}_$corner.sdc
   set constraints "the hand-off SDC"
   if {[info exists ::env(REFERENCE)]} {
     set file [open $sdc]
@@ -58,7 +61,7 @@ if {[info exists ::env(SDC)]} {
   }
   read_sdc $sdc
 }
-read_spef $handoff/$design/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 puts "hand-off views, $mode, $corner, $constraints:"
 
 # Worst slack of each clock

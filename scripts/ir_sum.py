@@ -16,24 +16,29 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def level_drop(root, level, def_file):
+def shown(path, root):
+    return path.relative_to(root) if path.is_relative_to(root) else path
+
+
+def level_drop(root, runs, level, def_file):
     """(drop in percent or None, why not) from one level's sign-off report."""
-    report = root / "build" / "signoff" / level / "report.json"
+    report = runs / level / "report.json"
+    name = shown(report, root)
     if not report.exists():
-        return None, f"{report.relative_to(root)} is missing"
+        return None, f"{name} is missing"
     try:
         data = json.loads(report.read_text())
     except json.JSONDecodeError as error:
-        return None, f"{report.relative_to(root)} can't be read ({error})"
+        return None, f"{name} can't be read ({error})"
     drop = data.get("figures", {}).get("ir_drop_pct")
     if drop is None:
         why = "its ir check did not run" if "ir" in data.get("not_run", []) else "the ir check gave none"
-        return None, f"{report.relative_to(root)} has no ir_drop_pct ({why})"
+        return None, f"{name} has no ir_drop_pct ({why})"
     recorded = data.get("inputs", {}).get(def_file)
     if recorded is None:
-        return None, f"{report.relative_to(root)} names no {def_file}"
+        return None, f"{name} names no {def_file}"
     if not (root / def_file).exists() or sha256(root / def_file) != recorded:
-        return None, f"{report.relative_to(root)} is not of the current {def_file}"
+        return None, f"{name} is not of the current {def_file}"
     return float(drop), ""
 
 
@@ -44,14 +49,16 @@ def main():
     parser.add_argument("--limit", type=float, default=3.0, help="drop allowed per rail, in percent of the supply")
     parser.add_argument("--level", action="append", metavar="RUN:DEF",
                         help="a sign-off run and the final DEF that it must have read; default the released levels")
+    parser.add_argument("--signoff", type=Path, help="folder of the sign-off runs; default build/signoff under the root")
     arguments = parser.parse_args()
+    runs = arguments.signoff.resolve() if arguments.signoff else arguments.root / "build" / "signoff"
     levels = arguments.level or ["tok_lane:build/tok_lane/final.def", "tok_array:build/tok_array/final.def"]
 
     misses = []
     drops = []
     for entry in levels:
         level, def_file = entry.split(":", 1)
-        drop, why = level_drop(arguments.root, level, def_file)
+        drop, why = level_drop(arguments.root, runs, level, def_file)
         if drop is None:
             misses.append(why)
             print(f"{level:14} n/a")

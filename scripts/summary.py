@@ -2,6 +2,7 @@
 """Summary of the array's layout and workload figures from what the flow and the benches leave behind."""
 
 import argparse
+import glob
 import re
 import subprocess
 import sys
@@ -17,8 +18,10 @@ FLOORPLAN_TOPICS = (
     ("lane utilization", r"lane: floorplan utilization"),
     ("channels", r"array: .*(strip|channel).* at most"),
     ("band", r"array: band "),
-    ("keep-out", r"array: .*keep-out"),
+    ("keep-out", r"array: (?!west area).*keep-out"),
 )
+# The array's region west of the lanes, where a floorplan has one
+WEST_AREA_TOPIC = ("west area", r"array: west area")
 
 
 class Summary:
@@ -29,13 +32,13 @@ class Summary:
         self.misses.append(what)
 
 
-def floorplan(summary, path):
+def floorplan(summary, path, topics):
     print("floorplan")
     if not path.exists():
         summary.miss(f"no floorplan check output ({path})")
         return
     lines = path.read_text(errors="replace").splitlines()
-    for topic, pattern in FLOORPLAN_TOPICS:
+    for topic, pattern in topics:
         found = [line for line in lines if re.match(r"(ok|MISS)\s+" + pattern, line)]
         if not found:
             summary.miss(f"the floorplan check printed nothing on the {topic} (see {path})")
@@ -45,9 +48,9 @@ def floorplan(summary, path):
                 summary.misses.append(line.split(None, 1)[1])
 
 
-def vt_mix(summary, root):
+def vt_mix(summary, root, levels):
     print("\nthreshold-voltage mix of the final views")
-    for level in LEVELS:
+    for level in levels:
         views = [root / "build" / level / name for name in FINAL_VIEWS]
         present = [view for view in views if view.exists()]
         for view in views:
@@ -77,16 +80,20 @@ def array_lanes(root):
     return int(found.group(1)) if found else None
 
 
-def high_water(summary, root):
+def shown(path, root):
+    return path.relative_to(root) if path.is_relative_to(root) else path
+
+
+def high_water(summary, root, patterns):
     print("\nFIFO high-water marks in the sustained workload")
-    logs = [path for pattern in BENCH_LOGS for path in root.glob(pattern)]
+    logs = [Path(name) for pattern in patterns for name in glob.glob(str(root / pattern))]
     logs = [path for path in logs if "IN_LEVEL_MAX" in path.read_text(errors="replace")]
     if not logs:
         summary.miss("no workload log of the top bench with high-water marks")
         return
     log = max(logs, key=lambda path: path.stat().st_mtime)
     text = log.read_text(errors="replace")
-    print(f"  from {log.relative_to(root)}")
+    print(f"  from {shown(log, root)}")
     marks = [tuple(int(value) for value in found) for found in
              re.findall(r"^lane (\d+) IN_LEVEL_MAX (\d+) VAL_LEVEL_MAX (\d+) OFF_LEVEL_MAX (\d+)", text, re.M)]
     print(f"  {'lane':>4} {'input':>6} {'value':>6} {'offset':>6}")
@@ -98,19 +105,29 @@ def high_water(summary, root):
     if lanes is not None and len(marks) != lanes:
         summary.miss(f"the workload log has marks of {len(marks)} lanes, the array has {lanes}")
     if "BENCH PASS" not in text:
-        summary.miss(f"the workload run did not pass ({log.relative_to(root)})")
+        summary.miss(f"the workload run did not pass ({shown(log, root)})")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", type=Path, required=True, help="output of scripts/check_floorplan.py")
     parser.add_argument("--root", type=Path, default=ROOT)
+    parser.add_argument("--level", action="append", help="build folder of a level; default the released two")
+    parser.add_argument("--workload-run", help="the sign-off run whose workload bench is read; default any")
+    parser.add_argument("--signoff", type=Path, help="folder of the sign-off runs, with --workload-run")
+    parser.add_argument("--west-area", action="store_true", help="the floorplan has a west area to show")
     arguments = parser.parse_args()
 
+    patterns = BENCH_LOGS
+    if arguments.workload_run:
+        runs = arguments.signoff.resolve() if arguments.signoff else Path("build/signoff")
+        patterns = [str(runs / arguments.workload_run / "bench" / "run.test=workload*.log")]
+    topics = FLOORPLAN_TOPICS + ((WEST_AREA_TOPIC,) if arguments.west_area else ())
+
     summary = Summary()
-    floorplan(summary, arguments.floorplan)
-    vt_mix(summary, arguments.root)
-    high_water(summary, arguments.root)
+    floorplan(summary, arguments.floorplan, topics)
+    vt_mix(summary, arguments.root, arguments.level or LEVELS)
+    high_water(summary, arguments.root, patterns)
 
     print()
     for miss in summary.misses:
