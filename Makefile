@@ -78,11 +78,14 @@ $(LANE_DIR)/equiv.ok: $(LANE_DIR)/synth.v
 equiv-lane: $(LANE_DIR)/equiv.ok
 
 # threshold-voltage mix
-vt-lane: $(LANE_DIR)/synth.v
-	python3 scripts/vt_mix.py $<
+VT_LANE ?= $(LANE_DIR)/synth.v
+VT_TOP ?= $(TOP_DIR)/synth.v
 
-vt-top: $(TOP_DIR)/synth.v
-	python3 scripts/vt_mix.py $<
+vt-lane: $(VT_LANE)
+	python3 scripts/vt_mix.py $(VT_LANE)
+
+vt-top: $(VT_TOP)
+	python3 scripts/vt_mix.py $(VT_TOP)
 
 # Release run: both released levels from the RTL to GDS with the lane's hand-off views, then ECO 1 on the
 # routed lane and the array's views around it (make eco), and derivative B's lane and array (make b); the

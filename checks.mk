@@ -29,13 +29,14 @@ $(LANE_NETLIST): $(LANE_DIR)/3_3_place.odb tb/scan/write_netlist.tcl
 # scan shift
 SCAN_NETLIST ?= $(LANE_NETLIST)
 SCAN_LOG ?= $(LANE_DIR)/logs/3_2_scan_stitch.log
-SCAN_PACKAGE := $(CHECKS_DIR)/tok_lane/scan_chains_pkg.sv
+SCAN_DIR ?= $(CHECKS_DIR)/tok_lane
+SCAN_PACKAGE := $(SCAN_DIR)/scan_chains_pkg.sv
 
 check-scan-lane: $(SCAN_NETLIST) $(LVT_MODELS)
 	@mkdir -p $(dir $(SCAN_PACKAGE))
 	python3 tb/scan/chain_lengths.py --log $(SCAN_LOG) --netlist $(SCAN_NETLIST) \
 	  --out $(SCAN_PACKAGE)
-	@log=$(CHECKS_DIR)/tok_lane/scan_shift.log; \
+	@log=$(SCAN_DIR)/scan_shift.log; \
 	$(call simulate,tb_scan_lane,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_NETLIST) $(SCAN_PACKAGE) tb/scan/scan_shifter.sv tb/scan/tb_scan_lane.sv,,$$log); \
 	status=$$?; grep -E "^chain|chains|error" $$log; exit $$status
 
@@ -43,14 +44,16 @@ check-scan-lane: $(SCAN_NETLIST) $(LVT_MODELS)
 SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
 SCAN_TOP_LANE ?= $(LANE_DIR)/final.v
 SCAN_TOP_LANE_LOG ?= $(LANE_DIR)/logs/3_2_scan_stitch.log
-SCAN_TOP_PACKAGE := $(CHECKS_DIR)/scan_top/scan_array_pkg.sv
+SCAN_TOP_LOG ?= $(TOP_DIR)/logs/3_2_scan_stitch.log
+SCAN_TOP_DIR ?= $(CHECKS_DIR)/scan_top
+SCAN_TOP_PACKAGE := $(SCAN_TOP_DIR)/scan_array_pkg.sv
 
 check-scan-top: $(LVT_MODELS)
 	@mkdir -p $(dir $(SCAN_TOP_PACKAGE))
 	python3 tb/scan/array_chain_lengths.py --lane-log $(SCAN_TOP_LANE_LOG) \
-	  --lane-netlist $(SCAN_TOP_LANE) --top-log $(TOP_DIR)/logs/3_2_scan_stitch.log \
+	  --lane-netlist $(SCAN_TOP_LANE) --top-log $(SCAN_TOP_LOG) \
 	  --top-netlist $(SCAN_TOP_NETLIST) --out $(SCAN_TOP_PACKAGE)
-	@log=$(CHECKS_DIR)/scan_top/scan_shift.log; \
+	@log=$(SCAN_TOP_DIR)/scan_shift.log; \
 	$(call simulate,tb_scan_top,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_TOP_LANE) $(SCAN_TOP_NETLIST) \
 	  $(SCAN_TOP_PACKAGE) tb/scan/scan_shifter.sv tb/scan/tb_scan_top.sv,,$$log); \
 	status=$$?; grep -E "^chain|chains|error" $$log; \
@@ -61,13 +64,14 @@ RESET_ORDERS := together core_first ring_first
 FOURSTATE_COMMON := tb/fourstate/fourstate_pkg.sv tb/fourstate/fourstate_reset.sv
 FOURSTATE_RTL ?= $(RTL)
 FOURSTATE_NETLIST ?= $(LANE_NETLIST)
+FOURSTATE_DIR ?= $(CHECKS_DIR)/fourstate
 
 # $(call fourstate,name,bench,sources): a shell loop over the reset orders that leaves the names of the failed
 # runs in $$failed
 define fourstate
-mkdir -p $(CHECKS_DIR)/fourstate; \
+mkdir -p $(FOURSTATE_DIR); \
 for order in $(RESET_ORDERS); do \
-  log=$(CHECKS_DIR)/fourstate/$(1)_$$order.log; \
+  log=$(FOURSTATE_DIR)/$(1)_$$order.log; \
   if $(call simulate,$(2),$(3),+reset_order=$$order,$$log); then \
     echo "pass  $(1) $$order"; \
   else \
@@ -103,7 +107,7 @@ checks: check-scan-lane check-scan-top check-fourstate-lane check-fourstate-top 
 .PHONY: check-scan-lane check-scan-top check-fourstate-lane check-fourstate-top checks
 
 # flat timing of the array, lanes by their routed netlists and parasitics
-FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_DIR ?= $(CHECKS_DIR)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 # Both levels are read with their hand-off parasitics from the open extractor, as sign-off reads them.
@@ -117,6 +121,11 @@ FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/tok_array
 FLAT_TOP_DEF ?= $(TOP_DIR)/final.def
 FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
 FLAT_LANE_HANDOFF ?= $(BUILD)/handoff/tok_lane
+# Another outline names its sign-off runs, which are also its build folders (lane, then top), and the folder
+# that holds those runs.
+FLAT_LEVELS ?=
+FLAT_SIGNOFF ?=
+flat_options = $(if $(FLAT_LEVELS), --levels $(FLAT_LEVELS))$(if $(FLAT_SIGNOFF), --signoff $(FLAT_SIGNOFF))
 flat_top_sdc = $(FLAT_TOP_HANDOFF)/tok_array_$(1)_$(2).sdc
 flat_lane_spef = $(FLAT_LANE_HANDOFF)/tok_lane_$(1).spef
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TOP_DEF) $(FLAT_LANE_NETLIST) \
@@ -145,47 +154,57 @@ check-flat-timing:
 	  --handoff $(call flat_top_sdc,$(mode),$(corner)) --signoff $(FLAT_TOP_SIGNOFF) --def $(FLAT_TOP_DEF) \
 	  --mode $(mode) --corner $(corner) --out $(FLAT_DIR)/tok_array_$(mode)_$(corner).sdc || exit 1;))
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
-	python3 scripts/flat_timing.py --flat $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+	python3 scripts/flat_timing.py --flat $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)$(flat_options)
 
 .PHONY: check-flat-timing
 
 # static IR drop of both levels from their sign-off reports
-# IR_LEVELS names other sign-off runs and their DEFs (RUN:DEF), as for the lane with an ECO.
+# IR_LEVELS names other sign-off runs and their DEFs (RUN:DEF), as for the lane with an ECO, and
+# IR_SIGNOFF the folder of those runs, where not build/signoff.
 IR_LEVELS ?=
+IR_SIGNOFF ?=
 
 check-ir-sum:
-	python3 scripts/ir_sum.py $(foreach level,$(IR_LEVELS),--level $(level))
+	python3 scripts/ir_sum.py$(if $(IR_SIGNOFF), --signoff $(IR_SIGNOFF)) $(foreach level,$(IR_LEVELS),--level $(level))
 
 .PHONY: check-ir-sum
 
 # summary of utilization, channels, keep-out, Vt mix and FIFO high-water marks
-SUMMARY_DIR := $(CHECKS_DIR)/summary
+SUMMARY_DIR ?= $(CHECKS_DIR)/summary
+# levels, workload runs and floorplan topics of another outline
+SUMMARY_OPTIONS ?=
 
 # The floorplan check's exit status also counts the scan chains, which are no part of the summary, so
 # it is ignored here and the summary judges the lines that it shows.
 check-summary:
 	@mkdir -p $(SUMMARY_DIR)
-	@python3 scripts/check_floorplan.py --lane $(LANE_DIR) --top $(TOP_DIR) \
-	  --lane-config flow/lane/config.mk --top-config flow/top/config.mk \
-	  $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(LANE_DIR)/tok_lane.lef,--lef $(lef)) \
+	@python3 scripts/check_floorplan.py --lane $(FLOORPLAN_LANE) --top $(FLOORPLAN_TOP) \
+	  --lane-config $(FLOORPLAN_LANE_CONFIG) --top-config $(FLOORPLAN_TOP_CONFIG) \
+	  $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(FLOORPLAN_LANE_LEF),--lef $(lef))$(floorplan_options) \
 	  > $(SUMMARY_DIR)/floorplan.txt 2>&1 || true
-	python3 scripts/summary.py --floorplan $(SUMMARY_DIR)/floorplan.txt
+	python3 scripts/summary.py --floorplan $(SUMMARY_DIR)/floorplan.txt$(if $(SUMMARY_OPTIONS), $(SUMMARY_OPTIONS))
 
 .PHONY: check-summary
 
 # the routed top's keep-out: no cell and no M1-M5 wire inside it
-check-keepout: $(TOP_DIR)/final.def
-	python3 flow/top/check_keepout.py $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(TOP_LANE_LEF),--lef $(lef)) $<
+KEEPOUT_DEF ?= $(TOP_DIR)/final.def
+KEEPOUT_LANE_LEF ?= $(TOP_LANE_LEF)
+
+check-keepout: $(KEEPOUT_DEF)
+	python3 flow/top/check_keepout.py $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(KEEPOUT_LANE_LEF),--lef $(lef)) $<
 
 .PHONY: check-keepout
 
 # Both levels' hand-off views read back in the open timer, each mode at each corner, and the array's stream
 # and result inputs' hold at FF against the earliest register near the mean arrival
 CHECK_HANDOFF ?= $(BUILD)/handoff
+CHECK_HANDOFF_OUT ?= $(CHECKS_DIR)/handoff
+# view folders and levels of another outline
+CHECK_HANDOFF_OPTIONS ?=
 
 check-handoff:
 	python3 scripts/check_handoff.py --platform $(PLATFORM_DIR) --handoff $(CHECK_HANDOFF) \
-	  --out $(CHECKS_DIR)/handoff
+	  --out $(CHECK_HANDOFF_OUT)$(if $(CHECK_HANDOFF_OPTIONS), $(CHECK_HANDOFF_OPTIONS))
 
 .PHONY: check-handoff
 

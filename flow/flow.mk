@@ -114,10 +114,20 @@ route-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.v
 .PHONY: cts-top route-top
 
 # floorplan and scan targets of both placed levels
-check-floorplan: $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/tok_lane.lef $(TOP_DIR)/3_3_place.odb
-	python3 scripts/check_floorplan.py --lane $(LANE_DIR) --top $(TOP_DIR) \
-	  --lane-config flow/lane/config.mk --top-config flow/top/config.mk \
-	  $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(LANE_DIR)/tok_lane.lef,--lef $(lef))
+# Another outline gives its folders, settings and the lane's abstract, and FLOORPLAN_OPTIONS names its rules.
+FLOORPLAN_LANE ?= $(LANE_DIR)
+FLOORPLAN_TOP ?= $(TOP_DIR)
+FLOORPLAN_LANE_CONFIG ?= flow/lane/config.mk
+FLOORPLAN_TOP_CONFIG ?= flow/top/config.mk
+FLOORPLAN_LANE_LEF ?= $(LANE_DIR)/tok_lane.lef
+FLOORPLAN_INPUTS ?= $(LANE_DIR)/3_3_place.odb $(LANE_DIR)/tok_lane.lef $(TOP_DIR)/3_3_place.odb
+FLOORPLAN_OPTIONS ?=
+floorplan_options = $(if $(FLOORPLAN_OPTIONS), $(FLOORPLAN_OPTIONS))
+
+check-floorplan: $(FLOORPLAN_INPUTS)
+	python3 scripts/check_floorplan.py --lane $(FLOORPLAN_LANE) --top $(FLOORPLAN_TOP) \
+	  --lane-config $(FLOORPLAN_LANE_CONFIG) --top-config $(FLOORPLAN_TOP_CONFIG) \
+	  $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/*.lef) $(FLOORPLAN_LANE_LEF),--lef $(lef))$(floorplan_options)
 
 .PHONY: check-floorplan
 
