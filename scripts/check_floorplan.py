@@ -24,7 +24,7 @@ METALS = [f"M{index}" for index in range(1, 10)]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # Derivative B's keep-out stands at least this far (um) from every channel,
-# unless the array's settings give KEEPOUT_GUARD.
+# unless the array's settings give KEEPOUT_CHANNEL_GUARD.
 KEEPOUT_GUARD = 4.0
 
 
@@ -381,6 +381,8 @@ def check_edge_shares(report, design, settings):
 
 
 def check_lane(report, folder, settings, macros, derivative=None):
+    """Checks the lane and gives its clk pin's x for derivative B's array."""
+    lane_clock = None
     floorplan = read_def(folder / "2_1_floorplan.def")
     placed = read_def(folder / "3_3_place.def")
     die = placed["die"]
@@ -423,11 +425,13 @@ def check_lane(report, folder, settings, macros, derivative=None):
     report.check(abs(clock[0] - width / 2) <= 1.0, "lane: clk at the middle of the south edge", f"x {clock[0]:.3f}")
     if derivative == "b":
         check_edge_shares(report, placed, settings)
+        lane_clock = clock[0]
 
     check_layers(report, "lane", placed, settings, "M6", macros.get("tok_lane"))
     supply_above = sorted({layer for layer, _ in placed["special_shapes"] if layer in METALS[6:]})
     report.check(not supply_above, "lane: power grid on M6 or below", " ".join(supply_above))
     check_chains(report, placed, macros, settings)
+    return lane_clock
 
 
 def check_top(report, folder, settings, macros):
@@ -504,9 +508,9 @@ def check_keepout(report, placed, settings, macros):
     return keepout
 
 
-def check_array_pins(report, placed, settings, stream_rows):
+def check_array_pins(report, placed, settings, stream_rows, clock_at=None):
     """Streams on the west edge beside the row of their lane, results and ring on the east edge around
-    mid-height, the rest on the south edge."""
+    mid-height, the rest on the south edge; clk at the middle of the south edge, or at (name, x)."""
     die = placed["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     half_span = float(settings["RESULT_PIN_SPAN"]) / 2
@@ -530,7 +534,11 @@ def check_array_pins(report, placed, settings, stream_rows):
             wrong.append(name)
     report.check(not wrong, "array: pins on their sides, streams beside their rows", " ".join(wrong[:8]))
     clock = placed["pins"]["clk"]["location"]
-    report.check(abs(clock[0] - width / 2) <= 1.0, "array: clk at the middle of the south edge", f"x {clock[0]:.3f}")
+    where, x = clock_at or ("at the middle of the south edge", width / 2)
+    if clock is None:
+        report.check(False, f"array: clk {where}", "not placed")
+    else:
+        report.check(abs(clock[0] - x) <= 1.0, f"array: clk {where}", f"x {clock[0]:.3f}")
     check_layers(report, "array", placed, settings, "M7")
 
 
@@ -544,7 +552,7 @@ def span_distance(box, low, high, axis):
     return -(min(high, last) - max(low, first))
 
 
-def check_top_b(report, path, settings, macros):
+def check_top_b(report, path, settings, macros, lane_clock=None):
     """Derivative B's array: columns and rows of lanes, row 0 mirrored, the band between the rows, and the
     keep-out inside column 0's part of the band, clear of every channel. A gap between the lanes and the
     west edge that is wider than a channel is the top's west area."""
@@ -608,7 +616,7 @@ def check_top_b(report, path, settings, macros):
                  f"{gap:.3f}")
 
     keepout = check_keepout(report, placed, settings, macros)
-    guard = float(settings.get("KEEPOUT_GUARD", KEEPOUT_GUARD))
+    guard = float(settings.get("KEEPOUT_CHANNEL_GUARD", KEEPOUT_GUARD))
 
     # West area
     # Wider than a channel, the gap is no channel but the top's own region: it
@@ -648,8 +656,11 @@ def check_top_b(report, path, settings, macros):
     report.check(distance >= guard - 1e-6, f"array: keep-out {guard:g} um or more from every channel",
                  f"{distance:.3f} um from {nearest}" if distance >= 0 else f"over {nearest} by {-distance:.3f} um")
 
+    # clk enters under the middle column's lane clock pins, for a trunk over that column.
+    middle = columns[column_count // 2] + (lane_clock if lane_clock is not None else lane_width / 2)
     check_array_pins(report, placed, settings,
-                     lambda stream: (rows[stream // column_count], rows[stream // column_count] + lane_height))
+                     lambda stream: (rows[stream // column_count], rows[stream // column_count] + lane_height),
+                     (f"under the middle column's lane clock pins (x {middle:.3f})", middle))
 
 
 def main():
@@ -668,9 +679,10 @@ def main():
 
     report = Report()
     try:
-        check_lane(report, args.lane, read_config(args.lane_config), macros, args.derivative)
+        lane_clock = check_lane(report, args.lane, read_config(args.lane_config), macros, args.derivative)
         if args.derivative == "b":
-            check_top_b(report, args.top_def or args.top / "3_3_place.def", read_config(args.top_config), macros)
+            check_top_b(report, args.top_def or args.top / "3_3_place.def", read_config(args.top_config), macros,
+                        lane_clock)
         else:
             check_top(report, args.top, read_config(args.top_config), macros)
     except (OSError, KeyError) as fault:
