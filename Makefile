@@ -24,6 +24,7 @@ include $(wildcard flow/flow.mk)
 include $(wildcard checks.mk)
 include $(wildcard flow/eco/eco.mk)
 include $(wildcard flow/b/b.mk)
+include $(wildcard flow/b/checks.mk)
 include ci.mk
 
 ifeq ($(wildcard flow/flow.mk),)
