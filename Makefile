@@ -116,6 +116,7 @@ signoff:
 	  --after tok_array=tok_lane --after tok_array_eco1=tok_lane_eco1 --after tok_array_b=tok_lane_b \
 	  --release-out $(BUILD)/signoff-release --schedule $(BUILD)/closing/schedule.csv || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
+	$(if $(filter tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory b-checks || failed="$$failed b-checks"; )\
 	test -z "$$failed" || { echo "signoff: failed:$$failed" >&2; exit 1; }
 
 # The release bars of one configuration alone, on the layouts and the record that make signoff left, in a

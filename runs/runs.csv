@@ -208,3 +208,9 @@ ir-b-04,2026-12-25,tok_array_b,signoff --only levels power ir (trial),,,,,,,b27f
 ir-b-05,2026-12-25,tok_array_b,signoff --only levels power ir (trial),,,,,,,b27fcc0,as ir-b-04 with the bump list printed from the routed DEF (rows from y 23.968); ir 1.441% VDD 1.432% VSS; worst in lane 1
 ir-b-06,2026-12-25,tok_array_b,signoff run signoff/tok_array_b.toml --only levels power ir,,,,,,,bf4826d,top-b-04 routed DEF as final.def with lane B's recorded run (PASS on GDS 091bd7f6; 36.81 mW); committed bump list; levels pass; 245.7 mW; ir 1.436% VDD 1.451% VSS; IR sum 1.699%; 9.6 min 2.7 GB
 ir-b-06-levels,2026-12-25,tok_array_b,signoff --only levels,,,,,,,bf4826d,gate: FAIL with lane-b-03's report (record item failed); PASS in 6 s with lane B's recorded run
+checks-b-01,2026-12-25,both,released checks before and after the change,135.1,0,9.5,,,,9fb0607,make -n of 21 targets 558 lines identical on 32b5fb7 and 35689f4; make -k checks and eco-checks' checks (ECO 1 settings) on b27fcc0 and with the change: outputs equal but make's line numbers; IR sum and summary fail in the build copy (no sign-off reports); check-eco-inputs fails as listed
+checks-b-02,2026-12-25,tok_lane_b,make b-checks (lane B),171.5,0,12.1,,0,18625,35689f4,scan 9 chains 0 mismatches; four-state rtl and gates pass; floorplan lane 0 missed; 0 SLVT; read-back pass (equal to lane-b-03); IR 0.248% (sum fails for want of the array's report)
+checks-b-03,2026-12-25,tok_array_b,make check-floorplan-b (top-b-10),,,,,,182822,35689f4,3_3_place and final 0 missed: west area 69.888 um with 8320 placed top cells and width forced; keep-out 4.096 um from C0-1; clk x 343.836; 2_1_floorplan 3 missed (no cell or pin placed yet)
+checks-b-04,2026-12-25,tok_array_b,make check-floorplan-b on bad copies,,,,,,,35689f4,west area emptied: 1 missed (0 top cells); west area 83.712: width not forced; first floorplan widened 58.176 and emptied: 5 missed; first floorplan 3 missed (keep-out over C0-1 by 11.988); top-b-05 6 missed; exit 2 each
+checks-b-05,2026-12-25,tok_array_b,make b-checks (top-b-10 routed),53.7,0,4.4,,0,182822,35689f4,scan 9 chains 0 mismatches; four-state pass; keep-out 0 cells 0 wires; lane tracks 0 off; read-back FAIL: stream-input hold -5.8 ps at FF tied to the earliest register near the mean (4552 near the mean at SS); flat IR summary fail for want of tok_array_b's sign-off
+checks-b-06,2026-12-25,tok_array_b,check-scan-top-b and check-fourstate-top-b on top-b-06's placed netlist (trial),,,,,,,35689f4,TOP_B_NETLIST: 9 chains 0 mismatches (same lengths as routed); top four-state rtl and gates pass
