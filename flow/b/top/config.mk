@@ -61,6 +61,23 @@ export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
+# Our own trunk: from the clock port straight up over the middle lane of row 0 on M7, the one layer that
+# the top may use over a lane, then along the band to each lane column, with a tap for the builder's trees
+# at each node. Its nets are drawn at twice the layers' width and spacing.
+export CLOCK_TRUNK_CLOCK = clk
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_RISE_LAYER = M7
+export CLOCK_TRUNK_BAND_LAYERS = M6-M7
+export CLOCK_TRUNK_RULE = 2
+# Longest span (um) between two trunk buffers along the band
+export CLOCK_TRUNK_SPACING = 200
+export CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_L
+# Port gates and lane pins get taps of this smaller cell.
+export CLOCK_SMALL_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_LIMIT = 12
+# ps by which the lanes' pins aim later than the tree stage's mean asks
+export CLOCK_LANE_ROUTE_SHIFT = 20
 # The stream inputs' port registers are clocked this far (ps at SS) ahead of the mean arrival.
 export PORT_CLOCK_LEAD = 35
 export PORT_CLOCK_TOLERANCE = 4
