@@ -106,7 +106,7 @@ $(eval $(call stage,b/top,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(TOP_B_DIR)/
 $(eval $(call stage,b/top,3_3_place,flow/common/detail_place.tcl,$(TOP_B_DIR)/3_2_scan_stitch.odb,$(TOP_SDC)))
 
 TOP_B_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B_DIR)/lane_views.stamp $(TOP_PNR_HOOKS)
-$(eval $(call stage,b/top,4_1_cts,flow/top/cts.tcl,$(TOP_B_DIR)/3_3_place.odb,$(TOP_B_LATE) flow/common/port_buffers.tcl))
+$(eval $(call stage,b/top,4_1_cts,flow/b/top/cts.tcl,$(TOP_B_DIR)/3_3_place.odb,$(TOP_B_LATE) flow/common/port_buffers.tcl))
 $(eval $(call stage,b/top,5_1_grt,flow/top/global_route.tcl,$(TOP_B_DIR)/4_1_cts.odb,$(TOP_B_LATE)))
 $(eval $(call stage,b/top,5_2_route,flow/common/detail_route.tcl,$(TOP_B_DIR)/5_1_grt.odb,$(TOP_B_LATE)))
 $(eval $(call stage,b/top,5_3_hold,flow/common/route_hold.tcl,$(TOP_B_DIR)/5_2_route.odb,$(TOP_B_LATE) flow/common/extract.tcl))
