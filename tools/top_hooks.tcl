@@ -10,8 +10,3 @@ set_signoff_parts -noise_cures 0
 # margin. At the top's global-route stage that took 4,168 delay cells where the ends
 # under the margin took 802, so the repair stops at the margin that the flow gives.
 set ::hold_repair_options {-hold_missed_only}
-
-# Routing layers of single nets, which the placer-router's routers and repairs keep to
-proc ::keep_net_layers {layers nets} {
-  set_net_routing -layers $layers $nets
-}
