@@ -12,6 +12,8 @@ EQUIV_TOOL := eqcheck
 PNR = timeout $(TOOL_TIMEOUT) $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 # the placer-router's own settings for the top's stages, which its database keeps
 TOP_PNR_HOOKS := tools/top_hooks.tcl
+# array B adds the routing layers of single nets for its own clock trunk
+TOP_B_PNR_HOOKS := tools/top_b_hooks.tcl
 
 # simulator: SIMULATE compiles and runs at once, VERILATE takes Verilator's options
 SIMULATE = timeout $(TOOL_TIMEOUT) $(SIM_TOOL) sim --threads $(THREADS)
