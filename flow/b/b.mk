@@ -91,13 +91,13 @@ b/top_ENV := DESIGN=tok_array NETLIST=$(TOP_B_DIR)/synth.v SDC_FILE=constraints/
   SHIFT_SDC_FILE=constraints/tok_array.shift.sdc \
   BLOCK_LEFS=$(TOP_B_LANE_LEF) BLOCK_LIBS=$(call top_b_lane_lib,ss) \
   BLOCK_LIBS_SS=$(call top_b_lane_lib,ss) BLOCK_LIBS_TT=$(call top_b_lane_lib,tt) \
-  BLOCK_LIBS_FF=$(call top_b_lane_lib,ff) PNR_HOOKS=$(TOP_PNR_HOOKS)
+  BLOCK_LIBS_FF=$(call top_b_lane_lib,ff) PNR_HOOKS=$(TOP_B_PNR_HOOKS)
 
 TOP_B_LANE_FILES := $(TOP_B_LANE_LEF) $(call top_b_lane_lib,ss) $(call top_b_lane_lib,ff)
 $(TOP_B_DIR)/lane_views.stamp: FORCE
 	@$(STAMP) $@ $(TOP_B_LANE_FILES)
 
-$(eval $(call stage,b/top,2_1_floorplan,flow/b/top/floorplan.tcl,$(TOP_B_DIR)/synth.v,$(TOP_B_DIR)/lane_views.stamp $(TOP_PNR_HOOKS)))
+$(eval $(call stage,b/top,2_1_floorplan,flow/b/top/floorplan.tcl,$(TOP_B_DIR)/synth.v,$(TOP_B_DIR)/lane_views.stamp $(TOP_B_PNR_HOOKS)))
 $(eval $(call stage,b/top,2_2_scan_swap,flow/common/scan_swap.tcl,$(TOP_B_DIR)/2_1_floorplan.odb,))
 $(eval $(call stage,b/top,2_3_pdn,flow/top/pdn.tcl,$(TOP_B_DIR)/2_2_scan_swap.odb,))
 $(eval $(call stage,b/top,2_4_pins,flow/b/top/pins.tcl,$(TOP_B_DIR)/2_3_pdn.odb,flow/common/south_track.tcl))
@@ -105,8 +105,12 @@ $(eval $(call stage,b/top,3_1_global_place,flow/common/global_place.tcl,$(TOP_B_
 $(eval $(call stage,b/top,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(TOP_B_DIR)/3_1_global_place.odb,flow/common/south_track.tcl))
 $(eval $(call stage,b/top,3_3_place,flow/common/detail_place.tcl,$(TOP_B_DIR)/3_2_scan_stitch.odb,$(TOP_SDC)))
 
-TOP_B_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B_DIR)/lane_views.stamp $(TOP_PNR_HOOKS)
-$(eval $(call stage,b/top,4_1_cts,flow/b/top/cts.tcl,$(TOP_B_DIR)/3_3_place.odb,$(TOP_B_LATE) flow/common/port_buffers.tcl))
+# The clock stage: the released top's tree, or B's own trunk (make b B_CLOCK_STAGE=flow/b/top/cts.tcl),
+# which met the insertion aim at global route but left setup at SS negative once routed (run record
+# "Derivative B: the clock trunk").
+B_CLOCK_STAGE ?= flow/top/cts.tcl
+TOP_B_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B_DIR)/lane_views.stamp $(TOP_B_PNR_HOOKS)
+$(eval $(call stage,b/top,4_1_cts,$(B_CLOCK_STAGE),$(TOP_B_DIR)/3_3_place.odb,$(TOP_B_LATE) flow/common/port_buffers.tcl))
 $(eval $(call stage,b/top,5_1_grt,flow/top/global_route.tcl,$(TOP_B_DIR)/4_1_cts.odb,$(TOP_B_LATE)))
 $(eval $(call stage,b/top,5_2_route,flow/common/detail_route.tcl,$(TOP_B_DIR)/5_1_grt.odb,$(TOP_B_LATE)))
 $(eval $(call stage,b/top,5_3_hold,flow/common/route_hold.tcl,$(TOP_B_DIR)/5_2_route.odb,$(TOP_B_LATE) flow/common/extract.tcl))
