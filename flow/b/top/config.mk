@@ -103,8 +103,8 @@ export ROUTED_HOLD_MARGIN = 5
 # inputs are repaired with that much more hold, so that they keep the margin against the earliest of them.
 # B's clock reaches 4,552 registers within 5 ps of the mean at SS, and the earliest of them at FF took
 # 10.8 ps more off a stream input's hold than the released window covers (the hand-off read-back,
-# checks-b-05), so B repairs these inputs with 20 ps.
-export PORT_HOLD_WINDOW = 20
+# checks-b-05); with 20 ps it still read +3.8 ps against the 5 ps margin, so B repairs with 30 ps.
+export PORT_HOLD_WINDOW = 30
 export PORT_HOLD_WINDOW_PORTS = in*_tdata* in*_tuser* in*_tlast in*_tvalid val_tready off_tready
 export GRT_SLEW_MARGIN = 30
 # Rounds of slew repair on the routes that the global-route stage's own reroute leaves
