@@ -176,7 +176,7 @@ check-lane-tracks-b:
 # layout pictures of B's placed lane and array
 doc/images/tok_lane_b.png: PICTURE_DEF = $(LANE_B_DIR)/3_3_place.def
 doc/images/tok_lane_b.png: PICTURE_RESOLUTION = 0.12
-doc/images/tok_array_b.png: PICTURE_DEF = $(TOP_B_DIR)/3_3_place.def
+doc/images/tok_array_b.png: PICTURE_DEF = $(TOP_B_DIR)/final.def
 doc/images/tok_array_b.png: PICTURE_RESOLUTION = 0.25
 doc/images/tok_array_b.png: PICTURE_EXTRA_LEFS = $(TOP_B_LANE_LEF)
 
