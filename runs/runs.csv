@@ -214,3 +214,9 @@ checks-b-03,2026-12-25,tok_array_b,make check-floorplan-b (top-b-10),,,,,,182822
 checks-b-04,2026-12-25,tok_array_b,make check-floorplan-b on bad copies,,,,,,,35689f4,west area emptied: 1 missed (0 top cells); west area 83.712: width not forced; first floorplan widened 58.176 and emptied: 5 missed; first floorplan 3 missed (keep-out over C0-1 by 11.988); top-b-05 6 missed; exit 2 each
 checks-b-05,2026-12-25,tok_array_b,make b-checks (top-b-10 routed),53.7,0,4.4,,0,182822,35689f4,scan 9 chains 0 mismatches; four-state pass; keep-out 0 cells 0 wires; lane tracks 0 off; read-back FAIL: stream-input hold -5.8 ps at FF tied to the earliest register near the mean (4552 near the mean at SS); flat IR summary fail for want of tok_array_b's sign-off
 checks-b-06,2026-12-25,tok_array_b,check-scan-top-b and check-fourstate-top-b on top-b-06's placed netlist (trial),,,,,,,35689f4,TOP_B_NETLIST: 9 chains 0 mismatches (same lengths as routed); top four-state rtl and gates pass
+ci-side-01,2026-12-25,tok_lane,signoff --only function checks with a TMPDIR and HOME of its own,,,,,,,b27fcc0,PARTIAL 5 passed at -j 12 in 123 s; outside its folder it wrote only Yosys's history under HOME; its TMPDIR stayed empty
+ci-side-02,2026-12-25,tok_lane,signoff --only function checks in a watched /tmp,,,,,,,b27fcc0,PARTIAL 5 passed at -j 12 in 146 s at load 13.4; 648 s of processor time; 2.7 GB at most; compiler temporaries in /tmp with unique names
+ci-side-03,2026-12-25,both,lane and top function runs at once in one checkout,,,,,,,b27fcc0,both PARTIAL 5 passed at -j 6 each; lane 215 s and 2.1 GB; top 550 s and 7.2 GB; load 15.6 beside a closing run; no file shared but Yosys's history
+ci-side-04,2026-12-25,both,four runs at once: function and early of the lane and of the top,,,,,,,b27fcc0,all PARTIAL with every check passed; top function -j 4 1380 s 7.5 GB; top early -j 2 292 s; lane function -j 4 808 s; lane early -j 2 795 s; load 28.0
+ci-side-05,2026-12-25,tok_lane,signoff --only design bench with TMPDIR=/tmp/sub,,,,,,,b27fcc0,PARTIAL 2 passed in 41 s; the compiler's temporaries went to /tmp and none to /tmp/sub
+ci-flows-01,2026-12-25,both,CI's flow steps alone (make -j 4 without the sign-off runs),,,,,,,b27fcc0,167 s at load 25 beside a closing run; 2.3 GB at most

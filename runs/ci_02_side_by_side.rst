@@ -1,0 +1,71 @@
+CI sign-off runs side by side
+=============================
+
+CI ran its eight sign-off runs one after another, because in the first
+full CI trial two at once ended with one crashing on a missing mutant log
+(commit 79a79d4). That chain was nearly all of CI's time: in ci-20 the
+longest check of each run adds up to 1,830 of its 1,854 s. We tried again
+whether runs with their own ``--out`` folders in one checkout get in each
+other's way, and watched what each writes outside its folder.
+
+All trials ran on commit b27fcc0 in one checkout with ``build/`` linked to
+a scratch folder, with signoff 1.6d. Each run had a mount namespace whose
+``/tmp`` was a private folder, shared by the runs of a trial, and a HOME
+shared by them too, both watched with inotify. The project tree and the
+build folder were watched as well. A closing run and other work shared the
+machine from ci-side-02 on, so the times below are no measure of a quiet
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sign-off runs at once
+     - result
+     - time
+     - load (mean)
+   * - ci-side-01
+     - the lane's function run (``--only lock,design,bench,coverage,mutants``), -j 12, with a TMPDIR and HOME of its own
+     - PARTIAL, 5 passed
+     - 123 s
+     - 5.7
+   * - ci-side-02
+     - the same, -j 12, in the watched ``/tmp``
+     - PARTIAL, 5 passed; 648 s of processor time, 2.7 GB at most
+     - 146 s
+     - 13.4
+   * - ci-side-03
+     - the lane's and the top's function runs, -j 6 each
+     - both PARTIAL, 5 passed; the top 7.2 GB at most, the lane 2.1 GB
+     - 215 s and 550 s
+     - 15.6
+   * - ci-side-04
+     - the top's function run (-j 4) and early run on its netlist (-j 2),
+       the lane's function run (-j 4) and early run on its placed DEF (-j 2)
+     - all four PARTIAL with every check passed; 7.5, 1.4, 2.2 and 1.7 GB at most
+     - 1,380, 292, 808 and 795 s
+     - 28.0
+   * - ci-side-05
+     - the lane's design and bench, -j 4, TMPDIR set to ``/tmp/sub``
+     - PARTIAL, 2 passed
+     - 41 s
+     - not logged
+
+Memory is the sum of each run's processes, read every 5 s, so a shorter
+peak can be missed.
+
+None of the runs touched the project tree or the build folder outside its
+own ``--out``. In ``/tmp`` they left only the compiler's temporary files and
+make's jobserver pipe, whose names are made unique by their programs
+(``ccXXXXXX.s``, ``GMfifo`` and the process number), and deleted them all.
+Trial ci-side-05 shows that these go to ``/tmp`` whatever TMPDIR says: the
+folder it named stayed empty. In HOME each run rewrote Yosys's command
+history, ``.local/state/yosys/history``, through a temporary file named by
+its process number and a rename. That is the one file the runs share, and
+at worst a run's lines are lost from it.
+
+Two and four runs at once did not collide, and neither did two runs of the
+same configuration with different folders (ci-side-04). We could not bring
+back the crash of commit 79a79d4. CI now gives each sign-off run an empty
+HOME of its own, so the runs share no file at all. A TMPDIR of its own
+would change nothing.
