@@ -7,6 +7,14 @@ CI_DIR := $(BUILD)/ci
 # minutes, so each run takes most of the 15 cores.
 SIGNOFF_JOBS ?= 12
 
+# One sign-off run, with an empty HOME of its own: $(call ci_signoff,folder,configuration,arguments)
+# Runs in one checkout share nothing but HOME, where each rewrites Yosys's command history, so each
+# gets its own (run record "CI sign-off runs side by side").
+define ci_signoff
+@mkdir -p $(CI_DIR)/home/$(1)
+HOME=$(abspath $(CI_DIR))/home/$(1) signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(3) --out $(CI_DIR)/$(1)
+endef
+
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 .PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top ci-function-eco-lane ci-function-eco-top
 .PHONY: ci-place-b ci-early-b ci-early-lane-b ci-early-top-b
@@ -18,23 +26,23 @@ ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # bench, coverage, design and mutants; sign-off exits 0 for PARTIAL and for OPEN items that signoff/pending lists
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+ECO_FUNCTION_CHECKS := design,bench,coverage,mutants
+
 ci-function: ci-function-lane ci-function-top ci-function-eco-lane ci-function-eco-top
 
 ci-function-lane: platform
-	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_lane
+	$(call ci_signoff,function_lane,tok_lane,--only $(FUNCTION_CHECKS))
 
-# One sign-off run at a time: two at once shared scratch files, and one crashed on the other's.
 ci-function-top: platform | ci-function-lane
-	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_top
+	$(call ci_signoff,function_top,tok_array,--only $(FUNCTION_CHECKS))
 
 # The same checks of ECO 1's patched lane and of the array around it, on the patched sources
 ci-function-eco-lane: platform $(ECO_LANE_DIR)/synth.v | ci-function-top
-	signoff run signoff/tok_lane_eco1.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants \
-	  --out $(CI_DIR)/function_eco_lane
+	$(call ci_signoff,function_eco_lane,tok_lane_eco1,--only $(ECO_FUNCTION_CHECKS))
 
 ci-function-eco-top: platform $(ECO_SRC)/patched | ci-function-eco-lane
-	signoff run signoff/tok_array_eco1.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants \
-	  --out $(CI_DIR)/function_eco_top
+	$(call ci_signoff,function_eco_top,tok_array_eco1,--only $(ECO_FUNCTION_CHECKS))
 
 # the placed lane: strict constraints, no unconstrained endpoint, legal macros, every supply pin on its net
 $(LANE_DIR)/3_4_check.ok: $(LANE_DIR)/3_3_place.odb flow/common/check_placed.tcl
@@ -66,16 +74,16 @@ ci-equiv: $(LANE_DIR)/equiv_placed.ok
 ci-early: ci-early-lane ci-early-top
 
 ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-eco-top
-	signoff run signoff/tok_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_DIR)/3_3_place.def --out $(CI_DIR)/early_lane
+	$(call ci_signoff,early_lane,tok_lane,--early $(LANE_DIR)/3_3_place.def)
 
 # The top's early run takes its synthesized netlist. In a clean checkout the top is placed on the placed
 # lane's abstract, whose one timing view serves every corner, and sign-off then asks the 10% derate of a
 # typical-only view at each lane, which the constraints give no routed lane.
 ci-early-top: platform $(TOP_DIR)/synth.v | ci-early-lane
-	signoff run signoff/tok_array.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/synth.v --out $(CI_DIR)/early_top
+	$(call ci_signoff,early_top,tok_array,--early $(TOP_DIR)/synth.v)
 
 # Derivative B: lane B through placement with the placed level's checks, and the early sign-off of both of
-# B's levels. B's array is built only by make signoff, since its floorplan needs lane B's abstract and its
+# B's levels. B's array is built only by make b, since its floorplan needs lane B's abstract and its
 # flow takes longer than CI allows.
 $(LANE_B_DIR)/3_4_check.ok: $(LANE_B_DIR)/3_3_place.odb flow/common/check_placed.tcl
 	rm -f $@
@@ -87,10 +95,10 @@ ci-place-b: $(LANE_B_DIR)/3_4_check.ok
 ci-early-b: ci-early-lane-b ci-early-top-b
 
 ci-early-lane-b: platform $(LANE_B_DIR)/3_3_place.odb | ci-early-top
-	signoff run signoff/tok_lane_b.toml -j $(SIGNOFF_JOBS) --early $(LANE_B_DIR)/3_3_place.def --out $(CI_DIR)/early_lane_b
+	$(call ci_signoff,early_lane_b,tok_lane_b,--early $(LANE_B_DIR)/3_3_place.def)
 
 ci-early-top-b: platform $(TOP_B_DIR)/synth.v | ci-early-lane-b
-	signoff run signoff/tok_array_b.toml -j $(SIGNOFF_JOBS) --early $(TOP_B_DIR)/synth.v --out $(CI_DIR)/early_top_b
+	$(call ci_signoff,early_top_b,tok_array_b,--early $(TOP_B_DIR)/synth.v)
 
 ci-floorplan: check-floorplan
 
