@@ -3,16 +3,19 @@
 
 CI_DIR := $(BUILD)/ci
 
-# The sign-off runs go one after another and hold up CI, while the flows end within the first five
-# minutes, so each run takes most of the 15 cores.
-SIGNOFF_JOBS ?= 12
+# The sign-off runs go in two chains side by side, each on its own share of the cores. The tops' function
+# runs, the longest, make one chain and run one at a time, since each holds 7 GB at 6 cores and more at
+# more cores (run ci-side-03). The lanes' function runs and the early runs make the other. The flows end
+# within the first five minutes.
+TOP_SIGNOFF_JOBS ?= 8
+LANE_SIGNOFF_JOBS ?= 4
 
-# One sign-off run, with an empty HOME of its own: $(call ci_signoff,folder,configuration,arguments)
+# One sign-off run, with an empty HOME of its own: $(call ci_signoff,folder,cores,configuration,arguments)
 # Runs in one checkout share nothing but HOME, where each rewrites Yosys's command history, so each
 # gets its own (run record "CI sign-off runs side by side").
 define ci_signoff
 @mkdir -p $(CI_DIR)/home/$(1)
-HOME=$(abspath $(CI_DIR))/home/$(1) signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(3) --out $(CI_DIR)/$(1)
+HOME=$(abspath $(CI_DIR))/home/$(1) signoff run signoff/$(3).toml -j $(2) $(4) --out $(CI_DIR)/$(1)
 endef
 
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
@@ -29,20 +32,22 @@ ci-model:
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ECO_FUNCTION_CHECKS := design,bench,coverage,mutants
 
-ci-function: ci-function-lane ci-function-top ci-function-eco-lane ci-function-eco-top
+ci-function: ci-function-top ci-function-eco-top ci-function-lane ci-function-eco-lane
 
+# tops' chain, ECO 1's array on the patched sources
+ci-function-top: platform
+	$(call ci_signoff,function_top,$(TOP_SIGNOFF_JOBS),tok_array,--only $(FUNCTION_CHECKS))
+
+ci-function-eco-top: platform $(ECO_SRC)/patched | ci-function-top
+	$(call ci_signoff,function_eco_top,$(TOP_SIGNOFF_JOBS),tok_array_eco1,--only $(ECO_FUNCTION_CHECKS))
+
+# lanes' chain, with the early runs behind it
 ci-function-lane: platform
-	$(call ci_signoff,function_lane,tok_lane,--only $(FUNCTION_CHECKS))
+	$(call ci_signoff,function_lane,$(LANE_SIGNOFF_JOBS),tok_lane,--only $(FUNCTION_CHECKS))
 
-ci-function-top: platform | ci-function-lane
-	$(call ci_signoff,function_top,tok_array,--only $(FUNCTION_CHECKS))
-
-# The same checks of ECO 1's patched lane and of the array around it, on the patched sources
-ci-function-eco-lane: platform $(ECO_LANE_DIR)/synth.v | ci-function-top
-	$(call ci_signoff,function_eco_lane,tok_lane_eco1,--only $(ECO_FUNCTION_CHECKS))
-
-ci-function-eco-top: platform $(ECO_SRC)/patched | ci-function-eco-lane
-	$(call ci_signoff,function_eco_top,tok_array_eco1,--only $(ECO_FUNCTION_CHECKS))
+# ECO 1's patched lane, on the patched sources
+ci-function-eco-lane: platform $(ECO_LANE_DIR)/synth.v | ci-function-lane
+	$(call ci_signoff,function_eco_lane,$(LANE_SIGNOFF_JOBS),tok_lane_eco1,--only $(ECO_FUNCTION_CHECKS))
 
 # the placed lane: strict constraints, no unconstrained endpoint, legal macros, every supply pin on its net
 $(LANE_DIR)/3_4_check.ok: $(LANE_DIR)/3_3_place.odb flow/common/check_placed.tcl
@@ -73,18 +78,18 @@ ci-equiv: $(LANE_DIR)/equiv_placed.ok
 # constraints and taps of the placed lane; the top's constraints on its synthesized netlist
 ci-early: ci-early-lane ci-early-top
 
-ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-eco-top
-	$(call ci_signoff,early_lane,tok_lane,--early $(LANE_DIR)/3_3_place.def)
+ci-early-lane: platform $(LANE_DIR)/3_3_place.odb | ci-function-eco-lane
+	$(call ci_signoff,early_lane,$(LANE_SIGNOFF_JOBS),tok_lane,--early $(LANE_DIR)/3_3_place.def)
 
 # The top's early run takes its synthesized netlist. In a clean checkout the top is placed on the placed
 # lane's abstract, whose one timing view serves every corner, and sign-off then asks the 10% derate of a
 # typical-only view at each lane, which the constraints give no routed lane.
 ci-early-top: platform $(TOP_DIR)/synth.v | ci-early-lane
-	$(call ci_signoff,early_top,tok_array,--early $(TOP_DIR)/synth.v)
+	$(call ci_signoff,early_top,$(LANE_SIGNOFF_JOBS),tok_array,--early $(TOP_DIR)/synth.v)
 
 # Derivative B: lane B through placement with the placed level's checks, and the early sign-off of both of
-# B's levels. B's array is built only by make b, since its floorplan needs lane B's abstract and its
-# flow takes longer than CI allows.
+# B's levels. B's array is built only by make b, since its floorplan needs lane B's abstract and its flow
+# takes longer than CI allows.
 $(LANE_B_DIR)/3_4_check.ok: $(LANE_B_DIR)/3_3_place.odb flow/common/check_placed.tcl
 	rm -f $@
 	$(call run,b/lane,3_4_check,flow/common/check_placed.tcl,$(LANE_B_DIR)/3_3_place.odb)
@@ -95,10 +100,10 @@ ci-place-b: $(LANE_B_DIR)/3_4_check.ok
 ci-early-b: ci-early-lane-b ci-early-top-b
 
 ci-early-lane-b: platform $(LANE_B_DIR)/3_3_place.odb | ci-early-top
-	$(call ci_signoff,early_lane_b,tok_lane_b,--early $(LANE_B_DIR)/3_3_place.def)
+	$(call ci_signoff,early_lane_b,$(LANE_SIGNOFF_JOBS),tok_lane_b,--early $(LANE_B_DIR)/3_3_place.def)
 
 ci-early-top-b: platform $(TOP_B_DIR)/synth.v | ci-early-lane-b
-	$(call ci_signoff,early_top_b,tok_array_b,--early $(TOP_B_DIR)/synth.v)
+	$(call ci_signoff,early_top_b,$(LANE_SIGNOFF_JOBS),tok_array_b,--early $(TOP_B_DIR)/synth.v)
 
 ci-floorplan: check-floorplan
 
