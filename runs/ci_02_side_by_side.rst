@@ -69,3 +69,55 @@ same configuration with different folders (ci-side-04). We could not bring
 back the crash of commit 79a79d4. CI now gives each sign-off run an empty
 HOME of its own, so the runs share no file at all. A TMPDIR of its own
 would change nothing.
+
+Two chains in CI
+----------------
+
+CI's eight sign-off runs now go in two chains side by side (commit
+cdd7411): the tops' function runs on 8 cores, the lanes' function runs
+and the early runs on 4. Run ci-chains-01 ran ``.ci/run`` on a clean clone
+of commit cdd7411, with an empty HOME, beside a closing run's release bars
+and other work, at a load of 27 on average (21 to 36, CI's own
+included). It passed in 2,207 s and held 10.6 GB at most, with 7.6 GB of
+the machine's memory still free at the lowest.
+
+.. list-table:: Sign-off runs of ci-20 (one chain) and ci-chains-01 (two chains), in seconds
+   :header-rows: 1
+
+   * - run
+     - ci-20, -j 12
+     - ci-chains-01
+   * - the top's function run
+     - 498
+     - 1,156 (tops' chain, -j 8)
+   * - the array's function run with ECO 1
+     - 515
+     - 1,014 (tops' chain, -j 8)
+   * - the lane's function run
+     - 267
+     - 747 (lanes' chain, -j 4)
+   * - the lane's function run with ECO 1
+     - 209
+     - 575 (lanes' chain, -j 4)
+   * - early, lane
+     - 133
+     - 364 (lanes' chain, -j 4)
+   * - early, top
+     - 56
+     - 171 (lanes' chain, -j 4)
+   * - early, lane B
+     - 104
+     - 242 (lanes' chain, -j 4)
+   * - early, array B
+     - 48
+     - 70 (lanes' chain, -j 4)
+   * - whole of ``.ci/run``
+     - 1,854
+     - 2,207
+
+Ci-20's times are the longest check of each run, since a run's checks go
+side by side; ci-chains-01's are each run's start and end, read every 5 s.
+The tops' chain ended at 2,186 s and the lanes' at 2,206 s. At a load
+nearly twice the machine's cores the runs took 1.5 to 3 times as long
+as in ci-20, so this run tells only that the chains pass and fit in
+memory, not how long CI takes alone.

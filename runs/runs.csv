@@ -220,3 +220,4 @@ ci-side-03,2026-12-25,both,lane and top function runs at once in one checkout,,,
 ci-side-04,2026-12-25,both,four runs at once: function and early of the lane and of the top,,,,,,,b27fcc0,all PARTIAL with every check passed; top function -j 4 1380 s 7.5 GB; top early -j 2 292 s; lane function -j 4 808 s; lane early -j 2 795 s; load 28.0
 ci-side-05,2026-12-25,tok_lane,signoff --only design bench with TMPDIR=/tmp/sub,,,,,,,b27fcc0,PARTIAL 2 passed in 41 s; the compiler's temporaries went to /tmp and none to /tmp/sub
 ci-flows-01,2026-12-25,both,CI's flow steps alone (make -j 4 without the sign-off runs),,,,,,,b27fcc0,167 s at load 25 beside a closing run; 2.3 GB at most
+ci-chains-01,2026-12-25,both,.ci/run on a clean clone with two sign-off chains,,,,,,,cdd7411,passed in 2207 s at load 27 (21 to 36) beside a closing run's release bars and other work; tops' chain -j 8 ended at 2186 s and lanes' chain -j 4 at 2206 s; 10.6 GB at most
