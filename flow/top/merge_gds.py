@@ -28,6 +28,30 @@ top = layout.cell(design)
 if top is None:
     sys.exit(f"{def_file} has no cell {design}")
 
+# Mirrored lanes
+# The DEF reader puts a block's instance at the DEF location whatever its
+# orientation, so a lane placed FS would hang below its row. Each block's
+# instance is moved so that its LEF outline, turned as placed, starts at
+# that location again; an unturned one stays as it is.
+sizes = {}
+for path in block_lefs.split():
+    text = open(path).read()
+    for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+        sizes[name] = (round(float(width) / layout.dbu), round(float(height) / layout.dbu))
+moved = 0
+for instance in list(top.each_inst()):
+    size = sizes.get(instance.cell.name)
+    if size is None:
+        continue
+    placed = instance.trans
+    turn = pya.Trans(placed.rot, placed.is_mirror())
+    outline = pya.Box(0, 0, size[0], size[1]).transformed(turn)
+    fixed = pya.Trans(placed.rot, placed.is_mirror(), placed.disp - pya.Vector(outline.p1))
+    if fixed != placed:
+        instance.trans = fixed
+        moved += 1
+print(f"{moved} turned block instances moved onto their DEF places")
+
 # Cells and lanes from GDS
 # The drawings that the DEF reader made from the LEFs are cleared and marked as
 # ghosts, so that each cell and lane takes its own GDS, and only the routed vias
