@@ -63,24 +63,24 @@ export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 # Our own trunk: from the clock port straight up over the middle lane of row 0 on M7, the one layer that
 # the top may use over a lane, then along the band to each lane column, with a tap for the builder's trees
-# at each node. Its nets are drawn at twice the layers' width and spacing.
+# at each node.
 export CLOCK_TRUNK_CLOCK = clk
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_RISE_LAYER = M7
 export CLOCK_TRUNK_BAND_LAYERS = M6-M7
-export CLOCK_TRUNK_RULE = 2
+# The trunk's nets keep twice the layers' spacing at their own width. Twice the width read up to 25 ps
+# faster at the tree stage, but the extractor gave the wide wires the resistance of plain ones, so the
+# taps at the two ends of the rise came out 25 ps apart once routed.
+export CLOCK_TRUNK_WIRE_SPACING = 2
 # Longest span (um) between two trunk buffers along the band
-export CLOCK_TRUNK_SPACING = 200
+export CLOCK_TRUNK_SPAN = 200
 export CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_L
 # Port gates and lane pins get taps of this smaller cell.
 export CLOCK_SMALL_TAP_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_PAD_LIMIT = 12
-# ps by which the lanes' pins aim later than the tree stage's mean asks
-export CLOCK_LANE_ROUTE_SHIFT = 20
 # The stream inputs' port registers are clocked this far (ps at SS) ahead of the mean arrival.
 export PORT_CLOCK_LEAD = 35
-export PORT_CLOCK_TOLERANCE = 4
 export SCAN_EN_MAX_FANOUT = 32
 export HOLD_MARGIN = 10
 # The kit's hold delay cells, which the platform bars with every *xp* cell, are freed for hold repair alone.

@@ -159,7 +159,7 @@ puts [format "port registers: %d of %d, %d behind %d gates" [dict size $port_fed
 
 # Trunk nodes
 # A node stands in the band over each lane column, the middle one at the
-# port's x, with repeaters between nodes more than CLOCK_TRUNK_SPACING apart.
+# port's x, with repeaters between nodes more than CLOCK_TRUNK_SPAN apart.
 proc arm_nodes {from targets spacing} {
   set nodes {}
   foreach target $targets {
@@ -243,7 +243,7 @@ foreach side {west east} {
   }
   set net [place_clock_buffer $trunk_master clock_trunk_$side $trunk_x $band_y $rise_net]
   lappend band_nets $net
-  set arm [arm_nodes $trunk_x $targets [expr {$::env(CLOCK_TRUNK_SPACING) * $dbu}]]
+  set arm [arm_nodes $trunk_x $targets [expr {$::env(CLOCK_TRUNK_SPAN) * $dbu}]]
   foreach x [lrange $arm 0 end-1] {
     set net [place_clock_buffer $trunk_master clock_trunk_${side}_[llength $band_nets] $x $band_y $net]
     if {$x in $targets} {
@@ -256,7 +256,7 @@ foreach side {west east} {
 
 keep_net_layers $::env(CLOCK_TRUNK_RISE_LAYER) [get_nets [$rise_net getName]]
 keep_net_layers $::env(CLOCK_TRUNK_BAND_LAYERS) [get_nets [lmap net $band_nets {$net getName}]]
-create_ndr -name clock_trunk -width *$::env(CLOCK_TRUNK_RULE) -spacing *$::env(CLOCK_TRUNK_RULE)
+create_ndr -name clock_trunk -spacing *$::env(CLOCK_TRUNK_WIRE_SPACING)
 foreach net [concat [list $rise_net] $band_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -268,24 +268,19 @@ foreach net [concat [list $rise_net] $band_nets] {
 # taps are small buffers, because a dozen large inputs slowed the rise by
 # 20 ps.
 set nodes [lsort -integer [dict keys $node_nets]]
-set node_registers [dict create]
+set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)]
+set tap_nets [dict create]
 foreach iterm $sinks {
   if {$iterm ni $port_gates} {
     lassign [$iterm getAvgXY] found x y
-    dict incr node_registers [nearest $x $nodes] [dict get $weight $iterm]
+    set node [nearest $x $nodes]
+    if {![dict exists $tap_nets $node]} {
+      dict set tap_nets $node [place_clock_buffer $tap_master clock_tap_[dict size $tap_nets] $node $band_y \
+        [dict get $node_nets $node]]
+    }
+    $iterm disconnect
+    $iterm connect [dict get $tap_nets $node]
   }
-}
-set tap_nodes {}
-foreach node $nodes {
-  if {[dict exists $node_registers $node]} {
-    lappend tap_nodes $node
-  }
-}
-set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_BUFFER)]
-set tap_nets [dict create]
-foreach node $tap_nodes {
-  dict set tap_nets $node [place_clock_buffer $tap_master clock_tap_[dict size $tap_nets] $node $band_y \
-    [dict get $node_nets $node]]
 }
 set small_master [[ord::get_db] findMaster $::env(CLOCK_SMALL_TAP_BUFFER)]
 set port_taps {}
@@ -304,13 +299,6 @@ foreach iterm $port_gates {
   $iterm connect $net
   lappend port_taps $net
 }
-foreach iterm $sinks {
-  if {$iterm ni $port_gates} {
-    lassign [$iterm getAvgXY] found x y
-    $iterm disconnect
-    $iterm connect [dict get $tap_nets [nearest $x $tap_nodes]]
-  }
-}
 
 # A lane's clock pin loads 7 fF, which on the end of an arm slowed every load
 # there by 60 ps, so each lane pin gets a small buffer of its own beside it.
@@ -323,11 +311,6 @@ foreach iterm $lane_pins {
   $iterm disconnect
   $iterm connect $net
   lappend lane_buffers $net
-}
-foreach node $nodes {
-  set count [expr {[dict exists $node_registers $node] ? [dict get $node_registers $node] : 0}]
-  puts [format "trunk node at (%.1f, %.1f): %d registers nearest%s" [expr {double($node) / $dbu}] \
-    [expr {double($band_y) / $dbu}] $count [expr {$node in $tap_nodes ? ", a tap" : ""}]]
 }
 detailed_placement
 
@@ -459,6 +442,19 @@ proc mean_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
+# The register of a group clocked nearest the group's mean
+proc typical_pin {pins mean} {
+  set best ""
+  foreach iterm $pins {
+    set gap [expr {abs([clock_arrival $iterm] - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $iterm
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
 proc location_of {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
@@ -467,8 +463,8 @@ proc location_of {iterm} {
 # Pads
 # Buffers go in front of a clock pin, one at a time, until a probe pin behind
 # it is clocked no more than half a buffer's delay before its aim. The probe
-# is a register or lane pin: a buffer's input reads a pad's delay wrongly,
-# because the pad also sharpens the slew that the buffer sees.
+# is a lane pin or a group's typical register: a buffer's input reads a pad's
+# delay wrongly, because the pad also sharpens the slew that the buffer sees.
 proc pad_clock_pin {iterm probe shift name} {
   set aim [expr {[clock_arrival $probe] + $shift}]
   set location [location_of $iterm]
@@ -498,16 +494,19 @@ proc tap_input {net} {
   }
 }
 
+set tap_pins [dict create]
 set tap_means [dict create]
-dict for {node net} $tap_nets {
-  dict set tap_means $node [mean_arrival [register_pins $net]]
+dict for {tap net} $tap_nets {
+  dict set tap_pins $tap [register_pins $net]
+  dict set tap_means $tap [mean_arrival [dict get $tap_pins $tap]]
 }
 set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
 set pads 0
-dict for {node net} $tap_nets {
+dict for {tap net} $tap_nets {
   set input [tap_input $net]
-  set mean [dict get $tap_means $node]
-  set count [pad_clock_pin $input [lindex [register_pins $net] 0] [expr {$latest - $mean}] clock_tap_pad]
+  set mean [dict get $tap_means $tap]
+  set probe [typical_pin [dict get $tap_pins $tap] $mean]
+  set count [pad_clock_pin $input $probe [expr {$latest - $mean}] clock_tap_pad]
   incr pads $count
   puts [format "%s: mean %.1f ps at ss, %d pads" [[$input getInst] getName] $mean $count]
 }
@@ -517,8 +516,8 @@ puts [format "%d pads even the register taps to %.1f ps; mean now %.1f ps at ss"
 
 # Port taps led
 # The port registers aim PORT_CLOCK_LEAD ahead of the mean that they make
-# with the other registers as the taps now clock them. A port tap whose gate has
-# too deep a tree below it for that takes the larger tap cell and stays
+# with the other registers as the taps now clock them. A port tap whose gate
+# has too deep a tree below it for that takes the larger tap cell and stays
 # unpadded. It moves the mean, so the aim is found in a few rounds over the
 # port taps' own arrivals.
 set port_pins [lmap net $port_taps {register_pins $net}]
@@ -531,7 +530,7 @@ foreach net $port_taps pins $port_pins {
   }
   lappend port_means $mean
 }
-set others [concat {*}[lmap net [dict values $tap_nets] {register_pins $net}]]
+set others [concat {*}[dict values $tap_pins]]
 set others_mean [mean_arrival $others]
 set aim [expr {$others_mean - $::env(PORT_CLOCK_LEAD)}]
 for {set round 0} {$round < 10} {incr round} {
@@ -544,7 +543,7 @@ for {set round 0} {$round < 10} {incr round} {
 set pads 0
 foreach net $port_taps pins $port_pins mean $port_means {
   set input [tap_input $net]
-  set count [pad_clock_pin $input [lindex $pins 0] [expr {$aim - $mean}] port_clock_pad]
+  set count [pad_clock_pin $input [typical_pin $pins $mean] [expr {$aim - $mean}] port_clock_pad]
   incr pads $count
   puts [format "%s: %d registers at %.1f ps at ss, %d pads to %.1f" [[$input getInst] getName] \
     [llength $pins] $mean $count [mean_arrival $pins]]
@@ -588,15 +587,11 @@ proc lane_aim {iterm mean} {
   return [expr {$mean - ([table_value $::shortest $slew] + [table_value $::longest $slew]) / 2}]
 }
 
-# The builder's trees come out about 20 ps later at global route than here,
-# and the trunk on its upper layers does not, so the lanes aim that much
-# later than the mean asks here (CLOCK_LANE_ROUTE_SHIFT).
-
 set mean [mean_clock_arrival $clock_name ss]
 set pads 0
 foreach iterm $lane_pins net $lane_buffers {
   set input [tap_input $net]
-  set shift [expr {[lane_aim $iterm $mean] + $::env(CLOCK_LANE_ROUTE_SHIFT) - [clock_arrival $iterm]}]
+  set shift [expr {[lane_aim $iterm $mean] - [clock_arrival $iterm]}]
   incr pads [pad_clock_pin $input $iterm $shift lane_clock_pad]
 }
 puts "$pads buffers pad the lanes' clock pins"
