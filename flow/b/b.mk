@@ -106,8 +106,8 @@ $(eval $(call stage,b/top,3_2_scan_stitch,flow/top/scan_stitch.tcl,$(TOP_B_DIR)/
 $(eval $(call stage,b/top,3_3_place,flow/common/detail_place.tcl,$(TOP_B_DIR)/3_2_scan_stitch.odb,$(TOP_SDC)))
 
 # The clock stage: the released top's tree, or B's own trunk (make b B_CLOCK_STAGE=flow/b/top/cts.tcl),
-# which met the insertion aim at global route but left setup at SS negative once routed (run record
-# "Derivative B: the clock trunk").
+# which meets the insertion, port-window and hold-cell aims but does not route clean in the stage's one
+# router call (run record "Derivative B: a clock trunk of our own").
 B_CLOCK_STAGE ?= flow/top/cts.tcl
 TOP_B_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B_DIR)/lane_views.stamp $(TOP_B_PNR_HOOKS)
 $(eval $(call stage,b/top,4_1_cts,$(B_CLOCK_STAGE),$(TOP_B_DIR)/3_3_place.odb,$(TOP_B_LATE) flow/common/port_buffers.tcl))
