@@ -81,6 +81,7 @@ export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_PAD_LIMIT = 12
 # The stream inputs' port registers are clocked this far (ps at SS) ahead of the mean arrival.
 export PORT_CLOCK_LEAD = 35
+export PORT_CLOCK_TOLERANCE = 4
 export SCAN_EN_MAX_FANOUT = 32
 export HOLD_MARGIN = 10
 # The kit's hold delay cells, which the platform bars with every *xp* cell, are freed for hold repair alone.
