@@ -220,7 +220,7 @@ def main():
     print("verdicts:")
     failed = []
     for name in args.configurations:
-        for kind in ("record", "release"):
+        for kind in ("release",) if args.release_only else ("record", "release"):
             runs = [run for run in finished if run.configuration == name and run.kind == kind]
             line = runs[0].verdict if runs else "not run"
             print(f"  {kind:8s} {line}")
