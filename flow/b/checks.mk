@@ -23,7 +23,7 @@ B_CHECKS = SCAN_NETLIST=$(LANE_B_DIR)/final.v SCAN_LOG=$(B_LANE_STITCH_LOG) SCAN
   FOURSTATE_RTL="$(ECO_RTL)" FOURSTATE_NETLIST=$(LANE_B_DIR)/final.v FOURSTATE_TOP_LANE=$(LANE_B_DIR)/final.v \
   FOURSTATE_TOP_NETLIST=$(wildcard $(TOP_B_NETLIST)) FOURSTATE_DIR=$(B_CHECKS_DIR)/fourstate \
   FLOORPLAN_LANE=$(LANE_B_DIR) FLOORPLAN_TOP=$(TOP_B_DIR) FLOORPLAN_LANE_CONFIG=flow/b/lane/config.mk \
-  FLOORPLAN_TOP_CONFIG=flow/b/top/config.mk FLOORPLAN_LANE_LEF=$(LANE_B_DIR)/tok_lane.lef FLOORPLAN_INPUTS= \
+  FLOORPLAN_TOP_CONFIG=flow/b/top/config.mk FLOORPLAN_LANE_LEF=$(TOP_B_LANE_LEF) FLOORPLAN_INPUTS= \
   FLOORPLAN_OPTIONS="--derivative b --top-def $(FLOORPLAN_TOP_B_DEF)" \
   VT_LANE="$(LANE_B_DIR)/final.v $(LANE_B_DIR)/final.def" VT_TOP=$(TOP_B_DIR)/synth.v \
   FLAT_DIR=$(B_CHECKS_DIR)/flat FLAT_TOP_NETLIST=$(TOP_B_DIR)/final.v FLAT_TOP_SPEF=$(TOP_B_DIR)/handoff.spef \
@@ -48,7 +48,7 @@ b_inputs_check-scan-top := $(TOP_B_NETLIST) $(TOP_B_DIR)/logs/3_2_scan_stitch.lo
   $(B_LANE_STITCH_LOG)
 b_inputs_check-fourstate-lane := $(LANE_B_DIR)/final.v $(ECO_SRC)/patched
 b_inputs_check-fourstate-top := $(LANE_B_DIR)/final.v $(ECO_SRC)/patched
-b_inputs_check-floorplan := $(LANE_B_DIR)/2_1_floorplan.def $(LANE_B_DIR)/3_3_place.def $(LANE_B_DIR)/tok_lane.lef \
+b_inputs_check-floorplan := $(LANE_B_DIR)/2_1_floorplan.def $(LANE_B_DIR)/3_3_place.def $(TOP_B_LANE_LEF) \
   $(FLOORPLAN_TOP_B_DEF)
 b_inputs_vt-lane := $(LANE_B_DIR)/final.v $(LANE_B_DIR)/final.def
 b_inputs_vt-top := $(TOP_B_DIR)/synth.v
