@@ -1237,6 +1237,41 @@ stages free, C0-1 carried 713 nets where it met the band against 505 in
 C1-2, and detailed routing stopped at 4,254 violations, 2,592 of them at
 C0-1's two junctions.
 
+Clock and power of the second floorplan
+---------------------------------------
+
+``clk`` enters under the middle column, so the farthest lane clock pin is
+about 187 um along the band from the point where a trunk over lane 1 would
+meet it, against 387 um from the middle of the south edge. B's own trunk
+(``make b B_CLOCK_STAGE=flow/b/top/cts.tcl``) rises over lane 1 on M7 and
+runs along the band on M6 and M7, with a tap for each column's registers,
+small buffers at the lane pins and taps for the port registers' gates.
+Routed, it reached the top's registers at a mean of 377.5 ps at SS against
+the aim of 400 ps, with the stream port registers within -43.1 to +40.4 ps
+of the mean and 1,962 hold cells, but detailed routing did not close in
+the stage's one router call (run record *Derivative B: a clock trunk of our
+own*). B therefore ships the released top's tree from the new port
+position, which reaches the top's registers at a mean of 507.7 ps at SS
+in sign-off and leaves 8 port registers up to 63.8 ps from that mean,
+against 58.8 ps (listed as open). B's tree reaches 4,552 registers within 5 ps of the mean at SS,
+more than the released array's, and the earliest of them at FF is about
+14 ps ahead of the mean, so B repairs its stream inputs' hold with a
+window of 30 ps instead of 5 (``PORT_HOLD_WINDOW``). The hand-off views
+then keep +13.3 ps of hold at FF against the earliest register near the
+mean.
+
+The grid is release 1.3's, and the chip's checkerboard of bumps 61.44 um
+apart gives 11 x 5 sites on B's die, 27 for VDD and 28 for VSS. Sign-off
+puts each lane's current in at its M6 straps' ends and middles, so a
+lane's current reaches the mesh where its straps meet the M7 straps, not
+over its area (run record *Derivative B: the IR trial checked against
+release 1.3's grid*). With lane B's own sign-off run for the lanes'
+power, array B reads 1.481% of static drop in sign-off, and the lane's own 0.248% is
+added to it by the IR sum. Lane B's sign-off stays fed at the first
+floorplan's M7 landings, which leave a longer unfed strap end (9.30 um)
+than the second floorplan's (8.91 um, 0.384 um further west), so its
+figure errs high.
+
 First floorplan
 ---------------
 
@@ -1269,7 +1304,11 @@ its closest pitch), fed by the chip's checkerboard of bumps 61.44 um apart,
 25 a rail on B's die. With the six lanes at 36.91 mW each, sign-off's IR
 check read 1.440% on VDD and 1.455% on VSS at the array, within its 2.25%
 share and below release 1.3's 2.074%, where the plan had estimated 2.8 to
-3.0% (the difference was not traced). The mesh needed no change.
+3.0%. The lower figure comes from where sign-off puts a lane's current,
+not from margin: release 1.3's long lanes put up to 70% of it in at their
+straps' middles and load one column of VSS bumps to 31.9 mA, against
+22.9 mA for lane B (run record *Derivative B: the IR trial checked against
+release 1.3's grid*). The mesh needed no change.
 
 The review recounted the worst cut, column 1 past the keep-out, with all
 374 east pins of the column-0 lanes, the scan hops and the copies of reset,
