@@ -716,6 +716,158 @@ trial runs that cover them.
      - B's grid uses release 1.3's M7 straps, 9.6 um apart per net.
      - IR trial ir-b-03
 
+Review of release 1.4
+=====================
+
+The findings on release 1.4 (release-09) are answered below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R8-1
+     - The array with ECO 1's release bars were still running when release
+       1.4 landed, and its recording run had been stopped by the kernel's
+       out-of-memory handler beside another top and a CI run.
+     - medium
+     - ``make signoff`` runs each configuration's recording run and then
+       its release bars with ``scripts/closing_run.py``, side by side
+       within a memory budget, and writes every run's times and measured
+       peak. Release-10 measured the peaks: lanes 12.5 to 13.3 GiB, a top
+       28.5 GiB alone, and 29.3 GiB when two tops ran together, which the
+       kernel stopped again. Tops now run alone and lanes together, within
+       40 GiB.
+     - Run record *Closing run release-10*
+   * - R8-2
+     - B's IR trial read less drop on fewer bumps than release 1.3, with
+       the lanes counted from ECO 1's lane run.
+     - medium
+     - Traced: sign-off puts each lane's current in at its M6 straps' ends
+       and middles, so release 1.3's long lanes load one column of VSS bumps
+       to 31.9 mA where lane B's split loads 22.9 mA, and with the power
+       spread over the lanes the busiest bumps of both grids carry about
+       20 mA. The low figure is therefore not margin. The first trial also
+       took the lanes' power from ECO 1's GDS and a bump list of the 48 um
+       band's die. With lane B's own recorded run the first floorplan read
+       1.436% and 1.451%.
+     - Run record *Derivative B: the IR trial checked against release
+       1.3's grid* (ir-feed-01, ir-b-04 to ir-b-06); array B's sign-off on
+       the second floorplan in release-10, 1.481% (IR sum 1.730%)
+   * - R8-3
+     - The README ran to 594 lines with every release's history.
+     - medium
+     - The README holds the design, one picture, the targets table, the
+       status with the current release's verdict lines, what stays open and
+       how to build and test. The releases' histories, with their verdict
+       lines, bars and findings, are in *SPLIT_PART tokenizer array:
+       release history*, and the list of known weaknesses no longer carries
+       the flat check's reference register (fixed in release 1.4).
+     - The README and the release history
+   * - R8-4
+     - CI took 1,904 s and 1,854 s beside a closing run, over the aim of 20
+       minutes.
+     - low
+     - CI's eight sign-off runs go in two chains side by side, the tops'
+       function runs on 8 cores and the lanes' function runs and the early
+       runs on 4, each with an empty HOME of its own: the only file that
+       two runs in one checkout shared was HOME's synthesis command
+       history. Beside a closing run this CI passed in 2,207 s at a load of
+       27. The machine was never quiet during the session, so CI's time
+       alone is the landing's own CI run. B's CI steps (lane B through
+       placement, early sign-off of both B levels) stay, since they are the
+       only checks of B between closing runs.
+     - Run record *CI sign-off runs side by side* (ci-side-01 to
+       ci-side-05, ci-flows-01, ci-chains-01); the README's "What CI leaves
+       out"
+   * - R8-5
+     - The first attempt at B built the stock tree, not the planned trunk.
+     - medium
+     - B's own clock stage (``flow/b/top/cts.tcl``) builds an M7 rise over
+       lane 1 from the port and M6 and M7 arms along the band, with a tap
+       for each column, small buffers at the lane pins and taps for the
+       port registers' gates. Routed and read with the open extractor, it
+       reaches the top's registers at a mean of 377.5 ps at SS (aim 400),
+       the stream port registers within -43.1 to +40.4 ps (window 58.8)
+       with 1,962 hold cells at the tree and global-route stages (at most
+       4,000), but lanes 2 and 5 arrive 19 ps after their aim, and detailed
+       routing does not close in the stage's one router call (1,586
+       violations, 38 after a second, longer call), so the routed hold
+       stage never ran. B ships the released top's tree from the new port
+       position; ``B_CLOCK_STAGE`` selects the trunk.
+     - Run record *Derivative B: a clock trunk of our own*
+       (top-b-tree-01 to top-b-tree-24); the clocks check of
+       ``tok_array_b``'s sign-off in release-10
+
+Review of derivative B's second floorplan
+=========================================
+
+The plan for B's second floorplan (the lane grid moved east of the
+keep-out) was reviewed before it was built. The rows name the trials and
+checks that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DB2-1
+     - With streams 2 and 5 nearest the outer channels, the band's share of
+       the far lanes' inputs would all come down C0-1, about 576 nets where
+       it meets the band against 374 in C1-2.
+     - serious
+     - The west pin order splits the band's share, 101 bits of each far
+       lane. The channels still came out unequal (713 against 505 nets in
+       top-b-06) because the placer put the far streams' input stages
+       inside C0-1; an inclusive region holds them in the west area, and
+       the two channels then carry 603 and 606 nets where they meet the
+       band, with detailed routing clean. Lane 2's and lane 5's stream
+       inputs are timed by array B's sign-off, whose slack items all
+       passed (setup +55.5 ps at SS, hold +4.4 ps at FF at the array's
+       worst).
+     - Run record *Derivative B: the second floorplan, with the lane grid
+       east of the keep-out* (top-b-06 to top-b-10); the sign-off of
+       ``tok_array_b``
+   * - DB2-2
+     - From the middle of the south edge lane 5's clock pin is 387 um away,
+       about 424 ps against the 400 ps aim.
+     - serious (for the aim)
+     - ``clk`` enters at x 343.836 um under the middle column. B's own
+       trunk from there met 377.5 ps routed but does not route clean
+       (R8-5), so B ships the released tree from that port: 507.7 ps at
+       SS, and 8 port registers up to 63.8 ps from the mean against
+       58.8 ps, listed in ``signoff/pending``.
+     - The clocks check of ``tok_array_b``'s sign-off in release-10; run
+       record *Derivative B: a clock trunk of our own*
+   * - DB2-3
+     - The cut through the keep-out counted only the stream bits.
+     - minor
+     - Every net counted from the router's guides: 1,384 nets cross the cut
+       at the keep-out (592 in the band, 400 in the south and 392 in the
+       north channel) on 4,802 raw tracks, and the outer channels run at 53
+       to 54%.
+     - ``scripts/channel_use.py`` on top-b-10's global routing
+   * - DB2-4
+     - The released floorplan check held the west gap to 12 um as a strip
+       without saying why a 70 um west gap is not a channel.
+     - minor
+     - A gap that only carries wires and whose width is free is a channel;
+       one that holds top logic and whose width the floorplan forces is a
+       region. B's floorplan check reports the west area apart from the
+       channels, with its width (69.888 um) and that reason, and fails a
+       west gap that holds no top logic or is wider than the keep-out
+       forces.
+     - ``make check-floorplan-b`` (checks-b-03), failing on the emptied
+       and the widened copies (checks-b-04)
+
 Faults found later
 ==================
 
