@@ -3,7 +3,7 @@ SPLIT_PART tokenizer array: release history
 =============================================
 
 ``tok_array``, six ``tok_lane`` partitions evaluating SPLIT_PART on six
-string streams, has shipped five releases. Each stands on the layouts of one
+string streams, has shipped six releases. Each stands on the layouts of one
 closing run, built from a clean checkout of one commit, and is judged by the
 whole sign-off runs of its levels and by the release bars, ``signoff run
 --release`` on the same layouts. The current figures and what stays open
@@ -16,6 +16,11 @@ landed, newest first.
    * - release
      - closing run, commit
      - sign-off at landing
+   * - 1.5
+     - release-10, fcf8eb0
+     - release 1.4's four configurations and lane B signed off with their
+       release bars; array B not signed off (clocks: port registers'
+       window)
    * - 1.4
      - release-09, 6659fca
      - all four configurations signed off, the array's release bars with
@@ -33,6 +38,32 @@ landed, newest first.
    * - 1.0
      - release-05, f4ae6c5
      - the lane signed off, the array not (M4.W.3)
+
+Release 1.5
+===========
+
+Release 1.5 adds derivative B on its second floorplan, the lane grid moved
+east of the keep-out (629.760 x 290.304 um, 182,822 um\ :sup:`2`, 18.0%
+less than release 1.4's die), beside release 1.4's levels, which ship
+unchanged. Its closing run, release-10, is in the run record *Closing run
+release-10*, and the README gives its verdict lines, targets and open
+items. The findings of the review of release 1.4:
+
+* R8-1, the closing run's memory: done. ``make signoff`` runs each
+  configuration's recording run and release bars with a schedule by
+  memory and records each run's peak. A top's run took 28.5 to 35.3 GiB,
+  two tops together were stopped by the kernel again, and the release bars
+  of the array with ECO 1 passed to the end (31 passed).
+* R8-2, B's IR trial: traced. Sign-off puts a lane's current in at its M6
+  straps' ends and middles, which loads release 1.3's long lanes' bumps
+  harder; the first trial also read the lanes' power from ECO 1's GDS. Array
+  B reads 1.481% on the second floorplan.
+* R8-3, the README: done. The histories are here.
+* R8-4, CI's time: CI's sign-off runs go in two chains side by side; its
+  time alone is the landing's CI run.
+* R8-5, B's clock trunk: built and recorded. Routed it met the insertion
+  aim (377.5 ps), but it does not route clean, and B ships the released
+  tree (507.7 ps), which leaves 8 port registers outside the 5% window.
 
 Release 1.4
 ===========
