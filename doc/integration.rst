@@ -807,7 +807,8 @@ Derivative B
 
 Derivative B is the same array on three columns by two rows of a squarer
 lane (specification, section "Derivative B: six lanes on a smaller outline",
-second floorplan). Its views are built by ``make b`` into
+second floorplan). It is not signed off in release 1.5 (below). Its views
+are built by ``make b`` into
 ``build/handoff/tok_lane_b`` and ``build/handoff/tok_array_b``, with the
 same file names as release 1.3's. What integration sees differs from
 release 1.3 as follows:
@@ -856,14 +857,13 @@ release 1.3 as follows:
 Open items and known weaknesses
 ===============================
 
-In release-09 release 1.2's lane and top, the lane with ECO 1 and the
-array around it are signed off (SIGNOFF PASS for all four, with their release bars). The array's frozen check
-now starts from release 1.2's routed netlist, and ``make check-eco-array``
-holds its database, DEF and GDS to release 1.2's (*SPLIT_PART tokenizer
-array: release history*, section "Release 1.4").
-``signoff/pending`` holds one row of the project's own: the lane's input
-capacitances in ECO 1's Liberty views are not equal to release 1.2's
-(below). What stays open for integration:
+In release-10 release 1.2's lane and top, the lane with ECO 1 and the
+array around it, and lane B are signed off and pass their release bars.
+Array B is not signed off: 8 of its port registers are clocked up to
+63.8 ps from the mean arrival at SS against 58.8 ps (run record *Closing
+run release-10*). ``signoff/pending`` holds that row and one of the
+project's own: the lane's input capacitances in ECO 1's Liberty views are
+not equal to release 1.2's (below). What stays open for integration:
 
 .. list-table::
    :header-rows: 1
