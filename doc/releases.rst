@@ -68,6 +68,100 @@ items. The findings of the review of release 1.4:
 Release 1.4
 ===========
 
+.. list-table:: Targets of release 1.4 (release-09; release-10 read the same figures)
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run, commit
+   * - core clock, lane
+     - 850 MHz (1.176 ns) at SS
+     - setup +160.1 ps at SS, hold +12.0 ps at FF, both modes, extracted, with ECO 1 (release 1.2:
+       the same to 0.1 ps)
+     - release-09, 6659fca
+   * - core clock, top
+     - 850 MHz at SS
+     - setup +135.1 ps at SS, hold +9.5 ps at FF, both modes, extracted
+     - release-09, 6659fca
+   * - core clock, flat across the hierarchy
+     - 850 MHz at SS
+     - setup +135.1 ps at SS, hold +9.5 ps at FF, both modes, equal to the array's sign-off; across
+       a lane boundary +181.6 ps and +12.6 ps (budgets from sign-off's reference register)
+     - release-09 (``make check-flat-timing``), 6659fca
+   * - register ring and scan shift
+     - 100 MHz
+     - ring: every ring path met in both levels' slack checks; shift at the top: setup +1.81 ns at
+       SS and hold +9.5 ps at FF, with ``scan_en`` timed as a data input
+     - release-09
+   * - port budgets and skew at port registers
+     - inputs 470 ps, outputs 590 ps, ring ports 4.5 ns; port registers within 5% of the period
+       (58.8 ps) of the mean arrival
+     - top: 42.4 ps at most from the mean at SS (the stream inputs' port registers are clocked ahead
+       of it on purpose); both levels' hand-off views read back equal to sign-off within 0.8 ps, and
+       the stream and result inputs keep +9.7 and +14.8 ps of hold at FF against the earliest
+       register near the mean (aim +5 ps)
+     - release-09 (``make check-handoff``)
+   * - partition utilization
+     - 53%
+     - 53.0% at the floorplan; lane outline 18,603 um2 against its goal of at most 18,700
+     - release-09 (``make check-floorplan``, goals check)
+   * - top channels and keep-out
+     - at most 12 um; 40 x 40 um keep-out at 35% of the width, mid-height
+     - 11.904 to 11.958 um, band 47.862 um; keep-out free of cells and of M1-M5 wires
+     - release-09 (``make check-floorplan``, ``make check-keepout``)
+   * - outlines
+     - rectangles, the top about twice as wide as tall
+     - lane 326.5 x 57.0 um; top 688.9 x 323.5 um, 222,872 um2 (goal at most 224,500) and 2.13 to 1
+       (goal 1.8 to 2.2)
+     - release-09, goals check
+   * - routing layers
+     - signals on M1-M6 in the lane, M1-M7 at the top, M8-M9 for power
+     - as specified (sign-off's routing check of each level)
+     - release-09
+   * - zero SLVT, Vt mix
+     - 0 SLVT instances
+     - 0 in every netlist, DEF and GDS of both levels; routed netlists 97.6% RVT and 2.4% LVT by
+       instances in the lane, 97.2% and 2.7% in the top
+     - release-09 (``make eco-checks``)
+   * - sustained workload
+     - 1.0 beat per lane per cycle
+     - 1.000 on each of the six lanes
+     - release-09, top bench ``workload``
+   * - latency without contention
+     - at most 24 cycles
+     - 24
+     - release-09, top bench ``latency``
+   * - static IR drop
+     - 3% per rail (0.75% lane, 2.25% top)
+     - lane 0.297% VDD and 0.273% VSS; top 1.839% VDD and 2.074% VSS from bumps on a 61.44 um
+       checkerboard; 2.370% together at most
+     - release-09
+   * - power
+     - none
+     - lane 36.9 mW at TT in its sustained workload; top 242.8 mW with its six lanes
+     - release-09
+   * - cells
+     - planned about 28,000 a lane and 14,000 for the top
+     - 42,250 a lane with ECO 1 (42,211 in release 1.2) and 26,221 for the top at synthesis; ECO 1
+       adds 29 placed cells to the lane; the top 39,166 placed (fill and taps aside), 1,227 of them
+       hold cells
+     - release-09
+   * - coverage
+     - 90% of lines and branches
+     - lane 100% and 99.7%, top 100% and 99.8%
+     - release-09
+   * - mutants caught
+     - 26 of 30 and 14 of 20 in control logic
+     - lane 30 and 19; top 28 and 19
+     - release-09
+   * - scan shift and four-state checks
+     - every chain shifts; no control output unknown after reset
+     - 9 lane chains (1,837 flops on each ``clk`` chain, 1,839 on chain 5, 208 on ``ring_clk``) and
+       9 array chains (12,510 to 12,523 flops) shift with 0 mismatches; four-state runs pass on both
+       levels' RTL and routed gates in three reset orders
+     - release-09 (``make eco-checks``)
+
 Release 1.4 is release 1.3's function and layouts, now with every
 configuration signed off, and the record of derivative B, which was tried
 and stopped. It stands on the layouts of release-09, built from a clean
