@@ -65,6 +65,94 @@ items. The findings of the review of release 1.4:
   aim (377.5 ps), but it does not route clean, and B ships the released
   tree (507.7 ps), which leaves 8 port registers outside the 5% window.
 
+.. image:: images/tok_array_b.png
+   :width: 500px
+   :alt: tok_array_b routed: the west area, three columns by two rows of lanes, the keep-out in the band
+
+Array B as routed in release-10: the west area with the input stages, lanes 0 to 2 mirrored in the
+south row and 3 to 5 in the north row, the band with the keep-out in column 0's part of it and the
+merges east of it, and the result pins on the east edge within the band's height.
+
+.. list-table:: Targets (derivative B)
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run, commit
+   * - core clock, lane B
+     - 850 MHz (1.176 ns) at SS
+     - setup +171.5 ps at SS, hold +12.1 ps at FF, both modes, extracted
+     - release-10, 63f99c0
+   * - core clock, array B
+     - 850 MHz at SS
+     - setup +55.5 ps at SS, hold +4.4 ps at FF, both modes, extracted
+     - release-10, fcf8eb0
+   * - core clock, flat across the hierarchy
+     - 850 MHz at SS
+     - setup +55.5 ps at SS, hold +4.3 ps at FF; across a lane boundary +129.4 and +25.4 ps
+     - release-10 (``make b-checks``)
+   * - port registers near the mean clock arrival
+     - within 5% of the period (58.8 ps)
+     - missed: 8 of 4,767 port registers over, 63.8 ps at most (stream 2's ready register in the west
+       area); listed in ``signoff/pending``
+     - release-10, clocks check
+   * - top ``clk`` insertion (aim)
+     - at most 400 ps at SS
+     - 507.7 ps with the released tree; B's own trunk reached 377.5 ps routed but did not route clean
+     - release-10; top-b-tree-21
+   * - partition utilization
+     - 53%
+     - lane B 53% at the floorplan, 18,625 um2 against its goal of at most 18,700
+     - release-10, goals check
+   * - top channels and keep-out
+     - at most 12 um; 40 x 40 um keep-out at 35% of the width, mid-height
+     - 11.814 to 11.988 um; band 53.216 um and west area 69.888 um, both regions of the top; keep-out
+       4.096 um west of channel C0-1, free of cells and of M1-M5 wires
+     - release-10 (``make b-checks``)
+   * - outlines
+     - rectangles, the top about twice as wide as tall
+     - lane B 174.636 x 106.650 um; array B 629.760 x 290.304 um, 182,822 um2 (goal at most 184,000)
+       and 2.17 to 1 (goal 1.8 to 2.2)
+     - release-10, goals check
+   * - routing layers
+     - signals on M1-M6 in the lane, M1-M7 at the top, M8-M9 for power
+     - as specified, 0 router violations, DRC and LVS clean at both levels
+     - release-10
+   * - zero SLVT
+     - 0 SLVT instances
+     - 0 in every netlist, DEF and GDS of both B levels
+     - release-10 (``make b-checks``)
+   * - sustained workload
+     - 1.0 beat per lane per cycle
+     - 1.000 on each of the six lanes
+     - release-10, array B's bench ``workload``
+   * - latency without contention
+     - at most 24 cycles, equal to release 1.4's
+     - 24
+     - release-10, array B's bench ``latency``
+   * - static IR drop
+     - 3% per rail (0.75% lane, 2.25% top)
+     - lane B 0.248%, array B 1.481% from 27 VDD and 28 VSS bumps; 1.730% together
+     - release-10
+   * - power
+     - none
+     - lane B 36.8 mW at TT in its sustained workload; array B 246.8 mW with its six lanes
+     - release-10
+   * - cells
+     - planned about 28,000 a lane and 14,000 for the top
+     - 42,250 a lane and 26,221 for array B at synthesis; array B 46,948 placed
+     - release-10
+   * - coverage and mutants
+     - 90% of lines and branches; 26 of 30 and 14 of 20 mutants
+     - lane B 100% and 99.7%, 30 and 19; array B 100% and 99.8%, 28 and 19
+     - release-10
+   * - scan shift and four-state checks
+     - every chain shifts; no control output unknown after reset
+     - array B's nine chains (12,510 to 12,517 flops on ``clk``, 1,297 on ``ring_clk``) and lane
+       B's shift with 0 mismatches; four-state runs pass on both B levels' RTL and routed gates in three reset orders
+     - release-10 (``make b-checks``)
+
 Release 1.4
 ===========
 
