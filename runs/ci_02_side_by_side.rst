@@ -121,3 +121,56 @@ The tops' chain ended at 2,186 s and the lanes' at 2,206 s. At a load
 nearly twice the machine's cores the runs took 1.5 to 3 times as long
 as in ci-20, so this run tells only that the chains pass and fit in
 memory, not how long CI takes alone.
+
+Run ci-chains-02 ran ``.ci/run`` the same way on commit 0f5dd17 (ci.mk as
+in cdd7411) once the machine was free, at a load of 2.4 when it started.
+Other work joined it in its last three minutes, and the load, CI's own
+included, was 11.3 on average and 21 at most. It passed in 992 s. The
+tops' chain ended at 987 s and the lanes' at 982 s, so neither waits on
+the other. CI held 9.9 GB at most, the top's function run 7.6 GB and the
+array's with ECO 1 8.2 GB, and the machine kept 33 GB free at the lowest.
+
+.. list-table:: Sign-off runs of ci-chains-02, in seconds
+   :header-rows: 1
+
+   * - run
+     - chain and cores
+     - time
+     - longest check
+   * - the top's function run
+     - tops', 8
+     - 462
+     - mutants, 465
+   * - the array's function run with ECO 1
+     - tops', 8
+     - 510
+     - mutants, 513
+   * - the lane's function run
+     - lanes', 4
+     - 254
+     - mutants, 256
+   * - the lane's function run with ECO 1
+     - lanes', 4
+     - 264
+     - mutants, 269
+   * - early, lane
+     - lanes', 4
+     - 142
+     - sdc, 146
+   * - early, top
+     - lanes', 4
+     - 66
+     - sdc, 65
+   * - early, lane B
+     - lanes', 4
+     - 159
+     - sdc, 163
+   * - early, array B
+     - lanes', 4
+     - 62
+     - sdc, 66
+
+The tops' chain starts ten seconds in, once the platform is made, and the
+flows end beside the first sign-off runs. The two chains ending together
+leave no room to cut B's early runs for time: they lie in the lanes'
+chain, and the tops' chain alone takes as long.
