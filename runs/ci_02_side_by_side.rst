@@ -9,9 +9,9 @@ whether runs with their own ``--out`` folders in one checkout get in each
 other's way, and watched what each writes outside its folder.
 
 All trials ran on commit b27fcc0 in one checkout with ``build/`` linked to
-a scratch folder, with signoff 1.6d. Each run had a mount namespace whose
-``/tmp`` was a private folder, shared by the runs of a trial, and a HOME
-shared by them too, both watched with inotify. The project tree and the
+a scratch folder, with signoff 1.6d. From ci-side-02 on, each run had a
+mount namespace whose ``/tmp`` was a private folder, shared by the runs of
+a trial, and a HOME shared by them too, both watched with inotify. The project tree and the
 build folder were watched as well. A closing run and other work shared the
 machine from ci-side-02 on, so the times below are no measure of a quiet
 machine.
