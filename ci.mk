@@ -4,9 +4,9 @@
 CI_DIR := $(BUILD)/ci
 
 # The sign-off runs go in two chains side by side, each on its own share of the cores. The tops' function
-# runs, the longest, make one chain and run one at a time, since each holds 7 GB at 6 cores and more at
-# more cores (run ci-side-03). The lanes' function runs and the early runs make the other. The flows end
-# within the first five minutes.
+# runs, the longest, make one chain and run one at a time, since each holds about 8 GB at 8 cores (run
+# ci-chains-02). The lanes' function runs and the early runs make the other. The flows end within the
+# first five minutes.
 TOP_SIGNOFF_JOBS ?= 8
 LANE_SIGNOFF_JOBS ?= 4
 
