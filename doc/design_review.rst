@@ -776,14 +776,14 @@ The findings on release 1.4 (release-09) are answered below.
        function runs on 8 cores and the lanes' function runs and the early
        runs on 4, each with an empty HOME of its own: the only file that
        two runs in one checkout shared was HOME's synthesis command
-       history. Beside a closing run this CI passed in 2,207 s at a load of
-       27. The machine was never quiet during the session, so CI's time
-       alone is the landing's own CI run. B's CI steps (lane B through
+       history. On a nearly free machine this CI passed in 992 s, under the
+       aim of 20 minutes, and beside a closing run in 2,207 s at a load of
+       27. B's CI steps (lane B through
        placement, early sign-off of both B levels) stay, since they are the
        only checks of B between closing runs.
      - Run record *CI sign-off runs side by side* (ci-side-01 to
-       ci-side-05, ci-flows-01, ci-chains-01); the README's "What CI leaves
-       out"
+       ci-side-05, ci-flows-01, ci-chains-01, ci-chains-02); the README's
+       "What CI leaves out"
    * - R8-5
      - The first attempt at B built the stock tree, not the planned trunk.
      - medium
