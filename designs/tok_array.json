@@ -73,7 +73,8 @@
       "+test=starvation",
       "+test=delims +seed=9",
       "+test=pressure +seed=10",
-      "+test=spill"
+      "+test=spill",
+      "+test=kept_bytes"
     ]
   },
   "spec": "doc/specification.rst",

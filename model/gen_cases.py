@@ -567,6 +567,40 @@ def array_pressure():
     return case
 
 
+def array_kept_bytes():
+    """Lane 0 alone, delimiter 0x01 and n = 1: records of 65,536 bytes that keep field 1, a quarter of each,
+    then records of 96 to 2,048 bytes that keep every string byte.
+
+    The plan sends the first batch twice, then each batch of long records alone, then all of them again.
+    params holds the two entry counts and the record lengths, terminators included.
+    """
+    case = Case("kept_bytes", 30)
+    rng = case.rng
+    alphabet = bytes(range(ord("a"), ord("z") + 1))
+    delimiter = b"\x01"
+    case.config(delimiter, 1)
+
+    # field 1 of 16,384 bytes, then three fields that bring the record to 65,536 bytes
+    runs = []
+    for _ in range(2):
+        fields = [text(rng, length, alphabet) for length in (16384, 16383, 16383, 16382)]
+        runs.append(Record(delimiter.join(fields)))
+    assert all(len(record.data) + 1 == 65536 for record in runs)
+    run = case.batch(runs)
+
+    # three records of each length, at most one terminator in a beat
+    lengths = [96, 97, 100, 128, 150, 256, 333, 512, 777, 1024, 1500, 2047, 2048]
+    kept = [case.batch([Record(text(rng, length - 1, alphabet)) for _ in range(3)]) for length in lengths]
+
+    case.params = [2, len(lengths)] + lengths
+    for _ in range(2):
+        case.plan(0, run)
+    for _ in range(2):
+        for batch in kept:
+            case.plan(0, batch)
+    return case
+
+
 def array_resets():
     case = Case("resets", 25)
     reset_pool(case, 30, LANE_COUNT, 10)
@@ -639,7 +673,7 @@ CASES = {
              lambda: lane_resets("reset_both", 33), lambda: lane_resets("reset_handshake", 34, 24),
              lambda: lane_resets("reset_random", 35), lane_aging, lane_counters, lane_null_runs],
     "array": [array_workload, array_latency, array_stalls, array_ring, array_resets, array_starvation, array_delims,
-              array_pressure, array_spill],
+              array_pressure, array_spill, array_kept_bytes],
 }
 
 

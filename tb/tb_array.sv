@@ -589,6 +589,121 @@ module tb_array;
       fail($sformatf("uncontended latency %0d cycles, above the limit of %0d", checks[0].latency_max, LIMIT));
   endtask
 
+  // Lane 0 alone keeps many value bytes per cycle. A missed limit is noted and the run goes on, so that one
+  // run gives both figures; the test fails at its end.
+  localparam int LATENCY_LIMIT = 24;
+  string kept_misses[$];
+
+  // Records of 65,536 bytes that keep field 1, 16,384 bytes, with the source valid in every cycle. The lane
+  // must take one beat per cycle from the first beat to the last. No refusal is allowed, not even at a batch
+  // start: the lane stalls only on a full end queue, packer or offsets FIFO.
+  task automatic kept_run(int entries);
+    longint beats = 0;
+    longint start = accepted[0];
+    longint taken = 0;
+    longint refused = 0;
+    longint idle = 0;
+    logic [15:0] input_level;
+    logic [15:0] value_level;
+    real rate;
+
+    checks[0].latency_max = 0;
+    for (int index = 0; index < entries; index++)
+      beats += batch_table[plan_entry(0, index) & 16'hFFFF][47:32];
+    release_count[0] = entries;
+
+    for (int waited = 0; taken < beats; waited++) begin
+      if (waited > 4 * beats)
+        fail($sformatf("lane 0 took %0d of %0d beats of the kept run", taken, beats));
+      @(posedge clk);
+      if (in_tvalid[0] && in_tready[0])
+        taken++;
+      else if (in_tvalid[0])
+        refused++;
+      else if (taken > 0)
+        idle++;
+    end
+
+    // The source counts a beat at the edge that takes it, possibly after this loop has looked, so wait one more.
+    @(posedge clk);
+    if (accepted[0] - start != beats)
+      fail($sformatf("the source counted %0d beats of the kept run, the pins %0d", accepted[0] - start, beats));
+    if (idle > 0)
+      fail($sformatf("the source paused for %0d cycles inside the kept run", idle));
+
+    wait_lane_drained(0);
+    ring.wait_cycles(20);
+    ring.read(0, REG_IN_LEVEL_MAX, input_level);
+    ring.read(0, REG_VAL_LEVEL_MAX, value_level);
+    rate = real'(beats) / real'(beats + refused);
+    $display("kept run: %0d beats in %0d cycles, in0_tready low in %0d of them", beats, beats + refused, refused);
+    $display("lane 0 after the kept run: IN_LEVEL_MAX %0d VAL_LEVEL_MAX %0d", input_level[7:0], value_level[7:0]);
+    $display("kept run: record latency up to %0d cycles", checks[0].latency_max);
+    $display("FIGURE kept_run_beats_per_cycle %0.3f", rate);
+    if (refused > 0)
+      kept_misses.push_back($sformatf("lane 0 refused beats in %0d cycles of the kept run, %0.3f beats per cycle",
+                                      refused, rate));
+    if (checks[0].latency_max > LATENCY_LIMIT)
+      kept_misses.push_back($sformatf("latency %0d cycles in the kept run, above the limit of %0d",
+                                      checks[0].latency_max, LATENCY_LIMIT));
+  endtask
+
+  // Three records a batch, every string byte kept, each batch alone and then all of them back to back
+  task automatic kept_latency(int first, int lengths);
+    longint worst = 0;
+    int measured = checks[0].latency_records;
+
+    if (plan_length(0) != first + 2 * lengths)
+      fail($sformatf("lane 0's plan has %0d entries, expected %0d", plan_length(0), first + 2 * lengths));
+
+    for (int index = 0; index < lengths; index++) begin
+      int done = checks[0].batches_checked;
+      checks[0].latency_max = 0;
+      release_count[0] = first + index + 1;
+      for (int waited = 0; checks[0].batches_checked == done; waited++) begin
+        if (waited > 5000) begin
+          checks[0].final_check();
+          fail($sformatf("the batch of %0d-byte records did not complete", case_param(2 + index)));
+        end
+        @(posedge clk);
+      end
+      wait_lane_drained(0);
+      repeat (50)
+        @(posedge clk);
+      $display("records of %0d bytes: latency up to %0d cycles", case_param(2 + index), checks[0].latency_max);
+      if (checks[0].latency_max > worst)
+        worst = checks[0].latency_max;
+    end
+
+    checks[0].latency_max = 0;
+    release_count[0] = first + 2 * lengths;
+    wait_lane_drained(0);
+    $display("all record lengths back to back: latency up to %0d cycles", checks[0].latency_max);
+    if (checks[0].latency_max > worst)
+      worst = checks[0].latency_max;
+
+    if (checks[0].latency_records - measured != 6 * lengths)
+      fail($sformatf("%0d record latencies measured, expected %0d", checks[0].latency_records - measured,
+                     6 * lengths));
+    $display("FIGURE kept_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      kept_misses.push_back($sformatf("latency %0d cycles with every byte kept, above the limit of %0d", worst,
+                                      LATENCY_LIMIT));
+  endtask
+
+  task automatic test_kept_bytes();
+    int runs = case_param(0);
+    string summary = "";
+    ring.commit(0, 0);
+    kept_run(runs);
+    kept_latency(runs, case_param(1));
+    ring.check_counters_many(all_lanes);
+    foreach (kept_misses[i])
+      summary = {summary, i > 0 ? "; " : "", kept_misses[i]};
+    if (kept_misses.size() > 0)
+      fail(summary);
+  endtask
+
   // Lane 0 ends a short batch while every other lane floods, first with whole records of 300 bytes or more, so
   // that lane 0 never gets val_flush_ok, then with records of 0 to 3 bytes, so that full offset beats take every
   // slot. Either way lane 0's last results leave by the 256-cycle age rule.
@@ -997,6 +1112,7 @@ module tb_array;
     case (test)
       "workload": test_workload();
       "latency": test_latency();
+      "kept_bytes": test_kept_bytes();
       "stalls": test_stalls();
       "ring": test_ring();
       "resets": test_resets();
