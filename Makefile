@@ -98,7 +98,9 @@ vt-top: $(VT_TOP)
 RELEASE_JOBS ?= 12
 # SIGNOFF_ARGS=--record writes a run's figures to runs/signoff.csv, once a change has moved them on purpose.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS ?= tok_lane tok_array tok_lane_eco1 tok_array_eco1 tok_lane_b tok_array_b
+# Release 1.2's lane and array are the start of both ECOs and are built, but do not ship: the array has the
+# value merge's fault that ECO 2 mends.
+SIGNOFF_CONFIGS ?= tok_lane_eco1 tok_array_eco1 tok_lane_b tok_array_b
 # Runs side by side within 40 GiB leave the machine's 47 GiB room for the system: the three lanes go
 # together, and each top alone, since two tops together were stopped by the kernel's out-of-memory handler.
 SIGNOFF_SLOTS ?= 3
@@ -108,7 +110,8 @@ SIGNOFF_MEMORY ?= 40
 signoff:
 	$(MAKE) --no-print-directory eco
 	$(if $(filter tok_lane_b tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory route-lane-b handoff-lane-b)
-	$(if $(filter tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory route-top-b handoff-top-b)
+	$(if $(filter tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory route-top-b)
+	$(if $(filter tok_array_b,$(SIGNOFF_CONFIGS)),$(MAKE) --no-print-directory eco-top-b handoff-top-b)
 	@mkdir -p $(BUILD)/closing
 	@failed=""; \
 	python3 scripts/closing_run.py $(SIGNOFF_CONFIGS) --cores $(SIGNOFF_CORES) --slots $(SIGNOFF_SLOTS) \

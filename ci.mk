@@ -34,11 +34,11 @@ ECO_FUNCTION_CHECKS := design,bench,coverage,mutants
 
 ci-function: ci-function-top ci-function-eco-top ci-function-lane ci-function-eco-lane
 
-# tops' chain, ECO 1's array on the patched sources
+# tops' chain: release 1.2's array, then the array that ships, with ECO 2 on the patched sources
 ci-function-top: platform
 	$(call ci_signoff,function_top,$(TOP_SIGNOFF_JOBS),tok_array,--only $(FUNCTION_CHECKS))
 
-ci-function-eco-top: platform $(ECO_SRC)/patched | ci-function-top
+ci-function-eco-top: platform $(ECO2_SRC)/patched | ci-function-top
 	$(call ci_signoff,function_eco_top,$(TOP_SIGNOFF_JOBS),tok_array_eco1,--only $(ECO_FUNCTION_CHECKS))
 
 # lanes' chain, with the early runs behind it

@@ -19,11 +19,14 @@ top_ENV := DESIGN=tok_array NETLIST=$(TOP_DIR)/synth.v SDC_FILE=constraints/tok_
   BLOCK_LIBS_SS=$(call top_lane_lib,ss) BLOCK_LIBS_TT=$(call top_lane_lib,tt) BLOCK_LIBS_FF=$(call top_lane_lib,ff) \
   PNR_HOOKS=$(TOP_PNR_HOOKS)
 
+# A level's settings: flow/LEVEL/config.mk, unless LEVEL_CONFIG names another level's
+level_config = $(or $($(1)_CONFIG),flow/$(1)/config.mk)
+
 # One run of the placer-router: $(call run,level,log name,script,input database)
 define run
 @mkdir -p $($(1)_DIR)/logs
 $($(1)_ENV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) NUM_CORES=$(THREADS) \
-  DESIGN_CONFIG=flow/$(1)/config.mk RESULTS_DIR=$($(1)_DIR) REPORTS_DIR=$($(1)_DIR)/reports \
+  DESIGN_CONFIG=$(call level_config,$(1)) RESULTS_DIR=$($(1)_DIR) REPORTS_DIR=$($(1)_DIR)/reports \
   STAGE_INPUT=$(4) $(PNR) $(3) > $($(1)_DIR)/logs/$(2).log 2>&1 \
   || { tail -n 30 $($(1)_DIR)/logs/$(2).log; exit 1; }
 endef
@@ -33,7 +36,7 @@ endef
 # input changes, and writes name.odb, name.def and logs/name.log.
 define stage
 $$($(1)_DIR)/$(2).stamp: FORCE $(4) $(5)
-	@$$(STAMP) $$@ $(3) $(4) $(5) flow/common/open.tcl flow/common/modes.tcl flow/$(1)/config.mk $$(BUILD)/platform/asap7.stamp
+	@$$(STAMP) $$@ $(3) $(4) $(5) flow/common/open.tcl flow/common/modes.tcl $(call level_config,$(1)) $$(BUILD)/platform/asap7.stamp
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	$$(call run,$(1),$(2),$(3),$(filter %.odb,$(4)))
@@ -171,7 +174,7 @@ HANDOFF_PLATFORM := flow/common/open.tcl flow/common/open_corners.tcl flow/commo
 # $(call handoff_mode,level,design,hand-off folder,mode[,corner]) for each mode
 define handoff
 $$($(1)_DIR)/handoff_abstract.stamp: FORCE $$($(1)_DIR)/final.odb
-	@$$(STAMP) $$@ flow/common/handoff_abstract.tcl $(5) $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
+	@$$(STAMP) $$@ flow/common/handoff_abstract.tcl $(5) $$($(1)_DIR)/final.odb $(call level_config,$(1)) \
 	  $(HANDOFF_PLATFORM) --setting "$$($(1)_HANDOFF_BLOAT)"
 
 $(3)/$(2).lef: private export HANDOFF_DIR := $(3)
@@ -186,7 +189,7 @@ endef
 
 define handoff_corner
 $$($(1)_DIR)/handoff_$(4).stamp: FORCE $$($(1)_DIR)/final.odb $$($(1)_HANDOFF_PARASITICS)
-	@$$(STAMP) $$@ flow/common/handoff_timing.tcl $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
+	@$$(STAMP) $$@ flow/common/handoff_timing.tcl $$($(1)_DIR)/final.odb $(call level_config,$(1)) \
 	  $$($(1)_SDC) $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS) $$($(1)_HANDOFF_PARASITICS)
 
 $(3)/$(2)_$(4).lib: private export HANDOFF_DIR := $(3)
@@ -206,7 +209,7 @@ endef
 # that corner's extracted parasitics, because the register nearest the mean differs by corner.
 define handoff_mode
 $$($(1)_DIR)/handoff_$(4)$(if $(5),_$(5))_sdc.stamp: FORCE $$($(1)_DIR)/final.odb $(if $(5),$(3)/$(2)_$(5).spef)
-	@$$(STAMP) $$@ flow/common/handoff_sdc.tcl $$($(1)_DIR)/final.odb flow/$(1)/config.mk \
+	@$$(STAMP) $$@ flow/common/handoff_sdc.tcl $$($(1)_DIR)/final.odb $(call level_config,$(1)) \
 	  constraints/$(2).$(4).sdc constraints/$(2).common.sdc $(HANDOFF_PLATFORM) $$($(1)_HANDOFF_VIEWS) \
 	  $(if $(5),$(3)/$(2)_$(5).spef)
 

@@ -1,4 +1,5 @@
-# tok_array around the lane with ECO 1 (LAST_ERROR); the array itself is the routed array of release 1.2
+# tok_array that ships: release 1.2's routed array with ECO 2 (the value merge's ready), around the lane
+# with ECO 1 (LAST_ERROR)
 include = ["signoff/tok_array.limits.toml", "signoff/tok_array.common.toml", "signoff/tok_array.bumps.toml"]
 design = "designs/tok_array_eco1.json"
 
@@ -7,17 +8,28 @@ design = "designs/tok_array_eco1.json"
 patience = 3
 
 [files]
-synth = "build/tok_array/synth.v"
+synth = "build/eco2/tok_array/synth.v"
 def = "build/eco/tok_array/final.def"
 gds = "build/eco/tok_array/final.gds"
 
-# The array's layout is release 1.2's, so the frozen check starts from release 1.2's routed netlist: a
-# layout start would equal the layout judged, which the check cannot compare. make check-eco-array holds
-# the layout itself to release 1.2's, the GDS cell by cell with only the lane changed.
+# ECO 2 adds the merge's new next-state logic to release 1.2's routed array and takes out the old cones of
+# two of the staging flops, so the logic changes and cells are removed. The rest holds: ports, pins, the
+# outline and the clock tree. make check-eco-array holds the GDS to release 1.2's cell by cell.
 [frozen]
-start = "build/tok_array/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the array is released as it stands; only the lane it instantiates changes"
+start = "build/tok_array/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO 2 changes only the next state of the value merge's staging flops, on the routed array of release 1.2"
+
+# The ECO's own bounds: at most 120 cells added (fillers aside), 40 removed, and no start cell moved
+[[goal]]
+figure = "cells_added"
+max = 120
+[[goal]]
+figure = "cells_removed"
+max = 40
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # the lane with ECO 1, by the views of its routed layout
 [[macro]]
@@ -65,7 +77,7 @@ min = 0.017653
 figure = "hold_slack_shift_FF_ns"
 min = 0.007459
 
-# Latency and rate of the array as in release 1.2
+# Latency as in release 1.2
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 min = 24

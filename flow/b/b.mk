@@ -139,44 +139,70 @@ route-top-b: $(TOP_B_DIR)/final.gds $(TOP_B_DIR)/final.v
 
 .PHONY: synth-top-b floorplan-top-b place-top-b cts-top-b grt-top-b route-top-b
 
+# ECO 2 on array B, as on the released array: the array that B ships
+TOP_B_ECO_DIR := $(ECO2_DIR)/tok_array_b
+b/eco_DIR := $(TOP_B_ECO_DIR)
+b/eco_CONFIG := flow/b/top/config.mk
+b/eco_ENV := $(subst NETLIST=$(TOP_B_DIR)/synth.v,NETLIST=$(ECO2_SYNTH_DIR)/synth.v,$(b/top_ENV)) \
+  ECO_BASE_SPEF=$(TOP_B_DIR)/final.spef ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+
+$(eval $(call stage,b/eco,final,flow/eco/top/merge_ready.tcl,$(TOP_B_DIR)/final.odb,\
+  $(TOP_B_DIR)/final.spef $(TOP_B_LATE) flow/common/extract.tcl))
+
+$(TOP_B_ECO_DIR)/final.odb: private THREADS := 8
+
+$(TOP_B_ECO_DIR)/final.def $(TOP_B_ECO_DIR)/final.v $(TOP_B_ECO_DIR)/final.spef: $(TOP_B_ECO_DIR)/final.odb
+	@test -f $@
+
+$(TOP_B_ECO_DIR)/final.gds: $(TOP_B_ECO_DIR)/final.def flow/top/merge_gds.py $(TOP_B_DIR)/lane_gds.stamp
+	klayout -zz -r flow/top/merge_gds.py -rd design=tok_array -rd def_file=$(TOP_B_ECO_DIR)/final.def \
+	  -rd platform=$(PLATFORM_DIR) -rd block_lefs='$(TOP_B_LANE_LEF)' -rd block_gds='$(TOP_B_LANE_GDS)' \
+	  -rd allow_empty='fakeregfile_.*$(if $(TOP_B_LANE_GDS),,|tok_lane)' -rd out=$@ \
+	  > $(TOP_B_ECO_DIR)/logs/final_gds.log 2>&1 || { tail -n 30 $(TOP_B_ECO_DIR)/logs/final_gds.log; exit 1; }
+
+eco-top-b: $(TOP_B_ECO_DIR)/final.gds $(TOP_B_ECO_DIR)/final.v
+
+.PHONY: eco-top-b
+
 # top B's hand-off views, written as the released array's are
 TOP_B_HANDOFF := $(BUILD)/handoff/tok_array_b
-b/top_SDC := $(TOP_SDC)
-b/top_HANDOFF_BLOAT := 0
-b/top_HANDOFF_VIEWS := $(TOP_B_DIR)/lane_views.stamp
-b/top_HANDOFF_PARASITICS := $(TOP_B_DIR)/handoff.spef
-b/top_HANDOFF_SPEF_INPUTS := $(TOP_B_LANE_LEF)
-$(eval $(call handoff_spef,b/top))
-$(eval $(call handoff,b/top,tok_array,$(TOP_B_HANDOFF),python3 flow/top/open_keepout.py $$@ $(TOP_B_DIR)/final.def,\
-  flow/top/open_keepout.py flow/top/check_keepout.py $(TOP_B_DIR)/final.def $(TOP_B_DIR)/lane_views.stamp))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,b/top,tok_array,$(TOP_B_HANDOFF),$(corner))))
+b/eco_SDC := $(TOP_SDC)
+b/eco_HANDOFF_BLOAT := 0
+b/eco_HANDOFF_VIEWS := $(TOP_B_DIR)/lane_views.stamp
+b/eco_HANDOFF_PARASITICS := $(TOP_B_ECO_DIR)/handoff.spef
+b/eco_HANDOFF_SPEF_INPUTS := $(TOP_B_LANE_LEF)
+$(eval $(call handoff_spef,b/eco))
+$(eval $(call handoff,b/eco,tok_array,$(TOP_B_HANDOFF),python3 flow/top/open_keepout.py $$@ $(TOP_B_ECO_DIR)/final.def,\
+  flow/top/open_keepout.py flow/top/check_keepout.py $(TOP_B_ECO_DIR)/final.def $(TOP_B_DIR)/lane_views.stamp))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,b/eco,tok_array,$(TOP_B_HANDOFF),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_mode,b/top,tok_array,$(TOP_B_HANDOFF),$(mode),$(corner)))))
+  $(eval $(call handoff_mode,b/eco,tok_array,$(TOP_B_HANDOFF),$(mode),$(corner)))))
 
-$(TOP_B_HANDOFF)/tok_array.gds: $(TOP_B_DIR)/final.gds
+$(TOP_B_HANDOFF)/tok_array.gds: $(TOP_B_ECO_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 handoff-top-b: $(call handoff_views,$(TOP_B_HANDOFF),tok_array,$(HANDOFF_CORNERS)) $(TOP_B_HANDOFF)/tok_array.gds
 
-# Derivative B from a clean checkout, once ECO 1's patched lane is synthesized: the lane and its views,
-# then the array on them
+# Derivative B from a clean checkout, once ECO 1's patched lane and ECO 2's array are synthesized: the lane
+# and its views, then the array on them, then ECO 2 on the routed array and the views of the result
 b:
-	$(MAKE) --no-print-directory route-lane-b handoff-lane-b
-	$(MAKE) --no-print-directory route-top-b handoff-top-b
+	$(MAKE) --no-print-directory route-lane-b handoff-lane-b synth-eco2
+	$(MAKE) --no-print-directory route-top-b
+	$(MAKE) --no-print-directory eco-top-b handoff-top-b
 
 .PHONY: handoff-top-b b
 
 # every pin of every placed lane on one of the array's tracks, the mirrored row included
 check-lane-tracks-b:
-	python3 scripts/check_lane_tracks.py $(TOP_B_DIR)/final.def --lef $(TOP_B_LANE_LEF)
+	python3 scripts/check_lane_tracks.py $(TOP_B_ECO_DIR)/final.def --lef $(TOP_B_LANE_LEF)
 
 .PHONY: check-lane-tracks-b
 
 # layout pictures of B's placed lane and array
 doc/images/tok_lane_b.png: PICTURE_DEF = $(LANE_B_DIR)/3_3_place.def
 doc/images/tok_lane_b.png: PICTURE_RESOLUTION = 0.12
-doc/images/tok_array_b.png: PICTURE_DEF = $(TOP_B_DIR)/final.def
+doc/images/tok_array_b.png: PICTURE_DEF = $(TOP_B_ECO_DIR)/final.def
 doc/images/tok_array_b.png: PICTURE_RESOLUTION = 0.25
 doc/images/tok_array_b.png: PICTURE_EXTRA_LEFS = $(TOP_B_LANE_LEF)
 

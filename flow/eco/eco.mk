@@ -83,25 +83,66 @@ eco-handoff-lane: $(call handoff_views,$(ECO_LANE_HANDOFF),tok_lane,$(HANDOFF_CO
 
 .PHONY: eco-lane eco-handoff-lane
 
-# The array around the lane with the ECO. Its database is the released one, taken as it stands; only the
-# lane's GDS and timing views change, so the array's GDS is merged again and its views are written again
-# on the new lane's views.
+# ECO 2: the value merge's ready, made on the routed array of release 1.2
+#
+# Its patch goes on top of ECO 1's patched sources. The patched array is synthesized by the released script,
+# and that netlist is the reference that the ECO'd layouts are proved against, release 1.2's array and
+# derivative B's alike.
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := eco/merge_ready/rtl.patch
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
+ECO2_SYNTH_DIR := $(ECO2_DIR)/tok_array
+
+$(ECO2_DIR)/src.stamp: FORCE $(ECO_SRC)/patched
+	@$(STAMP) $@ $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(ECO2_PATCHES)
+
+$(ECO2_SRC)/patched: $(ECO2_DIR)/src.stamp
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO2_SYNTH_DIR)/synth.stamp: FORCE $(ECO2_SRC)/patched | $(PLATFORM_DIR)/platform.mk
+	@$(STAMP) $@ $(ECO2_RTL) constraints/tok_array.func.sdc constraints/tok_array.common.sdc tools/synth.tcl \
+	  $(BUILD)/platform/asap7.stamp
+
+$(ECO2_SYNTH_DIR)/synth.v: $(ECO2_SYNTH_DIR)/synth.stamp
+	$(call synthesize,tok_array,$(ECO2_RTL),constraints/tok_array.func.sdc,$(ECO2_SYNTH_DIR),tok_lane,,)
+
+eco2-sources: $(ECO2_SRC)/patched
+synth-eco2: $(ECO2_SYNTH_DIR)/synth.v
+
+.PHONY: eco2-sources synth-eco2
+
+# The array that ships: release 1.2's routed array with ECO 2, around the lane with ECO 1. ECO 2 adds the
+# new next-state logic of the merge's staging flops to the routed and filled database and routes only the
+# nets it touches. The lane's abstract is unchanged, so the array's GDS is merged on the new lane's GDS and
+# its views are written on the new lane's views.
 ECO_TOP_DIR := $(ECO_DIR)/tok_array
 ECO_TOP_HANDOFF := $(ECO_DIR)/handoff/tok_array
 eco_lane_lib = $(ECO_LANE_HANDOFF)/tok_lane_$(1).lib
 eco/top_DIR := $(ECO_TOP_DIR)
-eco/top_ENV := DESIGN=tok_array NETLIST=$(TOP_DIR)/synth.v SDC_FILE=constraints/tok_array.func.sdc \
+eco/top_ENV := DESIGN=tok_array NETLIST=$(ECO2_SYNTH_DIR)/synth.v SDC_FILE=constraints/tok_array.func.sdc \
   SHIFT_SDC_FILE=constraints/tok_array.shift.sdc BLOCK_LEFS=$(ECO_LANE_HANDOFF)/tok_lane.lef \
   BLOCK_LIBS=$(call eco_lane_lib,ss) BLOCK_LIBS_SS=$(call eco_lane_lib,ss) BLOCK_LIBS_TT=$(call eco_lane_lib,tt) \
-  BLOCK_LIBS_FF=$(call eco_lane_lib,ff) PNR_HOOKS=$(TOP_PNR_HOOKS)
-
-$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.def: $(ECO_TOP_DIR)/%: $(TOP_DIR)/%
-	@mkdir -p $(@D)/logs
-	cp $< $@
+  BLOCK_LIBS_FF=$(call eco_lane_lib,ff) PNR_HOOKS=$(TOP_PNR_HOOKS) ECO_BASE_SPEF=$(TOP_DIR)/final.spef \
+  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 
 $(ECO_TOP_DIR)/lane_views.stamp: FORCE $(ECO_LANE_HANDOFF)/tok_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call eco_lane_lib,$(corner)))
 	@$(STAMP) $@ $(ECO_LANE_HANDOFF)/tok_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(call eco_lane_lib,$(corner)))
+
+ECO_TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(ECO_TOP_DIR)/lane_views.stamp $(TOP_PNR_HOOKS) \
+  flow/common/extract.tcl
+$(eval $(call stage,eco/top,final,flow/eco/top/merge_ready.tcl,$(TOP_DIR)/final.odb,\
+  $(TOP_DIR)/final.spef $(ECO_TOP_LATE)))
+
+$(ECO_TOP_DIR)/final.odb: private THREADS := 8
+
+$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.v $(ECO_TOP_DIR)/final.spef: $(ECO_TOP_DIR)/final.odb
+	@test -f $@
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def flow/top/merge_gds.py $(ECO_LANE_DIR)/final.gds \
   $(ECO_LANE_HANDOFF)/tok_lane.lef
@@ -134,13 +175,13 @@ $(ECO_TOP_DIR)/handoff_abstract.stamp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_
 eco-top: $(ECO_TOP_DIR)/final.gds
 eco-handoff-top: $(call handoff_views,$(ECO_TOP_HANDOFF),tok_array,$(HANDOFF_CORNERS)) $(ECO_TOP_HANDOFF)/tok_array.gds
 
-# The whole ECO from a clean checkout: the released levels and their views first, as make signoff builds
-# them, then the lane with the ECO and its views, then the array's GDS and views around it. Each pass is a
+# Both ECOs from a clean checkout: the released levels and their views first, as make signoff builds
+# them, then the lane with ECO 1 and its views, then ECO 2 on the array, its GDS and views around the lane. Each pass is a
 # make of its own because a level reads the views that the pass before it wrote.
 eco:
 	$(MAKE) --no-print-directory route-lane handoff-lane
 	$(MAKE) --no-print-directory route-top handoff-top
-	$(MAKE) --no-print-directory eco-lane eco-handoff-lane
+	$(MAKE) --no-print-directory eco-lane eco-handoff-lane synth-eco2
 	$(MAKE) --no-print-directory eco-top eco-handoff-top
 
 # The views that ship are those of the lane with the ECO and of the array around it.
@@ -152,8 +193,10 @@ handoff: eco
 # The project's own checks on the levels that ship: the lane with the ECO and the array around it
 ECO_CHECKS := SCAN_NETLIST=$(ECO_LANE_DIR)/final.v SCAN_LOG=$(ECO_LANE_DIR)/logs/final.log \
   SCAN_TOP_LANE=$(ECO_LANE_DIR)/final.v SCAN_TOP_LANE_LOG=$(ECO_LANE_DIR)/logs/final.log \
-  FOURSTATE_RTL="$(ECO_RTL)" FOURSTATE_NETLIST=$(ECO_LANE_DIR)/final.v FOURSTATE_TOP_LANE=$(ECO_LANE_DIR)/final.v \
-  FLAT_LANE_NETLIST=$(ECO_LANE_DIR)/final.v FLAT_LANE_HANDOFF=$(ECO_LANE_HANDOFF) \
+  SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/final.v \
+  FOURSTATE_RTL="$(ECO2_RTL)" FOURSTATE_NETLIST=$(ECO_LANE_DIR)/final.v FOURSTATE_TOP_LANE=$(ECO_LANE_DIR)/final.v \
+  FOURSTATE_TOP_NETLIST=$(ECO_TOP_DIR)/final.v VT_TOP=$(ECO2_SYNTH_DIR)/synth.v KEEPOUT_DEF=$(ECO_TOP_DIR)/final.def \
+  FLAT_LANE_NETLIST=$(ECO_LANE_DIR)/final.v FLAT_LANE_HANDOFF=$(ECO_LANE_HANDOFF) FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v \
   FLAT_TOP_SPEF=$(ECO_TOP_DIR)/handoff.spef FLAT_TOP_HANDOFF=$(ECO_TOP_HANDOFF) \
   FLAT_TOP_SIGNOFF=$(BUILD)/signoff/tok_array_eco1 FLAT_TOP_DEF=$(ECO_TOP_DIR)/final.def \
   IR_LEVELS="tok_lane_eco1:$(ECO_LANE_DIR)/final.def tok_array_eco1:$(ECO_TOP_DIR)/final.def" \
@@ -192,14 +235,13 @@ doc/images/tok_lane_eco1.png: $(ECO_LANE_DIR)/final.def scripts/mark_cells.py
 
 pictures: doc/images/tok_lane_eco1.png
 
-# The array's layout against release 1.2's: its database and DEF byte for byte, and the GDS that ships cell
-# by cell, where only the lane may differ. Sign-off's frozen check of the array starts from release 1.2's
-# routed netlist, so this holds the layout itself.
+# The GDS that ships against release 1.2's, cell by cell: only the lane (ECO 1) and the array's own cell
+# (ECO 2) may differ, so every standard cell, memory and via cell is the released one. The ECO stage itself
+# stops if it moved or resized a cell of the released array or took out any but the old cones.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-eco-array: $(ECO_TOP_DIR)/final.gds $(TOP_DIR)/final.gds
-	cmp $(TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.odb
-	cmp $(TOP_DIR)/final.def $(ECO_TOP_DIR)/final.def
-	$(KLAYOUT_PYTHON) scripts/gds_cells.py $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds --changed-cell tok_lane
+	$(KLAYOUT_PYTHON) scripts/gds_cells.py $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds --changed-cell tok_lane \
+	  --changed-cell tok_array
 
 .PHONY: check-eco-array

@@ -1,0 +1,768 @@
+# ECO 2 on a routed, filled array: the value merge's ready looks one cycle ahead
+#
+# The patched merge keeps a lane's ready high on its staged chunk when that chunk is sure to be granted in
+# the next cycle. Only the next state of each lane's three staging flops changes (open_q, second_q and
+# complete_q), and every signal it reads already stands in the layout, so the new logic is drawn here on the
+# existing nets. Per lane, with take = val_tvalid AND open:
+#   complete_q: take ? (reset released AND (second OR tend)) : the old next state, which for take = 0 is
+#               reset released AND complete AND NOT grant
+#   second_q:   reset released AND (take ? NOT (second OR tend) : second)
+#   open_q:     NOT complete_next OR (advance_next AND no other lane busy), a lane being busy when it holds
+#               a chunk or takes a word
+#   advance_next = NOT beat_valid_next OR (beat_ready AND NOT beat_valid)
+# The old cones of open_q and second_q are taken out. Equivalence with the patched netlist proves the rest.
+
+source $::env(FLOW_DIR)/common/open_corners.tcl
+
+source $SETRC_TCL
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set db [ord::get_db]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+file delete $reports/eco_drc.rpt
+set prefix eco2_
+
+# Cells as they stand
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+proc cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name"
+  }
+  return $inst
+}
+
+# The one cell whose name starts with the given text, read without the escapes that the database keeps
+proc cell_starting {text} {
+  set found [list]
+  foreach inst [$::block getInsts] {
+    if {[string first $text [string map {\\ ""} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] cells named $text*"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driving cell"
+}
+
+proc master_is {inst pattern} {
+  return [string match $pattern [[$inst getMaster] getName]]
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+# The nets of a buffer tree, from its root through buffers only
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [master_is $inst BUFx*]} {
+        lappend nets [pin_net $inst Y]
+      }
+    }
+  }
+  return $nets
+}
+
+# The copy of a signal, or of its complement for inverted 1, nearest to (x, y): the nets of its tree of
+# buffers and inverters are searched for the load that stands nearest, and new loads join that net.
+# Gives the net and that load's place.
+proc tree_copy {net inverted x y} {
+  set nets [list [list $net 0]]
+  set best ""
+  set best_distance inf
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lassign [lindex $nets $index] candidate polarity
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[master_is $inst BUFx*]} {
+        lappend nets [list [pin_net $inst Y] $polarity]
+      } elseif {[master_is $inst INVx*]} {
+        lappend nets [list [pin_net $inst Y] [expr {1 - $polarity}]]
+      } elseif {$polarity == $inverted && [distance $inst $x $y] < $best_distance} {
+        set best_distance [distance $inst $x $y]
+        set best $candidate
+        set best_at [$inst getLocation]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no load on the tree of [$net getName] with polarity $inverted"
+  }
+  return [list $best $best_at]
+}
+
+# The true value of a flop, whose only output is QN: the net of an inverter that its QN drives,
+# directly or behind buffers
+proc true_net {flop} {
+  foreach net [buffer_tree [pin_net $flop QN]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [master_is $inst INVx*]} {
+        return [pin_net $inst Y]
+      }
+    }
+  }
+  error "no inverter on the output of [$flop getName]"
+}
+
+# Worst slack of each path group at one scene, as a dict
+proc group_slacks {scene side} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -scenes $scene -format slack_only -digits 2
+  set text [sta::redirect_string_end]
+  set slacks [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S.*?)\s+(-?[0-9]+\.[0-9]+)$} $line -> group slack]} {
+      dict set slacks $group $slack
+    }
+  }
+  if {[dict size $slacks] == 0} {
+    error "no slack for $scene $side in: $text"
+  }
+  return $slacks
+}
+
+# Timing before the change, on the array's own extraction
+read_spef $::env(ECO_BASE_SPEF)
+read_tree_constraints
+read_spef $::env(ECO_BASE_SPEF)
+puts "array before the change, extracted:"
+report_corner_slacks
+set scenes [concat $corners $shift_scenes]
+set worst_before [dict create]
+foreach scene $scenes {
+  foreach side {max min} {
+    dict set worst_before $scene $side [group_slacks $scene $side]
+  }
+}
+
+global_route -start_incremental
+
+# New cells and nets
+set added [list]
+proc new_cell {master name connections} {
+  set lib_master [$::db findMaster $master]
+  if {$lib_master eq "NULL"} {
+    error "no cell master $master"
+  }
+  set inst [odb::dbInst_create $::block $lib_master $::prefix$name]
+  dict for {pin net} $connections {
+    if {$net eq "NULL" || $net eq ""} {
+      error "$name/$pin: no net"
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  lappend ::added $inst
+  return $inst
+}
+
+# Nets take a suffix of their own, since a netlist reader refuses a net and a cell of one name.
+set created [list]
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $::prefix${name}_net]
+  lappend ::created $net
+  return $net
+}
+
+# Staging flops of each lane, and the copies of the lane's pins and of the merge's reset next to the
+# merge's own loads
+set lanes 0
+while {![catch {cell_starting "u_val_merge.open_q\[$lanes\]"}]} {
+  incr lanes
+}
+if {$lanes < 2 || $lanes > 8} {
+  error "$lanes lanes found in the merge"
+}
+puts "$lanes lanes"
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach register {open_q second_q complete_q} {
+    set flop($register,$lane) [cell_starting "u_val_merge.$register\[$lane\]"]
+    if {[catch {true_net $flop($register,$lane)} state($register,$lane)]} {
+      set state($register,$lane) [new_net ${register}_$lane]
+      new_cell INVx1_ASAP7_75t_R ${register}_$lane \
+        [dict create A [pin_net $flop($register,$lane) QN] Y $state($register,$lane)]
+    }
+  }
+  lassign [$flop(open_q,$lane) getLocation] x y
+  set lane_block [cell "g_lane\[$lane\].u_lane"]
+  lassign [tree_copy [pin_net $lane_block val_tvalid] 0 $x $y] tvalid($lane) tvalid_at($lane)
+  lassign [tree_copy [pin_net $lane_block val_tend] 0 $x $y] tend($lane) tend_at($lane)
+  # the merge's reset, asserted high: the reset register's QN
+  lassign [tree_copy [pin_net [cell_starting u_reset_stage.merge_rst_q] QN] 0 $x $y] in_reset($lane) -
+  set complete_old($lane) [pin_net $flop(complete_q,$lane) D]
+}
+
+# Advance of the beat register in the next cycle, from registers only:
+# (advance AND no chunk staged) OR (NOT skid_valid AND NOT beat_valid), with advance = NOT (beat_valid AND
+# skid_valid). The staged chunks are taken in groups of three.
+if {$lanes > 6} {
+  error "the advance term takes at most six lanes"
+}
+set skid_valid_n [pin_net [cell_starting u_val_slice.skid_valid] QN]
+set beat_valid_n [pin_net [cell_starting u_val_merge.beat_valid] QN]
+set advance_now [new_net advance_now]
+new_cell OR2x2_ASAP7_75t_R advance_now [dict create A $skid_valid_n B $beat_valid_n Y $advance_now]
+set advance_terms [list $advance_now]
+set and_masters {1 BUFx2_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 3 AND3x1_ASAP7_75t_R}
+for {set group 0} {$group * 3 < $lanes} {incr group} {
+  set none [new_net none_staged_$group]
+  set connections [dict create Y $none]
+  set members [list]
+  for {set lane [expr {$group * 3}]} {$lane < min($lanes, $group * 3 + 3)} {incr lane} {
+    lappend members [pin_net $flop(complete_q,$lane) QN]
+  }
+  foreach member $members pin {A B C} {
+    if {$member ne ""} {
+      dict set connections $pin $member
+    }
+  }
+  new_cell [dict get $and_masters [llength $members]] none_staged_$group $connections
+  lappend advance_terms $none
+}
+while {[llength $advance_terms] < 3} {
+  lappend advance_terms $advance_now
+}
+set advance [new_net advance]
+new_cell AO32x2_ASAP7_75t_R advance \
+  [dict create A1 [lindex $advance_terms 0] A2 [lindex $advance_terms 1] A3 [lindex $advance_terms 2] \
+     B1 $skid_valid_n B2 $beat_valid_n Y $advance]
+
+# Per lane: take, busy and the new next states of second_q and complete_q
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach name {take take_n busy stop stop_reset second_n second_d complete_d} {
+    set signal($name,$lane) [new_net ${name}_$lane]
+  }
+  new_cell AND2x2_ASAP7_75t_R take_$lane \
+    [dict create A $tvalid($lane) B $state(open_q,$lane) Y $signal(take,$lane)]
+  new_cell NAND2x1_ASAP7_75t_R take_n_$lane \
+    [dict create A $tvalid($lane) B $state(open_q,$lane) Y $signal(take_n,$lane)]
+  # busy reaches every other lane's staging, so a buffer drives it
+  set signal(busy_term,$lane) [new_net busy_term_$lane]
+  new_cell AO21x2_ASAP7_75t_R busy_$lane \
+    [dict create A1 $tvalid($lane) A2 $state(open_q,$lane) B $state(complete_q,$lane) Y $signal(busy_term,$lane)]
+  new_cell BUFx6f_ASAP7_75t_R busy_drive_$lane [dict create A $signal(busy_term,$lane) Y $signal(busy,$lane)]
+  # stop: neither second nor tend; stop_reset: reset released and the chunk ends with this word
+  new_cell NOR2x1_ASAP7_75t_R stop_$lane \
+    [dict create A $state(second_q,$lane) B $tend($lane) Y $signal(stop,$lane)]
+  new_cell NOR2x1_ASAP7_75t_R stop_reset_$lane \
+    [dict create A $in_reset($lane) B $signal(stop,$lane) Y $signal(stop_reset,$lane)]
+  new_cell AOI22x1_ASAP7_75t_R second_n_$lane \
+    [dict create A1 $signal(take,$lane) A2 $signal(stop,$lane) B1 $signal(take_n,$lane) B2 $state(second_q,$lane) \
+       Y $signal(second_n,$lane)]
+  new_cell NOR2x1_ASAP7_75t_R second_d_$lane \
+    [dict create A $in_reset($lane) B $signal(second_n,$lane) Y $signal(second_d,$lane)]
+  new_cell AO22x2_ASAP7_75t_R complete_d_$lane \
+    [dict create A1 $signal(take,$lane) A2 $signal(stop_reset,$lane) B1 $signal(take_n,$lane) B2 $complete_old($lane) \
+       Y $signal(complete_d,$lane)]
+}
+
+# Per lane: the other lanes idle, in groups of up to three, and the ready's next state
+# open_d = NOT (complete_d AND sure_grant), sure_grant = advance AND every group idle
+set nor_masters {1 INVx1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 3 NOR3x1_ASAP7_75t_R}
+set nand_masters {2 NAND2x1_ASAP7_75t_R 3 NAND3x1_ASAP7_75t_R 4 NAND4xp75_ASAP7_75t_R}
+set nor_pins {A B C}
+set nand_pins {A B C D}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set others [list]
+  for {set other 0} {$other < $lanes} {incr other} {
+    if {$other != $lane} {
+      lappend others $signal(busy,$other)
+    }
+  }
+  set grant_inputs [list $advance]
+  for {set group 0} {$group * 3 < [llength $others]} {incr group} {
+    set members [lrange $others [expr {$group * 3}] [expr {$group * 3 + 2}]]
+    set idle [new_net idle_${lane}_$group]
+    set connections [dict create Y $idle]
+    foreach member $members pin [lrange $nor_pins 0 [expr {[llength $members] - 1}]] {
+      dict set connections $pin $member
+    }
+    new_cell [dict get $nor_masters [llength $members]] idle_${lane}_$group $connections
+    lappend grant_inputs $idle
+  }
+  set signal(sure_grant_n,$lane) [new_net sure_grant_n_$lane]
+  set connections [dict create Y $signal(sure_grant_n,$lane)]
+  foreach input $grant_inputs pin [lrange $nand_pins 0 [expr {[llength $grant_inputs] - 1}]] {
+    dict set connections $pin $input
+  }
+  new_cell [dict get $nand_masters [llength $grant_inputs]] sure_grant_n_$lane $connections
+  set signal(open_d,$lane) [new_net open_d_$lane]
+  new_cell NAND2x1_ASAP7_75t_R open_d_$lane \
+    [dict create A $signal(complete_d,$lane) B $signal(sure_grant_n,$lane) Y $signal(open_d,$lane)]
+}
+
+# The flops take the new next states, and the old ones lose a load
+set old_nets [list]
+set old_names [list]
+set touched_ends [list]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach {register name} {open_q open_d second_q second_d complete_q complete_d} {
+    set d [$flop($register,$lane) findITerm D]
+    lappend old_nets [$d getNet]
+    lappend old_names [[$d getNet] getName]
+    $d disconnect
+    $d connect $signal($name,$lane)
+    lappend touched_ends "[$flop($register,$lane) getName]/D"
+  }
+}
+puts "[llength $added] cells added to the netlist"
+
+# Cones that drive nothing now are taken out, back to the cells that still have a load.
+proc has_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+set removed_cells [list]
+set dead_nets [lsort -unique $old_nets]
+while {[llength $dead_nets]} {
+  set net [lindex $dead_nets 0]
+  set dead_nets [lrange $dead_nets 1 end]
+  if {[$net isSpecial] || [has_load $net] || [catch {driver_of $net} driver]} {
+    continue
+  }
+  if {[[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL" || [$driver findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  set outputs_loaded 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_load [$iterm getNet]]} {
+      set outputs_loaded 1
+    }
+  }
+  if {$outputs_loaded} {
+    continue
+  }
+  set inputs [list]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend removed_cells [$driver getName]
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    if {[lsearch -exact $dead_nets $input] < 0} {
+      lappend dead_nets $input
+    }
+  }
+  if {![has_load $net] && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "[llength $removed_cells] cells of the old cones taken out: $removed_cells"
+set rewired [dict create]
+foreach name $old_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set rewired $name $net
+  }
+}
+
+# Rows and what stands in them
+# The array is filled, so a new cell goes where only filler cells stand. Those fillers are taken out and
+# the rest of each gap, and the places of the removed cells, are filled again at the end.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_at [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set end [expr {$x + [$row getSiteCount] * $site_width}]
+  dict lappend rows_at $y [list $x $end [$row getOrient]]
+}
+set blocked [dict create]
+set fillers_at [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set interval [list [$box xMin] [$box xMax] $inst]
+  set filler [string match FILLER_* [$inst getName]]
+  dict for {y -} $rows_at {
+    if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+      if {$filler} {
+        dict lappend fillers_at $y $interval
+      } else {
+        dict lappend blocked $y $interval
+      }
+    }
+  }
+}
+
+# Nearest place to (x, y) where a cell of this width stands on fillers or empty sites alone, as {x y orient}
+proc free_place {width target_x target_y} {
+  set best ""
+  set best_cost inf
+  foreach y [lsort -integer [dict keys $::rows_at]] {
+    set row_cost [expr {abs($y + $::row_height / 2 - $target_y)}]
+    if {$row_cost >= $best_cost} {
+      continue
+    }
+    set taken [lsort -integer -index 0 [expr {[dict exists $::blocked $y] ? [dict get $::blocked $y] : {}}]]
+    foreach segment [dict get $::rows_at $y] {
+      lassign $segment start end orient
+      set free_from $start
+      foreach interval [concat $taken [list [list $end $end ""]]] {
+        lassign $interval taken_start taken_end
+        if {$taken_end <= $free_from} {
+          continue
+        }
+        set free_to [expr {min($taken_start, $end)}]
+        if {$free_to - $free_from >= $width} {
+          set x [expr {$target_x - $width / 2}]
+          set x [expr {$start + (($x - $start) / $::site_width) * $::site_width}]
+          set x [expr {max($free_from, min($x, $free_to - $width))}]
+          set cost [expr {$row_cost + abs($x + $width / 2 - $target_x)}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $x $y $orient]
+          }
+        }
+        set free_from [expr {max($free_from, $taken_end)}]
+        if {$free_from >= $end} {
+          break
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free place for a cell $width wide"
+  }
+  return $best
+}
+
+set fillers_removed 0
+proc place_on_fillers {inst target_x target_y} {
+  set width [[$inst getMaster] getWidth]
+  lassign [free_place $width $target_x $target_y] x y orient
+  set kept [list]
+  foreach interval [expr {[dict exists $::fillers_at $y] ? [dict get $::fillers_at $y] : {}}] {
+    lassign $interval start end filler
+    if {$start < $x + $width && $end > $x} {
+      odb::dbInst_destroy $filler
+      incr ::fillers_removed
+    } else {
+      lappend kept $interval
+    }
+  }
+  dict set ::fillers_at $y $kept
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict lappend ::blocked $y [list $x [expr {$x + $width}] $inst]
+}
+
+# Centre of the placed cells on the nets of a cell, one point a net: its driver, else its loads
+proc net_centre {inst} {
+  set points [list]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads [list]
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
+        continue
+      }
+      lassign [$other_inst getLocation] x y
+      if {[$other isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        lappend loads [list $x $y]
+      }
+    }
+    if {$driver ne ""} {
+      lappend points $driver
+    } elseif {[llength $loads]} {
+      set sum_x 0
+      set sum_y 0
+      foreach point $loads {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      lappend points [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    }
+  }
+  if {[llength $points] == 0} {
+    return ""
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Placement
+# Each lane's next-state gates go beside the flop they drive, and the other gates follow their nets, each
+# once some cell on its nets is placed.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach {gate register} {open_d open_q sure_grant_n open_q second_d second_q complete_d complete_q} {
+    place_on_fillers [cell $prefix${gate}_$lane] {*}[$flop($register,$lane) getLocation]
+  }
+  foreach group [lsearch -all -inline -glob [lmap inst $added {$inst getName}] ${prefix}idle_${lane}_*] {
+    place_on_fillers [cell $group] {*}[$flop(open_q,$lane) getLocation]
+  }
+  foreach gate {take take_n busy busy_drive} {
+    place_on_fillers [cell $prefix${gate}_$lane] {*}$tvalid_at($lane)
+  }
+  place_on_fillers [cell ${prefix}stop_$lane] {*}$tend_at($lane)
+}
+set sum_x 0
+set sum_y 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign [$flop(open_q,$lane) getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+place_on_fillers [cell ${prefix}advance] [expr {$sum_x / $lanes}] [expr {$sum_y / $lanes}]
+set waiting [list]
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    lappend waiting $inst
+  }
+}
+while {[llength $waiting]} {
+  set still [list]
+  foreach inst $waiting {
+    set centre [net_centre $inst]
+    if {$centre eq ""} {
+      lappend still $inst
+    } else {
+      place_on_fillers $inst {*}$centre
+    }
+  }
+  if {[llength $still] == [llength $waiting]} {
+    error "no placed cell on the nets of [lmap inst $still {$inst getName}]"
+  }
+  set waiting $still
+}
+
+# A buffer in front of some loads of a net, made in the database so that no other cell moves
+proc buffer_loads {net iterms master name} {
+  set output [new_net $name]
+  foreach iterm $iterms {
+    if {[lsearch -exact $::added [$iterm getInst]] < 0} {
+      dict set ::rewired [$net getName] $net
+    }
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [new_cell $master $name [dict create A $net Y $output]]
+}
+
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "placed %-28s %-22s at %8.3f %7.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts "$fillers_removed filler cells taken out"
+
+# Hold on the rewired ends
+# Each flop whose next state changed is held to the routed hold margin in both modes at FF, first on the
+# old wires with the new ones still unrouted (no wire, so the earliest arrival), then on the extracted
+# routes.
+set hold_scenes [lsearch -all -inline -glob $scenes ff*]
+set hold_cells 0
+proc hold_misses {} {
+  set misses [list]
+  foreach end $::touched_ends {
+    set pin [get_pins $end]
+    foreach scene $::hold_scenes {
+      set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0]
+      if {$path eq ""} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {$slack < $::env(ROUTED_HOLD_MARGIN)} {
+        lappend misses [list $end $scene $slack]
+      }
+    }
+  }
+  return $misses
+}
+
+proc mend_hold {} {
+  set mended [dict create]
+  foreach miss [hold_misses] {
+    lassign $miss end scene slack
+    puts [format "hold: %s at %s, %.1f ps" $end $scene $slack]
+    if {[dict exists $mended $end]} {
+      continue
+    }
+    dict set mended $end 1
+    set name hold_fix_[incr ::hold_cells]
+    set iterm [[cell [file dirname $end]] findITerm [file tail $end]]
+    set buffer [buffer_loads [$iterm getNet] [list $iterm] $::env(ECO_HOLD_CELL) $name]
+    place_on_fillers $buffer {*}[net_centre $buffer]
+  }
+  return [dict size $mended]
+}
+
+# Wires to redo: every net on a new cell, and the nets that lost a pin
+proc destroy_wires {} {
+  set nets $::rewired
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
+proc route_changes {round} {
+  set nets [destroy_wires]
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set report [open $::reports/eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "route, round $round: $nets nets routed again, $violations router violations"
+  if {$violations > 0} {
+    error "$violations router violations left, see $::reports/eco_drc.rpt"
+  }
+  source $::env(FLOW_DIR)/common/extract.tcl
+  extract_routed $::results/eco_$round.spef
+  read_spef $::results/eco_$round.spef
+}
+
+mend_hold
+route_changes 1
+for {set round 2} {$round <= 3 && [llength [hold_misses]]} {incr round} {
+  global_route -start_incremental
+  mend_hold
+  route_changes $round
+}
+if {[llength [hold_misses]]} {
+  error "hold still missed at [hold_misses]"
+}
+
+# Fill
+filler_placement $FILL_CELLS
+check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Final views, written ahead of the final extraction as the flow's last stage does
+write_db $results/final.odb
+write_def $results/final.def
+set physical_only [concat $FILL_CELLS [list $TAP_CELL]]
+write_verilog -remove_cells $physical_only $results/final.v
+
+source $::env(FLOW_DIR)/common/extract.tcl
+extract_routed $results/final.spef
+read_spef $results/final.spef
+
+# What the change did
+set moved [list]
+set fillers_after 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER_* $name]} {
+    incr fillers_after
+  } elseif {[dict exists $before $name] &&
+            [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend moved $name
+  }
+}
+set gone [list]
+dict for {name -} $before {
+  if {![string match FILLER_* $name] && [$block findInst $name] eq "NULL"} {
+    lappend gone $name
+  }
+}
+puts "cells added apart from fillers: [llength $added] ([llength [lsearch -all -glob [lmap inst $added {$inst getName}] ${prefix}hold_fix_*]] hold cells)"
+puts "filler cells: $fillers_removed taken out, $fillers_after after"
+puts "existing cells moved or resized: [llength $moved] [lrange $moved 0 9]"
+puts "existing cells removed: [llength $gone]"
+if {[llength $moved]} {
+  error "the change moved or resized existing cells"
+}
+set unexpected [list]
+foreach name $gone {
+  if {[lsearch -exact $removed_cells $name] < 0} {
+    lappend unexpected $name
+  }
+}
+if {[llength $unexpected]} {
+  error "cells removed other than the old cones: $unexpected"
+}
+
+puts "ECO array, extracted:"
+report_corner_slacks
+foreach scene $scenes {
+  foreach side {max min} {
+    dict for {group after} [group_slacks $scene $side] {
+      set was [expr {[dict exists $worst_before $scene $side $group] ? [dict get $worst_before $scene $side $group] : "none"}]
+      puts [format "worst %s slack at %-9s %-11s %10s ps before, %10s ps after" \
+        [expr {$side eq "max" ? "setup" : "hold"}] $scene $group $was $after]
+    }
+  }
+}
+report_checks -path_delay max -through [get_pins $prefix*/Y] -scenes ss -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay max -to [get_pins $touched_ends] -scenes ss -group_path_count [llength $touched_ends] \
+  -endpoint_path_count 1 -format end -digits 1 > $reports/eco_setup_ends.rpt
+report_checks -path_delay min -to [get_pins $touched_ends] -scenes ff -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+set electrical [open $reports/eco_electrical.rpt]
+set violators [regexp -all -line {\(VIOLATED\)} [read $electrical]]
+close $electrical
+puts "electrical: $violators slew, capacitance or fanout violators"
