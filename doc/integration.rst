@@ -377,20 +377,18 @@ specification, "Resets").
 A core reset alone empties the input stages, the lanes' pipelines and
 FIFOs, the merges and the output slices, and clears the counters. Beats
 and results in flight are lost. The lanes keep their configuration and
-any pending commit, and the ring runs on. ``in<k>_tready``, ``val_tvalid``
-and ``off_tvalid`` fall at the first ``clk`` edge that samples ``rst_n``
-low and stay low until a few cycles after it rises again, so the sources
-simply wait for ``in<k>_tready``.
+adopt any pending commit, and the ring runs on. ``in<k>_tready``,
+``val_tvalid`` and ``off_tvalid`` fall at the first ``clk`` edge that
+samples ``rst_n`` low and stay low until a few cycles after it rises again,
+so the sources simply wait for ``in<k>_tready``.
 
 A ring reset alone clears the shadow registers, the top's ``SCRATCH`` and
 both handshakes, and abandons a pending commit. Each lane then clears its
 configuration at its next batch boundary, or at once if no batch is in
 progress, and stays disabled until a new set is committed. A batch in
-progress completes with the configuration it started with. After the
-ring reset ends, the ring drops words until the lanes' own copies of the
-reset have ended, so software reads a register of the last lane
-(``STATUS``, say) until it comes back with status done before it starts
-configuring.
+progress completes with the configuration it started with. Software need
+not wait after the ring reset ends before it starts configuring (interface
+specification, "Resets").
 
 Port budgets
 ============

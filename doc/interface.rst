@@ -56,9 +56,13 @@ A batch is a run of records that ends with a ``tlast`` beat. The bytes of a
 ``tlast`` beat after its last terminator are padding and are discarded, so a
 batch need not be a multiple of 32 bytes long. A ``tlast`` beat must hold at
 least one terminator. A ``tlast`` beat without one is a protocol error, and
-all its bytes are discarded as padding. From release 1.3 the lane records the
-error in bit 2 of its ``STATUS`` register (``LAST_ERROR``). The next batch starts with the next
-beat, with no match, field or offset state carried over.
+all its bytes are discarded as padding. The kept bytes of a record that such
+a beat leaves open still enter the value stream, but no end offset counts
+them and no record of that batch carries the batch-end flag. The lane's later
+value bytes then no longer line up with their end offsets until a core reset.
+From release 1.3 the lane records the error in bit 2 of its ``STATUS``
+register (``LAST_ERROR``). The next batch starts with the next beat, with no
+match, field or offset state carried over.
 
 Delimiter matching
 ------------------
@@ -434,7 +438,8 @@ addressed no node.
 
 A data word that does not directly follow a header is dropped: the node sends
 nothing in that slot. A header that is not directly followed by a data word
-performs no write. Its header is still forwarded.
+performs no write. Its header is still forwarded, with the status that a
+whole packet would get.
 
 Lane registers
 --------------
@@ -490,11 +495,16 @@ Lane registers
    * - 13
      - ``VAL_LEVEL_MAX``
      - read
-     - 7:0 most words held in the value FIFO's RAMs
+     - 7:0 most words held in the value FIFO's RAMs, at most 118 because
+       the packer stops taking beats above 112 words
    * - 14
      - ``OFF_LEVEL_MAX``
      - read
      - 6:0 most entries held in the offsets FIFO's RAM
+
+Bits that a row does not list are not stored and read 0. Only the listed
+bits count towards a valid set (``DELIM_LEN`` written with 0x000C holds a
+valid length of 4, and ``ENABLE`` written with 0xFFFE holds 0).
 
 Registers 0 to 4 are shadow registers on ``ring_clk``. All of them read 0
 after a ring reset. A write to ``COMMIT`` copies the five shadow registers as
@@ -506,11 +516,16 @@ and 15 answer with status error, as does a write to 6 or 8 to 14.
 
 The lane adopts a committed set between batches: at once if no batch is in
 progress, otherwise when the beat that ends the current batch has left the
-delimiter matcher. The set is valid when ``ENABLE`` is 1, ``DELIM_LEN`` is 1 to
-4 and ``PART`` is not 0. An invalid set is adopted as a disabled
+delimiter matcher. A batch whose first beat arrives while the commit is
+pending, or has not yet reached the matcher when ``COMMIT`` is written, may
+run with either set. The set is valid when ``ENABLE`` is 1, ``DELIM_LEN`` is
+1 to 4 and ``PART`` is not 0. An invalid set is adopted as a disabled
 configuration. A disabled lane processes no beat: it keeps accepting input
 while its input FIFO has room, so ``in_tready`` falls once the FIFO is full,
-and it adopts a committed set at once.
+and it adopts a committed set at once. ``STATUS`` bit 0 reaches the ring side
+through a two-flop synchronizer. A read shows it as it stood 2 to 3
+``ring_clk`` cycles before the edge at which the lane's node sends the read
+data word on.
 
 The counters, the three high-water marks and ``LAST_ERROR`` live on
 ``clk`` and are cleared by the core reset. The ring side holds a copy of
@@ -534,9 +549,12 @@ ones.
 takes a ``tlast`` beat whose terminator mask ``tuser[31:0]`` is all zero. A
 disabled lane, which still accepts beats, sets it too. It stays set until
 the next core reset, and a ring reset leaves it. A ``tlast`` beat with any
-terminator, and padding bytes after a terminator, leave it unchanged. A read of
-``BEATS_LO`` or ``RECORDS_LO`` also captures the matching high half, which the
-next read of ``BEATS_HI`` or ``RECORDS_HI`` returns.
+terminator, and padding bytes after a terminator, leave it unchanged.
+
+A read of ``BEATS_LO`` or ``RECORDS_LO`` also captures the matching high half,
+even when no data word follows its header. A read of ``BEATS_HI`` or
+``RECORDS_HI`` returns what the last read of its low half captured, or 0 if
+there was none since the last ring reset.
 
 Top registers
 -------------
@@ -561,7 +579,8 @@ Top registers
      - read/write
      - 15:0 free for software, 0 after a ring reset
 
-Other addresses answer with status error, as does a write to 0 or 1.
+Bits 15:4 of ``LANES`` read 0. Other addresses answer with status error, as
+does a write to 0 or 1.
 
 Resets
 ======
@@ -575,19 +594,23 @@ alone, in any order and overlapping in any way.
 Both resets are sampled on the rising edge of their clock. The core is in
 reset from the first ``clk`` edge that samples ``rst_n`` low. From that edge
 on, ``in<k>_tready``, ``val_tvalid`` and ``off_tvalid`` are low, and they stay
-low until every stage behind them has left reset, a few cycles after the first
-edge that samples ``rst_n`` high. A beat that transferred at the edge that
-first sampled ``rst_n`` low is in flight and is lost with the rest. Likewise,
-from the first ``ring_clk`` edge that samples ``ring_rst_n`` low, the ring
-drops every incoming word and ``ring_out_valid`` is low. Words presented from
-the first ``ring_clk`` edge that samples ``ring_rst_n`` high are accepted. The lane's ports follow
-the same rules with respect to the lane's own ``rst_n`` and ``ring_rst_n``
-inputs, which the top drives from registered copies.
+low until every stage behind them has left reset. ``in<k>_tready`` rises at
+the fourth ``clk`` edge after the first edge that samples ``rst_n`` high, so
+a beat can first transfer at the fifth. A beat that transferred at the edge
+that first sampled ``rst_n`` low is in flight and is lost with the rest.
+Likewise, from the first ``ring_clk`` edge that samples ``ring_rst_n`` low,
+the ring drops every incoming word and ``ring_out_valid`` is low. Words
+presented from the first ``ring_clk`` edge that samples ``ring_rst_n`` high
+are accepted. The lane's ports follow the same rules with respect to the
+lane's own ``rst_n`` and ``ring_rst_n`` inputs, which the top drives from
+registered copies, except that the lane's ``in_tready`` rises at the edge
+after the first one that samples its ``rst_n`` high.
 
 A core reset alone empties the input stages, lane pipelines, FIFOs, end queues,
 accumulators, merges and output slices, and clears the counters. Beats and
-results in flight are lost. The lanes keep their active configuration and any
-pending commit, and the ring runs on.
+results in flight are lost. The lanes keep their active configuration, and
+the ring runs on. A commit that is pending when the reset starts, or is
+written during it, is adopted during the reset.
 
 A ring reset alone clears the shadow registers, the top's ``SCRATCH`` and both
 handshakes, and abandons a pending commit. Each lane then clears its active

@@ -31,7 +31,10 @@ value beat and one 256-bit offset beat per cycle, which gives the merges
 room to absorb bursts. Draining one lane at a time would give only half of
 each stream's capacity, because a lane's value FIFO delivers 32 bytes per
 read. The merges therefore interleave lanes and read several lanes in the
-same cycle.
+same cycle. A lane can keep all 32 bytes of a beat, and lanes whose long
+runs of kept bytes coincide can ask for more than the value stream carries.
+They share it, and a lane stalls its input once its value FIFO and then its
+input FIFO have filled.
 
 The parameter ``LANES`` (6 to 8) sets the number of lanes, and the design
 is built with ``LANES`` = 6. The value was fixed after the first synthesis
@@ -334,6 +337,21 @@ number of lanes in the same cycle, which it must, because at the design
 point it receives one and a half words per cycle from the six lanes
 together (two from eight).
 
+A lane's ready falls at the edge that takes the last word of a chunk and
+would rise only at the edge that grants the chunk, so a two-word chunk would
+hold the port for three cycles and a lane alone could pass only two words in
+three cycles (21.3 bytes per cycle). The ready therefore stays high on a
+staged chunk when the chunk is sure to be granted in the next cycle. That
+holds when no other lane is busy, that is, holds a chunk or takes a word in
+this cycle, and the beat register will advance, because it will be empty or
+because it is empty now and the output slice's spare entry is free. The
+first word of the next chunk then loads at the edge that grants the staged
+one, and a lane alone passes one 32-byte word per cycle. The condition leaves
+out the round-robin order, so the lane pins reach the ready registers through
+four gates. While other lanes are busy the ready falls as described first,
+and the lanes share the value stream. The look-ahead was added by ECO 2
+(see "ECO 2: the value merge's ready").
+
 ``val_flush_ok`` is a register per lane. It is high only while fewer than
 two lanes have a chunk waiting, counting a chunk staged in the merge or
 offered at a lane's port. Under load several lanes always have chunks
@@ -382,10 +400,14 @@ slices). Every copy is two registers behind the pin, so all of them leave
 reset at the same edge. The registers that drive ``in<k>_tready``,
 ``val_tvalid`` and ``off_tvalid`` also take the pin's ``rst_n`` directly,
 so those ports fall at the first edge that samples the reset low.
-``ring_rst_n`` is handled the same way on ``ring_clk``. The top's ring node
-combines the pin with its copy so that it drops words from the first edge,
-and ``ring_out_valid`` is held low until the lanes' own copies have taken
-effect.
+
+The top's ring node is reset by ``ring_rst_n`` straight from the pin, and
+each lane by its own copy, one register behind the pin. A word sent at the
+first ``ring_clk`` edge that samples the pin high reaches lane 0 one cycle
+later, when the lane's copy has already risen. ``ring_out_valid`` is gated
+with a register of the pin, which falls and rises with the lanes' copies,
+so words that are still in the lanes when the reset starts do not leave the
+array.
 
 Floorplan
 =========
@@ -781,20 +803,23 @@ interface specification's "Resets" section. Here we derive those lengths.
      - none needed
      - 4 ``clk`` cycles
    * - ``ring_rst_n``
-     - pin register, then one copy per destination (2 ``ring_clk`` cycles),
-       with the top's node also on the pin
+     - the top's node on the pin, each lane on one register behind it
+       (1 ``ring_clk`` cycle)
      - two-flop synchronizer into ``clk`` in each lane (2 ``clk`` cycles)
      - 4 ``ring_clk`` cycles
 
 A synchronous reset keeps its length as it passes the reset registers, so
-the pipeline only delays it. Every copy has the same depth, so all the logic
-of one domain is in reset together for as many edges as the pin was low, and
-it leaves reset at one edge. Nothing held from before the reset can then pass
-from a register that is still running into one that has already left reset.
+the pipeline only delays it. Every copy of ``rst_n`` has the same depth, so
+all the core logic is in reset together for as many edges as the pin was
+low, and it leaves reset at one edge. Nothing held from before the reset can
+then pass from a register that is still running into one that has already
+left reset. On ``ring_clk`` the top's node leaves reset one edge before the
+lanes. Words travel from it towards the lanes, so a lane that leaves reset
+receives only words that the node took after its own reset.
 
-The port registers (and the top's ring node) take both the pin and a copy.
-They are in reset from the first edge that samples the pin low until the copy
-rises again, provided the two windows join. The copy's window starts two
+The port registers take both the pin and a copy. They are in reset from
+the first edge that samples the pin low until the copy rises again, provided
+the two windows join. The copy's window starts two
 edges after the pin's, so the pin must be low for at least two edges, or a
 port could show one cycle of stale state in the middle of a reset. The
 minimum of four cycles leaves two edges of margin over that, which also
@@ -817,9 +842,10 @@ low, so a core reset never changes it while the ring side is sampling it.
 A core reset alone empties the input stages, the lane pipelines, FIFOs, end
 queues and accumulators, the merges and the output slices, and clears the
 counters and high-water marks. It leaves the active configuration, the
-shadow registers and any pending commit alone, because those belong to the
-ring reset, and the ring keeps running. After the reset the matcher has no
-batch in progress, so a pending commit is adopted at once.
+shadow registers and the commit handshake alone, because those belong to the
+ring reset, and the ring keeps running. The reset clears the matcher's batch
+state, so a commit that is pending, or arrives during the reset, is adopted
+during it and then stops being pending.
 
 A ring reset alone clears the shadow registers, the top's ``SCRATCH`` and
 both handshakes, and abandons a pending commit. The ``clk`` side presents an
@@ -1093,11 +1119,41 @@ added where an end misses the routed margin of 10 ps. Routing is
 incremental: the nets of new cells and the nets that lost or gained a pin
 lose their wires and are routed again, and the rest stay as they were.
 
-The array is not touched. Its database, netlist, clock tree and placement
-are release 1.2's. The lane's abstract comes out byte for byte equal, and
-only the lane's GDS, netlist, Liberty views and SPEF change. The array's GDS
-is merged again with the new lane, and its own timing views are written
-again on the new lane's.
+ECO 1 leaves the array as it stands. The lane's abstract comes out byte for
+byte equal, and only the lane's GDS, netlist, Liberty views and SPEF change.
+The array's GDS is merged with the new lane, and its own timing views are
+written on the new lane's.
+
+ECO 2: the value merge's ready
+==============================
+
+ECO 2 adds the look-ahead of the value merge's ready (see "Value merge") to
+release 1.2's routed array, and to array B's, in the same way as ECO 1: a
+patch on top of ECO 1's patched sources, synthesized by the released script
+into the netlist that the changed layouts are proved equal to. Only the next
+state of the three staging flops of each lane changes (``open_q``,
+``second_q`` and ``complete_q``). With ``take`` a word taken this cycle:
+
+* ``complete_q`` takes ``second_q`` OR ``val_tend`` on a take, and otherwise
+  the released next state, which for no take is "staged and not granted",
+* ``second_q`` takes NOT (``second_q`` OR ``val_tend``) on a take, and
+  otherwise holds,
+* ``open_q`` is NOT ``complete_q``'s next state, OR the beat register will
+  advance AND no other lane is busy.
+
+The stage (``flow/eco/top/merge_ready.tcl``) draws that logic for each lane
+on the nets that already carry its inputs: the lane's ``val_tvalid`` and
+``val_tend`` where the merge's own loads take them, the registered merge
+reset, the staging flops' outputs, the old next state of ``complete_q``, and
+the outputs of ``beat_valid`` and of the value slice's ``skid_valid``. The
+old cones of ``open_q`` and ``second_q`` have no load left and are taken
+out. A busy lane's signal reaches the five other lanes' staging, so it has a
+``BUFx6f`` of its own. The new cells go on filler cells beside the flops
+they feed or the pin copies they read, and routing, hold and the checks are
+as in ECO 1. On the released array the stage adds 86 cells and takes out
+25, moves or resizes none, and routes 128 nets again with no router
+violation. Its new paths keep at least 142 ps of setup slack at SS in the
+flow's timing, and the array's worst path is the released one.
 
 Derivative B: six lanes on a smaller outline
 ============================================

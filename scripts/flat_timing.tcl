@@ -82,8 +82,9 @@ close $reference_file
 # The top's SDC leaves the crossings inside a lane to the lane's own SDC, which
 # is not read here. Its bounds are repeated so that the lanes' synchronized
 # paths are not timed as single-cycle ones. They match every clk to ring_clk
-# crossing, which is safe because the top's registers each sit in one domain,
-# and the top's tighter ring_rst_n bound keeps priority through its -through.
+# crossing, which is safe because the top's registers each sit in one domain.
+# The ring_clk to clk bound also replaces the top's 2000 ps bound, so the ring
+# reset into the lanes is held to the tighter 1176 ps here.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
