@@ -88,7 +88,7 @@ ci-early-top: platform $(TOP_DIR)/synth.v | ci-early-lane
 	$(call ci_signoff,early_top,$(LANE_SIGNOFF_JOBS),tok_array,--early $(TOP_DIR)/synth.v)
 
 # Derivative B: lane B through placement with the placed level's checks, and the early sign-off of both of
-# B's levels. B's array is built only by make b, since its floorplan needs lane B's abstract and its flow
+# B's levels, the array's on ECO 2's synthesized netlist, which its layout is proved against. B's array is built only by make b, since its floorplan needs lane B's abstract and its flow
 # takes longer than CI allows.
 $(LANE_B_DIR)/3_4_check.ok: $(LANE_B_DIR)/3_3_place.odb flow/common/check_placed.tcl
 	rm -f $@
@@ -102,8 +102,8 @@ ci-early-b: ci-early-lane-b ci-early-top-b
 ci-early-lane-b: platform $(LANE_B_DIR)/3_3_place.odb | ci-early-top
 	$(call ci_signoff,early_lane_b,$(LANE_SIGNOFF_JOBS),tok_lane_b,--early $(LANE_B_DIR)/3_3_place.def)
 
-ci-early-top-b: platform $(TOP_B_DIR)/synth.v | ci-early-lane-b
-	$(call ci_signoff,early_top_b,$(LANE_SIGNOFF_JOBS),tok_array_b,--early $(TOP_B_DIR)/synth.v)
+ci-early-top-b: platform $(ECO2_SRC)/patched $(ECO2_SYNTH_DIR)/synth.v | ci-early-lane-b
+	$(call ci_signoff,early_top_b,$(LANE_SIGNOFF_JOBS),tok_array_b,--early $(ECO2_SYNTH_DIR)/synth.v)
 
 ci-floorplan: check-floorplan
 
