@@ -697,13 +697,16 @@ on the final DEF with the kit's via resistances, as sign-off's do, and each
 SDC is written for one mode and one corner, on that corner's SPEF, with the
 budgets' port drivers and loads.
 
-From release 1.3 the views that ship are those of the lane with ECO 1 and
-of the array around it, which ``make handoff`` builds as well, into
+The views that ship are those of the lane with ECO 1 and of release 1.2's
+array with ECO 2 around it, which ``make handoff`` builds as well, into
 ``build/eco/handoff/tok_lane/`` and ``build/eco/handoff/tok_array/``. The
-array's layout is release 1.2's: its LEF and the lane's LEF are byte for
-byte release 1.2's, and its GDS differs only inside the lanes. Its Liberty
-views, SPEFs and SDCs are written again on the new lane's views. The views
-of release-08 (commit d569835) are the ones to hand over. The rest of this
+lane's LEF is byte for byte release 1.2's. The array's LEF has release
+1.2's pins and outline, and only its obstruction shapes over the value
+merge differ, where ECO 2 added 86 cells and took out 25. Its GDS differs
+from release 1.2's only in the array's own cell and inside the lanes
+(``make check-eco-array``). Its Liberty views, SPEFs and SDCs are written on
+the new layout and the new lane's views. The views of the closing run
+release-11 are the ones to hand over. The rest of this
 section was written for release-07's views (commit 35ec75a), which
 release 1.3's match wherever the lane's inside does not enter. Run
 handoff-01 read the views of earlier layouts back into each tool that uses
@@ -901,6 +904,13 @@ not equal to release 1.2's (below). What stays open for integration:
        pins, which must be reached about 200 ps ahead, set it, the tree's
        depth to them follows the placement, and a branch of our own to them
        met the aim in a trial but needed too many hold cells
+   * - two lanes with long kept runs at once
+     - each lane's chunk takes three cycles while another lane is busy, so
+       two such lanes pass about 43 value bytes per cycle together, where
+       one alone passes 32 and three or more fill the stream's 64
+     - reasoning on ECO 2's condition; not in the bench
+     - the design point and one lane alone are met; the sources of the
+       other lanes stall once their FIFOs are full
    * - RAM models
      - typical only, 10% derate
      - release-07

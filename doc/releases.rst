@@ -3,7 +3,7 @@ SPLIT_PART tokenizer array: release history
 =============================================
 
 ``tok_array``, six ``tok_lane`` partitions evaluating SPLIT_PART on six
-string streams, has shipped six releases. Each stands on the layouts of one
+string streams, has shipped seven releases. Each stands on the layouts of one
 closing run, built from a clean checkout of one commit, and is judged by the
 whole sign-off runs of its levels and by the release bars, ``signoff run
 --release`` on the same layouts. The current figures and what stays open
@@ -16,6 +16,10 @@ landed, newest first.
    * - release
      - closing run, commit
      - sign-off at landing
+   * - 1.6
+     - release-11, see the README
+     - the lane with ECO 1, the array with ECO 2 around it and lane B signed
+       off; array B not signed off (clocks: port registers' window)
    * - 1.5
      - release-10, fcf8eb0
      - release 1.4's four configurations and lane B signed off with their
@@ -38,6 +42,24 @@ landed, newest first.
    * - 1.0
      - release-05, f4ae6c5
      - the lane signed off, the array not (M4.W.3)
+
+Release 1.6
+===========
+
+Release 1.6 puts ECO 2 on release 1.2's routed array and on array B's: the
+value merge keeps a lane's ready high on a chunk that is sure to be granted
+in the next cycle, so one lane alone passes one 32-byte word per cycle
+(specification, "ECO 2: the value merge's ready"). Release 1.2's merge
+passed 21.3 bytes per cycle from one lane, so a lane keeping long runs
+stalled its input (0.973 beats per cycle through a 16 KB kept field) and
+fully kept records left up to 116 cycles after their terminator. The
+array bench's ``kept_bytes`` run holds both to their limits now. The array
+that ships is release 1.2's with ECO 2, around the lane with ECO 1;
+release 1.2's lane and array stay in the tree as the ECOs' routed start but
+no longer ship. Its closing run is release-11 (run records *ECO 2: the
+value merge's ready* and *Closing run release-11*). The documents also
+state what a checker had to guess at the ports and registers, and the ring
+reset's path into the lanes as built.
 
 Release 1.5
 ===========

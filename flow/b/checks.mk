@@ -32,7 +32,7 @@ B_CHECKS = SCAN_NETLIST=$(LANE_B_DIR)/final.v SCAN_LOG=$(B_LANE_STITCH_LOG) SCAN
   FLAT_SIGNOFF=$(B_SIGNOFF) \
   IR_LEVELS="tok_lane_b:$(LANE_B_DIR)/final.def tok_array_b:$(TOP_B_ECO_DIR)/final.def" IR_SIGNOFF=$(B_SIGNOFF) \
   SUMMARY_DIR=$(B_CHECKS_DIR)/summary \
-  SUMMARY_OPTIONS="--level tok_lane_b --level tok_array_b --west-area --workload-run tok_array_b --signoff $(B_SIGNOFF)" \
+  SUMMARY_OPTIONS="--level tok_lane_b --level eco2/tok_array_b --west-area --workload-run tok_array_b --signoff $(B_SIGNOFF)" \
   KEEPOUT_DEF=$(TOP_B_ECO_DIR)/final.def KEEPOUT_LANE_LEF=$(TOP_B_LANE_LEF) \
   CHECK_HANDOFF_OUT=$(B_CHECKS_DIR)/handoff \
   CHECK_HANDOFF_OPTIONS="--lane-views tok_lane_b --top-views tok_array_b --levels $(B_HANDOFF_LEVELS)"

@@ -200,7 +200,7 @@ ECO_CHECKS := SCAN_NETLIST=$(ECO_LANE_DIR)/final.v SCAN_LOG=$(ECO_LANE_DIR)/logs
   FLAT_TOP_SPEF=$(ECO_TOP_DIR)/handoff.spef FLAT_TOP_HANDOFF=$(ECO_TOP_HANDOFF) \
   FLAT_TOP_SIGNOFF=$(BUILD)/signoff/tok_array_eco1 FLAT_TOP_DEF=$(ECO_TOP_DIR)/final.def \
   IR_LEVELS="tok_lane_eco1:$(ECO_LANE_DIR)/final.def tok_array_eco1:$(ECO_TOP_DIR)/final.def" \
-  CHECK_HANDOFF=$(ECO_DIR)/handoff
+  CHECK_HANDOFF=$(ECO_DIR)/handoff SUMMARY_OPTIONS="--level eco/tok_lane --level eco/tok_array"
 
 # The lane's inputs keep their loads: the cells on each input's net, and each input's capacitance in the
 # Liberty view of every corner, against release 1.2's
