@@ -61,6 +61,11 @@ value merge's ready* and *Closing run release-11*). The documents also
 state what a checker had to guess at the ports and registers, and the ring
 reset's path into the lanes as built.
 
+Array B with ECO 2 reads as in release-10 to within a few tenths of a ps:
+setup +55.3 ps at SS, hold +4.3 ps at FF, IR 1.481%, 246.8 mW, insertion
+507.5 ps, and its port registers' window, still open, 64.0 ps against
+58.8 ps (release-11). The B targets of release 1.5 below hold otherwise.
+
 Release 1.5
 ===========
 
