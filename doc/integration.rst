@@ -858,13 +858,15 @@ release 1.3 as follows:
 Open items and known weaknesses
 ===============================
 
-In release-10 release 1.2's lane and top, the lane with ECO 1 and the
-array around it, and lane B are signed off and pass their release bars.
-Array B is not signed off: 8 of its port registers are clocked up to
-63.8 ps from the mean arrival at SS against 58.8 ps (run record *Closing
-run release-10*). ``signoff/pending`` holds that row and one of the
-project's own: the lane's input capacitances in ECO 1's Liberty views are
-not equal to release 1.2's (below). What stays open for integration:
+In release-11 the lane with ECO 1, the array with ECO 2 around it and
+lane B are signed off and pass their release bars. Array B, with ECO 2 as
+well, is not signed off: 8 of its port registers are clocked up to 64.0 ps
+from the mean arrival at SS against 58.8 ps (run record *Closing run
+release-11*). ``signoff/pending`` holds that row, the rows of release
+1.2's array, which no longer ships (it fails the bench's ``kept_bytes``
+run), and one of the project's own: the lane's input capacitances in ECO
+1's Liberty views are not equal to release 1.2's (below). What stays open
+for integration:
 
 .. list-table::
    :header-rows: 1
