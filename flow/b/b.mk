@@ -147,7 +147,7 @@ b/eco_ENV := $(subst NETLIST=$(TOP_B_DIR)/synth.v,NETLIST=$(ECO2_SYNTH_DIR)/synt
   ECO_BASE_SPEF=$(TOP_B_DIR)/final.spef ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 
 $(eval $(call stage,b/eco,final,flow/eco/top/merge_ready.tcl,$(TOP_B_DIR)/final.odb,\
-  $(TOP_B_DIR)/final.spef $(TOP_B_LATE) flow/common/extract.tcl))
+  $(TOP_B_DIR)/final.spef $(TOP_B_LATE) flow/common/extract.tcl flow/eco/common.tcl))
 
 $(TOP_B_ECO_DIR)/final.odb: private THREADS := 8
 

@@ -46,7 +46,7 @@ eco/lane_ENV := DESIGN=tok_lane NETLIST=$(ECO_LANE_DIR)/synth.v SDC_FILE=constra
 ECO_LANE_METHOD ?= reroute
 ECO_LANE_SCRIPT := flow/eco/lane/$(if $(filter corridor,$(ECO_LANE_METHOD)),last_error_corridor.tcl,last_error.tcl)
 $(eval $(call stage,eco/lane,final,$(ECO_LANE_SCRIPT),$(LANE_DIR)/final.odb,\
-  $(ECO_LANE_DIR)/synth.v $(LANE_DIR)/final.spef $(LANE_LATE) flow/common/extract.tcl \
+  $(ECO_LANE_DIR)/synth.v $(LANE_DIR)/final.spef $(LANE_LATE) flow/common/extract.tcl flow/eco/common.tcl \
   $(if $(filter corridor,$(ECO_LANE_METHOD)),flow/eco/lane/last_error.tcl)))
 
 $(ECO_LANE_DIR)/final.odb: private THREADS := 8
@@ -137,7 +137,7 @@ $(ECO_TOP_DIR)/lane_views.stamp: FORCE $(ECO_LANE_HANDOFF)/tok_lane.lef \
 ECO_TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(ECO_TOP_DIR)/lane_views.stamp $(TOP_PNR_HOOKS) \
   flow/common/extract.tcl
 $(eval $(call stage,eco/top,final,flow/eco/top/merge_ready.tcl,$(TOP_DIR)/final.odb,\
-  $(TOP_DIR)/final.spef $(ECO_TOP_LATE)))
+  $(TOP_DIR)/final.spef $(ECO_TOP_LATE) flow/eco/common.tcl))
 
 $(ECO_TOP_DIR)/final.odb: private THREADS := 8
 

@@ -10,6 +10,7 @@
 # netlist proves both.
 
 source $::env(FLOW_DIR)/common/open_corners.tcl
+source $::env(FLOW_DIR)/eco/common.tcl
 
 source $SETRC_TCL
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -30,35 +31,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set fillers_before [llength [lsearch -all -glob [dict keys $before] FILLER_*]]
-
-proc cell {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "no cell $name"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "[$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "net [$net getName] has no driving cell"
-}
-
-proc master_is {inst pattern} {
-  return [string match $pattern [[$inst getMaster] getName]]
-}
 
 # The true value of a flop, whose only output is QN: the net of an inverter that its QN drives,
 # directly or behind one buffer.
@@ -128,23 +100,6 @@ proc check_free_leaf {net port} {
     set net [pin_net $driver A]
   }
   error "clock net [$net getName]: no $port within 32 cells"
-}
-
-# Worst slack of each path group at one scene, as a dict
-proc group_slacks {scene side} {
-  sta::redirect_string_begin
-  report_checks -path_delay $side -scenes $scene -format slack_only -digits 2
-  set text [sta::redirect_string_end]
-  set slacks [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S.*?)\s+(-?[0-9]+\.[0-9]+)$} $line -> group slack]} {
-      dict set slacks $group $slack
-    }
-  }
-  if {[dict size $slacks] == 0} {
-    error "no slack for $scene $side in: $text"
-  }
-  return $slacks
 }
 
 # Timing before the change, on the lane's own extraction
@@ -414,71 +369,6 @@ proc free_place {width target_x target_y} {
 }
 
 set fillers_removed 0
-proc place_on_fillers {inst target_x target_y} {
-  set width [[$inst getMaster] getWidth]
-  lassign [free_place $width $target_x $target_y] x y orient
-  set kept [list]
-  foreach interval [expr {[dict exists $::fillers_at $y] ? [dict get $::fillers_at $y] : {}}] {
-    lassign $interval start end filler
-    if {$start < $x + $width && $end > $x} {
-      odb::dbInst_destroy $filler
-      incr ::fillers_removed
-    } else {
-      lappend kept $interval
-    }
-  }
-  dict set ::fillers_at $y $kept
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  dict lappend ::blocked $y [list $x [expr {$x + $width}] $inst]
-}
-
-# Centre of the placed cells on the nets of a cell, one point a net: its driver, else its loads
-proc net_centre {inst} {
-  set points [list]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver ""
-    set loads [list]
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
-        continue
-      }
-      lassign [$other_inst getLocation] x y
-      if {[$other isOutputSignal]} {
-        set driver [list $x $y]
-      } else {
-        lappend loads [list $x $y]
-      }
-    }
-    if {$driver ne ""} {
-      lappend points $driver
-    } elseif {[llength $loads]} {
-      set sum_x 0
-      set sum_y 0
-      foreach point $loads {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-      }
-      lappend points [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-    }
-  }
-  if {[llength $points] == 0} {
-    return ""
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
-  }
-  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-}
 
 # Placement
 # The flops go beside their bundle neighbours, whose clock leaf they share, and each flop's next-state gate
@@ -518,17 +408,6 @@ while {[llength $waiting]} {
 
 # A buffer in front of some loads of a net, made in the database so that no other cell moves
 set rewired [dict create]
-proc buffer_loads {net iterms master name} {
-  set output [new_net $name]
-  foreach iterm $iterms {
-    if {[lsearch -exact $::added [$iterm getInst]] < 0} {
-      dict set ::rewired [$net getName] $net
-    }
-    $iterm disconnect
-    $iterm connect $output
-  }
-  return [new_cell $master $name [dict create A $net Y $output]]
-}
 
 # Long wires
 # The set term spans the lane, from the input register at the west edge to the register block. A new
@@ -650,23 +529,6 @@ proc chain_length {index} {
 # the new ones still unrouted (no wire, so the earliest arrival), then on the extracted routes.
 set hold_scenes [lsearch -all -inline -glob $scenes ff*]
 set hold_cells 0
-proc hold_misses {} {
-  set misses [list]
-  foreach end $::touched_ends {
-    set pin [get_pins $end]
-    foreach scene $::hold_scenes {
-      set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $scene] 0]
-      if {$path eq ""} {
-        continue
-      }
-      set slack [get_property $path slack]
-      if {$slack < $::env(ROUTED_HOLD_MARGIN)} {
-        lappend misses [list $end $scene $slack]
-      }
-    }
-  }
-  return $misses
-}
 
 proc mend_hold {} {
   set mended [dict create]
