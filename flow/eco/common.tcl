@@ -142,3 +142,37 @@ proc hold_misses {} {
   }
   return $misses
 }
+
+# Routing of the changed nets in rounds, each adding hold cells where an end that the change touched still
+# misses the margin, at most three
+proc route_and_hold {} {
+  mend_hold
+  route_changes 1
+  for {set round 2} {$round <= 3 && [llength [hold_misses]]} {incr round} {
+    global_route -start_incremental
+    mend_hold
+    route_changes $round
+  }
+  if {[llength [hold_misses]]} {
+    error "hold still missed at [hold_misses]"
+  }
+}
+
+# Fill of the gaps that new cells left, the supplies, and the final views, written ahead of the final
+# extraction as the flow's last stage does
+proc write_final_views {} {
+  filler_placement $::FILL_CELLS
+  check_placement
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+
+  write_db $::results/final.odb
+  write_def $::results/final.def
+  set physical_only [concat $::FILL_CELLS [list $::TAP_CELL]]
+  write_verilog -remove_cells $physical_only $::results/final.v
+
+  source $::env(FLOW_DIR)/common/extract.tcl
+  extract_routed $::results/final.spef
+  read_spef $::results/final.spef
+}
