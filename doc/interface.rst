@@ -56,10 +56,11 @@ A batch is a run of records that ends with a ``tlast`` beat. The bytes of a
 ``tlast`` beat after its last terminator are padding and are discarded, so a
 batch need not be a multiple of 32 bytes long. A ``tlast`` beat must hold at
 least one terminator. A ``tlast`` beat without one is a protocol error, and
-all its bytes are discarded as padding. The kept bytes of a record that such
-a beat leaves open still enter the value stream, but no end offset counts
-them and no record of that batch carries the batch-end flag. The lane's later
-value bytes then no longer line up with their end offsets until a core reset.
+all its bytes are discarded as padding. No record of a batch that such a
+beat ends carries the batch-end flag, whether or not a record is open. The
+kept bytes of a record that the beat leaves open still enter the value
+stream, but no end offset counts them, and the lane's later value bytes then
+no longer line up with their end offsets until a core reset.
 From release 1.3 the lane records the error in bit 2 of its ``STATUS``
 register (``LAST_ERROR``). The next batch starts with the next beat, with no
 match, field or offset state carried over.
@@ -128,7 +129,8 @@ concatenation of the kept bytes of its records in order. An end offset counts
 the value bytes of the batch up to and including the record's result, so it
 restarts from 0 at the start of every batch. A NULL record's end offset equals
 the previous record's (it adds no bytes). The last record of a batch carries
-the batch-end flag, and its end offset is the number of value bytes that the
+the batch-end flag, unless a ``tlast`` beat without a terminator ends the
+batch (see "Beat layout"), and its end offset is the number of value bytes that the
 batch produced.
 
 The value bytes are cut into chunks of 64 bytes. A chunk is written once the
