@@ -601,6 +601,56 @@ def array_kept_bytes():
     return case
 
 
+def letters(length, first):
+    """length bytes of the 26 letters from first on, repeated."""
+    return bytes(ord(first) + index % 26 for index in range(length))
+
+
+def array_kept_pair():
+    """Two lanes with delimiter 0x01 and n = 1: lane A keeps a 16,384-byte field of each long record while
+    lane B runs at the design point, and then the same with the lanes swapped.
+
+    Lane B's records have 31 string bytes, so each ends in byte 31 of its own beat, in four fields of 8, 7,
+    7 and 6 bytes, and 100 records make a batch. Lane A's batch is four records of 65,534 string bytes: field
+    1 of 16,384 bytes ('a' to 'z' repeated), then fields of 16,382, 16,382 and 16,383 bytes ('A' to 'Z'
+    repeated), 8,192 beats in all. The lower lane's plan holds A's batch and then B's batches, the higher
+    lane's B's batches and then A's. The lanes are 0, on which the bench wants a checked batch, and 3, with
+    idle lanes on either side. B's 150 batches outlast A's batch as long as A takes 0.59 beats per cycle
+    or more. params holds the two lanes and the number of B's batches.
+
+    B keeps field 1 too, under the same set as A: the bench's tables hold every batch's results under every
+    set, and A's batch under a second set would bring them past their 131,072 value bytes.
+    """
+    case = Case("kept_pair", 31)
+    rng = case.rng
+    alphabet = bytes(range(ord("a"), ord("z") + 1))
+    delimiter = b"\x01"
+    lanes = (0, 3)
+    b_batches = 150
+    case.config(delimiter, 1)
+
+    fields = [letters(16384, "a")] + [letters(length, "A") for length in (16382, 16382, 16383)]
+    record = Record(delimiter.join(fields))
+    assert len(record.data) + 1 == 65535
+    long_batch = case.batch([record] * 4)
+    assert case.batches[long_batch][1] == 8192
+
+    design = []
+    for _ in range(4):
+        records = [Record(delimiter.join(text(rng, length, alphabet) for length in (8, 7, 7, 6))) for _ in range(100)]
+        assert all(len(record.data) + 1 == BEAT_BYTES for record in records)
+        design.append(case.batch(records))
+
+    case.params = [lanes[0], lanes[1], b_batches]
+    case.plan(lanes[0], long_batch)
+    for index in range(b_batches):
+        case.plan(lanes[0], design[index % len(design)])
+    for index in range(b_batches):
+        case.plan(lanes[1], design[index % len(design)])
+    case.plan(lanes[1], long_batch)
+    return case
+
+
 def array_resets():
     case = Case("resets", 25)
     reset_pool(case, 30, LANE_COUNT, 10)
@@ -673,7 +723,7 @@ CASES = {
              lambda: lane_resets("reset_both", 33), lambda: lane_resets("reset_handshake", 34, 24),
              lambda: lane_resets("reset_random", 35), lane_aging, lane_counters, lane_null_runs],
     "array": [array_workload, array_latency, array_stalls, array_ring, array_resets, array_starvation, array_delims,
-              array_pressure, array_spill, array_kept_bytes],
+              array_pressure, array_spill, array_kept_bytes, array_kept_pair],
 }
 
 

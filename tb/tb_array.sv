@@ -691,17 +691,162 @@ module tb_array;
                                       LATENCY_LIMIT));
   endtask
 
-  task automatic test_kept_bytes();
-    int runs = case_param(0);
+  // Fails with every miss that the kept runs noted, if there was one.
+  function automatic void fail_kept_misses();
     string summary = "";
-    ring.commit(0, 0);
-    kept_run(runs);
-    kept_latency(runs, case_param(1));
-    ring.check_counters_many(all_lanes);
     foreach (kept_misses[i])
       summary = {summary, i > 0 ? "; " : "", kept_misses[i]};
     if (kept_misses.size() > 0)
       fail(summary);
+  endfunction
+
+  task automatic test_kept_bytes();
+    int runs = case_param(0);
+    ring.commit(0, 0);
+    kept_run(runs);
+    kept_latency(runs, case_param(1));
+    ring.check_counters_many(all_lanes);
+    fail_kept_misses();
+  endtask
+
+  // Lane A keeps the first 16,384-byte field of each 65,535-byte record while lane B runs at the design point, 8
+  // bytes kept of each 32-byte beat, and every other lane is idle. A keeps all 32 bytes of a beat for 512 cycles,
+  // then none for 1,536, so the pair asks for at most 40 bytes a cycle of the value stream's 64. Each lane's value
+  // FIFO delivers 32-byte words, and A alone sends one a cycle, so the merge must take words from both lanes in
+  // the same cycle. B's source is valid in every cycle from its first beat to its last, A's from its first beat,
+  // about 1,000 cycles later, to its last, and B's plan runs on past A's last beat. Each lane must take one beat
+  // per cycle throughout: no refusal of A from its first beat to its last, and none of B over its whole run, which
+  // holds A's. A miss is noted and the run goes on, so that it gives every figure.
+  localparam int PAIR_LEAD = 1000;
+  real pair_lowest = 2.0;
+
+  task automatic kept_pair(int a, int a_entry, int b, int b_first, int b_entries);
+    int pair[$] = '{a, b};
+    int sets[$] = '{0, 0};
+    string order = $sformatf("A on lane %0d, B on lane %0d", a, b);
+    longint a_beats = batch_table[plan_entry(a, a_entry) & 16'hFFFF][47:32];
+    longint b_beats = 0;
+    longint a_start = accepted[a];
+    longint b_start = accepted[b];
+    longint limit;
+    longint a_taken = 0;
+    longint a_refused = 0;
+    longint a_idle = 0;
+    longint b_taken = 0;
+    longint b_refused = 0;
+    longint b_idle = 0;
+    longint b_shared_taken = 0;
+    longint b_shared_refused = 0;
+    longint b_left = 0;
+    bit a_offered = 0;
+    logic [15:0] input_levels[$];
+    logic [15:0] value_levels[$];
+    string a_levels;
+    real a_rate;
+    real b_rate;
+
+    for (int index = 0; index < b_entries; index++)
+      b_beats += batch_table[plan_entry(b, b_first + index) & 16'hFFFF][47:32];
+    if (plan_position[a] != a_entry || plan_position[b] != b_first || running[a] || running[b])
+      fail($sformatf("%s: the sources are at plan entries %0d and %0d, expected %0d and %0d", order,
+                     plan_position[a], plan_position[b], a_entry, b_first));
+    limit = 4 * (PAIR_LEAD + a_beats + b_beats);
+
+    // both sets adopted before the first beat
+    ring.commit_many(pair, sets);
+    release_count[b] = b_first + b_entries;
+
+    for (longint waited = 0; b_taken < b_beats || a_taken < a_beats; waited++) begin
+      bit b_offer;
+      bit b_take;
+      if (waited == PAIR_LEAD)
+        release_count[a] = a_entry + 1;
+      if (waited > limit)
+        fail($sformatf("%s: A took %0d of %0d beats and B %0d of %0d in %0d cycles", order, a_taken, a_beats, b_taken,
+                       b_beats, waited));
+      @(posedge clk);
+      b_offer = in_tvalid[b];
+      b_take = in_tvalid[b] && in_tready[b];
+      if (b_take)
+        b_taken++;
+      else if (b_offer)
+        b_refused++;
+      else if (b_taken > 0 && b_taken < b_beats)
+        b_idle++;
+
+      // A's window runs from the first cycle in which A offers a beat to the one in which its last beat is taken.
+      if (a_taken < a_beats && (a_offered || in_tvalid[a])) begin
+        a_offered = 1;
+        if (in_tvalid[a] && in_tready[a])
+          a_taken++;
+        else if (in_tvalid[a])
+          a_refused++;
+        else
+          a_idle++;
+        if (b_take)
+          b_shared_taken++;
+        else if (b_offer)
+          b_shared_refused++;
+        if (a_taken == a_beats)
+          b_left = b_beats - b_taken;
+      end
+    end
+
+    // The sources count a beat at the edge that takes it, possibly after this loop has looked, so wait one more.
+    @(posedge clk);
+    if (accepted[a] - a_start != a_beats || accepted[b] - b_start != b_beats)
+      fail($sformatf("%s: the sources counted %0d and %0d beats, the pins %0d and %0d", order, accepted[a] - a_start,
+                     accepted[b] - b_start, a_beats, b_beats));
+    if (a_idle > 0 || b_idle > 0)
+      fail($sformatf("%s: the sources paused for %0d (A) and %0d (B) cycles inside their runs", order, a_idle, b_idle));
+
+    wait_drained();
+    ring.wait_cycles(20);
+    ring.read_many(pair, REG_IN_LEVEL_MAX, input_levels);
+    ring.read_many(pair, REG_VAL_LEVEL_MAX, value_levels);
+    ring.check_counters_many(all_lanes);
+
+    a_rate = real'(a_beats) / real'(a_beats + a_refused);
+    b_rate = real'(b_shared_taken) / real'(b_shared_taken + b_shared_refused);
+    if (a_rate < pair_lowest)
+      pair_lowest = a_rate;
+    if (b_rate < pair_lowest)
+      pair_lowest = b_rate;
+    $display("kept pair, %s: A took %0d beats in %0d cycles, %0.3f beats per cycle, in%0d_tready low in %0d of them",
+             order, a_beats, a_beats + a_refused, a_rate, a, a_refused);
+    $display("kept pair, %s: B took %0d beats in %0d cycles, in%0d_tready low in %0d of them, %0d while A ran %s",
+             order, b_beats, b_beats + b_refused, b, b_refused, b_shared_refused,
+             $sformatf("(%0.3f beats per cycle)", b_rate));
+    a_levels = $sformatf("IN_LEVEL_MAX %0d VAL_LEVEL_MAX %0d", input_levels[0][7:0], value_levels[0][7:0]);
+    $display("kept pair, %s: A %s, B IN_LEVEL_MAX %0d VAL_LEVEL_MAX %0d", order, a_levels, input_levels[1][7:0],
+             value_levels[1][7:0]);
+    if (a_refused > 0)
+      kept_misses.push_back($sformatf("%s: A took %0d beats in %0d cycles, %0.3f beats per cycle, then read %s", order,
+                                      a_beats, a_beats + a_refused, a_rate, a_levels));
+    if (b_refused > 0)
+      kept_misses.push_back($sformatf("%s: B refused in %0d cycles, %0d of them while A ran", order, b_refused,
+                                      b_shared_refused));
+    if (b_left == 0)
+      kept_misses.push_back($sformatf("%s: B's %0d beats ended before A's last beat, which came after %0d cycles",
+                                      order, b_beats, a_beats + a_refused));
+  endtask
+
+  // The pair with A on the lower of the case's two lanes, then with the lanes swapped, since the merge serves lanes
+  // round-robin by index. A core reset between the two gives each its own high-water marks and counters.
+  task automatic test_kept_pair();
+    int low = case_param(0);
+    int high = case_param(1);
+    int entries = case_param(2);
+    if (high >= lanes || plan_length(low) != entries + 1 || plan_length(high) != entries + 1)
+      fail($sformatf("the case's lanes %0d and %0d, with %0d and %0d plan entries, do not fit LANES %0d and %0d %s",
+                     low, high, plan_length(low), plan_length(high), lanes, entries, "batches of B"));
+    kept_pair(low, 0, high, 0, entries);
+    core_reset(4);
+    repeat (20)
+      @(posedge clk);
+    kept_pair(high, entries, low, 1, entries);
+    $display("FIGURE kept_pair_beats_per_cycle %0.3f", pair_lowest);
+    fail_kept_misses();
   endtask
 
   // Lane 0 ends a short batch while every other lane floods, first with whole records of 300 bytes or more, so
@@ -1113,6 +1258,7 @@ module tb_array;
       "workload": test_workload();
       "latency": test_latency();
       "kept_bytes": test_kept_bytes();
+      "kept_pair": test_kept_pair();
       "stalls": test_stalls();
       "ring": test_ring();
       "resets": test_resets();
