@@ -20,9 +20,9 @@ endef
 
 .PHONY: ci ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt
 .PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top ci-function-eco-lane ci-function-eco-top
-.PHONY: ci-place-b ci-early-b ci-early-lane-b ci-early-top-b
+.PHONY: ci-place-b ci-early-b ci-early-lane-b ci-early-top-b ci-bench-extra
 
-ci: tool-check platform ci-model ci-function ci-place ci-equiv ci-early ci-floorplan ci-vt ci-place-b ci-early-b
+ci: tool-check platform ci-model ci-function ci-bench-extra ci-place ci-equiv ci-early ci-floorplan ci-vt ci-place-b ci-early-b
 
 ci-model:
 	@for tool in signoff verilator klayout; do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
@@ -34,12 +34,15 @@ ECO_FUNCTION_CHECKS := design,bench,coverage,mutants
 
 ci-function: ci-function-top ci-function-eco-top ci-function-lane ci-function-eco-lane
 
-# tops' chain: release 1.2's array, then the array that ships, with ECO 2 on the patched sources
+# tops' chain: release 1.2's array, then the array that ships, with ECO 2 and ECO 3 on the patched sources
 ci-function-top: platform
 	$(call ci_signoff,function_top,$(TOP_SIGNOFF_JOBS),tok_array,--only $(FUNCTION_CHECKS))
 
-ci-function-eco-top: platform $(ECO2_SRC)/patched | ci-function-top
+ci-function-eco-top: platform $(ECO3_SRC)/patched | ci-function-top
 	$(call ci_signoff,function_eco_top,$(TOP_SIGNOFF_JOBS),tok_array_eco1,--only $(ECO_FUNCTION_CHECKS))
+
+# the array bench's runs beyond sign-off's twelve, on the RTL that ships
+ci-bench-extra: platform check-bench-extra
 
 # lanes' chain, with the early runs behind it
 ci-function-lane: platform
@@ -88,7 +91,7 @@ ci-early-top: platform $(TOP_DIR)/synth.v | ci-early-lane
 	$(call ci_signoff,early_top,$(LANE_SIGNOFF_JOBS),tok_array,--early $(TOP_DIR)/synth.v)
 
 # Derivative B: lane B through placement with the placed level's checks, and the early sign-off of both of
-# B's levels, the array's on ECO 2's synthesized netlist, which its layout is proved against. B's array is built only by make b, since its floorplan needs lane B's abstract and its flow
+# B's levels, the array's on ECO 3's synthesized netlist, which its layout is proved against. B's array is built only by make b, since its floorplan needs lane B's abstract and its flow
 # takes longer than CI allows.
 $(LANE_B_DIR)/3_4_check.ok: $(LANE_B_DIR)/3_3_place.odb flow/common/check_placed.tcl
 	rm -f $@
@@ -102,8 +105,8 @@ ci-early-b: ci-early-lane-b ci-early-top-b
 ci-early-lane-b: platform $(LANE_B_DIR)/3_3_place.odb | ci-early-top
 	$(call ci_signoff,early_lane_b,$(LANE_SIGNOFF_JOBS),tok_lane_b,--early $(LANE_B_DIR)/3_3_place.def)
 
-ci-early-top-b: platform $(ECO2_SRC)/patched $(ECO2_SYNTH_DIR)/synth.v | ci-early-lane-b
-	$(call ci_signoff,early_top_b,$(LANE_SIGNOFF_JOBS),tok_array_b,--early $(ECO2_SYNTH_DIR)/synth.v)
+ci-early-top-b: platform $(ECO3_SRC)/patched $(ECO3_SYNTH_DIR)/synth.v | ci-early-lane-b
+	$(call ci_signoff,early_top_b,$(LANE_SIGNOFF_JOBS),tok_array_b,--early $(ECO3_SYNTH_DIR)/synth.v)
 
 ci-floorplan: check-floorplan
 

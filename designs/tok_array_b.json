@@ -1,32 +1,32 @@
 {
   "top": "tok_array",
   "files": [
-    "build/eco2/src/rtl/tok_array.sv",
-    "build/eco2/src/rtl/tok_clock_gate.sv",
-    "build/eco2/src/rtl/tok_end_queue.sv",
-    "build/eco2/src/rtl/tok_field.sv",
-    "build/eco2/src/rtl/tok_in_fifo.sv",
-    "build/eco2/src/rtl/tok_in_skid.sv",
-    "build/eco2/src/rtl/tok_in_stage.sv",
-    "build/eco2/src/rtl/tok_lane.sv",
-    "build/eco2/src/rtl/tok_lane_parse.sv",
-    "build/eco2/src/rtl/tok_lane_regs.sv",
-    "build/eco2/src/rtl/tok_match.sv",
-    "build/eco2/src/rtl/tok_match_entry.sv",
-    "build/eco2/src/rtl/tok_off_fifo.sv",
-    "build/eco2/src/rtl/tok_off_merge.sv",
-    "build/eco2/src/rtl/tok_out_slice.sv",
-    "build/eco2/src/rtl/tok_pack.sv",
-    "build/eco2/src/rtl/tok_ram_128x64.sv",
-    "build/eco2/src/rtl/tok_ram_64x64.sv",
-    "build/eco2/src/rtl/tok_reset_stage.sv",
-    "build/eco2/src/rtl/tok_ring_node.sv",
-    "build/eco2/src/rtl/tok_select.sv",
-    "build/eco2/src/rtl/tok_serializer.sv",
-    "build/eco2/src/rtl/tok_sync.sv",
-    "build/eco2/src/rtl/tok_top_regs.sv",
-    "build/eco2/src/rtl/tok_val_fifo.sv",
-    "build/eco2/src/rtl/tok_val_merge.sv"
+    "build/eco3/src/rtl/tok_array.sv",
+    "build/eco3/src/rtl/tok_clock_gate.sv",
+    "build/eco3/src/rtl/tok_end_queue.sv",
+    "build/eco3/src/rtl/tok_field.sv",
+    "build/eco3/src/rtl/tok_in_fifo.sv",
+    "build/eco3/src/rtl/tok_in_skid.sv",
+    "build/eco3/src/rtl/tok_in_stage.sv",
+    "build/eco3/src/rtl/tok_lane.sv",
+    "build/eco3/src/rtl/tok_lane_parse.sv",
+    "build/eco3/src/rtl/tok_lane_regs.sv",
+    "build/eco3/src/rtl/tok_match.sv",
+    "build/eco3/src/rtl/tok_match_entry.sv",
+    "build/eco3/src/rtl/tok_off_fifo.sv",
+    "build/eco3/src/rtl/tok_off_merge.sv",
+    "build/eco3/src/rtl/tok_out_slice.sv",
+    "build/eco3/src/rtl/tok_pack.sv",
+    "build/eco3/src/rtl/tok_ram_128x64.sv",
+    "build/eco3/src/rtl/tok_ram_64x64.sv",
+    "build/eco3/src/rtl/tok_reset_stage.sv",
+    "build/eco3/src/rtl/tok_ring_node.sv",
+    "build/eco3/src/rtl/tok_select.sv",
+    "build/eco3/src/rtl/tok_serializer.sv",
+    "build/eco3/src/rtl/tok_sync.sv",
+    "build/eco3/src/rtl/tok_top_regs.sv",
+    "build/eco3/src/rtl/tok_val_fifo.sv",
+    "build/eco3/src/rtl/tok_val_merge.sv"
   ],
   "inc": [],
   "clocks": [
@@ -56,8 +56,8 @@
   "bench": {
     "top": "tb_array",
     "files": [
-      "build/eco2/src/tb/tok_tb_common.sv",
-      "build/eco2/src/tb/tb_array.sv"
+      "build/eco3/src/tb/tok_tb_common.sv",
+      "build/eco3/src/tb/tb_array.sv"
     ],
     "inc": [],
     "data": [
@@ -80,7 +80,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco2/src/model/tok_model.py",
+  "model": "build/eco3/src/model/tok_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",

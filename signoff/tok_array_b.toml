@@ -1,4 +1,4 @@
-# tok_array_b: derivative B's array, six lanes in three columns by two rows around lane B, with ECO 2
+# tok_array_b: derivative B's array, six lanes in three columns by two rows around lane B, with ECO 2 and ECO 3
 include = ["signoff/tok_array_b.limits.toml", "signoff/tok_array.common.toml", "signoff/tok_array_b.bumps.toml"]
 design = "designs/tok_array_b.json"
 
@@ -7,15 +7,15 @@ design = "designs/tok_array_b.json"
 patience = 3
 
 [files]
-synth = "build/eco2/tok_array/synth.v"
-def = "build/eco2/tok_array_b/final.def"
-gds = "build/eco2/tok_array_b/final.gds"
+synth = "build/eco3/synth/synth.v"
+def = "build/eco3/tok_array_b/final.def"
+gds = "build/eco3/tok_array_b/final.gds"
 
-# ECO 2 on array B's routed layout, as on the released array
+# ECO 2 and ECO 3 on array B's routed layout, as on the released array
 [frozen]
 start = "build/tok_array_b/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 2 changes only the next state of the value merge's staging flops, on array B's routed layout"
+reason = "ECO 2 and ECO 3 change only the next state of the value merge's staging flops, on array B's routed layout"
 
 # lane B, by the views of its routed layout
 [[macro]]

@@ -1,5 +1,5 @@
-# tok_array that ships: release 1.2's routed array with ECO 2 (the value merge's ready), around the lane
-# with ECO 1 (LAST_ERROR)
+# tok_array that ships: release 1.2's routed array with ECO 2 and ECO 3 (the value merge's ready and its
+# grant in the next cycle), around the lane with ECO 1 (LAST_ERROR)
 include = ["signoff/tok_array.limits.toml", "signoff/tok_array.common.toml", "signoff/tok_array.bumps.toml"]
 design = "designs/tok_array_eco1.json"
 
@@ -8,22 +8,22 @@ design = "designs/tok_array_eco1.json"
 patience = 3
 
 [files]
-synth = "build/eco2/tok_array/synth.v"
-def = "build/eco/tok_array/final.def"
-gds = "build/eco/tok_array/final.gds"
+synth = "build/eco3/synth/synth.v"
+def = "build/eco3/tok_array/final.def"
+gds = "build/eco3/tok_array/final.gds"
 
-# ECO 2 adds the merge's new next-state logic to release 1.2's routed array and takes out the old cones of
-# two of the staging flops, so the logic changes and cells are removed. The rest holds: ports, pins, the
+# ECO 2 and ECO 3 add the merge's new next-state logic to release 1.2's routed array and take out the old
+# cones of two of the staging flops, so the logic changes and cells are removed. The rest holds: ports, pins, the
 # outline and the clock tree. make check-eco-array holds the GDS to release 1.2's cell by cell.
 [frozen]
 start = "build/tok_array/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 2 changes only the next state of the value merge's staging flops, on the routed array of release 1.2"
+reason = "ECO 2 and ECO 3 change only the next state of the value merge's staging flops, on the routed array of release 1.2"
 
-# The ECO's own bounds: at most 120 cells added (fillers aside), 40 removed, and no start cell moved
+# The ECOs' own bounds: at most 160 cells added (fillers aside), 40 removed, and no start cell moved
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 160
 [[goal]]
 figure = "cells_removed"
 max = 40
@@ -39,7 +39,7 @@ gds = "build/eco/tok_lane/final.gds"
 lib = { SS = "build/eco/handoff/tok_lane/tok_lane_ss.lib", TT = "build/eco/handoff/tok_lane/tok_lane_tt.lib", FF = "build/eco/handoff/tok_lane/tok_lane_ff.lib" }
 report = "build/signoff/tok_lane_eco1/report.json"
 
-# Timing of the ECO: each mode and corner within 2 ps of release 1.2's closing run (release-07) or better
+# Timing of the ECOs: each mode and corner within 2 ps of release 1.2's closing run (release-07) or better
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.133135

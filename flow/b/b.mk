@@ -139,15 +139,27 @@ route-top-b: $(TOP_B_DIR)/final.gds $(TOP_B_DIR)/final.v
 
 .PHONY: synth-top-b floorplan-top-b place-top-b cts-top-b grt-top-b route-top-b
 
-# ECO 2 on array B, as on the released array: the array that B ships
-TOP_B_ECO_DIR := $(ECO2_DIR)/tok_array_b
+# ECO 2 and then ECO 3 on array B, as on the released array: the array that B ships
+TOP_B_ECO2_DIR := $(ECO2_DIR)/tok_array_b
+TOP_B_ECO_DIR := $(ECO3_DIR)/tok_array_b
+b/eco2_DIR := $(TOP_B_ECO2_DIR)
+b/eco2_CONFIG := flow/b/top/config.mk
+b/eco2_ENV := $(subst NETLIST=$(TOP_B_DIR)/synth.v,NETLIST=$(ECO2_SYNTH_DIR)/synth.v,$(b/top_ENV)) \
+  ECO_BASE_SPEF=$(TOP_B_DIR)/final.spef ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 b/eco_DIR := $(TOP_B_ECO_DIR)
 b/eco_CONFIG := flow/b/top/config.mk
-b/eco_ENV := $(subst NETLIST=$(TOP_B_DIR)/synth.v,NETLIST=$(ECO2_SYNTH_DIR)/synth.v,$(b/top_ENV)) \
-  ECO_BASE_SPEF=$(TOP_B_DIR)/final.spef ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+b/eco_ENV := $(subst NETLIST=$(TOP_B_DIR)/synth.v,NETLIST=$(ECO3_SYNTH_DIR)/synth.v,$(b/top_ENV)) \
+  ECO_BASE_SPEF=$(TOP_B_ECO2_DIR)/final.spef ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
 
-$(eval $(call stage,b/eco,final,flow/eco/top/merge_ready.tcl,$(TOP_B_DIR)/final.odb,\
-  $(TOP_B_DIR)/final.spef $(TOP_B_LATE) flow/common/extract.tcl flow/eco/common.tcl))
+$(eval $(call stage,b/eco2,final,flow/eco/top/merge_ready.tcl,$(TOP_B_DIR)/final.odb,\
+  $(TOP_B_DIR)/final.spef $(TOP_B_LATE) flow/common/extract.tcl flow/eco/common.tcl flow/eco/top/array_eco.tcl))
+$(eval $(call stage,b/eco,final,flow/eco/top/merge_grant.tcl,$(TOP_B_ECO2_DIR)/final.odb,\
+  $(ECO3_SYNTH_DIR)/synth.v $(TOP_B_ECO2_DIR)/final.spef $(TOP_B_LATE) flow/common/extract.tcl flow/eco/common.tcl \
+  flow/eco/top/array_eco.tcl))
+
+$(TOP_B_ECO2_DIR)/final.odb: private THREADS := 8
+$(TOP_B_ECO2_DIR)/final.def $(TOP_B_ECO2_DIR)/final.v $(TOP_B_ECO2_DIR)/final.spef: $(TOP_B_ECO2_DIR)/final.odb
+	@test -f $@
 
 $(TOP_B_ECO_DIR)/final.odb: private THREADS := 8
 
@@ -184,10 +196,11 @@ $(TOP_B_HANDOFF)/tok_array.gds: $(TOP_B_ECO_DIR)/final.gds
 
 handoff-top-b: $(call handoff_views,$(TOP_B_HANDOFF),tok_array,$(HANDOFF_CORNERS)) $(TOP_B_HANDOFF)/tok_array.gds
 
-# Derivative B from a clean checkout, once ECO 1's patched lane and ECO 2's array are synthesized: the lane
-# and its views, then the array on them, then ECO 2 on the routed array and the views of the result
+# Derivative B from a clean checkout, once ECO 1's patched lane and the arrays of ECO 2 and ECO 3 are
+# synthesized: the lane and its views, then the array on them, then ECO 2 and ECO 3 on the routed array and
+# the views of the result
 b:
-	$(MAKE) --no-print-directory route-lane-b handoff-lane-b synth-eco2
+	$(MAKE) --no-print-directory route-lane-b handoff-lane-b synth-eco2 synth-eco3
 	$(MAKE) --no-print-directory route-top-b
 	$(MAKE) --no-print-directory eco-top-b handoff-top-b
 

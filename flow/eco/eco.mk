@@ -94,50 +94,81 @@ ECO2_PATCHES := eco/merge_ready/rtl.patch
 ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
 ECO2_SYNTH_DIR := $(ECO2_DIR)/tok_array
 
-$(ECO2_DIR)/src.stamp: FORCE $(ECO_SRC)/patched
-	@$(STAMP) $@ $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(ECO2_PATCHES)
+# Sources of a later ECO on the array, the earlier one's patched sources with its own patches, and the
+# array synthesized from them: $(call array_eco_sources,folder,earlier sources,patches,synthesis folder)
+define array_eco_sources
+$(1)/src.stamp: FORCE $(2)/patched
+	@$$(STAMP) $$@ $(addprefix $(2)/,$(ECO_TREES)) $(3)
 
-$(ECO2_SRC)/patched: $(ECO2_DIR)/src.stamp
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r $(addprefix $(ECO_SRC)/,$(ECO_TREES)) $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	touch $@
+$(1)/src/patched: $(1)/src.stamp
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(addprefix $(2)/,$(ECO_TREES)) $(1)/src/
+	for patch in $(3); do patch -p1 -s -d $(1)/src < $$$$patch || exit 1; done
+	touch $$@
 
-$(ECO2_SYNTH_DIR)/synth.stamp: FORCE $(ECO2_SRC)/patched | $(PLATFORM_DIR)/platform.mk
-	@$(STAMP) $@ $(ECO2_RTL) constraints/tok_array.func.sdc constraints/tok_array.common.sdc tools/synth.tcl \
-	  $(BUILD)/platform/asap7.stamp
+$(4)/synth.stamp: FORCE $(1)/src/patched | $$(PLATFORM_DIR)/platform.mk
+	@$$(STAMP) $$@ $(addprefix $(1)/src/,$(RTL)) constraints/tok_array.func.sdc constraints/tok_array.common.sdc \
+	  tools/synth.tcl $$(BUILD)/platform/asap7.stamp
 
-$(ECO2_SYNTH_DIR)/synth.v: $(ECO2_SYNTH_DIR)/synth.stamp
-	$(call synthesize,tok_array,$(ECO2_RTL),constraints/tok_array.func.sdc,$(ECO2_SYNTH_DIR),tok_lane,,)
+$(4)/synth.v: $(4)/synth.stamp
+	$$(call synthesize,tok_array,$(addprefix $(1)/src/,$(RTL)),constraints/tok_array.func.sdc,$(4),tok_lane,,)
+endef
+
+$(eval $(call array_eco_sources,$(ECO2_DIR),$(ECO_SRC),$(ECO2_PATCHES),$(ECO2_SYNTH_DIR)))
 
 eco2-sources: $(ECO2_SRC)/patched
 synth-eco2: $(ECO2_SYNTH_DIR)/synth.v
 
-.PHONY: eco2-sources synth-eco2
+# ECO 3: the value merge's grant of the next cycle, on top of ECO 2 (run record "ECO 3: the value merge's
+# grant in the next cycle")
+ECO3_DIR := $(BUILD)/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_PATCHES := eco/merge_grant/rtl.patch
+ECO3_RTL := $(addprefix $(ECO3_SRC)/,$(RTL))
+ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
 
-# The array that ships: release 1.2's routed array with ECO 2, around the lane with ECO 1. ECO 2 adds the
-# new next-state logic of the merge's staging flops to the routed and filled database and routes only the
-# nets it touches. The lane's abstract is unchanged, so the array's GDS is merged on the new lane's GDS and
-# its views are written on the new lane's views.
-ECO_TOP_DIR := $(ECO_DIR)/tok_array
+$(eval $(call array_eco_sources,$(ECO3_DIR),$(ECO2_SRC),$(ECO3_PATCHES),$(ECO3_SYNTH_DIR)))
+
+eco3-sources: $(ECO3_SRC)/patched
+synth-eco3: $(ECO3_SYNTH_DIR)/synth.v
+
+.PHONY: eco2-sources synth-eco2 eco3-sources synth-eco3
+
+# The array that ships: release 1.2's routed array with ECO 2 and then ECO 3, around the lane with ECO 1.
+# Each adds the new next-state logic of the merge's staging flops to the routed and filled database and
+# routes only the nets it touches. The lane's abstract is unchanged, so the array's GDS is merged on the new
+# lane's GDS and its views are written on the new lane's views.
+ECO2_TOP_DIR := $(ECO_DIR)/tok_array
+ECO_TOP_DIR := $(ECO3_DIR)/tok_array
 ECO_TOP_HANDOFF := $(ECO_DIR)/handoff/tok_array
+ECO_LANE_VIEWS := $(ECO2_TOP_DIR)/lane_views.stamp
 eco_lane_lib = $(ECO_LANE_HANDOFF)/tok_lane_$(1).lib
-eco/top_DIR := $(ECO_TOP_DIR)
-eco/top_ENV := DESIGN=tok_array NETLIST=$(ECO2_SYNTH_DIR)/synth.v SDC_FILE=constraints/tok_array.func.sdc \
+eco2/top_DIR := $(ECO2_TOP_DIR)
+eco2/top_CONFIG := flow/eco/top/config.mk
+eco2/top_ENV := DESIGN=tok_array NETLIST=$(ECO2_SYNTH_DIR)/synth.v SDC_FILE=constraints/tok_array.func.sdc \
   SHIFT_SDC_FILE=constraints/tok_array.shift.sdc BLOCK_LEFS=$(ECO_LANE_HANDOFF)/tok_lane.lef \
   BLOCK_LIBS=$(call eco_lane_lib,ss) BLOCK_LIBS_SS=$(call eco_lane_lib,ss) BLOCK_LIBS_TT=$(call eco_lane_lib,tt) \
   BLOCK_LIBS_FF=$(call eco_lane_lib,ff) PNR_HOOKS=$(TOP_PNR_HOOKS) ECO_BASE_SPEF=$(TOP_DIR)/final.spef \
   ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+eco/top_DIR := $(ECO_TOP_DIR)
+eco/top_ENV := $(subst NETLIST=$(ECO2_SYNTH_DIR)/synth.v,NETLIST=$(ECO3_SYNTH_DIR)/synth.v,\
+  $(subst ECO_BASE_SPEF=$(TOP_DIR)/final.spef,ECO_BASE_SPEF=$(ECO2_TOP_DIR)/final.spef,$(eco2/top_ENV)))
 
-$(ECO_TOP_DIR)/lane_views.stamp: FORCE $(ECO_LANE_HANDOFF)/tok_lane.lef \
+$(ECO_LANE_VIEWS): FORCE $(ECO_LANE_HANDOFF)/tok_lane.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call eco_lane_lib,$(corner)))
 	@$(STAMP) $@ $(ECO_LANE_HANDOFF)/tok_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(call eco_lane_lib,$(corner)))
 
-ECO_TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(ECO_TOP_DIR)/lane_views.stamp $(TOP_PNR_HOOKS) \
+ECO_TOP_LATE := flow/common/open_corners.tcl $(TOP_SDC) $(ECO_LANE_VIEWS) $(TOP_PNR_HOOKS) \
   flow/common/extract.tcl
-$(eval $(call stage,eco/top,final,flow/eco/top/merge_ready.tcl,$(TOP_DIR)/final.odb,\
-  $(TOP_DIR)/final.spef $(ECO_TOP_LATE) flow/eco/common.tcl))
+$(eval $(call stage,eco2/top,final,flow/eco/top/merge_ready.tcl,$(TOP_DIR)/final.odb,\
+  $(TOP_DIR)/final.spef $(ECO_TOP_LATE) flow/eco/common.tcl flow/eco/top/array_eco.tcl))
+$(eval $(call stage,eco/top,final,flow/eco/top/merge_grant.tcl,$(ECO2_TOP_DIR)/final.odb,\
+  $(ECO3_SYNTH_DIR)/synth.v $(ECO2_TOP_DIR)/final.spef $(ECO_TOP_LATE) flow/eco/common.tcl flow/eco/top/array_eco.tcl))
+
+$(ECO2_TOP_DIR)/final.odb: private THREADS := 8
+$(ECO2_TOP_DIR)/final.def $(ECO2_TOP_DIR)/final.v $(ECO2_TOP_DIR)/final.spef: $(ECO2_TOP_DIR)/final.odb
+	@test -f $@
 
 $(ECO_TOP_DIR)/final.odb: private THREADS := 8
 
@@ -153,12 +184,12 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def flow/top/merge_gds.py $(ECO_L
 
 eco/top_SDC := $(TOP_SDC)
 eco/top_HANDOFF_BLOAT := 0
-eco/top_HANDOFF_VIEWS := $(ECO_TOP_DIR)/lane_views.stamp
+eco/top_HANDOFF_VIEWS := $(ECO_LANE_VIEWS)
 eco/top_HANDOFF_PARASITICS := $(ECO_TOP_DIR)/handoff.spef
 eco/top_HANDOFF_SPEF_INPUTS := $(ECO_LANE_HANDOFF)/tok_lane.lef
 $(eval $(call handoff_spef,eco/top))
 $(eval $(call handoff,eco/top,tok_array,$(ECO_TOP_HANDOFF),python3 flow/top/open_keepout.py $$@ $(ECO_TOP_DIR)/final.def,\
-  flow/top/open_keepout.py flow/top/check_keepout.py $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/lane_views.stamp))
+  flow/top/open_keepout.py flow/top/check_keepout.py $(ECO_TOP_DIR)/final.def $(ECO_LANE_VIEWS)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,eco/top,tok_array,$(ECO_TOP_HANDOFF),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_mode,eco/top,tok_array,$(ECO_TOP_HANDOFF),$(mode),$(corner)))))
@@ -170,18 +201,18 @@ $(ECO_TOP_HANDOFF)/tok_array.gds: $(ECO_TOP_DIR)/final.gds
 # The array's views read the new lane's, which must be written first.
 $(ECO_TOP_DIR)/handoff_abstract.stamp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_DIR)/handoff_$(corner).stamp) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_DIR)/handoff_$(mode)_$(corner)_sdc.stamp)): \
-  $(ECO_TOP_DIR)/lane_views.stamp
+  $(ECO_LANE_VIEWS)
 
 eco-top: $(ECO_TOP_DIR)/final.gds
 eco-handoff-top: $(call handoff_views,$(ECO_TOP_HANDOFF),tok_array,$(HANDOFF_CORNERS)) $(ECO_TOP_HANDOFF)/tok_array.gds
 
-# Both ECOs from a clean checkout: the released levels and their views first, as make signoff builds
-# them, then the lane with ECO 1 and its views, then ECO 2 on the array, its GDS and views around the lane. Each pass is a
-# make of its own because a level reads the views that the pass before it wrote.
+# The ECOs from a clean checkout: the released levels and their views first, as make signoff builds them,
+# then the lane with ECO 1 and its views, then ECO 2 and ECO 3 on the array, its GDS and views around the
+# lane. Each pass is a make of its own because a level reads the views that the pass before it wrote.
 eco:
 	$(MAKE) --no-print-directory route-lane handoff-lane
 	$(MAKE) --no-print-directory route-top handoff-top
-	$(MAKE) --no-print-directory eco-lane eco-handoff-lane synth-eco2
+	$(MAKE) --no-print-directory eco-lane eco-handoff-lane synth-eco2 synth-eco3
 	$(MAKE) --no-print-directory eco-top eco-handoff-top
 
 # The views that ship are those of the lane with the ECO and of the array around it.
@@ -194,13 +225,32 @@ handoff: eco
 ECO_CHECKS := SCAN_NETLIST=$(ECO_LANE_DIR)/final.v SCAN_LOG=$(ECO_LANE_DIR)/logs/final.log \
   SCAN_TOP_LANE=$(ECO_LANE_DIR)/final.v SCAN_TOP_LANE_LOG=$(ECO_LANE_DIR)/logs/final.log \
   SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/final.v \
-  FOURSTATE_RTL="$(ECO2_RTL)" FOURSTATE_NETLIST=$(ECO_LANE_DIR)/final.v FOURSTATE_TOP_LANE=$(ECO_LANE_DIR)/final.v \
-  FOURSTATE_TOP_NETLIST=$(ECO_TOP_DIR)/final.v VT_TOP=$(ECO2_SYNTH_DIR)/synth.v KEEPOUT_DEF=$(ECO_TOP_DIR)/final.def \
+  FOURSTATE_RTL="$(ECO3_RTL)" FOURSTATE_NETLIST=$(ECO_LANE_DIR)/final.v FOURSTATE_TOP_LANE=$(ECO_LANE_DIR)/final.v \
+  FOURSTATE_TOP_NETLIST=$(ECO_TOP_DIR)/final.v VT_TOP=$(ECO3_SYNTH_DIR)/synth.v KEEPOUT_DEF=$(ECO_TOP_DIR)/final.def \
   FLAT_LANE_NETLIST=$(ECO_LANE_DIR)/final.v FLAT_LANE_HANDOFF=$(ECO_LANE_HANDOFF) FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/final.v \
   FLAT_TOP_SPEF=$(ECO_TOP_DIR)/handoff.spef FLAT_TOP_HANDOFF=$(ECO_TOP_HANDOFF) \
   FLAT_TOP_SIGNOFF=$(BUILD)/signoff/tok_array_eco1 FLAT_TOP_DEF=$(ECO_TOP_DIR)/final.def \
   IR_LEVELS="tok_lane_eco1:$(ECO_LANE_DIR)/final.def tok_array_eco1:$(ECO_TOP_DIR)/final.def" \
-  CHECK_HANDOFF=$(ECO_DIR)/handoff SUMMARY_OPTIONS="--level eco/tok_lane --level eco/tok_array"
+  CHECK_HANDOFF=$(ECO_DIR)/handoff SUMMARY_OPTIONS="--level eco/tok_lane --level eco3/tok_array"
+
+# The array bench's runs that sign-off's bench leaves out, since it takes twelve runs at most: kept_pair on
+# the array's RTL that ships
+BENCH_RTL ?= $(ECO3_RTL)
+BENCH_SOURCES ?= $(ECO3_SRC)/tb/tok_tb_common.sv $(ECO3_SRC)/tb/tb_array.sv
+BENCH_EXTRA_RUNS := kept_pair
+
+check-bench-extra: $(ECO3_SRC)/patched
+	@mkdir -p $(CHECKS_DIR)/bench; failed=""; \
+	for run in $(BENCH_EXTRA_RUNS); do \
+	  log=$(CHECKS_DIR)/bench/$$run.log; \
+	  $(call simulate,tb_array,$(CLOCK_GATE_MODEL) $(RAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run +period_ns=1.176,$$log); \
+	  grep -E "^(kept pair|FIGURE|ERROR)" $$log; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run ($$log)"; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed" || { echo "$@ failed:$$failed"; exit 1; }
+
+.PHONY: check-bench-extra
 
 # The lane's inputs keep their loads: the cells on each input's net, and each input's capacitance in the
 # Liberty view of every corner, against release 1.2's
@@ -217,6 +267,7 @@ eco-checks:
 	$(MAKE) --no-print-directory check-eco-inputs || failed="$$failed check-eco-inputs"; \
 	$(MAKE) --no-print-directory check-eco-array || failed="$$failed check-eco-array"; \
 	$(MAKE) --no-print-directory vt-eco-lane || failed="$$failed vt-eco-lane"; \
+	$(MAKE) --no-print-directory check-bench-extra || failed="$$failed check-bench-extra"; \
 	test -z "$$failed" || { echo "eco-checks: failed:$$failed" >&2; exit 1; }
 
 .PHONY: check-eco-inputs vt-eco-lane eco-checks
