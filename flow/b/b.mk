@@ -149,7 +149,7 @@ b/eco2_ENV := $(subst NETLIST=$(TOP_B_DIR)/synth.v,NETLIST=$(ECO2_SYNTH_DIR)/syn
 b/eco_DIR := $(TOP_B_ECO_DIR)
 b/eco_CONFIG := flow/b/top/config.mk
 b/eco_ENV := $(subst NETLIST=$(TOP_B_DIR)/synth.v,NETLIST=$(ECO3_SYNTH_DIR)/synth.v,$(b/top_ENV)) \
-  ECO_BASE_SPEF=$(TOP_B_ECO2_DIR)/final.spef ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+  ECO_BASE_SPEF=$(TOP_B_ECO2_DIR)/final.spef ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_SPACED_CLOCK_NETS=clknet_leaf_48_clk
 
 $(eval $(call stage,b/eco2,final,flow/eco/top/merge_ready.tcl,$(TOP_B_DIR)/final.odb,\
   $(TOP_B_DIR)/final.spef $(TOP_B_LATE) flow/common/extract.tcl flow/eco/common.tcl flow/eco/top/array_eco.tcl))

@@ -239,6 +239,57 @@ puts "[llength $added] cells added to the netlist"
 set removed_cells [remove_dead_cones $old_nets]
 set rewired $lost_pin
 
+# Clock leaves kept apart
+# Array B's port registers past the 5% window share one leaf, whose load sets its arrival. That leaf takes
+# the tree's rule of double spacing and keeps its wires, and the signal nets coupled to it in the start's
+# parasitics are routed again, so that they keep that spacing from it.
+proc coupled_nets {spef name} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set names [dict create]
+  foreach {- index net} [regexp -all -inline -line {^(\*\d+) (\S+)$} $text] {
+    dict set names $index $net
+    if {$net eq $name} {
+      set key $index
+    }
+  }
+  if {![info exists key]} {
+    error "$name is not in $spef"
+  }
+  set start [string first "*D_NET $key " $text]
+  set block [string range $text $start [string first "*END" $text $start]]
+  set coupled [dict create]
+  foreach {- other} [regexp -all -inline -line {^\d+ \S+ (\*\d+):\S+ \S+$} $block] {
+    dict set coupled [dict get $names $other] 1
+  }
+  return [dict keys $coupled]
+}
+
+if {[info exists ::env(ECO_SPACED_CLOCK_NETS)]} {
+  set spacing [$block findNonDefaultRule CTS_NDR_0]
+  if {$spacing eq "NULL"} {
+    error "no rule CTS_NDR_0 for the spaced clock leaves"
+  }
+  foreach name $::env(ECO_SPACED_CLOCK_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      error "$name is not a clock net"
+    }
+    $net setNonDefaultRule $spacing
+    foreach other [coupled_nets $::env(ECO_BASE_SPEF) $name] {
+      set neighbour [$block findNet [string map {\\. .} $other]]
+      if {$neighbour eq "NULL"} {
+        set neighbour [$block findNet [string map {\\ ""} $other]]
+      }
+      if {$neighbour ne "NULL" && [$neighbour getSigType] eq "SIGNAL" && ![$neighbour isSpecial]} {
+        dict set rewired [$neighbour getName] $neighbour
+        puts "kept off $name: [$neighbour getName]"
+      }
+    }
+  }
+}
+
 index_rows
 
 # Placement
