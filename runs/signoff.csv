@@ -43,20 +43,20 @@ tok_array_eco1,bench_lane_beats_per_cycle,1
 tok_array_eco1,bench_starved_offset_latency_cycles,279
 tok_array_eco1,bench_starved_value_latency_cycles,277
 tok_array_eco1,bench_uncontended_latency_cycles,24
-tok_array_eco1,cell_area_um2,6847.92
+tok_array_eco1,cell_area_um2,6855.76
 tok_array_eco1,core_area_um2,222824
 tok_array_eco1,die_area_um2,222872
 tok_array_eco1,die_aspect,2.12938
 tok_array_eco1,excepted_endpoints,73
 tok_array_eco1,exceptions,4
-tok_array_eco1,hold_slack_ns,0.009451
+tok_array_eco1,hold_slack_ns,0.009461
 tok_array_eco1,max_delays_ns,11.85
 tok_array_eco1,period_ns,1.176
-tok_array_eco1,power_mw,242.793
-tok_array_eco1,setup_slack_ns,0.135134
-tok_array_eco1,synth_cells,26419
+tok_array_eco1,power_mw,242.935
+tok_array_eco1,setup_slack_ns,0.108598
+tok_array_eco1,synth_cells,26282
 tok_array_eco1,timed_endpoints,66145
-tok_array_eco1,wire_length_um,1.11847e+06
+tok_array_eco1,wire_length_um,1.11959e+06
 tok_lane,bench_lane_beats_per_cycle,1
 tok_lane,cell_area_um2,9291.72
 tok_lane,core_area_um2,18602.9
