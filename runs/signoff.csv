@@ -23,20 +23,20 @@ tok_array_b,bench_lane_beats_per_cycle,1
 tok_array_b,bench_starved_offset_latency_cycles,279
 tok_array_b,bench_starved_value_latency_cycles,277
 tok_array_b,bench_uncontended_latency_cycles,24
-tok_array_b,cell_area_um2,7427.53
+tok_array_b,cell_area_um2,7435.38
 tok_array_b,core_area_um2,182784
 tok_array_b,die_area_um2,182822
 tok_array_b,die_aspect,2.16931
 tok_array_b,excepted_endpoints,73
 tok_array_b,exceptions,4
-tok_array_b,hold_slack_ns,0.004303
+tok_array_b,hold_slack_ns,0.004211
 tok_array_b,max_delays_ns,11.85
 tok_array_b,period_ns,1.176
-tok_array_b,power_mw,246.814
-tok_array_b,setup_slack_ns,0.0553
-tok_array_b,synth_cells,26419
+tok_array_b,power_mw,246.949
+tok_array_b,setup_slack_ns,0.055456
+tok_array_b,synth_cells,26282
 tok_array_b,timed_endpoints,66145
-tok_array_b,wire_length_um,1.46036e+06
+tok_array_b,wire_length_um,1.46111e+06
 tok_array_eco1,bench_kept_latency_cycles,24
 tok_array_eco1,bench_kept_run_beats_per_cycle,1
 tok_array_eco1,bench_lane_beats_per_cycle,1
