@@ -698,15 +698,16 @@ SDC is written for one mode and one corner, on that corner's SPEF, with the
 budgets' port drivers and loads.
 
 The views that ship are those of the lane with ECO 1 and of release 1.2's
-array with ECO 2 around it, which ``make handoff`` builds as well, into
-``build/eco/handoff/tok_lane/`` and ``build/eco/handoff/tok_array/``. The
-lane's LEF is byte for byte release 1.2's. The array's LEF has release
+array with ECO 2 and ECO 3 around it, which ``make handoff`` builds as well,
+into ``build/eco/handoff/tok_lane/`` and ``build/eco/handoff/tok_array/``.
+The lane's LEF is byte for byte release 1.2's. The array's LEF has release
 1.2's pins and outline, and only its obstruction shapes over the value
-merge differ, where ECO 2 added 86 cells and took out 25. Its GDS differs
+merge and the value slice differ, where the two ECOs added 155 cells and
+took out 25. Its GDS differs
 from release 1.2's only in the array's own cell and inside the lanes
 (``make check-eco-array``). Its Liberty views, SPEFs and SDCs are written on
 the new layout and the new lane's views. The views of the closing run
-release-11 are the ones to hand over. The rest of this
+release-12 are the ones to hand over. The rest of this
 section was written for release-07's views (commit 35ec75a), which
 release 1.3's match wherever the lane's inside does not enter. Run
 handoff-01 read the views of earlier layouts back into each tool that uses
@@ -858,11 +859,11 @@ release 1.3 as follows:
 Open items and known weaknesses
 ===============================
 
-In release-11 the lane with ECO 1, the array with ECO 2 around it and
-lane B are signed off and pass their release bars. Array B, with ECO 2 as
-well, is not signed off: 8 of its port registers are clocked up to 64.0 ps
-from the mean arrival at SS against 58.8 ps (run record *Closing run
-release-11*). ``signoff/pending`` holds that row, the rows of release
+In release-12 the array with ECO 2 and ECO 3 around the lane with ECO 1
+passes its release bars, and the lane with ECO 1 and lane B pass theirs
+from release-11. Array B, with both ECOs as well, is not signed off: 8 of
+its port registers are clocked up to 63.6 ps from the mean arrival at SS
+against 58.8 ps (run record *Closing run release-12*). ``signoff/pending`` holds that row, the rows of release
 1.2's array, which no longer ships (it fails the bench's ``kept_bytes``
 run), and one of the project's own: the lane's input capacitances in ECO
 1's Liberty views are not equal to release 1.2's (below). What stays open
@@ -906,13 +907,16 @@ for integration:
        pins, which must be reached about 200 ps ahead, set it, the tree's
        depth to them follows the placement, and a branch of our own to them
        met the aim in a trial but needed too many hold cells
-   * - two lanes with long kept runs at once
-     - each lane's chunk takes three cycles while another lane is busy, so
-       two such lanes pass about 43 value bytes per cycle together, where
-       one alone passes 32 and three or more fill the stream's 64
-     - reasoning on ECO 2's condition; not in the bench
-     - the design point and one lane alone are met; the sources of the
-       other lanes stall once their FIFOs are full
+   * - several lanes with long kept runs at once
+     - a lane's port closes only while its chunk waits behind another
+       lane's chunk, so such lanes share the stream's 64 value bytes per
+       cycle; two lanes that keep 32 bytes per cycle each ask for all of it
+       and lose a cycle whenever their chunks meet
+     - reasoning on ECO 3's grant; the bench holds one such lane beside a
+       lane at the design point (``kept_pair``), not two
+     - the design point, one lane alone and one beside the design point
+       are met; beyond the stream's 64 bytes the sources stall once the
+       FIFOs are full
    * - RAM models
      - typical only, 10% derate
      - release-07

@@ -3,7 +3,7 @@ SPLIT_PART tokenizer array: release history
 =============================================
 
 ``tok_array``, six ``tok_lane`` partitions evaluating SPLIT_PART on six
-string streams, has shipped seven releases. Each stands on the layouts of one
+string streams, has shipped eight releases. Each stands on the layouts of one
 closing run, built from a clean checkout of one commit, and is judged by the
 whole sign-off runs of its levels and by the release bars, ``signoff run
 --release`` on the same layouts. The current figures and what stays open
@@ -16,8 +16,13 @@ landed, newest first.
    * - release
      - closing run, commit
      - sign-off at landing
+   * - 1.7
+     - release-12, see the README
+     - the array with ECO 3 around the lane with ECO 1 signed off; the lanes'
+       release-11 bars stand; array B not signed off (clocks: port
+       registers' window)
    * - 1.6
-     - release-11, see the README
+     - release-11, 0b0c9cd
      - the lane with ECO 1, the array with ECO 2 around it and lane B signed
        off; array B not signed off (clocks: port registers' window)
    * - 1.5
@@ -42,6 +47,28 @@ landed, newest first.
    * - 1.0
      - release-05, f4ae6c5
      - the lane signed off, the array not (M4.W.3)
+
+Release 1.7
+===========
+
+Release 1.7 puts ECO 3 on the arrays with ECO 2: the value merge makes the
+round-robin choice of the next cycle a cycle early, so a lane's ready stays
+high on a staged chunk exactly when the chunk is granted at the next edge
+(specification, "ECO 3: the value merge's grant in the next cycle"). ECO
+2's look-ahead held only while no other lane was busy, so a lane keeping a
+16 KB field beside a lane at the design point took 0.891 beats per cycle.
+The array bench's new run ``kept_pair`` holds both lanes to one beat per
+cycle now. It runs in ``make check-bench-extra``, since sign-off's bench
+takes twelve runs at most. Its closing run is release-12 (run records *ECO
+3: the value merge's grant in the next cycle* and *Closing run release-12*).
+The interface specification also says that no record of a batch that a
+``tlast`` beat without a terminator ends carries the batch-end flag.
+
+Array B with ECO 3 reads setup +55.5 ps at SS, hold +4.2 ps at FF (4.35
+ps before ECO 2, 4.30 ps with it), IR 1.482%, 247.0 mW, and its port
+registers' window, still open, 63.6 ps against 58.8 ps (63.8 ps before ECO
+2, 64.0 ps with it), since its stage keeps the signal nets coupled to the
+clock leaf of the eight late port registers off it (release-12).
 
 Release 1.6
 ===========

@@ -340,17 +340,20 @@ together (two from eight).
 A lane's ready falls at the edge that takes the last word of a chunk and
 would rise only at the edge that grants the chunk, so a two-word chunk would
 hold the port for three cycles and a lane alone could pass only two words in
-three cycles (21.3 bytes per cycle). The ready therefore stays high on a
-staged chunk when the chunk is sure to be granted in the next cycle. That
-holds when no other lane is busy, that is, holds a chunk or takes a word in
-this cycle, and the beat register will advance, because it will be empty or
-because it is empty now and the output slice's spare entry is free. The
-first word of the next chunk then loads at the edge that grants the staged
-one, and a lane alone passes one 32-byte word per cycle. The condition leaves
-out the round-robin order, so the lane pins reach the ready registers through
-four gates. While other lanes are busy the ready falls as described first,
-and the lanes share the value stream. The look-ahead was added by ECO 2
-(see "ECO 2: the value merge's ready").
+three cycles (21.3 bytes per cycle). The merge therefore makes the
+round-robin choice of the next cycle one cycle early, on the next state of
+the staging flags, of the round-robin order and of the beat register, and on
+the output slice's ready of the next cycle, which the slice gives as the
+next state of its spare entry (``in_ready_next``). The ready stays high on a
+staged chunk exactly when the chunk is granted at the next edge, whatever
+the other lanes do, and the first word of the next chunk loads at that edge.
+A lane's port is then closed only while its chunk waits behind another
+lane's chunk or a stalled value stream, and a lane passes one 32-byte word
+per cycle whenever the value stream has room for its chunks. For example, a
+lane that keeps every byte of a long field takes one beat per cycle beside a
+lane at the design point, as it does alone. The look-ahead was added by
+ECO 2 and made exact by ECO 3 (see "ECO 2: the value merge's ready" and
+"ECO 3: the value merge's grant in the next cycle").
 
 ``val_flush_ok`` is a register per lane. It is high only while fewer than
 two lanes have a chunk waiting, counting a chunk staged in the merge or
@@ -379,8 +382,11 @@ pin's ``val_tready`` (``off_tready``) enables the clock gate of the output
 register directly, so the pin reaches one clock-gate enable rather than the
 select of a 580-bit mux. The second entry catches the beat that was already
 on its way when the output stalled, which lets the ready back to the merge be
-a register. The slice loses and repeats no beat under any pattern of ready,
-and a continuously ready sink receives one beat per cycle.
+a register. The value slice also gives the merge that register's next state
+for the ready's look-ahead, so ``val_tready`` reaches the merge's ready
+flops as well, through three gates. The slice loses and repeats no beat
+under any pattern of ready, and a continuously ready sink receives one beat
+per cycle.
 
 Ring node and top registers
 ---------------------------
@@ -1127,33 +1133,75 @@ written on the new lane's.
 ECO 2: the value merge's ready
 ==============================
 
-ECO 2 adds the look-ahead of the value merge's ready (see "Value merge") to
-release 1.2's routed array, and to array B's, in the same way as ECO 1: a
-patch on top of ECO 1's patched sources, synthesized by the released script
-into the netlist that the changed layouts are proved equal to. Only the next
-state of the three staging flops of each lane changes (``open_q``,
-``second_q`` and ``complete_q``). With ``take`` a word taken this cycle:
+ECO 2 added the first look-ahead of the value merge's ready to release
+1.2's routed array, and to array B's, in the same way as ECO 1: a patch on
+top of ECO 1's patched sources, synthesized by the released script into the
+netlist that the changed layouts are proved equal to. It changed the next
+state of the three staging flops of each lane (``open_q``, ``second_q`` and
+``complete_q``). With ``take`` a word taken this cycle:
 
 * ``complete_q`` takes ``second_q`` OR ``val_tend`` on a take, and otherwise
   the released next state, which for no take is "staged and not granted",
 * ``second_q`` takes NOT (``second_q`` OR ``val_tend``) on a take, and
   otherwise holds,
-* ``open_q`` is NOT ``complete_q``'s next state, OR the beat register will
-  advance AND no other lane is busy.
+* ``open_q`` was NOT ``complete_q``'s next state, OR the beat register will
+  advance AND no other lane is busy (holds a chunk or takes a word).
+
+That condition left out the round-robin order, so beside any other busy lane
+the ready still fell for a cycle on every chunk. ECO 3 replaces the
+condition on ``open_q`` and keeps the rest of ECO 2.
 
 The stage (``flow/eco/top/merge_ready.tcl``) draws that logic for each lane
 on the nets that already carry its inputs: the lane's ``val_tvalid`` and
 ``val_tend`` where the merge's own loads take them, the registered merge
-reset, the staging flops' outputs, the old next state of ``complete_q``, and
-the outputs of ``beat_valid`` and of the value slice's ``skid_valid``. The
-old cones of ``open_q`` and ``second_q`` have no load left and are taken
+reset, the staging flops' outputs, the old next state of ``complete_q``,
+and the outputs of ``beat_valid`` and of the value slice's ``skid_valid``.
+The old cones of ``open_q`` and ``second_q`` have no load left and are taken
 out. A busy lane's signal reaches the five other lanes' staging, so it has a
 ``BUFx6f`` of its own. The new cells go on filler cells beside the flops
 they feed or the pin copies they read, and routing, hold and the checks are
 as in ECO 1. On the released array the stage adds 86 cells and takes out
 25, moves or resizes none, and routes 128 nets again with no router
-violation. Its new paths keep at least 142 ps of setup slack at SS in the
-flow's timing, and the array's worst path is the released one.
+violation.
+
+ECO 3: the value merge's grant in the next cycle
+================================================
+
+ECO 3 makes the ready's look-ahead exact (see "Value merge"). Its patch goes
+on top of ECO 2's, and the layouts with ECO 2 are its start. ``open_q``
+takes NOT ``complete_q``'s next state, OR the lane is granted in the next
+cycle. With M the next state of the round-robin order (``after_last_q``,
+the lanes after the last grant), lane j comes before lane i when M_j OR
+NOT M_i for j < i, and when M_j AND NOT M_i for j > i. The grant of lane i
+in the next cycle is blocked when the beat register stalls in the next
+cycle, or another lane j that comes first holds a chunk in the next cycle.
+
+The stage (``flow/eco/top/merge_grant.tcl``) draws that for each lane on
+the nets of the layout. Three choices keep the lane pins and ``val_tready``
+few gates from the ready flops:
+
+* The chunk that another lane holds in the next cycle is ``complete_q``'s
+  next state without this cycle's grant. The lane granted now comes last in
+  the next order, so it blocks no lane either way, and each lane's own
+  ``complete_q`` next state stays as ECO 2 drew it.
+* M and the beat register's next state are drawn again from the registers,
+  because the merge's own next states come late behind the beat register's
+  advance, whose buffer tree reaches every word register.
+* The stall is NOT ``val_tready`` AND terms of registers, so the port's
+  ready reaches the ready flops through three gates.
+
+ECO 2's gate in front of each ``open_q`` and its cones (the busy signals,
+the idle groups and the advance term) are taken out, and ECO 2's
+``take_n`` gate of each lane gives way to a stronger one that also drives
+the new terms. On the released array the stage adds 115 cells, takes out
+46 of ECO 2's, moves or resizes none of the released array's cells, and
+routes 171 nets again with no router violation. Its new paths keep at least
+100 ps of setup slack at SS in the flow's timing, and no hold cell was
+needed. On array B the stage also gives the clock leaf of the port
+registers past the 5% window the tree's double-spacing rule and routes the
+four signal nets coupled to it again, so that they keep off it
+(``ECO_SPACED_CLOCK_NETS``). The rerouting of ECO 2 and ECO 3 near the merge
+had moved the port registers' mean arrival earlier and widened B's window.
 
 Derivative B: six lanes on a smaller outline
 ============================================
