@@ -54,10 +54,12 @@
     }
   ],
   "bench": {
-    "top": "tb_array",
+    "top": "tb_array_checked",
     "files": [
       "tb/tok_tb_common.sv",
-      "tb/tb_array.sv"
+      "tb/tok_tb_read_bits.sv",
+      "tb/tb_array.sv",
+      "tb/tb_array_checked.sv"
     ],
     "inc": [],
     "data": [

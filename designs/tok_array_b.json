@@ -54,10 +54,12 @@
     }
   ],
   "bench": {
-    "top": "tb_array",
+    "top": "tb_array_checked",
     "files": [
       "build/eco3/src/tb/tok_tb_common.sv",
-      "build/eco3/src/tb/tb_array.sv"
+      "build/eco3/src/tb/tok_tb_read_bits.sv",
+      "build/eco3/src/tb/tb_array.sv",
+      "build/eco3/src/tb/tb_array_checked.sv"
     ],
     "inc": [],
     "data": [

@@ -47,10 +47,12 @@
     }
   ],
   "bench": {
-    "top": "tb_lane",
+    "top": "tb_lane_checked",
     "files": [
       "tb/tok_tb_common.sv",
-      "tb/tb_lane.sv"
+      "tb/tok_tb_read_bits.sv",
+      "tb/tb_lane.sv",
+      "tb/tb_lane_checked.sv"
     ],
     "inc": [],
     "data": [

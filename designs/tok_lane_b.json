@@ -47,10 +47,12 @@
     }
   ],
   "bench": {
-    "top": "tb_lane",
+    "top": "tb_lane_checked",
     "files": [
       "build/eco/src/tb/tok_tb_common.sv",
-      "build/eco/src/tb/tb_lane.sv"
+      "build/eco/src/tb/tok_tb_read_bits.sv",
+      "build/eco/src/tb/tb_lane.sv",
+      "build/eco/src/tb/tb_lane_checked.sv"
     ],
     "inc": [],
     "data": [

@@ -236,14 +236,15 @@ ECO_CHECKS := SCAN_NETLIST=$(ECO_LANE_DIR)/final.v SCAN_LOG=$(ECO_LANE_DIR)/logs
 # The array bench's runs that sign-off's bench leaves out, since it takes twelve runs at most: kept_pair on
 # the array's RTL that ships
 BENCH_RTL ?= $(ECO3_RTL)
-BENCH_SOURCES ?= $(ECO3_SRC)/tb/tok_tb_common.sv $(ECO3_SRC)/tb/tb_array.sv
+BENCH_SOURCES ?= $(ECO3_SRC)/tb/tok_tb_common.sv $(ECO3_SRC)/tb/tok_tb_read_bits.sv $(ECO3_SRC)/tb/tb_array.sv \
+  $(ECO3_SRC)/tb/tb_array_checked.sv
 BENCH_EXTRA_RUNS := kept_pair
 
 check-bench-extra: $(ECO3_SRC)/patched
 	@mkdir -p $(CHECKS_DIR)/bench; failed=""; \
 	for run in $(BENCH_EXTRA_RUNS); do \
 	  log=$(CHECKS_DIR)/bench/$$run.log; \
-	  $(call simulate,tb_array,$(CLOCK_GATE_MODEL) $(RAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run +period_ns=1.176,$$log); \
+	  $(call simulate,tb_array_checked,$(CLOCK_GATE_MODEL) $(RAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES),+test=$$run +period_ns=1.176,$$log); \
 	  grep -E "^(kept pair|FIGURE|ERROR)" $$log; \
 	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run ($$log)"; failed="$$failed $$run"; fi; \
