@@ -10,7 +10,8 @@ specification (*SPLIT_PART tokenizer array: specification*) and the interface
 specification (*SPLIT_PART tokenizer array: interfaces*) carry the fixes.
 
 Bench runs are named as ``bench +test=NAME``. ``tb_array`` is the top-level
-testbench and ``tb_lane`` the lane testbench.
+testbench and ``tb_lane`` the lane testbench; ``tb_array_checked`` and
+``tb_lane_checked`` run them with the register-read checker beside them.
 
 First review of the plan
 ========================
@@ -981,3 +982,20 @@ columns.
        under the aim of +5 ps.
      - Runs handoff-02, handoff-03, handoff-04 and release-06
        (``make check-handoff``)
+   * - F-10
+     - No bench checked that the bits a register's row does not list read
+       0: the high-water marks were compared in bits 7:0 only, so a lane
+       whose ``IN_LEVEL_MAX`` read returned 1 in bits 15:8 passed every run
+       of both benches.
+     - minor
+     - No change to the design. The register-read checker
+       (``tok_tb_read_bits``) runs beside both benches in
+       ``tb_array_checked`` and ``tb_lane_checked``, which every
+       configuration's bench now takes, and fails any read answered with
+       status done that sets a bit outside its row, in a lane register or a
+       top register.
+     - ``tb_array +test=workload``, ``ring``, ``pressure`` and
+       ``kept_bytes`` and ``tb_lane +test=commit`` fail on that fault, and
+       ``tb_array +test=ring`` on ``LANES`` with bit 8 set (run record
+       *Register reads: the bits that a row does not list*, bench-regs-01
+       and bench-regs-02)
