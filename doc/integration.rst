@@ -707,7 +707,8 @@ took out 25. Its GDS differs
 from release 1.2's only in the array's own cell and inside the lanes
 (``make check-eco-array``). Its Liberty views, SPEFs and SDCs are written on
 the new layout and the new lane's views. The views of the closing run
-release-12 are the ones to hand over. The rest of this
+release-13 (release 1.7's layouts, built again from the committed files on
+a new machine) are the ones to hand over. The rest of this
 section was written for release-07's views (commit 35ec75a), which
 release 1.3's match wherever the lane's inside does not enter. Run
 handoff-01 read the views of earlier layouts back into each tool that uses
@@ -859,11 +860,10 @@ release 1.3 as follows:
 Open items and known weaknesses
 ===============================
 
-In release-12 the array with ECO 2 and ECO 3 around the lane with ECO 1
-passes its release bars, and the lane with ECO 1 and lane B pass theirs
-from release-11. Array B, with both ECOs as well, is not signed off: 8 of
+In release-13 the array with ECO 2 and ECO 3 around the lane with ECO 1,
+the lane with ECO 1 and lane B pass their release bars. Array B, with both ECOs as well, is not signed off: 8 of
 its port registers are clocked up to 63.6 ps from the mean arrival at SS
-against 58.8 ps (run record *Closing run release-12*). ``signoff/pending`` holds that row, the rows of release
+against 58.8 ps (run record *Closing run release-13*). ``signoff/pending`` holds that row, the rows of release
 1.2's array, which no longer ships (it fails the bench's ``kept_bytes``
 run), and one of the project's own: the lane's input capacitances in ECO
 1's Liberty views are not equal to release 1.2's (below). What stays open

@@ -3,7 +3,7 @@ SPLIT_PART tokenizer array: release history
 =============================================
 
 ``tok_array``, six ``tok_lane`` partitions evaluating SPLIT_PART on six
-string streams, has shipped eight releases. Each stands on the layouts of one
+string streams, has shipped nine releases. Each stands on the layouts of one
 closing run, built from a clean checkout of one commit, and is judged by the
 whole sign-off runs of its levels and by the release bars, ``signoff run
 --release`` on the same layouts. The current figures and what stays open
@@ -16,8 +16,13 @@ landed, newest first.
    * - release
      - closing run, commit
      - sign-off at landing
+   * - 1.7.1
+     - release-13, see the README
+     - the array with ECO 3 around the lane with ECO 1, and lane B, signed
+       off by their release bars; array B not signed off (clocks: port
+       registers' window)
    * - 1.7
-     - release-12, see the README
+     - release-12, a09df9e
      - the array with ECO 3 around the lane with ECO 1 signed off; the lanes'
        release-11 bars stand; array B not signed off (clocks: port
        registers' window)
@@ -47,6 +52,25 @@ landed, newest first.
    * - 1.0
      - release-05, f4ae6c5
      - the lane signed off, the array not (M4.W.3)
+
+Release 1.7.1
+=============
+
+Release 1.7.1 is release 1.7's design with benches that also check every
+register read. No bench checked that the bits a register's row does not
+list read 0, so a lane whose ``IN_LEVEL_MAX`` read returned 1 in bits 15:8
+passed every run (design review, F-10). The register-read checker now runs
+beside both benches (``tb_array_checked`` and ``tb_lane_checked``, which
+every configuration's bench takes) and fails such a read in a lane or a top
+register (run record *Register reads: the bits that a row does not list*).
+Coverage and the mutant counts did not move.
+
+The machine was new, so the closing run release-13 built every level again
+from the committed files and ran the whole sign-off of the lane with ECO 1,
+the array with ECO 3, lane B and array B again, and the release bars of the
+first three. Every figure that ``runs/signoff.csv``
+records came out equal, and release 1.2's array's final DEF has the SHA-256
+of its earlier builds (run record *Closing run release-13*).
 
 Release 1.7
 ===========
