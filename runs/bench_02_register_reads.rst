@@ -8,7 +8,7 @@ high-water mark compared bits 7:0 only, so a lane whose ``IN_LEVEL_MAX``
 read returned ``{8'd1, copy_in_max}`` instead of ``{8'd0, copy_in_max}``
 passed every run of both benches and of CI.
 
-The benches' own files (``tb_array``, ``tb_lane`` and the shared agent)
+The benches' own files (``tb_array``, ``tb_lane`` and their common agent)
 stay as they are. ``tok_tb_read_bits`` is a checker of its own, and
 ``tb_array_checked`` and ``tb_lane_checked`` run each bench with it
 attached to the ports of the bench's ring agent. It keeps the words taken
